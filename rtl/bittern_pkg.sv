@@ -1,0 +1,39 @@
+// Bittern-CFD parameters
+
+package bittern_pkg;
+
+  // sizes
+  localparam int CHANNELS = 32;
+  localparam int PARTS = 4;
+  localparam int PART_CHANNELS = 8;
+  localparam int PAIRS = PART_CHANNELS / 2;
+  localparam int SAMPLE_BITS = 14;
+  localparam int VALUE_BITS = 18;
+  localparam int ENERGY_BITS = 17;
+  localparam int TIME_BITS = 10;
+  localparam int RECORD_BITS = 28;
+  localparam int FRAME_BITS = 4 * RECORD_BITS;
+
+  // interpolation dividers a partition, 8 or 4
+`ifdef BITTERN_DIVIDERS_4
+  localparam int DIVIDERS = 4;
+`else
+  localparam int DIVIDERS = 8;
+`endif
+
+  // fixed latencies in clk_s cycles or crossings
+  localparam int ADC_LATENCY = 2;
+  localparam int RELEASE_LATENCY = 48;
+  localparam int FRAME_LATENCY = 6;
+  localparam int QUEUE_DEPTH = (RELEASE_LATENCY + 7) / 8;
+
+  // scan chains
+  localparam int PART_CHAINS = 6;
+  localparam int TOP_CHAINS = 4;
+  localparam int SCAN_CHAINS = PARTS * PART_CHAINS + TOP_CHAINS + 1;
+
+  // fast command codes
+  localparam logic [3:0] FCMD_IDLE = 4'h0;
+  localparam logic [3:0] FCMD_RESET = 4'hA;
+
+endpackage
