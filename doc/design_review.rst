@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was given to reviewers who had no part in it, with the requirements
+and nothing else. They worked concrete cases through it (areas and pin counts
+against the floorplan, timing budgets across levels and corners, the clock and
+power plans, the design's own hazards) and reported only faults they could
+show with a failing case. The plan was fixed for each finding (R1 to R11), and
+the fixed plan was reviewed again in the same way (S1 to S5).
+
+The last column names the run that covers each case. Its results are kept in
+``runs/`` and in :doc:`verification`, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the ADC port registers inside the partitions, the partition's own
+       clock latency (1.6 to 2.1 ns from a north pin) falls inside the ADC
+       budget. ``adc_gain`` misses setup by 0.5 to 1.0 ns at the top while
+       each level passes alone.
+     - High
+     - The ADC interface moved to a south strip of the top on the top's own
+       tree.
+     - Top-level sign-off timing of ``adc_data`` and ``adc_gain`` in ``func``
+       at both corners, and the flat timing run (not run yet)
+   * - R2
+     - With the divided-clock gates in the top, ``clk_s`` and ``clk_h`` shared
+       nothing below them. The 5% derates on 1.7 to 3.5 ns of unshared path
+       add 0.17 to 0.35 ns of skew to the 0.5 ns of planned mismatch.
+     - Medium
+     - Each partition makes ``clk_h`` with leaf gates on its own ``clk_s``
+       tree, enabled from ``xing_phase``. The budget is 0.12 ns derate,
+       0.3 ns mismatch and 0.08 ns reserve.
+     - Inter-clock skew report at the exchanging registers, flat, both
+       corners (not run yet)
+   * - R3
+     - Sixteen parallel cluster time units need 53,000 to 64,000 cells against
+       14,000 for the whole top.
+     - High
+     - Four time units on ``clk_s`` compute four clusters each a crossing,
+       with 8-bit weights. The band is sized from the top's synthesis at 60%
+       at most.
+     - First-synthesis cell counts of each top unit, and the top's placed
+       utilization
+   * - R4
+     - One alignment register a channel is held 9 to 20 cycles by an event
+       waiting for its SRAM slot, while the channel's next event can come
+       8 cycles later, so one of them is lost.
+     - High
+     - An in-order queue, ``QUEUE_DEPTH`` = 6 entries, each with its own add,
+       wrap and tap update.
+     - Workload run, a pulse every 8 samples on every channel
+   * - R5
+     - Before alignment an ``fcmd`` capture on ``clk_q`` can land while the
+       command changes, and a reset that restarts the phase a fixed time
+       after its capture leaves the phase as unknown as before.
+     - High
+     - Two capture stages that must agree, and a reset that lengthens one
+       crossing by ``PHASE_ADJUST`` cycles, set from ``trig_phase``.
+     - ``fast_reset`` run
+   * - R6
+     - A reset that cleared the sample windows made the window difference
+       jump by the pedestal (500 against a threshold of 300), so all 32
+       channels fired and formed false clusters.
+     - Medium
+     - The fast-command reset keeps windows and baselines. After ``rst_n`` a
+       channel triggers only once its windows are full and its baseline is
+       loaded.
+     - ``reset_rst`` run (non-zero pedestal, no false clusters) and
+       ``fast_reset`` run
+   * - R7
+     - With ``DIVIDERS`` = 4 and round-robin sharing, a pulse on one channel of
+       a pair was dropped whenever its partner fired first, which is the usual
+       case for neighbouring hits.
+     - Medium
+     - A one-entry result buffer a channel and fixed alternating divider
+       slots. A pulse is dropped only while the channel's own previous result
+       waits.
+     - Simulation of the ``+define+BITTERN_DIVIDERS_4`` build with
+       simultaneous pulses on both channels of a pair (not run yet)
+   * - R8
+     - With the crossing taken as A < 0 <= B, A = -300 and B = 0 give a
+       fraction of 256, which wraps to 0 in 8 bits (a 6 ns error).
+     - Medium
+     - A is the last CFD sample at most 0 and B the first above 0, so the
+       fraction is always 0 to 255.
+     - Edge-case run (A = 0 and B = 1) and the random run
+   * - R9
+     - A seed at time 1,020 and a neighbour at 1,030 fall into two crossings.
+       The cluster loses the neighbour's energy and a false second seed
+       appears.
+     - Medium
+     - No change to the cluster logic. ``PHASE_ADJUST`` and the residual
+       offsets centre the arrival in the crossing, and the specification
+       states the outcome at the boundary.
+     - Edge-case run (neighbours across a crossing boundary)
+   * - R10
+     - A 13-bit energy saturated at 8,191 sends the same energy for 10,000 and
+       190,000 counts, hiding the low-gain range.
+     - Medium
+     - A 3-bit exponent and a 10-bit mantissa in the record. Ranking uses the
+       full sums.
+     - Edge-case run (energy code and order)
+   * - R11
+     - Rescaling low-gain samples before subtracting the pedestal multiplied
+       the pedestal by 8. A low-gain sample of 2,750 on a 1,000-count
+       pedestal gave 21,000 instead of 14,000.
+     - Medium
+     - The pedestal of the sample's own gain is subtracted before the rescale.
+     - Gain run
+   * - S1
+     - ``adc_gain`` leaves 6.0 - 3.9 - 0.18 = 1.92 ns for latency, flop and
+       output buffer, so the strip is at most about 1.3 ns and the flat
+       0.6 ns skew caps every ``clk_s`` flop at 1.9 ns. From a north pin a
+       partition's clock climbs about 1.6 mm, runs 0.4 to 1.4 mm sideways
+       and comes back 1.5 mm, which does not fit.
+     - High
+     - The partition's ``clk_s`` pin is on its south edge, and latency windows
+       are derived for each level (:doc:`plan`).
+     - Flat timing and inter-clock skew report (not built yet). The partition
+       placement shows the pin side.
+   * - S2
+     - Cluster sums reach about 393,000 counts in 19 bits, but a 3-bit
+       exponent with a 10-bit mantissa stops at 130,944. A seed of 100,000
+       with neighbours of 90,000 (280,000) cannot be coded.
+     - High
+     - The energy is coded in units of four counts. The largest, 98,303,
+       needs exponent 7.
+     - Edge-case run with a cluster of about 280,000 counts
+   * - S3
+     - A fast-command reset could move the phase several times or not at
+       all, because captures land while ``fcmd`` changes and
+       ``PHASE_ADJUST`` stays set for a later reset.
+     - High
+     - The decoder acts once a command and re-arms only after both stages
+       capture idle. ``PHASE_ADJUST`` is cleared when applied. A command lasts
+       at least three crossings.
+     - ``fast_reset`` run
+   * - S4
+     - Holding the phase counter in a phase that enables ``clk_h`` would give
+       ``clk_h`` edges closer than 12 ns.
+     - High
+     - The counter is held only in phase 0, which enables neither divided
+       clock.
+     - Bench check that ``clk_q`` edges (seen on ``trig_phase``) are never
+       closer than 24 ns. The ``clk_h`` spacing is not yet covered, because
+       the bench cannot see ``clk_h`` inside the block. It needs a separate
+       proof or simulation (not written yet).
+   * - S5
+     - ``presetn`` during an APB write could write a mix of old and cleared
+       bits into a register.
+     - Medium
+     - Address, data and direction are held in ``pclk`` registers that
+       ``presetn`` does not clear, the request is a level, and no new access
+       starts until the old acknowledge is low. The interrupted write
+       completes whole or not at all.
+     - ``reset_apb`` run

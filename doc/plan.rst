@@ -1,0 +1,539 @@
+Physical and clocking plan
+==========================
+
+Bittern-CFD is laid out along the ADC row. The four partitions stand side by
+side in channel order, ``u_part0`` at the west, with a 40 um channel between
+neighbours. The top owns two regions of its own: a thin strip along the south
+edge that holds the ADC interface of all 32 channels, and a band along the
+north edge that holds everything else. Every figure in this document that is
+marked as an estimate comes from hand calculation or from the first sizing of
+the design, and is replaced by the measured figure from the first synthesis,
+placement or clock-tree run.
+
+The behaviour is defined in :doc:`specification` and the ports in
+:doc:`interface`.
+
+Floorplan
+---------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+A partition is sized from its cell area and its four SRAMs at 52% utilization,
+counting cells and macros together over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Standard cells with scan, about 17,000 cells (estimate)
+     - 360,000
+   * - Four ``RM_IHPSG13_1P_512x32_c2_bm_bist``, 4 x 416.64 x 191.34
+     - 318,880
+   * - Core at 52%, (360,000 + 318,880) / 0.52
+     - 1,305,500
+
+Around its core a partition keeps a margin of about 10 um on each side (21
+sites across, three rows up and down) for its pins and their access, so its
+outline is 20 um wider and 23 um taller than the core.
+
+The core width follows from the outline of the whole block, which must be about
+2:1 with the long side on the ADC row. With a core width W, the block is
+4 (W + 20) + 3 x 40 + 2 x 20 um wide and 30 + (1,305,500 / W + 23) + 180 um
+tall (strip, partition and band, derived below). Setting the width to twice the
+height gives W = 837 um. The width is rounded up to 850 um so that each of the
+eight channel slices is about 105 um wide, and the core height is then
+1,305,500 / 850 = 1,536 um, rounded to 1,540 um.
+
+A partition core is therefore 850 x 1,540 um, at 51.9% utilization, and the
+partition's outline is about 870 x 1,563 um. The cells outside the SRAMs fill
+about 36% of the remaining area, which leaves room for the routing that has to
+go around the SRAM column. The outline is derived for ``DIVIDERS`` = 8. If the
+first synthesis leads you to ``DIVIDERS`` = 4, derive it again from the
+measured area.
+
+Block outline
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Sum
+     - Size (um)
+   * - Width
+     - 20 + 4 x 870 + 3 x 40 + 20
+     - 3,640
+   * - Height needed
+     - 30 (strip) + 1,563 (partitions) + 180 (band)
+     - 1,773
+   * - Height at 2:1
+     - 3,640 / 2
+     - 1,820
+
+The die is 3,640 x 1,820 um (estimate). The 20 um margins at the west and east
+edges are half a channel, so the outer partitions see the same surroundings as
+the inner ones. The 47 um between the height needed and the 2:1 height is a
+reserve. It goes to the south strip if the strip's placed utilization comes out
+above about 70%, and otherwise to the north band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+   * - South strip
+     - 0 to 3,640
+     - 0 to 30
+   * - ``u_part0``
+     - 20 to 890
+     - 30 to 1,593
+   * - ``u_part1``
+     - 930 to 1,800
+     - 30 to 1,593
+   * - ``u_part2``
+     - 1,840 to 2,710
+     - 30 to 1,593
+   * - ``u_part3``
+     - 2,750 to 3,620
+     - 30 to 1,593
+   * - North band, with the reserve
+     - 0 to 3,640
+     - 1,593 to 1,820
+
+The flow snaps these positions to the row and track grids. The middle of the
+south edge (x = 1,820 um) falls in the channel between
+``u_part1`` and ``u_part2``, which is where ``clk_s`` enters.
+
+The channels carry only what links the strip to the band: the gain settings,
+the reset, the scan paths of the strip and the clock feed of the band, about
+50 signals in all (estimate). A 40 um channel offers about 80 tracks on each of
+Metal2 and Metal4, which is ample for them.
+
+South strip
+~~~~~~~~~~~
+
+The strip holds, for each channel, the 14 port registers of ``adc_data``, the
+gain state register that drives ``adc_gain``, its 8-bit hold count, the two
+registers that delay the gain to the sample it applies to, and the gain switch
+logic. The port registers have no logic ahead of them and drive
+``sample_data`` straight up into the partition above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Contents (estimate)
+     - Cells
+     - Area (um2)
+   * - Scan flops, 25 a channel, ``sg13g2_sdfrbpq_1`` at 63.5 um2
+     - 800
+     - 50,800
+   * - Comparators, hold counters and next-state logic
+     - 2,200
+     - 14,600
+   * - One delay cell on each ``adc_data`` input, if hold needs it
+     - 448
+     - 7,300
+   * - Clock and reset buffers
+     - 100
+     - 3,000
+   * - Total
+     - 3,550
+     - 76,000
+
+Eight rows (30.24 um) over the full width give 110,070 um2, so the strip is
+at about 69% (estimate). That is higher than the band is allowed, but the strip
+is mostly flops in rows with short local routes. Two more rows from the
+reserve would bring it to about 55%.
+
+North band
+~~~~~~~~~~
+
+The band holds the capture registers for each partition's results right above
+that partition, the seed positions, the four cluster time units, ranking, the
+frame, the APB slave at its west end, the configuration registers, the drop
+counters, the phase counter, the ``clk_q`` gate and the reset synchronizer.
+It is sized to be at most 60% utilized after the clock tree and repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (estimate)
+     - Area (um2)
+   * - Top, about 16,000 cells at the partition's 21 um2 a cell
+     - 336,000
+   * - Less the strip
+     - 260,000
+   * - Plus 10% for the clock tree and repair
+     - 286,000
+   * - Area needed at 60%
+     - 477,000
+
+Over 3,640 um this needs a band of 131 um. The band is planned at 180 um, about
+44% utilized, so the top's synthesis can come out more than a third larger than
+the estimate before the band has to grow.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - South
+     - ``adc_data`` (448), ``adc_gain`` (32), ``clk_s``
+     - 481
+   * - North
+     - ``trig_frame`` (112), ``trig_phase``, ``fcmd`` (4), ``scan_in`` and
+       ``scan_out`` 0 to 27 (56), ``scan_en``, ``test_mode``
+     - 175
+   * - West
+     - ``pclk``, ``presetn``, APB (85), ``rst_n``, ``scan_in[28]``,
+       ``scan_out[28]``
+     - 90
+   * - East
+     - none
+     - 0
+
+On the south edge the 14 ``adc_data`` bits and the ``adc_gain`` bit of a
+channel form one group of 15 pins, about 7 um apart, under that channel's
+slice. The groups run in channel order from the west, and ``clk_s`` sits in
+the middle channel. The scan ports of chains 6p to 6p+5 lie on the north edge
+straight above partition p, so a partition chain crosses only the band on its
+way to the port.
+
+Inside a partition
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Contents
+   * - Channel slices
+     - 8 slices about 105 wide, 585 tall, along the south edge
+     - input registers, front end, CFD, zero crossing, result buffer and
+       divider of one channel, with the divider's ``clk_h`` gate
+   * - SRAM column
+     - about 425 wide and 955 tall (four SRAMs of 191.34, each with a 40 um
+       band and a one-row keep-out above and below), east edge of the upper
+       part
+     - four SRAMs in R0 with their pins facing down, the top one flush with
+       the north edge, each over a band that holds its interface and
+       ``clk_h`` gate
+   * - Logic corridor
+     - about 425 wide, 955 tall, west of the column
+     - alignment queues, result registers, configuration, table access, pin
+       registers of the north pins
+
+The SRAMs block Metal1 to Metal4, and only Metal5, which is horizontal, crosses
+them. Nothing can cross the column from south to north, so every vertical route
+between the slices and the north edge uses the corridor.
+
+The SRAM read on ``clk_h`` leaves 12.0 - 0.36 - 6.45 = 5.19 ns (period,
+setup uncertainty and the slow-corner clock-to-output) for the route to the
+capture register and its setup. The interface sits in the band right at the
+SRAM pins to keep that route short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition edge
+     - Ports
+     - Pins
+   * - South
+     - ``sample_data`` (112), ``sample_gain`` (8), ``clk_s``
+     - 121
+   * - North, over the corridor
+     - ``rst_n``, ``xing_phase``, ``cfg_*`` (110), ``res_valid``,
+       ``res_time``, ``res_energy``, ``res_drop`` (232), ``scan_in``,
+       ``scan_out``, ``scan_en``, ``test_mode`` (14)
+     - 359
+
+The south pins of local channel i lie under slice i, so each sample travels
+only across the strip. The 359 north pins fit over about 425 um of corridor on
+Metal2 and Metal4, an average of 1.2 um a pin against a 0.48 um track pitch.
+
+Routing and power
+~~~~~~~~~~~~~~~~~
+
+Signals use Metal1 to Metal5 at both levels. The grid is the same at both
+levels:
+
+* Metal1 rails along the rows.
+* Metal5 straps, horizontal, over the SRAMs, where they connect to the upright
+  Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``).
+* TopMetal1 straps, vertical, which are the block's supply pins.
+
+The rails connect to the TopMetal1 straps where they cross them, and the
+Metal5 straps connect to TopMetal1 and to the SRAM pins. TopMetal2 is left to
+the chip. A partition's TopMetal1 straps lie on the top's
+strap pitch, so the top's straps in the strip and band meet them end to end at
+the partition edge, and the chip's TopMetal2 crosses both.
+
+The static IR drop is at most 3% of the supply from the block's TopMetal1 pins
+to any cell. A partition's cells see the drop of the top's grid as well as
+their own, so the limit is split evenly, 1.5% for each level.
+
+Clocking
+--------
+
+Clocks and gates
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ns)
+     - Made by
+     - Registers
+   * - ``clk_s``
+     - 6.0
+     - port, middle of the south edge
+     - strip, front ends, alignment, cluster units, configuration
+   * - ``clk_h``
+     - 12.0
+     - ``sg13g2_slgcp_1`` gates in each partition
+     - dividers, SRAM interfaces, result registers
+   * - ``clk_q``
+     - 24.0
+     - one ``sg13g2_slgcp_1`` gate in the top
+     - ``fcmd`` stages, result capture, frame
+   * - ``pclk``
+     - 50.0
+     - port on the west edge
+     - APB slave
+
+A 2-bit phase counter on ``clk_s`` in the top names the phase of every cycle.
+The top's ``clk_q`` gate is enabled in phase 3. Each partition receives the
+phase on ``xing_phase``, two cycles ahead, registers it at its pin and decodes
+the enables into a register beside each gate. Its ``clk_h`` gates are leaves of
+its own ``clk_s`` tree, one for each register group: each divider, each SRAM
+interface and the result registers (13 gates with ``DIVIDERS`` = 8). Both
+divided clocks are trains of whole ``clk_s`` pulses, so every divided edge is
+also a ``clk_s`` edge.
+
+The constraints define the divided clocks as generated clocks on every gate
+output, ``clk_h`` with ``-edges {1 2 5}`` and ``clk_q`` with
+``-edges {1 2 9}`` of ``clk_s``. No path among ``clk_s``, ``clk_h`` and
+``clk_q`` is cut.
+
+The phase counter is held, never advanced, and only in phase 0. A fast-command
+reset with a non-zero ``PHASE_ADJUST`` therefore only lengthens a crossing, and
+neither divided clock gets an edge closer to its previous one than its period.
+
+In the ``shift`` mode ``test_mode`` drives the gates' SCE pins, so every gate
+passes ``clk_s``, and ``clk_s`` and ``pclk`` run at 40 ns.
+
+Latency windows
+~~~~~~~~~~~~~~~
+
+The tightest budget in the block is ``adc_gain``. Of the 6.0 ns period, 3.9 ns
+belong to the ADC and 0.18 ns to the setup uncertainty, which leaves 1.92 ns
+for the clock latency at the gain register, its clock-to-output and the output
+buffer. The last two take about 0.6 ns at the slow corner (estimate), so the
+strip's ``clk_s`` latency can be at most 1.3 ns.
+
+Skew within each clock is limited to 0.6 ns and insertion delay to 5.1 ns,
+both counted flat across the levels from the block's ``clk_s`` port. With the
+strip at no more than 1.3 ns, no ``clk_s`` register anywhere may be
+later than 1.9 ns.
+
+``adc_data`` limits the strip at the fast corner. Its minimum input delay of
+1.0 ns must cover the strip's latency there, which comes to about 0.8 ns when
+the slow corner is at 1.3 ns (estimate). The maximum of 3.9 ns leaves 1.92 ns
+plus the strip's latency for the input route and the register's setup, so it
+sets no limit on latency.
+
+The latency of each register group is estimated from its route length from the
+``clk_s`` port, at about 0.3 ns a millimetre of buffered clock route plus
+about 0.5 ns for the root and leaf levels, both at the slow corner (estimates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Route (mm)
+     - Latency (ns, estimate)
+   * - Farthest end of the strip
+     - 1.82
+     - 1.05
+   * - Partition sample registers, pin on the south edge
+     - 1.37 + 0.44
+     - 1.05
+   * - Partition north corner, pin on the south edge
+     - 1.37 + 0.44 + 1.54
+     - 1.5
+   * - Farthest end of the band
+     - 1.59 + 1.82
+     - 1.5
+   * - Partition sample registers, pin on the north edge
+     - 1.59 + 1.37 + 1.54
+     - 1.85
+
+The partition's ``clk_s`` pin is on its south edge, beside the ADC strip. With
+the pin on the north edge, the clock would climb 1.59 mm to the band, run 0.46
+to 1.37 mm sideways to a partition and come back 1.54 mm to the sample
+registers. Because the four partitions are one hardened block, all four would
+inherit the longest of these routes, about 1.85 ns. The strip would then have
+to lie between 1.25 and 1.3 ns, a 0.05 ns window over 3.6 mm of strip, with
+nothing left for the derate on two paths that share only the root. With the pin
+on the south edge the sample registers are as close to the port as the strip's
+own.
+
+The latest registers, at a partition's north corner and at the ends of the
+band, need about 1.5 ns. The 0.6 ns skew limit then puts the earliest register
+at 0.9 ns, and each level's tree is built to its own window. The ``clk_h``
+and ``clk_q`` registers fall in the same windows, because their gates sit at
+the leaves of the ``clk_s`` trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Window at the slow corner (ns)
+     - Set by
+   * - South strip
+     - 0.9 to 1.3
+     - ``adc_gain`` above, the skew limit below
+   * - Partitions
+     - 0.9 to 1.5
+     - the latest route above, the skew limit below
+   * - North band
+     - 0.9 to 1.5
+     - the latest route above, the skew limit below
+
+The windows count from the block's ``clk_s`` port. The top delivers ``clk_s``
+to the four partition pins at the same latency, about 0.6 ns (estimate). The
+partition's constraints set that figure as the source latency of its clock
+pin, so its own tree is built to 0.3 to 0.9 ns from the pin. The insertion
+delay limit is far above every window.
+
+Skew between clocks
+~~~~~~~~~~~~~~~~~~~
+
+At registers that exchange data between ``clk_s`` and a divided clock the skew
+must stay within 0.5 ns at both corners, including the 5% early and late
+derates on the unshared clock path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ns
+   * - Derate on about 1.2 ns of unshared path each side
+     - 0.12
+   * - Tree mismatch
+     - 0.30
+   * - Reserve
+     - 0.08
+   * - Limit
+     - 0.50
+
+The worst pair is a partition's ``clk_h`` result registers against the top's
+``clk_q`` capture registers. They share only the root and the start of the
+strip's trunk, about 0.3 ns, which leaves about 1.2 ns unshared on each side.
+Inside a partition the ``clk_h`` gates hang from the local ``clk_s`` tree, so
+the unshared path there is much shorter. Because the windows alone would allow
+0.6 ns between two registers, the trees are also held to 0.3 ns of mismatch at
+every exchanging pair.
+
+Timing between levels
+~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port is registered inside the partition, and the top drives or
+captures it from a register of its own. A signal between the levels gets half
+of its clock period at each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - Clocks
+     - Period timed (ns)
+     - Top (ns)
+     - Partition (ns)
+   * - ``sample_*``, ``xing_phase``, ``rst_n``, ``cfg_*`` inputs
+     - ``clk_s`` to ``clk_s``
+     - 6.0
+     - 3.0
+     - 3.0
+   * - ``cfg_tbl_ack``, ``cfg_tbl_rdata``, ``cfg_drained``, ``res_drop``
+     - ``clk_s`` to ``clk_s``
+     - 6.0
+     - 3.0
+     - 3.0
+   * - ``res_valid``, ``res_time``, ``res_energy``
+     - ``clk_h`` to ``clk_q``
+     - 12.0
+     - 6.0
+     - 6.0
+
+The result registers change only at the ``clk_h`` edges that end a crossing,
+so in operation the top has a full 24 ns to capture them. Timing analysis still
+launches them at the ``clk_h`` edge in the middle of the crossing and finds
+12 ns in the worst case. No multicycle path is set, because the paths among the
+three clocks stay timed, and 12 ns is ample for a route of a few hundred
+microns.
+
+Latency in crossings
+~~~~~~~~~~~~~~~~~~~~
+
+The specification limits the delay from the ADC port to the trigger port to
+20 crossings. It is counted from the start of crossing Qz, the crossing in
+which the zero-crossing sample nA is captured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Crossing
+   * - nA captured, at most in the last cycle of the crossing
+     - Qz
+   * - Release, at most 48 + 2 cycles after nA (F + R is below 3 samples)
+     - Qz+13
+   * - Captured by the top
+     - end of Qz+14
+   * - Frame driven
+     - from the end of Qz+18
+   * - Total from the start of Qz
+     - 19
+
+One crossing (24 ns) of the limit is left as reserve.
+
+Scan
+----
+
+Every flop is on a chain, and chains are shifted at 25 MHz. A chain holds at
+most 1,500 flops, no chain ends on a synchronizer's first stage, and the SRAMs
+are not on chains. In ``test_mode`` the reset synchronizers are bypassed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Shift clock
+     - Ports
+   * - 6p to 6p+5
+     - partition p, all clocks
+     - ``clk_s``
+     - north edge, above the partition
+   * - 24 to 27
+     - top, ``clk_s`` and ``clk_q``
+     - ``clk_s``
+     - north edge
+   * - 28
+     - top, ``pclk``
+     - ``pclk``
+     - west edge
+
+A partition's chains stay inside it and run straight to top ports. Six chains
+hold up to 9,000 flops, more than half of the partition's estimated 17,000
+cells. The top's four ``clk_s`` chains hold up to 6,000 flops.
