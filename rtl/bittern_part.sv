@@ -340,6 +340,7 @@ module bittern_part
   logic [PART_CHANNELS-1:0][7:0]             release_fraction;
   logic [PART_CHANNELS-1:0][ENERGY_BITS-1:0] release_energy;
   logic [PART_CHANNELS-1:0]                  queue_busy;
+  logic [PART_CHANNELS-1:0]                  queue_drop;
 
   for (genvar c = 0; c < PART_CHANNELS; c++) begin : g_queue
     part_align_queue u_queue (
@@ -357,6 +358,7 @@ module bittern_part
       .release_valid   (release_valid[c]),
       .release_fraction(release_fraction[c]),
       .release_energy  (release_energy[c]),
+      .drop            (queue_drop[c]),
       .busy            (queue_busy[c])
     );
   end
@@ -386,7 +388,7 @@ module bittern_part
 
   always_comb begin
     for (int c = 0; c < PART_CHANNELS; c++) begin
-      drops[c] = 3'(buffer_drop[c]) + 3'(collision[c]) + 3'(drop_backlog[c]);
+      drops[c] = 3'(buffer_drop[c]) + 3'(queue_drop[c]) + 3'(collision[c]) + 3'(drop_backlog[c]);
     end
   end
 

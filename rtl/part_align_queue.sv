@@ -17,6 +17,7 @@ module part_align_queue
   output logic                   release_valid,
   output logic [7:0]             release_fraction,
   output logic [ENERGY_BITS-1:0] release_energy,
+  output logic                   drop,
   output logic                   busy
 );
 
@@ -49,16 +50,41 @@ module part_align_queue
   assign fill_ok = fill & entry_valid[fill_pointer] & ~entry_filled[fill_pointer];
   assign corrected = {entry_cycle[fill_pointer], fill_fraction} + {{5{fill_residual[9]}}, fill_residual};
 
-  // release the head in its cycle, or at once if it came late
-  logic [6:0] margin;
-  logic       pop;
+  // Release the oldest entry that is due, or at once if it came late. A
+  // correction can bring a younger event due before an older one, so any
+  // entry may leave. A second entry due in the same cycle falls in the same
+  // crossing and is dropped.
+  logic [DEPTH-1:0] due;
+  logic [DEPTH-1:0] chosen;
+  logic [2:0]       chosen_index;
+  logic             pop;
 
-  assign margin = now - entry_cycle[head];
-  assign pop = entry_valid[head] & entry_filled[head] & ~margin[6];
+  always_comb begin
+    logic [6:0] margin;
+    logic [2:0] index;
+    due = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      margin = now - entry_cycle[i];
+      due[i] = entry_valid[i] & entry_filled[i] & ~margin[6];
+    end
+    chosen = '0;
+    chosen_index = head;
+    pop = 1'b0;
+    index = head;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (due[index] && !pop) begin
+        chosen[index] = 1'b1;
+        chosen_index = index;
+        pop = 1'b1;
+      end
+      index = next(index);
+    end
+  end
 
   assign release_valid = pop & ~clear;
-  assign release_fraction = entry_fraction[head];
-  assign release_energy = entry_energy[head];
+  assign release_fraction = entry_fraction[chosen_index];
+  assign release_energy = entry_energy[chosen_index];
+  assign drop = |(due & ~chosen) & ~clear;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -70,7 +96,7 @@ module part_align_queue
       tail <= '0;
       fill_pointer <= '0;
     end else begin
-      if (pop) begin
+      if ((pop && chosen_index == head) || (!entry_valid[head] && head != tail)) begin
         head <= next(head);
       end
       if (allocate && !full) begin
@@ -96,7 +122,7 @@ module part_align_queue
       entry_filled <= '0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        if (pop && head == 3'(i)) begin
+        if (due[i]) begin
           entry_valid[i] <= 1'b0;
         end
         if (allocate && !full && tail == 3'(i)) begin
