@@ -221,11 +221,17 @@ Corrections
 
 Release
    The corrected time is T = 256 nA + F + R. The event is released in cycle
-   n_rel = floor(T / 256) + ``RELEASE_LATENCY`` (48) with the fraction
-   T mod 256. Its crossing-relative time is {phase(n_rel), T mod 256}, 10 bits.
-   Because the correction moves an event by at most two samples and a channel
-   triggers at most every eight, the events of one channel are released in
-   order.
+   n_rel = floor(T / 256) + ``RELEASE_LATENCY`` with the fraction T mod 256.
+   ``RELEASE_LATENCY`` is 48 with ``DIVIDERS`` = 8 and 52 with
+   ``DIVIDERS`` = 4. The event's crossing-relative time is
+   {phase(n_rel), T mod 256}, 10 bits.
+
+   A channel triggers at most every eight samples, but nA can lie anywhere in
+   the region of interest and the correction moves an event by up to two
+   samples either way. A younger event of a channel can so be due before an
+   older one. Each event is still released in its own cycle. If two events of
+   one channel are due in the same cycle, the older one is released and the
+   younger one is dropped and counted.
 
 Result
    The events released in crossing Q are shown on the partition's result
@@ -325,7 +331,9 @@ Frame
 Latency
    A pulse whose zero-crossing sample nA is captured in crossing Qz is released
    at most in crossing Qz+13 and sent in the frame that begins at the end of
-   crossing Qz+18, 19 crossings after the start of Qz. The limit is 20.
+   crossing Qz+18, 19 crossings after the start of Qz. The limit is 20. With
+   ``DIVIDERS`` = 4 the release comes one crossing later and the frame 20
+   crossings after the start of Qz, which leaves no reserve.
 
 Fast commands
 -------------

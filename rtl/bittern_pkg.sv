@@ -15,15 +15,18 @@ package bittern_pkg;
   localparam int FRAME_BITS = 4 * RECORD_BITS;
 
   // interpolation dividers a partition, 8 or 4
+  // Sharing a divider makes an odd channel wait two more slots for its
+  // tables, so the release latency grows by one crossing.
 `ifdef BITTERN_DIVIDERS_4
   localparam int DIVIDERS = 4;
+  localparam int RELEASE_LATENCY = 52;
 `else
   localparam int DIVIDERS = 8;
+  localparam int RELEASE_LATENCY = 48;
 `endif
 
   // fixed latencies in clk_s cycles or crossings
   localparam int ADC_LATENCY = 2;
-  localparam int RELEASE_LATENCY = 48;
   localparam int FRAME_LATENCY = 6;
   localparam int QUEUE_DEPTH = (RELEASE_LATENCY + 7) / 8;
 
