@@ -14,17 +14,21 @@ Running the bench
 -----------------
 
 You regenerate the vectors with ``make vectors`` and run every run on the RTL
-with ``make sim`` (or ``tb/run_bench.sh workload gain`` for a few). The runner
-builds the bench with Verilator in ``build/bench``, together with a
+with ``make sim`` (or ``tb/run_bench.sh workload gain`` for a few). Set
+``BENCH_BUILD`` to build somewhere else than ``build/bench``. The runner
+builds the bench with Verilator, together with a
 behavioural model of the clock-gate cell in ``tb/models`` and the kit's SRAM
 models. Other simulators must supply their own cell models, so keep
 ``tb/models`` out of their file lists. The model's own unit tests run with
 ``python3 model/test_model.py``.
 
 Set ``BENCH_DIVIDERS=4`` to build the shared-divider variant
-(``+define+BITTERN_DIVIDERS_4``) in ``build/bench/dividers4``. The model
-assumes eight dividers, so only ``pairs``, ``gain`` and ``edges``, whose pulses
-on one channel are at least 16 samples apart, are valid in that build.
+(``+define+BITTERN_DIVIDERS_4``) in ``build/bench/dividers4``. Its release
+latency is 52 cycles instead of 48, so every frame comes one crossing later and
+none of the runs in ``tests/cases`` is valid in it. That build runs only the
+vectors in ``tests/cases/dividers4``, which the generator makes with the model
+set to four dividers, and the default build never sees them. Keep the runs of
+that folder out of ``designs/bittern_top.json``.
 
 A run is selected with ``+test=NAME``. ``+period_ns`` sets the ``clk_s``
 period (6.0 ns if absent) and ``+cases=DIR`` another vector folder. The last
@@ -74,8 +78,8 @@ same runs move the channel's arming by one sample.
 Vector files
 ------------
 
-Each file starts with a comment line that names its generator and ends with a
-line of ``f`` digits.
+Each file starts with a comment line that names its generator and the
+``DIVIDERS`` value it was made for, and ends with a line of ``f`` digits.
 
 .. list-table::
    :header-rows: 1
@@ -160,8 +164,12 @@ which needs exact sample values.
    * - ``pileup``
      - Pulses 2.5 to 7 samples apart on one channel. Two events of one
        channel released in one crossing, using residuals of +511 and -512,
-       counted in ``DROP``, read, cleared by a write and read again.
-     - Trigger, Result, Result buffer and drops
+       counted in ``DROP``, read, cleared by a write and read again. On
+       channel 11 a younger event is due one cycle before the older one, at
+       every phase, so once in four the two land in different crossings and
+       both are sent. On channel 30 both are due in the same cycle, and the
+       older one must be sent.
+     - Trigger, Release, Result, Result buffer and drops
      -
    * - ``gain``
      - Gain switching on high-gain pedestals of 700 to 1,300 and a low-gain
@@ -190,10 +198,17 @@ which needs exact sample values.
      - R8
    * - ``pairs``
      - Both channels of every pair hit together (0 to 2 samples apart), each
-       channel at most every 20 samples, no drops. Valid for both values of
-       ``DIVIDERS``.
+       channel at most every 20 samples, no drops.
      - Result buffer and drops, Throughput
-     - R7 (with ``DIVIDERS`` = 4)
+     -
+   * - ``pairs4``
+     - Only with ``DIVIDERS`` = 4. Both channels of every pair hit in the same
+       sample (or 0.3 samples apart), each channel at most every 18 samples.
+       ``DROP`` of every channel reads 0. The generator refuses the run if two
+       triggers of a channel are closer than 16 samples, because the model
+       does not predict buffer drops.
+     - Release, Result buffer and drops
+     - R7
 
 Figures
 -------
@@ -218,54 +233,111 @@ measured window is the steady part of the traffic, about 100 crossings.
        that holds a cluster's earliest zero-crossing sample to the edge that
        sends its frame
 
+Release order
+-------------
+
+When you generate ``pileup``, the generator counts the cases of the release
+rule and refuses the run if any count is 0. The current vectors print::
+
+   pileup release order: younger first, both shown      2
+   pileup release order: younger first, older dropped   6
+   pileup release order: due together, younger dropped  8
+
+A model that sends the younger of two events due in one cycle is refused by
+that count, and its vectors fail on the RTL with 8 frame mismatches, the first
+at cycle 3761 (line 273).
+
+Clock spacing check
+-------------------
+
+``scripts/check_clock_spacing.sh`` builds ``tests/clock_spacing_tb.sv`` with
+Verilator in ``build/verif/clock_spacing``. The testbench probes the ``GCLK``
+pin of every ``clk_h`` gate in ``u_part0`` to ``u_part3`` (13 a partition with
+eight dividers, 52 in all) and of the ``clk_q`` gate in ``u_phase``. It applies
+``rst_n``, then sends one fast-command reset each with ``PHASE_ADJUST`` 0, 1, 2
+and 3. It fails if
+
+* a ``clk_h`` gate rises less than 12 ns or the ``clk_q`` gate less than 24 ns
+  after its previous edge,
+* a gate rises anywhere but on a ``clk_s`` rising edge,
+* the ``clk_h`` gates do not all have the same number of edges,
+* the longest ``clk_q`` period after a reset is not (4 + ``PHASE_ADJUST``)
+  times the ``clk_s`` period, which shows that the command acted.
+
+The script ends with ``CLOCK SPACING PASS`` or ``CLOCK SPACING FAIL`` and exits
+with 1 on a failure. Arguments ``-DNAME`` are passed to Verilator, and ``+...``
+arguments to the run (``+min_h_ns``, ``+min_q_ns``). ``BENCH_DIVIDERS=4`` checks
+the shared-divider build.
+
+Reset X check
+-------------
+
+``scripts/check_reset_x.sh`` runs ``tests/reset_x_tb.sv`` in Icarus Verilog
+(``-g2012``, four-state) with the kit's SRAM model (``FUNCTIONAL``), left
+unloaded, and the clock-gate model of ``tb/models``. ``rst_n`` and ``presetn``
+are held low for eight cycles, every input is known, and every ``adc_data``
+channel sits at 500 counts with a pulse on channel 3 every 64 cycles. After the
+release the testbench reads ``ID``, enables channel 3 and reads it back. In the
+600 cycles after the release, ``adc_gain``, ``trig_frame``, ``trig_phase``,
+``pready``, ``pslverr``, ``prdata`` and ``scan_out`` must never hold X or Z,
+and at least one frame must carry a cluster. The script ends with
+``RESET X PASS`` or ``RESET X FAIL``.
+
+The RTL is read as it is. Icarus warns that constant selects in ``always_*``
+blocks make the process sensitive to the whole vector, which changes no value.
+
+Note that the check cannot see an X that an ``if`` condition turns into a
+known branch. With ``fcmd`` left X, every output stayed known but no frame
+carried a cluster, so the cluster count is what caught it.
+
 Results
 -------
 
-All eleven runs together take about 4 s of simulation in Verilator (the
-``workload`` run, with 469 register accesses, simulates about 26,000 cycles).
+All runs pass on the current RTL. The eleven runs of the default build take
+about 4 s of simulation in Verilator (the ``workload`` run, with 469 register
+accesses, simulates about 26,000 cycles), after about 25 s of build.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Command
      - Result
-   * - ``workload``
-     - pass: ``clk_h_per_time`` 4, ``dividers`` 8, ``frames_per_clk_q`` 1,
-       ``latency_crossings`` 18
-   * - ``reset_rst``
-     - fail, from cycle 441 (line 249)
-   * - ``reset_apb``, ``fast_reset``, ``tables``, ``pileup``, ``gain``,
-       ``edges``, ``random``, ``random_tables``, ``pairs``
+   * - ``BENCH_BUILD=build/verif/bench tb/run_bench.sh``
+     - 11 runs, 0 failed. ``workload``: ``clk_h_per_time`` 4, ``dividers`` 8,
+       ``frames_per_clk_q`` 1, ``latency_crossings`` 18
+   * - ``BENCH_BUILD=build/verif/bench BENCH_DIVIDERS=4 tb/run_bench.sh``
+     - 1 run (``pairs4``), 0 failed
+   * - ``python3 model/test_model.py``
+     - 11 tests, 0 failed
+   * - ``scripts/check_clock_spacing.sh``
+     - pass, 274 ``clk_h`` edges a gate (closest 12.0 ns), 137 ``clk_q`` edges
+       (closest 24.0 ns), longest ``clk_q`` periods 24, 30, 36 and 42 ns
+   * - ``BENCH_DIVIDERS=4 scripts/check_clock_spacing.sh``
      - pass
-   * - ``pairs`` with ``DIVIDERS`` = 4
-     - fail, one frame at cycle 941 (line 749)
-   * - ``gain`` and ``edges`` with ``DIVIDERS`` = 4
-     - pass
+   * - ``scripts/check_reset_x.sh``
+     - pass, 600 cycles, 6 frames with clusters, no unknown value
 
-The ``reset_rst`` failure is in the design. Frames lose the clusters of every
-channel whose pedestal is above about twice ``THRESHOLD``, for example::
+Each check was also run once on a bad input, and each failed:
 
-   MISMATCH cycle 441 line 249 trig_frame expected 1ae63c7bafc60ca64a69f83d0a29 got 0000000000000000000000000000
+.. list-table::
+   :header-rows: 1
 
-The received frames match a model that loads the first baseline with one empty
-entry in the baseline window, in every frame but two, which involve channel 10
-(pedestal 1,811, right at the limit). The baseline is then 1/8 of the pedestal
-low, D stays above the threshold, the quiet count never reaches 16 and the
-channel never triggers again. The specification loads the
-baseline at the 16th sample, when the window holds eight real samples, and the
-review's fix for R6 requires full windows before a channel can trigger. The
-other runs pass only because their pedestals are below twice the threshold.
-
-In the ``DIVIDERS`` = 4 build one cluster time is wrong::
-
-   MISMATCH cycle 941 line 749 trig_frame expected 816464af81c6702aa06ad4bd2e3a got 820c64af81c6702aa06ad4bd2e3a
-
-The cluster of seed 16 is sent with time 262 instead of 178. That is the time
-it has when the event of channel 17 (zero crossing at sample 677, F0 = 177,
-released together with channel 16 of the same pair) comes out one cycle late,
-in phase 1 instead of phase 0. No drop is counted. The release cycle does not
-depend on ``DIVIDERS`` in the specification, so this points at the design's
-shared divider slots.
+   * - Bad input
+     - Result
+   * - ``scripts/check_clock_spacing.sh -DEXTRA_GATE_ENABLE``, which forces the
+       gate enables of ``u_part2`` high for two cycles
+     - ``u_part2 clk_h gate 0 rises at 2013.000 ns, 6.000 ns after the previous
+       edge``, 39 errors, exit 1
+   * - clock spacing testbench with ``+min_h_ns=18``
+     - ``CLOCK SPACING FAIL``
+   * - ``scripts/check_reset_x.sh -DLEAVE_PWDATA_X``, which writes X to
+       ``CH_ENABLE``
+     - ``prdata is xxxxxxxx`` while the read of ``CH_ENABLE`` is answered,
+       exit 1
+   * - model with the younger of two events due in one cycle sent
+     - generator refuses ``pileup``, and its vectors give 8 frame mismatches
+   * - ``rtl/bittern_pkg.sv`` with a release latency of 56 for four dividers
+     - the model refuses to load
 
 Not covered
 -----------
@@ -274,10 +346,16 @@ The bench does not cover:
 
 * Buffer drops with ``DIVIDERS`` = 4 (R7). The specification does not give the
   slot timing that the model would need to predict them, so the variant is run
-  only with pulses far enough apart that nothing is dropped.
-* ``clk_h`` edge spacing (S4) and the ``clk_s`` to ``clk_h`` skew (R2), which
-  are not visible at the ports. The ADC port timing (R1) and the top size (R3)
-  belong to the timing and synthesis reports.
+  only with pulses far enough apart that nothing is dropped. The
+  ``DIVIDERS`` = 4 build runs only ``pairs4``. ``workload``, ``gain`` and
+  ``edges`` are not generated for it.
+* The ``clk_s`` to ``clk_h`` skew (R2). The ``clk_h`` edge spacing (S4) is
+  checked by the clock spacing check, in zero-delay simulation only. The ADC
+  port timing (R1) and the top size (R3) belong to the timing and synthesis
+  reports.
+* X after reset with ``test_mode``, ``scan_en`` or ``presetn`` held apart from
+  ``rst_n``. The reset X check releases both resets together in functional
+  mode.
 * The trigger hold after ``rst_n`` with the channels already enabled. Because
   ``rst_n`` clears ``CH_ENABLE`` and an APB write takes longer than the
   24 samples of arming, the bench cannot enable a channel before it arms.
@@ -294,6 +372,14 @@ Model readings
 --------------
 
 Where the specification leaves a choice, the model takes the reading below.
+
+* The model predicts one build at a time. It starts with eight dividers, and
+  ``set_dividers(4)`` selects the release latency of 52. On import it checks
+  the latencies of both builds in ``rtl/bittern_pkg.sv`` against its own.
+* Two events of one channel due in the same cycle are ordered by trigger
+  sample, so the older one is sent and the younger one counted in ``DROP``.
+  Of two events of one channel released in different cycles of one crossing,
+  the one released first is sent, whichever is older.
 
 * y(n) is computed once with the baseline B(n) of its own sample and kept in
   the window, so D(n) and cfd(n) mix the baselines of four or five samples.

@@ -15,22 +15,43 @@ class ScenarioError(Exception):
     pass
 
 
-def read_package():
+# release latency for each DIVIDERS value of the package
+RELEASE_LATENCIES = {8: 48, 4: 52}
+FRAME_LATENCY = 6
+ADC_LATENCY = 2
+
+DIVIDERS = 8
+RELEASE_LATENCY = RELEASE_LATENCIES[DIVIDERS]
+
+
+def set_dividers(value):
+    """Select the build the model predicts, 8 or 4 dividers a partition."""
+    global DIVIDERS, RELEASE_LATENCY
+    if value not in RELEASE_LATENCIES:
+        raise ScenarioError("DIVIDERS must be 8 or 4, not %s" % value)
+    DIVIDERS = value
+    RELEASE_LATENCY = RELEASE_LATENCIES[value]
+
+
+def check_package():
+    """Compare the latencies of rtl/bittern_pkg.sv with the ones the model implements."""
     text = (ROOT / "rtl" / "bittern_pkg.sv").read_text()
-    values = {}
-    for name, number in re.findall(r"localparam\s+int\s+(\w+)\s*=\s*(\d+)\s*;", text):
-        values[name] = int(number)
-    return values
+    builds = {}
+    for dividers, latency in re.findall(
+            r"DIVIDERS\s*=\s*(\d+)\s*;\s*localparam\s+int\s+RELEASE_LATENCY\s*=\s*(\d+)\s*;",
+            text):
+        builds[int(dividers)] = int(latency)
+    fixed = {}
+    for name in ("FRAME_LATENCY", "ADC_LATENCY"):
+        found = re.search(r"localparam\s+int\s+%s\s*=\s*(\d+)\s*;" % name, text)
+        fixed[name] = int(found.group(1)) if found else None
+    if builds != RELEASE_LATENCIES or fixed != {"FRAME_LATENCY": FRAME_LATENCY,
+                                                "ADC_LATENCY": ADC_LATENCY}:
+        raise ScenarioError("bittern_pkg latencies %s %s differ from the specification" %
+                            (builds, fixed))
 
 
-PACKAGE = read_package()
-RELEASE_LATENCY = PACKAGE["RELEASE_LATENCY"]
-FRAME_LATENCY = PACKAGE["FRAME_LATENCY"]
-ADC_LATENCY = PACKAGE["ADC_LATENCY"]
-
-# check the package against the values the model implements
-if (RELEASE_LATENCY, FRAME_LATENCY, ADC_LATENCY) != (48, 6, 2):
-    raise ScenarioError("bittern_pkg latencies differ from the specification")
+check_package()
 
 FCMD_RESET = 0xA
 FCMD_IDLE = 0x0
@@ -540,8 +561,10 @@ def simulate(scenario, variant="late", arm_offset=0):
     channels = [run_channel(scenario, timeline, c, tables, arm_offset) for c in range(CHANNELS)]
 
     # release, one event a channel a crossing
+    # An event due in the same cycle as an older one of its channel is
+    # dropped, so sort the older one first.
     events = sorted((e for ch in channels for e in ch.events),
-                    key=lambda e: (e["release"], e["channel"]))
+                    key=lambda e: (e["release"], e["channel"], e["trigger"]))
     shown = {}
     drops = [[] for _ in range(CHANNELS)]
     for event in events:
@@ -556,6 +579,8 @@ def simulate(scenario, variant="late", arm_offset=0):
         event["time"] = (timeline.phase[n_rel] << 8) | event["frac"]
         key = (event["channel"], crossing)
         if key in shown:
+            if shown[key]["release"] == n_rel:
+                event["due_together"] = True
             drops[event["channel"]].append(n_rel)
             event["dropped"] = True
         else:

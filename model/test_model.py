@@ -136,6 +136,22 @@ def test_fast_command_decoder():
     assert [cycle for cycle, _, _ in timeline.acting] == [47]
 
 
+def test_dividers():
+    try:
+        bm.set_dividers(4)
+        assert bm.RELEASE_LATENCY == 52
+        assert bm.release_of(100, 200, 100) == (153, 44)
+    finally:
+        bm.set_dividers(8)
+    assert bm.release_of(100, 200, 100) == (149, 44)
+    try:
+        bm.set_dividers(6)
+    except bm.ScenarioError:
+        pass
+    else:
+        raise AssertionError("DIVIDERS = 6 accepted")
+
+
 def main():
     tests = [(name, value) for name, value in globals().items()
              if name.startswith("test_") and callable(value)]

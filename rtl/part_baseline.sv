@@ -101,14 +101,14 @@ module part_baseline
   logic [WIDE-1:0] margin_load;
 
   assign sum_1 = raw_new ^ raw_old ^ offset_old;
-  assign carry_1 = {majority(raw_new, raw_old, offset_old)[WIDE-2:0], 1'b1};
+  assign carry_1 = {(WIDE-1)'(majority(raw_new, raw_old, offset_old)), 1'b1};
   assign sum_2 = sum_1 ^ carry_1 ^ pair_margin;
-  assign carry_2 = {majority(sum_1, carry_1, pair_margin)[WIDE-2:0], 1'b1};
+  assign carry_2 = {(WIDE-1)'(majority(sum_1, carry_1, pair_margin)), 1'b1};
 
   assign sum_hold = sum_2 ^ carry_2 ^ offset_new_hold;
-  assign carry_hold = {majority(sum_2, carry_2, offset_new_hold)[WIDE-2:0], 1'b0};
+  assign carry_hold = {(WIDE-1)'(majority(sum_2, carry_2, offset_new_hold)), 1'b0};
   assign sum_load = sum_2 ^ carry_2 ^ offset_new_load;
-  assign carry_load = {majority(sum_2, carry_2, offset_new_load)[WIDE-2:0], 1'b0};
+  assign carry_load = {(WIDE-1)'(majority(sum_2, carry_2, offset_new_load)), 1'b0};
 
   assign margin_hold = sum_hold + carry_hold;
   assign margin_load = sum_load + carry_load;
@@ -158,9 +158,9 @@ module part_baseline
   assign value_ext = {{(WIDE - VALUE_BITS){value[VALUE_BITS-1]}}, value};
   assign threshold_inv = ~WIDE'(threshold);
   assign pair_sum_1 = raw_old ^ offset_old ^ value_ext;
-  assign pair_carry_1 = {majority(raw_old, offset_old, value_ext)[WIDE-2:0], 1'b1};
+  assign pair_carry_1 = {(WIDE-1)'(majority(raw_old, offset_old, value_ext)), 1'b1};
   assign pair_sum_2 = pair_sum_1 ^ pair_carry_1 ^ threshold_inv;
-  assign pair_carry_2 = {majority(pair_sum_1, pair_carry_1, threshold_inv)[WIDE-2:0], 1'b0};
+  assign pair_carry_2 = {(WIDE-1)'(majority(pair_sum_1, pair_carry_1, threshold_inv)), 1'b0};
   assign pair_wide = pair_sum_2 + pair_carry_2;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -48,8 +48,8 @@ module top_cluster
   logic       token_valid [UNIT_LATENCY+1];
   logic [1:0] token_slot [UNIT_LATENCY+1];
 
-  assign token_valid[0] = feed_start;
-  assign token_slot[0] = feed_slot;
+  always_comb token_valid[0] = feed_start;
+  always_comb token_slot[0] = feed_slot;
 
   for (genvar s = 1; s <= UNIT_LATENCY; s++) begin : g_token
     always_ff @(posedge clk_s or negedge rst_n) begin

@@ -222,11 +222,11 @@ module top_time_unit
   logic [ENERGY_BITS+1:0] e_sum [DIVIDE_STAGES+1];
   logic [TIME_BITS-1:0]   e_time_seed [DIVIDE_STAGES+1];
 
-  assign e_valid[0] = d_valid;
-  assign e_side[0] = d_side;
-  assign e_negative[0] = d_negative;
-  assign e_sum[0] = d_sum;
-  assign e_time_seed[0] = d_time_seed;
+  always_comb e_valid[0] = d_valid;
+  always_comb e_side[0] = d_side;
+  always_comb e_negative[0] = d_negative;
+  always_comb e_sum[0] = d_sum;
+  always_comb e_time_seed[0] = d_time_seed;
 
   for (genvar s = 1; s <= DIVIDE_STAGES; s++) begin : g_side_band
     always_ff @(posedge clk_s or negedge rst_n) begin

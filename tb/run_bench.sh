@@ -7,12 +7,22 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench}
 jobs=${BENCH_THREADS:-4}
 defines=(+define+FUNCTIONAL)
+cases=tests/cases
 
-# BENCH_DIVIDERS=4 builds the shared-divider variant in its own folder
-if [ "${BENCH_DIVIDERS:-8}" = 4 ]; then
-  build=$build/dividers4
-  defines+=(+define+BITTERN_DIVIDERS_4)
-fi
+# Build the shared-divider variant in its own folder. Its release latency
+# differs, so it runs only the vectors made for it.
+case "${BENCH_DIVIDERS:-8}" in
+  8) ;;
+  4)
+    build=$build/dividers4
+    cases=tests/cases/dividers4
+    defines+=(+define+BITTERN_DIVIDERS_4)
+    ;;
+  *)
+    echo "run_bench: BENCH_DIVIDERS must be 8 or 4"
+    exit 1
+    ;;
+esac
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 cd "$root"
@@ -29,7 +39,7 @@ sources+=(tb/models/sg13g2_slgcp_1.v
           tb/bittern_tb.sv)
 
 # build
-echo "run_bench: building in $build"
+echo "run_bench: building in $build, vectors from $cases"
 verilator --binary --timing -j "$jobs" --top-module bittern_tb \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
   "${defines[@]}" --Mdir "$build/obj" -o bittern_bench \
@@ -44,7 +54,7 @@ if [ $# -gt 0 ]; then
   tests=("$@")
 else
   tests=()
-  for file in tests/cases/*.cyc; do
+  for file in "$cases"/*.cyc; do
     tests+=("$(basename "$file" .cyc)")
   done
 fi
@@ -54,7 +64,7 @@ failed=0
 for test in "${tests[@]}"; do
   log=$build/$test.log
   start=$(date +%s.%N)
-  "$build/obj/bittern_bench" +test="$test" +period_ns=6 > "$log" 2>&1 || true
+  "$build/obj/bittern_bench" +test="$test" +cases="$cases" +period_ns=6 > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -E '^BENCH (PASS|FAIL)$' "$log" | tail -n 1 || true)
   verdict=${verdict:-BENCH NONE}
