@@ -158,7 +158,9 @@ which needs exact sample values.
      - ``TBL_DATA`` accesses on an enabled, busy pair (PSLVERR,
        ``TBL_ADDR`` unchanged). Writes and reads on a disabled, drained pair
        with auto-increment wrapping from 255 to 0, both halves of a word.
-       Entries then used by traffic with the bypasses off.
+       Channels 8 and 9 write the same words of both tables with bit 0
+       opposite, and both halves are read back. Entries then used by
+       traffic with the bypasses off.
      - Table slots, Corrections
      -
    * - ``pileup``
@@ -168,20 +170,29 @@ which needs exact sample values.
        channel 11 a younger event is due one cycle before the older one, at
        every phase, so once in four the two land in different crossings and
        both are sent. On channel 30 both are due in the same cycle, and the
-       older one must be sent.
+       older one must be sent. Channel 5 gets both of these patterns.
      - Trigger, Release, Result, Result buffer and drops
      -
    * - ``gain``
      - Gain switching on high-gain pedestals of 700 to 1,300 and a low-gain
        pedestal of 130, pulses up to 90,000 counts, then other thresholds and
-       hold count.
+       hold counts. With ``GAIN_HOLD`` at 200, channel 18 stays in low gain
+       for 201 cycles after each of two pulses. The generator refuses the
+       run if that stretch is under 160 cycles.
      - ADC interface, Values
      - R11
    * - ``edges``
      - Directed CFD cases with A = 0 (F0 = 0) and B = 1 (F0 = 255), equal
        clusters on two seeds, neighbours released on both sides of a crossing
        boundary, clusters of both gains with a sum of about 285,000 counts
-       (exponent 7), a narrow window and a high seed threshold.
+       (exponent 7), a narrow window and a high seed threshold. Seven
+       crossings carry three clusters each (seeds 2, 6 and 10), scaled so
+       that record 2 takes every exponent from 1 to 7. Channel 12 triggers
+       four times with D = ``THRESHOLD`` + 40 while its baseline is held
+       after a pulse, and channel 31 gets three steady rises that trigger
+       but have no zero-crossing candidate, so they give no event. The
+       generator refuses the run if any of these cases does not come out as
+       described.
      - Zero crossing, Fraction, Seeds, Cluster, Ranking, Record
      - R8, R9, R10, S2
    * - ``random``
@@ -239,13 +250,15 @@ Release order
 When you generate ``pileup``, the generator counts the cases of the release
 rule and refuses the run if any count is 0. The current vectors print::
 
-   pileup release order: younger first, both shown      2
-   pileup release order: younger first, older dropped   6
-   pileup release order: due together, younger dropped  8
+   pileup release order: younger first, both shown      4
+   pileup release order: younger first, older dropped   12
+   pileup release order: due together, younger dropped  16
+   pileup release order: younger first on channel 5     8
+   pileup release order: due together on channel 5      8
 
 A model that sends the younger of two events due in one cycle is refused by
-that count, and its vectors fail on the RTL with 8 frame mismatches, the first
-at cycle 3761 (line 273).
+these counts, and its vectors fail on the RTL with 13 frame mismatches, the
+first at cycle 4297 (line 273).
 
 Clock spacing check
 -------------------
@@ -309,6 +322,10 @@ accesses, simulates about 26,000 cycles), after about 25 s of build.
      - 1 run (``pairs4``), 0 failed
    * - ``python3 model/test_model.py``
      - 11 tests, 0 failed
+   * - ``signoff run signoff/bittern_top.toml --only mutants -j 6``
+     - pass, 29 of 30 mutants caught in the ``all`` draw and 16 of 20 in the
+       ``control`` draw, with the five survivors listed under Mutant
+       survivors
    * - ``scripts/check_clock_spacing.sh``
      - pass, 274 ``clk_h`` edges a gate (closest 12.0 ns), 137 ``clk_q`` edges
        (closest 24.0 ns), longest ``clk_q`` periods 24, 30, 36 and 42 ns
@@ -335,7 +352,7 @@ Each check was also run once on a bad input, and each failed:
      - ``prdata is xxxxxxxx`` while the read of ``CH_ENABLE`` is answered,
        exit 1
    * - model with the younger of two events due in one cycle sent
-     - generator refuses ``pileup``, and its vectors give 8 frame mismatches
+     - generator refuses ``pileup``, and its vectors give 13 frame mismatches
    * - ``rtl/bittern_pkg.sv`` with a release latency of 56 for four dividers
      - the model refuses to load
 
@@ -367,6 +384,59 @@ The bench does not cover:
 * Commands shorter than three crossings that the decoder may or may not take,
   other than the one-crossing case, and ``fcmd`` during ``rst_n``.
 * Scan (``scan_en`` and ``test_mode`` are held at 0).
+
+Mutant survivors
+----------------
+
+The sign-off mutant check draws one-bit mutants from the RTL as Yosys reads
+it and reruns every bench run on each. The survivors below change nothing
+that a port can show, and are accepted for the reasons given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Reason
+   * - ``rtl/sync_bit.sv:12``, ``u_apb.u_sync_acknowledge.q`` never reset
+     - ``rst_n`` still clears the first stage, so the output follows it to 0
+       at the next ``pclk`` edge. The mutant adds at most one ``pclk`` cycle
+       to an access that starts in that cycle, or to the drain after
+       ``presetn``. The alive flag is cleared at the same time, so the access
+       still ends with PSLVERR. The specification gives no cycle count for an
+       APB access, and the bench accepts any access under 400 ``pclk``
+       cycles.
+   * - ``rtl/part_divider.sv:66``, ``clear`` ignored while divider 0 of
+       ``u_part0`` is working
+     - The clear lasts two crossings, which always contain a load edge of the
+       divider, and that edge drops both the running and the finished
+       result. The mutant only keeps the divider busy for up to three
+       ``clk_h`` cycles longer. That reaches the ports only through
+       ``cfg_drained`` of pair 0, as a ``TBL_DATA`` access refused within
+       those cycles, and an APB access cannot be placed to a ``clk_s`` cycle.
+   * - ``rtl/part_search.sv:54``, ``armed`` stuck at 1 on channel 15
+     - ``rst_n`` clears ``CH_ENABLE``. The first access after the release
+       that can succeed waits for the alive flag to cross the two-stage
+       ``pclk`` synchronizer, and its request then crosses back to ``clk_s``.
+       The enable so arrives close to or after the 24th sample, and the bench
+       cannot place a pulse between the two (see Not covered).
+   * - ``rtl/part_lookup.sv:160``, ``table_issued`` stuck at 0 in lookup 1 of
+       ``u_part0``
+     - Without the flag a table access is repeated in every free slot until
+       the handshake ends. A table access is served only while both channels
+       of the pair are disabled and drained, so every slot is free and the
+       repeat writes the same data to the same address or reads the same
+       entry again.
+   * - ``rtl/part_align_queue.sv:75``, ``!pop`` stuck at 0 for the third
+       entry from the head in queue 5 of ``u_part0``
+     - The mutant keeps the entry two places behind the head from leaving
+       while neither entry ahead of it is due. A channel triggers at most
+       every eight samples and a correction moves a release by at most two
+       samples, so that entry is at least 16 samples younger than the head
+       and can never be due first. The head skips one released entry a
+       cycle, which is too fast for a later entry to be due behind two
+       released ones. ``pileup`` runs both release cases on channel 5, which
+       exercise the first and second place from the head.
 
 Model readings
 --------------

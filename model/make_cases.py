@@ -594,6 +594,19 @@ def tables():
     for _ in range(3):
         b.read("TBL_DATA")
     b.read("TBL_ADDR")
+
+    # write channel 9 over channel 8 in the same words, bit 0 opposite
+    for table in (0, 1):
+        b.write("TBL_ADDR", (8 << 9) | (table << 8) | 40)
+        b.write("TBL_DATA", 0x1234)
+        b.write("TBL_DATA", 0x0F0F)
+        b.write("TBL_ADDR", (9 << 9) | (table << 8) | 40)
+        b.write("TBL_DATA", 0x4321)
+        b.write("TBL_DATA", 0xF0F0)
+        for channel in (8, 9):
+            b.write("TBL_ADDR", (channel << 9) | (table << 8) | 40)
+            b.read("TBL_DATA")
+            b.read("TBL_DATA")
     b.now = start + 620
     b.hold()
     b.wait(16)
@@ -639,6 +652,7 @@ def tables_traffic(b):
 
 
 OUT_OF_ORDER = (11, 30)
+BOTH_ORDERS = (5,)
 
 # y from the trigger on: a late zero crossing (+511), then a pulse whose early
 # zero crossing (-512) is due one cycle before it or in the same cycle
@@ -650,20 +664,21 @@ def pileup_builder():
     b = Builder("pileup", 61)
     close = (3, 9, 17, 25)
     pairs = (6, 14, 21, 28)
-    for c in pairs + OUT_OF_ORDER:
+    quiet = pairs + OUT_OF_ORDER + BOTH_ORDERS
+    for c in quiet:
         b.pattern[c] = [0] * 8
-    for c in OUT_OF_ORDER:
+    for c in OUT_OF_ORDER + BOTH_ORDERS:
         b.ped_hi[c] = 700
     entries = {}
     for c in pairs:
         entries[(c, 1, (13 << 4) | 13)] = 0x01FF
         entries[(c, 1, (10 << 4) | 7)] = 0x0200
-    for c in OUT_OF_ORDER:
+    for c in OUT_OF_ORDER + BOTH_ORDERS:
         entries[(c, 1, (10 << 4) | 11)] = 0x01FF
         entries[(c, 1, (12 << 4) | 12)] = 0x0200
     power_up(b, THRESHOLD=1000, SEED_THR=150, CFD=0x0)
     b.table_load(entries)
-    mask = sum(1 << c for c in pairs + OUT_OF_ORDER)
+    mask = sum(1 << c for c in quiet)
     b.write("RES_BYPASS", ~mask & ALL)
     b.write("CH_ENABLE", ALL)
     b.hold()
@@ -687,11 +702,14 @@ def pileup_builder():
     for repeat in range(8):
         b.raw(OUT_OF_ORDER[0], start + 44 * repeat + repeat % 4, YOUNGER_FIRST)
         b.raw(OUT_OF_ORDER[1], start + 44 * repeat + 20 + repeat % 4, SAME_CYCLE)
+        for c in BOTH_ORDERS:
+            b.raw(c, start + 44 * repeat + 4 + repeat % 4, YOUNGER_FIRST)
+            b.raw(c, start + 44 * repeat + 26 + repeat % 4, SAME_CYCLE)
     traffic(b, start, start + 360,
-            [c for c in range(CHANNELS) if c not in close + pairs + OUT_OF_ORDER],
+            [c for c in range(CHANNELS) if c not in close + quiet],
             spacing=(20, 40))
     b.now = start + 480
-    for c in close + pairs + OUT_OF_ORDER:
+    for c in close + quiet:
         b.read(bm.drop_address(c))
     b.hold()
     for c in pairs:
@@ -707,6 +725,9 @@ def release_order(result):
     """Count younger events due before the older one and events due together."""
     counts = {"younger first, both shown": 0, "younger first, older dropped": 0,
               "due together, younger dropped": 0}
+    for c in BOTH_ORDERS:
+        counts["younger first on channel %d" % c] = 0
+        counts["due together on channel %d" % c] = 0
     by_channel = {}
     for event in result.events:
         if not event.get("lost") and "crossing" in event:
@@ -715,12 +736,16 @@ def release_order(result):
         events.sort(key=lambda e: e["trigger"])
         for older, younger in zip(events, events[1:]):
             if younger["release"] < older["release"]:
+                if younger["channel"] in BOTH_ORDERS:
+                    counts["younger first on channel %d" % younger["channel"]] += 1
                 if older.get("dropped"):
                     counts["younger first, older dropped"] += 1
                 elif not younger.get("dropped"):
                     counts["younger first, both shown"] += 1
             elif younger.get("due_together") and younger["release"] == older["release"]:
                 counts["due together, younger dropped"] += 1
+                if younger["channel"] in BOTH_ORDERS:
+                    counts["due together on channel %d" % younger["channel"]] += 1
     return counts
 
 
@@ -758,6 +783,18 @@ def gain():
     b.now = start + 720
     b.hold()
 
+    # hold count over 127 on channel 18
+    b.write("GAIN_HOLD", 200)
+    b.read("GAIN_HOLD")
+    b.hold()
+    start = b.now
+    for offset in (20, 330):
+        b.pulse(18, start + offset + 0.4, 45000, 2.5)
+    b.noise(start, start + 600, 2, [18])
+    b.now = start + 620
+    b.write("GAIN_HOLD", 4)
+    b.hold()
+
     # GAIN_EN off: high gain, saturated samples
     b.write("CTRL", 0)
     b.hold()
@@ -766,7 +803,17 @@ def gain():
             amplitude=(3000, 40000), rise=(1.5, 3.5), noise=2)
     b.now = start + 420
     b.hold()
-    return solve(b)
+    scenario, result = solve(b)
+
+    # check that channel 18 stays in low gain well past 128 samples
+    longest = length = 0
+    for n in range(scenario.cycles):
+        length = length + 1 if (result.gain[n] >> 18) & 1 else 0
+        longest = max(longest, length)
+    print("  gain: longest low-gain stretch of channel 18 is %d cycles" % longest, flush=True)
+    if longest < 160:
+        raise bm.ScenarioError("gain: channel 18 never holds low gain past 160 cycles")
+    return scenario, result
 
 
 def edges_run():
@@ -823,8 +870,32 @@ def edges_run():
         b.pulse(30, time + 0.7, 1800, 1.2)
         b.pulse(0, time + 0.4, 20000, 2.5)
         b.pulse(31, time + 0.6, 2600, 1.2)
-    b.now = base + 300
+
+    # three clusters a crossing so record 2 takes every exponent
+    base += 200
+    for exponent in range(1, 8):
+        time = base + 60 * (exponent - 1)
+        energy = 330000 if exponent == 7 else 6 * (1 << (exponent + 9))
+        for rank, seed in enumerate((2, 6, 10)):
+            total = energy * (1.0 - 0.03 * rank)
+            b.pulse(seed - 1, time + 0.1 * rank, total * 0.9 / 2.75, 4.0)
+            b.pulse(seed, time + 0.1 * rank, total / 2.75, 4.0)
+            b.pulse(seed + 1, time + 0.1 * rank, total * 0.85 / 2.75, 4.0)
+
+    # D just over the threshold while the baseline holds after a pulse
+    b.held_triggers = []
+    for repeat in range(4):
+        time = base + 60 * repeat + 20 + repeat % 4
+        b.raw(12, time, [2000, 3000, 1000, 0, 0, 0, 0, -300, 0, 0, 1340])
+        b.held_triggers.append(time + 10)
+
+    # a steady rise, so the region of interest has no zero crossing
+    ramp = [int(20 * 1.5 ** k) for k in range(16)]
+    for repeat in range(3):
+        b.raw(31, base + 60 * repeat + 30 + repeat % 4, ramp)
+    b.now = base + 60 * 7 + 100
     b.hold()
+    b.ramp_start = base + 30
 
     # narrow window and a high seed threshold
     b.configure(WINDOW=(600 << 16) | 300, SEED_THR=2500)
@@ -834,7 +905,34 @@ def edges_run():
     traffic(b, start, start + 400, range(CHANNELS), spacing=(16, 40), noise=0)
     b.now = start + 520
     b.hold()
-    return solve(b)
+    scenario, result = solve(b)
+    check_edges(b, result)
+    return scenario, result
+
+
+def check_edges(b, result):
+    """Refuse the run unless the directed cases above came out as planned."""
+    exponents = set()
+    for _, frame, _ in result.frames:
+        record = (frame >> 56) & 0xFFFFFFF
+        if record:
+            exponents.add((record >> 10) & 7)
+    print("  edges: record 2 exponents %s" % sorted(exponents), flush=True)
+    if not set(range(8)) <= exponents:
+        raise bm.ScenarioError("edges: record 2 misses an exponent")
+    missing = [t for t in b.held_triggers if t not in result.channels[12].triggers]
+    print("  edges: channel 12 triggers %d of %d times just over the threshold" %
+          (len(b.held_triggers) - len(missing), len(b.held_triggers)), flush=True)
+    if missing:
+        raise bm.ScenarioError("edges: channel 12 does not trigger at %s" % missing)
+    first = b.ramp_start
+    last = first + 60 * 3
+    triggers = [t for t in result.channels[31].triggers if first <= t < last]
+    events = [e for e in result.events if e["channel"] == 31 and first <= e["trigger"] < last]
+    print("  edges: channel 31 ramps give %d triggers, %d events" % (len(triggers), len(events)),
+          flush=True)
+    if len(triggers) != 3 or events:
+        raise bm.ScenarioError("edges: the ramps on channel 31 must trigger without an event")
 
 
 def random_run():
