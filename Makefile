@@ -1,0 +1,49 @@
+# Bittern-CFD build
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+
+.PHONY: all help vectors sim lint ci ci-function ci-flow ci-early ci-floorplan signoff handoff clean
+
+all: help
+
+help:
+	@echo "make vectors      regenerate the bench vectors in tests/cases from the model"
+	@echo "make sim          run every bench run on the RTL (Verilator)"
+	@echo "make ci           what CI runs: sign-off function checks, partition flow to global placement, early checks"
+	@echo "make part-place   partition through global placement; see flow/flow.mk for every stage"
+	@echo "make top-place    top through global placement"
+	@echo "make signoff      every level from a clean checkout to GDS, then the sign-off command and own checks"
+
+build:
+	mkdir -p build
+
+# model and bench
+vectors:
+	$(PYTHON) model/make_cases.py
+
+sim: | build
+	tb/run_bench.sh
+
+include flow/flow.mk
+
+# continuous integration
+ci: ci-function ci-flow ci-early ci-floorplan
+
+ci-function: | build
+	$(SIGNOFF) run signoff/bittern_part.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_part_function
+	$(SIGNOFF) run signoff/bittern_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top_function
+
+ci-flow: part-place
+
+ci-early: part-place top-synth
+	$(SIGNOFF) run signoff/bittern_part.toml --early $(PART_PLACED_ODB) -j $(SIGNOFF_CORES) --out build/signoff/ci_part_early
+	$(SIGNOFF) run signoff/bittern_top.toml --early $(TOP_SYNTH_V) -j $(SIGNOFF_CORES) --out build/signoff/ci_top_early
+
+ci-floorplan: part-place
+	$(PYTHON) scripts/check_floorplan.py --level part
+
+clean:
+	rm -rf build/flow build/signoff build/bench

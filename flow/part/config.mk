@@ -1,0 +1,37 @@
+# Bittern partition
+
+export DESIGN_NAME = bittern_part
+export DESIGN_NICKNAME = bittern_part
+
+include $(BITTERN_ROOT)/flow/common/kit.mk
+
+# table SRAMs
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# constraints, with the scan controls left free
+export SDC_FILE = $(BITTERN_ROOT)/sdc/bittern_part_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 6000
+
+# outline from the netlist, then scan, pins and macros
+export CORE_UTILIZATION = 52
+export PART_CORE_WIDTH = 850
+export PRE_FLOORPLAN_TCL = $(BITTERN_ROOT)/flow/part/outline.tcl
+export POST_FLOORPLAN_TCL = $(BITTERN_ROOT)/flow/part/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(BITTERN_ROOT)/flow/part/macros.tcl
+export PDN_TCL = $(BITTERN_ROOT)/flow/part/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+
+# SRAM column: keep-out (x y) and the band of lookup logic under each SRAM
+export PART_SRAM_WIDTH = 416.64
+export MACRO_PLACE_HALO = 10 3.78
+export PART_SRAM_BAND = 40
+
+# scan chains stitched by location after global placement
+export SCAN_CHAIN_COUNT = 6
+export POST_GLOBAL_PLACE_TCL = $(BITTERN_ROOT)/flow/common/stitch.tcl

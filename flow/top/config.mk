@@ -1,0 +1,44 @@
+# Bittern top
+
+export DESIGN_NAME = bittern_top
+export DESIGN_NICKNAME = bittern_top
+
+include $(BITTERN_ROOT)/flow/common/kit.mk
+
+# The partition is a hardened block, read through its abstract once that exists.
+# The SRAM views are read too, because the elaborator checks every module in the file list.
+PART_ABSTRACT = $(WORK_HOME)/results/ihp-sg13g2/bittern_part/base
+export SYNTH_BLACKBOXES = bittern_part
+export SYNTH_CANONICALIZE_TCL = $(BITTERN_ROOT)/flow/top/canonicalize.tcl
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef $(wildcard $(PART_ABSTRACT)/bittern_part.lef)
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib \
+  $(wildcard $(PART_ABSTRACT)/bittern_part_slow.lib)
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib \
+  $(wildcard $(PART_ABSTRACT)/bittern_part_fast.lib)
+
+# Synthesis reads no partition view, because a Liberty cell beside the black box clashes in the elaborator
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+
+# constraints, with the scan controls left free
+export SDC_FILE = $(BITTERN_ROOT)/sdc/bittern_top_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 6000
+
+# outline from the partitions and the top's own cells, then scan, pins and partitions
+export CORE_UTILIZATION = 60
+export TOP_CHANNEL = 40
+export TOP_ADC_STRIP = 30
+export PRE_FLOORPLAN_TCL = $(BITTERN_ROOT)/flow/top/outline.tcl
+export POST_FLOORPLAN_TCL = $(BITTERN_ROOT)/flow/top/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(BITTERN_ROOT)/flow/top/macros.tcl
+export MACRO_PLACE_HALO = 5 5
+export PDN_TCL = $(BITTERN_ROOT)/flow/top/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.65
+
+# top scan chains 24 to 27 on clk_s and 28 on pclk
+export SCAN_CHAIN_FIRST = 24
+export SCAN_CHAIN_COUNT = 4
+export SCAN_PCLK_CHAIN = 28
+export POST_GLOBAL_PLACE_TCL = $(BITTERN_ROOT)/flow/common/stitch.tcl

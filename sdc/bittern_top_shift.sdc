@@ -1,0 +1,55 @@
+# Bittern top, scan shift
+
+create_clock -name clk_s -period 40.0 [get_ports clk_s]
+create_clock -name pclk -period 40.0 [get_ports pclk]
+
+# margins
+set_clock_uncertainty -setup 1.2 [get_clocks {clk_s pclk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk_s pclk}]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Shift holds test_mode high, so every gate passes clk_s and no divided clock exists
+set_case_analysis 1 [get_ports test_mode]
+# Shift holds scan_en high, so every scan flop takes its scan input
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports adc_gain*]
+
+# port groups; scan chains 0 to 27 run on clk_s, chain 28 on pclk
+set inputs_s [get_ports {adc_data* fcmd*}]
+set outputs_s [get_ports {adc_gain* trig_frame* trig_phase}]
+for {set chain 0} {$chain < 28} {incr chain} {
+  lappend inputs_s [get_ports "scan_in\[$chain\]"]
+  lappend outputs_s [get_ports "scan_out\[$chain\]"]
+}
+set inputs_p [get_ports {psel penable pwrite paddr* pwdata* scan_in[28]}]
+set outputs_p [get_ports {prdata* pready pslverr scan_out[28]}]
+
+# half of the shift period, counted from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_s]
+set_input_delay {*}$outside -max 20.0 $inputs_s
+set_input_delay {*}$outside -min 0.0 $inputs_s
+set_output_delay {*}$outside -max 20.0 $outputs_s
+set_output_delay {*}$outside -min 0.0 $outputs_s
+set outside_p [at_mean_arrival pclk]
+set_input_delay {*}$outside_p -max 20.0 $inputs_p
+set_input_delay {*}$outside_p -min 0.0 $inputs_p
+set_output_delay {*}$outside_p -max 20.0 $outputs_p
+set_output_delay {*}$outside_p -min 0.0 $outputs_p
+
+# The chains stay within one clock each and the APB handshake synchronizes both ways, so only the crossing wires are bounded and their hold is not checked
+set_max_delay -ignore_clock_latency 6.0 -from [get_clocks pclk] -to [get_clocks clk_s]
+set_max_delay -ignore_clock_latency 6.0 -from [get_clocks clk_s] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_s]
+set_false_path -hold -from [get_clocks clk_s] -to [get_clocks pclk]
+
+# Both resets assert asynchronously and are released through synchronizers, so only their wires are bounded
+set_max_delay -ignore_clock_latency 6.0 -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
