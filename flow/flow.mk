@@ -1,7 +1,7 @@
 # Flow targets, partition first, then the top
 
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_WORK := $(CURDIR)/build/flow
+FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_CORES ?= 8
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
