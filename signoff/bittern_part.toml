@@ -17,3 +17,27 @@ sdc = ["sdc/bittern_part_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["sdc/bittern_part_shift.sdc"]
+
+# Port budgets: half of each period at each level, the results half of the
+# 12 ns that the top's clk_q capture leaves after their clk_h launch
+[[timing.port]]
+name = ["res_valid", "res_time", "res_energy"]
+modes = ["func"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
