@@ -537,3 +537,50 @@ are not on chains. In ``test_mode`` the reset synchronizers are bypassed.
 A partition's chains stay inside it and run straight to top ports. Six chains
 hold up to 9,000 flops, more than half of the partition's estimated 17,000
 cells. The top's four ``clk_s`` chains hold up to 6,000 flops.
+
+Size and the divider count
+--------------------------
+
+The first synthesis of each level (Yosys with the typical library, flat, before
+scan and before the flow's buffering) gave these counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``DIVIDERS`` = 8
+     - ``DIVIDERS`` = 4
+   * - ``bittern_part``, cells
+     - 33,879
+     - 32,393
+   * - ``bittern_part``, flip-flops
+     - 7,929
+     - 7,797
+   * - ``bittern_top``, cells
+     - 28,438
+     - 28,438
+   * - Block, four partitions and the top
+     - 163,954
+     - 158,010
+
+Neither value comes near the 82,000 cells of the first estimate. The estimate
+assumed about 17,000 cells a partition and 14,000 at the top, but the
+registers alone are 7,900 a partition and 6,000 at the top, and every loaded
+register costs a multiplexer because the kit has no enable flip-flop. The
+largest parts are the eight channel front ends (2,283 cells each, of which
+1,238 are the 16-sample delay line, baseline and detection sums), the eight
+alignment queues (1,005 each) and, at the top, the four cluster time units
+(14,292 cells together).
+
+``DIVIDERS`` stays at 8. The four-divider build saves 1,486 cells a partition,
+3.6% of the block, which does not bring it near the estimate, and it costs the
+two things the estimate was meant to buy time for: each channel's throughput
+halves to one time every eight ``clk_h`` cycles, and the release latency grows
+to 52 cycles, which uses the whole latency reserve (20 crossings against the
+limit of 20). No function was added or removed to move the count.
+
+The partition outline is therefore derived from the measured area, not from
+the estimate above. The flow sizes the core height as (cell area with scan
+flip-flops + SRAM area) / (0.52 x 850 um), which gave a core of
+850 x 2,608 um in the first placement. The block's outline grows in the same
+proportion, and these figures are replaced by those of the routed run.
