@@ -34,7 +34,7 @@ ci: ci-function ci-flow ci-early ci-floorplan
 
 ci-function: | build
 	$(SIGNOFF) run signoff/bittern_part.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_part_function
-	$(SIGNOFF) run signoff/bittern_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top_function
+	$(SIGNOFF) run signoff/bittern_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top_function
 
 ci-flow: part-place
 
