@@ -83,8 +83,10 @@ The last column names the run that covers each case. Its results are kept in
      - A one-entry result buffer a channel and fixed alternating divider
        slots. A pulse is dropped only while the channel's own previous result
        waits.
-     - Simulation of the ``+define+BITTERN_DIVIDERS_4`` build with
-       simultaneous pulses on both channels of a pair (not run yet)
+     - ``pairs4`` run of the ``+define+BITTERN_DIVIDERS_4`` build
+       (``BENCH_DIVIDERS=4 tb/run_bench.sh``), simultaneous pulses on both
+       channels of every pair. It also showed that the shared slots need a
+       release latency of 52 cycles in that build.
    * - R8
      - With the crossing taken as A < 0 <= B, A = -300 and B = 0 give a
        fraction of 256, which wraps to 0 in 8 bits (a 6 ns error).
@@ -150,9 +152,9 @@ The last column names the run that covers each case. Its results are kept in
      - The counter is held only in phase 0, which enables neither divided
        clock.
      - Bench check that ``clk_q`` edges (seen on ``trig_phase``) are never
-       closer than 24 ns. The ``clk_h`` spacing is not yet covered, because
-       the bench cannot see ``clk_h`` inside the block. It needs a separate
-       proof or simulation (not written yet).
+       closer than 24 ns, and ``scripts/check_clock_spacing.sh``, which probes
+       all 52 ``clk_h`` gates and the ``clk_q`` gate through fast-command
+       resets with ``PHASE_ADJUST`` 0 to 3
    * - S5
      - ``presetn`` during an APB write could write a mix of old and cleared
        bits into a register.
