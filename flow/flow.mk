@@ -9,14 +9,16 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(FLOW_WO
 ORFS_PART = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/part/config.mk
 ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk
 
-PART_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/bittern_part/base
-TOP_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/bittern_top/base
-PART_PLACED_ODB := $(PART_RESULTS)/3_place.odb
-TOP_PLACED_ODB := $(TOP_RESULTS)/3_place.odb
+FLOW_VARIANT ?= base
+PART_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/bittern_part/$(FLOW_VARIANT)
+TOP_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/bittern_top/$(FLOW_VARIANT)
+PART_PLACED_ODB := $(PART_RESULTS)/3_6_place_repaired.odb
+TOP_PLACED_ODB := $(TOP_RESULTS)/3_6_place_repaired.odb
 TOP_SYNTH_V := $(TOP_RESULTS)/1_2_yosys.v
 
-.PHONY: part-synth part-floorplan part-place part-check part-image part-abstract
-.PHONY: top-synth top-floorplan top-place top-check top-image
+.PHONY: part-synth part-floorplan part-place part-repair part-check part-image part-abstract
+.PHONY: part-cts part-grt part-route part-final
+.PHONY: top-synth top-floorplan top-place top-repair top-check top-image
 
 # partition
 part-synth:
@@ -27,12 +29,34 @@ part-floorplan: part-synth
 
 part-place: part-floorplan
 	$(ORFS_PART) place
-	$(MAKE) --no-print-directory part-check
+	$(MAKE) --no-print-directory part-repair part-check
+
+# setup repair on the placed block, with its own database
+part-repair:
+	$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/flow/common/repair_place.tcl RUN_LOG_NAME_STEM=3_6_place_repaired \
+	  REPAIR_SDC=$(CURDIR)/sdc/bittern_part_flow.sdc
 
 # constraints, macros and supplies of the placed block, one session a mode
 part-check:
 	$(foreach mode,func shift flow,$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/flow/common/check_place.tcl \
 	  RUN_LOG_NAME_STEM=3_check_$(mode) CHECK_LEVEL=part CHECK_MODE=$(mode) CHECK_ODB=$(PART_PLACED_ODB) &&) true
+
+# The clock tree starts from the repaired placement, so it takes that database's place
+part-cts:
+	cp $(PART_RESULTS)/3_6_place_repaired.odb $(PART_RESULTS)/3_place.odb
+	cp $(PART_RESULTS)/3_6_place_repaired.sdc $(PART_RESULTS)/3_place.sdc
+	$(ORFS_PART) do-4_1_cts do-4_cts
+
+# judge global route before detailed routing
+part-grt:
+	$(ORFS_PART) do-5_1_grt
+
+part-route:
+	$(ORFS_PART) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+part-final:
+	$(ORFS_PART) do-finish
+	$(ORFS_PART) gds
 
 # pictures of the placed blocks
 part-image:
@@ -44,9 +68,11 @@ part-image:
 # with both corners gives the fast view the slow clock-to-output.
 part-abstract: part-place
 	$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=3_abstract_slow \
-	  ABSTRACT_SOURCE=3_place CORNERS=slow
+	  ABSTRACT_SOURCE=3_6_place_repaired CORNERS=slow
 	$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=3_abstract_fast \
-	  ABSTRACT_SOURCE=3_place CORNERS=fast
+	  ABSTRACT_SOURCE=3_6_place_repaired CORNERS=fast
+	$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=3_abstract_typ \
+	  ABSTRACT_SOURCE=3_6_place_repaired CORNERS=typ
 
 # top; its netlist needs no partition views, its database does
 top-synth:
@@ -57,7 +83,11 @@ top-floorplan: top-synth part-abstract
 
 top-place: top-floorplan
 	$(ORFS_TOP) place
-	$(MAKE) --no-print-directory top-check
+	$(MAKE) --no-print-directory top-repair top-check
+
+top-repair:
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/repair_place.tcl RUN_LOG_NAME_STEM=3_6_place_repaired \
+	  REPAIR_SDC=$(CURDIR)/sdc/bittern_top_flow.sdc
 
 top-check:
 	$(foreach mode,func shift flow,$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/check_place.tcl \

@@ -13,6 +13,9 @@ FLOW_WORK = ROOT / "build" / "flow"
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 TARGET_LAYER = "Metal5"
 TOLERANCE_POINTS = 3.0
+BAND_LIMIT = 60.0
+STRIP_SHARE = 98.0
+PLACED_ODB = "3_6_place_repaired.odb"
 
 
 class Report:
@@ -117,8 +120,8 @@ def pin_edge(level, name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=["part", "top"], default="part")
-    parser.add_argument("--def", dest="def_file", help="placed DEF; default: written from the level's 3_place.odb")
-    parser.add_argument("--odb", help="placed database; default: the level's 3_place.odb")
+    parser.add_argument("--def", dest="def_file", help=f"placed DEF; default: written from the level's {PLACED_ODB}")
+    parser.add_argument("--odb", help=f"placed database; default: the level's {PLACED_ODB}")
     args = parser.parse_args()
 
     design_name = f"bittern_{args.level}"
@@ -130,7 +133,7 @@ def main():
     if args.def_file:
         def_file = Path(args.def_file)
     else:
-        odb = Path(args.odb) if args.odb else results / "3_place.odb"
+        odb = Path(args.odb) if args.odb else results / PLACED_ODB
         if not odb.exists():
             sys.exit(f"FAIL no placed database at {odb}")
         def_file = FLOW_WORK / "check" / f"{design_name}.def"
@@ -198,6 +201,33 @@ def main():
                      and other_box[0] < keepout[2] and keepout[0] < other_box[2]
                      and other_box[1] < keepout[3] and keepout[1] < other_box[3]]
         report.check(not intruders, f"keep-out of {name} is clear{': ' + ', '.join(intruders) if intruders else ''}")
+
+    # top: partition row over the ADC strip, the strip's own cells and the north band's fill
+    if args.level == "top":
+        print("Partition row and strips")
+        parts = sorted((part for part in macros if part["master"] == "bittern_part"), key=lambda part: part["x"])
+        names = [part["name"] for part in parts]
+        report.check(names == [f"u_part{index}" for index in range(4)], f"u_part0 to u_part3 from west to east ({', '.join(names)})")
+        row_bottom = min((boxes[name][1] for name in names), default=core[1])
+        row_top = max((boxes[name][3] for name in names), default=core[3])
+        report.check(len({round(boxes[name][1], 2) for name in names}) == 1, f"partitions on one row (y {row_bottom:.2f})")
+        outside = [name for name in names if boxes[name][0] < core[0] - 0.01 or boxes[name][2] > core[2] + 0.01
+                   or boxes[name][3] > core[3] + 0.01]
+        report.check(not outside, f"partitions inside the core{': ' + ', '.join(outside) if outside else ''}"
+                     f" (row ends at {max((boxes[name][2] for name in names), default=0):.2f}, core at {core[2]:.2f})")
+
+        adc = [part for part in cells if part["name"].startswith("u_adc_if/")]
+        in_strip = [part for part in adc if part["y"] + sizes.get(part["master"], (0.0, 0.0))[1] <= row_bottom + 0.01]
+        share = 100.0 * len(in_strip) / len(adc) if adc else 0.0
+        report.check(share >= STRIP_SHARE, f"{share:.1f}% of {len(adc)} ADC interface cells in the south strip "
+                     f"(under y {row_bottom:.2f}), at least {STRIP_SHARE:.0f}%")
+
+        band_area = (core[2] - core[0]) * (core[3] - row_top)
+        band_cells = [part for part in cells if part["y"] >= row_top - 0.01 and part["master"] in sizes]
+        used = sum(sizes[part["master"]][0] * sizes[part["master"]][1] for part in band_cells)
+        band = 100.0 * used / band_area if band_area > 0 else 100.0
+        report.check(band <= BAND_LIMIT, f"north band at {band:.1f}% ({len(band_cells)} cells, {used:.0f} of "
+                     f"{band_area:.0f} um2), at most {BAND_LIMIT:.0f}%")
 
     # pins on their edges
     print("Pins")

@@ -3,3 +3,9 @@
 # The flow leaves scan_en and test_mode free so that repair also fixes hold on the shift paths
 set ::scan_controls_free 1
 source $::env(BITTERN_ROOT)/sdc/bittern_top_func.sdc
+
+# Every sign-off mode holds scan_en and test_mode by case analysis, so no signed-off path starts at them.
+# Give their setup the 40 ns shift period (six clk_s periods, counted at the launch) so that their
+# trees over every scan flop and reset bypass do not steer setup repair. Hold stays at the clk_s edge.
+set_multicycle_path -setup -start 6 -from [get_ports {scan_en test_mode}]
+set_multicycle_path -hold -start 5 -from [get_ports {scan_en test_mode}]

@@ -22,13 +22,15 @@ set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports adc_gain*]
 
 # port groups; scan chains 0 to 27 run on clk_s, chain 28 on pclk
-set inputs_s [get_ports {adc_data* fcmd*}]
+# In shift the tester drives rst_n and presetn on the shift clocks like any other input. test_mode high
+# bypasses the reset synchronizer, so both are timed to their reset pins directly.
+set inputs_s [get_ports {adc_data* fcmd* rst_n}]
 set outputs_s [get_ports {adc_gain* trig_frame* trig_phase}]
 for {set chain 0} {$chain < 28} {incr chain} {
   lappend inputs_s [get_ports "scan_in\[$chain\]"]
   lappend outputs_s [get_ports "scan_out\[$chain\]"]
 }
-set inputs_p [get_ports {psel penable pwrite paddr* pwdata* scan_in[28]}]
+set inputs_p [get_ports {psel penable pwrite paddr* pwdata* presetn scan_in[28]}]
 set outputs_p [get_ports {prdata* pready pslverr scan_out[28]}]
 
 # half of the shift period, counted from the mean clock arrival
@@ -49,7 +51,3 @@ set_max_delay -ignore_clock_latency 6.0 -from [get_clocks pclk] -to [get_clocks 
 set_max_delay -ignore_clock_latency 6.0 -from [get_clocks clk_s] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_s]
 set_false_path -hold -from [get_clocks clk_s] -to [get_clocks pclk]
-
-# Both resets assert asynchronously and are released through synchronizers, so only their wires are bounded
-set_max_delay -ignore_clock_latency 6.0 -from [get_ports {rst_n presetn}]
-set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -23,3 +23,17 @@ sdc = ["sdc/bittern_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["sdc/bittern_top_shift.sdc"]
+
+# Scan ports shift at 25 MHz and are held in func, so they get half of a
+# clk_s period there; in shift every port gets half of the 40 ns period.
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]

@@ -61,11 +61,44 @@ estimate_parasitics -placement
 
 # unconstrained endpoints and setup problems
 sta::redirect_string_begin
-check_setup -verbose
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set setup_report [string trim [sta::redirect_string_end]]
 if {$setup_report ne ""} {
   puts $setup_report
   fail "check_setup reports problems"
+}
+
+# Asynchronous inputs are bounded by set_max_delay alone, with no input delay, so find the ports those start from
+set written [file join [file dirname $::env(CHECK_ODB)] check_$::env(CHECK_MODE).sdc]
+write_sdc -no_timestamp $written
+set bounded {}
+set source [open $written]
+foreach line [split [string map [list "\\\n" " "] [read $source]] "\n"] {
+  if {![regexp {^set_max_delay .*?-from (.*?)(-to |-through |$)} $line -> starts]} continue
+  foreach {-> ports} [regexp -all -inline {get_ports (\{[^\}]*\}|[^\s\]]+)} $starts] {
+    lappend bounded {*}[string trim $ports "{}"]
+  }
+}
+close $source
+file delete $written
+
+# inputs without an input delay, unless a set_max_delay bounds them
+sta::redirect_string_begin
+check_setup -verbose -no_input_delay
+set input_report [sta::redirect_string_end]
+set missing {}
+foreach line [split $input_report "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning:*" $name]} continue
+  if {$name in $bounded} {
+    puts "Input $name is bounded by set_max_delay alone"
+  } else {
+    lappend missing $name
+  }
+}
+if {[llength $missing]} {
+  puts $input_report
+  fail "inputs without an input delay or a bound: [join $missing {, }]"
 }
 sta::redirect_string_begin
 report_checks -unconstrained -format end -group_path_count 1000000

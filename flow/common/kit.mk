@@ -20,6 +20,9 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# typical corner, for the partition's third timing view
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+
 # synthesis
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
@@ -35,11 +38,17 @@ export MAX_ROUTING_LAYER = Metal5
 # placement and repair
 export GPL_TIMING_DRIVEN = 0
 export HOLD_SLACK_MARGIN = 0.03
+export REPAIR_TNS_PERCENT = 20
 export SKIP_REPORT_METRICS = 1
 
 # clock tree within the cells' fanout limit of 8
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+
+# repair after the tree, with the port budgets read again from the tree's arrival
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BITTERN_ROOT)/flow/common/cts_repair.tcl
+export BITTERN_FLOW_SDC = $(SDC_FILE)
 
 # fill without decap cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

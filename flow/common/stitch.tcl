@@ -76,10 +76,12 @@ if {$pclk_net ne "NULL"} {
   lappend chains $::env(SCAN_PCLK_CHAIN) [snake $keyed_pclk]
 }
 
-# every flop shifts on scan_en
+# every flop shifts on scan_en, the pclk chain too
 set enable [port_net scan_en]
-foreach flop $flops {
-  [$flop findITerm SCE] connect $enable
+foreach {chain members} $chains {
+  foreach flop $members {
+    [$flop findITerm SCE] connect $enable
+  }
 }
 
 foreach {chain members} $chains {

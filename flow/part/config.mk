@@ -10,6 +10,7 @@ export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 
 # constraints, with the scan controls left free

@@ -36,6 +36,7 @@ export PDN_TCL = $(BITTERN_ROOT)/flow/top/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.65
+export PRE_DETAIL_PLACE_TCL = $(BITTERN_ROOT)/flow/top/strip.tcl
 
 # top scan chains 24 to 27 on clk_s and 28 on pclk
 export SCAN_CHAIN_FIRST = 24

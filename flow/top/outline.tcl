@@ -43,8 +43,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# width from the partition row, band height from the cells
-set core_width [expr {ceil((4 * $part_width + 3 * $channel) / $site_width) * $site_width}]
+# width from the partition row on its site pitch, band height from the cells
+set part_pitch [expr {ceil(($part_width + $channel) / $site_width) * $site_width}]
+set core_width [expr {3 * $part_pitch + ceil($part_width / $site_width) * $site_width}]
 set strip [expr {max($::env(TOP_ADC_STRIP), 1.2 * $adc_area / 0.4 / $core_width)}]
 set strip [expr {ceil($strip / $row_height) * $row_height}]
 set band [expr {1.2 * $cell_area / $target / $core_width}]
