@@ -42,25 +42,37 @@ module bittern_part
 
   localparam int GATES = DIVIDERS + PAIRS + 1;
 
-  // register the reset once, bypassed in scan
-  logic rst_q;
-  logic rst_local;
+  // reset copies
+  localparam int RESET_CORE = 0;
+  localparam int RESET_CHANNEL = 1;
+  localparam int RESET_LOOKUP = RESET_CHANNEL + PART_CHANNELS;
+  localparam int RESET_RESULTS = RESET_LOOKUP + 1;
+  localparam int RESETS = RESET_RESULTS + 1;
 
-  always_ff @(posedge clk_s or negedge rst_n) begin
-    if (!rst_n) begin
-      rst_q <= 1'b0;
-    end else begin
-      rst_q <= 1'b1;
+  // Register the reset in parallel copies, each a single stage from rst_n.
+  // A channel's copy also serves its queue and divider, and a shared
+  // divider takes the copy of its even channel. The copies are kept,
+  // because synthesis merges registers that load the same value.
+  logic [RESETS-1:0] rst_q;
+  logic [RESETS-1:0] rst_local;
+
+  for (genvar r = 0; r < RESETS; r++) begin : g_reset
+    (* keep *)
+    always_ff @(posedge clk_s or negedge rst_n) begin
+      if (!rst_n) begin
+        rst_q[r] <= 1'b0;
+      end else begin
+        rst_q[r] <= 1'b1;
+      end
     end
-  end
 
-  assign rst_local = test_mode ? rst_n : rst_q;
+    assign rst_local[r] = test_mode ? rst_n : rst_q[r];
+  end
 
   // register every input
   logic [SAMPLE_BITS-1:0]   sample_q [PART_CHANNELS];
   logic [PART_CHANNELS-1:0] gain_q;
   logic [1:0]               xing_q;
-  logic                     clear_q;
   logic [PART_CHANNELS-1:0] enable_q;
   logic [15:0]              threshold_q;
   logic [3:0]               cfd_q;
@@ -72,14 +84,13 @@ module bittern_part
   logic [11:0]              table_addr_q;
   logic [15:0]              table_wdata_q;
 
-  always_ff @(posedge clk_s or negedge rst_local) begin
-    if (!rst_local) begin
+  always_ff @(posedge clk_s or negedge rst_local[RESET_CORE]) begin
+    if (!rst_local[RESET_CORE]) begin
       for (int c = 0; c < PART_CHANNELS; c++) begin
         sample_q[c] <= '0;
       end
       gain_q <= '0;
       xing_q <= '0;
-      clear_q <= 1'b0;
       enable_q <= '0;
       threshold_q <= 16'h0200;
       cfd_q <= 4'h9;
@@ -96,7 +107,6 @@ module bittern_part
       end
       gain_q <= sample_gain;
       xing_q <= xing_phase;
-      clear_q <= cfg_clear;
       enable_q <= cfg_enable;
       threshold_q <= cfg_threshold;
       cfd_q <= cfg_cfd;
@@ -110,40 +120,90 @@ module bittern_part
     end
   end
 
-  // Track the crossing phase. xing_q names the next cycle, so the gate
-  // enables loaded from it are high exactly in cycles of phase 1 and 3.
-  logic [1:0]       phase;
-  logic             after_edge;
+  // Register the clear in parallel copies, one for each channel and one
+  // for each pair, kept like the reset copies. The clear is not static,
+  // so every copy loads from the pin in the same cycle.
+  logic [PART_CHANNELS-1:0] clear_channel;
+  logic [PAIRS-1:0]         clear_pair;
+
+  for (genvar c = 0; c < PART_CHANNELS; c++) begin : g_clear_channel
+    (* keep *)
+    always_ff @(posedge clk_s or negedge rst_local[RESET_CORE]) begin
+      if (!rst_local[RESET_CORE]) begin
+        clear_channel[c] <= 1'b0;
+      end else begin
+        clear_channel[c] <= cfg_clear;
+      end
+    end
+  end
+
+  for (genvar k = 0; k < PAIRS; k++) begin : g_clear_pair
+    (* keep *)
+    always_ff @(posedge clk_s or negedge rst_local[RESET_CORE]) begin
+      if (!rst_local[RESET_CORE]) begin
+        clear_pair[k] <= 1'b0;
+      end else begin
+        clear_pair[k] <= cfg_clear;
+      end
+    end
+  end
+
+  // Count the cycles after reset. The first input after reset is the top's
+  // cleared output register, so sample k reaches the baseline decision
+  // when age is k + 2. The window load is then at the 16th real sample and
+  // arming at the 24th. xing_q names the next cycle, so the gate enables
+  // loaded from it are high exactly in cycles of phase 1 and 3.
   logic [GATES-1:0] gate_enable;
-  logic [6:0]       now;
   logic [4:0]       age;
 
-  always_ff @(posedge clk_s or negedge rst_local) begin
-    if (!rst_local) begin
-      phase <= '0;
-      after_edge <= 1'b0;
+  always_ff @(posedge clk_s or negedge rst_local[RESET_CORE]) begin
+    if (!rst_local[RESET_CORE]) begin
       gate_enable <= '0;
-      now <= '0;
       age <= '0;
     end else begin
-      phase <= xing_q;
-      after_edge <= phase[0];
       gate_enable <= {GATES{xing_q[0]}};
-      now <= now + 7'd1;
       if (age != 5'd26) begin
         age <= age + 5'd1;
       end
     end
   end
 
-  // The first input after reset is the top's cleared output register, so
-  // sample k reaches the baseline decision when age is k + 2. The window
-  // load is then at the 16th real sample and arming at the 24th.
-  logic arm_load;
-  logic armed;
+  // Give each channel its own copy of the crossing phase, cycle count,
+  // arming and static configuration, kept like the reset copies. The
+  // arming copies decode age a cycle early to stay in step with it.
+  logic [PART_CHANNELS-1:0][1:0] phase;
+  logic [PART_CHANNELS-1:0]      after_edge;
+  logic [6:0]                    now [PART_CHANNELS];
+  logic [PART_CHANNELS-1:0]      arm_load;
+  logic [PART_CHANNELS-1:0]      armed;
+  logic [15:0]                   threshold [PART_CHANNELS];
+  logic [3:0]                    cfd [PART_CHANNELS];
+  logic [SAMPLE_BITS-1:0]        ped_lo [PART_CHANNELS];
 
-  assign arm_load = age == 5'd18;
-  assign armed = age == 5'd26;
+  for (genvar c = 0; c < PART_CHANNELS; c++) begin : g_local
+    (* keep *)
+    always_ff @(posedge clk_s or negedge rst_local[RESET_CHANNEL + c]) begin
+      if (!rst_local[RESET_CHANNEL + c]) begin
+        phase[c] <= '0;
+        after_edge[c] <= 1'b0;
+        now[c] <= '0;
+        arm_load[c] <= 1'b0;
+        armed[c] <= 1'b0;
+        threshold[c] <= 16'h0200;
+        cfd[c] <= 4'h9;
+        ped_lo[c] <= '0;
+      end else begin
+        phase[c] <= xing_q;
+        after_edge[c] <= phase[c][0];
+        now[c] <= now[c] + 7'd1;
+        arm_load[c] <= age == 5'd17;
+        armed[c] <= age >= 5'd25;
+        threshold[c] <= threshold_q;
+        cfd[c] <= cfd_q;
+        ped_lo[c] <= ped_lo_q;
+      end
+    end
+  end
 
   // gate clk_h for each divider, lookup and the results
   logic [GATES-1:0] gated_clk;
@@ -173,17 +233,17 @@ module bittern_part
   for (genvar c = 0; c < PART_CHANNELS; c++) begin : g_channel
     part_channel u_channel (
       .clk               (clk_s),
-      .rst_n             (rst_local),
-      .clear             (clear_q),
+      .rst_n             (rst_local[RESET_CHANNEL + c]),
+      .clear             (clear_channel[c]),
       .sample            (sample_q[c]),
       .gain              (gain_q[c]),
-      .arm_load          (arm_load),
-      .armed             (armed),
+      .arm_load          (arm_load[c]),
+      .armed             (armed[c]),
       .enable            (enable_q[c]),
-      .threshold         (threshold_q),
-      .cfd               (cfd_q),
-      .ped_lo            (ped_lo_q),
-      .now               (now),
+      .threshold         (threshold[c]),
+      .cfd               (cfd[c]),
+      .ped_lo            (ped_lo[c]),
+      .now               (now[c]),
       .take              (take[c]),
       .queue_full        (queue_full[c]),
       .buffer_valid      (buffer_valid[c]),
@@ -220,12 +280,12 @@ module bittern_part
       logic start;
 
       assign start = slot[c/2][1:0] == START;
-      assign take[c] = buffer_valid[c] & phase[0] & start;
+      assign take[c] = buffer_valid[c] & phase[c][0] & start;
 
       part_divider u_divider (
         .clk                 (gated_clk[c]),
-        .rst_n               (rst_local),
-        .clear               (clear_q),
+        .rst_n               (rst_local[RESET_CHANNEL + c]),
+        .clear               (clear_channel[c]),
         .load                (start),
         .operand_valid       (buffer_valid[c]),
         .operand_channel     (1'b0),
@@ -256,13 +316,13 @@ module bittern_part
 
       assign start = slot[k][1:0] == 2'd3;
       assign odd = slot[k][2];
-      assign take[2*k] = buffer_valid[2*k] & phase[0] & start & ~odd;
-      assign take[2*k+1] = buffer_valid[2*k+1] & phase[0] & start & odd;
+      assign take[2*k] = buffer_valid[2*k] & phase[2*k][0] & start & ~odd;
+      assign take[2*k+1] = buffer_valid[2*k+1] & phase[2*k+1][0] & start & odd;
 
       part_divider u_divider (
         .clk                 (gated_clk[k]),
-        .rst_n               (rst_local),
-        .clear               (clear_q),
+        .rst_n               (rst_local[RESET_CHANNEL + 2*k]),
+        .clear               (clear_pair[k]),
         .load                (start),
         .operand_valid       (odd ? buffer_valid[2*k+1] : buffer_valid[2*k]),
         .operand_channel     (odd),
@@ -300,8 +360,8 @@ module bittern_part
       .HOLD_EVENT(DIVIDERS != PART_CHANNELS)
     ) u_lookup (
       .clk                (gated_clk[DIVIDERS + k]),
-      .rst_n              (rst_local),
-      .clear              (clear_q),
+      .rst_n              (rst_local[RESET_LOOKUP]),
+      .clear              (clear_pair[k]),
       .slot               (slot[k]),
       .event_valid        (event_valid[k]),
       .event_fraction     (event_fraction[k]),
@@ -324,7 +384,7 @@ module bittern_part
 
   part_table_access u_table_access (
     .clk       (clk_s),
-    .rst_n     (rst_local),
+    .rst_n     (rst_local[RESET_CORE]),
     .request   (table_request_q),
     .addr      (table_addr_q),
     .done      (table_done),
@@ -345,14 +405,14 @@ module bittern_part
   for (genvar c = 0; c < PART_CHANNELS; c++) begin : g_queue
     part_align_queue u_queue (
       .clk             (clk_s),
-      .rst_n           (rst_local),
-      .clear           (clear_q),
-      .now             (now),
+      .rst_n           (rst_local[RESET_CHANNEL + c]),
+      .clear           (clear_channel[c]),
+      .now             (now[c]),
       .allocate        (allocate[c]),
       .allocate_stamp  (allocate_stamp[c]),
       .allocate_energy (allocate_energy[c]),
       .full            (queue_full[c]),
-      .fill            (lookup_ready[c/2][c%2] & after_edge),
+      .fill            (lookup_ready[c/2][c%2] & after_edge[c]),
       .fill_fraction   (lookup_fraction[c/2][c%2]),
       .fill_residual   (lookup_residual[c/2][c%2]),
       .release_valid   (release_valid[c]),
@@ -369,8 +429,8 @@ module bittern_part
   part_results u_results (
     .clk_s           (clk_s),
     .clk_h           (gated_clk[GATES-1]),
-    .rst_n           (rst_local),
-    .clear           (clear_q),
+    .rst_n           (rst_local[RESET_RESULTS]),
+    .clear           (clear_channel),
     .phase           (phase),
     .release_valid   (release_valid),
     .release_fraction(release_fraction),
@@ -392,8 +452,8 @@ module bittern_part
     end
   end
 
-  always_ff @(posedge clk_s or negedge rst_local) begin
-    if (!rst_local) begin
+  always_ff @(posedge clk_s or negedge rst_local[RESET_CORE]) begin
+    if (!rst_local[RESET_CORE]) begin
       res_drop <= '0;
       drop_backlog <= '0;
     end else begin
@@ -405,8 +465,8 @@ module bittern_part
   end
 
   // report drained pairs
-  always_ff @(posedge clk_s or negedge rst_local) begin
-    if (!rst_local) begin
+  always_ff @(posedge clk_s or negedge rst_local[RESET_CORE]) begin
+    if (!rst_local[RESET_CORE]) begin
       cfg_drained <= '1;
     end else begin
       for (int k = 0; k < PAIRS; k++) begin

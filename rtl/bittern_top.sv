@@ -133,15 +133,15 @@ module bittern_top
   logic [TIME_BITS-1:0]            window_hi;
   logic [PARTS-1:0]                cfg_clear;
   logic [CHANNELS-1:0]             cfg_enable;
-  logic [15:0]                     cfg_threshold;
-  logic [3:0]                      cfg_cfd;
-  logic [SAMPLE_BITS-1:0]          cfg_ped_lo;
+  logic [PARTS*16-1:0]             cfg_threshold;
+  logic [PARTS*4-1:0]              cfg_cfd;
+  logic [PARTS*SAMPLE_BITS-1:0]    cfg_ped_lo;
   logic [CHANNELS-1:0]             cfg_frac_bypass;
   logic [CHANNELS-1:0]             cfg_res_bypass;
   logic [PARTS-1:0]                cfg_tbl_req;
-  logic                            cfg_tbl_write;
-  logic [11:0]                     cfg_tbl_addr;
-  logic [15:0]                     cfg_tbl_wdata;
+  logic [PARTS-1:0]                cfg_tbl_write;
+  logic [PARTS*12-1:0]             cfg_tbl_addr;
+  logic [PARTS*16-1:0]             cfg_tbl_wdata;
   logic [PARTS-1:0]                cfg_tbl_ack;
   logic [PARTS*16-1:0]             cfg_tbl_rdata;
   logic [PARTS*PAIRS-1:0]          cfg_drained;
@@ -200,15 +200,15 @@ module bittern_top
     .xing_phase     (xing_phase[1:0]),
     .cfg_clear      (cfg_clear[0]),
     .cfg_enable     (cfg_enable[7:0]),
-    .cfg_threshold  (cfg_threshold),
-    .cfg_cfd        (cfg_cfd),
-    .cfg_ped_lo     (cfg_ped_lo),
+    .cfg_threshold  (cfg_threshold[15:0]),
+    .cfg_cfd        (cfg_cfd[3:0]),
+    .cfg_ped_lo     (cfg_ped_lo[13:0]),
     .cfg_frac_bypass(cfg_frac_bypass[7:0]),
     .cfg_res_bypass (cfg_res_bypass[7:0]),
     .cfg_tbl_req    (cfg_tbl_req[0]),
-    .cfg_tbl_write  (cfg_tbl_write),
-    .cfg_tbl_addr   (cfg_tbl_addr),
-    .cfg_tbl_wdata  (cfg_tbl_wdata),
+    .cfg_tbl_write  (cfg_tbl_write[0]),
+    .cfg_tbl_addr   (cfg_tbl_addr[11:0]),
+    .cfg_tbl_wdata  (cfg_tbl_wdata[15:0]),
     .cfg_tbl_ack    (cfg_tbl_ack[0]),
     .cfg_tbl_rdata  (cfg_tbl_rdata[15:0]),
     .cfg_drained    (cfg_drained[3:0]),
@@ -241,15 +241,15 @@ module bittern_top
     .xing_phase     (xing_phase[3:2]),
     .cfg_clear      (cfg_clear[1]),
     .cfg_enable     (cfg_enable[15:8]),
-    .cfg_threshold  (cfg_threshold),
-    .cfg_cfd        (cfg_cfd),
-    .cfg_ped_lo     (cfg_ped_lo),
+    .cfg_threshold  (cfg_threshold[31:16]),
+    .cfg_cfd        (cfg_cfd[7:4]),
+    .cfg_ped_lo     (cfg_ped_lo[27:14]),
     .cfg_frac_bypass(cfg_frac_bypass[15:8]),
     .cfg_res_bypass (cfg_res_bypass[15:8]),
     .cfg_tbl_req    (cfg_tbl_req[1]),
-    .cfg_tbl_write  (cfg_tbl_write),
-    .cfg_tbl_addr   (cfg_tbl_addr),
-    .cfg_tbl_wdata  (cfg_tbl_wdata),
+    .cfg_tbl_write  (cfg_tbl_write[1]),
+    .cfg_tbl_addr   (cfg_tbl_addr[23:12]),
+    .cfg_tbl_wdata  (cfg_tbl_wdata[31:16]),
     .cfg_tbl_ack    (cfg_tbl_ack[1]),
     .cfg_tbl_rdata  (cfg_tbl_rdata[31:16]),
     .cfg_drained    (cfg_drained[7:4]),
@@ -282,15 +282,15 @@ module bittern_top
     .xing_phase     (xing_phase[5:4]),
     .cfg_clear      (cfg_clear[2]),
     .cfg_enable     (cfg_enable[23:16]),
-    .cfg_threshold  (cfg_threshold),
-    .cfg_cfd        (cfg_cfd),
-    .cfg_ped_lo     (cfg_ped_lo),
+    .cfg_threshold  (cfg_threshold[47:32]),
+    .cfg_cfd        (cfg_cfd[11:8]),
+    .cfg_ped_lo     (cfg_ped_lo[41:28]),
     .cfg_frac_bypass(cfg_frac_bypass[23:16]),
     .cfg_res_bypass (cfg_res_bypass[23:16]),
     .cfg_tbl_req    (cfg_tbl_req[2]),
-    .cfg_tbl_write  (cfg_tbl_write),
-    .cfg_tbl_addr   (cfg_tbl_addr),
-    .cfg_tbl_wdata  (cfg_tbl_wdata),
+    .cfg_tbl_write  (cfg_tbl_write[2]),
+    .cfg_tbl_addr   (cfg_tbl_addr[35:24]),
+    .cfg_tbl_wdata  (cfg_tbl_wdata[47:32]),
     .cfg_tbl_ack    (cfg_tbl_ack[2]),
     .cfg_tbl_rdata  (cfg_tbl_rdata[47:32]),
     .cfg_drained    (cfg_drained[11:8]),
@@ -323,15 +323,15 @@ module bittern_top
     .xing_phase     (xing_phase[7:6]),
     .cfg_clear      (cfg_clear[3]),
     .cfg_enable     (cfg_enable[31:24]),
-    .cfg_threshold  (cfg_threshold),
-    .cfg_cfd        (cfg_cfd),
-    .cfg_ped_lo     (cfg_ped_lo),
+    .cfg_threshold  (cfg_threshold[63:48]),
+    .cfg_cfd        (cfg_cfd[15:12]),
+    .cfg_ped_lo     (cfg_ped_lo[55:42]),
     .cfg_frac_bypass(cfg_frac_bypass[31:24]),
     .cfg_res_bypass (cfg_res_bypass[31:24]),
     .cfg_tbl_req    (cfg_tbl_req[3]),
-    .cfg_tbl_write  (cfg_tbl_write),
-    .cfg_tbl_addr   (cfg_tbl_addr),
-    .cfg_tbl_wdata  (cfg_tbl_wdata),
+    .cfg_tbl_write  (cfg_tbl_write[3]),
+    .cfg_tbl_addr   (cfg_tbl_addr[47:36]),
+    .cfg_tbl_wdata  (cfg_tbl_wdata[63:48]),
     .cfg_tbl_ack    (cfg_tbl_ack[3]),
     .cfg_tbl_rdata  (cfg_tbl_rdata[63:48]),
     .cfg_drained    (cfg_drained[15:12]),

@@ -38,7 +38,6 @@ module part_align_queue
     return (pointer == 3'(DEPTH - 1)) ? 3'd0 : pointer + 3'd1;
   endfunction
 
-  assign full = entry_valid[tail];
   assign busy = |entry_valid;
 
   // Add the residual to {release cycle, fraction} when the entry is
@@ -53,91 +52,187 @@ module part_align_queue
   // Release the oldest entry that is due, or at once if it came late. A
   // correction can bring a younger event due before an older one, so any
   // entry may leave. A second entry due in the same cycle falls in the same
-  // crossing and is dropped.
+  // crossing and is dropped. Every due entry leaves the queue, so the head
+  // moves on when its own entry is due or already gone.
   logic [DEPTH-1:0] due;
-  logic [DEPTH-1:0] chosen;
-  logic [2:0]       chosen_index;
-  logic             pop;
+  logic             allocate_ok;
+  logic             advance;
+
+  assign allocate_ok = allocate & ~full;
+
+  // Register full from the next state, so that the channel's load and
+  // drop start from a register and not from the tail select.
+  logic full_next;
+  assign advance = due[head] | (~entry_valid[head] & (head != tail));
+
+  // form the next state
+  logic [DEPTH-1:0]       valid_next;
+  logic [DEPTH-1:0]       filled_next;
+  logic [6:0]             cycle_next [DEPTH];
+  logic [7:0]             fraction_next [DEPTH];
+  logic [ENERGY_BITS-1:0] energy_next [DEPTH];
+  logic [2:0]             head_next;
+  logic [2:0]             tail_next;
+  logic [2:0]             fill_pointer_next;
 
   always_comb begin
-    logic [6:0] margin;
-    logic [2:0] index;
-    due = '0;
+    head_next = advance ? next(head) : head;
+    tail_next = allocate_ok ? next(tail) : tail;
+    fill_pointer_next = fill_ok ? next(fill_pointer) : fill_pointer;
     for (int i = 0; i < DEPTH; i++) begin
-      margin = now - entry_cycle[i];
-      due[i] = entry_valid[i] & entry_filled[i] & ~margin[6];
-    end
-    chosen = '0;
-    chosen_index = head;
-    pop = 1'b0;
-    index = head;
-    for (int k = 0; k < DEPTH; k++) begin
-      if (due[index] && !pop) begin
-        chosen[index] = 1'b1;
-        chosen_index = index;
-        pop = 1'b1;
+      valid_next[i] = entry_valid[i] & ~due[i];
+      filled_next[i] = entry_filled[i];
+      cycle_next[i] = entry_cycle[i];
+      fraction_next[i] = entry_fraction[i];
+      energy_next[i] = entry_energy[i];
+      if (allocate_ok && tail == 3'(i)) begin
+        valid_next[i] = 1'b1;
+        filled_next[i] = 1'b0;
+        cycle_next[i] = allocate_stamp;
+        energy_next[i] = allocate_energy;
       end
-      index = next(index);
+      if (fill_ok && fill_pointer == 3'(i)) begin
+        filled_next[i] = 1'b1;
+        cycle_next[i] = corrected[14:8];
+        fraction_next[i] = corrected[7:0];
+      end
+    end
+    if (clear) begin
+      valid_next = '0;
+      filled_next = '0;
+      head_next = '0;
+      tail_next = '0;
+      fill_pointer_next = '0;
+    end
+    full_next = ~clear & (allocate_ok ? (entry_valid[next(tail)] & ~due[next(tail)])
+                                      : (entry_valid[tail] & ~due[tail]));
+  end
+
+  // Decide the next cycle's release now, so that the release leaves from
+  // registers. An entry allocated now is not filled, and an invalid entry
+  // is never due, so the allocation stays out of this logic.
+  logic [6:0]       now_ahead;
+  logic [DEPTH-1:0] match;
+  logic [DEPTH-1:0] match_next;
+  logic [DEPTH-1:0] due_next;
+  logic [DEPTH-1:0] after_head;
+  logic [DEPTH-1:0] due_after_head;
+  logic [DEPTH-1:0] chosen_next;
+  logic             pop_next;
+  logic             drop_next;
+
+  // A filled entry that is not yet due comes due exactly when now reaches
+  // its cycle, so a registered match with now + 1 is enough for it. The
+  // entry being filled may be late and is compared in full, with only the
+  // carry and sign of the residual coming from the adder.
+  logic [8:0] fill_low;
+  logic [6:0] fill_base;
+  logic [6:0] fill_margin;
+
+  assign fill_low = {1'b0, fill_fraction} + {1'b0, fill_residual[7:0]};
+  assign fill_base = now_ahead - entry_cycle[fill_pointer];
+  assign fill_margin = fill_base - {{5{fill_residual[9]}}, fill_residual[9:8]} - 7'(fill_low[8]);
+
+  always_comb begin
+    logic       ready;
+    logic [6:0] cycle;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (fill_ok && fill_pointer == 3'(i)) begin
+        ready = ~fill_margin[6];
+        cycle = corrected[14:8];
+      end else begin
+        ready = entry_filled[i] & match[i];
+        cycle = entry_cycle[i];
+      end
+      due_next[i] = ~clear & entry_valid[i] & ~due[i] & ready;
+      match_next[i] = cycle == now_ahead + 7'd1;
+      after_head[i] = 3'(i) >= head_next;
     end
   end
 
-  assign release_valid = pop & ~clear;
-  assign release_fraction = entry_fraction[chosen_index];
-  assign release_energy = entry_energy[chosen_index];
-  assign drop = |(due & ~chosen) & ~clear;
+  // pick the first due entry from the head on, wrapping once
+  function automatic logic [DEPTH-1:0] lowest(input logic [DEPTH-1:0] bits);
+    logic [DEPTH-1:0] first;
+    logic             seen;
+    first = '0;
+    seen = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      first[i] = bits[i] & ~seen;
+      seen = seen | bits[i];
+    end
+    return first;
+  endfunction
+
+  assign due_after_head = due_next & after_head;
+  assign chosen_next = |due_after_head ? lowest(due_after_head) : lowest(due_next);
+  assign pop_next = |due_next;
+  assign drop_next = |(due_next & ~chosen_next);
+
+  // register the state and the release
+  logic             release_pop;
+  logic             release_drop;
+  logic [DEPTH-1:0] chosen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= '0;
       tail <= '0;
       fill_pointer <= '0;
-    end else if (clear) begin
-      head <= '0;
-      tail <= '0;
-      fill_pointer <= '0;
-    end else begin
-      if ((pop && chosen_index == head) || (!entry_valid[head] && head != tail)) begin
-        head <= next(head);
-      end
-      if (allocate && !full) begin
-        tail <= next(tail);
-      end
-      if (fill_ok) begin
-        fill_pointer <= next(fill_pointer);
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       entry_valid <= '0;
       entry_filled <= '0;
+      full <= 1'b0;
+      now_ahead <= 7'd1;
+      match <= '0;
+      due <= '0;
+      release_pop <= 1'b0;
+      release_drop <= 1'b0;
+      chosen <= '0;
+    end else begin
+      head <= head_next;
+      tail <= tail_next;
+      fill_pointer <= fill_pointer_next;
+      entry_valid <= valid_next;
+      entry_filled <= filled_next;
+      full <= full_next;
+      now_ahead <= now + 7'd2;
+      match <= match_next;
+      due <= due_next;
+      release_pop <= pop_next;
+      release_drop <= drop_next;
+      chosen <= chosen_next;
+    end
+  end
+
+  // Entry data is written during a clear as well. The entry is invalid
+  // then, and its data is written again before it can be released.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int i = 0; i < DEPTH; i++) begin
         entry_cycle[i] <= '0;
         entry_fraction[i] <= '0;
         entry_energy[i] <= '0;
       end
-    end else if (clear) begin
-      entry_valid <= '0;
-      entry_filled <= '0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        if (due[i]) begin
-          entry_valid[i] <= 1'b0;
-        end
-        if (allocate && !full && tail == 3'(i)) begin
-          entry_valid[i] <= 1'b1;
-          entry_filled[i] <= 1'b0;
-          entry_cycle[i] <= allocate_stamp;
-          entry_energy[i] <= allocate_energy;
-        end
-        if (fill_ok && fill_pointer == 3'(i)) begin
-          entry_filled[i] <= 1'b1;
-          entry_cycle[i] <= corrected[14:8];
-          entry_fraction[i] <= corrected[7:0];
-        end
+        entry_cycle[i] <= cycle_next[i];
+        entry_fraction[i] <= fraction_next[i];
+        entry_energy[i] <= energy_next[i];
       end
     end
   end
+
+  // The chosen entry keeps its data through the release cycle, so the
+  // release is a one-hot select of the entries.
+  always_comb begin
+    release_fraction = '0;
+    release_energy = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      release_fraction = release_fraction | (entry_fraction[i] & {8{chosen[i]}});
+      release_energy = release_energy | (entry_energy[i] & {ENERGY_BITS{chosen[i]}});
+    end
+  end
+
+  assign release_valid = release_pop & ~clear;
+  assign drop = release_drop & ~clear;
 
 endmodule

@@ -35,6 +35,7 @@ module part_channel
   logic [19:0]                  event_numerator;
   logic [19:0]                  event_denominator;
   logic [ENERGY_BITS-1:0]       event_energy;
+  logic [3:0]                   event_amplitude_bin;
   logic [6:0]                   event_stamp;
   logic                         search_busy;
 
@@ -67,28 +68,20 @@ module part_channel
     .event_numerator  (event_numerator),
     .event_denominator(event_denominator),
     .event_energy     (event_energy),
+    .event_amplitude_bin(event_amplitude_bin),
     .event_stamp      (event_stamp),
     .in_flight        (search_busy)
   );
 
-  function automatic logic [3:0] top_bit(input logic [19:0] number);
-    logic [4:0] position;
-    position = '0;
-    for (int i = 1; i < 20; i++) begin
-      if (number[i]) begin
-        position = 5'(i);
-      end
-    end
-    return (position > 5'd15) ? 4'd15 : position[3:0];
-  endfunction
-
   // One-entry buffer ahead of the divider. A new event may enter in the
   // same cycle as the divider takes the old one. Its energy and release
-  // cycle go straight to the alignment queue.
+  // cycle go straight to the alignment queue. The load enable leaves out
+  // the clear to keep it off its wide fanout. A cleared buffer stays
+  // invalid and the queue drops the allocation, so the data is not used.
   logic load;
 
   assign load = event_valid & (~buffer_valid | take) & ~queue_full;
-  assign drop = event_valid & ~load;
+  assign drop = event_valid & ~clear & ~load;
   assign allocate = load;
   assign allocate_stamp = event_stamp;
   assign allocate_energy = event_energy;
@@ -104,7 +97,7 @@ module part_channel
       if (load) begin
         buffer_numerator <= event_numerator;
         buffer_denominator <= event_denominator;
-        buffer_amplitude_bin <= top_bit(20'(event_energy));
+        buffer_amplitude_bin <= event_amplitude_bin;
       end
     end
   end

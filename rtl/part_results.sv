@@ -6,8 +6,8 @@ module part_results
   input  logic                                    clk_s,
   input  logic                                    clk_h,
   input  logic                                    rst_n,
-  input  logic                                    clear,
-  input  logic [1:0]                              phase,
+  input  logic [PART_CHANNELS-1:0]                clear,
+  input  logic [PART_CHANNELS-1:0][1:0]           phase,
   input  logic [PART_CHANNELS-1:0]                release_valid,
   input  logic [PART_CHANNELS-1:0][7:0]           release_fraction,
   input  logic [PART_CHANNELS-1:0][ENERGY_BITS-1:0] release_energy,
@@ -17,7 +17,7 @@ module part_results
   output logic [PART_CHANNELS*ENERGY_BITS-1:0]    res_energy
 );
 
-  logic                                      crossing_end;
+  logic [PART_CHANNELS-1:0]                  crossing_end;
   logic [PART_CHANNELS-1:0]                  stage_valid;
   logic [PART_CHANNELS-1:0][TIME_BITS-1:0]   stage_time;
   logic [PART_CHANNELS-1:0][ENERGY_BITS-1:0] stage_energy;
@@ -25,18 +25,17 @@ module part_results
   logic [PART_CHANNELS-1:0][TIME_BITS-1:0]   merged_time;
   logic [PART_CHANNELS-1:0][ENERGY_BITS-1:0] merged_energy;
 
-  assign crossing_end = phase == 2'd3;
-
   // keep the first release of each channel in the crossing
   always_comb begin
     for (int c = 0; c < PART_CHANNELS; c++) begin
+      crossing_end[c] = phase[c] == 2'd3;
       collision[c] = release_valid[c] & stage_valid[c];
       merged_valid[c] = stage_valid[c] | release_valid[c];
       if (stage_valid[c]) begin
         merged_time[c] = stage_time[c];
         merged_energy[c] = stage_energy[c];
       end else if (release_valid[c]) begin
-        merged_time[c] = {phase, release_fraction[c]};
+        merged_time[c] = {phase[c], release_fraction[c]};
         merged_energy[c] = release_energy[c];
       end else begin
         merged_time[c] = '0;
@@ -51,7 +50,9 @@ module part_results
       stage_time <= '0;
       stage_energy <= '0;
     end else begin
-      stage_valid <= (clear || crossing_end) ? '0 : merged_valid;
+      for (int c = 0; c < PART_CHANNELS; c++) begin
+        stage_valid[c] <= merged_valid[c] & ~clear[c] & ~crossing_end[c];
+      end
       stage_time <= merged_time;
       stage_energy <= merged_energy;
     end
@@ -64,11 +65,13 @@ module part_results
       res_valid <= '0;
       res_time <= '0;
       res_energy <= '0;
-    end else if (crossing_end) begin
+    end else begin
       for (int c = 0; c < PART_CHANNELS; c++) begin
-        res_valid[c] <= merged_valid[c] & ~clear;
-        res_time[c*TIME_BITS +: TIME_BITS] <= clear ? '0 : merged_time[c];
-        res_energy[c*ENERGY_BITS +: ENERGY_BITS] <= clear ? '0 : merged_energy[c];
+        if (crossing_end[c]) begin
+          res_valid[c] <= merged_valid[c] & ~clear[c];
+          res_time[c*TIME_BITS +: TIME_BITS] <= clear[c] ? '0 : merged_time[c];
+          res_energy[c*ENERGY_BITS +: ENERGY_BITS] <= clear[c] ? '0 : merged_energy[c];
+        end
       end
     end
   end

@@ -17,6 +17,7 @@ module part_search
   output logic [19:0]                  event_numerator,
   output logic [19:0]                  event_denominator,
   output logic [ENERGY_BITS-1:0]       event_energy,
+  output logic [3:0]                   event_amplitude_bin,
   output logic [6:0]                   event_stamp,
   output logic                         in_flight
 );
@@ -173,6 +174,26 @@ module part_search
   assign peak_before = region_start ? '0 : peak;
   assign peak_next = (peak_sample > peak_before) ? peak_sample : peak_before;
 
+  // Track the top bit of the peak beside it, so that the amplitude bin is
+  // a mux behind the comparison and not an encoder after it.
+  function automatic logic [3:0] top_bit(input logic [19:0] number);
+    logic [4:0] position;
+    position = '0;
+    for (int i = 1; i < 20; i++) begin
+      if (number[i]) begin
+        position = 5'(i);
+      end
+    end
+    return (position > 5'd15) ? 4'd15 : position[3:0];
+  endfunction
+
+  logic [3:0] peak_bin;
+  logic [3:0] peak_bin_before;
+  logic [3:0] peak_bin_next;
+
+  assign peak_bin_before = region_start ? 4'd0 : peak_bin;
+  assign peak_bin_next = (peak_sample > peak_before) ? top_bit(20'(peak_sample)) : peak_bin_before;
+
   assign slope_next = better ? slope_q : best_slope;
   assign numerator_next = better ? first_negated_q : best_numerator;
   assign stamp_next = better ? now + STAMP_OFFSET : best_stamp;
@@ -186,6 +207,7 @@ module part_search
       best_numerator <= '0;
       best_stamp <= '0;
       peak <= '0;
+      peak_bin <= '0;
     end else begin
       active <= in_region & ~last & ~clear;
       count <= index + 3'd1;
@@ -194,13 +216,39 @@ module part_search
       best_numerator <= numerator_next;
       best_stamp <= stamp_next;
       peak <= peak_next;
+      peak_bin <= peak_bin_next;
     end
   end
 
-  assign event_valid = last & (found_before | candidate_q) & ~clear;
+  // Register the event from the next state of the search, so that the
+  // channel's load starts from a register. The channel applies the clear
+  // to the event, after its load enable.
+  logic       region_start_next;
+  logic       active_next;
+  logic [2:0] count_next;
+  logic       found_next;
+  logic       last_next;
+  logic       event_next;
+
+  assign region_start_next = trigger_q & ~clear;
+  assign active_next = in_region & ~last & ~clear;
+  assign count_next = index + 3'd1;
+  assign found_next = found_before | (in_region & candidate_q);
+  assign last_next = ~region_start_next & active_next & (count_next == 3'(REGION - 1));
+  assign event_next = last_next & ((found_next & ~region_start_next) | candidate);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_valid <= 1'b0;
+    end else begin
+      event_valid <= event_next;
+    end
+  end
+
   assign event_numerator = numerator_next;
   assign event_denominator = slope_next;
   assign event_energy = peak_next;
+  assign event_amplitude_bin = peak_bin_next;
   assign event_stamp = stamp_next;
   assign in_flight = trigger_q | region_start | active | (busy_count != 3'd0);
 

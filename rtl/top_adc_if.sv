@@ -15,24 +15,32 @@ module top_adc_if
   output logic [CHANNELS-1:0]             sample_gain
 );
 
-  logic                   enable_local;
-  logic [SAMPLE_BITS-1:0] hi_local;
-  logic [SAMPLE_BITS-1:0] lo_local;
-  logic [7:0]             hold_local;
+  localparam int GROUPS = PARTS;
+  localparam int GROUP_CHANNELS = CHANNELS / GROUPS;
 
-  // Retime the gain settings into the strip. A register write so takes
-  // effect one cycle later, which no access can observe.
-  always_ff @(posedge clk_s or negedge rst_n) begin
-    if (!rst_n) begin
-      enable_local <= 1'b0;
-      hi_local <= 14'h3E00;
-      lo_local <= 14'h0600;
-      hold_local <= 8'h10;
-    end else begin
-      enable_local <= gain_enable;
-      hi_local <= gain_hi;
-      lo_local <= gain_lo;
-      hold_local <= gain_hold;
+  logic [GROUPS-1:0]      enable_local;
+  logic [SAMPLE_BITS-1:0] hi_local [GROUPS];
+  logic [SAMPLE_BITS-1:0] lo_local [GROUPS];
+  logic [7:0]             hold_local [GROUPS];
+
+  // Retime the gain settings into the strip, one copy for each group of
+  // eight channels. A register write so takes effect one cycle later,
+  // which no access can observe. The copies are kept, because synthesis
+  // merges registers that load the same value.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    (* keep *)
+    always_ff @(posedge clk_s or negedge rst_n) begin
+      if (!rst_n) begin
+        enable_local[g] <= 1'b0;
+        hi_local[g] <= 14'h3E00;
+        lo_local[g] <= 14'h0600;
+        hold_local[g] <= 8'h10;
+      end else begin
+        enable_local[g] <= gain_enable;
+        hi_local[g] <= gain_hi;
+        lo_local[g] <= gain_lo;
+        hold_local[g] <= gain_hold;
+      end
     end
   end
 
@@ -42,10 +50,10 @@ module top_adc_if
       .rst_n      (rst_n),
       .adc_data   (adc_data[SAMPLE_BITS*c +: SAMPLE_BITS]),
       .adc_gain   (adc_gain[c]),
-      .gain_enable(enable_local),
-      .gain_hi    (hi_local),
-      .gain_lo    (lo_local),
-      .gain_hold  (hold_local),
+      .gain_enable(enable_local[c / GROUP_CHANNELS]),
+      .gain_hi    (hi_local[c / GROUP_CHANNELS]),
+      .gain_lo    (lo_local[c / GROUP_CHANNELS]),
+      .gain_hold  (hold_local[c / GROUP_CHANNELS]),
       .sample_data(sample_data[SAMPLE_BITS*c +: SAMPLE_BITS]),
       .sample_gain(sample_gain[c])
     );

@@ -78,12 +78,30 @@ module top_cluster
   logic [UNITS*5-1:0]        unit_channel;
 
   for (genvar u = 0; u < UNITS; u++) begin : g_unit
+    logic       unit_start;
+    logic [1:0] unit_slot;
+
+    // Count the slots again for each unit. The slot selects the window of
+    // every unit, so a shared counter would drive hundreds of loads.
+    always_ff @(posedge clk_s or negedge rst_n) begin
+      if (!rst_n) begin
+        unit_start <= 1'b0;
+        unit_slot <= 2'd0;
+      end else if (crossing_last) begin
+        unit_start <= 1'b1;
+        unit_slot <= 2'd0;
+      end else if (unit_start) begin
+        unit_start <= (unit_slot != 2'd3);
+        unit_slot <= unit_slot + 2'd1;
+      end
+    end
+
     top_time_unit u_unit (
       .clk_s       (clk_s),
       .rst_n       (rst_n),
       .clear       (clear),
-      .start       (feed_start),
-      .slot        (feed_slot),
+      .start       (unit_start),
+      .slot        (unit_slot),
       .energies    (energy_row[ENERGY_BITS*8*u +: ENERGY_BITS*10]),
       .times       (time_row[TIME_BITS*8*u +: TIME_BITS*10]),
       .seed_thr    (seed_thr),

@@ -31,15 +31,15 @@ module top_config
   // partition configuration bus
   output logic [PARTS-1:0]                cfg_clear,
   output logic [CHANNELS-1:0]             cfg_enable,
-  output logic [15:0]                     cfg_threshold,
-  output logic [3:0]                      cfg_cfd,
-  output logic [SAMPLE_BITS-1:0]          cfg_ped_lo,
+  output logic [PARTS*16-1:0]             cfg_threshold,
+  output logic [PARTS*4-1:0]              cfg_cfd,
+  output logic [PARTS*SAMPLE_BITS-1:0]    cfg_ped_lo,
   output logic [CHANNELS-1:0]             cfg_frac_bypass,
   output logic [CHANNELS-1:0]             cfg_res_bypass,
   output logic [PARTS-1:0]                cfg_tbl_req,
-  output logic                            cfg_tbl_write,
-  output logic [11:0]                     cfg_tbl_addr,
-  output logic [15:0]                     cfg_tbl_wdata,
+  output logic [PARTS-1:0]                cfg_tbl_write,
+  output logic [PARTS*12-1:0]             cfg_tbl_addr,
+  output logic [PARTS*16-1:0]             cfg_tbl_wdata,
   input  logic [PARTS-1:0]                cfg_tbl_ack,
   input  logic [PARTS*16-1:0]             cfg_tbl_rdata,
   input  logic [PARTS*PAIRS-1:0]          cfg_drained,
@@ -330,39 +330,36 @@ module top_config
     end
   end
 
-  // Output registers towards the partitions. The per-channel fields get a
-  // register each, the shared settings one register for all four.
+  // Output registers towards the partitions. Every partition gets its own
+  // copy of the shared settings, so that no register drives all four. The
+  // copies are kept, because synthesis merges registers that load the same
+  // value.
   for (genvar p = 0; p < PARTS; p++) begin : g_part
+    (* keep *)
     always_ff @(posedge clk_s or negedge rst_n) begin
       if (!rst_n) begin
         cfg_clear[p] <= 1'b0;
         cfg_enable[8*p +: 8] <= '0;
         cfg_frac_bypass[8*p +: 8] <= '1;
         cfg_res_bypass[8*p +: 8] <= '1;
+        cfg_threshold[16*p +: 16] <= 16'h0200;
+        cfg_cfd[4*p +: 4] <= 4'h9;
+        cfg_ped_lo[SAMPLE_BITS*p +: SAMPLE_BITS] <= '0;
+        cfg_tbl_write[p] <= 1'b0;
+        cfg_tbl_addr[12*p +: 12] <= '0;
+        cfg_tbl_wdata[16*p +: 16] <= '0;
       end else begin
         cfg_clear[p] <= clear_delay;
         cfg_enable[8*p +: 8] <= ch_enable[8*p +: 8];
         cfg_frac_bypass[8*p +: 8] <= frac_bypass[8*p +: 8];
         cfg_res_bypass[8*p +: 8] <= res_bypass[8*p +: 8];
+        cfg_threshold[16*p +: 16] <= threshold;
+        cfg_cfd[4*p +: 4] <= cfd;
+        cfg_ped_lo[SAMPLE_BITS*p +: SAMPLE_BITS] <= ped_lo;
+        cfg_tbl_write[p] <= command_write;
+        cfg_tbl_addr[12*p +: 12] <= tbl_addr[11:0];
+        cfg_tbl_wdata[16*p +: 16] <= command_data[15:0];
       end
-    end
-  end
-
-  always_ff @(posedge clk_s or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_threshold <= 16'h0200;
-      cfg_cfd <= 4'h9;
-      cfg_ped_lo <= '0;
-      cfg_tbl_write <= 1'b0;
-      cfg_tbl_addr <= '0;
-      cfg_tbl_wdata <= '0;
-    end else begin
-      cfg_threshold <= threshold;
-      cfg_cfd <= cfd;
-      cfg_ped_lo <= ped_lo;
-      cfg_tbl_write <= command_write;
-      cfg_tbl_addr <= tbl_addr[11:0];
-      cfg_tbl_wdata <= command_data[15:0];
     end
   end
 

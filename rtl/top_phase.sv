@@ -48,8 +48,10 @@ module top_phase
     end
   end
 
-  // register the phase per partition
+  // Register the phase per partition. The copies are kept, because
+  // synthesis merges registers that load the same value.
   for (genvar p = 0; p < PARTS; p++) begin : g_xing
+    (* keep *)
     always_ff @(posedge clk_s or negedge rst_n) begin
       if (!rst_n) begin
         xing_phase[2*p +: 2] <= 2'd2;
