@@ -1,0 +1,98 @@
+Runs
+====
+
+Every figure in the documents names one of these runs. Slack is at the slow
+corner (1.08 V, 125 C) with the 5% derates and the specification's
+uncertainty, in ``func`` mode. Until the clock tree is built the clocks are
+ideal. Runs on an RTL snapshot name the last commit that it came before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL
+     - Stage reached
+     - WNS clk_s (ns)
+     - TNS clk_s (ns)
+     - WNS clk_h / clk_q (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+   * - P1
+     - part
+     - before cf246fc
+     - placement
+     - -3.619
+     - -3192.8
+     - -3.766
+     - +0.02
+     - n/a
+     - n/a
+     - 48,666
+     - 54.2%
+   * - P2
+     - part
+     - before cf246fc
+     - placement repair
+     - +0.01
+     - 0
+     - 0.00
+     - +0.02
+     - n/a
+     - n/a
+     - 48,673
+     - 54.3%
+   * - C1
+     - part
+     - before cf246fc
+     - clock tree trial
+     - -1.82
+     - -198.6
+     - -1.39
+     - -0.58
+     - n/a
+     - n/a
+     - 55,657
+     - n/a
+   * - T1
+     - top
+     - before cf246fc
+     - placement repair
+     - -6.69
+     - -3212.8
+     - +2.38 (clk_q)
+     - +0.09
+     - n/a
+     - n/a
+     - 44,700
+     - band 47.3%
+   * - P3
+     - part
+     - 23f6d21
+     - placement, then repair
+     - -3.751, then 0.000
+     - 0 after repair
+     - -0.872, then +0.046
+     - not read
+     - n/a
+     - n/a
+     - 51,642, then 51,754
+     - not read
+
+Records
+-------
+
+* ``p1_part_place.rst``: the first placement and why it failed by 3.6 ns.
+* ``bittern_part_repair.txt``: P2, the placement repair stage and the scan
+  enable's shift budget.
+* ``bittern_part_cts_trial.txt``: C1, the clock-tree trial that shows the gated
+  branches 1.6 ns early.
+* ``bittern_top_detail_place.txt``, ``bittern_top_repair.txt``,
+  ``bittern_top_scan_enable.txt``, ``bittern_top_shift_reset.txt``: T1.
+* ``bittern_part_abstract.txt``: why the partition views time the results from
+  ``clk_s``.
+* ``early_signoff.txt``: ``signoff run --early`` on both levels.
+* ``p3_part_rtl_timing.rst``: P3, the RTL changes for the placed long paths.
