@@ -1,0 +1,73 @@
+# Bittern-CFD
+
+Bittern-CFD is the timing back end of a 32-cell calorimeter readout chip in
+IHP SG13G2. It takes 32 channels of 14-bit ADC samples at 166.7 MHz, times
+every pulse to 1/256 of a sample with a digital constant-fraction
+discriminator, corrects the time from two calibration tables held in SRAM, and
+sends the four most energetic clusters of each bunch crossing in a 112-bit
+frame at 41.67 MHz. It is built as four identical 8-channel partitions
+(`bittern_part`, each with four 512x32 SRAMs) and a top (`bittern_top`).
+
+![Placed partition](runs/bittern_part_place.png)
+
+**Status: not signed off.** Both levels are synthesized and placed at full
+size. Clock tree, routing, GDS and a whole sign-off run are still to come, and
+every open item is listed in `signoff/pending` and below.
+
+## Targets and measured results
+
+Figures are from the runs listed in `runs/index.rst`; a run on an RTL snapshot
+names the commit it came before. "Open" means the item stands in
+`signoff/pending`.
+
+| Target | Limit | Measured | Run, commit | State |
+|---|---|---|---|---|
+| Setup, slow corner, func, partition | >= 0 ns | 0.000 ns after placement repair, ideal clocks; -1.82 ns after a clock-tree trial | P3 (23f6d21), C1 | open |
+| Setup, slow corner, func, top | >= 0 ns | -6.69 ns after placement repair, ideal clocks | T1 (before cf246fc) | open |
+| Hold, slow and fast | >= 0 ns | +0.02 ns at placement; -0.58 ns after the clock-tree trial | P2, C1 | open |
+| Skew within a clock | <= 0.6 ns | not measured on a built tree | | open |
+| Insertion delay from clk_s | <= 5.1 ns | 2.94 ns in the partition (trial) | C1 | open |
+| Skew clk_s to divided clocks | <= 0.5 ns | 1.6 ns (gated branches early) | C1 | open |
+| Partition utilization | 52% | 54.3% | P2 | near |
+| Channels between partitions | <= 40 um | 40 um | T1 | met |
+| Block outline | about 2:1 | 3,602 x 3,043 um core (1.18:1) | T1 | open |
+| Static IR drop | 1.5% a level, 3% together | not run | | open |
+| ADC port to trigger port | <= 20 crossings | 18 measured, 19 worst case by the specification | bench workload (23f6d21) | met |
+| Corrected times a channel | one every 4 clk_h (interval 32) | 4 clk_h, interval 32 | bench workload (23f6d21) | met |
+| Frames | one every clk_q | 1.0 a clk_q cycle | bench workload (23f6d21) | met |
+| Bench on RTL | every run passes | 11 of 11, and pairs4 in the 4-divider build | 23f6d21 | met |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | 067c453 | met |
+| Coverage | 90% lines and branches | 99.1% lines, 98.7% branches | 067c453 | met |
+| Size | about 82,000 placed cells | 4 x 51,754 + 44,700 = 251,716 (estimate from two runs) | P3, T1 | over, see `doc/plan.rst` |
+
+## Using the repository
+
+You need the machine's tools on `PATH`: OpenROAD-flow-scripts (`$FLOW_HOME`),
+OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3
+with NumPy, the IHP SG13G2 kit in `$PDK_ROOT`, and the sign-off command
+`signoff`, which is the project's sign-off: only its `SIGNOFF PASS` signs a
+level off.
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | the test command of CI: `make ci` after checking the tools |
+| `make ci` | sign-off function checks (lock, design, bench, coverage, mutants), the partition through placement, `signoff run --early` on both levels, the floorplan check |
+| `make sim` | every bench run on the RTL with Verilator |
+| `make vectors` | regenerates the bench vectors in `tests/cases` from the model |
+| `make part-place`, `make top-place` | each level through placement (stages in `flow/flow.mk`) |
+| `scripts/check_clock_spacing.sh` | clk_h and clk_q edge spacing through fast-command resets |
+| `scripts/check_reset_x.sh` | four-state simulation, no unknown control output after reset |
+| `python3 scripts/check_floorplan.py --level part` | placed design and flow settings against the floorplan and scan targets |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface, plan, integration notes, verification plan, design-review record |
+| `rtl/` | SystemVerilog, one module per file |
+| `model/` | reference model and the generator of the bench vectors |
+| `tb/`, `tests/` | self-checking testbench, own check benches, generated vectors in `tests/cases` |
+| `sdc/` | constraints by level and mode |
+| `flow/` | flow settings and hook scripts by level |
+| `designs/`, `signoff/` | sign-off configurations, locked limits and the pending list |
+| `runs/` | run table, run records, pictures |
