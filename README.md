@@ -36,8 +36,8 @@ names the commit it came before. "Open" means the item stands in
 | Corrected times a channel | one every 4 clk_h (interval 32) | 4 clk_h, interval 32 | bench workload (23f6d21) | met |
 | Frames | one every clk_q | 1.0 a clk_q cycle | bench workload (23f6d21) | met |
 | Bench on RTL | every run passes | 11 of 11, and pairs4 in the 4-divider build | 23f6d21 | met |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | 067c453 | met |
-| Coverage | 90% lines and branches | 99.1% lines, 98.7% branches | 067c453 | met |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; four survivors that no port shows, listed in `doc/verification.rst` | CI trial on edb237f | met |
+| Coverage | 90% lines and branches | 99.1% lines, 98.7% branches | CI trial on edb237f | met |
 | Size | about 82,000 placed cells | 4 x 51,754 + 44,700 = 251,716 (estimate from two runs) | P3, T1 | over, see `doc/plan.rst` |
 
 ## Using the repository
