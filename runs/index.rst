@@ -82,6 +82,19 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
      - 51,642, then 51,754
      - not read
 
+   * - P4
+     - part
+     - 23f6d21
+     - placement repair (CI trial of edb237f)
+     - -0.640
+     - -43.0
+     - -0.381
+     - +0.03
+     - n/a
+     - n/a
+     - 51,700
+     - 54.2%
+
 Records
 -------
 
@@ -96,3 +109,5 @@ Records
   ``clk_s``.
 * ``early_signoff.txt``: ``signoff run --early`` on both levels.
 * ``p3_part_rtl_timing.rst``: P3, the RTL changes for the placed long paths.
+* ``p4_ci_trial.txt``: P4, ``bash .ci/run`` in a fresh clone of edb237f with
+  an empty home folder.
