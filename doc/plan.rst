@@ -20,97 +20,53 @@ Partition outline
 ~~~~~~~~~~~~~~~~~
 
 A partition is sized from its cell area and its four SRAMs at 52% utilization,
-counting cells and macros together over the core.
+counting cells and macros together over the core. The first plan took 17,000
+cells (360,000 um2 with scan) and gave a core of 850 x 1,540 um. The RTL came
+out at about twice that (see "Size and the divider count" below), so the
+outline is now derived from the synthesized netlist by the flow's outline
+script.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area (um2)
-   * - Standard cells with scan, about 17,000 cells (estimate)
-     - 360,000
+   * - Standard cells after synthesis, RTL 23f6d21
+     - 869,638
+   * - Scan flip-flops counted at their scan size
+     - 124,831
    * - Four ``RM_IHPSG13_1P_512x32_c2_bm_bist``, 4 x 416.64 x 191.34
      - 318,880
-   * - Core at 52%, (360,000 + 318,880) / 0.52
-     - 1,305,500
-
-Around its core a partition keeps a margin of about 10 um on each side (21
-sites across, three rows up and down) for its pins and their access, so its
-outline is 20 um wider and 23 um taller than the core.
 
 The core width follows from the outline of the whole block, which must be about
-2:1 with the long side on the ADC row. With a core width W, the block is
-4 (W + 20) + 3 x 40 + 2 x 20 um wide and 30 + (1,305,500 / W + 23) + 180 um
-tall (strip, partition and band, derived below). Setting the width to twice the
-height gives W = 837 um. The width is rounded up to 850 um so that each of the
-eight channel slices is about 105 um wide, and the core height is then
-1,305,500 / 850 = 1,536 um, rounded to 1,540 um.
+2:1 with the long side on the ADC row. The block is four partitions, three
+40 um channels and the top's margins wide, and one partition plus the top's
+south strip and north band tall. The strip and the band get thinner as the
+block gets wider, because their area is spread over its width. Setting the die
+width to twice its height with the measured areas gives a core width of about
+1,115 um. It is set to 1,120 um, so each of the eight channel slices is 140 um
+wide, and the height then follows from the area at 52%: the core is
+1,120.32 x 2,041.20 um (run P5). The cells outside the SRAMs fill about 44% of
+the area left beside and below the SRAM column, which leaves room for the
+routing around it.
 
-A partition core is therefore 850 x 1,540 um, at 51.9% utilization, and the
-partition's outline is about 870 x 1,563 um. The cells outside the SRAMs fill
-about 36% of the remaining area, which leaves room for the routing that has to
-go around the SRAM column. The outline is derived for ``DIVIDERS`` = 8. If the
-first synthesis leads you to ``DIVIDERS`` = 4, derive it again from the
-measured area.
+With 850 um partitions (runs P1 to T1) the top came out 3,622 x 3,066 um, 1.18:1,
+which the floorplan check now rejects.
 
 Block outline
 ~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - Direction
-     - Sum
-     - Size (um)
-   * - Width
-     - 20 + 4 x 870 + 3 x 40 + 20
-     - 3,640
-   * - Height needed
-     - 30 (strip) + 1,563 (partitions) + 180 (band)
-     - 1,773
-   * - Height at 2:1
-     - 3,640 / 2
-     - 1,820
-
-The die is 3,640 x 1,820 um (estimate). The 20 um margins at the west and east
-edges are half a channel, so the outer partitions see the same surroundings as
-the inner ones. The 47 um between the height needed and the 2:1 height is a
-reserve. It goes to the south strip if the strip's placed utilization comes out
-above about 70%, and otherwise to the north band.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Region
-     - x (um)
-     - y (um)
-   * - South strip
-     - 0 to 3,640
-     - 0 to 30
-   * - ``u_part0``
-     - 20 to 890
-     - 30 to 1,593
-   * - ``u_part1``
-     - 930 to 1,800
-     - 30 to 1,593
-   * - ``u_part2``
-     - 1,840 to 2,710
-     - 30 to 1,593
-   * - ``u_part3``
-     - 2,750 to 3,620
-     - 30 to 1,593
-   * - North band, with the reserve
-     - 0 to 3,640
-     - 1,593 to 1,820
-
-The flow snaps these positions to the row and track grids. The middle of the
-south edge (x = 1,820 um) falls in the channel between
+The top's outline script places the four partitions in a row with 40 um
+channels and sizes the strip and the band from the top's own cell areas. With
+1,120 um partitions and the cell areas of run T1, it gives a die of about
+4,703 x 2,404 um, 1.96:1 (estimate until the top is floorplanned on the new
+partition). The middle of the south edge falls in the channel between
 ``u_part1`` and ``u_part2``, which is where ``clk_s`` enters.
 
 The channels carry only what links the strip to the band: the gain settings,
 the reset, the scan paths of the strip and the clock feed of the band, about
-50 signals in all (estimate). A 40 um channel offers about 80 tracks on each of
-Metal2 and Metal4, which is ample for them.
+50 signals in all (estimate), and the repair buffers that the placer puts
+there. A 40 um channel offers about 80 tracks on each of Metal2 and Metal4.
 
 South strip
 ~~~~~~~~~~~
@@ -143,10 +99,10 @@ logic. The port registers have no logic ahead of them and drive
      - 3,550
      - 76,000
 
-Eight rows (30.24 um) over the full width give 110,070 um2, so the strip is
-at about 69% (estimate). That is higher than the band is allowed, but the strip
-is mostly flops in rows with short local routes. Two more rows from the
-reserve would bring it to about 55%.
+The first estimate gave eight rows (30.24 um) at about 69%. The ADC interface
+synthesized to 133,161 um2, so the flow's outline script sizes the strip from
+that area at 40%, which gave 113.40 um in run T1. The placer keeps 99.5% of the
+interface's cells inside it.
 
 North band
 ~~~~~~~~~~
@@ -171,9 +127,11 @@ It is sized to be at most 60% utilized after the clock tree and repair.
    * - Area needed at 60%
      - 477,000
 
-Over 3,640 um this needs a band of 131 um. The band is planned at 180 um, about
-44% utilized, so the top's synthesis can come out more than a third larger than
-the estimate before the band has to grow.
+Over 3,640 um this needs a band of 131 um. The top's synthesis came out at
+about twice the estimate (28,438 cells), so the flow's outline script sizes the
+band from the measured area instead. In run T1 the band was 294.84 um tall and
+47.3% utilized after the placement repair, and the strip 113.40 um tall, with
+99.5% of the ADC interface's cells in it.
 
 Pins
 ~~~~
