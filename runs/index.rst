@@ -94,6 +94,18 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
      - n/a
      - 51,700
      - 54.2%
+   * - P5
+     - part, core 1,120 um
+     - 23f6d21
+     - placement repair
+     - -0.430
+     - -16.6
+     - -0.334
+     - -0.01
+     - n/a
+     - n/a
+     - 51,546
+     - 54.1%
 
 Records
 -------
@@ -109,5 +121,7 @@ Records
   ``clk_s``.
 * ``early_signoff.txt``: ``signoff run --early`` on both levels.
 * ``p3_part_rtl_timing.rst``: P3, the RTL changes for the placed long paths.
+* ``block_outline.txt``, ``bittern_part_place_23f6d21.txt``: P5, the
+  partition at 1,120 um so that the block comes near 2:1.
 * ``p4_ci_trial.txt``: P4, ``bash .ci/run`` in a fresh clone of edb237f with
   an empty home folder.
