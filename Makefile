@@ -6,6 +6,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
 .PHONY: all help vectors sim lint ci ci-function ci-flow ci-early ci-floorplan signoff handoff clean
+.PHONY: checks check-clocks check-reset-x check-scan-part check-scan-top
 
 all: help
 
@@ -15,6 +16,7 @@ help:
 	@echo "make ci           what CI runs: sign-off function checks, partition flow to global placement, early checks"
 	@echo "make part-place   partition through global placement; see flow/flow.mk for every stage"
 	@echo "make top-place    top through global placement"
+	@echo "make checks       own checks: clock spacing, reset X, scan flush of both levels"
 	@echo "make signoff      every level from a clean checkout to GDS, then the sign-off command and own checks"
 
 build:
@@ -28,6 +30,21 @@ sim: | build
 	tb/run_bench.sh
 
 include flow/flow.mk
+
+# own checks beside the sign-off command
+checks: check-clocks check-reset-x check-scan-part check-scan-top
+
+check-clocks:
+	scripts/check_clock_spacing.sh
+
+check-reset-x:
+	scripts/check_reset_x.sh
+
+check-scan-part: part-place
+	scripts/check_scan.sh part
+
+check-scan-top: top-place
+	scripts/check_scan.sh top
 
 # continuous integration
 ci: ci-function ci-flow ci-early ci-floorplan
