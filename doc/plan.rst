@@ -428,17 +428,18 @@ of its clock period at each level.
      - 3.0
      - 3.0
    * - ``res_valid``, ``res_time``, ``res_energy``
-     - ``clk_h`` to ``clk_q``
+     - ``clk_h`` to ``clk_s``, two ``clk_s`` periods
      - 12.0
      - 6.0
      - 6.0
 
-The result registers change only at the ``clk_h`` edges that end a crossing,
-so in operation the top has a full 24 ns to capture them. Timing analysis still
-launches them at the ``clk_h`` edge in the middle of the crossing and finds
-12 ns in the worst case. No multicycle path is set, because the paths among the
-three clocks stay timed, and 12 ns is ample for a route of a few hundred
-microns.
+The result registers change only at the ``clk_h`` edges that end a crossing.
+The top captures them with ``clk_s`` registers at the edge that ends phase 1
+of the next crossing, two ``clk_s`` periods later, which leaves the cluster
+pipeline two more cycles than a capture on ``clk_q``. The top's SDC states
+this as a multicycle path of two ``clk_s`` periods through the partitions'
+result pins. Its proof is in ``tests/clock_spacing_tb.sv``, which fails if any
+result changes at another edge.
 
 Latency in crossings
 ~~~~~~~~~~~~~~~~~~~~

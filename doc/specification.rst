@@ -61,7 +61,7 @@ Clocks
    * - ``clk_q``
      - 24.0 ns
      - clock gate on ``clk_s`` in the top
-     - fast-command capture, partition result capture, frame
+     - fast-command capture, ``trig_phase``, frame
    * - ``pclk``
      - 50.0 ns
      - port ``pclk``, asynchronous
@@ -235,8 +235,8 @@ Release
 
 Result
    The events released in crossing Q are shown on the partition's result
-   registers through crossing Q+1 and captured by the top at the ``clk_q`` edge
-   that ends crossing Q+1. A channel can show one event a crossing. A second
+   registers through crossing Q+1, from the edge that ends crossing Q to the
+   edge that ends crossing Q+1. A channel can show one event a crossing. A second
    event of the same channel released in the same crossing is dropped and
    counted.
 
@@ -268,9 +268,9 @@ Top
 ---
 
 Capture
-   At the ``clk_q`` edge that ends crossing Q+1, the top captures the 32 result
-   registers of crossing Q: valid bit, 10-bit time t_c and 17-bit energy E_c. A
-   channel without a valid event has E_c = 0.
+   During crossing Q+1, at the ``clk_s`` edge that ends its phase 1, the top
+   captures the 32 result registers of crossing Q: valid bit, 10-bit time t_c
+   and 17-bit energy E_c. A channel without a valid event has E_c = 0.
 
 Seeds
    Channel c is a seed if E_c > ``SEED_THR``, E_c > E_(c-1) and E_c >= E_(c+1),

@@ -34,40 +34,55 @@ module bittern_top
   input  logic                           test_mode
 );
 
-  logic rst_sync_n;
   logic clk_q;
 
-  // synchronize the reset
-  reset_sync u_reset_sync (
+  // synchronize the reset, one copy a partition and one a group of top logic
+  logic [PARTS+3:0] rst_sync_n;
+  logic             rst_cluster_n;
+  logic             rst_config_n;
+  logic             rst_adc_n;
+  logic             rst_phase_n;
+
+  reset_sync #(
+    .COPIES(PARTS + 4)
+  ) u_reset_sync (
     .clk       (clk_s),
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .rst_n_sync(rst_sync_n)
   );
 
+  assign rst_cluster_n = rst_sync_n[PARTS];
+  assign rst_config_n = rst_sync_n[PARTS+1];
+  assign rst_adc_n = rst_sync_n[PARTS+2];
+  assign rst_phase_n = rst_sync_n[PARTS+3];
+
   // generate phase and clk_q
   logic                fast_reset;
-  logic                clear;
+  logic [PARTS+2:0]    clear;
   logic                adjust_load;
   logic [1:0]          phase_adjust;
   logic [PARTS*2-1:0]  xing_phase;
-  logic                crossing_last;
+  logic [PARTS-1:0]    capture_load;
 
   top_phase u_phase (
     .clk_s         (clk_s),
-    .rst_n         (rst_sync_n),
+    .rst_n         (rst_phase_n),
     .test_mode     (test_mode),
     .fast_reset    (fast_reset),
     .phase_adjust  (phase_adjust),
     .adjust_load   (adjust_load),
     .xing_phase    (xing_phase),
-    .crossing_last (crossing_last),
+    .capture_load  (capture_load),
     .clk_q         (clk_q)
   );
 
-  top_fcmd u_fcmd (
+  // one clear for the configuration and one each for the cluster units, ranking and frame
+  top_fcmd #(
+    .COPIES(PARTS + 3)
+  ) u_fcmd (
     .clk_q     (clk_q),
-    .rst_n     (rst_sync_n),
+    .rst_n     (rst_phase_n),
     .fcmd      (fcmd),
     .fast_reset(fast_reset),
     .clear     (clear),
@@ -84,7 +99,7 @@ module bittern_top
 
   top_adc_if u_adc_if (
     .clk_s      (clk_s),
-    .rst_n      (rst_sync_n),
+    .rst_n      (rst_adc_n),
     .adc_data   (adc_data),
     .adc_gain   (adc_gain),
     .gain_enable(gain_enable),
@@ -149,7 +164,7 @@ module bittern_top
 
   top_config u_config (
     .clk_s          (clk_s),
-    .rst_n          (rst_sync_n),
+    .rst_n          (rst_config_n),
     .request        (request),
     .hold_address   (hold_address),
     .hold_data      (hold_data),
@@ -167,7 +182,7 @@ module bittern_top
     .window_hi      (window_hi),
     .phase_adjust   (phase_adjust),
     .adjust_load    (adjust_load),
-    .clear          (clear),
+    .clear          (clear[PARTS+2]),
     .cfg_clear      (cfg_clear),
     .cfg_enable     (cfg_enable),
     .cfg_threshold  (cfg_threshold),
@@ -185,16 +200,14 @@ module bittern_top
     .res_drop       (res_drop)
   );
 
-  // instantiate partitions and captures
+  // instantiate partitions
   logic [CHANNELS-1:0]             res_valid;
   logic [CHANNELS*TIME_BITS-1:0]   res_time;
   logic [CHANNELS*ENERGY_BITS-1:0] res_energy;
-  logic [CHANNELS*TIME_BITS-1:0]   capture_time;
-  logic [CHANNELS*ENERGY_BITS-1:0] capture_energy;
 
   bittern_part u_part0 (
     .clk_s          (clk_s),
-    .rst_n          (rst_sync_n),
+    .rst_n          (rst_sync_n[0]),
     .sample_data    (sample_data[111:0]),
     .sample_gain    (sample_gain[7:0]),
     .xing_phase     (xing_phase[1:0]),
@@ -222,20 +235,9 @@ module bittern_top
     .test_mode      (test_mode)
   );
 
-  top_capture u_capture0 (
-    .clk_q     (clk_q),
-    .rst_n     (rst_sync_n),
-    .clear     (clear),
-    .res_valid (res_valid[7:0]),
-    .res_time  (res_time[79:0]),
-    .res_energy(res_energy[135:0]),
-    .times     (capture_time[79:0]),
-    .energies  (capture_energy[135:0])
-  );
-
   bittern_part u_part1 (
     .clk_s          (clk_s),
-    .rst_n          (rst_sync_n),
+    .rst_n          (rst_sync_n[1]),
     .sample_data    (sample_data[223:112]),
     .sample_gain    (sample_gain[15:8]),
     .xing_phase     (xing_phase[3:2]),
@@ -263,20 +265,9 @@ module bittern_top
     .test_mode      (test_mode)
   );
 
-  top_capture u_capture1 (
-    .clk_q     (clk_q),
-    .rst_n     (rst_sync_n),
-    .clear     (clear),
-    .res_valid (res_valid[15:8]),
-    .res_time  (res_time[159:80]),
-    .res_energy(res_energy[271:136]),
-    .times     (capture_time[159:80]),
-    .energies  (capture_energy[271:136])
-  );
-
   bittern_part u_part2 (
     .clk_s          (clk_s),
-    .rst_n          (rst_sync_n),
+    .rst_n          (rst_sync_n[2]),
     .sample_data    (sample_data[335:224]),
     .sample_gain    (sample_gain[23:16]),
     .xing_phase     (xing_phase[5:4]),
@@ -304,20 +295,9 @@ module bittern_top
     .test_mode      (test_mode)
   );
 
-  top_capture u_capture2 (
-    .clk_q     (clk_q),
-    .rst_n     (rst_sync_n),
-    .clear     (clear),
-    .res_valid (res_valid[23:16]),
-    .res_time  (res_time[239:160]),
-    .res_energy(res_energy[407:272]),
-    .times     (capture_time[239:160]),
-    .energies  (capture_energy[407:272])
-  );
-
   bittern_part u_part3 (
     .clk_s          (clk_s),
-    .rst_n          (rst_sync_n),
+    .rst_n          (rst_sync_n[3]),
     .sample_data    (sample_data[447:336]),
     .sample_gain    (sample_gain[31:24]),
     .xing_phase     (xing_phase[7:6]),
@@ -345,26 +325,16 @@ module bittern_top
     .test_mode      (test_mode)
   );
 
-  top_capture u_capture3 (
-    .clk_q     (clk_q),
-    .rst_n     (rst_sync_n),
-    .clear     (clear),
-    .res_valid (res_valid[31:24]),
-    .res_time  (res_time[319:240]),
-    .res_energy(res_energy[543:408]),
-    .times     (capture_time[319:240]),
-    .energies  (capture_energy[543:408])
-  );
-
   // build the frame
   top_cluster u_cluster (
     .clk_s         (clk_s),
     .clk_q         (clk_q),
-    .rst_n         (rst_sync_n),
-    .clear         (clear),
-    .crossing_last (crossing_last),
-    .energies      (capture_energy),
-    .times         (capture_time),
+    .rst_n         (rst_cluster_n),
+    .clear         (clear[PARTS+1:0]),
+    .capture_load  (capture_load),
+    .res_valid     (res_valid),
+    .res_energy    (res_energy),
+    .res_time      (res_time),
     .seed_thr      (seed_thr),
     .window_lo     (window_lo),
     .window_hi     (window_hi),

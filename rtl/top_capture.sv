@@ -3,28 +3,72 @@
 module top_capture
   import bittern_pkg::*;
 (
-  input  logic                                 clk_q,
-  input  logic                                 rst_n,
-  input  logic                                 clear,
-  input  logic [PART_CHANNELS-1:0]             res_valid,
-  input  logic [PART_CHANNELS*TIME_BITS-1:0]   res_time,
-  input  logic [PART_CHANNELS*ENERGY_BITS-1:0] res_energy,
-  output logic [PART_CHANNELS*TIME_BITS-1:0]   times,
-  output logic [PART_CHANNELS*ENERGY_BITS-1:0] energies
+  input  logic                      clk_s,
+  input  logic                      rst_n,
+  input  logic                      clear,
+  input  logic                      load,
+  input  logic [9:0]                res_valid,
+  input  logic [10*TIME_BITS-1:0]   res_time,
+  input  logic [10*ENERGY_BITS-1:0] res_energy,
+  output logic [4*TIME_BITS-1:0]    times,
+  output logic [4*ENERGY_BITS-1:0]  energies
 );
 
-  // A channel without an event counts as zero energy. Its time is kept
-  // as it is, because a zero weight never uses it.
-  for (genvar i = 0; i < PART_CHANNELS; i++) begin : g_channel
-    always_ff @(posedge clk_q or negedge rst_n) begin
+  // The load falls on the clk_s edge that ends phase 1, two cycles after
+  // the partitions load their results, and every later cycle moves the
+  // lanes down by two channels. Slot k is then in lanes 0 to 3 for the
+  // k-th cycle after the load. The res_* paths into these lanes have a
+  // two-cycle multicycle exception in the SDC.
+
+  // Hold the clear for the load. The clear changes only at clk_q edges,
+  // and the load comes two cycles after one, so the copy from the cycle
+  // before has the same value. It is kept, because synthesis merges the
+  // copies of the four units.
+  logic clear_held;
+
+  (* keep *)
+  always_ff @(posedge clk_s or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_held <= 1'b0;
+    end else begin
+      clear_held <= clear;
+    end
+  end
+
+  logic [TIME_BITS-1:0]   time_lane [10];
+  logic [ENERGY_BITS-1:0] energy_lane [10];
+
+  for (genvar i = 0; i < 10; i++) begin : g_lane
+    logic [TIME_BITS-1:0]   next_time;
+    logic [ENERGY_BITS-1:0] next_energy;
+
+    if (i < 8) begin : g_shift
+      assign next_time = time_lane[i+2];
+      assign next_energy = energy_lane[i+2];
+    end else begin : g_top
+      assign next_time = '0;
+      assign next_energy = '0;
+    end
+
+    // A channel without an event counts as zero energy. Its time is kept
+    // as it is, because a zero weight never uses it.
+    always_ff @(posedge clk_s or negedge rst_n) begin
       if (!rst_n) begin
-        times[TIME_BITS*i +: TIME_BITS] <= '0;
-        energies[ENERGY_BITS*i +: ENERGY_BITS] <= '0;
+        time_lane[i] <= '0;
+        energy_lane[i] <= '0;
+      end else if (load) begin
+        time_lane[i] <= res_time[TIME_BITS*i +: TIME_BITS];
+        energy_lane[i] <= (clear_held || !res_valid[i]) ? '0 : res_energy[ENERGY_BITS*i +: ENERGY_BITS];
       end else begin
-        times[TIME_BITS*i +: TIME_BITS] <= res_time[TIME_BITS*i +: TIME_BITS];
-        energies[ENERGY_BITS*i +: ENERGY_BITS] <= (clear || !res_valid[i]) ? '0 : res_energy[ENERGY_BITS*i +: ENERGY_BITS];
+        time_lane[i] <= next_time;
+        energy_lane[i] <= next_energy;
       end
     end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_window
+    assign times[TIME_BITS*i +: TIME_BITS] = time_lane[i];
+    assign energies[ENERGY_BITS*i +: ENERGY_BITS] = energy_lane[i];
   end
 
 endmodule

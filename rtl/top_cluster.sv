@@ -6,24 +6,26 @@ module top_cluster
   input  logic                            clk_s,
   input  logic                            clk_q,
   input  logic                            rst_n,
-  input  logic                            clear,
-  input  logic                            crossing_last,
-  input  logic [CHANNELS*ENERGY_BITS-1:0] energies,
-  input  logic [CHANNELS*TIME_BITS-1:0]   times,
+  input  logic [PARTS+1:0]                clear,
+  input  logic [PARTS-1:0]                capture_load,
+  input  logic [CHANNELS-1:0]             res_valid,
+  input  logic [CHANNELS*ENERGY_BITS-1:0] res_energy,
+  input  logic [CHANNELS*TIME_BITS-1:0]   res_time,
   input  logic [ENERGY_BITS-1:0]          seed_thr,
   input  logic [TIME_BITS-1:0]            window_lo,
   input  logic [TIME_BITS-1:0]            window_hi,
   output logic [FRAME_BITS-1:0]           trig_frame
 );
 
-  localparam int UNITS = 4;
-  localparam int UNIT_LATENCY = 10;
+  localparam int UNITS = PARTS;
+  localparam int UNIT_LATENCY = 12;
   localparam int SUM_BITS = ENERGY_BITS + 2;
 
-  // Every unit takes one seed position a cycle from the first cycle of the
-  // crossing. The ranked records are loaded into the hold register at edge
-  // 15 after the capture edge and sent at edge 16, and the next crossing
-  // overwrites them at edge 19. A crossing is only ever stretched while the
+  // The results are captured two cycles before the clk_q edge c that ends
+  // the crossing, and every unit takes one seed position a cycle from the
+  // next cycle. The last slot is merged at edge c+15 into the hold
+  // register, which is sent at edge c+16, and the next crossing overwrites
+  // it at edge c+19. A crossing is only ever stretched in phase 0 while the
   // fast-command clear empties this pipeline, so one hold register is
   // enough.
 
@@ -35,7 +37,7 @@ module top_cluster
     if (!rst_n) begin
       feed_start <= 1'b0;
       feed_slot <= 2'd0;
-    end else if (crossing_last) begin
+    end else if (capture_load[0]) begin
       feed_start <= 1'b1;
       feed_slot <= 2'd0;
     end else if (feed_start) begin
@@ -45,13 +47,13 @@ module top_cluster
   end
 
   // pass slot tokens alongside
-  logic       token_valid [UNIT_LATENCY+1];
-  logic [1:0] token_slot [UNIT_LATENCY+1];
+  logic       token_valid [UNIT_LATENCY+2];
+  logic [1:0] token_slot [UNIT_LATENCY+2];
 
   always_comb token_valid[0] = feed_start;
   always_comb token_slot[0] = feed_slot;
 
-  for (genvar s = 1; s <= UNIT_LATENCY; s++) begin : g_token
+  for (genvar s = 1; s <= UNIT_LATENCY + 1; s++) begin : g_token
     always_ff @(posedge clk_s or negedge rst_n) begin
       if (!rst_n) begin
         token_valid[s] <= 1'b0;
@@ -64,52 +66,56 @@ module top_cluster
   end
 
   // pad channels -1 and 32
+  logic [CHANNELS+1:0]                 valid_row;
   logic [(CHANNELS+2)*ENERGY_BITS-1:0] energy_row;
   logic [(CHANNELS+2)*TIME_BITS-1:0]   time_row;
 
-  assign energy_row = {{ENERGY_BITS{1'b0}}, energies, {ENERGY_BITS{1'b0}}};
-  assign time_row = {{TIME_BITS{1'b0}}, times, {TIME_BITS{1'b0}}};
+  assign valid_row = {1'b0, res_valid, 1'b0};
+  assign energy_row = {{ENERGY_BITS{1'b0}}, res_energy, {ENERGY_BITS{1'b0}}};
+  assign time_row = {{TIME_BITS{1'b0}}, res_time, {TIME_BITS{1'b0}}};
 
   // find cluster times
-  logic [UNITS-1:0]          unit_kept;
-  logic [UNITS-1:0]          unit_side;
-  logic [UNITS*SUM_BITS-1:0] unit_sum;
+  logic [UNITS-1:0]           unit_kept;
+  logic [UNITS-1:0]           unit_side;
+  logic [UNITS*SUM_BITS-1:0]  unit_sum;
+  logic [UNITS*3-1:0]         unit_exponent;
+  logic [UNITS*10-1:0]        unit_mantissa;
   logic [UNITS*TIME_BITS-1:0] unit_time;
-  logic [UNITS*5-1:0]        unit_channel;
+  logic [UNITS*5-1:0]         unit_channel;
 
+  // Unit u reads channels 8u-1 to 8u+8, so each unit has its own copy of
+  // the capture and the channels at the partition edges are captured twice.
   for (genvar u = 0; u < UNITS; u++) begin : g_unit
-    logic       unit_start;
-    logic [1:0] unit_slot;
+    logic [4*ENERGY_BITS-1:0] window_energy;
+    logic [4*TIME_BITS-1:0]   window_time;
 
-    // Count the slots again for each unit. The slot selects the window of
-    // every unit, so a shared counter would drive hundreds of loads.
-    always_ff @(posedge clk_s or negedge rst_n) begin
-      if (!rst_n) begin
-        unit_start <= 1'b0;
-        unit_slot <= 2'd0;
-      end else if (crossing_last) begin
-        unit_start <= 1'b1;
-        unit_slot <= 2'd0;
-      end else if (unit_start) begin
-        unit_start <= (unit_slot != 2'd3);
-        unit_slot <= unit_slot + 2'd1;
-      end
-    end
+    top_capture u_capture (
+      .clk_s     (clk_s),
+      .rst_n     (rst_n),
+      .clear     (clear[u]),
+      .load      (capture_load[u]),
+      .res_valid (valid_row[8*u +: 10]),
+      .res_time  (time_row[TIME_BITS*8*u +: TIME_BITS*10]),
+      .res_energy(energy_row[ENERGY_BITS*8*u +: ENERGY_BITS*10]),
+      .times     (window_time),
+      .energies  (window_energy)
+    );
 
     top_time_unit u_unit (
       .clk_s       (clk_s),
       .rst_n       (rst_n),
-      .clear       (clear),
-      .start       (unit_start),
-      .slot        (unit_slot),
-      .energies    (energy_row[ENERGY_BITS*8*u +: ENERGY_BITS*10]),
-      .times       (time_row[TIME_BITS*8*u +: TIME_BITS*10]),
+      .clear       (clear[u]),
+      .start       (feed_start),
+      .energies    (window_energy),
+      .times       (window_time),
       .seed_thr    (seed_thr),
       .window_lo   (window_lo),
       .window_hi   (window_hi),
       .kept        (unit_kept[u]),
       .side        (unit_side[u]),
       .sum         (unit_sum[SUM_BITS*u +: SUM_BITS]),
+      .exponent    (unit_exponent[3*u +: 3]),
+      .mantissa    (unit_mantissa[10*u +: 10]),
       .cluster_time(unit_time[TIME_BITS*u +: TIME_BITS])
     );
 
@@ -117,28 +123,14 @@ module top_cluster
   end
 
   // rank the kept clusters
-  logic [3:0]            best_valid;
-  logic [4*SUM_BITS-1:0] best_sums;
-  logic [4*5-1:0]        best_channels;
-  logic [4*TIME_BITS-1:0] best_times;
+  logic [FRAME_BITS-1:0] records;
   logic                  rank_done;
+  logic                  frame_load;
 
-  top_rank u_rank (
-    .clk_s        (clk_s),
-    .rst_n        (rst_n),
-    .clear        (clear),
-    .merge        (token_valid[UNIT_LATENCY]),
-    .first        (token_slot[UNIT_LATENCY] == 2'd0),
-    .kept         (unit_kept),
-    .sums         (unit_sum),
-    .channels     (unit_channel),
-    .times        (unit_time),
-    .best_valid   (best_valid),
-    .best_sums    (best_sums),
-    .best_channels(best_channels),
-    .best_times   (best_times)
-  );
-
+  // Mark the last merge from the token a stage early, with one copy for the
+  // ranking and one for the hold register. The copies are kept, because
+  // synthesis merges registers that load the same value.
+  (* keep *)
   always_ff @(posedge clk_s or negedge rst_n) begin
     if (!rst_n) begin
       rank_done <= 1'b0;
@@ -147,33 +139,29 @@ module top_cluster
     end
   end
 
-  // encode the records
-  logic [FRAME_BITS-1:0] records;
-
-  for (genvar r = 0; r < 4; r++) begin : g_record
-    logic [ENERGY_BITS-1:0] units_of_four;
-    logic [4:0]             top_bit;
-    logic [2:0]             exponent;
-    logic [9:0]             mantissa;
-
-    assign units_of_four = best_sums[SUM_BITS*r + 2 +: ENERGY_BITS];
-
-    always_comb begin
-      top_bit = 5'd0;
-      for (int b = 0; b < ENERGY_BITS; b++) begin
-        if (units_of_four[b]) begin
-          top_bit = 5'(b);
-        end
-      end
+  (* keep *)
+  always_ff @(posedge clk_s or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_load <= 1'b0;
+    end else begin
+      frame_load <= token_valid[UNIT_LATENCY] && (token_slot[UNIT_LATENCY] == 2'd3);
     end
-
-    assign exponent = (top_bit > 5'd9) ? 3'(top_bit - 5'd9) : 3'd0;
-    assign mantissa = 10'(units_of_four >> exponent);
-
-    assign records[RECORD_BITS*r +: RECORD_BITS] = best_valid[r]
-      ? {best_channels[5*r +: 5], best_times[TIME_BITS*r +: TIME_BITS], exponent, mantissa}
-      : '0;
   end
+
+  top_rank u_rank (
+    .clk_s    (clk_s),
+    .rst_n    (rst_n),
+    .clear    (clear[UNITS]),
+    .merge    (token_valid[UNIT_LATENCY+1]),
+    .last     (rank_done),
+    .kept     (unit_kept),
+    .sums     (unit_sum),
+    .exponents(unit_exponent),
+    .mantissas(unit_mantissa),
+    .channels (unit_channel),
+    .times    (unit_time),
+    .records  (records)
+  );
 
   // hold until the frame edge
   logic [FRAME_BITS-1:0] frame_hold;
@@ -181,9 +169,9 @@ module top_cluster
   always_ff @(posedge clk_s or negedge rst_n) begin
     if (!rst_n) begin
       frame_hold <= '0;
-    end else if (clear) begin
+    end else if (clear[UNITS+1]) begin
       frame_hold <= '0;
-    end else if (rank_done) begin
+    end else if (frame_load) begin
       frame_hold <= records;
     end
   end
@@ -191,7 +179,7 @@ module top_cluster
   always_ff @(posedge clk_q or negedge rst_n) begin
     if (!rst_n) begin
       trig_frame <= '0;
-    end else if (clear) begin
+    end else if (clear[UNITS+1]) begin
       trig_frame <= '0;
     end else begin
       trig_frame <= frame_hold;

@@ -10,7 +10,7 @@ module top_phase
   input  logic [1:0]          phase_adjust,
   output logic                adjust_load,
   output logic [PARTS*2-1:0]  xing_phase,
-  output logic                crossing_last,
+  output logic [PARTS-1:0]    capture_load,
   output logic                clk_q
 );
 
@@ -74,7 +74,19 @@ module top_phase
     end
   end
 
-  assign crossing_last = q_enable;
+  // Load the result capture at the end of phase 1, with a copy for each
+  // cluster unit. The copies are kept, because synthesis merges registers
+  // that load the same value.
+  for (genvar u = 0; u < PARTS; u++) begin : g_capture
+    (* keep *)
+    always_ff @(posedge clk_s or negedge rst_n) begin
+      if (!rst_n) begin
+        capture_load[u] <= 1'b0;
+      end else begin
+        capture_load[u] <= (phase_ahead1 == 2'd1);
+      end
+    end
+  end
 
   clock_gate u_gate_q (
     .clk      (clk_s),

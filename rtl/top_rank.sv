@@ -7,82 +7,132 @@ module top_rank
   input  logic                         rst_n,
   input  logic                         clear,
   input  logic                         merge,
-  input  logic                         first,
+  input  logic                         last,
   input  logic [3:0]                   kept,
   input  logic [4*(ENERGY_BITS+2)-1:0] sums,
+  input  logic [4*3-1:0]               exponents,
+  input  logic [4*10-1:0]              mantissas,
   input  logic [4*5-1:0]               channels,
   input  logic [4*TIME_BITS-1:0]       times,
-  output logic [3:0]                   best_valid,
-  output logic [4*(ENERGY_BITS+2)-1:0] best_sums,
-  output logic [4*5-1:0]               best_channels,
-  output logic [4*TIME_BITS-1:0]       best_times
+  output logic [FRAME_BITS-1:0]        records
 );
 
-  // Each merge takes the four candidates of one slot and the running list,
-  // and keeps the four best of the eight. Entries are ordered by valid bit,
-  // then sum, then lower channel. Equal keys only occur between invalid
-  // entries and are broken by position, so the ranks always form a
-  // permutation and every output entry has exactly one source.
+  // The four candidates of a slot are sorted in one cycle and merged into
+  // the running list in the next. The last merge of a crossing goes to the
+  // frame hold register and empties the list for the next crossing, so the
+  // units encode the records beforehand.
+  //
+  // Entries are ordered by valid bit, then sum, then lower channel, and only
+  // invalid entries can have equal keys. Ties go to the earlier position, so
+  // the ranks always form a permutation and every output entry has exactly
+  // one source.
 
   localparam int SUM_BITS = ENERGY_BITS + 2;
-  localparam int ENTRY_BITS = 1 + SUM_BITS + 5 + TIME_BITS;
+  localparam int KEY_BITS = 1 + SUM_BITS + 5;
 
-  logic [ENTRY_BITS-1:0] entry [8];
-  logic [SUM_BITS+5:0]   key [8];
-  logic [ENTRY_BITS-1:0] list [4];
+  logic [KEY_BITS-1:0]    candidate_key [4];
+  logic [RECORD_BITS-1:0] candidate_record [4];
 
-  // gather list and candidates
-  for (genvar i = 0; i < 4; i++) begin : g_gather
-    assign list[i] = {best_valid[i],
-                      best_sums[SUM_BITS*i +: SUM_BITS],
-                      best_channels[5*i +: 5],
-                      best_times[TIME_BITS*i +: TIME_BITS]};
-    assign entry[i] = first ? '0 : list[i];
-    assign entry[4+i] = {kept[i],
-                         sums[SUM_BITS*i +: SUM_BITS],
-                         channels[5*i +: 5],
-                         times[TIME_BITS*i +: TIME_BITS]};
+  // gather the candidates
+  for (genvar i = 0; i < 4; i++) begin : g_candidate
+    assign candidate_key[i] = {kept[i], sums[SUM_BITS*i +: SUM_BITS], ~channels[5*i +: 5]};
+    assign candidate_record[i] = kept[i]
+      ? {channels[5*i +: 5], times[TIME_BITS*i +: TIME_BITS], exponents[3*i +: 3], mantissas[10*i +: 10]}
+      : '0;
   end
 
-  for (genvar i = 0; i < 8; i++) begin : g_key
-    assign key[i] = {entry[i][ENTRY_BITS-1 -: 1 + SUM_BITS], ~entry[i][TIME_BITS +: 5]};
-  end
+  // sort the candidates
+  logic [3:0]             candidate_beats [4];
+  logic [1:0]             candidate_rank [4];
+  logic [KEY_BITS-1:0]    sorted_key_next [4];
+  logic [RECORD_BITS-1:0] sorted_record_next [4];
 
-  // compare pairwise
-  logic [7:0] beats [8];
-
-  for (genvar i = 0; i < 8; i++) begin : g_row
-    for (genvar j = 0; j < 8; j++) begin : g_column
+  for (genvar i = 0; i < 4; i++) begin : g_sort_row
+    for (genvar j = 0; j < 4; j++) begin : g_sort_column
       if (i == j) begin : g_self
-        assign beats[i][j] = 1'b0;
-      end else if ((i < 4) && (j < 4)) begin : g_list
-        assign beats[i][j] = (i < j);
+        assign candidate_beats[i][j] = 1'b0;
       end else if (i < j) begin : g_before
-        assign beats[i][j] = (key[i] >= key[j]);
+        assign candidate_beats[i][j] = (candidate_key[i] >= candidate_key[j]);
       end else begin : g_after
-        assign beats[i][j] = (key[i] > key[j]);
+        assign candidate_beats[i][j] = (candidate_key[i] > candidate_key[j]);
       end
     end
   end
 
-  // rank and select
-  logic [2:0]            rank [8];
-  logic [ENTRY_BITS-1:0] merged [4];
-
   always_comb begin
-    for (int x = 0; x < 8; x++) begin
-      rank[x] = 3'd0;
-      for (int y = 0; y < 8; y++) begin
-        rank[x] = rank[x] + {2'b00, beats[y][x]};
+    for (int x = 0; x < 4; x++) begin
+      candidate_rank[x] = 2'd0;
+      for (int y = 0; y < 4; y++) begin
+        candidate_rank[x] = candidate_rank[x] + {1'b0, candidate_beats[y][x]};
       end
     end
 
     for (int k = 0; k < 4; k++) begin
-      merged[k] = '0;
-      for (int x = 0; x < 8; x++) begin
-        // list entries only ever move down
-        if (((x >= 4) || (x <= k)) && (rank[x] == 3'(k))) begin
-          merged[k] = merged[k] | entry[x];
+      sorted_key_next[k] = '0;
+      sorted_record_next[k] = '0;
+      for (int x = 0; x < 4; x++) begin
+        if (candidate_rank[x] == 2'(k)) begin
+          sorted_key_next[k] = sorted_key_next[k] | candidate_key[x];
+          sorted_record_next[k] = sorted_record_next[k] | candidate_record[x];
+        end
+      end
+    end
+  end
+
+  logic [KEY_BITS-1:0]    sorted_key [4];
+  logic [RECORD_BITS-1:0] sorted_record [4];
+
+  always_ff @(posedge clk_s or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        sorted_key[k] <= '0;
+        sorted_record[k] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        sorted_key[k] <= clear ? '0 : sorted_key_next[k];
+        sorted_record[k] <= clear ? '0 : sorted_record_next[k];
+      end
+    end
+  end
+
+  // merge with the list
+  logic [KEY_BITS-1:0]    list_key [4];
+  logic [RECORD_BITS-1:0] list_record [4];
+  logic [3:0]             list_beats [4];
+  logic [2:0]             list_rank [4];
+  logic [2:0]             sorted_rank [4];
+  logic [KEY_BITS-1:0]    merged_key [4];
+  logic [RECORD_BITS-1:0] merged_record [4];
+
+  for (genvar i = 0; i < 4; i++) begin : g_list
+    for (genvar j = 0; j < 4; j++) begin : g_compare
+      assign list_beats[i][j] = (list_key[i] >= sorted_key[j]);
+    end
+  end
+
+  always_comb begin
+    for (int x = 0; x < 4; x++) begin
+      list_rank[x] = 3'(x);
+      sorted_rank[x] = 3'(x);
+      for (int y = 0; y < 4; y++) begin
+        list_rank[x] = list_rank[x] + {2'b00, !list_beats[x][y]};
+        sorted_rank[x] = sorted_rank[x] + {2'b00, list_beats[y][x]};
+      end
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      merged_key[k] = '0;
+      merged_record[k] = '0;
+      for (int x = 0; x < 4; x++) begin
+        // no entry ever rises above its own position
+        if ((x <= k) && (list_rank[x] == 3'(k))) begin
+          merged_key[k] = merged_key[k] | list_key[x];
+          merged_record[k] = merged_record[k] | list_record[x];
+        end
+        if ((x <= k) && (sorted_rank[x] == 3'(k))) begin
+          merged_key[k] = merged_key[k] | sorted_key[x];
+          merged_record[k] = merged_record[k] | sorted_record[x];
         end
       end
     end
@@ -90,21 +140,25 @@ module top_rank
 
   always_ff @(posedge clk_s or negedge rst_n) begin
     if (!rst_n) begin
-      best_valid <= '0;
-      best_sums <= '0;
-      best_channels <= '0;
-      best_times <= '0;
-    end else if (clear) begin
-      best_valid <= '0;
-      best_sums <= '0;
-      best_channels <= '0;
-      best_times <= '0;
+      for (int k = 0; k < 4; k++) begin
+        list_key[k] <= '0;
+        list_record[k] <= '0;
+      end
+    end else if (clear || last) begin
+      for (int k = 0; k < 4; k++) begin
+        list_key[k] <= '0;
+        list_record[k] <= '0;
+      end
     end else if (merge) begin
       for (int k = 0; k < 4; k++) begin
-        {best_valid[k], best_sums[SUM_BITS*k +: SUM_BITS], best_channels[5*k +: 5],
-         best_times[TIME_BITS*k +: TIME_BITS]} <= merged[k];
+        list_key[k] <= merged_key[k];
+        list_record[k] <= merged_record[k];
       end
     end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_record
+    assign records[RECORD_BITS*k +: RECORD_BITS] = merged_record[k];
   end
 
 endmodule

@@ -7,60 +7,70 @@ module top_time_unit
   input  logic                         rst_n,
   input  logic                         clear,
   input  logic                         start,
-  input  logic [1:0]                   slot,
-  input  logic [10*ENERGY_BITS-1:0]    energies,
-  input  logic [10*TIME_BITS-1:0]      times,
+  input  logic [4*ENERGY_BITS-1:0]     energies,
+  input  logic [4*TIME_BITS-1:0]       times,
   input  logic [ENERGY_BITS-1:0]       seed_thr,
   input  logic [TIME_BITS-1:0]         window_lo,
   input  logic [TIME_BITS-1:0]         window_hi,
   output logic                         kept,
   output logic                         side,
   output logic [ENERGY_BITS+1:0]       sum,
+  output logic [2:0]                   exponent,
+  output logic [9:0]                   mantissa,
   output logic [TIME_BITS-1:0]         cluster_time
 );
 
-  // Local channel i is channel 8u-1+i of unit u, so slot k looks at local
-  // channels 2k to 2k+3 and its seed candidates are 2k+1 and 2k+2.
+  // The window holds four neighbouring channels of one slot, and its seed
+  // candidates are the middle two.
 
   localparam int DIVIDE_STAGES = 5;
-
-  logic [ENERGY_BITS-1:0] energy [10];
-  logic [TIME_BITS-1:0]   hit_time [10];
-
-  for (genvar i = 0; i < 10; i++) begin : g_unpack
-    assign energy[i] = energies[ENERGY_BITS*i +: ENERGY_BITS];
-    assign hit_time[i] = times[TIME_BITS*i +: TIME_BITS];
-  end
-
-  // select window
-  logic [ENERGY_BITS-1:0] window_energy [4][4];
-  logic [TIME_BITS-1:0]   window_time [4][4];
-
-  for (genvar k = 0; k < 4; k++) begin : g_slot
-    for (genvar i = 0; i < 4; i++) begin : g_channel
-      assign window_energy[k][i] = energy[2*k+i];
-      assign window_time[k][i] = hit_time[2*k+i];
-    end
-  end
 
   logic [ENERGY_BITS-1:0] e0, e1, e2, e3;
   logic [TIME_BITS-1:0]   t0, t1, t2, t3;
   logic                   seed_low;
   logic                   seed_high;
 
-  assign e0 = window_energy[slot][0];
-  assign e1 = window_energy[slot][1];
-  assign e2 = window_energy[slot][2];
-  assign e3 = window_energy[slot][3];
-  assign t0 = window_time[slot][0];
-  assign t1 = window_time[slot][1];
-  assign t2 = window_time[slot][2];
-  assign t3 = window_time[slot][3];
+  assign e0 = energies[ENERGY_BITS*0 +: ENERGY_BITS];
+  assign e1 = energies[ENERGY_BITS*1 +: ENERGY_BITS];
+  assign e2 = energies[ENERGY_BITS*2 +: ENERGY_BITS];
+  assign e3 = energies[ENERGY_BITS*3 +: ENERGY_BITS];
+  assign t0 = times[TIME_BITS*0 +: TIME_BITS];
+  assign t1 = times[TIME_BITS*1 +: TIME_BITS];
+  assign t2 = times[TIME_BITS*2 +: TIME_BITS];
+  assign t3 = times[TIME_BITS*3 +: TIME_BITS];
 
   // find seed
   assign seed_low = (e1 > seed_thr) && (e1 > e0) && !(e2 > e1);
   assign seed_high = (e2 > seed_thr) && (e2 > e1) && !(e3 > e2);
 
+  logic                   s_valid;
+  logic                   s_side;
+  logic [ENERGY_BITS-1:0] s_energy [4];
+  logic [TIME_BITS-1:0]   s_time [4];
+
+  always_ff @(posedge clk_s or negedge rst_n) begin
+    if (!rst_n) begin
+      s_valid <= 1'b0;
+      s_side <= 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        s_energy[i] <= '0;
+        s_time[i] <= '0;
+      end
+    end else begin
+      s_valid <= start && !clear && (seed_low || seed_high);
+      s_side <= seed_high;
+      s_energy[0] <= e0;
+      s_energy[1] <= e1;
+      s_energy[2] <= e2;
+      s_energy[3] <= e3;
+      s_time[0] <= t0;
+      s_time[1] <= t1;
+      s_time[2] <= t2;
+      s_time[3] <= t3;
+    end
+  end
+
+  // pick the neighbours
   logic                   a_valid;
   logic                   a_side;
   logic [ENERGY_BITS-1:0] a_left, a_seed, a_right;
@@ -77,22 +87,22 @@ module top_time_unit
       a_time_seed <= '0;
       a_time_right <= '0;
     end else begin
-      a_valid <= start && !clear && (seed_low || seed_high);
-      a_side <= seed_high;
-      if (seed_high) begin
-        a_left <= e1;
-        a_seed <= e2;
-        a_right <= e3;
-        a_time_left <= t1;
-        a_time_seed <= t2;
-        a_time_right <= t3;
+      a_valid <= s_valid && !clear;
+      a_side <= s_side;
+      if (s_side) begin
+        a_left <= s_energy[1];
+        a_seed <= s_energy[2];
+        a_right <= s_energy[3];
+        a_time_left <= s_time[1];
+        a_time_seed <= s_time[2];
+        a_time_right <= s_time[3];
       end else begin
-        a_left <= e0;
-        a_seed <= e1;
-        a_right <= e2;
-        a_time_left <= t0;
-        a_time_seed <= t1;
-        a_time_right <= t2;
+        a_left <= s_energy[0];
+        a_seed <= s_energy[1];
+        a_right <= s_energy[2];
+        a_time_left <= s_time[0];
+        a_time_seed <= s_time[1];
+        a_time_right <= s_time[2];
       end
     end
   end
@@ -144,11 +154,11 @@ module top_time_unit
     end
   end
 
-  // weight the offsets
+  // weight the offsets in two halves
   logic                       c_valid;
   logic                       c_side;
-  logic signed [18:0]         c_product_left;
-  logic signed [18:0]         c_product_right;
+  logic signed [14:0]         c_low_left, c_high_left;
+  logic signed [14:0]         c_low_right, c_high_right;
   logic [9:0]                 c_denominator;
   logic [ENERGY_BITS+1:0]     c_sum;
   logic [TIME_BITS-1:0]       c_time_seed;
@@ -157,24 +167,54 @@ module top_time_unit
     if (!rst_n) begin
       c_valid <= 1'b0;
       c_side <= 1'b0;
-      c_product_left <= '0;
-      c_product_right <= '0;
+      c_low_left <= '0;
+      c_high_left <= '0;
+      c_low_right <= '0;
+      c_high_right <= '0;
       c_denominator <= '0;
       c_sum <= '0;
       c_time_seed <= '0;
     end else begin
       c_valid <= b_valid && !clear;
       c_side <= b_side;
-      c_product_left <= 19'($signed({1'b0, b_weight_left}) * b_delta_left);
-      c_product_right <= 19'($signed({1'b0, b_weight_right}) * b_delta_right);
+      c_low_left <= 15'($signed({1'b0, b_weight_left[3:0]}) * b_delta_left);
+      c_high_left <= 15'($signed({1'b0, b_weight_left[7:4]}) * b_delta_left);
+      c_low_right <= 15'($signed({1'b0, b_weight_right[3:0]}) * b_delta_right);
+      c_high_right <= 15'($signed({1'b0, b_weight_right[7:4]}) * b_delta_right);
       c_denominator <= {2'b00, b_weight_left} + {2'b00, b_weight_seed} + {2'b00, b_weight_right};
       c_sum <= b_sum;
       c_time_seed <= b_time_seed;
     end
   end
 
-  // take the magnitude of the offset sum
+  // add the offsets
   logic signed [19:0]         numerator;
+  logic                       n_valid;
+  logic                       n_side;
+  logic [9:0]                 n_denominator;
+  logic [ENERGY_BITS+1:0]     n_sum;
+  logic [TIME_BITS-1:0]       n_time_seed;
+
+  always_ff @(posedge clk_s or negedge rst_n) begin
+    if (!rst_n) begin
+      numerator <= '0;
+      n_valid <= 1'b0;
+      n_side <= 1'b0;
+      n_denominator <= '0;
+      n_sum <= '0;
+      n_time_seed <= '0;
+    end else begin
+      numerator <= 20'(c_low_left) + (20'(c_high_left) <<< 4)
+                 + 20'(c_low_right) + (20'(c_high_right) <<< 4);
+      n_valid <= c_valid && !clear;
+      n_side <= c_side;
+      n_denominator <= c_denominator;
+      n_sum <= c_sum;
+      n_time_seed <= c_time_seed;
+    end
+  end
+
+  // take the magnitude of the offset sum
   logic                       d_valid;
   logic                       d_side;
   logic                       d_negative;
@@ -182,8 +222,6 @@ module top_time_unit
   logic [9:0]                 d_denominator;
   logic [ENERGY_BITS+1:0]     d_sum;
   logic [TIME_BITS-1:0]       d_time_seed;
-
-  assign numerator = 20'(c_product_left) + 20'(c_product_right);
 
   always_ff @(posedge clk_s or negedge rst_n) begin
     if (!rst_n) begin
@@ -195,13 +233,13 @@ module top_time_unit
       d_sum <= '0;
       d_time_seed <= '0;
     end else begin
-      d_valid <= c_valid && !clear;
-      d_side <= c_side;
+      d_valid <= n_valid && !clear;
+      d_side <= n_side;
       d_negative <= numerator[19];
       d_magnitude <= numerator[19] ? 19'(-numerator) : numerator[18:0];
-      d_denominator <= c_denominator;
-      d_sum <= c_sum;
-      d_time_seed <= c_time_seed;
+      d_denominator <= n_denominator;
+      d_sum <= n_sum;
+      d_time_seed <= n_time_seed;
     end
   end
 
@@ -246,6 +284,24 @@ module top_time_unit
     end
   end
 
+  // encode the sum for the record
+  logic [ENERGY_BITS-1:0] units_of_four;
+  logic [4:0]             top_bit;
+  logic [2:0]             sum_exponent;
+
+  assign units_of_four = e_sum[DIVIDE_STAGES][ENERGY_BITS+1:2];
+
+  always_comb begin
+    top_bit = 5'd0;
+    for (int b = 0; b < ENERGY_BITS; b++) begin
+      if (units_of_four[b]) begin
+        top_bit = 5'(b);
+      end
+    end
+  end
+
+  assign sum_exponent = (top_bit > 5'd9) ? 3'(top_bit - 5'd9) : 3'd0;
+
   // apply offset and window
   logic [TIME_BITS:0] offset_time;
   logic [TIME_BITS-1:0] final_time;
@@ -260,12 +316,16 @@ module top_time_unit
       kept <= 1'b0;
       side <= 1'b0;
       sum <= '0;
+      exponent <= '0;
+      mantissa <= '0;
       cluster_time <= '0;
     end else begin
       kept <= e_valid[DIVIDE_STAGES] && !clear
            && (final_time >= window_lo) && (final_time <= window_hi);
       side <= e_side[DIVIDE_STAGES];
       sum <= e_sum[DIVIDE_STAGES];
+      exponent <= sum_exponent;
+      mantissa <= 10'(units_of_four >> sum_exponent);
       cluster_time <= final_time;
     end
   end

@@ -83,15 +83,14 @@ set_input_delay {*}$outside_q -max 9.6 [get_ports fcmd*]
 set_input_delay {*}$outside_q -min 0.0 [get_ports fcmd*]
 
 # partition results
-# The partition views time res_* from clk_s, because the timing model drops every arc that a generated clock launches.
-# Their registers are clocked only through the partitions' clk_h gates, as the partition's own func SDC times them,
-# so they change on every other clk_s edge, and each clk_q capture falls on a clk_h edge 12 ns after the launch.
-# Move the launch back by one clk_s period to restore that. A flat netlist has clk_h itself and needs no exception.
-if {![llength $part_gates]} {
-  set part_results [get_pins {u_part*/res_valid* u_part*/res_time* u_part*/res_energy*}]
-  set_multicycle_path -setup -start 2 -through $part_results -to [get_clocks clk_q]
-  set_multicycle_path -hold -start 1 -through $part_results -to [get_clocks clk_q]
-}
+# The partitions load res_* at the clk_s edge that ends phase 3, and the cluster captures them with clk_s
+# registers at the edge that ends phase 1, two clk_s periods later, so the results are held through that
+# capture. tests/clock_spacing_tb.sv asserts that res_* change only at the end of phase 3, and the capture
+# registers load only when top_phase raises capture_load in phase 1. -end counts clk_s periods on both lines,
+# also in a flat netlist where the launch clock is clk_h.
+set part_results [get_pins {u_part*/res_valid* u_part*/res_time* u_part*/res_energy*}]
+set_multicycle_path -setup -end 2 -through $part_results -to [get_clocks clk_s]
+set_multicycle_path -hold -end 1 -through $part_results -to [get_clocks clk_s]
 
 # APB, and the pclk scan chain (the last one) at half a period
 set outside_p [at_mean_arrival pclk]

@@ -61,6 +61,7 @@ module clock_spacing_tb;
   localparam int GATES = DIVIDERS + PAIRS + 1;
   localparam int PROBES = PARTS * GATES + 1;
   localparam logic [15:0] PHASE_ADJUST = 16'h0028;
+  localparam logic [15:0] CH_ENABLE = 16'h0008;
 
   real period_ns = 6.0;
   real minimum_h_ns = 12.0;
@@ -70,6 +71,7 @@ module clock_spacing_tb;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
   logic [3:0] fcmd = 4'h0;
+  logic [CHANNELS*SAMPLE_BITS-1:0] adc_data = '0;
   logic psel = 1'b0;
   logic penable = 1'b0;
   logic pwrite = 1'b0;
@@ -87,7 +89,7 @@ module clock_spacing_tb;
   bittern_top dut (
     .clk_s     (clk_s),
     .rst_n     (rst_n),
-    .adc_data  ('0),
+    .adc_data  (adc_data),
     .adc_gain  (adc_gain),
     .trig_frame(trig_frame),
     .trig_phase(trig_phase),
@@ -114,6 +116,18 @@ module clock_spacing_tb;
   initial begin
     #13.7;
     forever #25 pclk = ~pclk;
+  end
+
+  // pedestal of 500, and a pulse every 32 cycles on one channel a partition
+  int cycle = 0;
+
+  always @(negedge clk_s) begin
+    cycle++;
+    for (int c = 0; c < CHANNELS; c++) begin
+      adc_data[c*SAMPLE_BITS +: SAMPLE_BITS] <= 14'd500;
+      if (c % PART_CHANNELS == 3 && cycle % 32 >= 8 && cycle % 32 < 12)
+        adc_data[c*SAMPLE_BITS +: SAMPLE_BITS] <= 14'd500 + (14'd3000 >> (cycle % 32 - 8));
+    end
   end
 
   // probe every clk_h gate of the partitions and the clk_q gate
@@ -170,6 +184,56 @@ module clock_spacing_tb;
     last_q = $realtime;
   end
 
+  // The cluster captures res_* two cycles after the partitions load them, at
+  // the edge that ends phase 1, and the SDC times that path over two clk_s
+  // periods. Check that the results change only at the edge that ends
+  // phase 3.
+  logic [CHANNELS-1:0]             last_valid;
+  logic [CHANNELS*TIME_BITS-1:0]   last_time;
+  logic [CHANNELS*ENERGY_BITS-1:0] last_energy;
+  bit ends_phase3 = 1'b0;
+  bit at_capture = 1'b0;
+  int result_changes = 0;
+  int result_errors = 0;
+
+  always @(posedge clk_s) begin
+    ends_phase3 <= dut.u_phase.q_enable;
+    at_capture <= dut.u_phase.capture_load[0];
+  end
+
+  always @(negedge clk_s) begin
+    if (active && rst_n) begin
+      if (dut.res_valid !== last_valid || dut.res_time !== last_time
+          || dut.res_energy !== last_energy) begin
+        result_changes++;
+        if (!ends_phase3) begin
+          result_errors++;
+          if (result_errors <= 4 && at_capture)
+            $display("clock_spacing: partition results change at the capture edge at %0.3f ns",
+                     $realtime - period_ns / 2.0);
+          else if (result_errors <= 4)
+            $display("clock_spacing: partition results change at %0.3f ns, not at the end of phase 3",
+                     $realtime - period_ns / 2.0);
+        end
+      end
+    end
+    last_valid = dut.res_valid;
+    last_time = dut.res_time;
+    last_energy = dut.res_energy;
+  end
+
+`ifdef RESULT_AT_CAPTURE
+  // A deliberate fault: partition 1 changes its results at a capture edge.
+  initial begin
+    #3000.0;
+    @(posedge clk_s iff dut.u_phase.capture_load[0]);
+    force dut.u_part1.res_time = '1;
+    @(posedge clk_s);
+    @(negedge clk_s);
+    release dut.u_part1.res_time;
+  end
+`endif
+
 `ifdef EXTRA_GATE_ENABLE
   // A deliberate fault: one extra clk_h pulse in partition 2.
   initial begin
@@ -225,6 +289,9 @@ module clock_spacing_tb;
     repeat (40) @(posedge clk_s);
     $display("clock_spacing: out of rst_n at %0.1f ns", $realtime);
 
+    // enable the pulsed channels
+    apb_write(CH_ENABLE, 32'h0808_0808);
+
     // fast-command reset with each phase adjustment
     for (int adjust = 0; adjust < 4; adjust++) begin
       apb_write(PHASE_ADJUST, adjust);
@@ -259,6 +326,13 @@ module clock_spacing_tb;
       end
     end
     failures += errors_q;
+    failures += result_errors;
+    $display("clock_spacing: partition results changed at %0d clk_s edges, %0d outside the end of phase 3",
+             result_changes, result_errors);
+    if (result_changes < 8) begin
+      $display("clock_spacing: too few result changes seen");
+      failures++;
+    end
     $display("clock_spacing: %0d clk_h edges a gate (closest %0.1f ns), %0d clk_q edges (closest %0.1f ns)",
              rises, closest_h[0][0], rises_q, closest_q);
     if (rises < 100 || rises_q < 50) begin
