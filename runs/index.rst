@@ -106,6 +106,18 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
      - n/a
      - 51,546
      - 54.1%
+   * - T2
+     - top
+     - 6476c2d
+     - placement repair
+     - -2.330
+     - -1293
+     - met (clk_q)
+     - +0.10
+     - n/a
+     - n/a
+     - 43,368 synthesized
+     - not read
 
 Records
 -------
@@ -123,5 +135,6 @@ Records
 * ``p3_part_rtl_timing.rst``: P3, the RTL changes for the placed long paths.
 * ``block_outline.txt``, ``bittern_part_place_23f6d21.txt``: P5, the
   partition at 1,120 um so that the block comes near 2:1.
+* ``t2_top_rtl_timing.rst``: T2, the early capture and the cluster pipeline.
 * ``p4_ci_trial.txt``: P4, ``bash .ci/run`` in a fresh clone of edb237f with
   an empty home folder.

@@ -23,7 +23,7 @@ names the commit it came before. "Open" means the item stands in
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Setup, slow corner, func, partition | >= 0 ns | -0.640 ns after the flow's placement repair (0.000 ns with a full repair), ideal clocks; -1.82 ns after a clock-tree trial | P4 (edb237f), P3, C1 | open |
-| Setup, slow corner, func, top | >= 0 ns | -6.69 ns after placement repair, ideal clocks | T1 (before cf246fc) | open |
+| Setup, slow corner, func, top | >= 0 ns | -2.33 ns after placement repair, ideal clocks | T2 (6476c2d) | open |
 | Hold, slow and fast | >= 0 ns | +0.02 ns at placement; -0.58 ns after the clock-tree trial | P2, C1 | open |
 | Skew within a clock | <= 0.6 ns | not measured on a built tree | | open |
 | Insertion delay from clk_s | <= 5.1 ns | 2.94 ns in the partition (trial) | C1 | open |
