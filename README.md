@@ -35,7 +35,10 @@ names the commit it came before. "Open" means the item stands in
 | ADC port to trigger port | <= 20 crossings | 18 measured, 19 worst case by the specification | bench workload (23f6d21) | met |
 | Corrected times a channel | one every 4 clk_h (interval 32) | 4 clk_h, interval 32 | bench workload (23f6d21) | met |
 | Frames | one every clk_q | 1.0 a clk_q cycle | bench workload (23f6d21) | met |
-| Bench on RTL | every run passes | 11 of 11, and pairs4 in the 4-divider build | 23f6d21 | met |
+| Bench on RTL | every run passes | 11 of 11, and pairs4 in the 4-divider build | 6476c2d | met |
+| Scan chains | every chain shifts, at most 1,500 flops | 6 x 1,430 in the partition, 29 at the top (24 x 1,430 through the partitions, 4 x 1,467, 1 x 92 on pclk), all flush | placed databases of P5 and T1 | met at placement |
+| No unknown control output after reset | none | none in 600 cycles (Icarus, four-state) | 6476c2d | met |
+| clk_h and clk_q edge spacing | 12 ns and 24 ns | 12.0 ns and 24.0 ns through PHASE_ADJUST 0 to 3 | 6476c2d | met |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; four survivors that no port shows, listed in `doc/verification.rst` | CI trial on edb237f | met |
 | Coverage | 90% lines and branches | 99.1% lines, 98.7% branches | CI trial on edb237f | met |
 | Size | about 82,000 placed cells | 4 x 51,754 + 44,700 = 251,716 (estimate from two runs) | P3, T1 | over, see `doc/plan.rst` |
@@ -58,6 +61,8 @@ level off.
 | `scripts/check_clock_spacing.sh` | clk_h and clk_q edge spacing through fast-command resets |
 | `scripts/check_reset_x.sh` | four-state simulation, no unknown control output after reset |
 | `python3 scripts/check_floorplan.py --level part` | placed design and flow settings against the floorplan and scan targets |
+| `scripts/check_scan.sh part` (or `top`) | shifts a pattern through every scan chain of the placed netlist |
+| `make checks` | the own checks above |
 
 ## Layout of the repository
 
