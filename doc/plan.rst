@@ -26,17 +26,10 @@ out at about twice that (see "Size and the divider count" below), so the
 outline is now derived from the synthesized netlist by the flow's outline
 script.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Area (um2)
-   * - Standard cells after synthesis, RTL 23f6d21
-     - 869,638
-   * - Scan flip-flops counted at their scan size
-     - 124,831
-   * - Four ``RM_IHPSG13_1P_512x32_c2_bm_bist``, 4 x 416.64 x 191.34
-     - 318,880
+The outline script counts the synthesized cells with every flip-flop at the
+size of its scan twin and without the synthesis buffers, because the floorplan
+swaps the first and removes the second, and adds the four SRAMs
+(4 x 416.64 x 191.34 = 318,880 um2). For RTL 23f6d21 that is 1,151,637 um2.
 
 The core width follows from the outline of the whole block, which must be about
 2:1 with the long side on the ADC row. The block is four partitions, three
@@ -45,10 +38,9 @@ south strip and north band tall. The strip and the band get thinner as the
 block gets wider, because their area is spread over its width. Setting the die
 width to twice its height with the measured areas gives a core width of about
 1,115 um. It is set to 1,120 um, so each of the eight channel slices is 140 um
-wide, and the height then follows from the area at 52%: the core is
-1,120.32 x 2,041.20 um (run P5). The cells outside the SRAMs fill about 44% of
-the area left beside and below the SRAM column, which leaves room for the
-routing around it.
+wide. The script then sets the height from the area at 52% and rounds it to
+whole rows, which gave a core of 1,120.32 x 2,041.20 um (run P5). The placed
+design, with the flow's buffers and repair, fills 54.1% of it (run P5).
 
 With 850 um partitions (runs P1 to T1) the top came out 3,622 x 3,066 um, 1.18:1,
 which the floorplan check now rejects.
@@ -174,7 +166,7 @@ Inside a partition
      - Size (um)
      - Contents
    * - Channel slices
-     - 8 slices about 105 wide, 585 tall, along the south edge
+     - 8 slices 140 wide, about 1,000 tall, along the south edge
      - input registers, front end, CFD, zero crossing, result buffer and
        divider of one channel, with the divider's ``clk_h`` gate
    * - SRAM column
@@ -185,7 +177,7 @@ Inside a partition
        the north edge, each over a band that holds its interface and
        ``clk_h`` gate
    * - Logic corridor
-     - about 425 wide, 955 tall, west of the column
+     - about 695 wide, 955 tall, west of the column
      - alignment queues, result registers, configuration, table access, pin
        registers of the north pins
 
@@ -214,8 +206,8 @@ SRAM pins to keep that route short.
      - 359
 
 The south pins of local channel i lie under slice i, so each sample travels
-only across the strip. The 359 north pins fit over about 425 um of corridor on
-Metal2 and Metal4, an average of 1.2 um a pin against a 0.48 um track pitch.
+only across the strip. The 359 north pins fit over about 695 um of corridor on
+Metal2 and Metal4, an average of 1.9 um a pin against a 0.48 um track pitch.
 
 Routing and power
 ~~~~~~~~~~~~~~~~~
@@ -395,7 +387,7 @@ derates on the unshared clock path.
      - 0.50
 
 The worst pair is a partition's ``clk_h`` result registers against the top's
-``clk_q`` capture registers. They share only the root and the start of the
+``clk_s`` capture registers. They share only the root and the start of the
 strip's trunk, about 0.3 ns, which leaves about 1.2 ns unshared on each side.
 Inside a partition the ``clk_h`` gates hang from the local ``clk_s`` tree, so
 the unshared path there is much shorter. Because the windows alone would allow
@@ -539,7 +531,4 @@ to 52 cycles, which uses the whole latency reserve (20 crossings against the
 limit of 20). No function was added or removed to move the count.
 
 The partition outline is therefore derived from the measured area, not from
-the estimate above. The flow sizes the core height as (cell area with scan
-flip-flops + SRAM area) / (0.52 x 850 um), which gave a core of
-850 x 2,608 um in the first placement. The block's outline grows in the same
-proportion, and these figures are replaced by those of the routed run.
+the estimate above (see "Partition outline").

@@ -359,8 +359,11 @@ At the acting edge:
   acting edge are processed normally. The frames sent at the four ``clk_q``
   edges after the acting edge are empty.
 * The crossing that begins at the first ``clk_q`` edge after the acting edge is
-  lengthened by ``PHASE_ADJUST`` cycles of phase 0. ``PHASE_ADJUST`` then
-  returns to 0, so a later reset moves the phase only if it is written again.
+  lengthened by ``PHASE_ADJUST`` cycles of phase 0. The value applied is the
+  one ``PHASE_ADJUST`` holds in the first ``clk_s`` cycle after the acting edge,
+  and the register is cleared at the end of that cycle, so a later reset moves
+  the phase only if it is written again. A write that lands at that same edge
+  is kept and applies to the next reset.
 
 Use ``trig_phase`` to measure the offset of ``clk_q`` against the chip's
 crossing clock, write it to ``PHASE_ADJUST`` and send one fast-command reset.
