@@ -6,7 +6,10 @@ and nothing else. They worked concrete cases through it (areas and pin counts
 against the floorplan, timing budgets across levels and corners, the clock and
 power plans, the design's own hazards) and reported only faults they could
 show with a failing case. The plan was fixed for each finding (R1 to R11), and
-the fixed plan was reviewed again in the same way (S1 to S5).
+the fixed plan was reviewed again in the same way (S1 to S5). The changes made
+during implementation (the larger partition, the south clock pin, the release
+rule, the alignment stamps and the early result capture) were reviewed once
+more in the same way (V1 to V6).
 
 The last column names the run that covers each case. Its results are kept in
 ``runs/`` and in :doc:`verification`, not here.
@@ -164,3 +167,58 @@ The last column names the run that covers each case. Its results are kept in
        starts until the old acknowledge is low. The interrupted write
        completes whole or not at all.
      - ``reset_apb`` run
+   * - V1
+     - The latency windows were derived for the 850 x 1,540 um partition.
+       On the 1,120 x 2,041 um partition the north-west corner of the logic
+       corridor is about 4.4 mm of clock route from the port (about 1.8 ns),
+       and the band ends about 4.6 mm (1.9 ns). The flat 0.6 ns skew then puts
+       every ``clk_s`` register at 1.27 ns or more, while ``adc_gain`` caps the
+       strip at 1.3 ns.
+     - High
+     - Not fixed yet. The windows must be derived again from the routed
+       outline, with a low-delay trunk measured in a clock-tree run and the
+       top's capture registers kept away from the band ends.
+     - Flat timing and the inter-clock skew report (not run yet), listed as
+       open under ``clocks``
+   * - V2
+     - The plan's area table and its rule for the height did not match the
+       core the flow built, so the utilization target had no single value.
+     - Medium
+     - The plan now states the outline script's rule and the measured 54.1%
+       of run P5.
+     - ``scripts/check_floorplan.py`` (52% within 3 points)
+   * - V3
+     - After ``presetn`` the slave waits until the old acknowledge has been
+       low for eight ``pclk`` cycles. An access whose acknowledge comes later
+       than that could be taken for a new one. A short ``rst_n`` pulse under a
+       raised request can also complete the access in the ``clk_s`` domain
+       while ``pclk`` ends it with PSLVERR.
+     - Medium
+     - Not fixed yet. Toggle request and acknowledge bits that ``presetn``
+       does not clear, and no request accepted after ``rst_n`` until it has
+       been seen low, would close both.
+     - ``reset_apb`` and ``reset_rst`` cover the ordinary cases; the late
+       acknowledge and the short pulse are not tested
+   * - V4
+     - With ``DIVIDERS`` = 4 and a release latency of 52, a frame can leave
+       483 ns after its sample reached the port, over the 480 ns of 20
+       crossings once the port delays are counted.
+     - Low
+     - None. ``DIVIDERS`` stays 8, whose worst case is 19 crossings.
+     - ``pairs4`` run (function only)
+   * - V5
+     - A two-period multicycle path on the early result capture needs its
+       hold counterpart, or every result bit would need 6 ns of minimum
+       delay.
+     - Low
+     - The SDC sets the hold counterpart (``-hold -end 1``) with the setup
+       line, and the skew section names the ``clk_s`` capture registers.
+     - ``scripts/check_clock_spacing.sh`` (results change only at the end of
+       phase 3) and top-level hold timing
+   * - V6
+     - The cycle in which ``PHASE_ADJUST`` is taken and cleared was not
+       stated, so a write near a reset had two allowed outcomes.
+     - Low
+     - The specification now states that the value held in the first cycle
+       after the acting edge is applied and cleared at the end of that cycle.
+     - ``fast_reset`` run (a write in that exact cycle is not tested)
