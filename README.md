@@ -22,15 +22,15 @@ names the commit it came before. "Open" means the item stands in
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup, slow corner, func, partition | >= 0 ns | -0.640 ns after the flow's placement repair (0.000 ns with a full repair), ideal clocks; -1.82 ns after a clock-tree trial | P4 (edb237f), P3, C1 | open |
+| Setup, slow corner, func, partition | >= 0 ns | -0.430 ns after the flow's placement repair, ideal clocks (0.000 ns with a full repair in P3); -1.82 ns after a clock-tree trial | P5 (23f6d21), P3, C1 | open |
 | Setup, slow corner, func, top | >= 0 ns | -2.33 ns after placement repair, ideal clocks | T2 (6476c2d) | open |
 | Hold, slow and fast | >= 0 ns | +0.02 ns at placement; -0.58 ns after the clock-tree trial | P2, C1 | open |
 | Skew within a clock | <= 0.6 ns | not measured on a built tree | | open |
 | Insertion delay from clk_s | <= 5.1 ns | 2.94 ns in the partition (trial) | C1 | open |
 | Skew clk_s to divided clocks | <= 0.5 ns | 1.6 ns (gated branches early) | C1 | open |
-| Partition utilization | 52% | 54.3% | P2 | near |
+| Partition utilization | 52% | 54.1% of a 1,120.32 x 2,041.20 um core | P5 | within 3 points |
 | Channels between partitions | <= 40 um | 40 um | T1 | met |
-| Block outline | about 2:1 | 3,602 x 3,043 um core (1.18:1) | T1 | open |
+| Block outline | about 2:1 | 3,622 x 3,066 um die (1.18:1) with 850 um partitions; about 4,703 x 2,404 um (1.96:1, estimate) with the 1,120 um partition, not yet floorplanned | T1, P5 | open |
 | Static IR drop | 1.5% a level, 3% together | not run | | open |
 | ADC port to trigger port | <= 20 crossings | 18 measured, 19 worst case by the specification | bench workload (23f6d21) | met |
 | Corrected times a channel | one every 4 clk_h (interval 32) | 4 clk_h, interval 32 | bench workload (23f6d21) | met |
@@ -54,7 +54,7 @@ level off.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command of CI: `make ci` after checking the tools |
-| `make ci` | sign-off function checks (lock, design, bench, coverage, mutants), the partition through placement, `signoff run --early` on both levels, the floorplan check |
+| `make ci` | sign-off function checks (lock, design, bench, coverage, mutants), the partition through placement, `signoff run --early` on both levels, the floorplan check; about 32 minutes on 8 cores, above the 20 minutes aimed at, mostly mutants and placement |
 | `make sim` | every bench run on the RTL with Verilator |
 | `make vectors` | regenerates the bench vectors in `tests/cases` from the model |
 | `make part-place`, `make top-place` | each level through placement (stages in `flow/flow.mk`) |
