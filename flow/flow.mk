@@ -17,7 +17,7 @@ TOP_PLACED_ODB := $(TOP_RESULTS)/3_6_place_repaired.odb
 TOP_SYNTH_V := $(TOP_RESULTS)/1_2_yosys.v
 
 .PHONY: part-synth part-floorplan part-place part-repair part-check part-image part-abstract
-.PHONY: part-cts part-grt part-route part-final
+.PHONY: part-cts part-grt part-route part-final part-route-image part-clock-report
 .PHONY: top-synth top-floorplan top-place top-repair top-check top-image
 
 # partition
@@ -58,21 +58,32 @@ part-final:
 	$(ORFS_PART) do-finish
 	$(ORFS_PART) gds
 
+# clock arrivals and slack of one stage, one corner a session, in the sign-off func mode
+PART_REPORT_STAGE ?= 4_cts
+part-clock-report:
+	$(foreach corner,slow fast,$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/flow/common/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=$(PART_REPORT_STAGE)_clocks_$(corner) REPORT_STAGE=$(PART_REPORT_STAGE) CORNERS=$(corner) \
+	  REPORT_SDC=$(CURDIR)/sdc/bittern_part_func.sdc &&) true
+
 # pictures of the placed blocks
 part-image:
 	IMAGE_ODB=$(PART_PLACED_ODB) IMAGE_BOXES=$(FLOW_WORK)/bittern_part_place.boxes \
 	  openroad -no_init -no_splash -exit $(CURDIR)/flow/common/image.tcl
 	python3 $(CURDIR)/flow/common/image.py $(FLOW_WORK)/bittern_part_place.boxes $(FLOW_WORK)/bittern_part_place.png
 
+part-route-image:
+	IMAGE_ODB=$(PART_RESULTS)/6_final.odb IMAGE_BOXES=$(FLOW_WORK)/bittern_part_route.boxes \
+	  openroad -no_init -no_splash -exit $(CURDIR)/flow/common/image.tcl
+	python3 $(CURDIR)/flow/common/image.py $(FLOW_WORK)/bittern_part_route.boxes $(FLOW_WORK)/bittern_part_route.png 1200
+
 # Each timing view is written in a session of its own, because a session
 # with both corners gives the fast view the slow clock-to-output.
-part-abstract: part-place
-	$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=3_abstract_slow \
-	  ABSTRACT_SOURCE=3_6_place_repaired CORNERS=slow
-	$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=3_abstract_fast \
-	  ABSTRACT_SOURCE=3_6_place_repaired CORNERS=fast
-	$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=3_abstract_typ \
-	  ABSTRACT_SOURCE=3_6_place_repaired CORNERS=typ
+# The views come from the routed block, or from PART_ABSTRACT_SOURCE.
+PART_ABSTRACT_SOURCE ?= 6_final
+part-abstract:
+	$(foreach corner,slow fast typ,$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	  RUN_LOG_NAME_STEM=$(PART_ABSTRACT_SOURCE)_abstract_$(corner) ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) \
+	  CORNERS=$(corner) &&) true
 
 # top; its netlist needs no partition views, its database does
 top-synth:

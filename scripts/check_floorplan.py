@@ -15,6 +15,8 @@ TARGET_LAYER = "Metal5"
 TOLERANCE_POINTS = 3.0
 BAND_LIMIT = 60.0
 STRIP_SHARE = 98.0
+ASPECT_RATIO = 2.0
+ASPECT_TOLERANCE = 10.0
 PLACED_ODB = "3_6_place_repaired.odb"
 
 
@@ -201,6 +203,14 @@ def main():
                      and other_box[0] < keepout[2] and keepout[0] < other_box[2]
                      and other_box[1] < keepout[3] and keepout[1] < other_box[3]]
         report.check(not intruders, f"keep-out of {name} is clear{': ' + ', '.join(intruders) if intruders else ''}")
+
+    # top: outline about twice as wide as tall, along the ADC row
+    if args.level == "top":
+        print("Outline")
+        ratio = (die_right - die_left) / (die_top - die_bottom)
+        off = 100.0 * abs(ratio / ASPECT_RATIO - 1.0)
+        report.check(off <= ASPECT_TOLERANCE, f"die aspect ratio {ratio:.2f}:1, {off:.1f}% from {ASPECT_RATIO:.0f}:1, "
+                     f"at most {ASPECT_TOLERANCE:.0f}%")
 
     # top: partition row over the ADC strip, the strip's own cells and the north band's fill
     if args.level == "top":

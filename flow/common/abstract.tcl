@@ -8,7 +8,19 @@ read_db $::env(RESULTS_DIR)/$source_stage.odb
 
 read_sdc $::env(BITTERN_ROOT)/sdc/$::env(DESIGN_NAME)_abstract.sdc
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+
+# extracted parasitics of a routed block, else estimates from the placement
+set spef $::env(RESULTS_DIR)/$source_stage.spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+
+# Once the tree is built, its latency goes into every arc, so the top can balance against it
+if {[string index $source_stage 0] >= 4} {
+  set_propagated_clock [all_clocks]
+}
 
 # the top's tree supplies the source latency
 set_clock_latency -source 0 [all_clocks]

@@ -45,10 +45,20 @@ export SKIP_REPORT_METRICS = 1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 
+# clock gates beside the clock pin before the tree, gated branches delayed after it
+# to the clk_s registers' mean arrival
+export PRE_CTS_TCL = $(BITTERN_ROOT)/flow/common/gates.tcl
+export GATE_CLOCK_PIN = clk_s
+export BALANCE_BUFFER = sg13g2_buf_2
+export BALANCE_TARGET = clk_s
+
 # repair after the tree, with the port budgets read again from the tree's arrival
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BITTERN_ROOT)/flow/common/cts_repair.tcl
 export BITTERN_FLOW_SDC = $(SDC_FILE)
+
+# clock rules off and more room at the SRAMs before global routing
+export PRE_GLOBAL_ROUTE_TCL = $(BITTERN_ROOT)/flow/common/grt_setup.tcl
 
 # fill without decap cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -19,7 +19,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 6000
 
 # outline from the netlist, then scan, pins and macros
 export CORE_UTILIZATION = 52
-export PART_CORE_WIDTH = 850
+
+# The core width is chosen so that four partitions and three channels come to about twice
+# the top's height of partition, strip and band. Each channel slice is then 140 um wide.
+export PART_CORE_WIDTH = 1120
+
 export PRE_FLOORPLAN_TCL = $(BITTERN_ROOT)/flow/part/outline.tcl
 export POST_FLOORPLAN_TCL = $(BITTERN_ROOT)/flow/part/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(BITTERN_ROOT)/flow/part/macros.tcl

@@ -1,6 +1,6 @@
 # Partition outline
 
-# The width follows the eight channel slices along the sample pins, and the
+# The width is set for the top's outline (PART_CORE_WIDTH), and the
 # height gives 52% utilization of cells and SRAMs over the core. Flops are
 # counted at the size of their scan twins, and synthesis buffers not at all,
 # because the floorplan swaps the first and removes the second.
