@@ -118,6 +118,30 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
      - n/a
      - 43,368 synthesized
      - not read
+   * - C2
+     - part, core 1,120 um
+     - 23f6d21
+     - clock tree, balanced, and its repair
+     - -0.039
+     - not read
+     - met
+     - +0.19 slow, +0.03 fast
+     - n/a
+     - n/a
+     - 57,781
+     - 61.1%
+   * - G1
+     - part, core 1,120 um
+     - 23f6d21
+     - global route, antenna repair
+     - -0.757
+     - -5.40
+     - -0.199
+     - +0.20 slow, +0.03 fast
+     - 0
+     - n/a
+     - 58,369
+     - not read
 
 Records
 -------
@@ -136,5 +160,9 @@ Records
 * ``block_outline.txt``, ``bittern_part_place_23f6d21.txt``: P5, the
   partition at 1,120 um so that the block comes near 2:1.
 * ``t2_top_rtl_timing.rst``: T2, the early capture and the cluster pipeline.
+* ``bittern_part_cts.txt``: C2, the gated branches balanced against the
+  ``clk_s`` registers, one corner a session.
+* ``bittern_part_route.txt``: G1, five global routes to zero overflow, and why
+  detailed routing was not started at -0.76 ns.
 * ``p4_ci_trial.txt``: P4, ``bash .ci/run`` in a fresh clone of edb237f with
   an empty home folder.

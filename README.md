@@ -11,8 +11,9 @@ frame at 41.67 MHz. It is built as four identical 8-channel partitions
 ![Placed partition](runs/bittern_part_place.png)
 
 **Status: not signed off.** Both levels are synthesized and placed at full
-size. Clock tree, routing, GDS and a whole sign-off run are still to come, and
-every open item is listed in `signoff/pending` and below.
+size, and the partition has a balanced clock tree and a global route with no
+overflow. Detailed routing, GDS, the top's tree and a whole sign-off run are
+still to come, and every open item is listed in `signoff/pending` and below.
 
 ## Targets and measured results
 
@@ -22,12 +23,12 @@ names the commit it came before. "Open" means the item stands in
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup, slow corner, func, partition | >= 0 ns | -0.430 ns after the flow's placement repair, ideal clocks (0.000 ns with a full repair in P3); -1.82 ns after a clock-tree trial | P5 (23f6d21), P3, C1 | open |
+| Setup, slow corner, func, partition | >= 0 ns | -0.430 ns after placement repair (ideal clocks), -0.039 ns after the tree, -0.757 ns at global route | P5, C2, G1 (23f6d21) | open |
 | Setup, slow corner, func, top | >= 0 ns | -2.33 ns after placement repair, ideal clocks | T2 (6476c2d) | open |
-| Hold, slow and fast | >= 0 ns | +0.02 ns at placement; -0.58 ns after the clock-tree trial | P2, C1 | open |
-| Skew within a clock | <= 0.6 ns | not measured on a built tree | | open |
-| Insertion delay from clk_s | <= 5.1 ns | 2.94 ns in the partition (trial) | C1 | open |
-| Skew clk_s to divided clocks | <= 0.5 ns | 1.6 ns (gated branches early) | C1 | open |
+| Hold, slow and fast | >= 0 ns | +0.20 ns slow, +0.03 ns fast at global route (partition) | G1 | met so far |
+| Skew within a clock | <= 0.6 ns | partition: 0.198 ns clk_s, 0.367 ns clk_h at global route, slow; flat across the levels not measured | G1 | open (flat) |
+| Insertion delay from clk_s | <= 5.1 ns | partition: 2.43 ns latest from its own pin at global route, slow; the top's share not built | G1 | open (flat) |
+| Skew clk_s to divided clocks | <= 0.5 ns | partition: 0.439 ns widest pair at global route, slow (1.6 ns before the gated branches were balanced) | G1, C1 | met in the partition, flat not measured |
 | Partition utilization | 52% | 54.1% of a 1,120.32 x 2,041.20 um core | P5 | within 3 points |
 | Channels between partitions | <= 40 um | 40 um | T1 | met |
 | Block outline | about 2:1 | 3,622 x 3,066 um die (1.18:1) with 850 um partitions; about 4,703 x 2,404 um (1.96:1, estimate) with the 1,120 um partition, not yet floorplanned | T1, P5 | open |
