@@ -365,6 +365,14 @@ partition's constraints set that figure as the source latency of its clock
 pin, so its own tree is built to 0.3 to 0.9 ns from the pin. The insertion
 delay limit is far above every window.
 
+As built (run C2), the partition's 13 gates stand beside its ``clk_s`` pin
+rather than at the leaves, because the tree builder gives gates a short tree
+of their own. A chain of ``sg13g2_buf_2`` below each gate then delays its
+branch until the branch's mean arrival matches that of the ``clk_s``
+registers, measured one corner a session. The partition's own tree is
+2.2 to 2.7 ns deep from its pin at the slow corner (run G1), far beyond the
+window above, so the windows are derived again once the routed trees exist.
+
 Skew between clocks
 ~~~~~~~~~~~~~~~~~~~
 
