@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all help vectors sim lint ci ci-function ci-flow ci-early ci-floorplan signoff handoff clean
+.PHONY: all help vectors sim ci ci-function ci-flow ci-early ci-floorplan signoff clean
 .PHONY: checks check-clocks check-reset-x check-scan-part check-scan-top
 
 all: help
@@ -17,7 +17,7 @@ help:
 	@echo "make part-place   partition through global placement; see flow/flow.mk for every stage"
 	@echo "make top-place    top through global placement"
 	@echo "make checks       own checks: clock spacing, reset X, scan flush of both levels"
-	@echo "make signoff      every level from a clean checkout to GDS, then the sign-off command and own checks"
+	@echo "make signoff      the partition to GDS and the top through placement; stops there for now"
 
 build:
 	mkdir -p build
@@ -61,6 +61,12 @@ ci-early: part-place top-synth
 
 ci-floorplan: part-place
 	$(PYTHON) scripts/check_floorplan.py --level part
+
+# every level to GDS, then the sign-off command and own checks
+signoff: | build
+	$(MAKE) --no-print-directory part-place part-cts part-grt part-route part-final part-abstract top-place
+	@echo "make signoff: the top's clock tree, routing and GDS are not scripted yet, so no whole sign-off run is made"
+	@exit 1
 
 clean:
 	rm -rf build/flow build/signoff build/bench
