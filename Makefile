@@ -13,9 +13,9 @@ all: help
 help:
 	@echo "make vectors      regenerate the bench vectors in tests/cases from the model"
 	@echo "make sim          run every bench run on the RTL (Verilator)"
-	@echo "make ci           what CI runs: sign-off function checks, partition flow to global placement, early checks"
-	@echo "make part-place   partition through global placement; see flow/flow.mk for every stage"
-	@echo "make top-place    top through global placement"
+	@echo "make ci           what CI runs: sign-off function checks, the partition through placement, early checks"
+	@echo "make part-place   partition through placement and its repair; flow/flow.mk has every stage"
+	@echo "make top-place    top through placement; needs the routed partition's views"
 	@echo "make checks       own checks: clock spacing, reset X, scan flush of both levels"
 	@echo "make signoff      the partition to GDS and the top through placement; stops there for now"
 

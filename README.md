@@ -58,7 +58,8 @@ level off.
 | `make ci` | sign-off function checks (lock, design, bench, coverage, mutants), the partition through placement, `signoff run --early` on both levels, the floorplan check; about 32 minutes on 8 cores, above the 20 minutes aimed at, mostly mutants and placement |
 | `make sim` | every bench run on the RTL with Verilator |
 | `make vectors` | regenerates the bench vectors in `tests/cases` from the model |
-| `make part-place`, `make top-place` | each level through placement (stages in `flow/flow.mk`) |
+| `make part-place`, `make top-place` | each level through placement (stages in `flow/flow.mk`: `part-cts`, `part-grt`, `part-route`, `part-final` follow) |
+| `make signoff` | the partition to GDS and the top through placement, then stops with an error, because the top's tree, routing and GDS are not scripted yet |
 | `scripts/check_clock_spacing.sh` | clk_h and clk_q edge spacing through fast-command resets |
 | `scripts/check_reset_x.sh` | four-state simulation, no unknown control output after reset |
 | `python3 scripts/check_floorplan.py --level part` | placed design and flow settings against the floorplan and scan targets |
