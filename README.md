@@ -8,7 +8,7 @@ sends the four most energetic clusters of each bunch crossing in a 112-bit
 frame at 41.67 MHz. It is built as four identical 8-channel partitions
 (`bittern_part`, each with four 512x32 SRAMs) and a top (`bittern_top`).
 
-![Placed partition](runs/bittern_part_place.png)
+![Placed partition, run P5: eight channel slices in order above their sample pins, the SRAM column at the east edge](runs/bittern_part_place.png)
 
 **Status: not signed off.** Both levels are synthesized and placed at full
 size, and the partition has a balanced clock tree and a global route with no
