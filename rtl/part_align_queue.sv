@@ -46,8 +46,28 @@ module part_align_queue
   logic        fill_ok;
   logic [14:0] corrected;
 
-  assign fill_ok = fill & entry_valid[fill_pointer] & ~entry_filled[fill_pointer];
-  assign corrected = {entry_cycle[fill_pointer], fill_fraction} + {{5{fill_residual[9]}}, fill_residual};
+  // fill stage register
+  // The lookup result comes from a clk_h register. Holding it one clk_s
+  // cycle keeps the fill, the due test and the release select off that
+  // path; the fill still comes long before the entry's release cycle.
+  logic       fill_q;
+  logic [7:0] fill_fraction_q;
+  logic [9:0] fill_residual_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_q <= 1'b0;
+      fill_fraction_q <= '0;
+      fill_residual_q <= '0;
+    end else begin
+      fill_q <= fill & ~clear;
+      fill_fraction_q <= fill_fraction;
+      fill_residual_q <= fill_residual;
+    end
+  end
+
+  assign fill_ok = fill_q & entry_valid[fill_pointer] & ~entry_filled[fill_pointer];
+  assign corrected = {entry_cycle[fill_pointer], fill_fraction_q} + {{5{fill_residual_q[9]}}, fill_residual_q};
 
   // Release the oldest entry that is due, or at once if it came late. A
   // correction can bring a younger event due before an older one, so any
@@ -129,9 +149,9 @@ module part_align_queue
   logic [6:0] fill_base;
   logic [6:0] fill_margin;
 
-  assign fill_low = {1'b0, fill_fraction} + {1'b0, fill_residual[7:0]};
+  assign fill_low = {1'b0, fill_fraction_q} + {1'b0, fill_residual_q[7:0]};
   assign fill_base = now_ahead - entry_cycle[fill_pointer];
-  assign fill_margin = fill_base - {{5{fill_residual[9]}}, fill_residual[9:8]} - 7'(fill_low[8]);
+  assign fill_margin = fill_base - {{5{fill_residual_q[9]}}, fill_residual_q[9:8]} - 7'(fill_low[8]);
 
   always_comb begin
     logic       ready;
@@ -162,6 +182,16 @@ module part_align_queue
     end
     return first;
   endfunction
+
+`ifndef SYNTHESIS
+  // A fill comes before its entry's release cycle. The specification has
+  // no late release, so a late fill is a design error.
+  logic [6:0] fill_lead;
+  assign fill_lead = corrected[14:8] - now_ahead;
+  always_ff @(posedge clk)
+    if (rst_n && fill_ok && fill_lead[6])
+      $error("part_align_queue: fill %0d cycles after its release cycle", -$signed(fill_lead));
+`endif
 
   assign due_after_head = due_next & after_head;
   assign chosen_next = |due_after_head ? lowest(due_after_head) : lowest(due_next);
