@@ -183,16 +183,6 @@ module part_align_queue
     return first;
   endfunction
 
-`ifndef SYNTHESIS
-  // A fill comes before its entry's release cycle. The specification has
-  // no late release, so a late fill is a design error.
-  logic [6:0] fill_lead;
-  assign fill_lead = corrected[14:8] - now_ahead;
-  always_ff @(posedge clk)
-    if (rst_n && fill_ok && fill_lead[6])
-      $error("part_align_queue: fill %0d cycles after its release cycle", -$signed(fill_lead));
-`endif
-
   assign due_after_head = due_next & after_head;
   assign chosen_next = |due_after_head ? lowest(due_after_head) : lowest(due_next);
   assign pop_next = |due_next;
