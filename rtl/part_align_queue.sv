@@ -44,30 +44,31 @@ module part_align_queue
   // filled. The entry then holds the absolute release cycle, so nothing
   // counts in the queue.
   logic        fill_ok;
+  logic [14:0] fill_sum;
   logic [14:0] corrected;
 
   // fill stage register
-  // The lookup result comes from a clk_h register. Holding it one clk_s
-  // cycle keeps the fill, the due test and the release select off that
-  // path; the fill still comes long before the entry's release cycle.
-  logic       fill_q;
-  logic [7:0] fill_fraction_q;
-  logic [9:0] fill_residual_q;
+  // The lookup result comes from a clk_h register. Only the sum is formed
+  // in the cycle it arrives; the fill, the due test and the release select
+  // run a cycle later from clk_s registers. The fill still comes well
+  // before the entry's release cycle. Fills are at least two cycles apart,
+  // so the fill pointer is the same in both cycles, and an entry allocated
+  // between them is not taken for the fill.
+  logic fill_q;
+
+  assign fill_sum = {entry_cycle[fill_pointer], fill_fraction} + {{5{fill_residual[9]}}, fill_residual};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_q <= 1'b0;
-      fill_fraction_q <= '0;
-      fill_residual_q <= '0;
+      corrected <= '0;
     end else begin
-      fill_q <= fill & ~clear;
-      fill_fraction_q <= fill_fraction;
-      fill_residual_q <= fill_residual;
+      fill_q <= fill & ~clear & entry_valid[fill_pointer] & ~entry_filled[fill_pointer];
+      corrected <= fill_sum;
     end
   end
 
   assign fill_ok = fill_q & entry_valid[fill_pointer] & ~entry_filled[fill_pointer];
-  assign corrected = {entry_cycle[fill_pointer], fill_fraction_q} + {{5{fill_residual_q[9]}}, fill_residual_q};
 
   // Release the oldest entry that is due, or at once if it came late. A
   // correction can bring a younger event due before an older one, so any
@@ -143,15 +144,10 @@ module part_align_queue
 
   // A filled entry that is not yet due comes due exactly when now reaches
   // its cycle, so a registered match with now + 1 is enough for it. The
-  // entry being filled may be late and is compared in full, with only the
-  // carry and sign of the residual coming from the adder.
-  logic [8:0] fill_low;
-  logic [6:0] fill_base;
+  // entry being filled may be late and is compared in full.
   logic [6:0] fill_margin;
 
-  assign fill_low = {1'b0, fill_fraction_q} + {1'b0, fill_residual_q[7:0]};
-  assign fill_base = now_ahead - entry_cycle[fill_pointer];
-  assign fill_margin = fill_base - {{5{fill_residual_q[9]}}, fill_residual_q[9:8]} - 7'(fill_low[8]);
+  assign fill_margin = now_ahead - corrected[14:8];
 
   always_comb begin
     logic       ready;

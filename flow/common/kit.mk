@@ -37,7 +37,8 @@ export MAX_ROUTING_LAYER = Metal5
 
 # placement and repair
 export GPL_TIMING_DRIVEN = 0
-export HOLD_SLACK_MARGIN = 0.03
+# Hold inside a partition reads a few ps worse in flat timing than alone, so repair with room.
+export HOLD_SLACK_MARGIN = 0.05
 export REPAIR_TNS_PERCENT = 20
 export SKIP_REPORT_METRICS = 1
 
