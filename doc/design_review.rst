@@ -194,11 +194,16 @@ The last column names the run that covers each case. Its results are kept in
        raised request can also complete the access in the ``clk_s`` domain
        while ``pclk`` ends it with PSLVERR.
      - Medium
-     - Not fixed yet. Toggle request and acknowledge bits that ``presetn``
-       does not clear, and no request accepted after ``rst_n`` until it has
-       been seen low, would close both.
-     - ``reset_apb`` and ``reset_rst`` cover the ordinary cases; the late
-       acknowledge and the short pulse are not tested
+     - Fixed in the APB slave alone. The request is cleared by ``rst_n``
+       instead of ``presetn``, so a raised request always runs to its
+       acknowledge and a reset withdraws it together with the ``clk_s``
+       side. A new access starts only when the request and the acknowledge
+       are both low, and the eight-cycle wait is gone.
+     - ``reset_apb`` run: a one-cycle ``rst_n`` under a raised write at three
+       ``pclk`` phases, and ``presetn`` during a ``TBL_DATA`` write followed
+       by an access in the first ``pclk`` cycle. At the bench's 6 ns
+       ``clk_s`` a table access is acknowledged before ``presetn``, so the
+       late acknowledge itself is not produced by any run.
    * - V4
      - With ``DIVIDERS`` = 4 and a release latency of 52, a frame can leave
        483 ns after its sample reached the port, over the 480 ns of 20

@@ -249,13 +249,15 @@ APB
 
 The slave follows the APB protocol with wait states. Every access is handed to
 the ``clk_s`` domain through a level request and acknowledge, so an access
-takes several ``pclk`` cycles. ``pready`` is low until the access ends.
-``pslverr`` is valid with ``pready``.
+takes several ``pclk`` cycles. The request is raised at the end of the setup
+phase, or later if the previous handshake has not yet ended. ``pready`` is
+low until the access ends. ``pslverr`` is valid with ``pready``.
 
 An access ends with PSLVERR and has no effect when:
 
 * the address is not in the table below,
-* the ``clk_s`` logic is in reset (``rst_n`` low or not yet released),
+* the ``clk_s`` logic is in reset (``rst_n`` low or not yet released), or
+  ``rst_n`` is asserted before the access ends (see below for a table write),
 * it reaches ``TBL_DATA`` while either channel of the addressed pair is enabled
   or the pair is not drained,
 * it writes a read-only register.
@@ -384,9 +386,15 @@ Where requests meet
      - the counter becomes 0, the drop is not counted
    * - APB access while ``rst_n`` holds the ``clk_s`` logic
      - PSLVERR, no effect
+   * - ``rst_n`` asserted during an access, even for one ``clk_s`` cycle
+     - PSLVERR, and the access is never served after the reset. A register
+       write is lost with the reset, but a table write may already have been
+       made.
    * - ``presetn`` during an access whose request is raised
-     - the access completes whole in the ``clk_s`` domain or not at all, and no
-       read data is returned
+     - the access completes in the ``clk_s`` domain without a response, and
+       the next access waits until its acknowledge has come and gone
+   * - Access after ``presetn`` alone, or once ``rst_n`` alone has ended
+     - as without the reset, with no stale data and no extra PSLVERR
    * - Fast-command reset while a table access is under way
      - the access completes, tables are kept
    * - Write to ``PHASE_ADJUST`` in the cycle in which a reset clears it

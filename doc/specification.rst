@@ -83,12 +83,12 @@ Resets
      - Keeps
    * - ``rst_n`` (asynchronous assert, release synchronized to ``clk_s``)
      - all ``clk_s``, ``clk_h`` and ``clk_q`` logic, configuration registers,
-       drop counters, sample windows and baselines
-     - table contents, the APB interface
+       drop counters, sample windows and baselines, the APB request
+     - table contents, the APB bus state machine
    * - ``presetn`` (asynchronous)
-     - the APB interface state machine and request
-     - all ``clk_s`` logic, and the APB address, data and direction holding
-       registers
+     - the APB bus state machine (``pready``, ``pslverr``, ``prdata``)
+     - all ``clk_s`` logic, the APB request and its held address, data and
+       direction
    * - fast-command reset
      - pulses, events and clusters in flight, result registers and the frame
      - configuration, tables, sample windows, baselines, drop counters
@@ -107,11 +107,20 @@ Arming after ``rst_n``
 
 APB during ``rst_n``
    An access that finds the ``clk_s`` logic in reset ends with PSLVERR and has no
-   effect. ``presetn`` alone does not stop the other domain: an APB write whose
-   request has been raised is completed whole or not at all, because its
-   address, data and direction are held in registers that ``presetn`` does not
-   clear. After ``presetn`` the slave starts no new access until the
-   acknowledge of the old one is low.
+   effect. If ``rst_n`` is asserted while an access is under way, however
+   short the pulse, the access also ends with PSLVERR. Its request is cleared
+   with the ``clk_s`` logic, so it is never served once the reset is over. A
+   register write is lost with the reset anyway, but a table write may
+   already have been made, because the tables keep their contents.
+
+APB during ``presetn``
+   ``presetn`` alone does not stop the other domain. An access whose request
+   has been raised always completes in the ``clk_s`` domain, because
+   ``presetn`` clears neither the request nor its held address, data and
+   direction. Its response is discarded. The next access waits until that
+   handshake has ended, that is until the request and the acknowledge are
+   both low. No ``pclk`` cycles are counted, so the rule holds for any ratio
+   of the two clock frequencies.
 
 ADC interface
 -------------

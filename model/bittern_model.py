@@ -204,6 +204,7 @@ class ApbOp:
         self.latest = None
         self.deadline = None          # cycle by which the bench must see the response
         self.either_error = False     # outcome of a race with rst_n release
+        self.cut = False              # rst_n is asserted while the request is raised
         self.figure = False           # DROP read used for the throughput figure
 
 
@@ -247,7 +248,6 @@ class Timeline:
     def _run(self, apply_cycles):
         scenario = self.scenario
         config = reset_config()
-        ambiguous = {}
         tables = dict(scenario.table_init)
         self.table_writes = []
         self.config_changes.append((0, dict(config)))
@@ -266,7 +266,6 @@ class Timeline:
             if scenario.rst_n[n] == 0 and (n == 0 or scenario.rst_n[n - 1] == 1):
                 self.reset_starts.append(n)
                 config = reset_config()
-                ambiguous = {}
                 self.config_changes.append((n, dict(config)))
             if active:
                 if n == 0 or self.in_reset[n - 1]:
@@ -295,8 +294,6 @@ class Timeline:
                         if armed and stage1 == FCMD_RESET and stage2 == FCMD_RESET:
                             armed = False
                             adjust = config["PHASE_ADJUST"]
-                            if "PHASE_ADJUST" in ambiguous:
-                                raise ScenarioError("fast reset with an unknown PHASE_ADJUST")
                             self.acting.append((n, crossing, adjust))
                             stretch_pending = adjust
                             config["PHASE_ADJUST"] = 0
@@ -316,11 +313,11 @@ class Timeline:
                 index = order[pointer]
                 pointer += 1
                 op = scenario.ops[index]
-                state = {"cycle": n, "config": dict(config), "ambiguous": dict(ambiguous)}
+                state = {"cycle": n, "config": dict(config)}
                 if op.kind in ("sync", "presetn"):
                     self.op_state.append((index, state))
                     continue
-                error, changed = self._access(op, config, ambiguous, tables, not active, state)
+                error, changed = self._access(op, config, tables, not active, state)
                 state["error"] = error
                 self.op_state.append((index, state))
                 if changed:
@@ -330,14 +327,14 @@ class Timeline:
         if pointer != len(order):
             raise ScenarioError("register access after the end of the run")
 
-    def _access(self, op, config, ambiguous, tables, in_reset, state):
+    def _access(self, op, config, tables, in_reset, state):
         address = op.address & 0xFFFC
         write = op.kind in ("write", "presetn_write")
-        if in_reset:
+        # rst_n clears the request with the clk_s side, so the access is
+        # refused wherever it is applied
+        if in_reset or op.cut:
             return True, False
         if address == ADDRESS["TBL_DATA"]:
-            if "TBL_ADDR" in ambiguous:
-                raise ScenarioError("table access with an unknown TBL_ADDR")
             table_address = config["TBL_ADDR"]
             channel = (table_address >> 9) & 0x1F
             pair = channel // 2
@@ -347,8 +344,6 @@ class Timeline:
                 return True, False
             key = (channel, (table_address >> 8) & 1, table_address & 0xFF)
             if write:
-                if op.kind == "presetn_write":
-                    raise ScenarioError("presetn during a table write is not modelled")
                 tables[key] = op.data & 0xFFFF
                 self.table_writes.append((state["cycle"], key, op.data & 0xFFFF))
             else:
@@ -364,14 +359,7 @@ class Timeline:
             return False, False
         if name == "ID":
             return True, False
-        old = config[name]
         config[name] = op.data & writable
-        if op.kind == "presetn_write":
-            if name != "TBL_ADDR":
-                raise ScenarioError("presetn is only modelled during a TBL_ADDR write")
-            ambiguous[name] = (old, config[name])
-        else:
-            ambiguous.pop(name, None)
         return False, True
 
 
@@ -685,7 +673,6 @@ def expect_apb(scenario, timeline, events, drops):
         write = op.kind in ("write", "presetn_write")
         error = None if op.either_error else state["error"]
         data = 0
-        alt = None
         mask = 0
         if not write and (not state["error"] or op.either_error):
             mask = 0xFFFFFFFF
@@ -702,13 +689,11 @@ def expect_apb(scenario, timeline, events, drops):
             else:
                 name = REGISTERS[address][0]
                 data = state["config"][name]
-                if name in state["ambiguous"]:
-                    old, new = state["ambiguous"][name]
-                    data, alt = new, old
         if write and not error and DROP_BASE <= address < DROP_BASE + 4 * CHANNELS:
             clears[(address - DROP_BASE) // 4].append(state["cycle"])
+        # presetn ends the bus transfer, while its write still completes
         if op.kind == "presetn_write":
-            expectations.append({"error": None, "data": 0, "alt": None, "mask": 0})
+            expectations.append({"error": None, "data": 0, "mask": 0})
             continue
-        expectations.append({"error": error, "data": data, "alt": alt, "mask": mask})
+        expectations.append({"error": error, "data": data, "mask": mask})
     return expectations

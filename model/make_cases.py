@@ -18,12 +18,16 @@ ALL = (1 << CHANNELS) - 1
 KIND_WRITE = 0x01
 KIND_ERROR = 0x02
 KIND_ERROR_ANY = 0x04
-KIND_ALT = 0x08
 KIND_PRESETN_ACCESS = 0x10
 KIND_PRESETN = 0x20
 KIND_SYNC = 0x40
 KIND_FIGURE = 0x80
 NONE = 0xFFFFFFFF
+
+# clk_s cycles from the start of a register access to the end of its
+# handshake, and from the end of a hold until the last handshake has ended
+ACCESS_CYCLES = 70
+SETTLE_CYCLES = 30
 
 
 def shape(tau, rise):
@@ -40,6 +44,7 @@ class Builder:
         self.now = 0
         self.ops = []
         self.pending = []
+        self.idle_from = 0
         self.holds = []
         self.resets = []
         self.commands = []
@@ -76,12 +81,21 @@ class Builder:
     def access(self, kind, register, data=0, start=None):
         address = register if isinstance(register, int) else bm.ADDRESS[register]
         op = bm.ApbOp(kind, address, data, self.now if start is None else start)
+        if kind not in ("sync", "presetn"):
+            self.idle_from = max(self.idle_from, op.start) + ACCESS_CYCLES
         self.ops.append(op)
         self.pending.append(op)
         return op
 
     def write(self, register, data, start=None):
         return self.access("write", register, data, start)
+
+    # A reset under an access needs its request raised at the end of the
+    # setup phase, so the bus must be idle when the access starts.
+    def interrupted(self, kind, register, data):
+        if self.now < self.idle_from:
+            raise bm.ScenarioError("%s at %d on a busy bus" % (kind, self.now))
+        return self.access(kind, register, data)
 
     def read(self, register, start=None):
         return self.access("read", register, 0, start)
@@ -100,6 +114,7 @@ class Builder:
         self.ops.append(sync)
         self.holds.append(start)
         self.now += bm.HOLD_LENGTH
+        self.idle_from = self.now + SETTLE_CYCLES
 
     def table_load(self, entries, readback=True):
         """entries maps (channel, table, index) to a 16-bit value."""
@@ -206,6 +221,7 @@ def shifted(scenario):
     for op in scenario.ops:
         moved = bm.ApbOp(op.kind, op.address, op.data, shift(op.start))
         moved.either_error = op.either_error
+        moved.cut = op.cut
         moved.figure = op.figure
         moved.latest = shift(op.latest)
         if op.latest + 1 - bm.HOLD_LENGTH in holds and op.kind != "sync":
@@ -292,7 +308,7 @@ def write_case(scenario, result, folder=CASES):
     for op, expect in zip(scenario.ops, result.apb):
         kind = 0
         deadline = NONE if op.deadline is None else op.deadline
-        exp_data = alt = mask = 0
+        exp_data = mask = 0
         if op.kind == "sync":
             kind = KIND_SYNC
         elif op.kind == "presetn":
@@ -306,15 +322,12 @@ def write_case(scenario, result, folder=CASES):
                 kind |= KIND_ERROR_ANY
             elif expect["error"]:
                 kind |= KIND_ERROR
-            if expect["alt"] is not None:
-                kind |= KIND_ALT
-                alt = expect["alt"]
             if op.figure:
                 kind |= KIND_FIGURE
             exp_data = expect["data"]
             mask = expect["mask"]
         lines.append("%08x%08x%02x%04x%08x%08x%08x%08x" %
-                     (op.start, deadline, kind, op.address, op.data, exp_data, alt, mask))
+                     (op.start, deadline, kind, op.address, op.data, exp_data, 0, mask))
     lines.append("f" * 54)
     (folder / (name + ".apb")).write_text("\n".join(lines) + "\n")
 
@@ -491,7 +504,7 @@ def reset_apb():
 
     # presetn during a write whose request is raised
     b.now = start + 400
-    b.access("presetn_write", "TBL_ADDR", 0x1A5A)
+    b.interrupted("presetn_write", "TBL_ADDR", 0x1A5A)
     b.read("THRESHOLD")
     b.read("TBL_ADDR")
     b.write("TBL_ADDR", 0x0077)
@@ -499,6 +512,33 @@ def reset_apb():
     b.write("SEED_THR", 150)
     b.read("CH_ENABLE")
     b.now = start + 1020
+    b.hold()
+
+    # One-cycle rst_n under a raised request, at three phases of pclk. The
+    # write is refused and must not be served once the reset is over. The
+    # rounds are 150 cycles apart, a whole number of pclk cycles, so only
+    # the offset of the pulse moves its phase.
+    b.wait(40)
+    for round_index, offset in enumerate((18, 21, 24)):
+        begin = b.now
+        b.interrupted("write", "THRESHOLD", 0x0A11 * (round_index + 1)).cut = True
+        b.now = begin + offset
+        b.reset(1)
+        b.read("THRESHOLD", start=begin + 50)
+        b.now = begin + 150
+    b.hold()
+
+    # presetn during a table write, which still completes, then the next
+    # access in the first pclk cycle after it
+    b.write("TBL_ADDR", 0x0345)
+    b.hold()
+    b.wait(60)
+    b.interrupted("presetn_write", "TBL_DATA", 0xC3A5)
+    b.read("TBL_ADDR")
+    b.write("TBL_ADDR", 0x0345)
+    b.read("TBL_DATA")
+    b.read("TBL_ADDR")
+    b.wait(200)
     b.hold()
     return solve(b)
 

@@ -136,6 +136,41 @@ def test_fast_command_decoder():
     assert [cycle for cycle, _, _ in timeline.acting] == [47]
 
 
+def apb_results(ops, rst_low=(), cycles=200):
+    scenario = bm.Scenario("unit", cycles)
+    for n in range(10):
+        scenario.rst_n[n] = 0
+    for n in rst_low:
+        scenario.rst_n[n] = 0
+    scenario.ops = ops
+    timeline = bm.Timeline(scenario, [op.start for op in ops])
+    return bm.expect_apb(scenario, timeline, [], [[] for _ in range(bm.CHANNELS)])
+
+
+def test_apb_reset_rules():
+    # a write under a short rst_n is refused and leaves the reset value
+    cut = bm.ApbOp("write", bm.ADDRESS["THRESHOLD"], 0x0A11, 40)
+    cut.cut = True
+    read = bm.ApbOp("read", bm.ADDRESS["THRESHOLD"], 0, 80)
+    expected = apb_results([cut, read], rst_low=[45])
+    assert expected[0]["error"] is True
+    assert expected[1]["error"] is False and expected[1]["data"] == 0x200
+    # without the pulse, the same write lands
+    plain = bm.ApbOp("write", bm.ADDRESS["THRESHOLD"], 0x0A11, 40)
+    expected = apb_results([plain, read])
+    assert expected[1]["data"] == 0x0A11
+    # a table write cut by presetn still completes and steps TBL_ADDR
+    ops = [bm.ApbOp("write", bm.ADDRESS["TBL_ADDR"], 0x0345, 20),
+           bm.ApbOp("presetn_write", bm.ADDRESS["TBL_DATA"], 0xC3A5, 40),
+           bm.ApbOp("read", bm.ADDRESS["TBL_ADDR"], 0, 60),
+           bm.ApbOp("write", bm.ADDRESS["TBL_ADDR"], 0x0345, 80),
+           bm.ApbOp("read", bm.ADDRESS["TBL_DATA"], 0, 100)]
+    expected = apb_results(ops)
+    assert expected[1] == {"error": None, "data": 0, "mask": 0}
+    assert expected[2]["data"] == 0x0346
+    assert expected[4]["data"] == 0xC3A5
+
+
 def test_dividers():
     try:
         bm.set_dividers(4)

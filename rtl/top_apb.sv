@@ -24,17 +24,16 @@ module top_apb (
   input  logic        response_error
 );
 
-  typedef enum logic [1:0] {
-    DRAIN,
+  typedef enum logic {
     IDLE,
     BUSY
   } state_t;
 
-  state_t     state;
-  logic [2:0] quiet_count;
-  logic       acknowledge_sync;
-  logic       alive_sync;
-  logic       start;
+  state_t state;
+  logic   acknowledge_sync;
+  logic   alive_sync;
+  logic   start;
+  logic   launch;
 
   // Both synchronizers are cleared by rst_n rather than presetn, so they
   // show the clk_s side as it is right after presetn. Their input is low
@@ -53,15 +52,30 @@ module top_apb (
     .q    (alive_sync)
   );
 
-  // A new access waits for the old acknowledge to fall. The cycle that
-  // completes a transfer still shows psel and is skipped.
-  assign start = (state == IDLE) && psel && !pready && !acknowledge_sync;
+  // A new access waits until the last handshake is over, including one
+  // that presetn has cut. The cycle that completes a transfer still shows
+  // psel and is skipped.
+  assign start = (state == IDLE) && psel && !pready && !request && !acknowledge_sync;
+  assign launch = start && alive_sync;
 
+  // The request belongs to the clk_s side's handshake, so presetn leaves it
+  // and a raised request always runs to its acknowledge. rst_n clears it
+  // together with the clk_s side, which then never serves it after the
+  // reset, however short the pulse.
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+    end else if (acknowledge_sync) begin
+      request <= 1'b0;
+    end else if (launch) begin
+      request <= 1'b1;
+    end
+  end
+
+  // answer the bus
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
-      state <= DRAIN;
-      quiet_count <= 3'd0;
-      request <= 1'b0;
+      state <= IDLE;
       pready <= 1'b0;
       pslverr <= 1'b0;
       prdata <= '0;
@@ -71,36 +85,21 @@ module top_apb (
       prdata <= '0;
 
       case (state)
-        // A request cut by presetn may still be served, so wait until the
-        // acknowledge has stayed low for eight cycles.
-        DRAIN: begin
-          if (acknowledge_sync) begin
-            quiet_count <= 3'd0;
-          end else if (quiet_count == 3'd7) begin
-            state <= IDLE;
-          end else begin
-            quiet_count <= quiet_count + 3'd1;
-          end
-        end
-
         IDLE: begin
           if (start && !alive_sync) begin
             pready <= 1'b1;
             pslverr <= 1'b1;
-          end else if (start) begin
-            request <= 1'b1;
+          end else if (launch) begin
             state <= BUSY;
           end
         end
 
         BUSY: begin
           if (!alive_sync) begin
-            request <= 1'b0;
             pready <= 1'b1;
             pslverr <= 1'b1;
             state <= IDLE;
           end else if (acknowledge_sync) begin
-            request <= 1'b0;
             pready <= 1'b1;
             pslverr <= response_error;
             if (!hold_write && !response_error) begin
@@ -109,17 +108,13 @@ module top_apb (
             state <= IDLE;
           end
         end
-
-        default: begin
-          state <= IDLE;
-        end
       endcase
     end
   end
 
   // hold the access through presetn
   always_ff @(posedge pclk) begin
-    if (start && alive_sync) begin
+    if (launch) begin
       hold_address <= paddr[15:2];
       hold_data <= pwdata;
       hold_write <= pwrite;
