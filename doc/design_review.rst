@@ -162,10 +162,10 @@ The last column names the run that covers each case. Its results are kept in
      - ``presetn`` during an APB write could write a mix of old and cleared
        bits into a register.
      - Medium
-     - Address, data and direction are held in ``pclk`` registers that
-       ``presetn`` does not clear, the request is a level, and no new access
-       starts until the old acknowledge is low. The interrupted write
-       completes whole or not at all.
+     - Address, data, direction and the request are held in ``pclk``
+       registers that ``presetn`` does not clear, and no new access starts
+       until the request and the acknowledge are both low. The interrupted
+       write always completes whole (see V3).
      - ``reset_apb`` run
    * - V1
      - The latency windows were derived for the 850 x 1,540 um partition.

@@ -104,7 +104,8 @@ Each file starts with a comment line that names its generator and the
      - events the model releases in the measured window
 
 The kind bits are: 0 write, 1 PSLVERR expected, 2 PSLVERR not checked,
-3 alternative read data accepted, 4 ``presetn`` while the request is raised,
+3 alternative read data accepted (no run sets it since the ``presetn`` rule
+was made exact), 4 ``presetn`` while the request is raised,
 5 ``presetn`` pulse without an access, 6 end of an access group, 7 ``DROP``
 read used for the throughput figure.
 
@@ -140,11 +141,13 @@ which needs exact sample values.
        ``rst_n``
      - R6
    * - ``reset_apb``
-     - ``presetn`` alone and during a ``TBL_ADDR`` write whose request is
-       raised, each followed by an access in the first ``pclk`` cycle. The
-       register reads back as exactly the old or the new value. Refused
-       addresses, writes to ``ID``. Frames keep matching throughout.
-     - APB during ``rst_n``, Registers
+     - ``presetn`` alone and during ``TBL_ADDR`` and ``TBL_DATA`` writes whose
+       request is raised, each followed by an access in the first ``pclk``
+       cycle, and the interrupted write read back as made. A one-cycle
+       ``rst_n`` under a raised write at three ``pclk`` phases, which must end
+       with PSLVERR and leave the register unchanged. Refused addresses,
+       writes to ``ID``. Frames keep matching throughout.
+     - APB during ``rst_n``, APB during ``presetn``, Registers
      - S5
    * - ``fast_reset``
      - Fast-command reset with ``PHASE_ADJUST`` 0, 1, 2 and 3, ``fcmd``
@@ -401,8 +404,7 @@ that a port can show, and are accepted for the reasons given.
    * - ``rtl/sync_bit.sv:12``, ``u_apb.u_sync_acknowledge.q`` never reset
      - ``rst_n`` still clears the first stage, so the output follows it to 0
        at the next ``pclk`` edge. The mutant adds at most one ``pclk`` cycle
-       to an access that starts in that cycle, or to the drain after
-       ``presetn``. The alive flag is cleared at the same time, so the access
+       to an access that starts in that cycle. The alive flag is cleared at the same time, so the access
        still ends with PSLVERR. The specification gives no cycle count for an
        APB access, and the bench accepts any access under 400 ``pclk``
        cycles.
