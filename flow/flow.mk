@@ -17,8 +17,9 @@ TOP_PLACED_ODB := $(TOP_RESULTS)/3_6_place_repaired.odb
 TOP_SYNTH_V := $(TOP_RESULTS)/1_2_yosys.v
 
 .PHONY: part-synth part-floorplan part-place part-repair part-check part-image part-abstract
-.PHONY: part-cts part-grt part-route part-final part-route-image part-clock-report
+.PHONY: part-cts part-grt part-route part-final part-eco part-route-image part-clock-report
 .PHONY: top-synth top-floorplan top-place top-repair top-check top-image
+.PHONY: top-cts top-grt top-route top-final top-eco top-clock-report top-route-image
 
 # partition
 part-synth:
@@ -57,6 +58,17 @@ part-route:
 part-final:
 	$(ORFS_PART) do-finish
 	$(ORFS_PART) gds
+
+# Timing ECO on the routed block, written as the fill stage of its own variant so that the
+# final report and GDS steps run on it unchanged
+PART_ECO_VARIANT ?= eco
+ECO_SETUP_MARGIN ?= 0.02
+ECO_HOLD_MARGIN ?= 0.03
+part-eco:
+	$(ORFS_PART) FLOW_VARIANT=$(PART_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_1_eco \
+	  ECO_SOURCE=$(PART_RESULTS)/6_final.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(ORFS_PART) FLOW_VARIANT=$(PART_ECO_VARIANT) do-6_final.sdc do-6_report
+	$(ORFS_PART) FLOW_VARIANT=$(PART_ECO_VARIANT) do-gds
 
 # clock arrivals and slack of one stage, one corner a session, in the sign-off func mode
 PART_REPORT_STAGE ?= 4_cts
@@ -103,6 +115,40 @@ top-repair:
 top-check:
 	$(foreach mode,func shift flow,$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/check_place.tcl \
 	  RUN_LOG_NAME_STEM=3_check_$(mode) CHECK_LEVEL=top CHECK_MODE=$(mode) CHECK_ODB=$(TOP_PLACED_ODB) &&) true
+
+# the top's later stages, as the partition's
+top-cts:
+	cp $(TOP_RESULTS)/3_6_place_repaired.odb $(TOP_RESULTS)/3_place.odb
+	cp $(TOP_RESULTS)/3_6_place_repaired.sdc $(TOP_RESULTS)/3_place.sdc
+	$(ORFS_TOP) do-4_1_cts do-4_cts
+
+top-grt:
+	$(ORFS_TOP) do-5_1_grt
+
+top-route:
+	$(ORFS_TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final:
+	$(ORFS_TOP) do-finish
+	$(ORFS_TOP) gds
+
+TOP_ECO_VARIANT ?= eco
+top-eco:
+	$(ORFS_TOP) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_1_eco \
+	  ECO_SOURCE=$(TOP_RESULTS)/6_final.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(ORFS_TOP) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_final.sdc do-6_report
+	$(ORFS_TOP) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-gds
+
+TOP_REPORT_STAGE ?= 4_cts
+top-clock-report:
+	$(foreach corner,slow fast,$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=$(TOP_REPORT_STAGE)_clocks_$(corner) REPORT_STAGE=$(TOP_REPORT_STAGE) CORNERS=$(corner) \
+	  REPORT_SDC=$(CURDIR)/sdc/bittern_top_func.sdc &&) true
+
+top-route-image:
+	IMAGE_ODB=$(TOP_RESULTS)/6_final.odb IMAGE_BOXES=$(FLOW_WORK)/bittern_top_route.boxes \
+	  openroad -no_init -no_splash -exit $(CURDIR)/flow/common/image.tcl
+	python3 $(CURDIR)/flow/common/image.py $(FLOW_WORK)/bittern_top_route.boxes $(FLOW_WORK)/bittern_top_route.png 900
 
 top-image:
 	IMAGE_ODB=$(TOP_PLACED_ODB) IMAGE_BOXES=$(FLOW_WORK)/bittern_top_place.boxes \

@@ -53,22 +53,28 @@ module part_align_queue
   // run a cycle later from clk_s registers. The fill still comes well
   // before the entry's release cycle. Fills are at least two cycles apart,
   // so the fill pointer is the same in both cycles, and an entry allocated
-  // between them is not taken for the fill.
-  logic fill_q;
+  // between them is not taken for the fill. Only a clear can change the
+  // selected entry in between, and a clear overrides the fill.
+  logic             fill_q;
+  logic [DEPTH-1:0] fill_select;
 
   assign fill_sum = {entry_cycle[fill_pointer], fill_fraction} + {{5{fill_residual[9]}}, fill_residual};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_q <= 1'b0;
+      fill_select <= '0;
       corrected <= '0;
     end else begin
       fill_q <= fill & ~clear & entry_valid[fill_pointer] & ~entry_filled[fill_pointer];
+      for (int i = 0; i < DEPTH; i++) begin
+        fill_select[i] <= fill & ~clear & entry_valid[i] & ~entry_filled[i] & (fill_pointer == 3'(i));
+      end
       corrected <= fill_sum;
     end
   end
 
-  assign fill_ok = fill_q & entry_valid[fill_pointer] & ~entry_filled[fill_pointer];
+  assign fill_ok = fill_q;
 
   // Release the oldest entry that is due, or at once if it came late. A
   // correction can bring a younger event due before an older one, so any
@@ -112,7 +118,7 @@ module part_align_queue
         cycle_next[i] = allocate_stamp;
         energy_next[i] = allocate_energy;
       end
-      if (fill_ok && fill_pointer == 3'(i)) begin
+      if (fill_select[i]) begin
         filled_next[i] = 1'b1;
         cycle_next[i] = corrected[14:8];
         fraction_next[i] = corrected[7:0];
@@ -146,22 +152,22 @@ module part_align_queue
   // its cycle, so a registered match with now + 1 is enough for it. The
   // entry being filled may be late and is compared in full.
   logic [6:0] fill_margin;
+  logic [6:0] now_next;
+  logic       fill_match;
 
   assign fill_margin = now_ahead - corrected[14:8];
+  assign now_next = now_ahead + 7'd1;
+  assign fill_match = corrected[14:8] == now_next;
 
   always_comb begin
-    logic       ready;
-    logic [6:0] cycle;
     for (int i = 0; i < DEPTH; i++) begin
-      if (fill_ok && fill_pointer == 3'(i)) begin
-        ready = ~fill_margin[6];
-        cycle = corrected[14:8];
+      if (fill_select[i]) begin
+        due_next[i] = ~clear & ~fill_margin[6];
+        match_next[i] = fill_match;
       end else begin
-        ready = entry_filled[i] & match[i];
-        cycle = entry_cycle[i];
+        due_next[i] = ~clear & entry_valid[i] & ~due[i] & entry_filled[i] & match[i];
+        match_next[i] = entry_cycle[i] == now_next;
       end
-      due_next[i] = ~clear & entry_valid[i] & ~due[i] & ready;
-      match_next[i] = cycle == now_ahead + 7'd1;
       after_head[i] = 3'(i) >= head_next;
     end
   end
