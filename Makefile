@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
 .PHONY: all help vectors sim ci ci-function ci-flow ci-early ci-floorplan signoff clean
-.PHONY: checks check-clocks check-reset-x check-scan-part check-scan-top
+.PHONY: checks check-clocks check-reset-x check-fill-lead check-scan-part check-scan-top flat-timing ir-sum
 
 all: help
 
@@ -32,13 +32,16 @@ sim: | build
 include flow/flow.mk
 
 # own checks beside the sign-off command
-checks: check-clocks check-reset-x check-scan-part check-scan-top
+checks: check-clocks check-reset-x check-fill-lead check-scan-part check-scan-top
 
 check-clocks:
 	scripts/check_clock_spacing.sh
 
 check-reset-x:
 	scripts/check_reset_x.sh
+
+check-fill-lead:
+	scripts/check_fill_lead.sh
 
 check-scan-part: part-place
 	scripts/check_scan.sh part
@@ -50,6 +53,7 @@ check-scan-top: top-place
 ci: ci-function ci-flow ci-early ci-floorplan
 
 ci-function: | build
+	scripts/check_fill_lead.sh
 	$(SIGNOFF) run signoff/bittern_part.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_part_function
 	$(SIGNOFF) run signoff/bittern_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top_function
 

@@ -32,7 +32,6 @@
   "bench": {
     "top": "bittern_tb",
     "files": [
-      "tb/fill_lead_check.sv",
       "rtl/bittern_top.sv",
       "rtl/top_adc_channel.sv",
       "rtl/top_adc_if.sv",

@@ -56,7 +56,6 @@
   "bench": {
     "top": "bittern_tb",
     "files": [
-      "tb/fill_lead_check.sv",
       "tb/bittern_tb.sv"
     ],
     "inc": [],

@@ -41,3 +41,13 @@ output_ns = [0.0, 20.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
+
+# Scan ports stand in the RTL, tied off. The flow swaps in scan flops at the
+# floorplan and stitches the chains after global placement, so equivalence
+# holds both controls low. Every input is timed on clk_s, from which clk_h is
+# derived, and the partition has no crossing to list.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis, and the RTL ties scan_out low"

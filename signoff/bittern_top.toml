@@ -37,3 +37,54 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
+
+# APB handshake between pclk and clk_s
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb*request"]
+reason = "level request, held until the acknowledge, two sync_bit stages on clk_s"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config*acknowledge", "u_config*alive"]
+reason = "level acknowledge and the clk_s side's reset flag, two sync_bit stages on pclk each"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb*hold_address", "u_apb*hold_data", "u_apb*hold_write"]
+reason = "held on pclk from before the request rises until its acknowledge, and loaded on clk_s only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config*response_data", "u_config*response_error"]
+reason = "held on clk_s from before the acknowledge rises until the request falls, and loaded on pclk only after the synchronized acknowledge"
+
+# Resets. Each must assert asynchronously and release through a synchronizer
+# of its own clock in func. In shift test_mode bypasses the synchronizers, so
+# rst_n reaches the flops directly and gets an entry of its own.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "released on clk_s through reset_sync, and it clears the handshake's pclk synchronizers, whose inputs are low when it releases"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "APB reset, asynchronous to pclk by the interface"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds rst_n high while shifting"
+
+# Scan ports stand in the RTL, tied off. The flow swaps in scan flops at the
+# floorplan and stitches the chains after global placement, so equivalence
+# holds both controls low.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains 24 to 28 are added after synthesis, and the RTL ties scan_out low here and in the partitions"

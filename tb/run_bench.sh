@@ -36,7 +36,7 @@ done
 sources+=(tb/models/sg13g2_slgcp_1.v
           "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
           "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
-          tb/fill_lead_check.sv
+          ${BENCH_EXTRA_SOURCES:-}
           tb/bittern_tb.sv)
 
 # build

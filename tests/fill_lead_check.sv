@@ -1,4 +1,4 @@
-// Alignment queue fill check
+// Alignment queue fill check, bound into the design by scripts/check_fill_lead.sh
 
 // Stop the bench when a lookup result fills its queue entry after the
 // entry's release cycle, or when two fills come in a row. The specification

@@ -1,0 +1,354 @@
+# Flat timing of the top and its partitions
+
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set out_dir $::env(FLAT_OUT)
+set root $::env(FLAT_ROOT)
+set no_spef [expr {[info exists ::env(FLAT_NO_SPEF)] && $::env(FLAT_NO_SPEF) eq "1"}]
+set parts {u_part0 u_part1 u_part2 u_part3}
+
+file mkdir $out_dir
+set report_name [file join $out_dir ${corner}_${mode}.rpt]
+set report [open $report_name w]
+
+# Print to the log and the report. Without SPEF every line is marked,
+# because no figure then holds a wire delay.
+proc say {text} {
+  global report no_spef
+  foreach line [split $text "\n"] {
+    if {$no_spef} {
+      set line "NO SPEF, WIRES NOT TIMED | $line"
+    }
+    puts $line
+    puts $report $line
+  }
+  flush $report
+}
+
+# stop on a missing or broken input
+proc stop {text} {
+  global report corner mode
+  say "ERROR $text"
+  say "RESULT $corner $mode input FAIL ($text)"
+  close $report
+  exit 2
+}
+
+# print a limit's verdict
+set failed 0
+proc judge {name value limit compare} {
+  global corner mode failed
+  if {$value eq ""} {
+    set verdict FAIL
+    set value "none"
+  } elseif {($compare eq "max" && $value <= $limit) || ($compare eq "min" && $value >= $limit)} {
+    set verdict PASS
+  } else {
+    set verdict FAIL
+  }
+  if {$verdict eq "FAIL"} {
+    set failed 1
+  }
+  set sign [expr {$compare eq "max" ? "<=" : ">="}]
+  say [format "RESULT %-16s %-5s %-34s %9s ns  limit %s %6.3f  %s" $corner $mode $name $value $sign $limit $verdict]
+}
+
+say "Flat timing: $mode mode at $corner"
+if {$no_spef} {
+  say "Run without SPEF on request: cell delays only, no wire delay or wire load. Not a sign-off result."
+}
+
+# pick the corner's Liberty
+set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set sram RM_IHPSG13_1P_512x32_c2_bm_bist
+switch $corner {
+  slow_1p08V_125C {
+    set libraries [list $platform_lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_lib/${sram}_slow_1p08V_125C.lib]
+  }
+  fast_1p32V_m40C {
+    # The SRAM has no -40 C view, so its -55 C view stands in
+    set libraries [list $platform_lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_lib/${sram}_fast_1p32V_m55C.lib]
+  }
+  default {
+    stop "unknown corner $corner"
+  }
+}
+
+# check every input first
+set top_netlist $::env(FLAT_TOP_NETLIST)
+set part_netlist $::env(FLAT_PART_NETLIST)
+set sdc [file join $root sdc bittern_top_${mode}.sdc]
+set inputs [concat $libraries [list $top_netlist $part_netlist $sdc]]
+if {!$no_spef} {
+  set top_spef $::env(FLAT_TOP_SPEF)
+  set part_spef $::env(FLAT_PART_SPEF)
+  lappend inputs $top_spef $part_spef
+}
+foreach input $inputs {
+  if {![file readable $input] || [file size $input] == 0} {
+    stop "missing or empty input $input"
+  }
+  say "input $input"
+}
+
+foreach library $libraries {
+  read_liberty $library
+}
+
+# link one partition netlist into all four instances
+read_verilog $part_netlist
+read_verilog $top_netlist
+if {[catch {link_design bittern_top} message]} {
+  stop "link failed: $message"
+}
+
+foreach part $parts {
+  set cell [get_cells -quiet $part]
+  if {[llength $cell] != 1} {
+    stop "instance $part is missing from the top netlist"
+  }
+  if {[get_property $cell ref_name] ne "bittern_part" || ![get_property $cell is_hierarchical]} {
+    stop "instance $part is not linked to the bittern_part netlist"
+  }
+  set count [llength [get_cells -quiet $part/*]]
+  if {$count == 0} {
+    stop "instance $part holds no cells, so a stub of bittern_part was linked"
+  }
+  say "instance $part: $count cells"
+}
+
+# find black boxes left by the link
+set leaves [get_cells -hierarchical -filter "is_hierarchical == 0" *]
+set masters {}
+foreach leaf $leaves {
+  dict set masters [get_property $leaf ref_name] 1
+}
+set unlinked {}
+foreach master [dict keys $masters] {
+  if {![llength [get_lib_cells -quiet */$master]]} {
+    lappend unlinked $master
+  }
+}
+if {[llength $unlinked]} {
+  stop "cells without Liberty, left as black boxes: [lrange $unlinked 0 9]"
+}
+say "linked [llength $leaves] leaf cells of [dict size $masters] kinds"
+
+# read parasitics, the partition's once for each instance
+if {!$no_spef} {
+  if {[catch {read_spef $top_spef} message]} {
+    stop "can't read $top_spef: $message"
+  }
+  foreach part $parts {
+    if {[catch {read_spef -path $part $part_spef} message]} {
+      stop "can't read $part_spef for $part: $message"
+    }
+  }
+  sta::with_output_to_variable annotation_text report_parasitic_annotation
+  if {![regexp {Found (\d+) unannotated drivers} $annotation_text -> unannotated]} {
+    stop "no parasitic annotation report"
+  }
+  if {$unannotated > 0} {
+    stop "$unannotated drivers have no parasitics after reading both SPEF files"
+  }
+  say "parasitics annotated on every driver"
+}
+
+# The port budgets follow the built tree, so the SDC comes after the parasitics
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# check that each clock reaches registers
+set expected [expr {$mode eq "func" ? {clk_s clk_h clk_q pclk} : {clk_s pclk}}]
+foreach name $expected {
+  set clock [get_clocks -quiet $name]
+  if {![llength $clock]} {
+    stop "clock $name is not defined"
+  }
+  set count [llength [all_registers -clock $clock]]
+  if {$count == 0} {
+    stop "clock $name reaches no register"
+  }
+  say [format "clock %-6s %6d registers" $name $count]
+}
+
+# report worst slack by path group
+say ""
+say "Worst slack by path group (ns)"
+say [format "  %-14s %9s %9s %9s %9s" group setup failing hold failing]
+set worst_setup ""
+set worst_hold ""
+foreach group [sta::path_group_names] {
+  if {$group eq "unconstrained"} continue
+  set row [list $group]
+  foreach side {max min} {
+    set ends [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      lappend row - -
+      continue
+    }
+    set slack [get_property [lindex $ends 0] slack]
+    set failing [llength [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max 0.0]]
+    lappend row [format %.3f $slack] $failing
+    if {$side eq "max" && ($worst_setup eq "" || $slack < $worst_setup)} {
+      set worst_setup $slack
+    }
+    if {$side eq "min" && ($worst_hold eq "" || $slack < $worst_hold)} {
+      set worst_hold $slack
+    }
+  }
+  say [format "  %-14s %9s %9s %9s %9s" {*}$row]
+}
+
+# report the ten worst paths
+foreach side {max min} {
+  set kind [expr {$side eq "max" ? "setup" : "hold"}]
+  set ends [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
+  set ends [lrange [lsort -real -command {apply {{a b} {expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $ends] 0 9]
+  say ""
+  say "Ten worst $kind paths"
+  say [format "  %8s  %-7s %-7s %s" slack launch capture "startpoint -> endpoint"]
+  foreach end $ends {
+    set launch [get_property $end startpoint_clock]
+    set capture [get_property $end endpoint_clock]
+    say [format "  %8.3f  %-7s %-7s %s -> %s" [get_property $end slack] \
+      [expr {$launch eq "" ? "-" : [get_name $launch]}] [expr {$capture eq "" ? "-" : [get_name $capture]}] \
+      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  }
+  if {[llength $ends]} {
+    sta::with_output_to_variable detail [list report_checks -path_delay $side -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 3]
+    say $detail
+  }
+}
+
+say ""
+judge "setup slack" [expr {$worst_setup eq "" ? "" : [format %.3f $worst_setup]}] 0.0 min
+judge "hold slack" [expr {$worst_hold eq "" ? "" : [format %.3f $worst_hold]}] 0.0 min
+
+if {$mode ne "func"} {
+  close $report
+  exit $failed
+}
+
+# collect early and late clock arrivals at the registers
+proc register_arrivals {} {
+  global clock_pin
+  sta::worst_slack_cmd max
+  set found {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} continue
+    set name [get_full_name $pin]
+    set clock_pin([get_full_name [$pin instance]]) $name
+    foreach side {min max} {
+      dict for {key time} [::clock_arrival::edges $vertex $edge $side] {
+        set clock [lindex $key 0]
+        set time [sta::time_sta_ui $time]
+        if {[dict exists $found $clock $name $side]} {
+          set time [tcl::mathfunc::$side $time [dict get $found $clock $name $side]]
+        }
+        dict set found $clock $name $side $time
+      }
+    }
+  }
+  return $found
+}
+
+say ""
+say "Clock arrivals at the registers in ns from the clock's port, skew over the mean of early and late, insertion late"
+say [format "  %-6s %6s %8s %8s %8s %8s" clock pins earliest latest skew insertion]
+set arrivals [register_arrivals]
+foreach name {clk_s clk_h clk_q pclk} {
+  if {![dict exists $arrivals $name]} {
+    stop "clock $name has no propagated arrival at any register"
+  }
+  set earliest ""
+  set latest ""
+  set insertion 0.0
+  dict for {pin times} [dict get $arrivals $name] {
+    set middle [expr {([dict get $times min] + [dict get $times max]) / 2.0}]
+    if {$earliest eq "" || $middle < [lindex $earliest 0]} {
+      set earliest [list $middle $pin]
+    }
+    if {$latest eq "" || $middle > [lindex $latest 0]} {
+      set latest [list $middle $pin]
+    }
+    if {[dict get $times max] > [lindex $insertion 0]} {
+      set insertion [list [dict get $times max] $pin]
+    }
+  }
+  set skew($name) [format %.3f [expr {[lindex $latest 0] - [lindex $earliest 0]}]]
+  set latest_insertion($name) [format %.3f [lindex $insertion 0]]
+  say [format "  %-6s %6d %8.3f %8.3f %8.3f %8.3f" $name [dict size [dict get $arrivals $name]] \
+    [lindex $earliest 0] [lindex $latest 0] $skew($name) $latest_insertion($name)]
+  say "         earliest [lindex $earliest 1]"
+  say "         latest   [lindex $latest 1]"
+  say "         deepest  [lindex $insertion 1]"
+}
+
+# Skew between clk_s and the divided clocks. OpenSTA's own path skew leaves
+# out a generated clock's latency up to its gate when that clock launches, so
+# the arrivals come from the table above. A setup path pairs the late launch
+# with the early capture and a hold path the reverse. No common-path credit is
+# taken, so the figure errs high by the derate on the shared trunk.
+say ""
+say "Skew between clk_s and the divided clocks, launch minus capture arrival (ns), worst register pair"
+say [format "  %-7s %-7s %6s %8s  %-9s %s" launch capture paths skew check "launch register -> capture register"]
+set worst_between ""
+set unmatched 0
+foreach {from to} {clk_s clk_h clk_h clk_s clk_s clk_q clk_q clk_s} {
+  set worst ""
+  set count 0
+  foreach {side other} {max min min max} {
+    foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
+                   -group_path_count 1000000 -endpoint_path_count 4 -unique_paths_to_endpoint] {
+      set start [get_property $end startpoint]
+      if {[$start is_top_level_port] || [$end is_gated_clock] || ![$end is_check]} continue
+      set launch_instance [get_full_name [$start instance]]
+      set capture_pin [get_full_name [[$end target_clk_path] pin]]
+      if {![info exists clock_pin($launch_instance)]
+          || ![dict exists $arrivals $from $clock_pin($launch_instance)]
+          || ![dict exists $arrivals $to $capture_pin]} {
+        incr unmatched
+        continue
+      }
+      incr count
+      set launch [dict get $arrivals $from $clock_pin($launch_instance) $side]
+      set capture [dict get $arrivals $to $capture_pin $other]
+      set difference [expr {$launch - $capture}]
+      if {$worst eq "" || abs($difference) > abs([lindex $worst 0])} {
+        set worst [list $difference [$end check_role] [get_full_name $start] [get_full_name [get_property $end endpoint]]]
+      }
+    }
+  }
+  if {$worst eq ""} {
+    say [format "  %-7s %-7s %6d %8s" $from $to 0 -]
+    continue
+  }
+  say [format "  %-7s %-7s %6d %8.3f  %-9s %s -> %s" $from $to $count {*}$worst]
+  if {$worst_between eq "" || abs([lindex $worst 0]) > abs($worst_between)} {
+    set worst_between [lindex $worst 0]
+  }
+}
+if {$unmatched} {
+  say "  $unmatched paths left out, because a register has no clock arrival of its own clock"
+  say "RESULT $corner $mode skew pairs FAIL ($unmatched paths without arrivals)"
+  set failed 1
+}
+
+say ""
+foreach name {clk_s clk_h clk_q pclk} {
+  judge "skew within $name" $skew($name) 0.6 max
+}
+foreach name {clk_s clk_h clk_q pclk} {
+  judge "insertion delay $name" $latest_insertion($name) 5.1 max
+}
+judge "skew clk_s to divided clocks" [expr {$worst_between eq "" ? "" : [format %.3f [expr {abs($worst_between)}]]}] 0.5 max
+
+close $report
+exit $failed
