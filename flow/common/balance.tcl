@@ -70,7 +70,7 @@ proc delay_gate {gate count} {
     set name clk_balance_${index}_[dict get $::stages $gate]
     set driven [[$gate findITerm GCLK] getNet]
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     foreach term [$driven getITerms] {
       if {[[$term getMTerm] getIoType] eq "INPUT"} {

@@ -61,6 +61,9 @@ export BITTERN_FLOW_SDC = $(SDC_FILE)
 # clock rules off and more room at the SRAMs before global routing
 export PRE_GLOBAL_ROUTE_TCL = $(BITTERN_ROOT)/flow/common/grt_setup.tcl
 
+# nets apart from instance names before the wires are drawn
+export PRE_DETAIL_ROUTE_TCL = $(BITTERN_ROOT)/flow/common/names.tcl
+
 # fill without decap cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
