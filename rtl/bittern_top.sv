@@ -36,15 +36,17 @@ module bittern_top
 
   logic clk_q;
 
-  // synchronize the reset, one copy a partition and one a group of top logic
-  logic [PARTS+3:0] rst_sync_n;
-  logic             rst_cluster_n;
-  logic             rst_config_n;
-  logic             rst_adc_n;
-  logic             rst_phase_n;
+  // Synchronize the reset, one copy a partition, one a group of top logic
+  // and one for each partition's quarter of the ADC strip, which spans the
+  // whole die.
+  logic [2*PARTS+2:0] rst_sync_n;
+  logic               rst_cluster_n;
+  logic               rst_config_n;
+  logic               rst_phase_n;
+  logic [PARTS-1:0]   rst_adc_n;
 
   reset_sync #(
-    .COPIES(PARTS + 4)
+    .COPIES(2 * PARTS + 3)
   ) u_reset_sync (
     .clk       (clk_s),
     .rst_n     (rst_n),
@@ -54,8 +56,8 @@ module bittern_top
 
   assign rst_cluster_n = rst_sync_n[PARTS];
   assign rst_config_n = rst_sync_n[PARTS+1];
-  assign rst_adc_n = rst_sync_n[PARTS+2];
-  assign rst_phase_n = rst_sync_n[PARTS+3];
+  assign rst_phase_n = rst_sync_n[PARTS+2];
+  assign rst_adc_n = rst_sync_n[2*PARTS+2:PARTS+3];
 
   // generate phase and clk_q
   logic                fast_reset;
@@ -63,9 +65,12 @@ module bittern_top
   logic                adjust_load;
   logic [1:0]          phase_adjust;
   logic [PARTS*2-1:0]  xing_phase;
-  logic [PARTS-1:0]    capture_load;
+  logic [PARTS*10:0]   capture_load;
 
-  top_phase u_phase (
+  // one capture load for each lane of the four captures, and one for the slot feed
+  top_phase #(
+    .LOAD_COPIES(PARTS * 10 + 1)
+  ) u_phase (
     .clk_s         (clk_s),
     .rst_n         (rst_phase_n),
     .test_mode     (test_mode),

@@ -6,7 +6,7 @@ module top_capture
   input  logic                      clk_s,
   input  logic                      rst_n,
   input  logic                      clear,
-  input  logic                      load,
+  input  logic [9:0]                load,
   input  logic [9:0]                res_valid,
   input  logic [10*TIME_BITS-1:0]   res_time,
   input  logic [10*ENERGY_BITS-1:0] res_energy,
@@ -20,27 +20,27 @@ module top_capture
   // k-th cycle after the load. The res_* paths into these lanes have a
   // two-cycle multicycle exception in the SDC.
 
-  // Hold the clear for the load. The clear changes only at clk_q edges,
-  // and the load comes two cycles after one, so the copy from the cycle
-  // before has the same value. It is kept, because synthesis merges the
-  // copies of the four units.
-  logic clear_held;
-
-  (* keep *)
-  always_ff @(posedge clk_s or negedge rst_n) begin
-    if (!rst_n) begin
-      clear_held <= 1'b0;
-    end else begin
-      clear_held <= clear;
-    end
-  end
-
   logic [TIME_BITS-1:0]   time_lane [10];
   logic [ENERGY_BITS-1:0] energy_lane [10];
 
   for (genvar i = 0; i < 10; i++) begin : g_lane
     logic [TIME_BITS-1:0]   next_time;
     logic [ENERGY_BITS-1:0] next_energy;
+    logic                   clear_held;
+
+    // Hold the clear for the load, one copy a lane like the load itself.
+    // The clear changes only at clk_q edges, and the load comes two cycles
+    // after one, so the copy from the cycle before has the same value. The
+    // copies are kept, because synthesis merges registers that load the
+    // same value.
+    (* keep *)
+    always_ff @(posedge clk_s or negedge rst_n) begin
+      if (!rst_n) begin
+        clear_held <= 1'b0;
+      end else begin
+        clear_held <= clear;
+      end
+    end
 
     if (i < 8) begin : g_shift
       assign next_time = time_lane[i+2];
@@ -56,7 +56,7 @@ module top_capture
       if (!rst_n) begin
         time_lane[i] <= '0;
         energy_lane[i] <= '0;
-      end else if (load) begin
+      end else if (load[i]) begin
         time_lane[i] <= res_time[TIME_BITS*i +: TIME_BITS];
         energy_lane[i] <= (clear_held || !res_valid[i]) ? '0 : res_energy[ENERGY_BITS*i +: ENERGY_BITS];
       end else begin

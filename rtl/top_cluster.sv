@@ -7,7 +7,7 @@ module top_cluster
   input  logic                            clk_q,
   input  logic                            rst_n,
   input  logic [PARTS+1:0]                clear,
-  input  logic [PARTS-1:0]                capture_load,
+  input  logic [PARTS*10:0]               capture_load,
   input  logic [CHANNELS-1:0]             res_valid,
   input  logic [CHANNELS*ENERGY_BITS-1:0] res_energy,
   input  logic [CHANNELS*TIME_BITS-1:0]   res_time,
@@ -37,7 +37,7 @@ module top_cluster
     if (!rst_n) begin
       feed_start <= 1'b0;
       feed_slot <= 2'd0;
-    end else if (capture_load[0]) begin
+    end else if (capture_load[PARTS*10]) begin
       feed_start <= 1'b1;
       feed_slot <= 2'd0;
     end else if (feed_start) begin
@@ -93,7 +93,7 @@ module top_cluster
       .clk_s     (clk_s),
       .rst_n     (rst_n),
       .clear     (clear[u]),
-      .load      (capture_load[u]),
+      .load      (capture_load[10*u +: 10]),
       .res_valid (valid_row[8*u +: 10]),
       .res_time  (time_row[TIME_BITS*8*u +: TIME_BITS*10]),
       .res_energy(energy_row[ENERGY_BITS*8*u +: ENERGY_BITS*10]),

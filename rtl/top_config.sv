@@ -98,6 +98,9 @@ module top_config
   logic [31:0]   read_value;
   logic [PARTS-1:0] table_request;
   logic [1:0]    table_part;
+  logic [PARTS-1:0] table_select;
+  logic          table_ack;
+  logic [15:0]   table_data;
   logic [PARTS*PAIRS-1:0] drained;
   logic [CHANNELS-1:0]    drop;
   logic          clear_delay;
@@ -130,6 +133,18 @@ module top_config
   end
 
   assign table_part = tbl_addr[13:12];
+
+  // Pick the addressed partition's acknowledge and data through a one-hot
+  // copy of the partition bits, loaded with the table address, to keep the
+  // address decode off the path from the partition pins.
+  always_comb begin
+    table_ack = 1'b0;
+    table_data = '0;
+    for (int p = 0; p < PARTS; p++) begin
+      table_ack = table_ack | (table_select[p] & cfg_tbl_ack[p]);
+      table_data = table_data | ({16{table_select[p]}} & cfg_tbl_rdata[16*p +: 16]);
+    end
+  end
 
   // run the access
   always_ff @(posedge clk_s or negedge rst_n) begin
@@ -188,9 +203,9 @@ module top_config
 
         // drop the request on the acknowledge
         TABLE: begin
-          if (cfg_tbl_ack[table_part]) begin
+          if (table_ack) begin
             table_request <= '0;
-            response_data <= command_write ? 32'd0 : {16'd0, cfg_tbl_rdata[16*table_part +: 16]};
+            response_data <= command_write ? 32'd0 : {16'd0, table_data};
             response_error <= 1'b0;
             acknowledge <= 1'b1;
             state <= DONE;
@@ -275,9 +290,11 @@ module top_config
   always_ff @(posedge clk_s or negedge rst_n) begin
     if (!rst_n) begin
       tbl_addr <= '0;
+      table_select <= PARTS'(1);
     end else if (write_strobe && (command_address == ADDR_TBL_ADDR)) begin
       tbl_addr <= command_data[13:0];
-    end else if ((state == TABLE) && cfg_tbl_ack[table_part]) begin
+      table_select <= PARTS'(1) << command_data[13:12];
+    end else if ((state == TABLE) && table_ack) begin
       tbl_addr[7:0] <= tbl_addr[7:0] + 8'd1;
     end
   end

@@ -2,7 +2,9 @@
 
 module top_phase
   import bittern_pkg::*;
-(
+#(
+  parameter int LOAD_COPIES = PARTS
+) (
   input  logic                clk_s,
   input  logic                rst_n,
   input  logic                test_mode,
@@ -10,7 +12,7 @@ module top_phase
   input  logic [1:0]          phase_adjust,
   output logic                adjust_load,
   output logic [PARTS*2-1:0]  xing_phase,
-  output logic [PARTS-1:0]    capture_load,
+  output logic [LOAD_COPIES-1:0] capture_load,
   output logic                clk_q
 );
 
@@ -75,15 +77,16 @@ module top_phase
   end
 
   // Load the result capture at the end of phase 1, with a copy for each
-  // cluster unit. The copies are kept, because synthesis merges registers
-  // that load the same value.
-  for (genvar u = 0; u < PARTS; u++) begin : g_capture
+  // capture lane, so that no copy drives more than one lane's multiplexers.
+  // The copies are kept, because synthesis merges registers that load the
+  // same value.
+  for (genvar c = 0; c < LOAD_COPIES; c++) begin : g_capture
     (* keep *)
     always_ff @(posedge clk_s or negedge rst_n) begin
       if (!rst_n) begin
-        capture_load[u] <= 1'b0;
+        capture_load[c] <= 1'b0;
       end else begin
-        capture_load[u] <= (phase_ahead1 == 2'd1);
+        capture_load[c] <= (phase_ahead1 == 2'd1);
       end
     end
   end

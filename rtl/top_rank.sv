@@ -100,8 +100,6 @@ module top_rank
   logic [KEY_BITS-1:0]    list_key [4];
   logic [RECORD_BITS-1:0] list_record [4];
   logic [3:0]             list_beats [4];
-  logic [2:0]             list_rank [4];
-  logic [2:0]             sorted_rank [4];
   logic [KEY_BITS-1:0]    merged_key [4];
   logic [RECORD_BITS-1:0] merged_record [4];
 
@@ -111,26 +109,28 @@ module top_rank
     end
   end
 
+  // Both lists are sorted, so row x of list_beats rises once along the
+  // sorted entries and column x falls once along the list entries. An entry
+  // lands in position k where its row or column steps at k - x, which takes
+  // one gate instead of counting the beats.
   always_comb begin
-    for (int x = 0; x < 4; x++) begin
-      list_rank[x] = 3'(x);
-      sorted_rank[x] = 3'(x);
-      for (int y = 0; y < 4; y++) begin
-        list_rank[x] = list_rank[x] + {2'b00, !list_beats[x][y]};
-        sorted_rank[x] = sorted_rank[x] + {2'b00, list_beats[y][x]};
-      end
-    end
-
     for (int k = 0; k < 4; k++) begin
       merged_key[k] = '0;
       merged_record[k] = '0;
-      for (int x = 0; x < 4; x++) begin
-        // no entry ever rises above its own position
-        if ((x <= k) && (list_rank[x] == 3'(k))) begin
+      if (list_beats[k][0]) begin
+        merged_key[k] = merged_key[k] | list_key[k];
+        merged_record[k] = merged_record[k] | list_record[k];
+      end
+      if (!list_beats[0][k]) begin
+        merged_key[k] = merged_key[k] | sorted_key[k];
+        merged_record[k] = merged_record[k] | sorted_record[k];
+      end
+      for (int x = 0; x < k; x++) begin
+        if (list_beats[x][k-x] && !list_beats[x][k-x-1]) begin
           merged_key[k] = merged_key[k] | list_key[x];
           merged_record[k] = merged_record[k] | list_record[x];
         end
-        if ((x <= k) && (sorted_rank[x] == 3'(k))) begin
+        if (!list_beats[k-x][x] && list_beats[k-x-1][x]) begin
           merged_key[k] = merged_key[k] | sorted_key[x];
           merged_record[k] = merged_record[k] | sorted_record[x];
         end

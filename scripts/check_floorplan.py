@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-FLOW_WORK = ROOT / "build" / "flow"
+FLOW_WORK = Path(os.environ.get("FLOW_WORK", ROOT / "build" / "flow"))
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 TARGET_LAYER = "Metal5"
 TOLERANCE_POINTS = 3.0
@@ -18,6 +18,7 @@ STRIP_SHARE = 98.0
 ASPECT_RATIO = 2.0
 ASPECT_TOLERANCE = 10.0
 PLACED_ODB = "3_6_place_repaired.odb"
+SUPPLY_NETS = ("VDD", "VSS")
 
 
 class Report:
@@ -61,11 +62,32 @@ def lef_sizes(paths):
     return sizes
 
 
+def lef_supply_straps(paths, macro, layer):
+    """TopMetal1 supply rectangles of one macro: {net: [(x1, y1, x2, y2)]}."""
+    straps = {}
+    for path in paths:
+        name = pin = None
+        on_layer = False
+        for line in Path(path).read_text(errors="replace").splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name == macro and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif name == macro and len(words) >= 2 and words[0] == "END" and words[1] == pin:
+                pin = None
+            elif name == macro and pin in SUPPLY_NETS and len(words) >= 2 and words[0] == "LAYER":
+                on_layer = words[1] == layer
+            elif name == macro and pin in SUPPLY_NETS and on_layer and len(words) >= 5 and words[0] == "RECT":
+                straps.setdefault(pin, []).append(tuple(float(value) for value in words[1:5]))
+    return straps
+
+
 def read_def(path):
     """Die, rows, components and pins of a DEF, in microns."""
     text = Path(path).read_text()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    design = {"components": [], "pins": {}, "rows": []}
+    design = {"components": [], "pins": {}, "rows": [], "special": [], "layers": set()}
     die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
     design["die"] = [int(value) / units for value in die.groups()]
 
@@ -81,6 +103,26 @@ def read_def(path):
             name, master, status, x, y, orient = found.groups()
             design["components"].append({"name": name, "master": master, "status": status,
                                          "x": int(x) / units, "y": int(y) / units, "orient": orient})
+
+    # special wires as (net, layer, x1, y1, x2, y2), and every layer that any wire uses
+    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    for entry in (special.group(1).split(";") if special else []):
+        net = re.search(r"-\s+(\S+)", entry)
+        for layer, width, x1, y1, x2, y2 in re.findall(
+                r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)[^(]*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)",
+                entry):
+            x2 = x1 if x2 == "*" else x2
+            y2 = y1 if y2 == "*" else y2
+            half = int(width) / 2
+            left, right = sorted((int(x1), int(x2)))
+            bottom, top = sorted((int(y1), int(y2)))
+            if left == right:
+                left, right = left - half, right + half
+            else:
+                bottom, top = bottom - half, top + half
+            design["special"].append((net.group(1), layer, left / units, bottom / units, right / units, top / units))
+    design["layers"] = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(Metal\d|TopMetal\d)\b", text))
+    design["layers"] |= set(re.findall(r"\+\s+LAYER\s+(Metal\d|TopMetal\d)\b", text))
 
     pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
     for entry in pins.group(1).split(";"):
@@ -114,7 +156,7 @@ def pin_edge(level, name):
     if name.startswith(("adc_", "clk_s")):
         return "south"
     if name.startswith(("psel", "penable", "pwrite", "paddr", "pwdata", "prdata", "pready", "pslverr", "pclk",
-                        "presetn")):
+                        "presetn")) or name in ("scan_in[28]", "scan_out[28]"):
         return "west"
     return "north"
 
@@ -124,7 +166,11 @@ def main():
     parser.add_argument("--level", choices=["part", "top"], default="part")
     parser.add_argument("--def", dest="def_file", help=f"placed DEF; default: written from the level's {PLACED_ODB}")
     parser.add_argument("--odb", help=f"placed database; default: the level's {PLACED_ODB}")
+    parser.add_argument("--work", help="flow work folder; default: FLOW_WORK, else build/flow")
     args = parser.parse_args()
+    global FLOW_WORK
+    if args.work:
+        FLOW_WORK = Path(args.work)
 
     design_name = f"bittern_{args.level}"
     results = FLOW_WORK / "results" / "ihp-sg13g2" / design_name / "base"
@@ -238,6 +284,37 @@ def main():
         band = 100.0 * used / band_area if band_area > 0 else 100.0
         report.check(band <= BAND_LIMIT, f"north band at {band:.1f}% ({len(band_cells)} cells, {used:.0f} of "
                      f"{band_area:.0f} um2), at most {BAND_LIMIT:.0f}%")
+
+    # top: partitions a strap pitch multiple apart, their straps under the top's, nothing on TopMetal2
+    if args.level == "top":
+        print("Partition spacing and supplies")
+        channel = float(settings.get("TOP_CHANNEL", "0"))
+        gaps = [boxes[right][0] - boxes[left][2] for left, right in zip(names, names[1:])]
+        report.check(bool(gaps) and min(gaps) >= channel - 0.01,
+                     f"channels {', '.join(f'{gap:.2f}' for gap in gaps)} um, at least {channel:.0f} um")
+        part_straps = lef_supply_straps(lefs, "bittern_part", "TopMetal1")
+        report.check(all(part_straps.get(net) for net in SUPPLY_NETS),
+                     f"bittern_part has TopMetal1 straps on {', '.join(SUPPLY_NETS)} "
+                     f"({', '.join(str(len(part_straps.get(net, []))) for net in SUPPLY_NETS)})")
+        unjoined = []
+        for name in names:
+            left, bottom, right, top = boxes[name]
+            for net in SUPPLY_NETS:
+                for x1, _, x2, _ in part_straps.get(net, []):
+                    spans = sorted((shape[3], shape[5]) for shape in design["special"]
+                                   if shape[0] == net and shape[1] == "TopMetal1"
+                                   and abs(shape[2] - (left + x1)) < 0.006 and abs(shape[4] - (left + x2)) < 0.006)
+                    reach = None
+                    for low, high in spans:
+                        if reach is None and low <= bottom + 0.001:
+                            reach = high
+                        elif reach is not None and low <= reach + 0.001:
+                            reach = max(reach, high)
+                    if reach is None or reach < top - 0.001:
+                        unjoined.append(f"{name} {net} x {left + (x1 + x2) / 2:.2f}")
+        report.check(not unjoined, f"a top TopMetal1 strap of the same net lies over every partition strap, edge to edge"
+                     f"{': ' + '; '.join(unjoined[:4]) + (f' and {len(unjoined) - 4} more' if len(unjoined) > 4 else '') if unjoined else ''}")
+        report.check("TopMetal2" not in design["layers"], "nothing on TopMetal2")
 
     # pins on their edges
     print("Pins")

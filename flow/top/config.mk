@@ -25,18 +25,19 @@ export SDC_FILE = $(BITTERN_ROOT)/sdc/bittern_top_flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 6000
 
 # outline from the partitions and the top's own cells, then scan, pins and partitions
-export CORE_UTILIZATION = 60
+export CORE_UTILIZATION = 50
 export TOP_CHANNEL = 40
+export TOP_STRAP_PITCH = 75.6
 export TOP_ADC_STRIP = 30
 export PRE_FLOORPLAN_TCL = $(BITTERN_ROOT)/flow/top/outline.tcl
 export POST_FLOORPLAN_TCL = $(BITTERN_ROOT)/flow/top/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(BITTERN_ROOT)/flow/top/macros.tcl
 export MACRO_PLACE_HALO = 5 5
 export PDN_TCL = $(BITTERN_ROOT)/flow/top/pdn.tcl
+export POST_PDN_TCL = $(BITTERN_ROOT)/flow/top/pdn_parts.tcl
 
 # placement
 export PLACE_DENSITY = 0.65
-export PRE_DETAIL_PLACE_TCL = $(BITTERN_ROOT)/flow/top/strip.tcl
 
 # top scan chains 24 to 27 on clk_s and 28 on pclk
 export SCAN_CHAIN_FIRST = 24

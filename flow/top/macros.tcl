@@ -1,15 +1,17 @@
 # Top partition row
 
-# u_part0 to u_part3 from west to east on the ADC strip, channels between them
+# u_part0 to u_part3 from west to east on the ADC strip, channels between them.
+# Each partition stands an even number of strap pitches from its neighbour, so its TopMetal1
+# supply straps lie exactly under the top's own and it stays on the site grid. The channel is
+# therefore TOP_CHANNEL or wider.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
-set site_width 0.48
-set strip [$block findRegion adc_strip]
-if {$strip eq "NULL"} {
-  error "ADC strip not found"
+set strip_top [odb::dbDoubleProperty_find $block top_strip_top]
+if {$strip_top eq "NULL"} {
+  error "top of the ADC strip not found"
 }
-set y [ord::dbu_to_microns [[lindex [$strip getBoundaries] 0] yMax]]
+set y [$strip_top getValue]
 set x $core_left
 for {set index 0} {$index < 4} {incr index} {
   set part [$block findInst u_part$index]
@@ -21,5 +23,8 @@ for {set index 0} {$index < 4} {incr index} {
   $part setPlacementStatus FIRM
   puts [format "Partition u_part%d at (%.2f, %.2f)" $index $x $y]
   set width [ord::dbu_to_microns [[$part getMaster] getWidth]]
-  set x [expr {$x + ceil(($width + $::env(TOP_CHANNEL)) / $site_width) * $site_width}]
+  set step [expr {2 * $::env(TOP_STRAP_PITCH)}]
+  set pitch [expr {ceil(($width + $::env(TOP_CHANNEL)) / $step) * $step}]
+  set x [expr {$x + $pitch}]
 }
+puts [format "Partition pitch %.2f um, channel %.2f um" $pitch [expr {$pitch - $width}]]

@@ -1,9 +1,10 @@
 # Top outline
 
 # The four partitions stand side by side over a strip for the ADC interface.
-# The band above the partitions holds its cells at 60% once the tree and repair
-# have added their usual fifth. The strip is filled to 40% only, because the
-# port buffers and the repair buffers of the ADC nets land there too.
+# The band above the partitions holds its cells at 50% once the tree and repair
+# have added their usual fifth, so that placement need not spill into the
+# channels. The strip is filled to 40% only, because the port buffers and the
+# repair buffers of the ADC nets land there too.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set row_height 3.78
@@ -43,8 +44,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# width from the partition row on its site pitch, band height from the cells
-set part_pitch [expr {ceil(($part_width + $channel) / $site_width) * $site_width}]
+# Width from the partition row, band height from the cells. Partitions stand an even number of
+# strap pitches apart, because 75.6 um is 157.5 sites and an odd count would leave the site grid.
+set step [expr {2 * $::env(TOP_STRAP_PITCH)}]
+set part_pitch [expr {ceil(($part_width + $channel) / $step) * $step}]
 set core_width [expr {3 * $part_pitch + ceil($part_width / $site_width) * $site_width}]
 set strip [expr {max($::env(TOP_ADC_STRIP), 1.2 * $adc_area / 0.4 / $core_width)}]
 set strip [expr {ceil($strip / $row_height) * $row_height}]
