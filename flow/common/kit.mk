@@ -61,6 +61,12 @@ export BITTERN_FLOW_SDC = $(SDC_FILE)
 # clock rules off and more room at the SRAMs before global routing
 export PRE_GLOBAL_ROUTE_TCL = $(BITTERN_ROOT)/flow/common/grt_setup.tcl
 
+# repair at global route in a hook of its own, with a full reroute if the incremental one fails,
+# and antennas repaired once on the final routes
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(BITTERN_ROOT)/flow/common/grt_repair.tcl
+
 # nets apart from instance names before the wires are drawn
 export PRE_DETAIL_ROUTE_TCL = $(BITTERN_ROOT)/flow/common/names.tcl
 

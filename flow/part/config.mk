@@ -21,8 +21,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 6000
 export CORE_UTILIZATION = 52
 
 # The core width is chosen so that four partitions and three channels come to about twice
-# the top's height of partition, strip and band. Each channel slice is then 140 um wide.
-export PART_CORE_WIDTH = 1120
+# the top's height of partition, strip and band, and so that the partition with its margins
+# plus a 40 um channel is 16 pitches of the TopMetal1 straps (1,209.6 um). The top then lays
+# its straps exactly over the partitions' own. Each channel slice is about 146 um wide.
+export PART_CORE_WIDTH = 1149.6
 
 export PRE_FLOORPLAN_TCL = $(BITTERN_ROOT)/flow/part/outline.tcl
 export POST_FLOORPLAN_TCL = $(BITTERN_ROOT)/flow/part/floorplan.tcl
