@@ -101,7 +101,11 @@ part-abstract:
 top-synth:
 	$(ORFS_TOP) $(TOP_SYNTH_V)
 
-top-floorplan: top-synth part-abstract
+# The top reads the partition's views from this work folder; make part-abstract writes them.
+top-floorplan: top-synth
+	@test -f $(PART_RESULTS)/bittern_part.lef -a -f $(PART_RESULTS)/bittern_part_slow.lib \
+	  -a -f $(PART_RESULTS)/bittern_part_fast.lib || \
+	  { echo "top-floorplan: no partition views in $(PART_RESULTS); run make part-abstract first"; exit 1; }
 	$(ORFS_TOP) synth floorplan
 
 top-place: top-floorplan
