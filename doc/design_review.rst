@@ -175,9 +175,12 @@ The last column names the run that covers each case. Its results are kept in
        every ``clk_s`` register at 1.27 ns or more, while ``adc_gain`` caps the
        strip at 1.3 ns.
      - High
-     - Not fixed yet. The windows must be derived again from the routed
-       outline, with a low-delay trunk measured in a clock-tree run and the
-       top's capture registers kept away from the band ends.
+     - Derived again (9dfaf73, :doc:`plan`). Port budgets count from the
+       mean register arrival, so the strip's absolute latency no longer
+       binds. The windows now count from the partitions' measured arrivals
+       (2.41 to 2.64 ns from their pin, run P6): the top's own registers
+       must lie 2.0 to 3.0 ns after the partition pins. Open until the top's
+       tree is built to them.
      - Flat timing and the inter-clock skew report (not run yet), listed as
        open under ``clocks``
    * - V2

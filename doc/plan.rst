@@ -284,94 +284,64 @@ passes ``clk_s``, and ``clk_s`` and ``pclk`` run at 40 ns.
 Latency windows
 ~~~~~~~~~~~~~~~
 
-The tightest budget in the block is ``adc_gain``. Of the 6.0 ns period, 3.9 ns
-belong to the ADC and 0.18 ns to the setup uncertainty, which leaves 1.92 ns
-for the clock latency at the gain register, its clock-to-output and the output
-buffer. The last two take about 0.6 ns at the slow corner (estimate), so the
-strip's ``clk_s`` latency can be at most 1.3 ns.
+Each port budget counts from the mean clock arrival at the registers of its
+level (``at_mean_arrival`` in the constraints), so the absolute depth of a tree
+does not eat into the ADC's 3.9 ns. What binds the trees are three flat
+limits, counted across the levels from the block's ``clk_s`` port at both
+corners: 0.6 ns of skew within each clock, 5.1 ns of insertion delay, and
+0.5 ns between ``clk_s`` and a divided clock at registers that exchange data.
 
-Skew within each clock is limited to 0.6 ns and insertion delay to 5.1 ns,
-both counted flat across the levels from the block's ``clk_s`` port. With the
-strip at no more than 1.3 ns, no ``clk_s`` register anywhere may be
-later than 1.9 ns.
-
-``adc_data`` limits the strip at the fast corner. Its minimum input delay of
-1.0 ns must cover the strip's latency there, which comes to about 0.8 ns when
-the slow corner is at 1.3 ns (estimate). The maximum of 3.9 ns leaves 1.92 ns
-plus the strip's latency for the input route and the register's setup, so it
-sets no limit on latency.
-
-The latency of each register group is estimated from its route length from the
-``clk_s`` port, at about 0.3 ns a millimetre of buffered clock route plus
-about 0.5 ns for the root and leaf levels, both at the slow corner (estimates).
+The partition is hardened with its own tree, so its register arrivals are
+fixed once it is routed. Measured from its pin (run P6, after the tree, slow
+corner):
 
 .. list-table::
    :header-rows: 1
 
-   * - Registers
-     - Route (mm)
-     - Latency (ns, estimate)
-   * - Farthest end of the strip
-     - 1.82
-     - 1.05
-   * - Partition sample registers, pin on the south edge
-     - 1.37 + 0.44
-     - 1.05
-   * - Partition north corner, pin on the south edge
-     - 1.37 + 0.44 + 1.54
-     - 1.5
-   * - Farthest end of the band
-     - 1.59 + 1.82
-     - 1.5
-   * - Partition sample registers, pin on the north edge
-     - 1.59 + 1.37 + 1.54
-     - 1.85
+   * - Clock
+     - Earliest (ns)
+     - Mean (ns)
+     - Latest (ns)
+   * - ``clk_s``
+     - 2.41
+     - 2.55
+     - 2.60
+   * - ``clk_h``
+     - 2.50
+     - 2.57
+     - 2.64
 
-The partition's ``clk_s`` pin is on its south edge, beside the ADC strip. With
-the pin on the north edge, the clock would climb 1.59 mm to the band, run 0.46
-to 1.37 mm sideways to a partition and come back 1.54 mm to the sample
-registers. Because the four partitions are one hardened block, all four would
-inherit the longest of these routes, about 1.85 ns. The strip would then have
-to lie between 1.25 and 1.3 ns, a 0.05 ns window over 3.6 mm of strip, with
-nothing left for the derate on two paths that share only the root. With the pin
-on the south edge the sample registers are as close to the port as the strip's
-own.
-
-The latest registers, at a partition's north corner and at the ends of the
-band, need about 1.5 ns. The 0.6 ns skew limit then puts the earliest register
-at 0.9 ns, and each level's tree is built to its own window. The ``clk_h``
-and ``clk_q`` registers fall in the same windows, because their gates sit at
-the leaves of the ``clk_s`` trees.
+At the fast corner the same registers lie between 1.05 and 1.29 ns (run P6,
+global route). The top delivers ``clk_s`` to the four partition pins at one
+latency L, within 0.1 ns of each other. Every flat ``clk_s`` register then
+lies in a 0.6 ns window that must hold the partitions' 0.19 ns spread, which
+leaves the top's own registers the window below. The ``clk_q`` registers,
+whose gate stands at the root of the top's band tree, fall in the same window.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Window at the slow corner (ns)
+     - Window at the slow corner (ns from the ``clk_s`` port)
      - Set by
-   * - South strip
-     - 0.9 to 1.3
-     - ``adc_gain`` above, the skew limit below
-   * - Partitions
-     - 0.9 to 1.5
-     - the latest route above, the skew limit below
-   * - North band
-     - 0.9 to 1.5
-     - the latest route above, the skew limit below
+   * - Partition pins
+     - L, all four within 0.1
+     - the partitions' own spread
+   * - Partition registers
+     - L + 2.41 to L + 2.64
+     - the routed partition
+   * - South strip, north band
+     - L + 2.0 to L + 3.0
+     - the 0.6 ns skew limit around the partitions' registers
 
-The windows count from the block's ``clk_s`` port. The top delivers ``clk_s``
-to the four partition pins at the same latency, about 0.6 ns (estimate). The
-partition's constraints set that figure as the source latency of its clock
-pin, so its own tree is built to 0.3 to 0.9 ns from the pin. The insertion
-delay limit is far above every window.
-
-As built (run C2), the partition's 13 gates stand beside its ``clk_s`` pin
-rather than at the leaves, because the tree builder gives gates a short tree
-of their own. A chain of ``sg13g2_buf_2`` below each gate then delays its
-branch until the branch's mean arrival matches that of the ``clk_s``
-registers, measured one corner a session. The partition's own tree is
-2.2 to 2.7 ns deep from its pin at the slow corner (run G1), far beyond the
-window above, so the windows are derived again once the routed trees exist.
+With L about 0.5 ns for the short branch to the pins, the top's registers sit
+about 3 ns from the port, well under the 5.1 ns insertion limit. The top's
+tree therefore delays its own branches, not the partitions': the partition
+branch is the fastest path of the tree, and the strip and band branches get
+about 2.5 ns more, as the partition's gated branches are balanced against its
+``clk_s`` registers. The windows are judged at both corners by
+``scripts/flat_timing.sh``, because the partition's delay scales with the
+corner as a whole while the top's balance buffers and wires scale apart.
 
 Skew between clocks
 ~~~~~~~~~~~~~~~~~~~
