@@ -36,28 +36,15 @@ module bittern_top
 
   logic clk_q;
 
-  // Synchronize the reset, one copy a partition, one a group of top logic
-  // and one for each partition's quarter of the ADC strip, which spans the
-  // whole die.
-  logic [2*PARTS+2:0] rst_sync_n;
-  logic               rst_cluster_n;
-  logic               rst_config_n;
-  logic               rst_phase_n;
-  logic [PARTS-1:0]   rst_adc_n;
+  // synchronize the reset
+  logic rst_sync_n;
 
-  reset_sync #(
-    .COPIES(2 * PARTS + 3)
-  ) u_reset_sync (
+  reset_sync u_reset_sync (
     .clk       (clk_s),
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .rst_n_sync(rst_sync_n)
   );
-
-  assign rst_cluster_n = rst_sync_n[PARTS];
-  assign rst_config_n = rst_sync_n[PARTS+1];
-  assign rst_phase_n = rst_sync_n[PARTS+2];
-  assign rst_adc_n = rst_sync_n[2*PARTS+2:PARTS+3];
 
   // generate phase and clk_q
   logic                fast_reset;
@@ -72,7 +59,7 @@ module bittern_top
     .LOAD_COPIES(PARTS * 10 + 1)
   ) u_phase (
     .clk_s         (clk_s),
-    .rst_n         (rst_phase_n),
+    .rst_n         (rst_sync_n),
     .test_mode     (test_mode),
     .fast_reset    (fast_reset),
     .phase_adjust  (phase_adjust),
@@ -87,7 +74,7 @@ module bittern_top
     .COPIES(PARTS + 3)
   ) u_fcmd (
     .clk_q     (clk_q),
-    .rst_n     (rst_phase_n),
+    .rst_n     (rst_sync_n),
     .fcmd      (fcmd),
     .fast_reset(fast_reset),
     .clear     (clear),
@@ -104,7 +91,7 @@ module bittern_top
 
   top_adc_if u_adc_if (
     .clk_s      (clk_s),
-    .rst_n      (rst_adc_n),
+    .rst_n      (rst_sync_n),
     .adc_data   (adc_data),
     .adc_gain   (adc_gain),
     .gain_enable(gain_enable),
@@ -137,6 +124,7 @@ module bittern_top
     .prdata        (prdata),
     .pready        (pready),
     .pslverr       (pslverr),
+    .test_mode     (test_mode),
     .request       (request),
     .hold_address  (hold_address),
     .hold_data     (hold_data),
@@ -148,9 +136,9 @@ module bittern_top
   );
 
   // hold the configuration
-  logic [ENERGY_BITS-1:0]          seed_thr;
-  logic [TIME_BITS-1:0]            window_lo;
-  logic [TIME_BITS-1:0]            window_hi;
+  logic [PARTS*ENERGY_BITS-1:0]    seed_thr;
+  logic [PARTS*TIME_BITS-1:0]      window_lo;
+  logic [PARTS*TIME_BITS-1:0]      window_hi;
   logic [PARTS-1:0]                cfg_clear;
   logic [CHANNELS-1:0]             cfg_enable;
   logic [PARTS*16-1:0]             cfg_threshold;
@@ -169,7 +157,7 @@ module bittern_top
 
   top_config u_config (
     .clk_s          (clk_s),
-    .rst_n          (rst_config_n),
+    .rst_n          (rst_sync_n),
     .request        (request),
     .hold_address   (hold_address),
     .hold_data      (hold_data),
@@ -212,7 +200,7 @@ module bittern_top
 
   bittern_part u_part0 (
     .clk_s          (clk_s),
-    .rst_n          (rst_sync_n[0]),
+    .rst_n          (rst_sync_n),
     .sample_data    (sample_data[111:0]),
     .sample_gain    (sample_gain[7:0]),
     .xing_phase     (xing_phase[1:0]),
@@ -242,7 +230,7 @@ module bittern_top
 
   bittern_part u_part1 (
     .clk_s          (clk_s),
-    .rst_n          (rst_sync_n[1]),
+    .rst_n          (rst_sync_n),
     .sample_data    (sample_data[223:112]),
     .sample_gain    (sample_gain[15:8]),
     .xing_phase     (xing_phase[3:2]),
@@ -272,7 +260,7 @@ module bittern_top
 
   bittern_part u_part2 (
     .clk_s          (clk_s),
-    .rst_n          (rst_sync_n[2]),
+    .rst_n          (rst_sync_n),
     .sample_data    (sample_data[335:224]),
     .sample_gain    (sample_gain[23:16]),
     .xing_phase     (xing_phase[5:4]),
@@ -302,7 +290,7 @@ module bittern_top
 
   bittern_part u_part3 (
     .clk_s          (clk_s),
-    .rst_n          (rst_sync_n[3]),
+    .rst_n          (rst_sync_n),
     .sample_data    (sample_data[447:336]),
     .sample_gain    (sample_gain[31:24]),
     .xing_phase     (xing_phase[7:6]),
@@ -334,7 +322,7 @@ module bittern_top
   top_cluster u_cluster (
     .clk_s         (clk_s),
     .clk_q         (clk_q),
-    .rst_n         (rst_cluster_n),
+    .rst_n         (rst_sync_n),
     .clear         (clear[PARTS+1:0]),
     .capture_load  (capture_load),
     .res_valid     (res_valid),

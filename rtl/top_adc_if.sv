@@ -4,7 +4,7 @@ module top_adc_if
   import bittern_pkg::*;
 (
   input  logic                            clk_s,
-  input  logic [PARTS-1:0]                rst_n,
+  input  logic                            rst_n,
   input  logic [CHANNELS*SAMPLE_BITS-1:0] adc_data,
   output logic [CHANNELS-1:0]             adc_gain,
   input  logic                            gain_enable,
@@ -26,12 +26,11 @@ module top_adc_if
   // Retime the gain settings into the strip, one copy for each group of
   // eight channels. A register write so takes effect one cycle later,
   // which no access can observe. The copies are kept, because synthesis
-  // merges registers that load the same value. Each group has its own
-  // reset copy.
+  // merges registers that load the same value.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     (* keep *)
-    always_ff @(posedge clk_s or negedge rst_n[g]) begin
-      if (!rst_n[g]) begin
+    always_ff @(posedge clk_s or negedge rst_n) begin
+      if (!rst_n) begin
         enable_local[g] <= 1'b0;
         hi_local[g] <= 14'h3E00;
         lo_local[g] <= 14'h0600;
@@ -48,7 +47,7 @@ module top_adc_if
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     top_adc_channel u_channel (
       .clk_s      (clk_s),
-      .rst_n      (rst_n[c / GROUP_CHANNELS]),
+      .rst_n      (rst_n),
       .adc_data   (adc_data[SAMPLE_BITS*c +: SAMPLE_BITS]),
       .adc_gain   (adc_gain[c]),
       .gain_enable(enable_local[c / GROUP_CHANNELS]),

@@ -12,6 +12,7 @@ module top_apb (
   output logic [31:0] prdata,
   output logic        pready,
   output logic        pslverr,
+  input  logic        test_mode,
 
   // level handshake with the clk_s side
   output logic        request,
@@ -30,24 +31,42 @@ module top_apb (
   } state_t;
 
   state_t state;
+  logic   bus_rst_n;
+  logic   side_rst_n;
   logic   acknowledge_sync;
   logic   alive_sync;
   logic   start;
   logic   launch;
 
-  // Both synchronizers are cleared by rst_n rather than presetn, so they
-  // show the clk_s side as it is right after presetn. Their input is low
-  // whenever rst_n releases them.
+  // synchronize both resets to pclk
+  reset_sync u_reset_bus (
+    .clk       (pclk),
+    .rst_n     (presetn),
+    .test_mode (test_mode),
+    .rst_n_sync(bus_rst_n)
+  );
+
+  reset_sync u_reset_side (
+    .clk       (pclk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .rst_n_sync(side_rst_n)
+  );
+
+  // The handshake's synchronizers have no reset, because a reset of theirs
+  // would have to come through a pclk synchronizer and would hold back the
+  // first access after rst_n by two pclk cycles. A reset pulse that they
+  // miss has still cleared the request, which ends the access below.
   sync_bit u_sync_acknowledge (
     .clk  (pclk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d    (acknowledge),
     .q    (acknowledge_sync)
   );
 
   sync_bit u_sync_alive (
     .clk  (pclk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d    (alive),
     .q    (alive_sync)
   );
@@ -61,9 +80,9 @@ module top_apb (
   // The request belongs to the clk_s side's handshake, so presetn leaves it
   // and a raised request always runs to its acknowledge. rst_n clears it
   // together with the clk_s side, which then never serves it after the
-  // reset, however short the pulse.
-  always_ff @(posedge pclk or negedge rst_n) begin
-    if (!rst_n) begin
+  // reset, however short the pulse, because its synchronizer asserts at once.
+  always_ff @(posedge pclk or negedge side_rst_n) begin
+    if (!side_rst_n) begin
       request <= 1'b0;
     end else if (acknowledge_sync) begin
       request <= 1'b0;
@@ -73,8 +92,8 @@ module top_apb (
   end
 
   // answer the bus
-  always_ff @(posedge pclk or negedge presetn) begin
-    if (!presetn) begin
+  always_ff @(posedge pclk or negedge bus_rst_n) begin
+    if (!bus_rst_n) begin
       state <= IDLE;
       pready <= 1'b0;
       pslverr <= 1'b0;
@@ -94,8 +113,9 @@ module top_apb (
           end
         end
 
+        // the request falls only with its acknowledge or with rst_n
         BUSY: begin
-          if (!alive_sync) begin
+          if (!alive_sync || !request) begin
             pready <= 1'b1;
             pslverr <= 1'b1;
             state <= IDLE;

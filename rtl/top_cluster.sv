@@ -11,9 +11,9 @@ module top_cluster
   input  logic [CHANNELS-1:0]             res_valid,
   input  logic [CHANNELS*ENERGY_BITS-1:0] res_energy,
   input  logic [CHANNELS*TIME_BITS-1:0]   res_time,
-  input  logic [ENERGY_BITS-1:0]          seed_thr,
-  input  logic [TIME_BITS-1:0]            window_lo,
-  input  logic [TIME_BITS-1:0]            window_hi,
+  input  logic [PARTS*ENERGY_BITS-1:0]    seed_thr,
+  input  logic [PARTS*TIME_BITS-1:0]      window_lo,
+  input  logic [PARTS*TIME_BITS-1:0]      window_hi,
   output logic [FRAME_BITS-1:0]           trig_frame
 );
 
@@ -78,6 +78,7 @@ module top_cluster
   logic [UNITS-1:0]           unit_kept;
   logic [UNITS-1:0]           unit_side;
   logic [UNITS*SUM_BITS-1:0]  unit_sum;
+  logic [UNITS*SUM_BITS-1:0]  unit_next_sum;
   logic [UNITS*3-1:0]         unit_exponent;
   logic [UNITS*10-1:0]        unit_mantissa;
   logic [UNITS*TIME_BITS-1:0] unit_time;
@@ -108,12 +109,13 @@ module top_cluster
       .start       (feed_start),
       .energies    (window_energy),
       .times       (window_time),
-      .seed_thr    (seed_thr),
-      .window_lo   (window_lo),
-      .window_hi   (window_hi),
+      .seed_thr    (seed_thr[ENERGY_BITS*u +: ENERGY_BITS]),
+      .window_lo   (window_lo[TIME_BITS*u +: TIME_BITS]),
+      .window_hi   (window_hi[TIME_BITS*u +: TIME_BITS]),
       .kept        (unit_kept[u]),
       .side        (unit_side[u]),
       .sum         (unit_sum[SUM_BITS*u +: SUM_BITS]),
+      .next_sum    (unit_next_sum[SUM_BITS*u +: SUM_BITS]),
       .exponent    (unit_exponent[3*u +: 3]),
       .mantissa    (unit_mantissa[10*u +: 10]),
       .cluster_time(unit_time[TIME_BITS*u +: TIME_BITS])
@@ -156,6 +158,7 @@ module top_cluster
     .last     (rank_done),
     .kept     (unit_kept),
     .sums     (unit_sum),
+    .next_sums(unit_next_sum),
     .exponents(unit_exponent),
     .mantissas(unit_mantissa),
     .channels (unit_channel),

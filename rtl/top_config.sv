@@ -21,9 +21,9 @@ module top_config
   output logic [SAMPLE_BITS-1:0]          gain_hi,
   output logic [SAMPLE_BITS-1:0]          gain_lo,
   output logic [7:0]                      gain_hold,
-  output logic [ENERGY_BITS-1:0]          seed_thr,
-  output logic [TIME_BITS-1:0]            window_lo,
-  output logic [TIME_BITS-1:0]            window_hi,
+  output logic [PARTS*ENERGY_BITS-1:0]    seed_thr,
+  output logic [PARTS*TIME_BITS-1:0]      window_lo,
+  output logic [PARTS*TIME_BITS-1:0]      window_hi,
   output logic [1:0]                      phase_adjust,
   input  logic                            adjust_load,
   input  logic                            clear,
@@ -101,7 +101,7 @@ module top_config
   logic [PARTS-1:0] table_select;
   logic          table_ack;
   logic [15:0]   table_data;
-  logic [PARTS*PAIRS-1:0] drained;
+  logic [PARTS*PAIRS-1:0] pair_allowed;
   logic [CHANNELS-1:0]    drop;
   logic          clear_delay;
 
@@ -124,11 +124,22 @@ module top_config
   // register partition status
   always_ff @(posedge clk_s or negedge rst_n) begin
     if (!rst_n) begin
-      drained <= '0;
       drop <= '0;
     end else begin
-      drained <= cfg_drained;
       drop <= res_drop;
+    end
+  end
+
+  // Judge every pair for table access ahead of the decode, which then only
+  // selects. The channel enables cannot change in the cycle before a decode,
+  // so the result is the same as judging them there.
+  for (genvar i = 0; i < PARTS * PAIRS; i++) begin : g_pair
+    always_ff @(posedge clk_s or negedge rst_n) begin
+      if (!rst_n) begin
+        pair_allowed[i] <= 1'b0;
+      end else begin
+        pair_allowed[i] <= !ch_enable[2*i] && !ch_enable[2*i+1] && cfg_drained[i];
+      end
     end
   end
 
@@ -178,9 +189,7 @@ module top_config
                           || (command_address == ADDR_TBL_ADDR);
           select_table <= (command_address == ADDR_TBL_DATA);
           select_drop <= (command_address[13:5] == 9'd1);
-          table_allowed <= !ch_enable[{tbl_addr[13:10], 1'b0}]
-                        && !ch_enable[{tbl_addr[13:10], 1'b1}]
-                        && drained[tbl_addr[13:10]];
+          table_allowed <= pair_allowed[tbl_addr[13:10]];
           state <= EXECUTE;
         end
 
@@ -244,9 +253,6 @@ module top_config
       gain_hi <= 14'h3E00;
       gain_lo <= 14'h0600;
       gain_hold <= 8'h10;
-      seed_thr <= 17'h00100;
-      window_lo <= 10'h000;
-      window_hi <= 10'h3FF;
       frac_bypass <= '1;
       res_bypass <= '1;
     end else if (write_strobe) begin
@@ -261,16 +267,31 @@ module top_config
           gain_lo <= command_data[29:16];
         end
         ADDR_GAIN_HOLD: gain_hold <= command_data[7:0];
-        ADDR_SEED_THR: seed_thr <= command_data[16:0];
-        ADDR_WINDOW: begin
-          window_lo <= command_data[9:0];
-          window_hi <= command_data[25:16];
-        end
         ADDR_FRAC_BYPASS: frac_bypass <= command_data;
         ADDR_RES_BYPASS: res_bypass <= command_data;
         default: begin
         end
       endcase
+    end
+  end
+
+  // Each cluster unit gets its own copy of the seed threshold and the
+  // window, written together, because the units are spread along the die.
+  // The copies are kept, because synthesis merges registers that load the
+  // same value.
+  for (genvar u = 0; u < PARTS; u++) begin : g_unit_settings
+    (* keep *)
+    always_ff @(posedge clk_s or negedge rst_n) begin
+      if (!rst_n) begin
+        seed_thr[ENERGY_BITS*u +: ENERGY_BITS] <= 17'h00100;
+        window_lo[TIME_BITS*u +: TIME_BITS] <= 10'h000;
+        window_hi[TIME_BITS*u +: TIME_BITS] <= 10'h3FF;
+      end else if (write_strobe && (command_address == ADDR_SEED_THR)) begin
+        seed_thr[ENERGY_BITS*u +: ENERGY_BITS] <= command_data[16:0];
+      end else if (write_strobe && (command_address == ADDR_WINDOW)) begin
+        window_lo[TIME_BITS*u +: TIME_BITS] <= command_data[9:0];
+        window_hi[TIME_BITS*u +: TIME_BITS] <= command_data[25:16];
+      end
     end
   end
 
@@ -327,8 +348,8 @@ module top_config
         ADDR_PED_LO: read_value = {18'd0, ped_lo};
         ADDR_GAIN: read_value = {2'd0, gain_lo, 2'd0, gain_hi};
         ADDR_GAIN_HOLD: read_value = {24'd0, gain_hold};
-        ADDR_SEED_THR: read_value = {15'd0, seed_thr};
-        ADDR_WINDOW: read_value = {6'd0, window_hi, 6'd0, window_lo};
+        ADDR_SEED_THR: read_value = {15'd0, seed_thr[ENERGY_BITS-1:0]};
+        ADDR_WINDOW: read_value = {6'd0, window_hi[TIME_BITS-1:0], 6'd0, window_lo[TIME_BITS-1:0]};
         ADDR_PHASE_ADJUST: read_value = {30'd0, phase_adjust};
         ADDR_FRAC_BYPASS: read_value = frac_bypass;
         ADDR_RES_BYPASS: read_value = res_bypass;

@@ -10,6 +10,7 @@ module top_rank
   input  logic                         last,
   input  logic [3:0]                   kept,
   input  logic [4*(ENERGY_BITS+2)-1:0] sums,
+  input  logic [4*(ENERGY_BITS+2)-1:0] next_sums,
   input  logic [4*3-1:0]               exponents,
   input  logic [4*10-1:0]              mantissas,
   input  logic [4*5-1:0]               channels,
@@ -47,14 +48,37 @@ module top_rank
   logic [KEY_BITS-1:0]    sorted_key_next [4];
   logic [RECORD_BITS-1:0] sorted_record_next [4];
 
+  // Compare the sums a cycle ahead, from the values the units load next.
+  // Candidate i comes from unit i, whose channel field starts with i, so
+  // equal sums go to the lower unit and the channel needs no comparison.
+  logic [3:0] sum_beats [4];
+
+  always_ff @(posedge clk_s or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        for (int j = 0; j < 4; j++) begin
+          sum_beats[i][j] <= (i < j);
+        end
+      end
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        for (int j = 0; j < 4; j++) begin
+          if (i < j) begin
+            sum_beats[i][j] <= (next_sums[SUM_BITS*i +: SUM_BITS] >= next_sums[SUM_BITS*j +: SUM_BITS]);
+          end else begin
+            sum_beats[i][j] <= (next_sums[SUM_BITS*i +: SUM_BITS] > next_sums[SUM_BITS*j +: SUM_BITS]);
+          end
+        end
+      end
+    end
+  end
+
   for (genvar i = 0; i < 4; i++) begin : g_sort_row
     for (genvar j = 0; j < 4; j++) begin : g_sort_column
       if (i == j) begin : g_self
         assign candidate_beats[i][j] = 1'b0;
-      end else if (i < j) begin : g_before
-        assign candidate_beats[i][j] = (candidate_key[i] >= candidate_key[j]);
-      end else begin : g_after
-        assign candidate_beats[i][j] = (candidate_key[i] > candidate_key[j]);
+      end else begin : g_other
+        assign candidate_beats[i][j] = (kept[i] && !kept[j]) || ((kept[i] == kept[j]) && sum_beats[i][j]);
       end
     end
   end

@@ -15,6 +15,7 @@ module top_time_unit
   output logic                         kept,
   output logic                         side,
   output logic [ENERGY_BITS+1:0]       sum,
+  output logic [ENERGY_BITS+1:0]       next_sum,
   output logic [2:0]                   exponent,
   output logic [9:0]                   mantissa,
   output logic [TIME_BITS-1:0]         cluster_time
@@ -220,6 +221,7 @@ module top_time_unit
   logic                       d_negative;
   logic [18:0]                d_magnitude;
   logic [9:0]                 d_denominator;
+  logic [11:0]                d_denominator3;
   logic [ENERGY_BITS+1:0]     d_sum;
   logic [TIME_BITS-1:0]       d_time_seed;
 
@@ -230,6 +232,7 @@ module top_time_unit
       d_negative <= 1'b0;
       d_magnitude <= '0;
       d_denominator <= '0;
+      d_denominator3 <= '0;
       d_sum <= '0;
       d_time_seed <= '0;
     end else begin
@@ -238,6 +241,7 @@ module top_time_unit
       d_negative <= numerator[19];
       d_magnitude <= numerator[19] ? 19'(-numerator) : numerator[18:0];
       d_denominator <= n_denominator;
+      d_denominator3 <= {2'b00, n_denominator} + {1'b0, n_denominator, 1'b0};
       d_sum <= n_sum;
       d_time_seed <= n_time_seed;
     end
@@ -250,6 +254,7 @@ module top_time_unit
     .clk_s   (clk_s),
     .dividend(d_magnitude),
     .divisor (d_denominator),
+    .divisor3(d_denominator3),
     .quotient(quotient)
   );
 
@@ -283,6 +288,8 @@ module top_time_unit
       end
     end
   end
+
+  assign next_sum = e_sum[DIVIDE_STAGES];
 
   // encode the sum for the record
   logic [ENERGY_BITS-1:0] units_of_four;

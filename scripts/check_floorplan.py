@@ -285,13 +285,15 @@ def main():
         report.check(band <= BAND_LIMIT, f"north band at {band:.1f}% ({len(band_cells)} cells, {used:.0f} of "
                      f"{band_area:.0f} um2), at most {BAND_LIMIT:.0f}%")
 
-    # top: partitions a strap pitch multiple apart, their straps under the top's, nothing on TopMetal2
+    # top: channels at most TOP_CHANNEL, their straps under the top's, nothing on TopMetal2
     if args.level == "top":
         print("Partition spacing and supplies")
+        if "TOP_CHANNEL" not in settings:
+            report.check(False, "TOP_CHANNEL is set in flow/top/config.mk")
         channel = float(settings.get("TOP_CHANNEL", "0"))
         gaps = [boxes[right][0] - boxes[left][2] for left, right in zip(names, names[1:])]
-        report.check(bool(gaps) and min(gaps) >= channel - 0.01,
-                     f"channels {', '.join(f'{gap:.2f}' for gap in gaps)} um, at least {channel:.0f} um")
+        report.check(bool(gaps) and min(gaps) >= 0.0 and max(gaps) <= channel + 0.01,
+                     f"channels {', '.join(f'{gap:.2f}' for gap in gaps)} um, at most {channel:.0f} um")
         part_straps = lef_supply_straps(lefs, "bittern_part", "TopMetal1")
         report.check(all(part_straps.get(net) for net in SUPPLY_NETS),
                      f"bittern_part has TopMetal1 straps on {', '.join(SUPPLY_NETS)} "

@@ -59,26 +59,28 @@ scheme = "qualified"
 from = ["u_config*response_data", "u_config*response_error"]
 reason = "held on clk_s from before the acknowledge rises until the request falls, and loaded on pclk only after the synchronized acknowledge"
 
-# Resets. Each must assert asynchronously and release through a synchronizer
-# of its own clock in func. In shift test_mode bypasses the synchronizers, so
-# rst_n reaches the flops directly and gets an entry of its own.
+# Resets. Each asserts asynchronously and releases through a two-stage
+# reset_sync of its own clock in func: rst_n through one on clk_s and one on
+# pclk for the APB request, presetn through one on pclk for the bus state
+# machine. In shift test_mode bypasses all three, so both resets reach the
+# flops directly and get an entry of their own.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "released on clk_s through reset_sync, and it clears the handshake's pclk synchronizers, whose inputs are low when it releases"
+reason = "released on clk_s through u_reset_sync and on pclk through u_apb.u_reset_side, which clears the APB request. The handshake's pclk synchronizers have no reset"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
 modes = ["func"]
-reason = "APB reset, asynchronous to pclk by the interface"
+reason = "APB reset, asynchronous to pclk by the interface, released through u_apb.u_reset_bus"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n"]
+from = ["rst_n", "presetn"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds rst_n high while shifting"
+reason = "test_mode bypasses the reset synchronizers, and the tester holds rst_n and presetn high while shifting"
 
 # Scan ports stand in the RTL, tied off. The flow swaps in scan flops at the
 # floorplan and stitches the chains after global placement, so equivalence

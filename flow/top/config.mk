@@ -37,7 +37,10 @@ export PDN_TCL = $(BITTERN_ROOT)/flow/top/pdn.tcl
 export POST_PDN_TCL = $(BITTERN_ROOT)/flow/top/pdn_parts.tcl
 
 # placement
+# Timing-driven global placement pulls the cluster's long paths together, which
+# leaves the placement repair far less to do on this wide, shallow band.
 export PLACE_DENSITY = 0.65
+export GPL_TIMING_DRIVEN = 1
 
 # top scan chains 24 to 27 on clk_s and 28 on pclk
 export SCAN_CHAIN_FIRST = 24

@@ -14,8 +14,8 @@ set core_top [ord::dbu_to_microns [$core yMax]]
 set part [[ord::get_db] findMaster bittern_part]
 set part_width [ord::dbu_to_microns [$part getWidth]]
 set part_height [ord::dbu_to_microns [$part getHeight]]
-set step [expr {2 * $::env(TOP_STRAP_PITCH)}]
-set part_pitch [expr {ceil(($part_width + $::env(TOP_CHANNEL)) / $step) * $step}]
+set strap_pitch $::env(TOP_STRAP_PITCH)
+set part_pitch [expr {ceil($part_width / $strap_pitch - 1e-6) * $strap_pitch}]
 
 # ADC pins under their partition, channel i of a partition in its i-th eighth
 for {set channel 0} {$channel < 32} {incr channel} {
@@ -80,7 +80,7 @@ proc place_north_row {names x_start x_end spans} {
 }
 
 # The frame and the reset leave from the middle of the north edge, over the ranking and the reset
-# synchronizer, because the frame hold register and the synchronizer's copies follow their pins.
+# synchronizer, because the frame hold register and the synchronizer follow their pins.
 set middle [expr {$die_width / 2.0}]
 set names {}
 foreach bus {trig_frame trig_phase rst_n} {

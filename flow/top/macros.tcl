@@ -1,9 +1,9 @@
 # Top partition row
 
 # u_part0 to u_part3 from west to east on the ADC strip, channels between them.
-# Each partition stands an even number of strap pitches from its neighbour, so its TopMetal1
-# supply straps lie exactly under the top's own and it stays on the site grid. The channel is
-# therefore TOP_CHANNEL or wider.
+# Each partition stands the smallest whole number of strap pitches from its neighbour, so its
+# TopMetal1 supply straps lie exactly under the top's own. The outline has checked that the
+# channel left over is at most TOP_CHANNEL.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
@@ -23,8 +23,12 @@ for {set index 0} {$index < 4} {incr index} {
   $part setPlacementStatus FIRM
   puts [format "Partition u_part%d at (%.2f, %.2f)" $index $x $y]
   set width [ord::dbu_to_microns [[$part getMaster] getWidth]]
-  set step [expr {2 * $::env(TOP_STRAP_PITCH)}]
-  set pitch [expr {ceil(($width + $::env(TOP_CHANNEL)) / $step) * $step}]
+  set strap_pitch $::env(TOP_STRAP_PITCH)
+  set pitch [expr {ceil($width / $strap_pitch - 1e-6) * $strap_pitch}]
   set x [expr {$x + $pitch}]
 }
-puts [format "Partition pitch %.2f um, channel %.2f um" $pitch [expr {$pitch - $width}]]
+set channel [expr {$pitch - $width}]
+puts [format "Partition pitch %.2f um, channel %.2f um" $pitch $channel]
+if {$channel > $::env(TOP_CHANNEL) + 1e-6} {
+  error [format "channel %.2f um is over %s um" $channel $::env(TOP_CHANNEL)]
+}

@@ -11,7 +11,6 @@ set row_height 3.78
 set site_width 0.48
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
-set channel $::env(TOP_CHANNEL)
 set target [expr {$::env(CORE_UTILIZATION) / 100.0}]
 
 # partition size from its abstract
@@ -44,10 +43,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Width from the partition row, band height from the cells. Partitions stand an even number of
-# strap pitches apart, because 75.6 um is 157.5 sites and an odd count would leave the site grid.
-set step [expr {2 * $::env(TOP_STRAP_PITCH)}]
-set part_pitch [expr {ceil(($part_width + $channel) / $step) * $step}]
+# Width from the partition row, band height from the cells. Partitions stand the smallest
+# whole number of strap pitches apart that is no narrower than a partition, so that their
+# TopMetal1 straps lie under the top's own. The channel this leaves must not exceed TOP_CHANNEL.
+set strap_pitch $::env(TOP_STRAP_PITCH)
+set part_pitch [expr {ceil($part_width / $strap_pitch - 1e-6) * $strap_pitch}]
+if {$part_pitch - $part_width > $::env(TOP_CHANNEL) + 1e-6} {
+  error [format "partitions %.2f um wide leave %.2f um channels on the %.1f um strap pitch, over %s um" \
+    $part_width [expr {$part_pitch - $part_width}] $strap_pitch $::env(TOP_CHANNEL)]
+}
 set core_width [expr {3 * $part_pitch + ceil($part_width / $site_width) * $site_width}]
 set strip [expr {max($::env(TOP_ADC_STRIP), 1.2 * $adc_area / 0.4 / $core_width)}]
 set strip [expr {ceil($strip / $row_height) * $row_height}]

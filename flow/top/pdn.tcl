@@ -7,7 +7,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Put the top's straps on the partitions' own. u_part0's first TopMetal1 strap fixes the offset,
-# and the partition row is laid out on an even number of strap pitches, so every partition agrees.
+# and the partition row is laid out on whole strap pitches, so every partition agrees.
 set block [ord::get_db_block]
 set pitch $::env(TOP_STRAP_PITCH)
 set part [$block findInst u_part0]
