@@ -393,7 +393,10 @@ Mutant survivors
 
 The sign-off mutant check draws one-bit mutants from the RTL as Yosys reads
 it and reruns every bench run on each. The survivors below change nothing
-that a port can show, and are accepted for the reasons given.
+that a port can show, and are accepted for the reasons given. They come from
+the CI run on edb237f. Since 6244326 the APB handshake synchronizers have no
+reset, so that run's survivor in ``rtl/sync_bit.sv`` no longer exists, and
+the list is to be read again from the next CI run.
 
 .. list-table::
    :header-rows: 1
@@ -401,13 +404,6 @@ that a port can show, and are accepted for the reasons given.
 
    * - Mutant
      - Reason
-   * - ``rtl/sync_bit.sv:12``, ``u_apb.u_sync_acknowledge.q`` never reset
-     - ``rst_n`` still clears the first stage, so the output follows it to 0
-       at the next ``pclk`` edge. The mutant adds at most one ``pclk`` cycle
-       to an access that starts in that cycle. The alive flag is cleared at the same time, so the access
-       still ends with PSLVERR. The specification gives no cycle count for an
-       APB access, and the bench accepts any access under 400 ``pclk``
-       cycles.
    * - ``rtl/part_divider.sv:66``, ``clear`` ignored while divider 0 of
        ``u_part0`` is working
      - The clear lasts two crossings, which always contain a load edge of the
