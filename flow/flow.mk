@@ -55,9 +55,11 @@ part-grt:
 part-route:
 	$(ORFS_PART) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The stock gds target checks every stage's inputs by date and starts again from synthesis
+# when a hook is newer, so the GDS is written by its do- step alone.
 part-final:
 	$(ORFS_PART) do-finish
-	$(ORFS_PART) gds
+	$(ORFS_PART) do-gds
 
 # Timing ECO on the routed block, written as the fill stage of its own variant so that the
 # final report and GDS steps run on it unchanged
@@ -134,7 +136,7 @@ top-route:
 
 top-final:
 	$(ORFS_TOP) do-finish
-	$(ORFS_TOP) gds
+	$(ORFS_TOP) do-gds
 
 TOP_ECO_VARIANT ?= eco
 top-eco:
