@@ -17,7 +17,7 @@ help:
 	@echo "make part-place   partition through placement and its repair; flow/flow.mk has every stage"
 	@echo "make top-place    top through placement; needs the routed partition's views"
 	@echo "make checks       own checks: clock spacing, reset X, scan flush of both levels"
-	@echo "make signoff      the partition to GDS and the top through placement; stops there for now"
+	@echo "make signoff      both levels to GDS, the sign-off command on each, flat timing and the own checks"
 
 build:
 	mkdir -p build
@@ -67,10 +67,22 @@ ci-floorplan: part-place
 	$(PYTHON) scripts/check_floorplan.py --level part
 
 # every level to GDS, then the sign-off command and own checks
+# The partition is routed, judged once for sign-off's parasitics, repaired by the timing ECO on
+# those, and judged whole; its views then serve the top, which follows the same stages.
+PART_SPEF_RUN = build/signoff/bittern_part_routed
 signoff: | build
-	$(MAKE) --no-print-directory part-place part-cts part-grt part-route part-final part-abstract top-place
-	@echo "make signoff: the top's clock tree, routing and GDS are not scripted yet, so no whole sign-off run is made"
-	@exit 1
+	$(MAKE) --no-print-directory part-place part-cts part-grt part-route part-final
+	$(SIGNOFF) run signoff/bittern_part.toml -D variant=base --only parasitics -j $(SIGNOFF_CORES) \
+	  --out $(PART_SPEF_RUN)
+	$(MAKE) --no-print-directory part-eco PART_ECO_SPEF=$(CURDIR)/$(PART_SPEF_RUN)/parasitics
+	$(MAKE) --no-print-directory part-abstract PART_VIEW_VARIANT=eco
+	$(SIGNOFF) run signoff/bittern_part.toml -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory top-place top-cts top-grt top-route top-final
+	$(SIGNOFF) run signoff/bittern_top.toml -j $(SIGNOFF_CORES)
+	scripts/flat_timing.sh
+	$(PYTHON) scripts/ir_sum.py
+	scripts/check_reset_x.sh
+	scripts/check_fill_lead.sh
 
 clean:
 	rm -rf build/flow build/signoff build/bench

@@ -64,11 +64,17 @@ part-final:
 # Timing ECO on the routed block, written as the fill stage of its own variant so that the
 # final report and GDS steps run on it unchanged
 PART_ECO_VARIANT ?= eco
-ECO_SETUP_MARGIN ?= 0.02
-ECO_HOLD_MARGIN ?= 0.03
+ECO_SETUP_MARGIN ?= 0.05
+ECO_HOLD_MARGIN ?= 0.05
+ECO_SLEW_MARGIN ?= 20
+ECO_CAP_MARGIN ?= 20
+PART_ECO_SPEF ?=
+TOP_ECO_SPEF ?=
+ECO_ARGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN)
 part-eco:
 	$(ORFS_PART) FLOW_VARIANT=$(PART_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_1_eco \
-	  ECO_SOURCE=$(PART_RESULTS)/6_final.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	  ECO_SOURCE=$(PART_RESULTS)/6_final.odb ECO_SPEF_DIR=$(PART_ECO_SPEF) $(ECO_ARGS)
 	$(ORFS_PART) FLOW_VARIANT=$(PART_ECO_VARIANT) do-6_final.sdc do-6_report
 	$(ORFS_PART) FLOW_VARIANT=$(PART_ECO_VARIANT) do-gds
 
@@ -93,11 +99,18 @@ part-route-image:
 # Each timing view is written in a session of its own, because a session
 # with both corners gives the fast view the slow clock-to-output.
 # The views come from the routed block, or from PART_ABSTRACT_SOURCE.
+# PART_VIEW_VARIANT names the flow variant they are read from (eco after the timing ECO), and
+# the views are copied to the base results, where the top reads them.
 PART_ABSTRACT_SOURCE ?= 6_final
+PART_VIEW_VARIANT ?= $(FLOW_VARIANT)
+PART_VIEW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/bittern_part/$(PART_VIEW_VARIANT)
 part-abstract:
-	$(foreach corner,slow fast typ,$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	$(foreach corner,slow fast typ,$(ORFS_PART) FLOW_VARIANT=$(PART_VIEW_VARIANT) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
 	  RUN_LOG_NAME_STEM=$(PART_ABSTRACT_SOURCE)_abstract_$(corner) ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) \
 	  CORNERS=$(corner) &&) true
+	test "$(PART_VIEW_RESULTS)" = "$(PART_RESULTS)" || \
+	  cp $(addprefix $(PART_VIEW_RESULTS)/bittern_part,.lef _slow.lib _fast.lib _typ.lib) $(PART_RESULTS)/
 
 # top; its netlist needs no partition views, its database does
 top-synth:
@@ -141,7 +154,7 @@ top-final:
 TOP_ECO_VARIANT ?= eco
 top-eco:
 	$(ORFS_TOP) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_1_eco \
-	  ECO_SOURCE=$(TOP_RESULTS)/6_final.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	  ECO_SOURCE=$(TOP_RESULTS)/6_final.odb ECO_SPEF_DIR=$(TOP_ECO_SPEF) $(ECO_ARGS)
 	$(ORFS_TOP) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_final.sdc do-6_report
 	$(ORFS_TOP) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-gds
 

@@ -143,6 +143,79 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
      - 58,369
      - not read
 
+   * - P6a
+     - part, core 1,120 um
+     - 3a1d6cb
+     - placement repair
+     - -0.980
+     - -58.4
+     - -0.332
+     - not read
+     - n/a
+     - n/a
+     - not read
+     - not read
+   * - P6b
+     - part, core 1,120 um
+     - a160dab
+     - placement repair
+     - -0.786
+     - -24.7
+     - -0.247
+     - not read
+     - n/a
+     - n/a
+     - not read
+     - not read
+   * - P6
+     - part, core 1,120 um
+     - 9dfaf73
+     - placement repair; tree; global route; detailed route; GDS
+     - -0.639 placed; -0.046 after the tree; -0.195 at global route
+     - -35.4 placed; -1.02 at global route
+     - -0.076 after the tree; -0.640 at global route (one endpoint)
+     - +0.20 slow, +0.06 fast at global route
+     - 0
+     - 0 after detailed route and antenna repair
+     - 57,409 at global route
+     - not read
+   * - T3d
+     - top, 1,120 um partition views
+     - 9556ce8
+     - placement repair
+     - -2.332
+     - -463
+     - met (clk_q)
+     - not read
+     - n/a
+     - n/a
+     - 47,433
+     - band 50%
+   * - P7
+     - part, core 1,149.6 um
+     - 213b29e
+     - placement repair; tree; global route
+     - -1.076 placed; -0.32 after the tree (flow session); -0.024 at global route
+     - -82.6 placed; -0.058 at global route
+     - -0.536 placed; -0.432 at global route (two endpoints)
+     - +0.20 slow, +0.03 fast at global route
+     - 0
+     - n/a
+     - not read
+     - not read
+   * - T4c
+     - top, 1,149.6 um partition views
+     - 6244326
+     - placement repair
+     - +0.086
+     - 0
+     - met (clk_q)
+     - -0.22 fast, ideal clocks
+     - n/a
+     - n/a
+     - not read
+     - not read
+
 Records
 -------
 
@@ -164,5 +237,11 @@ Records
   ``clk_s`` registers, one corner a session.
 * ``bittern_part_route.txt``: G1, five global routes to zero overflow, and why
   detailed routing was not started at -0.76 ns.
+* ``p6_part_queue_fill.rst``: P6a, P6b and P6, the alignment queue's fill
+  behind ``clk_s`` registers, the lost first global route, and P6 to GDS.
+* ``t3_top_floorplan.rst``: T3a to T3d, the top's grid on TopMetal1 and the
+  first placements on the 1,120 um partition.
+* ``t4_top_timing.rst``: T4a to T4c, reset crossings, 40 um channels on the
+  1,149.6 um partition, and placed timing met at the top.
 * ``p4_ci_trial.txt``: P4, ``bash .ci/run`` in a fresh clone of edb237f with
   an empty home folder.

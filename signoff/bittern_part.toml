@@ -2,10 +2,15 @@ include = "signoff/bittern_part.limits.toml"
 design = "designs/bittern_part.json"
 patience = 2
 
+# The routed block is judged after the timing ECO (flow variant eco). Sign-off's parasitics
+# for that ECO come from a run on the routed block itself: -D variant=base.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/bittern_part/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/bittern_part/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/bittern_part/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/bittern_part/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/bittern_part/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

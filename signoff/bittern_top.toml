@@ -2,6 +2,10 @@ include = "signoff/bittern_top.limits.toml"
 design = "designs/bittern_top.json"
 patience = 4
 
+# The partition's GDS is the one after its timing ECO; its views are copied to its base results.
+[vars]
+part_variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/bittern_top/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/bittern_top/base/6_final.odb"
@@ -13,7 +17,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "bittern_part"
 lef = "build/flow/results/ihp-sg13g2/bittern_part/base/bittern_part.lef"
-gds = "build/flow/results/ihp-sg13g2/bittern_part/base/6_final.gds"
+gds = "build/flow/results/ihp-sg13g2/bittern_part/$part_variant/6_final.gds"
 lib = { slow = "build/flow/results/ihp-sg13g2/bittern_part/base/bittern_part_slow.lib", fast = "build/flow/results/ihp-sg13g2/bittern_part/base/bittern_part_fast.lib", typical = "build/flow/results/ihp-sg13g2/bittern_part/base/bittern_part_typ.lib" }
 
 [[mode]]

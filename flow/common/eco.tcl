@@ -11,9 +11,24 @@ set ::clock_tree_built 1
 read_sdc $::env(BITTERN_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# extracted parasitics, as the final report reads them
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-puts "ECO: slack of [file tail $::env(ECO_SOURCE)] with extracted parasitics"
+# Parasitics of the sign-off run when they are given, one file a corner, since sign-off
+# scales the capacitance for its slow and fast corners; else the flow's own extraction
+proc read_parasitics {} {
+  if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+      set spef $::env(ECO_SPEF_DIR)/$name.spef
+      if {![file exists $spef]} {
+        error "ECO: no parasitics $spef"
+      }
+      read_spef -corner $corner $spef
+    }
+    return "sign-off's extraction"
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  return "the flow's extraction"
+}
+set parasitics [read_parasitics]
+puts "ECO: slack of [file tail $::env(ECO_SOURCE)] with $parasitics"
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
@@ -29,6 +44,55 @@ remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use sg13g2_buf_1
+
+# A buffer at every signal port whose net meets logic. The scan ports are joined after the
+# flow has buffered its ports, so they had none. The edit is made in the database, because
+# the timer's name lookup misses escaped bus names. Antenna diodes do not count as logic,
+# and hold delay cells are buffers.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  if {[$bterm getName] in $clock_ports} continue
+  set logic {}
+  foreach term [$net getITerms] {
+    set master [[$term getInst] getMaster]
+    if {![string match "sg13g2_antenna*" [$master getName]]} {
+      lappend logic [$master getName]
+    }
+  }
+  set unbuffered [lsearch -all -inline -not -regexp $logic {^sg13g2_(buf|dlygate|clkbuf)}]
+  if {[llength $logic] > 0 && [llength $unbuffered] == 0} continue
+  set base [string map {[ _ ] _ \\ ""} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $buffer_master port_buffer_$base]
+  set inner [odb::dbNet_create $block port_net_$base]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach term [$net getITerms] {
+      $term disconnect
+      $term connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  }
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts "ECO: buffer at port [$bterm getName]"
+}
+
+# slew and capacitance with room for sign-off's corners, then setup and hold
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
@@ -61,7 +125,16 @@ puts "ECO: [llength $changed] cells changed, [dict size $nets] nets to route aga
 
 # route the changed nets
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# antennas on the new wires, as the routing stage repairs them
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)
@@ -69,7 +142,7 @@ global_connect
 check_placement -verbose
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-puts "ECO: slack after the repair, extracted again"
+puts "ECO: slack after the repair, the flow's extraction"
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
