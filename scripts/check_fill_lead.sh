@@ -11,6 +11,7 @@ runs=("$@")
 # The checker binds into every alignment queue. The sign-off bench must not
 # reach inside the design, so it runs here on the same bench and vectors.
 cd "$root"
+mkdir -p "$(dirname "$build")"
 echo "check_fill_lead: bench with tests/fill_lead_check.sv bound, runs ${runs[*]}"
 if ! BENCH_BUILD=$build BENCH_EXTRA_SOURCES=tests/fill_lead_check.sv tb/run_bench.sh "${runs[@]}" \
     > "$build.log" 2>&1; then
