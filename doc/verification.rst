@@ -395,8 +395,25 @@ The sign-off mutant check draws one-bit mutants from the RTL as Yosys reads
 it and reruns every bench run on each. The survivors below change nothing
 that a port can show, and are accepted for the reasons given. They come from
 the CI run on edb237f. Since 6244326 the APB handshake synchronizers have no
-reset, so that run's survivor in ``rtl/sync_bit.sv`` no longer exists, and
-the list is to be read again from the next CI run.
+reset, so that run's survivor in ``rtl/sync_bit.sv`` no longer exists.
+
+The CI trial of 717d395 passed the mutant check with five survivors: the
+divider clear and ``armed`` cases in the table below, and three new ones. The
+``table_issued`` and queue ``pop`` survivors of the table were not among them
+in that draw. The new ones:
+
+* ``rtl/table_ram.sv:18``, ``~write`` stuck at 1 in the SRAM's read enable.
+  The SRAM then also reads during a write. The lookup takes read data only in
+  the cycle after a read, so no port can show it.
+* ``rtl/top_apb.sv:77``, ``!request`` stuck at 1 in the start of an access.
+  The term matters only when an acknowledge comes later than the next
+  access, which the bench's 6 ns ``clk_s`` cannot produce (review case V3).
+  It has no test yet.
+* ``rtl/top_fcmd.sv:62``, ``fast_reset_next`` stuck at 0 in the clear. The
+  clear then starts a ``clk_q`` cycle later. No bench run has a cluster in
+  flight that would leave in the first crossing after the command, so the
+  mutant survives. It has no test yet, and a run with such a cluster is
+  needed.
 
 .. list-table::
    :header-rows: 1

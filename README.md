@@ -8,41 +8,52 @@ sends the four most energetic clusters of each bunch crossing in a 112-bit
 frame at 41.67 MHz. It is built as four identical 8-channel partitions
 (`bittern_part`, each with four 512x32 SRAMs) and a top (`bittern_top`).
 
-![Placed partition, run P5: eight channel slices in order above their sample pins, the SRAM column at the east edge](runs/bittern_part_place.png)
+![Routed partition, run P7: eight channel slices in order above their sample pins, the SRAM column at the east edge](runs/bittern_part_route.png)
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size, and the partition has a balanced clock tree and a global route with no
-overflow. Detailed routing, GDS, the top's tree and a whole sign-off run are
-still to come, and every open item is listed in `signoff/pending` and below.
+**Status: not signed off.** The partition is routed to GDS with no routing
+violation (run P7) and the sign-off command has been run whole on a routed
+partition (P6 and P7), with slack and electrical rules still failing. The
+top is placed with its timing met (T4c) and has a clock tree built to the
+partitions' latency (C3); its routing is in progress. Every open item is
+listed in `signoff/pending` and in the table below.
+
+The sign-off command `signoff` is the project's sign-off. Only its
+`SIGNOFF PASS` signs a level off; the project's own scripts (flat timing,
+IR sum, scan flush, reset X, fill lead, floorplan) stand beside it and check
+what it does not.
 
 ## Targets and measured results
 
-Figures are from the runs listed in `runs/index.rst`; a run on an RTL snapshot
-names the commit it came before. "Open" means the item stands in
+Figures are from the runs listed in `runs/index.rst`, which name the commit of
+the RTL and flow they came from. "Open" means the item stands in
 `signoff/pending`.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup, slow corner, func, partition | >= 0 ns | -0.430 ns after placement repair (ideal clocks), -0.039 ns after the tree, -0.757 ns at global route | P5, C2, G1 (23f6d21) | open |
-| Setup, slow corner, func, top | >= 0 ns | -2.33 ns after placement repair, ideal clocks | T2 (6476c2d) | open |
-| Hold, slow and fast | >= 0 ns | +0.20 ns slow, +0.03 ns fast at global route (partition) | G1 | met so far |
-| Skew within a clock | <= 0.6 ns | partition: 0.198 ns clk_s, 0.367 ns clk_h at global route, slow; flat across the levels not measured | G1 | open (flat) |
-| Insertion delay from clk_s | <= 5.1 ns | partition: 2.43 ns latest from its own pin at global route, slow; the top's share not built | G1 | open (flat) |
-| Skew clk_s to divided clocks | <= 0.5 ns | partition: 0.439 ns widest pair at global route, slow (1.6 ns before the gated branches were balanced) | G1, C1 | met in the partition, flat not measured |
-| Partition utilization | 52% | 54.1% of a 1,120.32 x 2,041.20 um core | P5 | within 3 points |
-| Channels between partitions | <= 40 um | 40 um | T1 | met |
-| Block outline | about 2:1 | 3,622 x 3,066 um die (1.18:1) with 850 um partitions; about 4,703 x 2,404 um (1.96:1, estimate) with the 1,120 um partition, not yet floorplanned | T1, P5 | open |
-| Static IR drop | 1.5% a level, 3% together | not run | | open |
-| ADC port to trigger port | <= 20 crossings | 18 measured, 19 worst case by the specification | bench workload (23f6d21) | met |
-| Corrected times a channel | one every 4 clk_h (interval 32) | 4 clk_h, interval 32 | bench workload (23f6d21) | met |
-| Frames | one every clk_q | 1.0 a clk_q cycle | bench workload (23f6d21) | met |
-| Bench on RTL | every run passes | 11 of 11, and pairs4 in the 4-divider build | 6476c2d | met |
-| Scan chains | every chain shifts, at most 1,500 flops | 6 x 1,430 in the partition, 29 at the top (24 x 1,430 through the partitions, 4 x 1,467, 1 x 92 on pclk), all flush | placed databases of P5 and T1 | met at placement |
-| No unknown control output after reset | none | none in 600 cycles (Icarus, four-state) | 6476c2d | met |
-| clk_h and clk_q edge spacing | 12 ns and 24 ns | 12.0 ns and 24.0 ns through PHASE_ADJUST 0 to 3 | 6476c2d | met |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; four survivors that no port shows, listed in `doc/verification.rst` | CI trial on edb237f | met |
-| Coverage | 90% lines and branches | 99.1% lines, 98.7% branches | CI trial on edb237f | met |
-| Size | about 82,000 placed cells | 4 x 51,754 + 44,700 = 251,716 (estimate from two runs) | P3, T1 | over, see `doc/plan.rst` |
+| Setup, slow corner, func, partition (sign-off) | >= 0 ns | -1.36 ns routed, sign-off extraction; -0.546 ns after the timing ECO's sizing (flow's view, 6 endpoints) | P7 (213b29e) | open |
+| Setup, partition, flow stages | >= 0 ns | -1.076 ns placed (placement repair at 20% of endpoints), -0.024 ns clk_s and -0.432 ns clk_h at global route | P7 (213b29e) | open |
+| Setup, slow corner, func, top | >= 0 ns | +0.086 ns after placement repair, ideal clocks | T4c (6244326) | met at placement |
+| Hold, slow and fast, partition | >= 0 ns | +0.20 / +0.03 ns at global route | P7 | met at global route |
+| Partition routing | no violation | 0 after detailed routing and antenna repair | P6, P7 | met |
+| Partition LVS, routing, antenna, grid, crossings, equivalence | sign-off checks | pass | P6 whole run (9dfaf73) | met on P6 |
+| Partition electrical rules | sign-off checks | 25 slew and 4 capacitance pins over, 9 scan ports without a buffer | P6 whole run | open |
+| Skew within a clock, flat | <= 0.6 ns | partition alone: clk_s 0.206 ns, clk_h 0.263 ns at global route, slow; flat not measured on routed levels | P7, C3 | open (flat) |
+| Insertion delay from clk_s, flat | <= 5.1 ns | partition 2.45 ns from its pin; the top's balanced tree puts its registers at about 3.9 ns | P7, C3 | open (flat) |
+| Skew clk_s to divided clocks | <= 0.5 ns | not measured flat | | open |
+| Partition utilization | 52% | 52% target of the outline; placed figure in the P7 record | P7 | see record |
+| Channels between partitions | <= 40 um | 39.84 um, the partitions 16 strap pitches apart | T4c | met |
+| Block outline | about 2:1 | 4,818.72 x 2,472.12 um die, 1.95:1 | T4c | met |
+| Top grid | Metal1, Metal5 and TopMetal1 only | Metal1 rails and TopMetal1 straps joined over the partitions' own | T3c, T4c | met |
+| Static IR drop | 1.5% a level, 3% together | not read yet (`scripts/ir_sum.py` needs both levels' sign-off reports) | | open |
+| ADC port to trigger port | <= 20 crossings | 18 measured, 19 worst case by the specification | bench workload | met |
+| Corrected times a channel | one every 4 clk_h (interval 32) | 4 clk_h, interval 32 | bench workload | met |
+| Frames | one every clk_q | 1.0 a clk_q cycle | bench workload | met |
+| Bench on RTL | every run passes | 11 of 11, and pairs4 in the 4-divider build | 6244326 | met |
+| Fill lead in the alignment queues | fill before release | 7 cycles at least, no fills in consecutive cycles | `scripts/check_fill_lead.sh` (9dfaf73) | met |
+| Reset crossings | synchronizer chains only | pass, 0 unlisted, on the top's synthesized netlist | T4b, T4c (6244326) | met before layout |
+| No unknown control output after reset | none | none (Icarus, four-state) | 6244326 | met |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 17 of 20; 99.1% lines, 98.7% branches on edb237f; coverage passes again in the CI trial of 717d395 | CI trials | see `runs/` |
+| Size | about 82,000 placed cells | 4 x 57,000 (partition at global route) + about 47,000 (top placed), far over | P7, T4c | over, see `doc/plan.rst` |
 
 ## Using the repository
 
@@ -58,10 +69,13 @@ level off.
 | `make ci` | sign-off function checks (lock, design, bench, coverage, mutants), the partition through placement, `signoff run --early` on both levels, the floorplan check; about 32 minutes on 8 cores, above the 20 minutes aimed at, mostly mutants and placement |
 | `make sim` | every bench run on the RTL with Verilator |
 | `make vectors` | regenerates the bench vectors in `tests/cases` from the model |
-| `make part-place`, `make top-place` | each level through placement (stages in `flow/flow.mk`: `part-cts`, `part-grt`, `part-route`, `part-final` follow) |
-| `make signoff` | the partition to GDS and the top through placement, then stops with an error, because the top's tree, routing and GDS are not scripted yet |
+| `make part-place`, `make top-place` | each level through placement (stages in `flow/flow.mk`: `-cts`, `-grt`, `-route`, `-final`, `-eco`, and `part-abstract` for the partition's views) |
+| `make signoff` | both levels to GDS (the partition with a timing ECO on sign-off's parasitics), the sign-off command on each, flat timing, the IR sum and the own checks |
 | `scripts/check_clock_spacing.sh` | clk_h and clk_q edge spacing through fast-command resets |
 | `scripts/check_reset_x.sh` | four-state simulation, no unknown control output after reset |
+| `scripts/check_fill_lead.sh` | the bench with a checker bound into every alignment queue: no fill after its release cycle, no fills in consecutive cycles |
+| `scripts/flat_timing.sh` | flat timing of both levels' final netlists and SPEF, a session a corner and mode, and the inter-clock skew report |
+| `python3 scripts/ir_sum.py` | the sum of the two levels' static IR drops from their sign-off reports |
 | `python3 scripts/check_floorplan.py --level part` | placed design and flow settings against the floorplan and scan targets |
 | `scripts/check_scan.sh part` (or `top`) | shifts a pattern through every scan chain of the placed netlist |
 | `make checks` | the own checks above |
