@@ -39,8 +39,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# repair with the routes held
+# repair with the routes held, on the layer adjustments of the routing stages
 remove_fillers
+source $::env(FASTROUTE_TCL)
+source $::env(BITTERN_ROOT)/flow/common/grt_setup.tcl
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use sg13g2_buf_1
@@ -124,7 +126,13 @@ dict for {name net} $nets {
 puts "ECO: [llength $changed] cells changed, [dict size $nets] nets to route again"
 
 # route the changed nets
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# The incremental route gave up with GRT-0232 on one block, so it falls back to new guides for
+# every net, congestion allowed; the detailed router keeps the wires it has and resolves the rest.
+if {[catch {global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt} message]} {
+  puts "ECO: incremental route failed ($message), new guides for every net"
+  global_route -allow_congestion -congestion_iterations 30 \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full.rpt
+}
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
