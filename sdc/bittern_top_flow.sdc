@@ -9,3 +9,9 @@ source $::env(BITTERN_ROOT)/sdc/bittern_top_func.sdc
 # trees over every scan flop and reset bypass do not steer setup repair. Hold stays at the clk_s edge.
 set_multicycle_path -setup -start 6 -from [get_ports {scan_en test_mode}]
 set_multicycle_path -hold -start 5 -from [get_ports {scan_en test_mode}]
+
+# The scan controls also reach pclk registers (the APB's scan enables and reset bypasses). The 6 ns
+# clk_s to pclk bound of the functional SDC would apply there, and once the tree is built it also
+# counts the clk_s latency of the inputs' reference pin, about 3 ns, which no repair can recover.
+# Give them the same six clk_s periods as above.
+set_max_delay -ignore_clock_latency 36.0 -from [get_ports {scan_en test_mode}] -to [get_clocks pclk]

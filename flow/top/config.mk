@@ -42,6 +42,14 @@ export POST_PDN_TCL = $(BITTERN_ROOT)/flow/top/pdn_parts.tcl
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 
+# clock trunks, with every branch balanced to the partitions' mean register arrival behind
+# their pin (run P7, slow corner)
+export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
+export CLOCK_TRUNK_STEP = 420
+export PART_CLOCK_MEAN = 2.557
+export PRE_CTS_TCL = $(BITTERN_ROOT)/flow/top/cts_trunks.tcl
+export POST_CTS_TCL = $(BITTERN_ROOT)/flow/top/cts_balance.tcl
+
 # top scan chains 24 to 27 on clk_s and 28 on pclk
 export SCAN_CHAIN_FIRST = 24
 export SCAN_CHAIN_COUNT = 4
