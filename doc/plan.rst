@@ -334,8 +334,10 @@ whose gate stands at the root of the top's band tree, fall in the same window.
      - L + 2.0 to L + 3.0
      - the 0.6 ns skew limit around the partitions' registers
 
-With L about 0.5 ns for the short branch to the pins, the top's registers sit
-about 3 ns from the port, well under the 5.1 ns insertion limit. The top's
+As built (run C3), L is 1.31 ns at the slow corner, because the top's own
+branches are deeper than the partitions' tree and the partition branch is
+delayed to match, and the top's registers sit 3.6 to 4.0 ns from the port,
+under the 5.1 ns insertion limit. The top's
 tree therefore delays its own branches, not the partitions': the partition
 branch is the fastest path of the tree, and the strip and band branches get
 about 2.5 ns more, as the partition's gated branches are balanced against its
@@ -364,7 +366,14 @@ derates on the unshared clock path.
    * - Limit
      - 0.50
 
-The worst pair is a partition's ``clk_h`` result registers against the top's
+As built (run C3) the partitions and the top share almost no clock path, and
+``clk_q`` shares only the 1.2 ns trunk to the north band with ``clk_s``, so the
+derate on the unshared paths is about 0.35 ns and the flat skew between
+``clk_s`` and ``clk_q`` reads 0.957 ns at the slow corner on estimated
+parasitics. The table above assumed the pair below; the tree must be built
+again with the ``clk_q`` gate hung from a late net of the band's tree.
+
+The worst pair was expected to be a partition's ``clk_h`` result registers against the top's
 ``clk_s`` capture registers. They share only the root and the start of the
 strip's trunk, about 0.3 ns, which leaves about 1.2 ns unshared on each side.
 Inside a partition the ``clk_h`` gates hang from the local ``clk_s`` tree, so

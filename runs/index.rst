@@ -194,7 +194,7 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
    * - P7
      - part, core 1,149.6 um
      - 213b29e
-     - placement repair; tree; global route
+     - placement repair; tree; global route; detailed route (0 violations); GDS; sign-off -1.36 ns
      - -1.076 placed; -0.32 after the tree (flow session); -0.024 at global route
      - -82.6 placed; -0.058 at global route
      - -0.536 placed; -0.432 at global route (two endpoints)
@@ -213,6 +213,19 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
      - -0.22 fast, ideal clocks
      - n/a
      - n/a
+     - not read
+     - not read
+
+   * - C3
+     - top, 1,149.6 um partition views
+     - dccce79
+     - clock tree on trunks, balanced; global route; detailed route started
+     - -0.471 after the tree; -0.606 at global route (18 scan_in feed-throughs)
+     - not read
+     - met (clk_q)
+     - met at global route, one corner a session
+     - 0
+     - not finished
      - not read
      - not read
 
@@ -243,5 +256,9 @@ Records
   first placements on the 1,120 um partition.
 * ``t4_top_timing.rst``: T4a to T4c, reset crossings, 40 um channels on the
   1,149.6 um partition, and placed timing met at the top.
+* ``p7_part_route.rst``: P6 and P7 routed to GDS, the whole sign-off run on
+  P6, and the timing ECO.
+* ``c3_top_cts.rst``: C3, the top's tree on trunks balanced to the
+  partitions, global route, and flat timing on estimated parasitics.
 * ``p4_ci_trial.txt``: P4, ``bash .ci/run`` in a fresh clone of edb237f with
   an empty home folder.

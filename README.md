@@ -32,14 +32,14 @@ the RTL and flow they came from. "Open" means the item stands in
 |---|---|---|---|---|
 | Setup, slow corner, func, partition (sign-off) | >= 0 ns | -1.36 ns routed, sign-off extraction; -0.546 ns after the timing ECO's sizing (flow's view, 6 endpoints) | P7 (213b29e) | open |
 | Setup, partition, flow stages | >= 0 ns | -1.076 ns placed (placement repair at 20% of endpoints), -0.024 ns clk_s and -0.432 ns clk_h at global route | P7 (213b29e) | open |
-| Setup, slow corner, func, top | >= 0 ns | +0.086 ns after placement repair, ideal clocks | T4c (6244326) | met at placement |
+| Setup, slow corner, func, top | >= 0 ns | +0.086 ns after placement repair, ideal clocks; -0.606 ns at global route after the balanced tree, on 18 scan_in feed-throughs and u_part2/rst_n | T4c (6244326), C3 (dccce79) | met at placement, open |
 | Hold, slow and fast, partition | >= 0 ns | +0.20 / +0.03 ns at global route | P7 | met at global route |
 | Partition routing | no violation | 0 after detailed routing and antenna repair | P6, P7 | met |
 | Partition LVS, routing, antenna, grid, crossings, equivalence | sign-off checks | pass | P6 whole run (9dfaf73) | met on P6 |
 | Partition electrical rules | sign-off checks | 25 slew and 4 capacitance pins over, 9 scan ports without a buffer | P6 whole run | open |
-| Skew within a clock, flat | <= 0.6 ns | partition alone: clk_s 0.206 ns, clk_h 0.263 ns at global route, slow; flat not measured on routed levels | P7, C3 | open (flat) |
-| Insertion delay from clk_s, flat | <= 5.1 ns | partition 2.45 ns from its pin; the top's balanced tree puts its registers at about 3.9 ns | P7, C3 | open (flat) |
-| Skew clk_s to divided clocks | <= 0.5 ns | not measured flat | | open |
+| Skew within a clock, flat | <= 0.6 ns | clk_s 0.486 ns slow, 0.544 ns fast, flat on estimated parasitics | C3 (dccce79) | met on estimates, open until extracted |
+| Insertion delay from clk_s, flat | <= 5.1 ns | 4.30 ns slow, 2.44 ns fast, flat on estimated parasitics | C3 (dccce79) | met on estimates, open until extracted |
+| Skew clk_s to divided clocks | <= 0.5 ns | flat on estimated parasitics: 0.957 ns slow, 0.598 ns fast (clk_s to clk_q in the top) | C3 (dccce79) | open |
 | Partition utilization | 52% | 52% target of the outline; placed figure in the P7 record | P7 | see record |
 | Channels between partitions | <= 40 um | 39.84 um, the partitions 16 strap pitches apart | T4c | met |
 | Block outline | about 2:1 | 4,818.72 x 2,472.12 um die, 1.95:1 | T4c | met |
