@@ -260,5 +260,7 @@ Records
   P6, and the timing ECO.
 * ``c3_top_cts.rst``: C3, the top's tree on trunks balanced to the
   partitions, global route, and flat timing on estimated parasitics.
+* ``ci_trial_717d395.txt``: ``bash .ci/run`` in a fresh clone of 717d395,
+  passed in 53 minutes.
 * ``p4_ci_trial.txt``: P4, ``bash .ci/run`` in a fresh clone of edb237f with
   an empty home folder.
