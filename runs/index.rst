@@ -229,6 +229,19 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
      - not read
      - not read
 
+   * - P8
+     - part, core 1,149.6 um
+     - 213b29e, timing-driven placement
+     - placement repair
+     - -0.072 before repair, -0.015 after
+     - -0.020 (2 endpoints)
+     - met
+     - not read
+     - n/a
+     - n/a
+     - not read
+     - 54%
+
 Records
 -------
 
@@ -256,6 +269,7 @@ Records
   first placements on the 1,120 um partition.
 * ``t4_top_timing.rst``: T4a to T4c, reset crossings, 40 um channels on the
   1,149.6 um partition, and placed timing met at the top.
+* ``p8_part_place.txt``: P8, the partition with timing-driven placement.
 * ``p7_part_route.rst``: P6 and P7 routed to GDS, the whole sign-off run on
   P6, and the timing ECO.
 * ``c3_top_cts.rst``: C3, the top's tree on trunks balanced to the

@@ -31,8 +31,10 @@ export POST_FLOORPLAN_TCL = $(BITTERN_ROOT)/flow/part/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(BITTERN_ROOT)/flow/part/macros.tcl
 export PDN_TCL = $(BITTERN_ROOT)/flow/part/pdn.tcl
 
-# placement
+# placement, timing-driven: the same netlist placed at clk_s -1.076 ns after the placement
+# repair without it (run P7) and -0.015 ns with it (run P8)
 export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
 
 # SRAM column: keep-out (x y) and the band of lookup logic under each SRAM
 export PART_SRAM_WIDTH = 416.64
