@@ -10,12 +10,18 @@ frame at 41.67 MHz. It is built as four identical 8-channel partitions
 
 ![Routed partition, run P7: eight channel slices in order above their sample pins, the SRAM column at the east edge](runs/bittern_part_route.png)
 
-**Status: not signed off.** The partition is routed to GDS with no routing
-violation (run P7) and the sign-off command has been run whole on a routed
-partition (P6 and P7), with slack and electrical rules still failing. The
-top is placed with its timing met (T4c) and has a clock tree built to the
-partitions' latency (C3); its routing is in progress. Every open item is
-listed in `signoff/pending` and in the table below.
+**Status: not signed off.** Both levels are placed at full size with their
+placed timing within 5% of the period (partition P8, top T4c). The
+partition is routed to GDS with no routing violation (P7, placed before the
+switch to timing-driven placement), and the sign-off command has been run
+whole on a routed partition (P6), passing LVS, routing, antenna, grid,
+crossings and equivalence and failing setup slack (-1.1 to -1.4 ns on
+sign-off's extraction), electrical rules and clock-pin slew. A scripted
+timing ECO on sign-off's parasitics is being brought up. The top has a clock
+tree built to the partitions' latency and a global route with no overflow
+(C3); its detailed routing had not finished at this landing. The RTL is not
+yet declared frozen. Every open item is listed in `signoff/pending` and in
+the table below.
 
 The sign-off command `signoff` is the project's sign-off. Only its
 `SIGNOFF PASS` signs a level off; the project's own scripts (flat timing,
@@ -31,7 +37,7 @@ the RTL and flow they came from. "Open" means the item stands in
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Setup, slow corner, func, partition (sign-off) | >= 0 ns | -1.36 ns routed, sign-off extraction; -0.546 ns after the timing ECO's sizing (flow's view, 6 endpoints) | P7 (213b29e) | open |
-| Setup, partition, flow stages | >= 0 ns | -1.076 ns placed (placement repair at 20% of endpoints), -0.024 ns clk_s and -0.432 ns clk_h at global route | P7 (213b29e) | open |
+| Setup, partition, flow stages | >= 0 ns (placed: within 5% of the period) | -0.015 ns placed with timing-driven placement (P8); the routed P7, placed without it at -1.076 ns, had -0.024 ns clk_s and -0.432 ns clk_h at global route | P8 (a8232fd), P7 (213b29e) | placed within 5%, open after routing |
 | Setup, slow corner, func, top | >= 0 ns | +0.086 ns after placement repair, ideal clocks; -0.606 ns at global route after the balanced tree, on 18 scan_in feed-throughs and u_part2/rst_n | T4c (6244326), C3 (dccce79) | met at placement, open |
 | Hold, slow and fast, partition | >= 0 ns | +0.20 / +0.03 ns at global route | P7 | met at global route |
 | Partition routing | no violation | 0 after detailed routing and antenna repair | P6, P7 | met |
