@@ -36,7 +36,7 @@ the RTL and flow they came from. "Open" means the item stands in
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup, slow corner, func, partition (sign-off) | >= 0 ns | -1.36 ns routed, sign-off extraction; -0.546 ns after the timing ECO's sizing (flow's view, 6 endpoints) | P7 (213b29e) | open |
+| Setup, slow corner, func, partition (sign-off) | >= 0 ns | routed: -0.766 ns in sign-off's timing report on P7, -1.139 ns on P6; the timing ECO sized P6 to -0.288 ns in its own view and had not finished on P7 | P7 (213b29e), P6 (9dfaf73) | open |
 | Setup, partition, flow stages | >= 0 ns (placed: within 5% of the period) | -0.015 ns placed with timing-driven placement (P8); the routed P7, placed without it at -1.076 ns, had -0.024 ns clk_s and -0.432 ns clk_h at global route | P8 (a8232fd), P7 (213b29e) | placed within 5%, open after routing |
 | Setup, slow corner, func, top | >= 0 ns | +0.086 ns after placement repair, ideal clocks; -0.606 ns at global route after the balanced tree, on 18 scan_in feed-throughs and u_part2/rst_n | T4c (6244326), C3 (dccce79) | met at placement, open |
 | Hold, slow and fast, partition | >= 0 ns | +0.20 / +0.03 ns at global route | P7 | met at global route |
@@ -50,7 +50,7 @@ the RTL and flow they came from. "Open" means the item stands in
 | Channels between partitions | <= 40 um | 39.84 um, the partitions 16 strap pitches apart | T4c | met |
 | Block outline | about 2:1 | 4,818.72 x 2,472.12 um die, 1.95:1 | T4c | met |
 | Top grid | Metal1, Metal5 and TopMetal1 only | Metal1 rails and TopMetal1 straps joined over the partitions' own | T3c, T4c | met |
-| Static IR drop | 1.5% a level, 3% together | not read yet (`scripts/ir_sum.py` needs both levels' sign-off reports) | | open |
+| Static IR drop | 1.5% a level, 3% together | partition 0.19% VDD, 0.14% VSS (sign-off, ideal supplies at its TopMetal1 pins); top not routed, sum not formed | P7 | met at the partition, open for the sum |
 | ADC port to trigger port | <= 20 crossings | 18 measured, 19 worst case by the specification | bench workload | met |
 | Corrected times a channel | one every 4 clk_h (interval 32) | 4 clk_h, interval 32 | bench workload | met |
 | Frames | one every clk_q | 1.0 a clk_q cycle | bench workload | met |
