@@ -109,3 +109,23 @@ makeBufferedNet failed``, ``EST-0027``), so setup was repaired by sizing only.
 The legalization after the port buffers moved 1,155 cells, so the ECO's
 detailed route is close to a new route of a twentieth of the nets. The ECO of
 P7 was started from the SPEF of P7's own sign-off run.
+
+Whole sign-off run on P7 (unfinished at this landing)
+-----------------------------------------------------
+
+``signoff run signoff/bittern_part.toml -D variant=base``, 4 jobs, started
+02:31. By 03:36 it had passed, apart from asking for the pending rows of
+passing checks to be removed (which this landing does): structure,
+crossings, antenna, equiv, placement, grid, bench, coverage, routing, macros,
+lvs, power, parasitics, corners and ir. Its static drop, with ideal supplies
+at the partition's TopMetal1 pins::
+
+  VDD  Worstcase IR drop: 2.31e-03 V   Percentage drop  : 0.19 %
+  VSS  Worstcase IR drop: 1.65e-03 V   Percentage drop  : 0.14 %
+
+Its setup report at the slow corner in ``func`` showed a worst slack of
+-0.766 ns; the slack, electrical and clocks checks, drc, gatesim and mutants
+had not printed their verdicts. The ECO of P7 was started from this run's
+SPEF; its first attempt stopped in global routing (``GRT-0232``) because the
+session lacked the stages' layer adjustments, and the second attempt was
+still routing at this landing.
