@@ -81,6 +81,8 @@ signoff: | build
 	$(SIGNOFF) run signoff/bittern_top.toml -j $(SIGNOFF_CORES)
 	scripts/flat_timing.sh
 	$(PYTHON) scripts/ir_sum.py
+	scripts/check_scan.sh part --stage 6_final --part-variant $(PART_ECO_VARIANT)
+	scripts/check_scan.sh top --stage 6_final --part-variant $(PART_ECO_VARIANT)
 	scripts/check_reset_x.sh
 	scripts/check_fill_lead.sh
 

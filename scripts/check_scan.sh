@@ -13,7 +13,7 @@ fail() {
 }
 
 usage() {
-  echo "usage: check_scan.sh part|top [--netlist FILE]"
+  echo "usage: check_scan.sh part|top [--netlist FILE] [--stage STAGE] [--part-variant NAME]"
   echo "SCAN FLUSH FAIL"
   exit 1
 }
@@ -23,11 +23,23 @@ level=${1:-}
 [ "$level" = part ] || [ "$level" = top ] || usage
 shift
 netlist_override=""
+stage=3_6_place_repaired
+part_variant=base
 while [ $# -gt 0 ]; do
   case "$1" in
     --netlist)
       [ $# -ge 2 ] || usage
       netlist_override=$(realpath "$2")
+      shift 2
+      ;;
+    --stage)
+      [ $# -ge 2 ] || usage
+      stage=$2
+      shift 2
+      ;;
+    --part-variant)
+      [ $# -ge 2 ] || usage
+      part_variant=$2
       shift 2
       ;;
     *) usage ;;
@@ -56,8 +68,10 @@ build=$(pwd)
 designs=(bittern_part)
 [ "$level" = top ] && designs+=(bittern_top)
 for design in "${designs[@]}"; do
-  database=$flow/results/ihp-sg13g2/$design/base/3_6_place_repaired.odb
-  [ -f "$database" ] || fail "no placed database $database"
+  variant=base
+  [ "$design" = bittern_part ] && variant=$part_variant
+  database=$flow/results/ihp-sg13g2/$design/$variant/$stage.odb
+  [ -f "$database" ] || fail "no database $database"
   for attempt in 1 2 3; do
     stamp=$(stat -c %Y.%s "$database")
     cp -p "$database" "$design.odb"

@@ -165,6 +165,77 @@ puts [format "Balance: partition pins at %.3f to %.3f ns after legalizing" \
   [tcl::mathfunc::min {*}[dict values $pin_times]] [tcl::mathfunc::max {*}[dict values $pin_times]]]
 report_clock_arrivals "after the branch balance"
 
+# clk_q gate on a late net of the band's tree
+# Fed from the end of the trunk, clk_q shared only 1.2 ns of path with the clk_s registers and then
+# ran 2.7 ns apart from them, so the 5% derates alone put 0.27 ns between the two clocks (run C3).
+# Hang the gate instead from the band's tree net near it whose arrival leaves room for the gate and
+# its own tree, and let the gated branch balance add the rest.
+proc pin_arrival {pin clock} {
+  set corners [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $corners $clock $::delay_corner]]
+}
+
+set gates [lsearch -all -inline -exact [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_slgcp_1]
+if {[llength $gates] != 1} {
+  error "expected one clk_q gate in the top, found [llength $gates]"
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    set gate $inst
+  }
+}
+set gate_name [$gate getName]
+
+# arrivals wanted at the gate's clock pin, slow corner
+sta::worst_slack_cmd max
+set arrivals [clock_arrivals]
+set clk_s_mean [mean [lmap {pin corners} [dict get $arrivals clk_s] {dict get $corners $::delay_corner}]]
+set clk_q_mean [mean [lmap {pin corners} [dict get $arrivals clk_q] {dict get $corners $::delay_corner}]]
+set subtree [expr {$clk_q_mean - [pin_arrival $gate_name/GCLK clk_q]}]
+sta::redirect_string_begin
+report_dcalc -from [get_pins $gate_name/CLK] -to [get_pins $gate_name/GCLK] -corner $::delay_corner -digits 4
+regexp {Delay = (\S+)} [sta::redirect_string_end] -> gate_delay
+set wanted [expr {$clk_s_mean - $gate_delay - $subtree}]
+puts [format "Gate tap: clk_s registers %.3f ns, gate %.3f ns, clk_q tree %.3f ns, tap wanted at %.3f ns" \
+  $clk_s_mean $gate_delay $subtree $wanted]
+
+# candidate nets: band tree buffers near the gate that arrive no later than wanted
+lassign [center $gate] gate_x gate_y
+set best ""
+foreach reach {250 500 1000} {
+  set pending [list [$block findNet clk_s_north]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach term [$net getITerms] {
+      if {[[$term getMTerm] getIoType] ne "INPUT"} continue
+      set inst [$term getInst]
+      if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm X]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      lappend pending [$output getNet]
+      lassign [center $inst] x y
+      set distance [ord::dbu_to_microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
+      if {$distance > $reach} continue
+      set arrival [pin_arrival [$inst getName]/X clk_s]
+      if {$arrival <= $wanted && ($best eq "" || $arrival > [lindex $best 0])} {
+        set best [list $arrival [$output getNet] [$inst getName] $distance]
+      }
+    }
+  }
+  if {$best ne ""} break
+}
+if {$best eq ""} {
+  error "no band tree net within 1000 um of $gate_name arrives by [format %.3f $wanted] ns"
+}
+lassign $best tap_arrival tap_net tap_driver tap_distance
+set old_net [[$gate findITerm CLK] getNet]
+[$gate findITerm CLK] disconnect
+[$gate findITerm CLK] connect $tap_net
+puts [format "Gate tap: %s from %s (%s) at %.3f ns, %.0f um away, in place of %s" \
+  $gate_name [$tap_net getName] $tap_driver $tap_arrival $tap_distance [$old_net getName]]
+estimate_parasitics -placement
+report_clock_arrivals "after the gate tap"
+
 # gated branch, then repair
 source $::env(BITTERN_ROOT)/flow/common/cts_repair.tcl
 
