@@ -291,11 +291,76 @@ foreach name {clk_s clk_h clk_q pclk} {
   say "         deepest  [lindex $insertion 1]"
 }
 
+# Clock path of a register, from its clock pin up to the port, as pin names.
+# A vertex with several timing arcs into it takes the one that carries a clock.
+proc clock_parent {vertex} {
+  global parent_of
+  set name [get_full_name [$vertex pin]]
+  if {[info exists parent_of($name)]} {
+    return $parent_of($name)
+  }
+  set found ""
+  set edges [$vertex in_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] ni {wire combinational rising_edge falling_edge}} continue
+    set from [$edge from]
+    if {$found eq "" && [dict size [::clock_arrival::edges $from rise max]]} {
+      set found $from
+    }
+  }
+  $edges finish
+  set parent_of($name) $found
+  return $found
+}
+
+proc clock_path_pins {pin_name} {
+  global path_of
+  if {[info exists path_of($pin_name)]} {
+    return $path_of($pin_name)
+  }
+  set pins {}
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  while {$vertex ne ""} {
+    lappend pins [get_full_name [$vertex pin]]
+    set vertex [clock_parent $vertex]
+  }
+  set path_of($pin_name) $pins
+  return $pins
+}
+
+# Common-path credit of two registers: the late minus the early arrival at
+# the last pin that both clock paths share
+proc common_credit {launch_pin capture_pin} {
+  global credit_at
+  set shared [clock_path_pins $capture_pin]
+  foreach pin [clock_path_pins $launch_pin] {
+    if {[lsearch -exact $shared $pin] >= 0} {
+      if {![info exists credit_at($pin)]} {
+        # a port carries no derated delay, so it gives no credit
+        set object [get_pins -quiet $pin]
+        set late {}
+        set early {}
+        if {$object ne ""} {
+          set vertex [lindex [$object vertices] 0]
+          set late [dict values [::clock_arrival::edges $vertex rise max]]
+          set early [dict values [::clock_arrival::edges $vertex rise min]]
+        }
+        set credit_at($pin) [expr {[llength $late] && [llength $early]
+          ? [sta::time_sta_ui [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]] : 0.0}]
+      }
+      return [list $credit_at($pin) $pin]
+    }
+  }
+  return [list 0.0 ""]
+}
+
 # Skew between clk_s and the divided clocks. OpenSTA's own path skew leaves
 # out a generated clock's latency up to its gate when that clock launches, so
 # the arrivals come from the table above. A setup path pairs the late launch
-# with the early capture and a hold path the reverse. No common-path credit is
-# taken, so the figure errs high by the derate on the shared trunk.
+# with the early capture and a hold path the reverse. The derates on the path
+# that both registers share cancel, so that part is credited back, as in
+# common-path pessimism removal.
 say ""
 say "Skew between clk_s and the divided clocks, launch minus capture arrival (ns), worst register pair"
 say [format "  %-7s %-7s %6s %8s  %-9s %s" launch capture paths skew check "launch register -> capture register"]
@@ -320,9 +385,12 @@ foreach {from to} {clk_s clk_h clk_h clk_s clk_s clk_q clk_q clk_s} {
       incr count
       set launch [dict get $arrivals $from $clock_pin($launch_instance) $side]
       set capture [dict get $arrivals $to $capture_pin $other]
+      lassign [common_credit $clock_pin($launch_instance) $capture_pin] credit common
       set difference [expr {$launch - $capture}]
+      set difference [expr {$difference >= 0 ? max(0.0, $difference - $credit) : min(0.0, $difference + $credit)}]
       if {$worst eq "" || abs($difference) > abs([lindex $worst 0])} {
-        set worst [list $difference [$end check_role] [get_full_name $start] [get_full_name [get_property $end endpoint]]]
+        set worst [list $difference [$end check_role] [get_full_name $start] [get_full_name [get_property $end endpoint]] \
+          $credit $common]
       }
     }
   }
@@ -330,7 +398,8 @@ foreach {from to} {clk_s clk_h clk_h clk_s clk_s clk_q clk_q clk_s} {
     say [format "  %-7s %-7s %6d %8s" $from $to 0 -]
     continue
   }
-  say [format "  %-7s %-7s %6d %8.3f  %-9s %s -> %s" $from $to $count {*}$worst]
+  say [format "  %-7s %-7s %6d %8.3f  %-9s %s -> %s" $from $to $count {*}[lrange $worst 0 3]]
+  say [format "  %-7s %-7s %6s %8s  credit %.3f ns at %s" "" "" "" "" {*}[lrange $worst 4 5]]
   if {$worst_between eq "" || abs([lindex $worst 0]) > abs($worst_between)} {
     set worst_between [lindex $worst 0]
   }
