@@ -405,14 +405,21 @@ in that draw. The new ones:
 * ``rtl/table_ram.sv:18``, ``~write`` stuck at 1 in the SRAM's read enable.
   The SRAM then also reads during a write. The lookup takes read data only in
   the cycle after a read, so no port can show it.
-* ``rtl/top_apb.sv:77``, ``!request`` stuck at 1 in the start of an access.
-  The term matters only when an acknowledge comes later than the next
-  access, which the bench's 6 ns ``clk_s`` cannot produce (review case V3).
-  It has no test yet.
-* ``rtl/top_fcmd.sv:62``, ``fast_reset_next`` stuck at 0 in the clear. The
-  clear then starts a ``clk_q`` cycle later. No bench run has a cluster in
-  flight that would leave in the first crossing after the command, so the
-  mutant survives. It has no test yet, and a run with such a cluster is
+* ``rtl/top_fcmd.sv:62``, ``fast_reset_next`` stuck at 0 in clear copy 2 of
+  ``u_fcmd``, the one of cluster unit 2. That unit's clear then starts a
+  ``clk_q`` cycle later. It still survives, and no port can show it. What
+  the unit loads in the first crossing after the acting edge is still in its
+  12-cycle pipeline when the late clear begins, and what leaves the unit in
+  that crossing is dropped by the ranking's clear. The RTL and the mutant
+  were compared directly, with pulses on every channel running through 352
+  commands, and gave the same frame at all 16,598 ``clk_q`` edges. The same
+  change on all seven copies differed at 352 of them.
+* ``rtl/top_config.sv:289``, ``write_strobe`` stuck at 1 in the load of one
+  cluster unit's ``SEED_THR`` copy. That copy then also loads on a read of
+  ``SEED_THR``, from whatever ``pwdata`` carries during the read. No run
+  reads ``SEED_THR`` with ``pwdata`` different from the threshold while
+  pulses reach that unit, so the mutant survives. It has no test yet. A run that reads ``SEED_THR`` with other
+  data on ``pwdata`` and then sends clusters between the two thresholds is
   needed.
 
 .. list-table::
@@ -452,6 +459,26 @@ in that draw. The new ones:
        cycle, which is too fast for a later entry to be due behind two
        released ones. ``pileup`` runs both release cases on channel 5, which
        exercise the first and second place from the head.
+
+``rtl/top_apb.sv:77``, ``!request`` stuck at 1 in the start of an access, is
+caught by ``reset_apb``. The term matters only when an acknowledge comes
+later than the next access would start (review case V3), which a 6 ns
+``clk_s`` cannot produce. The bench therefore runs ``clk_s`` at 100 ns from
+the first access that ``presetn`` cuts to the end of its access group, while
+``pclk`` keeps 50 ns. The read of ``THRESHOLD`` right after the cut write
+must wait for that write's acknowledge and return the register (APB during
+``presetn``). With the mutant it starts at once and takes the write's
+response::
+
+   MISMATCH cycle 1239 access 19 read 000c prdata expected 000003e8 got 00000000
+
+``fast_reset`` now also has a pulse released in every cycle from three
+crossings before each acting edge to the end of the second crossing after
+it, one partition a cycle on two channels of each. The generator refuses
+the run unless each of these 120 events is lost and would be sent without
+the command. They catch a cluster unit or partition clear that never
+rises, which no run caught before, but not the ``rtl/top_fcmd.sv:62``
+survivor.
 
 Model readings
 --------------

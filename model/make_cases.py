@@ -545,6 +545,7 @@ def reset_apb():
 
 def fast_reset():
     b = Builder("fast_reset", 41)
+    b.ladder = []
     power_up(b, THRESHOLD=1000, SEED_THR=150)
     b.write("CH_ENABLE", ALL & ~(3 << 30))
     b.hold()
@@ -567,6 +568,7 @@ def fast_reset():
                 b.write("TBL_DATA", value, start=b.now - 40)
         edge = fast_command(b, crossings)
         acting = edge + 8
+        release_ladder(b, acting, len(b.ladder) // (4 * len(LADDER_CROSSINGS)))
         b.read("CH_ENABLE", start=acting + 1)
         b.now = acting + 4 * 5 + adjust + resume
         start = b.now
@@ -596,7 +598,80 @@ def fast_reset():
 
     # second reset without a new PHASE_ADJUST
     round_trip(0, 4, write=False)
-    return solve(b)
+    scenario, result = solve(b)
+    check_ladder(b, result)
+    return scenario, result
+
+
+# A pulse that starts at sample s triggers at s, has A = cfd(s + 1) and
+# B = cfd(s + 2) with the default CFD, and is released at s + 49 (F0 = 213).
+LADDER_PULSE = [6000, 15000, 9000, 2400]
+LADDER_DELAY = 1 + bm.RELEASE_LATENCY
+LADDER_CROSSINGS = range(-3, 2)
+
+
+def release_ladder(b, acting, rotation):
+    """One release a cycle from three crossings before the acting edge to the
+    end of the second crossing after it, each partition once a crossing."""
+    first = acting + 4 * LADDER_CROSSINGS[0]
+    count = 4 * len(LADDER_CROSSINGS)
+    earliest = first - LADDER_DELAY - 20
+
+    # take two quiet, non-adjacent channels of every partition
+    def quiet(c):
+        return (all(p[0] != c or p[1] < earliest for p in b.pulses) and
+                all(r[0] != c or r[1] + len(r[2]) < earliest for r in b.raws))
+
+    lanes = []
+    for part in range(4):
+        group = [c for c in range(8 * part, min(8 * part + 8, 30)) if quiet(c)]
+        picked = []
+        for c in group:
+            if not picked or c > picked[-1] + 1:
+                picked.append(c)
+        if len(picked) < 2:
+            raise bm.ScenarioError("fast_reset: partition %d has no two quiet channels at %d" %
+                                   (part, acting))
+        lanes.append(picked[:2])
+
+    # one pulse a cycle, so each channel fires every eight samples
+    for index in range(count):
+        part = (index + rotation) % 4
+        channel = lanes[part][(index // 4) % 2]
+        release = first + index
+        b.raw(channel, release - LADDER_DELAY, LADDER_PULSE)
+        b.ladder.append((acting, channel, release))
+
+
+def check_ladder(b, result):
+    """Refuse the run unless every ladder event is released where planned, is
+    lost, and would be sent without the command."""
+    probe = copy.deepcopy(b)
+    probe.commands = []
+    free = bm.simulate(probe.scenario())
+    timeline = result.timeline
+    begun = {cycle: crossing for cycle, crossing, _ in timeline.acting}
+    sent = {(e["channel"], e["release"]) for e in free.events if e.get("framed") is not None}
+    counts = {offset: 0 for offset in LADDER_CROSSINGS}
+    for acting, channel, release in b.ladder:
+        if acting not in begun:
+            raise bm.ScenarioError("fast_reset: no command acts at %d" % acting)
+        events = [e for e in result.events if e["channel"] == channel and e["release"] == release]
+        if len(events) != 1 or not events[0].get("lost"):
+            raise bm.ScenarioError("fast_reset: channel %d has no lost event released at %d" %
+                                   (channel, release))
+        if (channel, release) not in sent:
+            raise bm.ScenarioError("fast_reset: event of channel %d at %d is not sent without "
+                                   "the command" % (channel, release))
+        offset = timeline.crossing[release] - begun[acting]
+        if offset not in counts:
+            raise bm.ScenarioError("fast_reset: release at %d in crossing %+d" % (release, offset))
+        counts[offset] += 1
+    for offset, count in counts.items():
+        print("  fast_reset: lost in crossing %+d of the command, sent without it: %d" %
+              (offset, count), flush=True)
+        if count != 4 * len(begun):
+            raise bm.ScenarioError("fast_reset: crossing %+d has %d ladder events" % (offset, count))
 
 
 def tables():

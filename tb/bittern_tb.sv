@@ -15,6 +15,7 @@ module bittern_tb;
   localparam int LINE_BITS = 8 + CHANNELS + CHANNELS * SAMPLE_BITS;
   localparam int FRAME_LINE_BITS = 96 + FRAME_BITS;
   localparam int OP_BITS = 216;
+  localparam real SLOW_PERIOD_NS = 100.0;
 
   localparam logic [7:0] KIND_WRITE = 8'h01;
   localparam logic [7:0] KIND_ERROR = 8'h02;
@@ -27,10 +28,12 @@ module bittern_tb;
 
   // clocks and ports
   real period_ns = 6.0;
+  bit slow_clock = 1'b0;
+  bit slowed = 1'b0;
   logic clk_s = 1'b0;
   logic pclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
   logic [CHANNELS*SAMPLE_BITS-1:0] adc_data = '0;
   logic [3:0] fcmd = 4'h0;
   logic psel = 1'b0;
@@ -183,7 +186,7 @@ module bittern_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     if (period_ns <= 0.0)
       period_ns = 6.0;
-    forever #(period_ns / 2.0) clk_s = ~clk_s;
+    forever #((slow_clock ? SLOW_PERIOD_NS : period_ns) / 2.0) clk_s = ~clk_s;
   end
 
   initial begin
@@ -276,6 +279,14 @@ module bittern_tb;
   initial begin
     int following;
     load();
+
+    // Power-on: hold both resets high for four pclk cycles, then assert them.
+    // A flop with an asynchronous reset is cleared in simulation only on a
+    // falling edge of its reset, and the reset synchronizers' outputs give
+    // one only once they have shifted in a one.
+    repeat (4) @(posedge pclk);
+    rst_n = 1'b0;
+    presetn = 1'b0;
     loaded = 1'b1;
     drive_line(0);
     fcmd = line_fcmd(0);
@@ -386,6 +397,10 @@ module bittern_tb;
     for (int i = 0; i < op_count; i++) begin
       {start, deadline, kind, address, data, expected, alternative, mask} = ops[i];
       if (kind & KIND_SYNC) begin
+        if (slow_clock) begin
+          slow_clock = 1'b0;
+          $display("bench: clk_s back to %0.3f ns at line %0d", period_ns, line);
+        end
         syncs_reached++;
         continue;
       end
@@ -395,6 +410,18 @@ module bittern_tb;
       if (run_done) begin
         report($sformatf("access %0d never started", i));
         break;
+      end
+
+      // Run clk_s at 100 ns from the first access cut by presetn to the end
+      // of its group, with pclk unchanged. The cut access is then
+      // acknowledged after the next one has begun. By the specification's
+      // rule APB during presetn, that access waits for the acknowledge and
+      // is served as usual, whatever the ratio of the two clocks.
+      if ((kind & KIND_PRESETN_ACCESS) && !slowed) begin
+        slowed = 1'b1;
+        slow_clock = 1'b1;
+        $display("bench: clk_s at %0.3f ns from line %0d", SLOW_PERIOD_NS, line);
+        repeat (2) @(posedge pclk);
       end
 
       if (kind & KIND_PRESETN) begin
@@ -451,6 +478,8 @@ module bittern_tb;
       report($sformatf("APB sequence not finished at the end of the vectors"));
     if (frame_pointer != frame_count)
       report($sformatf("%0d of %0d expected clk_q edges seen", frame_pointer, frame_count));
+    if (test_name == "reset_apb" && !slowed)
+      report("no access cut by presetn ran with the slow clk_s");
 
     if (figures_wanted) begin
       slowest = 32'h7FFFFFFF;
