@@ -70,21 +70,32 @@ ci-floorplan: part-place
 # The partition is routed, judged once for sign-off's parasitics, repaired by the timing ECO on
 # those, and judged whole; its views then serve the top, which follows the same stages.
 PART_SPEF_RUN = build/signoff/bittern_part_routed
+SIGNOFF_MISSES = build/signoff/misses.txt
+
+# A failed check is noted and the run goes on, so that one pass shows every miss; the target
+# fails at the end if anything was noted.
+judge = $(1) || echo "$(2)" >> $(SIGNOFF_MISSES)
+
 signoff: | build
+	mkdir -p build/signoff
+	rm -f $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory part-place part-cts part-grt part-route part-final
 	$(SIGNOFF) run signoff/bittern_part.toml -D variant=base --only parasitics -j $(SIGNOFF_CORES) \
 	  --out $(PART_SPEF_RUN)
 	$(MAKE) --no-print-directory part-eco PART_ECO_SPEF=$(CURDIR)/$(PART_SPEF_RUN)/parasitics
-	$(MAKE) --no-print-directory part-abstract PART_VIEW_VARIANT=eco
-	$(SIGNOFF) run signoff/bittern_part.toml -j $(SIGNOFF_CORES)
+	$(call judge,$(SIGNOFF) run signoff/bittern_part.toml -j $(SIGNOFF_CORES) --out build/signoff/bittern_part,bittern_part sign-off)
+	$(MAKE) --no-print-directory part-abstract PART_VIEW_VARIANT=eco \
+	  PART_ABSTRACT_SPEF=$(CURDIR)/build/signoff/bittern_part/parasitics
 	$(MAKE) --no-print-directory top-place top-cts top-grt top-route top-final
-	$(SIGNOFF) run signoff/bittern_top.toml -j $(SIGNOFF_CORES)
-	scripts/flat_timing.sh
-	$(PYTHON) scripts/ir_sum.py
-	scripts/check_scan.sh part --stage 6_final --part-variant $(PART_ECO_VARIANT)
-	scripts/check_scan.sh top --stage 6_final --part-variant $(PART_ECO_VARIANT)
-	scripts/check_reset_x.sh
-	scripts/check_fill_lead.sh
+	$(call judge,$(SIGNOFF) run signoff/bittern_top.toml -j $(SIGNOFF_CORES) --out build/signoff/bittern_top,bittern_top sign-off)
+	$(call judge,scripts/flat_timing.sh,flat timing)
+	$(call judge,$(PYTHON) scripts/ir_sum.py,IR sum)
+	$(call judge,scripts/check_scan.sh part --stage 6_final --part-variant $(PART_ECO_VARIANT),scan flush part)
+	$(call judge,scripts/check_scan.sh top --stage 6_final --part-variant $(PART_ECO_VARIANT),scan flush top)
+	$(call judge,scripts/check_reset_x.sh,reset X)
+	$(call judge,scripts/check_fill_lead.sh,fill lead)
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make signoff: misses:"; cat $(SIGNOFF_MISSES); exit 1; fi
+	@echo "make signoff: every level and own check passed"
 
 clean:
 	rm -rf build/flow build/signoff build/bench

@@ -98,17 +98,19 @@ part-route-image:
 
 # Each timing view is written in a session of its own, because a session
 # with both corners gives the fast view the slow clock-to-output.
-# The views come from the routed block, or from PART_ABSTRACT_SOURCE.
+# The views come from the routed block, or from PART_ABSTRACT_SOURCE, with sign-off's parasitics
+# from PART_ABSTRACT_SPEF when it is given.
 # PART_VIEW_VARIANT names the flow variant they are read from (eco after the timing ECO), and
 # the views are copied to the base results, where the top reads them.
 PART_ABSTRACT_SOURCE ?= 6_final
 PART_VIEW_VARIANT ?= $(FLOW_VARIANT)
+PART_ABSTRACT_SPEF ?=
 PART_VIEW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/bittern_part/$(PART_VIEW_VARIANT)
 part-abstract:
 	$(foreach corner,slow fast typ,$(ORFS_PART) FLOW_VARIANT=$(PART_VIEW_VARIANT) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
 	  RUN_LOG_NAME_STEM=$(PART_ABSTRACT_SOURCE)_abstract_$(corner) ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) \
-	  CORNERS=$(corner) &&) true
+	  CORNERS=$(corner) ABSTRACT_SPEF_DIR=$(PART_ABSTRACT_SPEF) &&) true
 	test "$(PART_VIEW_RESULTS)" = "$(PART_RESULTS)" || \
 	  cp $(addprefix $(PART_VIEW_RESULTS)/bittern_part,.lef _slow.lib _fast.lib _typ.lib) $(PART_RESULTS)/
 

@@ -7,12 +7,22 @@ create_clock -name clk_s -period 6.0 [get_ports clk_s]
 # scan bypass of the reset copies and ask for a setup longer than the period at the top.
 set_case_analysis 0 [get_ports test_mode]
 
-# The clock port stays undriven, because the timing model would count its driver into every arc
+# Ports get a slew and no driving cell, because the timing model counts a port's driver into every arc
+# of that port, and the top times its own driver into the pin. The late clock takes the slew of the
+# top's tree at the pins (0.65 to 0.75 ns), so the hold arcs match a flat timing. The early clock
+# takes a sharper edge, because the top puts the pin's whole load at the end of its wire and so
+# already counts part of the slow edge as wire delay.
+set_input_transition -min 0.25 [get_ports clk_s]
+set_input_transition -max 0.70 [get_ports clk_s]
+
+# Give the data inputs a sharp edge for hold and a slow one for setup, so that both arcs stay on the
+# safe side of the slews the top gives these pins (median 0.16 ns slow, 0.07 ns fast)
 set data_inputs {}
 foreach port [all_inputs] {
   if {[get_name $port] ne "clk_s"} {
     lappend data_inputs $port
   }
 }
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
+set_input_transition -min 0.03 $data_inputs
+set_input_transition -max 0.15 $data_inputs
 set_load 0.010 [all_outputs]

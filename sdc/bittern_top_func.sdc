@@ -36,6 +36,15 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# The partition views carry no derate in their check arcs, so their hold arcs leave out the 5% that
+# flat timing gives the partition's own tree. Raise the views' hold checks by 5%. In a flat netlist
+# the partitions are hierarchical, and their cells take the derates above.
+foreach part [get_cells -quiet u_part*] {
+  if {![get_property $part is_hierarchical]} {
+    set_timing_derate -early -cell_check 1.05 $part
+  }
+}
+
 # scan controls
 if {[info exists ::scan_controls_free]} {
   set scan_controls [get_ports {scan_en test_mode}]

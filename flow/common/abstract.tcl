@@ -9,24 +9,47 @@ read_db $::env(RESULTS_DIR)/$source_stage.odb
 read_sdc $::env(BITTERN_ROOT)/sdc/$::env(DESIGN_NAME)_abstract.sdc
 source $::env(LAYER_PARASITICS_FILE)
 
-# extracted parasitics of a routed block, else estimates from the placement
-set spef $::env(RESULTS_DIR)/$source_stage.spef
-if {[file exists $spef]} {
-  read_spef $spef
-} else {
-  estimate_parasitics -placement
-}
-
-# Once the tree is built, its latency goes into every arc, so the top can balance against it
+# Propagate the clocks before any estimate, because estimate_parasitics leaves the nets of an
+# ideal clock without wires, and the view then misses most of the tree's latency
 if {[string index $source_stage 0] >= 4} {
   set_propagated_clock [all_clocks]
 }
 
+# Parasitics of the sign-off run when they are given, one file a corner, since sign-off scales
+# the capacitance by corner; else the flow's extraction of a routed block, else estimates
+set spef_names {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
+if {[info exists ::env(ABSTRACT_SPEF_DIR)] && $::env(ABSTRACT_SPEF_DIR) ne ""} {
+  set spef $::env(ABSTRACT_SPEF_DIR)/[dict get $spef_names $corner].spef
+  if {![file exists $spef]} {
+    error "Abstract: no parasitics $spef"
+  }
+  read_spef $spef
+  set parasitics "sign-off's extraction"
+} elseif {[file exists $::env(RESULTS_DIR)/$source_stage.spef]} {
+  read_spef $::env(RESULTS_DIR)/$source_stage.spef
+  set parasitics "the flow's extraction"
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+  set parasitics "estimates from the global routes"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimates from the placement"
+}
+
 # the top's tree supplies the source latency
 set_clock_latency -source 0 [all_clocks]
+
+# Stop when the clock port net has no wire, as after an estimate on an ideal clock
+set clock_net [get_nets clk_s]
+set clock_wire [$clock_net wire_capacitance [sta::cmd_scene] max]
+if {[string index $source_stage 0] >= 4 && $clock_wire <= 0.0} {
+  error "Abstract: the clk_s net has no wire capacitance with $parasitics"
+}
+
 set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner $view
-puts "Abstract: $view from $source_stage"
+puts "Abstract: $view from $source_stage at the $corner corner, parasitics $parasitics"
+puts [format "Abstract: clk_s wire %.4f pF" [sta::capacitance_sta_ui $clock_wire]]
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
   puts "Abstract: $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef"

@@ -18,6 +18,10 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib \
 
 # Synthesis reads no partition view, because a Liberty cell beside the black box clashes in the elaborator
 export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+
+# The partition's layout, after its timing ECO, holds the SRAMs' as well
+PART_GDS_VARIANT ?= eco
+export ADDITIONAL_GDS = $(WORK_HOME)/results/ihp-sg13g2/bittern_part/$(PART_GDS_VARIANT)/6_final.gds
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
 
 # constraints, with the scan controls left free
