@@ -75,7 +75,7 @@ Top ports
      - in
      - 32
      - ``pclk``
-     - write data
+     - write data, ignored on reads
    * - ``prdata``
      - out
      - 32

@@ -97,7 +97,8 @@ Each file starts with a comment line that names its generator and the
        zero-crossing sample of the frame's clusters, expected frame
    * - ``NAME.apb``
      - APB access
-     - earliest start cycle, deadline cycle, kind, address, write data,
+     - earliest start cycle, deadline cycle, kind, address, data on
+       ``pwdata`` (the complement of the expected read data on reads),
        expected read data, alternative read data, read data mask
    * - ``NAME.fig``
      - channel
@@ -193,9 +194,11 @@ which needs exact sample values.
        that record 2 takes every exponent from 1 to 7. Channel 12 triggers
        four times with D = ``THRESHOLD`` + 40 while its baseline is held
        after a pulse, and channel 31 gets three steady rises that trigger
-       but have no zero-crossing candidate, so they give no event. The
-       generator refuses the run if any of these cases does not come out as
-       described.
+       but have no zero-crossing candidate, so they give no event. A last
+       segment reads ``SEED_THR`` and ``WINDOW`` in mid-traffic with other
+       data on ``pwdata`` and then sends clusters that a read which loaded
+       the data would change. The generator refuses the run if any of these
+       cases does not come out as described.
      - Zero crossing, Fraction, Seeds, Cluster, Ranking, Record
      - R8, R9, R10, S2
    * - ``random``
@@ -400,7 +403,7 @@ reset, so that run's survivor in ``rtl/sync_bit.sv`` no longer exists.
 The CI trial of 717d395 passed the mutant check with five survivors: the
 divider clear and ``armed`` cases in the table below, and three new ones. The
 ``table_issued`` and queue ``pop`` survivors of the table were not among them
-in that draw. The new ones:
+in that draw. Two of the new ones remain:
 
 * ``rtl/table_ram.sv:18``, ``~write`` stuck at 1 in the SRAM's read enable.
   The SRAM then also reads during a write. The lookup takes read data only in
@@ -414,13 +417,11 @@ in that draw. The new ones:
   were compared directly, with pulses on every channel running through 352
   commands, and gave the same frame at all 16,598 ``clk_q`` edges. The same
   change on all seven copies differed at 352 of them.
-* ``rtl/top_config.sv:289``, ``write_strobe`` stuck at 1 in the load of one
-  cluster unit's ``SEED_THR`` copy. That copy then also loads on a read of
-  ``SEED_THR``, from whatever ``pwdata`` carries during the read. No run
-  reads ``SEED_THR`` with ``pwdata`` different from the threshold while
-  pulses reach that unit, so the mutant survives. It has no test yet. A run that reads ``SEED_THR`` with other
-  data on ``pwdata`` and then sends clusters between the two thresholds is
-  needed.
+
+The third, ``rtl/top_config.sv:289``, is now caught (see below). With the
+current vectors the check caught 29 of 30 mutants in the ``all`` draw and
+16 of 20 in the ``control`` draw. Its five survivors were the two above and
+the divider clear, ``armed`` and ``table_issued`` cases of the table below.
 
 .. list-table::
    :header-rows: 1
@@ -436,7 +437,7 @@ in that draw. The new ones:
        ``clk_h`` cycles longer. That reaches the ports only through
        ``cfg_drained`` of pair 0, as a ``TBL_DATA`` access refused within
        those cycles, and an APB access cannot be placed to a ``clk_s`` cycle.
-   * - ``rtl/part_search.sv:54``, ``armed`` stuck at 1 on channel 15
+   * - ``rtl/part_search.sv:55``, ``armed`` stuck at 1 on channel 15
      - ``rst_n`` clears ``CH_ENABLE``. The first access after the release
        that can succeed waits for the alive flag to cross the two-stage
        ``pclk`` synchronizer, and its request then crosses back to ``clk_s``.
@@ -479,6 +480,28 @@ the run unless each of these 120 events is lost and would be sent without
 the command. They catch a cluster unit or partition clear that never
 rises, which no run caught before, but not the ``rtl/top_fcmd.sv:62``
 survivor.
+
+``rtl/top_config.sv:289``, ``write_strobe`` stuck at 1 in the load of one
+cluster unit's ``SEED_THR`` copy, is caught by ``edges`` and ``reset_apb``.
+With the mutant that copy also loads on a read of ``SEED_THR``, from the
+``pwdata`` of the read. The slave ignores ``pwdata`` on a read, so the
+generator drives the complement of the expected read data there on every
+read that does not set its own value. ``edges`` ends with a segment that
+reads ``SEED_THR`` with 900 on ``pwdata`` and ``WINDOW`` with 0x03FF0000 in
+mid-traffic, while 2,500 and 300 to 600 are programmed. Both reads have a
+deadline, and 40 cycles after the later one 36 clusters on seeds 3, 11, 19
+and 27 begin, with seed energies of 1,385 to 1,963 counts. The generator refuses
+the run unless the model, with either read made a write, keeps an extra
+cluster in the frames of every cluster unit. The mutant on the copy of unit 2
+alone gives 6 frame mismatches in ``edges``::
+
+   MISMATCH cycle 2761 line 2361 trig_frame expected 0000000000000000000000000000 got 0000000000000000000009bb42f1
+
+On all four copies the read itself also fails, with ``access 13 read 0020
+prdata expected 000009c4 got 00000384``. In the check's draw ``reset_apb``
+failed first, because its read of ``SEED_THR`` in mid-traffic now loads
+130,921 into the copy. The same segment catches a ``WINDOW`` copy that
+loads on a read (line 291, unit 1 alone, 34 mismatches).
 
 Model readings
 --------------

@@ -97,8 +97,9 @@ class Builder:
             raise bm.ScenarioError("%s at %d on a busy bus" % (kind, self.now))
         return self.access(kind, register, data)
 
-    def read(self, register, start=None):
-        return self.access("read", register, 0, start)
+    # A read without data gets pwdata filled in once the run is solved.
+    def read(self, register, start=None, data=None):
+        return self.access("read", register, data, start)
 
     def configure(self, **values):
         for name, value in values.items():
@@ -260,7 +261,16 @@ def solve(builder):
     copy, shift = shifted(scenario)
     replayed = bm.simulate(copy, "late")
     compare("hold replays", result, replayed, shift)
+    fill_read_data(scenario, result)
     return scenario, result
+
+
+# The slave ignores pwdata on a read, so drive the complement of the
+# expected read data there, which differs from the register in every bit.
+def fill_read_data(scenario, result):
+    for op, expect in zip(scenario.ops, result.apb):
+        if op.kind == "read" and op.data is None:
+            op.data = ~expect["data"] & 0xFFFFFFFF
 
 
 def window_flags(scenario, result):
@@ -284,8 +294,11 @@ def window_flags(scenario, result):
 
 
 def write_case(scenario, result, folder=CASES):
-    folder.mkdir(parents=True, exist_ok=True)
     name = scenario.name
+    for index, op in enumerate(scenario.ops):
+        if op.data is None:
+            raise bm.ScenarioError("%s: access %d has no pwdata" % (name, index))
+    folder.mkdir(parents=True, exist_ok=True)
     header = HEADER % bm.DIVIDERS
     holds = set(scenario.holds)
     ends = {s + bm.HOLD_LENGTH - 1 for s in holds}
@@ -1020,9 +1033,72 @@ def edges_run():
     traffic(b, start, start + 400, range(CHANNELS), spacing=(16, 40), noise=0)
     b.now = start + 520
     b.hold()
+
+    # Read SEED_THR and WINDOW in mid-traffic with other values on pwdata,
+    # then send clusters whose seeds lie between the threshold and the value
+    # on pwdata. A copy that loaded on the read would keep these clusters.
+    b.wait(24)
+    start = b.now
+    seeds = [8 * unit + 3 for unit in range(4)]
+    quiet = [c + offset for c in seeds for offset in (-1, 0, 1)]
+    traffic(b, start, start + 460, [c for c in range(CHANNELS) if c not in quiet],
+            spacing=(16, 40), amplitude=(1500, 8000), noise=0)
+    b.pwdata_reads = [
+        b.read("SEED_THR", start=start + 60, data=READ_SEED_THR),
+        b.read("WINDOW", start=start + 60, data=READ_WINDOW),
+    ]
+    for number, op in enumerate(b.pwdata_reads):
+        op.deadline = start + 60 + (number + 1) * ACCESS_CYCLES
+    first = b.pwdata_reads[-1].deadline + 40
+    for unit, seed in enumerate(seeds):
+        for k in range(9):
+            time = first + 25 * k + 0.1 + 0.27 * ((k + unit) % 3)
+            amplitude = b.rng.uniform(1500, 2000)
+            b.pulse(seed - 1, time, 0.4 * amplitude, 1.2)
+            b.pulse(seed, time, amplitude, 1.2)
+            b.pulse(seed + 1, time, 0.35 * amplitude, 1.2)
+    b.now = start + 580
+    b.hold()
     scenario, result = solve(b)
     check_edges(b, result)
+    check_read_loads(b, result)
     return scenario, result
+
+
+# pwdata of the edges reads, against 2500 and 300 to 600 programmed
+READ_SEED_THR = 900
+READ_WINDOW = 0x03FF0000
+
+
+def check_read_loads(b, result):
+    """Refuse the run unless each cluster unit would send another frame if
+    its copy of SEED_THR or WINDOW loaded the pwdata of the read. The probe
+    applies the load at the start of the read, and only frames of pulses
+    after the deadline of both reads are counted."""
+    for op in b.pwdata_reads:
+        name = bm.REGISTERS[op.address][0]
+        index = b.ops.index(op)
+        probe = copy.deepcopy(b)
+        probe.ops[index].kind = "write"
+        loaded = bm.simulate(probe.scenario(), "early")
+        if [f[0] for f in loaded.frames] != [f[0] for f in result.frames]:
+            raise bm.ScenarioError("edges: the %s probe moves the clk_q edges" % name)
+
+        # A record of the probe that the frame lacks is a cluster that only
+        # the lower threshold or the wider window keeps.
+        counts = [0] * 4
+        for (_, frame, _), (_, other, n_a) in zip(result.frames, loaded.frames):
+            if n_a is None or n_a <= b.pwdata_reads[-1].deadline:
+                continue
+            records = {(frame >> (28 * i)) & 0xFFFFFFF for i in range(4)}
+            added = {(other >> (28 * i)) & 0xFFFFFFF for i in range(4)} - records
+            for unit in {(record >> 23) // 8 for record in added if record}:
+                counts[unit] += 1
+        print("  edges: frames with a cluster kept only if the %s read loads pwdata, "
+              "by unit: %s" % (name, counts), flush=True)
+        if min(counts) == 0:
+            raise bm.ScenarioError("edges: a %s read that loads pwdata is not seen in every unit"
+                                   % name)
 
 
 def check_edges(b, result):

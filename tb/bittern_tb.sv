@@ -439,9 +439,13 @@ module bittern_tb;
         report($sformatf("access %0d to %h got no response", i, address));
         continue;
       end
-      if (deadline != 32'hFFFFFFFF && line > deadline)
-        report($sformatf("cycle %0d access %0d to %h answered after line %0d",
-                         bench_cycle, i, address, deadline));
+      if (deadline != 32'hFFFFFFFF) begin
+        $display("bench: access %0d to %h answered at line %0d, deadline %0d", i, address, line,
+                 deadline);
+        if (line > deadline)
+          report($sformatf("cycle %0d access %0d to %h answered after line %0d",
+                           bench_cycle, i, address, deadline));
+      end
       if (!(kind & KIND_ERROR_ANY) && error !== ((kind & KIND_ERROR) != 0))
         report($sformatf("cycle %0d access %0d %s %h pslverr expected %b got %b", bench_cycle, i,
                          kind[0] ? "write" : "read", address, (kind & KIND_ERROR) != 0, error));
