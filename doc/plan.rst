@@ -42,6 +42,13 @@ wide. The script then sets the height from the area at 52% and rounds it to
 whole rows, which gave a core of 1,120.32 x 2,041.20 um (run P5). The placed
 design, with the flow's buffers and repair, fills 54.1% of it (run P5).
 
+For 40 um channels on the TopMetal1 strap pitch the core width became
+1,149.6 um (run T4c), and the script then gives a core of
+1,149.60 x 1,999.62 um in a die of 1,169.76 x 2,022.30 um. Routed, the cells
+and SRAMs fill 61.1% of that core (1,085,008 um2 of cells and 318,880 um2 of
+SRAMs, run P8), because the clock tree, the hold buffers and the repairs add
+to the area that the outline was sized from.
+
 With 850 um partitions (runs P1 to T1) the top came out 3,622 x 3,066 um, 1.18:1,
 which the floorplan check now rejects.
 
@@ -49,11 +56,29 @@ Block outline
 ~~~~~~~~~~~~~
 
 The top's outline script places the four partitions in a row with 40 um
-channels and sizes the strip and the band from the top's own cell areas. With
-1,120 um partitions and the cell areas of run T1, it gives a die of about
-4,703 x 2,404 um, 1.96:1 (estimate until the top is floorplanned on the new
-partition). The middle of the south edge falls in the channel between
-``u_part1`` and ``u_part2``, which is where ``clk_s`` enters.
+channels and sizes the strip and the band from the top's own cell areas. The
+middle of the south edge falls in the channel between ``u_part1`` and
+``u_part2``, which is where ``clk_s`` enters.
+
+The outline at RTL freeze follows from the partitions at 52% utilization:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - ``bittern_part`` die
+     - 1,169.76
+     - 2,022.30
+     - 2,365,606
+   * - ``bittern_top`` die (block)
+     - 4,818.72
+     - 2,472.12
+     - 11,912,454
+
+The block is 1.95:1 with its long side on the ADC row (runs T4c and T5).
 
 The channels carry only what links the strip to the band: the gain settings,
 the reset, the scan paths of the strip and the clock feed of the band, about

@@ -94,3 +94,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains 24 to 28 are added after synthesis, and the RTL ties scan_out low here and in the partitions"
+
+# APB inputs that the interface leaves unused
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits 1:0 are ignored, as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["penable"]
+reason = "an access starts in the setup phase on psel alone; pready rises at the earliest three pclk cycles later, after the request has crossed to clk_s and its acknowledge back, so it always falls in the access phase where the master samples it"

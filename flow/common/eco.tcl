@@ -94,9 +94,14 @@ foreach bterm [$block getBTerms] {
 }
 
 # slew and capacitance with room for sign-off's corners, then setup and hold
+# The flow SDC leaves the scan controls free and this session holds both corners, so it reads
+# slack worse than sign-off does (-0.40 ns where sign-off passed, run P8). Where sign-off's
+# slack passes, ECO_TIMING = 0 keeps the ECO to the electrical repairs.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+if {$::env(ECO_TIMING)} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
 detailed_placement
 check_placement -verbose
 
