@@ -15,3 +15,8 @@ set_multicycle_path -hold -start 5 -from [get_ports {scan_en test_mode}]
 # counts the clk_s latency of the inputs' reference pin, about 3 ns, which no repair can recover.
 # Give them the same six clk_s periods as above.
 set_max_delay -ignore_clock_latency 36.0 -from [get_ports {scan_en test_mode}] -to [get_clocks pclk]
+
+# In shift the ADC inputs have no minimum delay, against 1.0 ns in func, and the strip's registers
+# stand later than the mean clock arrival, so hold failed there in shift only (run T5). Repair hold
+# for the smaller delay.
+set_input_delay {*}$outside -min 0.0 [get_ports adc_data*]

@@ -93,6 +93,22 @@ foreach bterm [$block getBTerms] {
   puts "ECO: buffer at port [$bterm getName]"
 }
 
+# hold cells in the reset tree, on request, with the nets they leave
+set reset_nets {}
+if {[info exists ::env(ECO_RESET_HOLDS)] && $::env(ECO_RESET_HOLDS)} {
+  source $::env(BITTERN_ROOT)/flow/common/reset_holds.tcl
+  foreach inst [$block getInsts] {
+    if {[string match "hold*" [$inst getName]] && [reset_only $inst]} {
+      foreach term [$inst getITerms] {
+        if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND}} {
+          lappend reset_nets [[$term getNet] getName]
+        }
+      }
+    }
+  }
+  remove_reset_holds
+}
+
 # slew and capacitance with room for sign-off's corners, then setup and hold
 # The flow SDC leaves the scan controls free and this session holds both corners, so it reads
 # slack worse than sign-off does (-0.40 ns where sign-off passed, run P8). Where sign-off's
@@ -120,6 +136,12 @@ foreach inst $changed {
     set net [$term getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     dict set nets [$net getName] $net
+  }
+}
+foreach name $reset_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set nets $name $net
   }
 }
 dict for {name net} $nets {
