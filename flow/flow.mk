@@ -64,6 +64,7 @@ part-final:
 # Timing ECO on the routed block, written as the fill stage of its own variant so that the
 # final report and GDS steps run on it unchanged
 PART_ECO_VARIANT ?= eco
+PART_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/bittern_part/$(PART_ECO_VARIANT)
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.05
 ECO_SLEW_MARGIN ?= 20
@@ -78,7 +79,8 @@ ECO_ARGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGI
 part-eco:
 	$(ORFS_PART) FLOW_VARIANT=$(PART_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_1_eco \
 	  ECO_SOURCE=$(PART_RESULTS)/6_final.odb ECO_SPEF_DIR=$(PART_ECO_SPEF) $(ECO_ARGS)
-	$(ORFS_PART) FLOW_VARIANT=$(PART_ECO_VARIANT) do-6_final.sdc do-6_report
+	cp $(PART_ECO_RESULTS)/6_1_fill.sdc $(PART_ECO_RESULTS)/6_final.sdc
+	$(ORFS_PART) FLOW_VARIANT=$(PART_ECO_VARIANT) do-6_report
 	$(ORFS_PART) FLOW_VARIANT=$(PART_ECO_VARIANT) do-gds
 
 # clock arrivals and slack of one stage, one corner a session, in the sign-off func mode
@@ -157,10 +159,12 @@ top-final:
 	$(ORFS_TOP) do-gds
 
 TOP_ECO_VARIANT ?= eco
+TOP_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/bittern_top/$(TOP_ECO_VARIANT)
 top-eco:
 	$(ORFS_TOP) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_1_eco \
 	  ECO_SOURCE=$(TOP_RESULTS)/6_final.odb ECO_SPEF_DIR=$(TOP_ECO_SPEF) $(ECO_ARGS)
-	$(ORFS_TOP) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_final.sdc do-6_report
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(ORFS_TOP) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report
 	$(ORFS_TOP) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-gds
 
 TOP_REPORT_STAGE ?= 4_cts

@@ -242,6 +242,32 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
      - not read
      - 54%
 
+   * - P8 routed
+     - part, core 1,149.6 um
+     - a8232fd, flow of 6096d5a
+     - tree, global and detailed route, GDS; whole sign-off (``p9_whole``)
+     - +0.844 at sign-off (-0.20 at global route, flow view)
+     - 0 at sign-off
+     - met at sign-off
+     - +0.116 (fast, sign-off)
+     - 0
+     - 0 (routing check passed)
+     - 57,071
+     - 61.1% with the SRAMs
+
+   * - T5
+     - top, P7 views for the tree, P8 views at sign-off
+     - 6244326, flow of 6096d5a
+     - clk_q gate on the band's tree; global and detailed route, GDS; whole sign-off (``t5_whole``)
+     - -0.909 at sign-off (127 endpoints, weak drivers on long routed nets); -0.63 at global route
+     - -30.28 at sign-off
+     - met (clk_q)
+     - -0.503 in shift at the ADC inputs (448 endpoints)
+     - 0
+     - 0 after detailed routing
+     - 42,741 (sign-off count)
+     - not read
+
 Records
 -------
 
@@ -270,6 +296,13 @@ Records
 * ``t4_top_timing.rst``: T4a to T4c, reset crossings, 40 um channels on the
   1,149.6 um partition, and placed timing met at the top.
 * ``p8_part_place.txt``: P8, the partition with timing-driven placement.
+* ``p8_part_route.rst``: P8 routed to GDS and signed off whole, and its
+  electrical ECO.
+* ``t5_top_cts.rst``: T5, the ``clk_q`` gate on the band's tree, and the
+  credit for the shared clock path in the flat skew figures.
+* ``t5_top_signoff.rst``: T5 routed to GDS and its whole sign-off run.
+* ``v1_part_views.rst``: the partition views' clock latency, off by 0.9 ns,
+  and their fix.
 * ``p7_part_route.rst``: P6 and P7 routed to GDS, the whole sign-off run on
   P6, and the timing ECO.
 * ``c3_top_cts.rst``: C3, the top's tree on trunks balanced to the

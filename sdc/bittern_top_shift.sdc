@@ -55,10 +55,6 @@ set_input_delay {*}$outside_p -min 0.0 $inputs_p
 set_output_delay {*}$outside_p -max 20.0 $outputs_p
 set_output_delay {*}$outside_p -min 0.0 $outputs_p
 
-# The chains stay within one clock each and the APB handshake synchronizes both ways, so only the
-# crossing wires between registers are bounded and their hold is not checked. Inputs keep the shift
-# period, since rst_n reaches the pclk side's reset pins through the bypassed synchronizer.
-set_max_delay -ignore_clock_latency 6.0 -from [all_registers -clock pclk -clock_pins] -to [get_clocks clk_s]
-set_max_delay -ignore_clock_latency 6.0 -from [all_registers -clock clk_s -clock_pins] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_s]
-set_false_path -hold -from [get_clocks clk_s] -to [get_clocks pclk]
+# Shift holds every scan flop on its scan input, and each chain stays within one clock, so the only
+# paths between clk_s and pclk run from the reset ports through the bypassed synchronizers. They
+# keep the shift period and need no exception.

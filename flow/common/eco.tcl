@@ -39,6 +39,30 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# hold cells in the reset tree, on request, with the nets they leave
+# The removal runs ahead of the incremental global route, which stops with GRT-0703 when a
+# buffer is removed under it.
+set reset_nets {}
+if {[info exists ::env(ECO_RESET_HOLDS)] && $::env(ECO_RESET_HOLDS)} {
+  source $::env(BITTERN_ROOT)/flow/common/reset_holds.tcl
+  foreach inst [$block getInsts] {
+    if {[string match "hold*" [$inst getName]] && [reset_only $inst]} {
+      foreach term [$inst getITerms] {
+        if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND}} {
+          lappend reset_nets [[$term getNet] getName]
+        }
+      }
+    }
+  }
+  remove_reset_holds
+  foreach name $reset_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
 # repair with the routes held, on the layer adjustments of the routing stages
 remove_fillers
 source $::env(FASTROUTE_TCL)
@@ -91,22 +115,6 @@ foreach bterm [$block getBTerms] {
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
   puts "ECO: buffer at port [$bterm getName]"
-}
-
-# hold cells in the reset tree, on request, with the nets they leave
-set reset_nets {}
-if {[info exists ::env(ECO_RESET_HOLDS)] && $::env(ECO_RESET_HOLDS)} {
-  source $::env(BITTERN_ROOT)/flow/common/reset_holds.tcl
-  foreach inst [$block getInsts] {
-    if {[string match "hold*" [$inst getName]] && [reset_only $inst]} {
-      foreach term [$inst getITerms] {
-        if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND}} {
-          lappend reset_nets [[$term getNet] getName]
-        }
-      }
-    }
-  }
-  remove_reset_holds
 }
 
 # slew and capacitance with room for sign-off's corners, then setup and hold
