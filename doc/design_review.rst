@@ -179,10 +179,12 @@ The last column names the run that covers each case. Its results are kept in
        mean register arrival, so the strip's absolute latency no longer
        binds. The windows now count from the partitions' measured arrivals
        (2.41 to 2.64 ns from their pin, run P6): the top's own registers
-       must lie 2.0 to 3.0 ns after the partition pins. Open until the top's
-       tree is built to them.
-     - Flat timing and the inter-clock skew report (not run yet), listed as
-       open under ``clocks``
+       must lie 2.0 to 3.0 ns after the partition pins. The top's tree is
+       built to them (runs C3, T5), with the ``clk_q`` gate on the band's
+       tree (T5). Open, because the skew between ``clk_s`` and the divided
+       clocks is 0.707 ns slow and 0.593 ns fast on placement estimates.
+     - ``scripts/flat_timing.sh`` (inter-clock skew report), listed as open
+       under ``clock_latency_windows``
    * - V2
      - The plan's area table and its rule for the height did not match the
        core the flow built, so the utilization target had no single value.
@@ -204,9 +206,10 @@ The last column names the run that covers each case. Its results are kept in
        are both low, and the eight-cycle wait is gone.
      - ``reset_apb`` run: a one-cycle ``rst_n`` under a raised write at three
        ``pclk`` phases, and ``presetn`` during a ``TBL_DATA`` write followed
-       by an access in the first ``pclk`` cycle. At the bench's 6 ns
-       ``clk_s`` a table access is acknowledged before ``presetn``, so the
-       late acknowledge itself is not produced by any run.
+       by an access in the first ``pclk`` cycle. From 0874a06 the run also
+       takes ``clk_s`` to 100 ns from the first access that ``presetn`` cuts,
+       so that access is acknowledged after the next one would start, and it
+       catches the mutant that drops the wait for the old request.
    * - V4
      - With ``DIVIDERS`` = 4 and a release latency of 52, a frame can leave
        483 ns after its sample reached the port, over the 480 ns of 20

@@ -8,58 +8,77 @@ sends the four most energetic clusters of each bunch crossing in a 112-bit
 frame at 41.67 MHz. It is built as four identical 8-channel partitions
 (`bittern_part`, each with four 512x32 SRAMs) and a top (`bittern_top`).
 
-![Routed partition, run P7: eight channel slices in order above their sample pins, the SRAM column at the east edge](runs/bittern_part_route.png)
+![Routed top, run T5: the four partitions side by side with 40 um channels, the ADC strip along the south edge and the band of capture, cluster and configuration logic along the north edge](runs/bittern_top_route.png)
 
-**Status: not signed off.** Both levels are placed at full size with their
-placed timing within 5% of the period (partition P8, top T4c). The
-partition is routed to GDS with no routing violation (P7, placed before the
-switch to timing-driven placement), and the sign-off command has been run
-whole on a routed partition (P6), passing LVS, routing, antenna, grid,
-crossings and equivalence and failing setup slack (-1.1 to -1.4 ns on
-sign-off's extraction), electrical rules and clock-pin slew. A scripted
-timing ECO on sign-off's parasitics is being brought up. The top has a clock
-tree built to the partitions' latency and a global route with no overflow
-(C3); its detailed routing had not finished at this landing. The RTL is not
-yet declared frozen. Every open item is listed in `signoff/pending` and in
-the table below.
+**Status: not signed off.** Both levels are routed to GDS with no routing
+violation and have been judged by the sign-off command whole, in both modes
+and at every corner: the partition in run P8 and the top in run T5. The
+partition passes every timing item at sign-off (setup +0.844 ns, hold
++0.116 ns) and fails only its electrical rules (SRAM pin slew and load, six
+unbuffered scan ports), which a scripted ECO repairs; that ECO's own sign-off
+run had not finished at this landing. The top misses setup, recovery and
+shift hold, its cell limit, and its electrical rules, each listed below with
+the fix that follows. The RTL is not yet frozen (see below). Every open item is in
+`signoff/pending` and in the table below.
 
 The sign-off command `signoff` is the project's sign-off. Only its
 `SIGNOFF PASS` signs a level off; the project's own scripts (flat timing,
 IR sum, scan flush, reset X, fill lead, floorplan) stand beside it and check
 what it does not.
 
+![Routed partition, run P8: eight channel slices in order above their sample pins, the SRAM column at the east edge](runs/bittern_part_route.png)
+
+## RTL freeze
+
+The RTL is not declared frozen yet. The last commit that changed `rtl/` is
+6244326, and one more change is called for: the scan flush of the routed top
+(run T5) finds its four `clk_s` chains at 1,989 and 1,990 flops, over the
+limit of 1,500, so the top needs six `clk_s` chains and two more scan ports
+(`SCAN_CHAINS` from 29 to 31). The freeze follows that change. The outline
+that the partitions' 52% utilization gives, to join the limits as a goal, does
+not depend on it:
+
+| Level | Width (um) | Height (um) | Area (um2) |
+|---|---|---|---|
+| `bittern_part` die | 1,169.76 | 2,022.30 | 2,365,606 |
+| `bittern_top` die (the block) | 4,818.72 | 2,472.12 | 11,912,454 |
+
+The block is 1.95:1 with its long side on the ADC row (`doc/plan.rst`).
+
 ## Targets and measured results
 
 Figures are from the runs listed in `runs/index.rst`, which name the commit of
 the RTL and flow they came from. "Open" means the item stands in
-`signoff/pending`.
+`signoff/pending`. Sign-off runs are `signoff run` with sign-off 1.6d.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup, slow corner, func, partition (sign-off) | >= 0 ns | routed: -0.766 ns in sign-off's timing report on P7, -1.139 ns on P6; the timing ECO sized P6 to -0.288 ns in its own view and had not finished on P7 | P7 (213b29e), P6 (9dfaf73) | open |
-| Setup, partition, flow stages | >= 0 ns (placed: within 5% of the period) | -0.015 ns placed with timing-driven placement (P8); the routed P7, placed without it at -1.076 ns, had -0.024 ns clk_s and -0.432 ns clk_h at global route | P8 (a8232fd), P7 (213b29e) | placed within 5%, open after routing |
-| Setup, slow corner, func, top | >= 0 ns | +0.086 ns after placement repair, ideal clocks; -0.606 ns at global route after the balanced tree, on 18 scan_in feed-throughs and u_part2/rst_n | T4c (6244326), C3 (dccce79) | met at placement, open |
-| Hold, slow and fast, partition | >= 0 ns | +0.20 / +0.03 ns at global route | P7 | met at global route |
-| Partition routing | no violation | 0 after detailed routing and antenna repair | P6, P7 | met |
-| Partition LVS, routing, antenna, grid, crossings, equivalence | sign-off checks | pass | P6 whole run (9dfaf73) | met on P6 |
-| Partition electrical rules | sign-off checks | 25 slew and 4 capacitance pins over, 9 scan ports without a buffer | P6 whole run | open |
-| Skew within a clock, flat | <= 0.6 ns | clk_s 0.486 ns slow, 0.544 ns fast, flat on estimated parasitics | C3 (dccce79) | met on estimates, open until extracted |
-| Insertion delay from clk_s, flat | <= 5.1 ns | 4.30 ns slow, 2.44 ns fast, flat on estimated parasitics | C3 (dccce79) | met on estimates, open until extracted |
-| Skew clk_s to divided clocks | <= 0.5 ns | flat on estimated parasitics: 0.957 ns slow, 0.598 ns fast (clk_s to clk_q in the top) | C3 (dccce79) | open |
-| Partition utilization | 52% | 52% target of the outline; placed figure in the P7 record | P7 | see record |
-| Channels between partitions | <= 40 um | 39.84 um, the partitions 16 strap pitches apart | T4c | met |
-| Block outline | about 2:1 | 4,818.72 x 2,472.12 um die, 1.95:1 | T4c | met |
-| Top grid | Metal1, Metal5 and TopMetal1 only | Metal1 rails and TopMetal1 straps joined over the partitions' own | T3c, T4c | met |
-| Static IR drop | 1.5% a level, 3% together | partition 0.19% VDD, 0.14% VSS (sign-off, ideal supplies at its TopMetal1 pins); top not routed, sum not formed | P7 | met at the partition, open for the sum |
+| Setup and hold, partition, both modes, slow and fast | >= 0 ns | func setup +0.844 ns slow, hold +0.502 ns slow and +0.116 ns fast; shift setup +13.39 ns, hold +0.116 ns | P8 whole sign-off (flow 6096d5a) | met |
+| Setup, top, func, slow | >= 0 ns | -0.909 ns, 127 endpoints, on long routed nets with weak drivers in `u_config` | T5 whole sign-off (flow 6096d5a) | open, ECO running |
+| Recovery, top, func, slow | >= 0 ns | -0.476 ns through a 1.33 ns hold cell in the reset tree | T5 | open, ECO running |
+| Hold, top, shift | >= 0 ns | -0.503 ns at the ADC inputs, 448 endpoints (no minimum input delay in shift) | T5 | open, flow SDC and ECO changed |
+| Top scan outputs, func | >= 0 ns | -0.451 ns on `scan_out[17]` from `u_part2` | T5 | open |
+| Partition electrical rules | sign-off | 8 SRAM `A_DIN` pins over slew, 12 `A_DOUT` over 64 fF, 6 scan ports unbuffered | P8 | open, ECO run |
+| Top electrical rules | sign-off | 5 `u_config` outputs over 600 fF, 6 scan and APB ports unbuffered | T5 | open, ECO running |
+| Top cell count | <= 42,000 | 42,741, buffers and ties aside | T5 | open |
+| Routing, LVS, antenna, grid, equivalence, crossings, placement | sign-off | pass on both levels (LVS of the top not read at this landing) | P8, T5 | met where run |
+| Partition static IR drop | 1.5% | passes sign-off's check | P8 | met |
+| Skew within a clock, flat | <= 0.6 ns | clk_s 0.471 ns slow, 0.544 ns fast, flat on placement estimates | T5 (962d76d) | met on estimates |
+| Insertion delay from clk_s, flat | <= 5.1 ns | 4.30 ns slow, 2.44 ns fast, flat on placement estimates | T5 | met on estimates |
+| Skew clk_s to divided clocks, flat | <= 0.5 ns | 0.707 ns slow, 0.593 ns fast (partition clk_h results into the top's capture); clk_q to clk_s 0.669 / 0.380 ns | T5 with P7 netlists, estimates | open |
+| Flat timing on extracted parasitics | both corners and modes | stopped: 2,419 drivers without parasitics when both SPEF files are read | T5 with P8 | open |
+| Partition utilization | 52% at the outline | 52% outline; 61.1% routed with tree and repair | P8 | see `doc/plan.rst` |
+| Channels between partitions | <= 40 um | 39.84 um | T4c, T5 | met |
+| Block outline | about 2:1 | 4,818.72 x 2,472.12 um, 1.95:1 | T5 | met |
+| Top grid | Metal1, Metal5, TopMetal1 | passes sign-off's grid check | T5 | met |
+| Scan flush of the routed netlists | every chain shifts, at most 1,500 flops a chain | partition: pass, 6 chains of 1,459 and 1,460; top: every chain shifts, but its four clk_s chains hold 1,989 and 1,990 flops | P8, T5 | open at the top |
 | ADC port to trigger port | <= 20 crossings | 18 measured, 19 worst case by the specification | bench workload | met |
-| Corrected times a channel | one every 4 clk_h (interval 32) | 4 clk_h, interval 32 | bench workload | met |
+| Corrected times a channel | one every 4 clk_h | 4 clk_h | bench workload | met |
 | Frames | one every clk_q | 1.0 a clk_q cycle | bench workload | met |
-| Bench on RTL | every run passes | 11 of 11, and pairs4 in the 4-divider build | 6244326 | met |
-| Fill lead in the alignment queues | fill before release | 7 cycles at least, no fills in consecutive cycles | `scripts/check_fill_lead.sh` (9dfaf73) | met |
-| Reset crossings | synchronizer chains only | pass, 0 unlisted, on the top's synthesized netlist | T4b, T4c (6244326) | met before layout |
-| No unknown control output after reset | none | none (Icarus, four-state) | 6244326 | met |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 17 of 20; 99.1% lines, 98.7% branches on edb237f; coverage passes again in the CI trial of 717d395 | CI trials | see `runs/` |
-| Size | about 82,000 placed cells | 4 x 57,000 (partition at global route) + about 47,000 (top placed), far over | P7, T4c | over, see `doc/plan.rst` |
+| Bench on RTL | every run passes | 11 of 11; also with random initial values (three seeds) | 94e6bb5 | met |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | sign-off draw on 94e6bb5's bench | met |
+| Coverage | 90% lines and branches | passes sign-off's coverage check (partition and top runs) | P8, T5 | met |
+| Size | about 82,000 placed cells | 4 x 57,071 (partition routed) + 42,741 (top), far over | P8, T5 | over, see `doc/plan.rst` |
 
 ## Using the repository
 
@@ -83,7 +102,7 @@ level off.
 | `scripts/flat_timing.sh` | flat timing of both levels' final netlists and SPEF, a session a corner and mode, and the inter-clock skew report |
 | `python3 scripts/ir_sum.py` | the sum of the two levels' static IR drops from their sign-off reports |
 | `python3 scripts/check_floorplan.py --level part` | placed design and flow settings against the floorplan and scan targets |
-| `scripts/check_scan.sh part` (or `top`) | shifts a pattern through every scan chain of the placed netlist |
+| `scripts/check_scan.sh part` (or `top`) | shifts a pattern through every scan chain, of the placed netlist or, with `--stage 6_final`, of the routed one |
 | `make checks` | the own checks above |
 
 ## Layout of the repository
