@@ -132,10 +132,10 @@ The block has 29 scan chains, shifted at 25 MHz with ``scan_en`` and
    * - 0 to 23
      - ``clk_s``
      - partition p holds chains 6p to 6p+5
-   * - 24 to 27
+   * - 24 to 29
      - ``clk_s``
      - top ``clk_s`` and ``clk_q`` logic
-   * - 28
+   * - 30
      - ``pclk``
      - top ``pclk`` logic
 

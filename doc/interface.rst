@@ -88,7 +88,7 @@ Top ports
      - APB completion and error
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 29 each
+     - 31 each
      - ``clk_s``, ``pclk``
      - scan chains, see below
    * - ``scan_en``
@@ -104,7 +104,7 @@ Top ports
        bypassed
 
 Scan chains 0 to 23 belong to the partitions (six each, partition p holds
-chains 6p to 6p+5), chains 24 to 27 to the top's ``clk_s`` logic and chain 28
+chains 6p to 6p+5), chains 24 to 29 to the top's ``clk_s`` logic and chain 30
 to its ``pclk`` logic. In functional mode hold ``scan_en`` and ``test_mode`` at
 0.
 

@@ -167,8 +167,8 @@ Pins
        ``scan_out`` 0 to 27 (56), ``scan_en``, ``test_mode``
      - 175
    * - West
-     - ``pclk``, ``presetn``, APB (85), ``rst_n``, ``scan_in[28]``,
-       ``scan_out[28]``
+     - ``pclk``, ``presetn``, APB (85), ``rst_n``, ``scan_in[30]``,
+       ``scan_out[30]``
      - 90
    * - East
      - none
@@ -488,18 +488,20 @@ are not on chains. In ``test_mode`` the reset synchronizers are bypassed.
      - partition p, all clocks
      - ``clk_s``
      - north edge, above the partition
-   * - 24 to 27
+   * - 24 to 29
      - top, ``clk_s`` and ``clk_q``
      - ``clk_s``
      - north edge
-   * - 28
+   * - 30
      - top, ``pclk``
      - ``pclk``
      - west edge
 
 A partition's chains stay inside it and run straight to top ports. Six chains
 hold up to 9,000 flops, more than half of the partition's estimated 17,000
-cells. The top's four ``clk_s`` chains hold up to 6,000 flops.
+cells. The top has 7,958 ``clk_s`` flops after placement (run T5), which
+four chains left at 1,990 flops a chain, so it has six ``clk_s`` chains of
+about 1,330.
 
 Size and the divider count
 --------------------------

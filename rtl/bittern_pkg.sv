@@ -32,7 +32,7 @@ package bittern_pkg;
 
   // scan chains
   localparam int PART_CHAINS = 6;
-  localparam int TOP_CHAINS = 4;
+  localparam int TOP_CHAINS = 6;
   localparam int SCAN_CHAINS = PARTS * PART_CHAINS + TOP_CHAINS + 1;
 
   // fast command codes

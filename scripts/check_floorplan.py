@@ -156,7 +156,7 @@ def pin_edge(level, name):
     if name.startswith(("adc_", "clk_s")):
         return "south"
     if name.startswith(("psel", "penable", "pwrite", "paddr", "pwdata", "prdata", "pready", "pslverr", "pclk",
-                        "presetn")) or name in ("scan_in[28]", "scan_out[28]"):
+                        "presetn")) or name in ("scan_in[30]", "scan_out[30]"):
         return "west"
     return "north"
 

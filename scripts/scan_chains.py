@@ -7,7 +7,7 @@ import sys
 
 PART_CHAINS = 6
 PARTS = 4
-TOP_CHAINS = PARTS * PART_CHAINS + 5
+TOP_CHAINS = PARTS * PART_CHAINS + 7
 LONGEST = 1500
 
 LINE = re.compile(r"^chain (\d+) length (\d+) invert (\d) start (\d+) first_stage (\d) last (.*) parts ?(.*)$")

@@ -68,10 +68,10 @@ set_input_delay {*}$outside -min 1.0 [get_ports adc_data*]
 set_output_delay {*}$outside -max 3.9 [get_ports adc_gain*]
 set_output_delay {*}$outside -min 0.0 [get_ports adc_gain*]
 
-# scan chains 0 to 27 run on clk_s, chain 28 on pclk
+# scan chains 0 to 29 run on clk_s, chain 30 on pclk
 set scan_in_s {}
 set scan_out_s {}
-for {set chain 0} {$chain < 28} {incr chain} {
+for {set chain 0} {$chain < 30} {incr chain} {
   lappend scan_in_s "scan_in\[$chain\]"
   lappend scan_out_s "scan_out\[$chain\]"
 }
@@ -107,10 +107,10 @@ set_input_delay {*}$outside_p -max 22.0 [get_ports {psel penable pwrite paddr* p
 set_input_delay {*}$outside_p -min 0.0 [get_ports {psel penable pwrite paddr* pwdata*}]
 set_output_delay {*}$outside_p -max 22.0 [get_ports {prdata* pready pslverr}]
 set_output_delay {*}$outside_p -min 0.0 [get_ports {prdata* pready pslverr}]
-set_input_delay {*}$outside_p -max 25.0 [get_ports {scan_in[28]}]
-set_input_delay {*}$outside_p -min 0.0 [get_ports {scan_in[28]}]
-set_output_delay {*}$outside_p -max 25.0 [get_ports {scan_out[28]}]
-set_output_delay {*}$outside_p -min 0.0 [get_ports {scan_out[28]}]
+set_input_delay {*}$outside_p -max 25.0 [get_ports {scan_in[30]}]
+set_input_delay {*}$outside_p -min 0.0 [get_ports {scan_in[30]}]
+set_output_delay {*}$outside_p -max 25.0 [get_ports {scan_out[30]}]
+set_output_delay {*}$outside_p -min 0.0 [get_ports {scan_out[30]}]
 
 # The APB handshake synchronizes its request and acknowledge both ways, so only the crossing wires are bounded and their hold is not checked
 set_max_delay -ignore_clock_latency 6.0 -from [get_clocks pclk] -to [get_clocks clk_s]

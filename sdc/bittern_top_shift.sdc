@@ -30,17 +30,17 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports adc_gain*]
 
-# port groups; scan chains 0 to 27 run on clk_s, chain 28 on pclk
+# port groups; scan chains 0 to 29 run on clk_s, chain 30 on pclk
 # In shift the tester drives rst_n and presetn on the shift clocks like any other input. test_mode high
 # bypasses the reset synchronizer, so both are timed to their reset pins directly.
 set inputs_s [get_ports {adc_data* fcmd* rst_n}]
 set outputs_s [get_ports {adc_gain* trig_frame* trig_phase}]
-for {set chain 0} {$chain < 28} {incr chain} {
+for {set chain 0} {$chain < 30} {incr chain} {
   lappend inputs_s [get_ports "scan_in\[$chain\]"]
   lappend outputs_s [get_ports "scan_out\[$chain\]"]
 }
-set inputs_p [get_ports {psel penable pwrite paddr* pwdata* presetn scan_in[28]}]
-set outputs_p [get_ports {prdata* pready pslverr scan_out[28]}]
+set inputs_p [get_ports {psel penable pwrite paddr* pwdata* presetn scan_in[30]}]
+set outputs_p [get_ports {prdata* pready pslverr scan_out[30]}]
 
 # half of the shift period, counted from the mean clock arrival
 source /opt/signoff/sdc.tcl

@@ -93,7 +93,7 @@ reason = "test_mode bypasses the reset synchronizers, and the tester holds rst_n
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains 24 to 28 are added after synthesis, and the RTL ties scan_out low here and in the partitions"
+reason = "scan flops and chains 24 to 30 are added after synthesis, and the RTL ties scan_out low here and in the partitions"
 
 # APB inputs that the interface leaves unused
 [[allow]]

@@ -5,7 +5,7 @@
 module scan_flush_tb;
 
 `ifdef TOP
-  localparam int CHAINS = 29;
+  localparam int CHAINS = 31;
 `else
   localparam int CHAINS = 6;
 `endif

@@ -12,6 +12,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_design_helper
 repair_timing_helper
 
+# hold cells in the reset tree, where the level asks for it
+if {[info exists ::env(RESET_HOLDS_OUT)] && $::env(RESET_HOLDS_OUT)} {
+  source $::env(BITTERN_ROOT)/flow/common/reset_holds.tcl
+  remove_reset_holds
+}
+
 # legalize, then route what changed
 global_route -start_incremental
 detailed_placement

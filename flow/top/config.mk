@@ -47,15 +47,20 @@ export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 
 # clock trunks, with every branch balanced to the partitions' mean register arrival behind
-# their pin (run P7, slow corner)
+# their pin. The routed partition's views give its tree as 1.867 to 2.337 ns at the slow corner
+# (run P8), and the branch targets their midpoint. The former 2.557 ns was measured behind an
+# SDC driving cell that the top does not have.
 export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
 export CLOCK_TRUNK_STEP = 420
-export PART_CLOCK_MEAN = 2.557
+export PART_CLOCK_MEAN = 2.10
 export PRE_CTS_TCL = $(BITTERN_ROOT)/flow/top/cts_trunks.tcl
 export POST_CTS_TCL = $(BITTERN_ROOT)/flow/top/cts_balance.tcl
 
-# top scan chains 24 to 27 on clk_s and 28 on pclk
+# The repair at global route put a 1.33 ns hold cell into the reset tree (run T5), as after the tree
+export RESET_HOLDS_OUT = 1
+
+# top scan chains 24 to 29 on clk_s and 30 on pclk
 export SCAN_CHAIN_FIRST = 24
-export SCAN_CHAIN_COUNT = 4
-export SCAN_PCLK_CHAIN = 28
+export SCAN_CHAIN_COUNT = 6
+export SCAN_PCLK_CHAIN = 30
 export POST_GLOBAL_PLACE_TCL = $(BITTERN_ROOT)/flow/common/stitch.tcl

@@ -93,7 +93,7 @@ set names {}
 foreach bus {fcmd scan_en test_mode} {
   lappend names {*}[port_bits $bus]
 }
-for {set chain 24} {$chain < 28} {incr chain} {
+for {set chain 24} {$chain < 30} {incr chain} {
   lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 place_north_row $names 20.0 [expr {$middle - 520.0}] $scan_spans
