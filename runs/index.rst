@@ -246,10 +246,10 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
      - part, core 1,149.6 um
      - a8232fd, flow of 6096d5a
      - tree, global and detailed route, GDS; whole sign-off (``p9_whole``)
-     - +0.844 at sign-off (-0.20 at global route, flow view)
+     - +0.005 at sign-off (-0.20 at global route, flow view)
      - 0 at sign-off
      - met at sign-off
-     - +0.116 (fast, sign-off)
+     - +0.050 (fast, sign-off)
      - 0
      - 0 (routing check passed)
      - 57,071

@@ -50,12 +50,14 @@ Sign-off
 The run ``build/signoff/p9_whole`` passes lock, design, size, structure,
 crossings, antenna, placement, equivalence, parasitics, corners, slack,
 power, LVS, exceptions, clocks, constrained, SDC, coverage and bench. Every
-timing item passes in both modes at the three corners::
+timing item passes in both modes at the three corners. Worst slack by
+check, from the run's ``sta.tsv`` (ns)::
 
-  func  slow_1p08V_125C  setup +0.844 ns   hold +0.502 ns
-  func  fast_1p32V_m40C  setup +2.116 ns   hold +0.116 ns
-  shift slow_1p08V_125C  setup +13.392 ns  hold +0.512 ns
-  shift fast_1p32V_m40C  setup +16.707 ns  hold +0.116 ns
+  func  slow  setup +0.005  hold +0.232  recovery +0.844  removal +0.502
+  func  fast  setup +2.168  hold +0.050  recovery +2.116  removal +0.116
+  func  typ   setup +1.769  hold +0.124
+  shift slow  setup +16.994 hold +0.232  recovery +13.392
+  shift fast  setup +18.147 hold +0.050
 
 Slack and clocks fail only because their rows in ``signoff/pending`` no longer
 match a miss, which the command reports as a failure until the rows go. They
@@ -67,7 +69,7 @@ Electrical rules fail on the SRAMs' pins and the scan ports::
   fail capacitance/func/slow_1p08V_125C: 12 pins over; worst g_lookup[1].u_lookup/u_ram/u_sram/A_DOUT[20] 84.94 fF (at most 64)
   fail port_buffers: 6 ports meet logic with no buffer or pad between: scan_in[0], scan_in[1], scan_in[2], scan_in[3], scan_out[3] and 1 more
 
-Against P6 the setup slack moved from -1.139 ns to +0.844 ns, with the
+Against P6 the setup slack moved from -1.139 ns to +0.005 ns, with the
 placement now timing-driven and the placement repair on 2 failing endpoints
 instead of 223. The clock-pin slew that failed P6 at the typical corner
 passes.
@@ -75,16 +77,56 @@ passes.
 Timing ECO
 ----------
 
-``make part-eco`` on sign-off's parasitics buffers the six scan ports and
-runs ``repair_design`` for slew and capacitance. The same session also read
-the slack at -0.40 ns setup and -0.13 ns hold, where sign-off passes, because
-it holds both corners and the flow SDC. Its timing repair therefore resized
-25 cells and added 3 hold buffers that sign-off did not ask for. From this
-run on, ``ECO_TIMING = 0`` leaves the timing repair out where sign-off's slack
-passes.
+``make part-eco`` on sign-off's parasitics (variant ``eco``) buffered the six
+scan ports and ran ``repair_design`` for slew and capacitance. The same
+session read the slack at -0.40 ns setup and -0.13 ns hold, where sign-off
+passes, because it held both corners and the flow SDC, whose scan controls are
+free. Its timing repair resized 25 cells and added 3 hold buffers that
+sign-off did not ask for, and 681 cells changed in all. The ECO script also
+stopped at its end on a line that had been edited while it ran, after it had
+written its database, so the final report and GDS steps were run by hand.
+
+Sign-off of ``eco`` (run ``p8eco_whole``) against the routed block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, sign-off
+     - P8
+     - P8 ``eco``
+   * - Scan ports without a buffer
+     - 6
+     - 0
+   * - SRAM pins over slew (slow)
+     - 8, worst 0.981 ns
+     - 8, worst 1.047 ns (3 SRAM ``A_DIN`` pins and one net of ``g_lookup[3]``)
+   * - SRAM outputs over 64 fF (slow)
+     - 12, worst 84.9 fF
+     - 2, worst 86.3 fF
+   * - Setup, func, slow
+     - +0.005 ns
+     - -0.061 ns, 1 endpoint (``table_addr_q[11]`` to ``u_table_access/rdata[11]``)
+
+The SRAM read path lost its margin where the ECO buffered an ``A_DOUT`` net.
+A second round (variant ``eco2``) from ``eco``, with that run's parasitics,
+the func SDC and the slow corner alone, read exactly sign-off's -0.061 ns,
+but its detailed route stopped on wires of the ``eco`` database::
+
+  [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(758.4, 1338.12) end=(758.555, 1338.25), layer Metal3 on net net137
+
+``eco2`` was therefore started again from P8 itself, with P8's sign-off
+parasitics, the func SDC and the slow corner. That session reads the slack as
+sign-off does (+0.01 ns against +0.005 ns), and it changed 65 cells and 127
+nets::
+
+  ECO: slack of 6_final.odb with sign-off's extraction
+  worst slack max 0.01
+
+``flow/common/eco.tcl`` takes ``ECO_SDC`` and a single corner from this round
+on.
 
 Not run
 -------
 
-See the end of this record for the checks that had not finished when it was
-written.
+The partition's DRC and gate-level simulation had not finished in either
+whole run when this record was written.

@@ -13,8 +13,8 @@ frame at 41.67 MHz. It is built as four identical 8-channel partitions
 **Status: not signed off.** Both levels are routed to GDS with no routing
 violation and have been judged by the sign-off command whole, in both modes
 and at every corner: the partition in run P8 and the top in run T5. The
-partition passes every timing item at sign-off (setup +0.844 ns, hold
-+0.116 ns) and fails only its electrical rules (SRAM pin slew and load, six
+partition passes every timing item at sign-off (setup +0.005 ns, hold
++0.050 ns) and fails only its electrical rules (SRAM pin slew and load, six
 unbuffered scan ports), which a scripted ECO repairs; that ECO's own sign-off
 run had not finished at this landing. The top misses setup, recovery and
 shift hold, its cell limit, and its electrical rules, each listed below with
@@ -53,7 +53,7 @@ the RTL and flow they came from. "Open" means the item stands in
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup and hold, partition, both modes, slow and fast | >= 0 ns | func setup +0.844 ns slow, hold +0.502 ns slow and +0.116 ns fast; shift setup +13.39 ns, hold +0.116 ns | P8 whole sign-off (flow 6096d5a) | met |
+| Setup and hold, partition, both modes, slow and fast | >= 0 ns | func setup +0.005 ns slow, hold +0.232 ns slow and +0.050 ns fast; shift hold +0.050 ns fast | P8 whole sign-off (flow 6096d5a) | met |
 | Setup, top, func, slow | >= 0 ns | -0.909 ns, 127 endpoints, on long routed nets with weak drivers in `u_config` | T5 whole sign-off (flow 6096d5a) | open, ECO running |
 | Recovery, top, func, slow | >= 0 ns | -0.476 ns through a 1.33 ns hold cell in the reset tree | T5 | open, ECO running |
 | Hold, top, shift | >= 0 ns | -0.503 ns at the ADC inputs, 448 endpoints (no minimum input delay in shift) | T5 | open, flow SDC and ECO changed |
