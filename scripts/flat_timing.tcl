@@ -135,7 +135,37 @@ if {[llength $unlinked]} {
 }
 say "linked [llength $leaves] leaf cells of [dict size $masters] kinds"
 
-# read parasitics, the partition's once for each instance
+# Resolve a driver named by report_parasitic_annotation, a leaf pin or a top port
+proc find_driver {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    set port [get_ports -quiet $name]
+    if {[llength $port] != 1} {
+      return ""
+    }
+    set pin [sta::get_port_pin $port]
+  }
+  return $pin
+}
+
+# count the leaf pins and output ports that a driver loads
+proc load_count {pin} {
+  set count 0
+  set others [$pin connected_pin_iterator]
+  while {[$others has_next]} {
+    set other [$others next]
+    if {$other ne $pin && [$other is_load] && ![$other is_hierarchical]} {
+      incr count
+    }
+  }
+  $others finish
+  return $count
+}
+
+# The top SPEF must be read first. A read without -path replaces the whole
+# network of each top net, while a read with -path adds the partition side of
+# a boundary net to the network the top net already holds. The other order
+# drops the partition side of every boundary net.
 if {!$no_spef} {
   if {[catch {read_spef $top_spef} message]} {
     stop "can't read $top_spef: $message"
@@ -145,14 +175,81 @@ if {!$no_spef} {
       stop "can't read $part_spef for $part: $message"
     }
   }
-  sta::with_output_to_variable annotation_text report_parasitic_annotation
-  if {![regexp {Found (\d+) unannotated drivers} $annotation_text -> unannotated]} {
-    stop "no parasitic annotation report"
+
+  # split the annotation report into its two lists
+  sta::with_output_to_variable annotation_text {report_parasitic_annotation -report_unannotated}
+  set section ""
+  set counts {}
+  set names {unannotated {} partial {}}
+  foreach line [split $annotation_text "\n"] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind]} {
+      set section [expr {$kind eq "unannotated" ? "unannotated" : "partial"}]
+      dict set counts $section $count
+    } elseif {$section ne "" && [regexp {^ (\S.*)$} $line -> name]} {
+      dict lappend names $section $name
+    }
   }
-  if {$unannotated > 0} {
-    stop "$unannotated drivers have no parasitics after reading both SPEF files"
+  foreach section {unannotated partial} {
+    if {![dict exists $counts $section]
+        || [llength [dict get $names $section]] != [dict get $counts $section]} {
+      stop "can't read the parasitic annotation report"
+    }
   }
-  say "parasitics annotated on every driver"
+
+  # A driver with no load has no routed wire, so neither SPEF holds a network
+  # for it and nothing on it is timed. These are the CTS dummy loads, whose
+  # outputs are left open, and any driver whose net reaches no pin. They are
+  # exempt and counted by name class. Every other unannotated driver fails.
+  set exempt {}
+  set missing {}
+  foreach name [dict get $names unannotated] {
+    set pin [find_driver $name]
+    if {$pin eq ""} {
+      lappend missing "$name (not found in the netlist)"
+      continue
+    }
+    if {[load_count $pin] > 0} {
+      lappend missing $name
+      continue
+    }
+    if {[$pin is_top_level_port]} {
+      set kind "input port without load"
+    } elseif {[$pin net] eq "NULL"} {
+      set kind "output not connected"
+    } else {
+      set kind "net without load"
+    }
+    set plain [string map {\\ {}} $name]
+    dict lappend exempt [list $kind [regsub -all {[0-9]+} $plain "*"]] $plain
+  }
+  set partial [dict get $names partial]
+
+  say "unannotated drivers: [dict get $counts unannotated], partially unannotated drivers: [llength $partial]"
+  set total 0
+  if {[dict size $exempt]} {
+    say "Drivers without a load, exempt"
+    say [format "  %6s  %-24s %s" count kind "name class"]
+    foreach key [lsort [dict keys $exempt]] {
+      lassign $key kind class
+      set members [dict get $exempt $key]
+      set line [format "  %6d  %-24s %s" [llength $members] $kind $class]
+      if {[llength $members] <= 3} {
+        append line "  ([join $members {, }])"
+      }
+      say $line
+      incr total [llength $members]
+    }
+  }
+  foreach name [lrange $missing 0 19] {
+    say "  no parasitics: [string map {\\ {}} $name]"
+  }
+  foreach name [lrange $partial 0 19] {
+    say "  loads without parasitics: [string map {\\ {}} $name]"
+  }
+  if {[llength $missing] || [llength $partial]} {
+    stop "[llength $missing] drivers with loads have no parasitics, [llength $partial] drivers have loads without parasitics"
+  }
+  say "parasitics annotated on every driver with a load, $total drivers without a load exempt"
 }
 
 # The port budgets follow the built tree, so the SDC comes after the parasitics
