@@ -93,7 +93,7 @@ set names {}
 foreach bus {fcmd scan_en test_mode} {
   lappend names {*}[port_bits $bus]
 }
-for {set chain 24} {$chain < 30} {incr chain} {
+for {set chain $::env(SCAN_CHAIN_FIRST)} {$chain < $::env(SCAN_CHAIN_FIRST) + $::env(SCAN_CHAIN_COUNT)} {incr chain} {
   lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 place_north_row $names 20.0 [expr {$middle - 520.0}] $scan_spans
@@ -103,7 +103,7 @@ set names {}
 foreach bus {pclk presetn psel penable pwrite paddr pwdata prdata pready pslverr} {
   lappend names {*}[port_bits $bus]
 }
-lappend names "scan_in\[28\]" "scan_out\[28\]"
+lappend names "scan_in\[$::env(SCAN_PCLK_CHAIN)\]" "scan_out\[$::env(SCAN_PCLK_CHAIN)\]"
 set band_bottom [expr {$core_bottom + $::env(TOP_STRIP_HEIGHT) + $part_height + 10.0}]
 place_pin_column $names $band_bottom [expr {$die_top - 20.0}]
 
