@@ -5,11 +5,12 @@ patience = 4
 # The partition's GDS is the one after its timing ECO; its views are copied to its base results.
 [vars]
 part_variant = "eco"
+top_variant = "base"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/bittern_top/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/bittern_top/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/bittern_top/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/bittern_top/$top_variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/bittern_top/$top_variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
