@@ -197,8 +197,10 @@ which needs exact sample values.
        but have no zero-crossing candidate, so they give no event. A last
        segment reads ``SEED_THR`` and ``WINDOW`` in mid-traffic with other
        data on ``pwdata`` and then sends clusters that a read which loaded
-       the data would change. The generator refuses the run if any of these
-       cases does not come out as described.
+       the data would change. A segment after it sends pulses that peak 1 to
+       31 counts under ``THRESHOLD`` on four channels, stepping through bits
+       3 and 4 of the first samples. The generator refuses the run if any of
+       these cases does not come out as described.
      - Zero crossing, Fraction, Seeds, Cluster, Ranking, Record
      - R8, R9, R10, S2
    * - ``random``
@@ -396,7 +398,9 @@ Mutant survivors
 
 The sign-off mutant check draws one-bit mutants from the RTL as Yosys reads
 it and reruns every bench run on each. The survivors below change nothing
-that a port can show, and are accepted for the reasons given. They come from
+that a port of ``bittern_top`` can show, and are accepted for the reasons
+given. Two of them show on the partition's own pins, which the bench may not
+probe. They come from
 the CI run on edb237f. Since 6244326 the APB handshake synchronizers have no
 reset, so that run's survivor in ``rtl/sync_bit.sv`` no longer exists.
 
@@ -460,6 +464,57 @@ the divider clear, ``armed`` and ``table_issued`` cases of the table below.
        cycle, which is too fast for a later entry to be due behind two
        released ones. ``pileup`` runs both release cases on channel 5, which
        exercise the first and second place from the head.
+   * - ``rtl/part_lookup.sv:176``, ``table_reading`` kept high after a
+       table read in lookup 0
+     - The lookup then reloads its read data from the SRAM at every
+       ``clk_h`` edge until the request falls. The handshake takes the data
+       one ``clk_s`` cycle after the first load, before the next ``clk_h``
+       edge, so the later loads are never used. The partition pins show
+       nothing either.
+   * - ``rtl/part_table_access.sv:54``, the table handshake leaves its wait
+       state without waiting for the request to fall
+     - If the pair's done flag has fallen while the registered request is
+       still high, the access is made a second time. The new ``TBL_ADDR``
+       reaches the partition only after the repeat, so it has the same
+       address, data and direction. A repeated write stores the same entry
+       and a repeated read is not used. The only trace is a second
+       ``cfg_tbl_ack`` pulse, which the top ignores because it takes the
+       acknowledge only while an access waits for it. A copy of the RTL with
+       a probe on the partition pins saw that pulse in each of the five runs
+       it was tried on.
+   * - ``rtl/part_search.sv:253``, ``trigger_q | region_start | active``
+       stuck at 0 in ``in_flight`` of channel 4
+     - The channel then reports nothing in flight from the end of its
+       trigger hold until the event enters the divider buffer, so
+       ``cfg_drained`` of the pair rises for two or three cycles about 13
+       cycles after a trigger while the other channel is idle (a probed copy
+       of the RTL showed it in ``edges`` and ``random``). The top uses
+       ``cfg_drained`` only to admit a ``TBL_DATA`` access on a disabled
+       pair. The channel must trigger
+       before its disable arrives, so the gap is over about a dozen cycles
+       after the write to ``CH_ENABLE``. At 6 ns no access was decoded
+       within 50 cycles of the one before it in any of the five runs
+       measured (``tables``, ``workload``, ``random_tables``, ``reset_apb``
+       and ``edges``). With the 100 ns ``clk_s`` of ``reset_apb`` two
+       accesses were decoded 10 cycles apart, which is close enough, but an
+       access on a disabled pair that is not drained is outside the
+       conditions for exact comparison, and the model does not predict it.
+   * - ``rtl/part_align_queue.sv:171``, bit 0 of the constant inverted in
+       ``after_head[0]`` of queue 0
+     - Entry 0 then also counts as after the head while the head stays at
+       entry 1. That changes the choice only if entry 0 comes due in the
+       same cycle as an older entry. With the head at entry 1, entry 0 is
+       five allocations younger than entry 1, so its trigger is at least 40
+       samples later. A release lies 3 samples before to 8 samples after
+       its trigger, plus the release latency, so entries 1 to 4 have left,
+       and the head has passed them, at least four cycles before entry 0
+       can be due.
+   * - ``rtl/part_search.sv:134``, ``slope_q[18]`` stuck at 0 on channel 0
+     - The slope register is used only for a candidate pair, where it holds
+       B - A. With any ``PED_LO`` the values y of a channel span at most
+       147,447 counts, so B - A is at most about 1.75 times that span,
+       258,033 with ``FRACTION`` 3, under the 262,144 of bit 18. Bit 18 is
+       set only in the negative slopes of pairs that are not candidates.
 
 ``rtl/top_apb.sv:77``, ``!request`` stuck at 1 in the start of an access, is
 caught by ``reset_apb``. The term matters only when an acknowledge comes
@@ -502,6 +557,55 @@ prdata expected 000009c4 got 00000384``. In the check's draw ``reset_apb``
 failed first, because its read of ``SEED_THR`` in mid-traffic now loads
 130,921 into the copy. The same segment catches a ``WINDOW`` copy that
 loads on a read (line 291, unit 1 alone, 34 mismatches).
+
+The partition check (``signoff run signoff/bittern_part.toml --only
+lock,design,bench,mutants``) mutates ``bittern_part`` in all four instances
+and runs the same eleven runs through the top. Before this change its
+``all`` draw caught 24 of 30. One of the six survivors is now caught, and
+the other five are in the table above. Two of those show at the partition
+pins (``cfg_tbl_ack`` and ``cfg_drained``), but the sign-off rules do not let
+the bench probe inside ``dut``, and no port of ``bittern_top`` shows them.
+
+``rtl/part_baseline.sv:40``, ``threshold_inv[4]`` stuck at 1 in the carry of
+the pair margin of local channel 1, is caught by ``edges``. With bit 4 of
+``THRESHOLD`` set, the mutant adds a false carry into bit 5 of the margin for
+some sample values, so D can look up to 32 counts higher than it is. No run
+had such a threshold together with a pulse that peaked just under it.
+``edges`` now ends with a segment at ``THRESHOLD`` 0x3F0, ``SEED_THR`` 100 and
+the full window. Channels 1, 9, 17 and 25 each get 16 pulses whose D peaks
+1 to 31 counts under the threshold. Their first two samples step by 8
+through every combination of bits 3 and 4, because whether the false carry
+appears depends on those bits and on the channel's baseline. A bump of 40
+counts four samples after each peak gives the region a zero crossing, so a
+false trigger sends a cluster. The generator refuses the run if a pulse
+peaks outside that range or triggers. A copy of the RTL with the mutant on
+local channel 1 alone gives 14 frame mismatches in ``edges``, the first::
+
+   MISMATCH cycle 3285 line 2741 trig_frame expected 0000000000000000000000000000 got 0000000000000000000000a62025
+
+The check then gave these results. The bar of the ``all`` draw is 26, so it
+is still open with the five survivors above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before
+     - After
+   * - ``all``
+     - 24 of 30 (80%), 2 proved equivalent
+     - 25 of 30 (83.3%), 2 proved equivalent
+   * - ``control``
+     - 15 of 20, 2 proved equivalent
+     - 15 of 20, 2 proved equivalent
+
+The ``control`` draw passes its bar of 14. Its five survivors are the same
+before and after, and were not studied. They are
+``rtl/part_align_queue.sv:38`` (head pointer bit 1 of queue 2),
+``rtl/part_align_queue.sv:93`` (head select of queue 3),
+``rtl/part_align_queue.sv:135`` (full flag of queue 7),
+``rtl/part_channel.sv:89`` (``buffer_valid`` of channel 5 not reset) and
+``rtl/part_baseline.sv:134`` (the load margin of channel 3 never selected).
 
 Model readings
 --------------

@@ -1059,10 +1059,63 @@ def edges_run():
             b.pulse(seed + 1, time, 0.35 * amplitude, 1.2)
     b.now = start + 580
     b.hold()
+    near_threshold(b)
     scenario, result = solve(b)
     check_edges(b, result)
     check_read_loads(b, result)
+    check_near_threshold(b, result)
     return scenario, result
+
+
+# pulses whose D peaks just under a threshold with bit 4 set
+NEAR_THRESHOLD = 0x3F0
+NEAR_CHANNELS = (1, 9, 17, 25)
+NEAR_FIRST = 120
+NEAR_SECOND = 360
+NEAR_LAST = 150
+NEAR_BUMP = 40
+
+
+def near_threshold(b):
+    """Pulses on local channel 1 of every partition whose D peaks 1 to 31
+    counts under a threshold with bit 4 set. The first two samples step by 8
+    through every combination of their bits 3 and 4. A small bump four
+    samples after the peak gives a zero crossing late in the region, so a
+    false trigger would send a cluster."""
+    b.configure(THRESHOLD=NEAR_THRESHOLD, SEED_THR=100, WINDOW=0x03FF0000)
+    b.hold()
+    b.wait(24)
+    start = b.now
+    b.near_pulses = []
+    for index, channel in enumerate(NEAR_CHANNELS):
+        for repeat in range(16):
+            under = 1 + (5 * repeat + 8 * index) % 31
+            first = NEAR_FIRST + 8 * (repeat % 4)
+            second = NEAR_SECOND + 8 * (repeat // 4)
+            third = NEAR_THRESHOLD - under - first - second - NEAR_LAST
+            values = [first, second, third, NEAR_LAST, 0, 0, 0, NEAR_BUMP]
+            time = start + 24 * repeat + 3 * index
+            b.raw(channel, time, values)
+            b.near_pulses.append((channel, time, values))
+    b.near_span = (start, start + 24 * 16)
+    b.now = start + 24 * 16 + 100
+    b.hold()
+
+
+def check_near_threshold(b, result):
+    """Refuse the run unless every near pulse peaks within 31 counts under
+    the threshold and none triggers."""
+    gaps = []
+    for channel, time, values in b.near_pulses:
+        peak = max(sum(values[max(0, k - 3):k + 1]) for k in range(len(values) + 3))
+        gaps.append(NEAR_THRESHOLD - peak)
+    first, last = b.near_span
+    triggers = [t for c in NEAR_CHANNELS for t in result.channels[c].triggers
+                if first <= t < last + 8]
+    print("  edges: %d pulses %d to %d under the threshold, %d triggers" %
+          (len(gaps), min(gaps), max(gaps), len(triggers)), flush=True)
+    if min(gaps) < 0 or max(gaps) > 31 or triggers:
+        raise bm.ScenarioError("edges: the near-threshold pulses must stay under the threshold")
 
 
 # pwdata of the edges reads, against 2500 and 300 to 600 programmed
