@@ -55,6 +55,10 @@ set_input_delay {*}$outside_p -min 0.0 $inputs_p
 set_output_delay {*}$outside_p -max 20.0 $outputs_p
 set_output_delay {*}$outside_p -min 0.0 $outputs_p
 
-# Shift holds every scan flop on its scan input, and each chain stays within one clock, so the only
-# paths between clk_s and pclk run from the reset ports through the bypassed synchronizers. They
-# keep the shift period and need no exception.
+# Shift holds every scan flop on its scan input, and each chain stays within one clock, so no data
+# crosses between clk_s and pclk. The flops' Liberty checks hold at D whatever the scan enable, so
+# the timer still pairs the APB handshake's pclk registers with the clk_s registers that load from
+# them (-2.44 ns on the T5 ECO). Those hold checks are not timed. The reset ports keep the shift
+# period through the bypassed synchronizers.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_s]
+set_false_path -hold -from [get_clocks clk_s] -to [get_clocks pclk]
