@@ -140,6 +140,52 @@ The ``clk_s`` skew at the slow corner runs from
 ``u_config/command_address[2]`` to ``u_config/frac_bypass[8]`` (-0.909 ns,
 127 endpoints failing).
 
+With T5's own constraints
+-------------------------
+
+The sessions were run again from a worktree at 2894ff0, whose SDC has T5's
+29 chains, with this script (``build/flat/t5_p8_sdc29``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup (ns)
+     - Hold (ns)
+     - Skew within clk_s (ns)
+     - clk_s to divided clocks (ns)
+   * - slow ``func``
+     - -0.909
+     - -0.119
+     - 0.829 FAIL
+     - 0.565 FAIL
+   * - fast ``func``
+     - +1.292
+     - -0.027
+     - 0.319
+     - 0.244
+   * - slow ``shift``
+     - +9.302
+     - -2.436
+     - not reported
+     - not reported
+   * - fast ``shift``
+     - passes
+     - -1.150
+     - not reported
+     - not reported
+
+The ``func`` setup miss is the top's own ``u_config`` path that sign-off
+also reports. The ``func`` hold misses are ``scan_in[24]`` into a scan data
+pin, and the ``shift`` hold misses run from ``u_apb/hold_*`` (``pclk``) to
+``D`` pins of ``u_config/command_*`` (``clk_s``). That worktree's shift SDC
+has no hold exception between the two clocks, and sign-off of the top ECO
+found the same paths, so the exception came back with its reason (see
+``sdc/bittern_top_shift.sdc``). The skew within ``clk_s`` fails because the
+partitions' registers arrive early: the top's branches were balanced to a
+partition tree of 2.557 ns, while the routed partition's tree is about
+2.1 ns. The top run after T5 balances to 2.10 ns.
+
 Caveats
 -------
 
