@@ -14,12 +14,15 @@ frame at 41.67 MHz. It is built as four identical 8-channel partitions
 violation and have been judged by the sign-off command whole, in both modes
 and at every corner: the partition in run P8 and the top in run T5. The
 partition passes every timing item at sign-off (setup +0.005 ns, hold
-+0.050 ns) and fails only its electrical rules (SRAM pin slew and load, six
-unbuffered scan ports), which a scripted ECO repairs; that ECO's own sign-off
-run had not finished at this landing. The top misses setup, recovery and
-shift hold, its cell limit, and its electrical rules, each listed below with
-the fix that follows. The RTL is not yet frozen (see below). Every open item is in
-`signoff/pending` and in the table below.
++0.050 ns), gate-level simulation, LVS and DRC, and fails its electrical rules
+(SRAM pin slew and load, six unbuffered scan ports) and its own mutant draw
+(25 of 30 against 26). A scripted ECO repairs the electrical rules; its
+second round was being judged at this landing. The top misses setup,
+recovery and shift hold, its cell limit, its electrical rules and LVS at the
+partition's edge, because it was routed on the P7 partition's LEF. A new top
+run (T6) on the P8 views with six `clk_s` scan chains was placed and in its
+clock tree at this landing. The RTL is not yet frozen (see below). Every open
+item is in `signoff/pending` and in the table below.
 
 The sign-off command `signoff` is the project's sign-off. Only its
 `SIGNOFF PASS` signs a level off; the project's own scripts (flat timing,
@@ -53,31 +56,31 @@ the RTL and flow they came from. "Open" means the item stands in
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup and hold, partition, both modes, slow and fast | >= 0 ns | func setup +0.005 ns slow, hold +0.232 ns slow and +0.050 ns fast; shift hold +0.050 ns fast | P8 whole sign-off (flow 6096d5a) | met |
-| Setup, top, func, slow | >= 0 ns | -0.909 ns, 127 endpoints, on long routed nets with weak drivers in `u_config` | T5 whole sign-off (flow 6096d5a) | open, ECO running |
-| Recovery, top, func, slow | >= 0 ns | -0.476 ns through a 1.33 ns hold cell in the reset tree | T5 | open, ECO running |
-| Hold, top, shift | >= 0 ns | -0.503 ns at the ADC inputs, 448 endpoints (no minimum input delay in shift) | T5 | open, flow SDC and ECO changed |
-| Top scan outputs, func | >= 0 ns | -0.451 ns on `scan_out[17]` from `u_part2` | T5 | open |
-| Partition electrical rules | sign-off | 8 SRAM `A_DIN` pins over slew, 12 `A_DOUT` over 64 fF, 6 scan ports unbuffered | P8 | open, ECO run |
-| Top electrical rules | sign-off | 5 `u_config` outputs over 600 fF, 6 scan and APB ports unbuffered | T5 | open, ECO running |
+| Setup and hold, partition, both modes, three corners | >= 0 ns | func setup +0.005 ns slow, hold +0.050 ns fast; shift hold +0.050 ns fast | P8 whole sign-off (flow 6096d5a) | met |
+| Partition gate-level simulation, LVS, DRC, routing, antenna, grid, equivalence, crossings, IR drop | sign-off | pass; static drop 0.140% | P8 whole sign-off | met |
+| Partition electrical rules | sign-off | 8 SRAM `A_DIN` pins over slew (worst 0.981 ns against 0.595 ns), 12 `A_DOUT` over 64 fF, 6 scan ports unbuffered; after the first ECO 0 ports, 8 slew and 2 load misses, and setup -0.061 ns | P8, P8 `eco` | open, second ECO round |
+| Partition mutants | 85% of the all draw | 25 of 30 (83.3%); five survivors explained, two visible only at the partition's pins | partition draw on 9b78aa4's bench | open |
+| Setup, top, func, slow | >= 0 ns | -0.909 ns, 127 endpoints, on routed `u_config` nets with weak drivers; the top ECO removed these misses | T5 whole sign-off, T5 `eco` | open |
+| Recovery, top, func, slow | >= 0 ns | -0.476 ns through a 1.33 ns hold cell in the reset tree; -0.171 ns after the ECO took 31 such cells out | T5, T5 `eco` | open |
+| Hold, top, shift | >= 0 ns | -0.503 ns at the ADC inputs, 448 endpoints (no minimum input delay in shift) | T5 | open, flow SDC changed |
+| Top electrical rules | sign-off | 5 `u_config` outputs over 600 fF and 6 ports unbuffered; pass after the ECO | T5, T5 `eco` | met after the ECO |
+| Top LVS | sign-off | a top wire touches the partition's inner Metal2: the top was routed on the P7 LEF | T5 | open, T6 runs on the P8 views |
 | Top cell count | <= 42,000 | 42,741, buffers and ties aside | T5 | open |
-| Routing, LVS, antenna, grid, equivalence, crossings, placement | sign-off | pass on both levels (LVS of the top not read at this landing) | P8, T5 | met where run |
-| Partition static IR drop | 1.5% | passes sign-off's check | P8 | met |
-| Skew within a clock, flat | <= 0.6 ns | clk_s 0.471 ns slow, 0.544 ns fast, flat on placement estimates | T5 (962d76d) | met on estimates |
-| Insertion delay from clk_s, flat | <= 5.1 ns | 4.30 ns slow, 2.44 ns fast, flat on placement estimates | T5 | met on estimates |
-| Skew clk_s to divided clocks, flat | <= 0.5 ns | 0.707 ns slow, 0.593 ns fast (partition clk_h results into the top's capture); clk_q to clk_s 0.669 / 0.380 ns | T5 with P7 netlists, estimates | open |
-| Flat timing on extracted parasitics | both corners and modes | stopped: 2,419 drivers without parasitics when both SPEF files are read | T5 with P8 | open |
+| Top routing, antenna, grid, equivalence, crossings, placement, power | sign-off | pass | T5 | met |
+| Skew within a clock, flat | <= 0.6 ns | clk_s 0.829 ns slow, 0.319 ns fast (partitions balanced to 2.557 ns, their tree is 2.1 ns) | T5 with P8, extracted (`runs/flat_t5_p8.rst`) | open |
+| Insertion delay from clk_s, flat | <= 5.1 ns | 4.17 ns slow, 1.82 ns fast | T5 with P8, extracted | met |
+| Skew clk_s to divided clocks, flat | <= 0.5 ns | 0.565 ns slow, 0.244 ns fast | T5 with P8, extracted | open |
+| Flat setup and hold | >= 0 ns | setup -0.909 ns slow; hold -0.119 ns slow, -0.027 ns fast (scan input into a scan pin) | T5 with P8, extracted | open |
+| Scan chains | every chain shifts, at most 1,500 flops | partition: 6 chains of 1,459 and 1,460, flushed on the routed netlist; top T5: 1,989 and 1,990 flops, so T6 has six chains of 1,326 and 1,327 | P8, T5, T6 | partition met, top open until T6 is routed |
 | Partition utilization | 52% at the outline | 52% outline; 61.1% routed with tree and repair | P8 | see `doc/plan.rst` |
-| Channels between partitions | <= 40 um | 39.84 um | T4c, T5 | met |
+| Channels between partitions | <= 40 um | 39.84 um | T5 | met |
 | Block outline | about 2:1 | 4,818.72 x 2,472.12 um, 1.95:1 | T5 | met |
-| Top grid | Metal1, Metal5, TopMetal1 | passes sign-off's grid check | T5 | met |
-| Scan flush of the routed netlists | every chain shifts, at most 1,500 flops a chain | partition: pass, 6 chains of 1,459 and 1,460; top: every chain shifts, but its four clk_s chains hold 1,989 and 1,990 flops | P8, T5 | open at the top |
+| Static IR drop, sum of the levels | 3% | partition 0.140%; the top's drop was not reached | P8, T5 | open |
 | ADC port to trigger port | <= 20 crossings | 18 measured, 19 worst case by the specification | bench workload | met |
 | Corrected times a channel | one every 4 clk_h | 4 clk_h | bench workload | met |
 | Frames | one every clk_q | 1.0 a clk_q cycle | bench workload | met |
-| Bench on RTL | every run passes | 11 of 11; also with random initial values (three seeds) | 94e6bb5 | met |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | sign-off draw on 94e6bb5's bench | met |
-| Coverage | 90% lines and branches | passes sign-off's coverage check (partition and top runs) | P8, T5 | met |
+| Bench on RTL | every run passes | 11 of 11, also with random initial values (three seeds) | 9b78aa4 | met |
+| Top mutants, coverage | 85%, 90% lines and branches | 29 of 30 and 16 of 20; coverage passes | sign-off draw on 94e6bb5's bench | met |
 | Size | about 82,000 placed cells | 4 x 57,071 (partition routed) + 42,741 (top), far over | P8, T5 | over, see `doc/plan.rst` |
 
 ## Using the repository
