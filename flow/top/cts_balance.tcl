@@ -235,7 +235,7 @@ puts [format "Gate tap: %s from %s (%s) at %.3f ns, %.0f um away, in place of %s
   $gate_name [$tap_net getName] $tap_driver $tap_arrival $tap_distance [$old_net getName]]
 
 # take out the buffer that fed only the gate
-set old_loads [lsearch -all -inline -not -exact [lmap term [$old_net getITerms] {[[$term getMTerm] getIoType]}] OUTPUT]
+set old_loads [lsearch -all -inline -not -exact [lmap term [$old_net getITerms] {[$term getMTerm] getIoType}] OUTPUT]
 if {![llength $old_loads] && ![llength [$old_net getBTerms]]} {
   set old_driver [[$old_net getFirstOutput] getInst]
   puts "Gate tap: [$old_driver getName] drives nothing now and is removed"
