@@ -76,8 +76,16 @@ Fixes that followed
 * ``flow/common/reset_holds.tcl`` takes hold cells whose loads are all reset
   pins out after the repair at global route as well as after the tree.
 * ``make top-eco`` on sign-off's parasitics with ``ECO_RESET_HOLDS=1``
-  removed 31 such cells, buffered the scan ports and repaired slew,
-  capacitance and timing. Its result had not been judged at this landing.
+  removed 31 such cells, buffered nine ports and repaired slew, capacitance
+  and timing; 1,588 cells changed and 2,849 nets were routed again, with
+  five antenna rounds. Sign-off of that variant (``--only
+  parasitics,slack,electrical,clocks``, run ``t5eco_timing``) passes the
+  electrical rules and clocks, and the ``u_config`` setup misses are gone.
+  Recovery is at -0.171 ns on 8 endpoints. That run read the constraints
+  for 31 scan chains, which T5 does not have, so its misses on
+  ``scan_in[28]`` and ``scan_out[28]`` come from the constraints, and its
+  shift hold misses from ``pclk`` into ``clk_s`` ``D`` pins led to the hold
+  exception coming back in the shift SDC.
 * The scan flush of this routed top (``scripts/check_scan.sh top --stage
   6_final --part-variant base``, 953 s) shifted every chain, but the four
   ``clk_s`` chains of the top hold 1,989 and 1,990 flops against 1,500::
