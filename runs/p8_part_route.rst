@@ -122,6 +122,39 @@ nets::
   ECO: slack of 6_final.odb with sign-off's extraction
   worst slack max 0.01
 
+It changed 65 cells and routed 127 nets again. Sign-off of ``eco2``
+(``--only parasitics,slack,electrical,clocks``, run ``p8eco2_timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, sign-off
+     - P8
+     - ``eco``
+     - ``eco2``
+   * - Scan ports without a buffer
+     - 6
+     - 0
+     - 0
+   * - SRAM pins over slew (slow)
+     - 8, worst 0.981 ns
+     - 8, worst 1.047 ns
+     - 3, worst 0.981 ns (``g_lookup[0]`` ``A_DIN[3]``, ``[6]``)
+   * - SRAM outputs over 64 fF
+     - 12
+     - 2
+     - 0
+   * - Setup, func, slow
+     - +0.005 ns
+     - -0.061 ns
+     - -0.004 ns, 1 endpoint (``table_addr_q[11]`` to ``u_table_access/rdata[10]``)
+
+The three ``A_DIN`` pins of one SRAM keep their slow edge through both
+rounds, so ``repair_design`` does not act on a macro input's own slew limit
+here. The next round needs a buffer placed at each of those pins, and 5 ps
+more on the SRAM read path, which ends at the ``rdata`` registers of
+``u_table_access``.
+
 ``flow/common/eco.tcl`` takes ``ECO_SDC`` and a single corner from this round
 on.
 
