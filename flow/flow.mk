@@ -76,9 +76,14 @@ TOP_ECO_SPEF ?=
 ECO_ARGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_TIMING=$(ECO_TIMING) \
   ECO_RESET_HOLDS=$(ECO_RESET_HOLDS)
+# The partition's ECO times as sign-off's func mode at the slow corner, whose slack it then reads
+# exactly (run P8, eco2); sign-off still found its hold met at the fast corner.
+PART_ECO_SDC ?= $(CURDIR)/sdc/bittern_part_func.sdc
+PART_ECO_CORNERS ?= slow
 part-eco:
 	$(ORFS_PART) FLOW_VARIANT=$(PART_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_1_eco \
-	  ECO_SOURCE=$(PART_RESULTS)/6_final.odb ECO_SPEF_DIR=$(PART_ECO_SPEF) $(ECO_ARGS)
+	  ECO_SOURCE=$(PART_RESULTS)/6_final.odb ECO_SPEF_DIR=$(PART_ECO_SPEF) $(ECO_ARGS) \
+	  ECO_SDC=$(PART_ECO_SDC) CORNERS="$(PART_ECO_CORNERS)"
 	cp $(PART_ECO_RESULTS)/6_1_fill.sdc $(PART_ECO_RESULTS)/6_final.sdc
 	$(ORFS_PART) FLOW_VARIANT=$(PART_ECO_VARIANT) do-6_report
 	$(ORFS_PART) FLOW_VARIANT=$(PART_ECO_VARIANT) do-gds

@@ -6,21 +6,32 @@ read_db $::env(ECO_SOURCE)
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 
-# constraints with the built tree
+# constraints with the built tree, the flow's unless ECO_SDC names others
+# The flow SDC leaves the scan controls free, so it times paths that no sign-off mode has.
 set ::clock_tree_built 1
-read_sdc $::env(BITTERN_FLOW_SDC)
+if {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""} {
+  read_sdc $::env(ECO_SDC)
+} else {
+  read_sdc $::env(BITTERN_FLOW_SDC)
+}
 set_propagated_clock [all_clocks]
 
 # Parasitics of the sign-off run when they are given, one file a corner, since sign-off
 # scales the capacitance for its slow and fast corners; else the flow's own extraction
 proc read_parasitics {} {
   if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    # With one corner loaded, as CORNERS=slow gives, the SPEF goes to the only corner
     foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+      if {[lsearch $::env(CORNERS) $corner] < 0} continue
       set spef $::env(ECO_SPEF_DIR)/$name.spef
       if {![file exists $spef]} {
         error "ECO: no parasitics $spef"
       }
-      read_spef -corner $corner $spef
+      if {[llength $::env(CORNERS)] > 1} {
+        read_spef -corner $corner $spef
+      } else {
+        read_spef $spef
+      }
     }
     return "sign-off's extraction"
   }
@@ -118,9 +129,9 @@ foreach bterm [$block getBTerms] {
 }
 
 # slew and capacitance with room for sign-off's corners, then setup and hold
-# The flow SDC leaves the scan controls free and this session holds both corners, so it reads
-# slack worse than sign-off does (-0.40 ns where sign-off passed, run P8). Where sign-off's
-# slack passes, ECO_TIMING = 0 keeps the ECO to the electrical repairs.
+# With the flow SDC and both corners this session read slack worse than sign-off did (-0.40 ns
+# where sign-off passed, run P8). ECO_TIMING = 0 keeps the ECO to the electrical repairs, and
+# ECO_SDC with CORNERS = slow times it as sign-off's func mode does.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 if {$::env(ECO_TIMING)} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
