@@ -268,6 +268,45 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
      - 42,741 (sign-off count)
      - not read
 
+   * - P8 eco2
+     - part, core 1,149.6 um
+     - a8232fd, ECO script of this round
+     - timing ECO on sign-off parasitics, func SDC at the slow corner; sign-off of parasitics, slack, electrical, clocks
+     - -0.004 at sign-off (1 endpoint, SRAM read path)
+     - -0.004
+     - met
+     - met at sign-off
+     - 0
+     - 0 (routed again without violation)
+     - not read
+     - not read
+
+   * - T5 eco
+     - top
+     - 6244326, flow of 2894ff0
+     - timing ECO on sign-off parasitics, 31 reset-tree hold cells out; sign-off of parasitics, slack, electrical, clocks
+     - met on the top's own paths; recovery -0.171 (8 endpoints)
+     - not read
+     - met (clk_q)
+     - shift misses read with a mismatched SDC
+     - 0
+     - 0 (routed again without violation)
+     - not read
+     - not read
+
+   * - T6
+     - top, P8 views
+     - ca724f1 (six clk_s scan chains)
+     - placement, clock tree, global route (in progress at the landing)
+     - -0.368 placed (2 scan endpoints); -0.63 after the tree, flow view
+     - -0.628 placed
+     - met placed
+     - -0.68 after the tree, flow view (two corners in one session)
+     - not read
+     - n/a
+     - not read
+     - not read
+
 Records
 -------
 
@@ -303,6 +342,10 @@ Records
 * ``t5_top_signoff.rst``: T5 routed to GDS and its whole sign-off run.
 * ``v1_part_views.rst``: the partition views' clock latency, off by 0.9 ns,
   and their fix.
+* ``flat_t5_p8.rst``: flat timing of T5 with P8 on extracted parasitics, and
+  the drivers without a load that stopped it.
+* ``t6_top_place.rst``: T6, the top on the P8 views with six ``clk_s`` scan
+  chains.
 * ``p7_part_route.rst``: P6 and P7 routed to GDS, the whole sign-off run on
   P6, and the timing ECO.
 * ``c3_top_cts.rst``: C3, the top's tree on trunks balanced to the

@@ -33,13 +33,13 @@ what it does not.
 
 ## RTL freeze
 
-The RTL is not declared frozen yet. The last commit that changed `rtl/` is
-6244326, and one more change is called for: the scan flush of the routed top
-(run T5) finds its four `clk_s` chains at 1,989 and 1,990 flops, over the
-limit of 1,500, so the top needs six `clk_s` chains and two more scan ports
-(`SCAN_CHAINS` from 29 to 31). The freeze follows that change. The outline
-that the partitions' 52% utilization gives, to join the limits as a goal, does
-not depend on it:
+The RTL is not declared frozen yet. The scan flush of the routed top (run
+T5) found its four `clk_s` chains at 1,989 and 1,990 flops, over the limit of
+1,500, so ca724f1 gives the top six `clk_s` chains and two more scan ports
+(`SCAN_CHAINS` from 29 to 31). Run T6 stitches them at 1,326 and 1,327 flops
+and was in global routing at this landing. The freeze follows once T6 is
+routed and flushed. The outline that the partitions' 52% utilization gives,
+to join the limits as a goal, does not depend on it:
 
 | Level | Width (um) | Height (um) | Area (um2) |
 |---|---|---|---|
