@@ -334,6 +334,13 @@ accesses, simulates about 26,000 cycles), after about 25 s of build.
      - pass, 29 of 30 mutants caught in the ``all`` draw and 16 of 20 in the
        ``control`` draw, with the five survivors listed under Mutant
        survivors
+   * - ``signoff run signoff/bittern_part.toml --only mutants -j 4``
+     - fail, 25 of 30 in the ``all`` draw (at least 85%) and 15 of 20 in the
+       ``control`` draw, on the bench of 9b78aa4
+   * - the bench with random initial values (Verilator
+       ``+verilator+rand+reset+2``, seeds 1 to 3)
+     - 11 runs pass with each seed since 0874a06; before it, seeds 1 and 2
+       failed every run in reset
    * - ``scripts/check_clock_spacing.sh``
      - pass, 274 ``clk_h`` edges a gate (closest 12.0 ns), 137 ``clk_q`` edges
        (closest 24.0 ns), longest ``clk_q`` periods 24, 30, 36 and 42 ns
