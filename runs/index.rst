@@ -297,12 +297,12 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
    * - T6
      - top, P8 views
      - ca724f1 (six clk_s scan chains)
-     - placement, clock tree, global route (in progress at the landing)
-     - -0.368 placed (2 scan endpoints); -0.63 after the tree, flow view
-     - -0.628 placed
-     - met placed
-     - -0.68 after the tree, flow view (two corners in one session)
-     - not read
+     - placement, clock tree, global route
+     - -0.368 placed (2 scan endpoints); -0.643 after the tree and -0.047 at global route, one corner a session
+     - -0.047 at global route
+     - met
+     - met at global route, one corner a session
+     - 0
      - n/a
      - not read
      - not read

@@ -4,7 +4,8 @@ T6: the top on the P8 views with six clk_s scan chains
 Level ``bittern_top``, RTL and flow of ca724f1 with the pin fix of the next
 commit and the gate-tap fix after it, the partition views of run P8 written
 from its sign-off parasitics. ``make top-place top-cts top-grt`` with 5
-threads in ``build/flow_t6``.
+threads in ``build/flow_t6``, then ``make top-clock-report`` after the tree
+and after global routing.
 
 Cause
 -----
@@ -65,6 +66,15 @@ The stitch report::
    * - Hold after the tree, slow and fast
      - -0.138 fast, 7 endpoints
      - met at both
+   * - Global route: overflow, resources used
+     - 0, 22.19%
+     - 0, 21.96%
+   * - Setup at global route, slow, one corner a session (ns)
+     - -0.606, 19 endpoints
+     - -0.047, 1 endpoint
+   * - Hold at global route, slow and fast
+     - met
+     - met at both
 
 The partition pins now arrive 0.5 ns later, so the partitions' registers
 (pin plus 2.10 ns, about 3.93 ns) lie with the top's mean of 3.849 ns.
@@ -72,7 +82,8 @@ The partition pins now arrive 0.5 ns later, so the partitions' registers
 Not run
 -------
 
-Global routing was in progress at this landing, so detailed routing, GDS,
-sign-off, flat timing and the scan flush of T6 are still to come. The strict
+The repair at global route took 6 hold cells out of the reset tree. Detailed
+routing, GDS, sign-off, flat timing and the scan flush of T6 are still to
+come. The strict
 antenna deck and antenna cells at the partition inputs are not in the flow
 yet.

@@ -20,8 +20,9 @@ partition passes every timing item at sign-off (setup +0.005 ns, hold
 second round was being judged at this landing. The top misses setup,
 recovery and shift hold, its cell limit, its electrical rules and LVS at the
 partition's edge, because it was routed on the P7 partition's LEF. A new top
-run (T6) on the P8 views with six `clk_s` scan chains was placed and in its
-clock tree at this landing. The RTL is not yet frozen (see below). Every open
+run (T6) on the P8 views with six `clk_s` scan chains reached global routing
+with no overflow, setup at -0.047 ns on one endpoint and hold met at both
+corners. The RTL is not yet frozen (see below). Every open
 item is in `signoff/pending` and in the table below.
 
 The sign-off command `signoff` is the project's sign-off. Only its
@@ -37,7 +38,7 @@ The RTL is not declared frozen yet. The scan flush of the routed top (run
 T5) found its four `clk_s` chains at 1,989 and 1,990 flops, over the limit of
 1,500, so ca724f1 gives the top six `clk_s` chains and two more scan ports
 (`SCAN_CHAINS` from 29 to 31). Run T6 stitches them at 1,326 and 1,327 flops
-and was in global routing at this landing. The freeze follows once T6 is
+and has reached global routing. The freeze follows once T6 is
 routed and flushed. The outline that the partitions' 52% utilization gives,
 to join the limits as a goal, does not depend on it:
 
