@@ -71,18 +71,23 @@ ECO_SLEW_MARGIN ?= 20
 ECO_CAP_MARGIN ?= 20
 ECO_TIMING ?= 1
 ECO_RESET_HOLDS ?= 0
+ECO_MACRO_SLEW ?=
+ECO_REROUTE_PIN_NETS ?= 0
 PART_ECO_SPEF ?=
 TOP_ECO_SPEF ?=
 ECO_ARGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_TIMING=$(ECO_TIMING) \
-  ECO_RESET_HOLDS=$(ECO_RESET_HOLDS)
+  ECO_RESET_HOLDS=$(ECO_RESET_HOLDS) ECO_MACRO_SLEW=$(ECO_MACRO_SLEW) \
+  ECO_REROUTE_PIN_NETS=$(ECO_REROUTE_PIN_NETS)
 # The partition's ECO times as sign-off's func mode at the slow corner, whose slack it then reads
 # exactly (run P8, eco2); sign-off still found its hold met at the fast corner.
 PART_ECO_SDC ?= $(CURDIR)/sdc/bittern_part_func.sdc
 PART_ECO_CORNERS ?= slow
+# a later round starts from an earlier round's result
+PART_ECO_SOURCE ?= $(PART_RESULTS)/6_final.odb
 part-eco:
 	$(ORFS_PART) FLOW_VARIANT=$(PART_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_1_eco \
-	  ECO_SOURCE=$(PART_RESULTS)/6_final.odb ECO_SPEF_DIR=$(PART_ECO_SPEF) $(ECO_ARGS) \
+	  ECO_SOURCE=$(PART_ECO_SOURCE) ECO_SPEF_DIR=$(PART_ECO_SPEF) $(ECO_ARGS) \
 	  ECO_SDC=$(PART_ECO_SDC) CORNERS="$(PART_ECO_CORNERS)"
 	cp $(PART_ECO_RESULTS)/6_1_fill.sdc $(PART_ECO_RESULTS)/6_final.sdc
 	$(ORFS_PART) FLOW_VARIANT=$(PART_ECO_VARIANT) do-6_report

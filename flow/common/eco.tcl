@@ -128,6 +128,48 @@ foreach bterm [$block getBTerms] {
   puts "ECO: buffer at port [$bterm getName]"
 }
 
+# Macro inputs driven over a long wire by a small buffer: the sign-off parasitics gave three
+# SRAM data pins 0.62 to 0.98 ns of slew against 0.595 ns (run P8, eco2), which repair_design
+# left as they were. With ECO_MACRO_SLEW set, each buffer or inverter that drives a macro input
+# slower than that many ns is resized to the strength-4 cell of its kind, in place.
+if {[info exists ::env(ECO_MACRO_SLEW)] && $::env(ECO_MACRO_SLEW) ne ""} {
+  set resized {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {[$term getIoType] ne "INPUT" || $net eq "NULL"} continue
+      if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+      set pin [get_pins [$inst getName]/[[$term getMTerm] getName]]
+      set slew [get_property $pin slew_max_rise]
+      set fall [get_property $pin slew_max_fall]
+      if {$fall > $slew} {
+        set slew $fall
+      }
+      if {$slew <= $::env(ECO_MACRO_SLEW)} continue
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq ""} {
+        error "ECO: macro pin [get_full_name $pin] at [format %.3f $slew] ns has no driving cell"
+      }
+      set master [[$driver getMaster] getName]
+      if {![regexp {^sg13g2_(buf|inv)_[12]$} $master -> kind]} {
+        puts "ECO: macro pin [get_full_name $pin] at [format %.3f $slew] ns, driver $master left to repair_design"
+        continue
+      }
+      if {[lsearch $resized [$driver getName]] >= 0} continue
+      replace_cell [get_cells [$driver getName]] sg13g2_${kind}_4
+      lappend resized [$driver getName]
+      puts "ECO: macro pin [get_full_name $pin] at [format %.3f $slew] ns, [$driver getName] $master to sg13g2_${kind}_4"
+    }
+  }
+  puts "ECO: [llength $resized] drivers of macro inputs resized"
+}
+
 # slew and capacitance with room for sign-off's corners, then setup and hold
 # With the flow SDC and both corners this session read slack worse than sign-off did (-0.40 ns
 # where sign-off passed, run P8). ECO_TIMING = 0 keeps the ECO to the electrical repairs, and
@@ -162,6 +204,31 @@ foreach name $reset_nets {
   if {$net ne "NULL"} {
     dict set nets $name $net
   }
+}
+# Wires at off-track pins that an earlier round's router wrote stop the next round's router
+# with DRT-1010 (a non-orthogonal wire; P8, round eco3, at SRAM pins and at ports): a point is
+# lost where a path ends with an extension on such a pin. In every round after the first,
+# the nets of ports and macro pins are routed again.
+if {[info exists ::env(ECO_REROUTE_PIN_NETS)] && $::env(ECO_REROUTE_PIN_NETS)} {
+  set pin_nets {}
+  foreach bterm [$block getBTerms] {
+    lappend pin_nets [$bterm getNet]
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach term [$inst getITerms] {
+      lappend pin_nets [$term getNet]
+    }
+  }
+  set count 0
+  foreach net $pin_nets {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {![dict exists $nets [$net getName]]} {
+      dict set nets [$net getName] $net
+      incr count
+    }
+  }
+  puts "ECO: $count more nets at ports and macro pins to route again"
 }
 dict for {name net} $nets {
   set wire [$net getWire]
