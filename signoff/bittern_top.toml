@@ -6,11 +6,12 @@ patience = 4
 [vars]
 part_variant = "eco"
 top_variant = "base"
+top_flow = "build/flow"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/bittern_top/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/bittern_top/$top_variant/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/bittern_top/$top_variant/6_final.gds"
+synth = "$top_flow/results/ihp-sg13g2/bittern_top/base/1_2_yosys.v"
+odb = "$top_flow/results/ihp-sg13g2/bittern_top/$top_variant/6_final.odb"
+gds = "$top_flow/results/ihp-sg13g2/bittern_top/$top_variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -20,6 +21,11 @@ name = "bittern_part"
 lef = "build/flow/results/ihp-sg13g2/bittern_part/base/bittern_part.lef"
 gds = "build/flow/results/ihp-sg13g2/bittern_part/$part_variant/6_final.gds"
 lib = { slow = "build/flow/results/ihp-sg13g2/bittern_part/base/bittern_part_slow.lib", fast = "build/flow/results/ihp-sg13g2/bittern_part/base/bittern_part_fast.lib", typical = "build/flow/results/ihp-sg13g2/bittern_part/base/bittern_part_typ.lib" }
+
+# The block is 11.9 mm2 with four partitions merged in. The kit's extra rules are left out,
+# as a release of over 10,000 cells leaves them out; the main rules run in full.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"

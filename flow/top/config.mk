@@ -16,6 +16,10 @@ export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib \
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib \
   $(wildcard $(PART_ABSTRACT)/bittern_part_fast.lib)
 
+# The area script of ABC maps the top's logic to 42,745 cells, buffers and ties aside, over the
+# limit of 42,000; the default script gives 39,507 at the same placed slack (run T7).
+export ABC_AREA = 0
+
 # Synthesis reads no partition view, because a Liberty cell beside the black box clashes in the elaborator
 export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
 

@@ -184,6 +184,7 @@ foreach inst [$block getInsts] {
     set gate $inst
   }
 }
+$gate setPlacementStatus PLACED
 set gate_name [$gate getName]
 
 # arrivals wanted at the gate's clock pin, slow corner

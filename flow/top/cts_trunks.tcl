@@ -84,3 +84,8 @@ set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
 
 # legalize the trunks
 detailed_placement
+
+# The tree builder clones a clock gate whose loads lie in clusters far apart (run T7: two clk_q
+# gates), and the gate tap after the tree serves one gate. A fixed gate is never cloned, so hold
+# it until the tree is built.
+$gate setPlacementStatus FIRM
