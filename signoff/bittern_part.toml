@@ -15,6 +15,17 @@ gds = "build/flow/results/ihp-sg13g2/bittern_part/$variant/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# The partition bench checks the partition's own pins, where four mutants that the top
+# bench cannot reach show: a second table acknowledge, cfg_drained early or late, and a
+# channel armed before its enable
+[[extra_bench]]
+top = "bittern_part_tb"
+files = ["tb/bittern_part_tb.sv"]
+plusargs = ["+test=drained", "+test=enable", "+test=clear", "+test=clear_any", "+test=tables"]
+defines = []
+inc = []
+timescale = "1ns/1ps"
+
 [[mode]]
 name = "func"
 sdc = ["sdc/bittern_part_func.sdc"]
