@@ -51,6 +51,41 @@ write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner $vie
 puts "Abstract: $view from $source_stage at the $corner corner, parasitics $parasitics"
 puts [format "Abstract: clk_s wire %.4f pF" [sta::capacitance_sta_ui $clock_wire]]
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
-  puts "Abstract: $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef"
+  set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # Widen every obstruction to the die, so that the view of a placed block equals that of the
+  # routed one and the top can be placed while the partition is routed. Routes near the east
+  # edge had moved the bloated edge from 1,160.8 to 1,164.6 um (run P8).
+  set die [[ord::get_db_block] getDieArea]
+  set die_rect [format "     RECT  %s %s %s %s ;" \
+    [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+    [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+  set file [open $lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set out {}
+  set in_obs 0
+  set layers {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      lappend layers $layer
+      lappend out $line $die_rect
+      continue
+    } elseif {$in_obs} {
+      continue
+    }
+    lappend out $line
+  }
+  if {[llength $layers] == 0} {
+    error "Abstract: no obstruction in $lef"
+  }
+  set file [open $lef w]
+  puts -nonewline $file [join $out "\n"]
+  close $file
+  puts "Abstract: $lef, obstructions over the die on [join $layers {, }]"
 }
