@@ -54,7 +54,7 @@ ci: ci-function ci-flow ci-early ci-floorplan
 
 ci-function: | build
 	scripts/check_fill_lead.sh
-	$(SIGNOFF) run signoff/bittern_part.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_part_function
+	$(SIGNOFF) run signoff/bittern_part.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_part_function
 	$(SIGNOFF) run signoff/bittern_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top_function
 
 ci-flow: part-place
@@ -70,6 +70,11 @@ ci-floorplan: part-place
 # The partition is routed, judged once for sign-off's parasitics, repaired by the timing ECO on
 # those, and judged whole; its views then serve the top, which follows the same stages.
 PART_SPEF_RUN = build/signoff/bittern_part_routed
+# SRAM data pins slower than 0.45 ns get a stronger driver, below the slow-corner limit of
+# 0.595 ns, and setup is repaired to 0.10 ns, because the flow's extraction read 0.05 ns
+# better than sign-off's after the P8 ECO
+PART_ECO_MACRO_SLEW = 0.45
+PART_ECO_SETUP_MARGIN = 0.10
 SIGNOFF_MISSES = build/signoff/misses.txt
 
 # A failed check is noted and the run goes on, so that one pass shows every miss; the target
@@ -82,7 +87,8 @@ signoff: | build
 	$(MAKE) --no-print-directory part-place part-cts part-grt part-route part-final
 	$(SIGNOFF) run signoff/bittern_part.toml -D variant=base --only parasitics -j $(SIGNOFF_CORES) \
 	  --out $(PART_SPEF_RUN)
-	$(MAKE) --no-print-directory part-eco PART_ECO_SPEF=$(CURDIR)/$(PART_SPEF_RUN)/parasitics
+	$(MAKE) --no-print-directory part-eco PART_ECO_SPEF=$(CURDIR)/$(PART_SPEF_RUN)/parasitics \
+	  ECO_MACRO_SLEW=$(PART_ECO_MACRO_SLEW) ECO_SETUP_MARGIN=$(PART_ECO_SETUP_MARGIN)
 	$(call judge,$(SIGNOFF) run signoff/bittern_part.toml -j $(SIGNOFF_CORES) --out build/signoff/bittern_part,bittern_part sign-off)
 	$(MAKE) --no-print-directory part-abstract PART_VIEW_VARIANT=eco \
 	  PART_ABSTRACT_SPEF=$(CURDIR)/build/signoff/bittern_part/parasitics
