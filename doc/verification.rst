@@ -371,6 +371,77 @@ Each check was also run once on a bad input, and each failed:
    * - ``rtl/bittern_pkg.sv`` with a release latency of 56 for four dividers
      - the model refuses to load
 
+Partition bench
+---------------
+
+``tb/bittern_part_tb.sv`` drives ``bittern_part`` alone and checks its own
+pins, where some faults show that no port of ``bittern_top`` can see. It
+builds its expected results from :doc:`specification` inside the bench, with
+no vector files. Its five runs are ``drained``, ``enable``, ``clear``,
+``clear_any`` and ``tables`` (the last with an ``rst_n`` in mid-run), and the
+sign-off command runs them as an extra bench of the partition. The checks
+are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Fails when
+   * - Results
+     - ``res_valid``, ``res_time`` or ``res_energy`` of a channel differs
+       from the expected event, from four cycles after reset
+   * - Stable results
+     - a result register changes other than at the ``clk_h`` edge that ends a
+       crossing
+   * - Drops
+     - ``res_drop`` rises, since no run plans a drop
+   * - ``cfg_drained``
+     - it is high from 8 cycles after a trigger until the release, or low
+       later than 6 cycles after the release or 4 cycles after ``cfg_clear``
+       rises (judged from 64 cycles after ``rst_n``)
+   * - Table acknowledge
+     - a request gets no ``cfg_tbl_ack`` within 200 cycles, a second pulse
+       while it is held, or a pulse comes with no request
+   * - Table read data
+     - ``cfg_tbl_rdata`` differs from the last write to the entry, also
+       across an ``rst_n``
+
+The limits of 8, 6 and 4 cycles on ``cfg_drained`` and the two-cycle enable
+lag are the bench's own reading of the port timing. The specification leaves
+them open, and the RTL meets them with no cycle to spare, so a retimed RTL
+could fail them with no functional fault.
+
+On the RTL of 26eefef all five runs pass, also with seeds 1 to 8, with random
+initial values (``+verilator+rand+reset+1`` and ``2``) and with
+``DIVIDERS`` = 4. A copy of the RTL with bit 0 of channel 6's energy inverted
+fails all five runs. Four mutants that survived the top bench were applied
+to copies of the RTL and each made a run fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - First failure
+   * - ``rtl/part_table_access.sv:54``, wait state left early
+     - ``tables``: a second ``cfg_tbl_ack`` for one access
+   * - ``rtl/part_search.sv:253``, ``in_flight`` term stuck at 0 on channel 4
+     - every run: ``cfg_drained`` high with an event in flight
+   * - ``rtl/part_divider.sv:66`` and ``:72``, ``clear`` ignored in divider 0
+     - ``clear_any`` (line 66, 7 of 192 clears one cycle late) and ``clear``
+       (line 72): ``cfg_drained`` low with no event in flight
+   * - ``rtl/part_search.sv:55``, ``armed`` stuck at 1 on channel 0 or 7
+     - ``enable``: a result from the pedestal step at reset
+
+The divider clear mutant is caught only by the 4-cycle limit, the table
+mutant only by ``tables`` and the ``armed`` mutant only by ``enable``. The
+partition bench holds ``sample_gain`` at 0, so the low-gain path and
+``cfg_ped_lo`` are not exercised. The threshold stays at 0x200, ``cfg_cfd``
+takes only 0x9 and 0x6, and no run drops an event, piles pulses up, accesses
+a table on an enabled or undrained pair, or uses scan. Results near a clear or
+a reset are accepted with any value.
+
 Not covered
 -----------
 
