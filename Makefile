@@ -75,6 +75,10 @@ PART_SPEF_RUN = build/signoff/bittern_part_routed
 # better than sign-off's after the P8 ECO
 PART_ECO_MACRO_SLEW = 0.45
 PART_ECO_SETUP_MARGIN = 0.10
+TOP_SPEF_RUN = build/signoff/bittern_top_routed
+TOP_ECO_SETUP_MARGIN = 0.10
+# partition outputs whose top net reaches over 200 um get a buffer beside the pin (run T8)
+TOP_ECO_BLOCK_OUTPUT_BUFFER = 200
 SIGNOFF_MISSES = build/signoff/misses.txt
 
 # A failed check is noted and the run goes on, so that one pass shows every miss; the target
@@ -93,11 +97,17 @@ signoff: | build
 	$(MAKE) --no-print-directory part-abstract PART_VIEW_VARIANT=eco \
 	  PART_ABSTRACT_SPEF=$(CURDIR)/build/signoff/bittern_part/parasitics
 	$(MAKE) --no-print-directory top-place top-cts top-grt top-route top-final
+	$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=base --only parasitics -j $(SIGNOFF_CORES) \
+	  --out $(TOP_SPEF_RUN)
+	$(MAKE) --no-print-directory top-eco TOP_ECO_SPEF=$(CURDIR)/$(TOP_SPEF_RUN)/parasitics \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_BLOCK_OUTPUT_BUFFER=$(TOP_ECO_BLOCK_OUTPUT_BUFFER)
+	$(MAKE) --no-print-directory top-port-names
 	$(call judge,$(SIGNOFF) run signoff/bittern_top.toml -j $(SIGNOFF_CORES) --out build/signoff/bittern_top,bittern_top sign-off)
 	$(call judge,scripts/flat_timing.sh,flat timing)
 	$(call judge,$(PYTHON) scripts/ir_sum.py,IR sum)
 	$(call judge,scripts/check_scan.sh part --stage 6_final --part-variant $(PART_ECO_VARIANT),scan flush part)
-	$(call judge,scripts/check_scan.sh top --stage 6_final --part-variant $(PART_ECO_VARIANT),scan flush top)
+	$(call judge,scripts/check_scan.sh top --stage 6_final --part-variant $(PART_ECO_VARIANT) \
+	  --top-variant $(TOP_ECO_VARIANT),scan flush top)
 	$(call judge,scripts/check_reset_x.sh,reset X)
 	$(call judge,scripts/check_fill_lead.sh,fill lead)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make signoff: misses:"; cat $(SIGNOFF_MISSES); exit 1; fi

@@ -19,7 +19,7 @@ TOP_SYNTH_V := $(TOP_RESULTS)/1_2_yosys.v
 .PHONY: part-synth part-floorplan part-place part-repair part-check part-image part-abstract
 .PHONY: part-cts part-grt part-route part-final part-eco part-route-image part-clock-report
 .PHONY: top-synth top-floorplan top-place top-repair top-check top-image
-.PHONY: top-cts top-grt top-route top-final top-eco top-clock-report top-route-image
+.PHONY: top-cts top-grt top-route top-final top-eco top-port-names top-clock-report top-route-image
 
 # partition
 part-synth:
@@ -73,12 +73,13 @@ ECO_TIMING ?= 1
 ECO_RESET_HOLDS ?= 0
 ECO_MACRO_SLEW ?=
 ECO_REROUTE_PIN_NETS ?= 0
+ECO_BLOCK_OUTPUT_BUFFER ?=
 PART_ECO_SPEF ?=
 TOP_ECO_SPEF ?=
 ECO_ARGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_TIMING=$(ECO_TIMING) \
   ECO_RESET_HOLDS=$(ECO_RESET_HOLDS) ECO_MACRO_SLEW=$(ECO_MACRO_SLEW) \
-  ECO_REROUTE_PIN_NETS=$(ECO_REROUTE_PIN_NETS)
+  ECO_REROUTE_PIN_NETS=$(ECO_REROUTE_PIN_NETS) ECO_BLOCK_OUTPUT_BUFFER=$(ECO_BLOCK_OUTPUT_BUFFER)
 # The partition's ECO times as sign-off's func mode at the slow corner, whose slack it then reads
 # exactly (run P8, eco2); sign-off still found its hold met at the fast corner.
 PART_ECO_SDC ?= $(CURDIR)/sdc/bittern_part_func.sdc
@@ -168,14 +169,22 @@ top-final:
 	$(ORFS_TOP) do-finish
 	$(ORFS_TOP) do-gds
 
+# The top's ECO times as the partition's, in sign-off's func mode at the slow corner (run T8)
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/bittern_top/$(TOP_ECO_VARIANT)
+TOP_ECO_SDC ?= $(CURDIR)/sdc/bittern_top_func.sdc
+TOP_ECO_CORNERS ?= slow
 top-eco:
 	$(ORFS_TOP) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_1_eco \
-	  ECO_SOURCE=$(TOP_RESULTS)/6_final.odb ECO_SPEF_DIR=$(TOP_ECO_SPEF) $(ECO_ARGS)
+	  ECO_SOURCE=$(TOP_RESULTS)/6_final.odb ECO_SPEF_DIR=$(TOP_ECO_SPEF) $(ECO_ARGS) \
+	  ECO_SDC=$(TOP_ECO_SDC) CORNERS="$(TOP_ECO_CORNERS)"
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(ORFS_TOP) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report
 	$(ORFS_TOP) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-gds
+
+# Net names of a finished top database, after an ECO that moved ports onto new nets
+top-port-names:
+	NAMES_ODB=$(TOP_ECO_RESULTS)/6_final.odb openroad -no_init -no_splash -exit $(CURDIR)/flow/common/port_net_names.tcl
 
 TOP_REPORT_STAGE ?= 4_cts
 top-clock-report:

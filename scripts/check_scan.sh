@@ -13,7 +13,7 @@ fail() {
 }
 
 usage() {
-  echo "usage: check_scan.sh part|top [--netlist FILE] [--stage STAGE] [--part-variant NAME]"
+  echo "usage: check_scan.sh part|top [--netlist FILE] [--stage STAGE] [--part-variant NAME] [--top-variant NAME]"
   echo "SCAN FLUSH FAIL"
   exit 1
 }
@@ -25,6 +25,7 @@ shift
 netlist_override=""
 stage=3_6_place_repaired
 part_variant=base
+top_variant=base
 while [ $# -gt 0 ]; do
   case "$1" in
     --netlist)
@@ -40,6 +41,11 @@ while [ $# -gt 0 ]; do
     --part-variant)
       [ $# -ge 2 ] || usage
       part_variant=$2
+      shift 2
+      ;;
+    --top-variant)
+      [ $# -ge 2 ] || usage
+      top_variant=$2
       shift 2
       ;;
     *) usage ;;
@@ -70,6 +76,7 @@ designs=(bittern_part)
 for design in "${designs[@]}"; do
   variant=base
   [ "$design" = bittern_part ] && variant=$part_variant
+  [ "$design" = bittern_top ] && variant=$top_variant
   database=$flow/results/ihp-sg13g2/$design/$variant/$stage.odb
   [ -f "$database" ] || fail "no database $database"
   for attempt in 1 2 3; do

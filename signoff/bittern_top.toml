@@ -5,7 +5,7 @@ patience = 4
 # The partition's GDS is the one after its timing ECO; its views are copied to its base results.
 [vars]
 part_variant = "eco"
-top_variant = "base"
+top_variant = "eco"
 top_flow = "build/flow"
 
 [files]

@@ -105,7 +105,7 @@ foreach bterm [$block getBTerms] {
     }
   }
   set unbuffered [lsearch -all -inline -not -regexp $logic {^sg13g2_(buf|dlygate|clkbuf)}]
-  if {[llength $logic] > 0 && [llength $unbuffered] == 0} continue
+  if {[llength $logic] == 0 || [llength $unbuffered] == 0} continue
   set base [string map {[ _ ] _ \\ ""} [$bterm getName]]
   set buffer [odb::dbInst_create $block $buffer_master port_buffer_$base]
   set inner [odb::dbNet_create $block port_net_$base]
@@ -121,11 +121,69 @@ foreach bterm [$block getBTerms] {
     $bterm connect $inner
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $inner
+
+    # Rename a driver net that carries the port's name, because the written netlist would
+    # otherwise join it to the port and give the port two drivers (run T8, scan_out[28])
+    if {[$net getName] eq [$bterm getName]} {
+      $net rename port_driver_$base
+    }
   }
   set box [$bterm getBBox]
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
   puts "ECO: buffer at port [$bterm getName]"
+}
+
+# Partition outputs that run far
+# A partition output is sized for the partition's own 10 fF port load, and a top net of
+# 3.5 mm from u_part3 to u_config put 205 fF on it with 1.28 ns of slew (run T8, -1.20 ns).
+# The resizer cannot rebuffer a net driven by a block pin (RSZ-0075), so with
+# ECO_BLOCK_OUTPUT_BUFFER set, every block output whose net reaches farther than that many um
+# gets a strong buffer beside its pin, and repair_design and repair_timing work on from there.
+if {[info exists ::env(ECO_BLOCK_OUTPUT_BUFFER)] && $::env(ECO_BLOCK_OUTPUT_BUFFER) ne ""} {
+  set reach [ord::microns_to_dbu $::env(ECO_BLOCK_OUTPUT_BUFFER)]
+  set strong [[ord::get_db] findMaster sg13g2_buf_8]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match "RM_IHPSG13_*" [$master getName]]} continue
+    foreach term [$inst getITerms] {
+      if {![$term isOutputSignal]} continue
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      set box [$term getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set span 0
+      set sinks {}
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          lappend sinks [$other getBBox]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        lappend sinks [$bterm getBBox]
+      }
+      foreach sink $sinks {
+        set distance [expr {abs(([$sink xMin] + [$sink xMax]) / 2 - $x) + abs(([$sink yMin] + [$sink yMax]) / 2 - $y)}]
+        if {$distance > $span} {
+          set span $distance
+        }
+      }
+      if {$span <= $reach} continue
+      set base [string map {[ _ ] _ / _ . _ \\ ""} "[$inst getName]_[[$term getMTerm] getName]"]
+      set buffer [odb::dbInst_create $block $strong block_buffer_$base]
+      set inner [odb::dbNet_create $block block_net_$base]
+      $term disconnect
+      $term connect $inner
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm X] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr count
+    }
+  }
+  puts "ECO: $count block outputs reaching over $::env(ECO_BLOCK_OUTPUT_BUFFER) um buffered beside their pins"
 }
 
 # Macro inputs driven over a long wire by a small buffer: the sign-off parasitics gave three
