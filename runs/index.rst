@@ -306,6 +306,30 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
      - n/a
      - not read
      - not read
+   * - P10
+     - part
+     - ca724f1 (P8's RTL and flow, rebuilt)
+     - GDS, then one ECO round
+     - -0.015 placed; +0.128 at sign-off after the ECO (``p10eco_timing``)
+     - 0 at sign-off
+     - met at sign-off
+     - +0.050 fast at sign-off
+     - 0
+     - 0
+     - not read
+     - 52% outline
+   * - T8
+     - top, P10 views
+     - ca724f1 RTL, default ABC script
+     - GDS, then one ECO round
+     - -0.255 placed (5); -0.534 after the tree and -0.298 at global route, one corner a session; -1.198 at sign-off before the ECO
+     - -47.58 at sign-off before the ECO
+     - met
+     - shift -0.017 fast at sign-off before the ECO
+     - 0
+     - 0
+     - 39,503 synthesized (43,578 with buffers)
+     - 88% of the design area at placement
 
 Records
 -------
@@ -352,5 +376,7 @@ Records
   partitions, global route, and flat timing on estimated parasitics.
 * ``ci_trial_717d395.txt``: ``bash .ci/run`` in a fresh clone of 717d395,
   passed in 53 minutes.
+* ``p10_t8_rebuild.rst``: P10 and T8, both levels rebuilt from an empty build
+  folder, the top placed while the partition routed, and the ECOs.
 * ``p4_ci_trial.txt``: P4, ``bash .ci/run`` in a fresh clone of edb237f with
   an empty home folder.
