@@ -442,6 +442,25 @@ takes only 0x9 and 0x6, and no run drops an event, piles pulses up, accesses
 a table on an enabled or undrained pair, or uses scan. Results near a clear or
 a reset are accepted with any value.
 
+In the partition's whole sign-off run on P10 (sign-off 1.6d, with the
+partition bench as an extra bench) the check caught 27 of 30 mutants of the
+``all`` draw (90%, bar 85%) and 15 of 20 of the ``control`` draw (75%, bar
+70%), with two more in each draw proved equivalent. The ``all`` survivors are
+``rtl/part_lookup.sv:176``, ``rtl/part_align_queue.sv:171`` and
+``rtl/part_search.sv:134``, explained under Mutant survivors. The
+``control`` survivors have not been analysed yet, and each still wants a
+test or a reason:
+
+* ``rtl/part_align_queue.sv:38``, bit 1 of ``pointer + 3'd1`` stuck at 0 in
+  ``head_next`` of queue 2
+* ``rtl/part_align_queue.sv:93``, ``head[1]`` stuck at 1 as the select of
+  ``due[head]`` in queue 3
+* ``rtl/part_align_queue.sv:135``, ``entry_valid[tail] & ~due[tail]`` stuck
+  at 0 in ``full_next`` of queue 7
+* ``rtl/part_channel.sv:89``, ``buffer_valid`` of channel 5 never reset
+* ``rtl/part_baseline.sv:134``, ``update`` stuck at 0 in ``over_now`` of
+  channel 3
+
 Not covered
 -----------
 

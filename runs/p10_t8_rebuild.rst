@@ -144,3 +144,69 @@ u_part3/cfg_tbl_rdata[0]``), so it was stopped during detailed routing. The
 partition outputs are sized for the partition's own 10 fF port load. The ECO
 now puts an ``sg13g2_buf_8`` beside each partition output whose net reaches
 more than 200 um, 274 of them, ahead of the repairs.
+
+The second ECO round (from the routed T8, with those buffers) read its own
+result at +0.10 ns setup and +0.24 ns hold with the flow's extraction::
+
+  ECO: 274 block outputs reaching over 200 um buffered beside their pins
+  ECO: 469 cells changed, 979 nets to route again
+  ECO: slack after the repair, the flow's extraction
+  worst slack max 0.10
+
+Two faults of the ECO script
+----------------------------
+
+The scan flush of the ECO's top failed on one chain::
+
+  scan_flush: chain 28 length 1326, X at scan_out in 234 of 234 cycles
+  SCAN FLUSH FAIL
+
+The ECO had moved four output ports onto the nets of their new buffers.
+The old driver net of ``scan_out[28]`` kept the port's name, so the netlist
+written from the database joined it to the port (``assign scan_out[28] =
+port_net_scan_out_28_;`` beside the old driver), which gave the port two
+drivers. The same flush on the top before the ECO passed all 31 chains. The
+ECO now renames such a net, and ``flow/common/port_net_names.tcl`` (``make
+top-port-names``) does the same on a finished database.
+
+The partition's whole run on its ECO failed routing and DRC with tens of
+thousands of minimum-area faults (``M2.d``: 46,072, ``M3.d``: 3,501,
+``M4.d``: 197) and 3 ``M2.b`` spacing faults, and sign-off noted that no wire
+had a patch. The ECO had extracted parasitics before writing its database,
+and the extraction drops the router's patches. P8's ECO rounds had been
+judged for timing only, so this was not seen before. The ECO now writes the
+database first, and both ECOs were run again.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` on T8's ECO (before the patch fix) with P10's ECO,
+each with its own sign-off netlist and parasitics (``build/flat/t8_p10``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, flat
+     - T5 with P8
+     - T8 with P10
+   * - Setup, func, slow (ns)
+     - -0.909
+     - -0.081
+   * - Hold, func, slow and fast (ns)
+     - -0.119, -0.027
+     - +0.234, +0.056
+   * - Hold, shift, slow and fast (ns)
+     - -2.436
+     - -0.013, -0.050 (``trig_frame`` output hold)
+   * - Skew within clk_s, slow and fast (ns, at most 0.6)
+     - 0.829, 0.319
+     - 0.679, 0.280
+   * - Skew clk_s to divided clocks, slow and fast (ns, at most 0.5)
+     - 0.565, 0.244
+     - 0.529, 0.294
+   * - Insertion delay from clk_s, slow and fast (ns, at most 5.1)
+     - 4.17, 1.82
+     - 4.209, 1.846
+
+Flat setup reads better than the top's own sign-off (-0.081 ns against
+-0.201 ns), which times the partition's outputs by its views.

@@ -8,46 +8,50 @@ sends the four most energetic clusters of each bunch crossing in a 112-bit
 frame at 41.67 MHz. It is built as four identical 8-channel partitions
 (`bittern_part`, each with four 512x32 SRAMs) and a top (`bittern_top`).
 
-![Routed top, run T5: the four partitions side by side with 40 um channels, the ADC strip along the south edge and the band of capture, cluster and configuration logic along the north edge](runs/bittern_top_route.png)
+![Routed top, run T8: the four partitions side by side with 40 um channels, the ADC strip along the south edge and the band of capture, cluster and configuration logic along the north edge](runs/bittern_top_route.png)
 
-**Status: not signed off.** Both levels are routed to GDS with no routing
-violation and have been judged by the sign-off command whole, in both modes
-and at every corner: the partition in run P8 and the top in run T5. The
-partition passes every timing item at sign-off (setup +0.005 ns, hold
-+0.050 ns), gate-level simulation, LVS and DRC, and fails its electrical rules
-(SRAM pin slew and load, six unbuffered scan ports) and its own mutant draw
-(25 of 30 against 26). A scripted ECO repairs the electrical rules; its
-second round was being judged at this landing. The top misses setup,
-recovery and shift hold, its cell limit, its electrical rules and LVS at the
-partition's edge, because it was routed on the P7 partition's LEF. A new top
-run (T6) on the P8 views with six `clk_s` scan chains reached global routing
-with no overflow, setup at -0.047 ns on one endpoint and hold met at both
-corners. The RTL is not yet frozen (see below). Every open
-item is in `signoff/pending` and in the table below.
+**Status: not signed off.** Both levels were rebuilt from an empty build
+folder in this landing's runs, P10 (partition) and T8 (top), each routed to
+GDS with no routing violation and repaired by one scripted timing ECO on
+sign-off's parasitics. At sign-off the partition's ECO meets setup
+(+0.128 ns), hold (+0.050 ns) and its electrical rules, and its whole run
+passed every check but routing and DRC, whose minimum-area faults came from
+the ECO script writing its database after extraction. That is fixed, and
+the partition's whole run was being repeated at this landing. The top's
+whole run on its ECO misses setup by 0.201 ns on 9 endpoints (partition
+outputs over 3.5 mm to `u_config`), shift hold by 0.017 ns and shift output
+hold by 0.036 ns, one `pclk` fanout and one antenna ratio, and waits on the
+partition's whole run for LVS and levels. The RTL is frozen (see below).
+Every open item is in `signoff/pending` and in the table below.
 
 The sign-off command `signoff` is the project's sign-off. Only its
 `SIGNOFF PASS` signs a level off; the project's own scripts (flat timing,
 IR sum, scan flush, reset X, fill lead, floorplan) stand beside it and check
 what it does not.
 
-![Routed partition, run P8: eight channel slices in order above their sample pins, the SRAM column at the east edge](runs/bittern_part_route.png)
+![Routed partition, run P10 after its ECO: eight channel slices in order above their sample pins, the SRAM column at the east edge](runs/bittern_part_route.png)
 
 ## RTL freeze
 
-The RTL is not declared frozen yet. The scan flush of the routed top (run
-T5) found its four `clk_s` chains at 1,989 and 1,990 flops, over the limit of
-1,500, so ca724f1 gives the top six `clk_s` chains and two more scan ports
-(`SCAN_CHAINS` from 29 to 31). Run T6 stitches them at 1,326 and 1,327 flops
-and has reached global routing. The freeze follows once T6 is
-routed and flushed. The outline that the partitions' 52% utilization gives,
-to join the limits as a goal, does not depend on it:
+The RTL is frozen at ca724f1, the last commit that changed `rtl/`. The
+routed netlists of both levels of runs P10 and T8 shift a pattern through
+every scan chain (`scripts/check_scan.sh`): the partition's six chains of
+1,459 and 1,460 flops, and at the top the 24 partition chains, six `clk_s`
+chains of 1,326 and 1,327 flops and the `pclk` chain of 91. A later RTL
+change needs a reason from a report, a review or a failing test.
+
+The outline that the partitions' 52% utilization gives, to join the limits as
+a goal:
 
 | Level | Width (um) | Height (um) | Area (um2) |
 |---|---|---|---|
 | `bittern_part` die | 1,169.76 | 2,022.30 | 2,365,606 |
-| `bittern_top` die (the block) | 4,818.72 | 2,472.12 | 11,912,454 |
+| `bittern_top` die (the block) | 4,818.72 | 2,475.90 | 11,930,669 |
 
-The block is 1.95:1 with its long side on the ADC row (`doc/plan.rst`).
+The block is 1.95:1 with its long side on the ADC row (`doc/plan.rst`). The
+top's height is 3.78 um more than T5's, because the outline script sizes the
+band from the netlist's cells, and T8's netlist comes from the default ABC
+script.
 
 ## Targets and measured results
 
@@ -57,32 +61,32 @@ the RTL and flow they came from. "Open" means the item stands in
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup and hold, partition, both modes, three corners | >= 0 ns | func setup +0.005 ns slow, hold +0.050 ns fast; shift hold +0.050 ns fast | P8 whole sign-off (flow 6096d5a) | met |
-| Partition gate-level simulation, LVS, DRC, routing, antenna, grid, equivalence, crossings, IR drop | sign-off | pass; static drop 0.140% | P8 whole sign-off | met |
-| Partition electrical rules | sign-off | 8 SRAM `A_DIN` pins over slew (worst 0.981 ns against 0.595 ns), 12 `A_DOUT` over 64 fF, 6 scan ports unbuffered; after the first ECO 0 ports, 8 slew and 2 load misses, and setup -0.061 ns | P8, P8 `eco` | open, second ECO round |
-| Partition mutants | 85% of the all draw | 25 of 30 (83.3%); five survivors explained, two visible only at the partition's pins | partition draw on 9b78aa4's bench | open |
-| Setup, top, func, slow | >= 0 ns | -0.909 ns, 127 endpoints, on routed `u_config` nets with weak drivers; the top ECO removed these misses | T5 whole sign-off, T5 `eco` | open |
-| Recovery, top, func, slow | >= 0 ns | -0.476 ns through a 1.33 ns hold cell in the reset tree; -0.171 ns after the ECO took 31 such cells out | T5, T5 `eco` | open |
-| Hold, top, shift | >= 0 ns | -0.503 ns at the ADC inputs, 448 endpoints (no minimum input delay in shift) | T5 | open, flow SDC changed |
-| Top electrical rules | sign-off | 5 `u_config` outputs over 600 fF and 6 ports unbuffered; pass after the ECO | T5, T5 `eco` | met after the ECO |
-| Top LVS | sign-off | a top wire touches the partition's inner Metal2: the top was routed on the P7 LEF | T5 | open, T6 runs on the P8 views |
-| Top cell count | <= 42,000 | 42,741, buffers and ties aside | T5 | open |
-| Top routing, antenna, grid, equivalence, crossings, placement, power | sign-off | pass | T5 | met |
-| Skew within a clock, flat | <= 0.6 ns | clk_s 0.829 ns slow, 0.319 ns fast (partitions balanced to 2.557 ns, their tree is 2.1 ns) | T5 with P8, extracted (`runs/flat_t5_p8.rst`) | open |
-| Insertion delay from clk_s, flat | <= 5.1 ns | 4.17 ns slow, 1.82 ns fast | T5 with P8, extracted | met |
-| Skew clk_s to divided clocks, flat | <= 0.5 ns | 0.565 ns slow, 0.244 ns fast | T5 with P8, extracted | open |
-| Flat setup and hold | >= 0 ns | setup -0.909 ns slow; hold -0.119 ns slow, -0.027 ns fast (scan input into a scan pin) | T5 with P8, extracted | open |
-| Scan chains | every chain shifts, at most 1,500 flops | partition: 6 chains of 1,459 and 1,460, flushed on the routed netlist; top T5: 1,989 and 1,990 flops, so T6 has six chains of 1,326 and 1,327 | P8, T5, T6 | partition met, top open until T6 is routed |
-| Partition utilization | 52% at the outline | 52% outline; 61.1% routed with tree and repair | P8 | see `doc/plan.rst` |
-| Channels between partitions | <= 40 um | 39.84 um | T5 | met |
-| Block outline | about 2:1 | 4,818.72 x 2,472.12 um, 1.95:1 | T5 | met |
-| Static IR drop, sum of the levels | 3% | partition 0.140%; the top's drop was not reached | P8, T5 | open |
+| Setup and hold, partition, both modes, three corners | >= 0 ns | func setup +0.128 ns slow, hold +0.050 ns fast; shift hold +0.050 ns fast | P10 `eco`, run `p10eco_timing` | met |
+| Partition electrical rules | sign-off | 0 pins over; worst SRAM slew 0.478 ns (at most 0.595), worst SRAM load 63.2 fF (at most 64), every port buffered | P10 `eco`, `p10eco_timing` | met |
+| Partition gate-level simulation, LVS, equivalence, crossings, IR drop, power, coverage, bench | sign-off | pass; static drop 0.140%; 135.8 mW on the workload; lines 100%, branches 99.0% | P10 whole run 1 (ECO database without router patches) | met |
+| Partition routing and DRC | sign-off | 46,072 `M2.d`, 3,501 `M3.d`, 197 `M4.d` minimum-area faults and 3 `M2.b`, all from the ECO database written after extraction | P10 whole run 1 | fixed in eco.tcl, whole run 2 in progress |
+| Partition mutants | 85% of the all draw, 70% of control | 27 of 30 (90%) and 15 of 20 (75%), with the partition bench | P10 whole run 1 | met; five control survivors not yet analysed |
+| Setup, top, func, slow | >= 0 ns | -0.201 ns on 9 endpoints (partition outputs to `u_config`); -1.198 ns on 234 before the ECO | T8 `eco` whole run 1, `t8_timing` | open |
+| Hold, top, shift | >= 0 ns | -0.017 ns fast at `adc_data[183]` (6 endpoints); output hold at `trig_frame` -0.036 ns fast (96 of 210 ports) | T8 `eco` whole run 1 | open |
+| Top electrical rules | sign-off | `clkbuf_0_pclk` drives 16 (fanout limit 8); every port buffered after the ECO | T8 `eco` whole run 1 | open |
+| Top antenna | sign-off | 1 net at ratio 501 (at most 200) after the ECO's three antenna rounds | T8 `eco` whole run 1 | open |
+| Top LVS, levels | sign-off | wait on a passing whole run of the partition on the same GDS | T8 `eco` whole run 1 | open |
+| Top cell count | <= 42,000 | 39,503, buffers and ties aside | T8 synthesis, `t8_size` | met |
+| Top placement, grid, equivalence, crossings, power, clocks, SDC, bench, coverage | sign-off | pass | T8 `eco` whole run 1 | met |
+| Skew within a clock, flat | <= 0.6 ns | clk_s 0.679 ns slow, 0.280 ns fast | T8 `eco` with P10 `eco`, extracted (`build/flat/t8_p10`) | open |
+| Insertion delay from clk_s, flat | <= 5.1 ns | 4.209 ns slow, 1.846 ns fast | T8 with P10, extracted | met |
+| Skew clk_s to divided clocks, flat | <= 0.5 ns | 0.529 ns slow, 0.294 ns fast | T8 with P10, extracted | open |
+| Flat setup and hold | >= 0 ns | setup -0.081 ns slow; hold +0.234 ns slow, +0.056 ns fast; shift hold -0.013 ns slow | T8 with P10, extracted | open |
+| Scan chains | every chain shifts, at most 1,500 flops | partition 6 chains of 1,459 and 1,460; top 24 partition chains, 6 of 1,326 and 1,327, and 91 on `pclk`; all flushed on the routed netlists | P10 `eco`, T8 `eco` | met |
+| Partition utilization | 52% at the outline | 52% outline | P10 | see `doc/plan.rst` |
+| Channels between partitions | <= 40 um | 39.84 um | T8 | met |
+| Block outline | about 2:1 | 4,818.72 x 2,475.90 um, 1.95:1 | T8 | met |
+| Static IR drop, sum of the levels | 3% | partition 0.140%; the top's drop not yet read | P10 whole run 1 | open |
 | ADC port to trigger port | <= 20 crossings | 18 measured, 19 worst case by the specification | bench workload | met |
 | Corrected times a channel | one every 4 clk_h | 4 clk_h | bench workload | met |
 | Frames | one every clk_q | 1.0 a clk_q cycle | bench workload | met |
-| Bench on RTL | every run passes | 11 of 11, also with random initial values (three seeds) | 9b78aa4 | met |
-| Top mutants, coverage | 85%, 90% lines and branches | 29 of 30 and 16 of 20; coverage passes | sign-off draw on 94e6bb5's bench | met |
-| Size | about 82,000 placed cells | 4 x 57,071 (partition routed) + 42,741 (top), far over | P8, T5 | over, see `doc/plan.rst` |
+| Bench on RTL | every run passes | 14 of 14 items at the partition (top bench and partition bench), 15 of 15 at the top | P10 whole run 1, T8 whole run 1 | met |
+| Size | about 82,000 placed cells | 4 partitions of 46,111 synthesized cells and a top of 43,578, far over | P10, T8 | over, see `doc/plan.rst` |
 
 ## Using the repository
 
