@@ -320,11 +320,13 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# Write the database ahead of the extraction, which drops the router's minimum-area patches
+# (P10: 46,072 Metal2 area faults at sign-off from a database written after it)
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 puts "ECO: slack after the repair, the flow's extraction"
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
