@@ -103,7 +103,7 @@ level off.
 | `make sim` | every bench run on the RTL with Verilator |
 | `make vectors` | regenerates the bench vectors in `tests/cases` from the model |
 | `make part-place`, `make top-place` | each level through placement (stages in `flow/flow.mk`: `-cts`, `-grt`, `-route`, `-final`, `-eco`, and `part-abstract` for the partition's views) |
-| `make signoff` | both levels to GDS (the partition with a timing ECO on sign-off's parasitics), the sign-off command on each, the partition views from its sign-off parasitics, flat timing, the IR sum, the scan flush of both routed netlists and the other own checks; a failed check is noted in `build/signoff/misses.txt` and the run goes on, failing at the end. It has not yet been run end to end from a clean checkout |
+| `make signoff` | both levels to GDS, each with one timing ECO on sign-off's parasitics (at the top with a buffer beside each far-reaching partition output, then `make top-port-names`), the sign-off command on each, the partition views from its sign-off parasitics, flat timing, the IR sum, the scan flush of both routed netlists and the other own checks; a failed check is noted in `build/signoff/misses.txt` and the run goes on, failing at the end. It has not been run end to end from a clean checkout as one command: runs P10 and T8 built both levels from an empty build folder by its stages, with the top placed while the partition routed |
 | `scripts/check_clock_spacing.sh` | clk_h and clk_q edge spacing through fast-command resets |
 | `scripts/check_reset_x.sh` | four-state simulation, no unknown control output after reset |
 | `scripts/check_fill_lead.sh` | the bench with a checker bound into every alignment queue: no fill after its release cycle, no fills in consecutive cycles |
