@@ -175,7 +175,26 @@ thousands of minimum-area faults (``M2.d``: 46,072, ``M3.d``: 3,501,
 had a patch. The ECO had extracted parasitics before writing its database,
 and the extraction drops the router's patches. P8's ECO rounds had been
 judged for timing only, so this was not seen before. The ECO now writes the
-database first, and both ECOs were run again.
+database first, and both ECOs were run again. The partition's second whole
+run passes routing with the patched database, and the top's second ECO
+(started from the routed T8 again) read the same figures as its first
+(+0.10 ns setup, +0.24 ns hold, 469 cells changed). Its netlist needed no
+renaming (``Port names: 0 nets renamed``), and all 31 chains flush on it.
+
+Sign-off of the top's ECO (whole run 2, the same figures as whole run 1):
+
+* func setup, slow: -0.201 ns on 9 endpoints. The worst path still leaves
+  ``u_part3/cfg_tbl_rdata[3]`` 3.1 ns after the partition's clock pin, then
+  crosses to ``u_config`` through the new ``sg13g2_buf_8`` and two repeaters
+  of strength 2 and 4 that drive 295 fF and 239 fF. The flow's extraction
+  had read +0.10 ns, with the new nets estimated.
+* shift hold -0.017 ns fast from ``adc_data[183]`` and shift output hold
+  -0.036 ns fast at 96 ``trig_frame`` ports, as before the ECO.
+* ``clkbuf_0_pclk`` drives 16 loads against the limit of 8.
+* one antenna ratio of 501 on ``u_config/net14829`` (Metal3), left after the
+  ECO's three antenna rounds.
+* every port is buffered, and structure, crossings, equivalence, bench,
+  grid, parasitics, corners and macros pass.
 
 Flat timing
 -----------
