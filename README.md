@@ -64,15 +64,15 @@ the RTL and flow they came from. "Open" means the item stands in
 | Setup and hold, partition, both modes, three corners | >= 0 ns | func setup +0.128 ns slow, hold +0.050 ns fast; shift hold +0.050 ns fast | P10 `eco`, run `p10eco_timing` | met |
 | Partition electrical rules | sign-off | 0 pins over; worst SRAM slew 0.478 ns (at most 0.595), worst SRAM load 63.2 fF (at most 64), every port buffered | P10 `eco`, `p10eco_timing` | met |
 | Partition gate-level simulation, LVS, equivalence, crossings, IR drop, power, coverage, bench | sign-off | pass; static drop 0.140%; 135.8 mW on the workload; lines 100%, branches 99.0% | P10 whole run 1 (ECO database without router patches) | met |
-| Partition routing and DRC | sign-off | 46,072 `M2.d`, 3,501 `M3.d`, 197 `M4.d` minimum-area faults and 3 `M2.b`, all from the ECO database written after extraction | P10 whole run 1 | fixed in eco.tcl, whole run 2 in progress |
+| Partition routing and DRC | sign-off | 46,072 `M2.d`, 3,501 `M3.d`, 197 `M4.d` minimum-area faults and 3 `M2.b`, all from the ECO database written after extraction | P10 whole run 1; whole run 2 on the patched ECO passes routing | fixed in eco.tcl; DRC of whole run 2 in progress at this landing |
 | Partition mutants | 85% of the all draw, 70% of control | 27 of 30 (90%) and 15 of 20 (75%), with the partition bench | P10 whole run 1 | met; five control survivors not yet analysed |
 | Setup, top, func, slow | >= 0 ns | -0.201 ns on 9 endpoints (partition outputs to `u_config`); -1.198 ns on 234 before the ECO | T8 `eco` whole run 1, `t8_timing` | open |
 | Hold, top, shift | >= 0 ns | -0.017 ns fast at `adc_data[183]` (6 endpoints); output hold at `trig_frame` -0.036 ns fast (96 of 210 ports) | T8 `eco` whole run 1 | open |
 | Top electrical rules | sign-off | `clkbuf_0_pclk` drives 16 (fanout limit 8); every port buffered after the ECO | T8 `eco` whole run 1 | open |
 | Top antenna | sign-off | 1 net at ratio 501 (at most 200) after the ECO's three antenna rounds | T8 `eco` whole run 1 | open |
-| Top LVS, levels | sign-off | wait on a passing whole run of the partition on the same GDS | T8 `eco` whole run 1 | open |
+| Top LVS, levels, routing, DRC, gate-level simulation, IR drop | sign-off | LVS and levels wait on a passing whole run of the partition on the same GDS; the rest was being run in T8 whole run 2 at this landing | T8 `eco` whole runs 1 and 2 | open |
 | Top cell count | <= 42,000 | 39,503, buffers and ties aside | T8 synthesis, `t8_size` | met |
-| Top placement, grid, equivalence, crossings, power, clocks, SDC, bench, coverage | sign-off | pass | T8 `eco` whole run 1 | met |
+| Top structure, placement, grid, macros, equivalence, crossings, power, clocks, SDC, bench, coverage | sign-off | pass | T8 `eco` whole runs 1 and 2 | met |
 | Skew within a clock, flat | <= 0.6 ns | clk_s 0.679 ns slow, 0.280 ns fast | T8 `eco` with P10 `eco`, extracted (`build/flat/t8_p10`) | open |
 | Insertion delay from clk_s, flat | <= 5.1 ns | 4.209 ns slow, 1.846 ns fast | T8 with P10, extracted | met |
 | Skew clk_s to divided clocks, flat | <= 0.5 ns | 0.529 ns slow, 0.294 ns fast | T8 with P10, extracted | open |
