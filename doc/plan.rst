@@ -445,6 +445,13 @@ this as a multicycle path of two ``clk_s`` periods through the partitions'
 result pins. Its proof is in ``tests/clock_spacing_tb.sv``, which fails if any
 result changes at another edge.
 
+The table read data is the tightest of these at the top. ``u_config`` lies at
+the west end of the band, about 3.5 mm of wire from ``u_part3``, and each
+partition output is sized for the 10 fF load of its own port budget. The
+top's ECO therefore puts an ``sg13g2_buf_8`` beside every partition output
+whose net reaches more than 200 um. In run T8 the path still misses setup by
+0.201 ns after that ECO (``runs/p10_t8_rebuild.rst``).
+
 Latency in crossings
 ~~~~~~~~~~~~~~~~~~~~
 
