@@ -309,14 +309,14 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
    * - P10
      - part
      - ca724f1 (P8's RTL and flow, rebuilt)
-     - GDS, then one ECO round
+     - GDS, one ECO round, ``SIGNOFF PASS``
      - -0.015 placed; +0.128 at sign-off after the ECO (``p10eco_timing``)
      - 0 at sign-off
      - met at sign-off
      - +0.050 fast at sign-off
      - 0
      - 0
-     - not read
+     - 46,111 synthesized
      - 52% outline
    * - T8
      - top, P10 views

@@ -229,3 +229,19 @@ each with its own sign-off netlist and parasitics (``build/flat/t8_p10``):
 
 Flat setup reads better than the top's own sign-off (-0.081 ns against
 -0.201 ns), which times the partition's outputs by its views.
+
+Partition signed off
+--------------------
+
+The partition's second whole run, ``signoff run signoff/bittern_part.toml
+--record -j 4`` on the patched ECO database, took 110 minutes (DRC with the
+kit's extra rules 6,615 s, mutants 5,609 s, gate-level simulation 5,122 s)
+and ended::
+
+  PASS  drc          3 of 3 items passed, 6615 s
+  SIGNOFF PASS bittern_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Its figures are those of ``runs/signoff.csv``: 46,111 synthesized cells,
+setup +0.128 ns, hold +0.050 ns, 135.8 mW on the workload, static drop
+0.140%. The mutant check caught 27 of 30 in the ``all`` draw and 15 of 20 in
+the ``control`` draw.

@@ -10,19 +10,17 @@ frame at 41.67 MHz. It is built as four identical 8-channel partitions
 
 ![Routed top, run T8: the four partitions side by side with 40 um channels, the ADC strip along the south edge and the band of capture, cluster and configuration logic along the north edge](runs/bittern_top_route.png)
 
-**Status: not signed off.** Both levels were rebuilt from an empty build
-folder in this landing's runs, P10 (partition) and T8 (top), each routed to
-GDS with no routing violation and repaired by one scripted timing ECO on
-sign-off's parasitics. At sign-off the partition's ECO meets setup
-(+0.128 ns), hold (+0.050 ns) and its electrical rules, and its whole run
-passed every check but routing and DRC, whose minimum-area faults came from
-the ECO script writing its database after extraction. That is fixed, and
-the partition's whole run was being repeated at this landing. The top's
-whole run on its ECO misses setup by 0.201 ns on 9 endpoints (partition
-outputs over 3.5 mm to `u_config`), shift hold by 0.017 ns and shift output
-hold by 0.036 ns, one `pclk` fanout and one antenna ratio, and waits on the
-partition's whole run for LVS and levels. The RTL is frozen (see below).
-Every open item is in `signoff/pending` and in the table below.
+**Status: the partition is signed off, the block is not.** Both levels were
+rebuilt from an empty build folder in runs P10 (partition) and T8 (top),
+each routed to GDS with no routing violation and repaired by one scripted
+timing ECO on sign-off's parasitics. The partition's whole sign-off run on
+its ECO gave `SIGNOFF PASS` (P10 whole run 2): setup +0.128 ns, hold
++0.050 ns, electrical rules, routing, DRC, LVS, gate-level simulation,
+mutants (90% and 75%) and coverage all pass. The top's whole run on its ECO
+misses setup by 0.201 ns on 9 endpoints (partition outputs over 3.5 mm to
+`u_config`), shift hold by 0.017 ns and shift output hold by 0.036 ns, one
+`pclk` fanout and one antenna ratio. The RTL is frozen (see below). Every
+open item is in `signoff/pending` and in the table below.
 
 The sign-off command `signoff` is the project's sign-off. Only its
 `SIGNOFF PASS` signs a level off; the project's own scripts (flat timing,
@@ -63,9 +61,9 @@ the RTL and flow they came from. "Open" means the item stands in
 |---|---|---|---|---|
 | Setup and hold, partition, both modes, three corners | >= 0 ns | func setup +0.128 ns slow, hold +0.050 ns fast; shift hold +0.050 ns fast | P10 `eco`, run `p10eco_timing` | met |
 | Partition electrical rules | sign-off | 0 pins over; worst SRAM slew 0.478 ns (at most 0.595), worst SRAM load 63.2 fF (at most 64), every port buffered | P10 `eco`, `p10eco_timing` | met |
-| Partition gate-level simulation, LVS, equivalence, crossings, IR drop, power, coverage, bench | sign-off | pass; static drop 0.140%; 135.8 mW on the workload; lines 100%, branches 99.0% | P10 whole run 1 (ECO database without router patches) | met |
-| Partition routing and DRC | sign-off | 46,072 `M2.d`, 3,501 `M3.d`, 197 `M4.d` minimum-area faults and 3 `M2.b`, all from the ECO database written after extraction | P10 whole run 1; whole run 2 on the patched ECO passes routing | fixed in eco.tcl; DRC of whole run 2 in progress at this landing |
-| Partition mutants | 85% of the all draw, 70% of control | 27 of 30 (90%) and 15 of 20 (75%), with the partition bench | P10 whole run 1 | met; five control survivors not yet analysed |
+| Partition whole sign-off run | `SIGNOFF PASS` | 28 checks pass: gate-level simulation, routing, DRC, LVS, equivalence, crossings, static drop 0.140%, 135.8 mW on the workload, lines 100% and branches 99.0% | P10 whole run 2 (`build/signoff/bittern_part`, 1 h 50 min with 4 jobs) | met |
+| Partition routing and DRC | sign-off | pass; whole run 1 had found 46,072 `M2.d`, 3,501 `M3.d`, 197 `M4.d` minimum-area faults and 3 `M2.b` on an ECO database written after extraction | P10 whole runs 1 and 2 | met |
+| Partition mutants | 85% of the all draw, 70% of control | 27 of 30 (90%) and 15 of 20 (75%), with the partition bench | P10 whole runs 1 and 2 | met; five control survivors not yet analysed |
 | Setup, top, func, slow | >= 0 ns | -0.201 ns on 9 endpoints (partition outputs to `u_config`); -1.198 ns on 234 before the ECO | T8 `eco` whole run 1, `t8_timing` | open |
 | Hold, top, shift | >= 0 ns | -0.017 ns fast at `adc_data[183]` (6 endpoints); output hold at `trig_frame` -0.036 ns fast (96 of 210 ports) | T8 `eco` whole run 1 | open |
 | Top electrical rules | sign-off | `clkbuf_0_pclk` drives 16 (fanout limit 8); every port buffered after the ECO | T8 `eco` whole run 1 | open |
