@@ -68,7 +68,8 @@ the RTL and flow they came from. "Open" means the item stands in
 | Hold, top, shift | >= 0 ns | -0.017 ns fast at `adc_data[183]` (6 endpoints); output hold at `trig_frame` -0.036 ns fast (96 of 210 ports) | T8 `eco` whole run 1 | open |
 | Top electrical rules | sign-off | `clkbuf_0_pclk` drives 16 (fanout limit 8); every port buffered after the ECO | T8 `eco` whole run 1 | open |
 | Top antenna | sign-off | 1 net at ratio 501 (at most 200) after the ECO's three antenna rounds | T8 `eco` whole run 1 | open |
-| Top LVS, levels, routing, DRC, gate-level simulation, IR drop | sign-off | LVS and levels wait on a passing whole run of the partition on the same GDS; the rest was being run in T8 whole run 2 at this landing | T8 `eco` whole runs 1 and 2 | open |
+| Top LVS, levels, DRC, gate-level simulation | sign-off | LVS and levels wait on the partition's passing run, which ended after the top's whole run 2 had started; DRC and gate-level simulation had not ended at this landing | T8 `eco` whole run 2 | open |
+| Top routing, IR drop | sign-off | routing passes on the patched ECO; static drop 0.15% VSS, 0.16% VDD | T8 `eco` whole run 2 | met |
 | Top cell count | <= 42,000 | 39,503, buffers and ties aside | T8 synthesis, `t8_size` | met |
 | Top structure, placement, grid, macros, equivalence, crossings, power, clocks, SDC, bench, coverage | sign-off | pass | T8 `eco` whole runs 1 and 2 | met |
 | Skew within a clock, flat | <= 0.6 ns | clk_s 0.679 ns slow, 0.280 ns fast | T8 `eco` with P10 `eco`, extracted (`build/flat/t8_p10`) | open |
@@ -79,7 +80,7 @@ the RTL and flow they came from. "Open" means the item stands in
 | Partition utilization | 52% at the outline | 52% outline | P10 | see `doc/plan.rst` |
 | Channels between partitions | <= 40 um | 39.84 um | T8 | met |
 | Block outline | about 2:1 | 4,818.72 x 2,475.90 um, 1.95:1 | T8 | met |
-| Static IR drop, sum of the levels | 3% | partition 0.140%; the top's drop not yet read | P10 whole run 1 | open |
+| Static IR drop, sum of the levels | 3% | partition 0.140% and top 0.16%, about 0.30%, read from the runs' logs; `scripts/ir_sum.py` waits on the top's report | P10 whole run 2, T8 whole run 2 | open |
 | ADC port to trigger port | <= 20 crossings | 18 measured, 19 worst case by the specification | bench workload | met |
 | Corrected times a channel | one every 4 clk_h | 4 clk_h | bench workload | met |
 | Frames | one every clk_q | 1.0 a clk_q cycle | bench workload | met |
