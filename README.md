@@ -98,7 +98,7 @@ level off.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command of CI: `make ci` after checking the tools |
-| `make ci` | sign-off function checks (lock, design, bench, coverage, mutants), the partition through placement, `signoff run --early` on both levels, the floorplan check and the fill-lead check; 53 minutes on 4 cores beside other runs in the trial of 717d395 (`runs/ci_trial_717d395.txt`), above the 20 minutes aimed at, mostly mutants and placement |
+| `make ci` | sign-off function checks (lock, design, bench, coverage, mutants), the partition through placement, `signoff run --early` on both levels, the floorplan check and the fill-lead check; 53 minutes on 4 cores beside other runs in the trial of 717d395 (`runs/ci_trial_717d395.txt`), above the 20 minutes aimed at, mostly mutants and placement; the partition's coverage joined it since, which took 40 minutes inside the partition's whole run and has not been timed in CI |
 | `make sim` | every bench run on the RTL with Verilator |
 | `make vectors` | regenerates the bench vectors in `tests/cases` from the model |
 | `make part-place`, `make top-place` | each level through placement (stages in `flow/flow.mk`: `-cts`, `-grt`, `-route`, `-final`, `-eco`, and `part-abstract` for the partition's views) |
