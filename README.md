@@ -123,4 +123,4 @@ level off.
 | `sdc/` | constraints by level and mode |
 | `flow/` | flow settings and hook scripts by level |
 | `designs/`, `signoff/` | sign-off configurations, locked limits and the pending list |
-| `runs/` | run table, run records, pictures |
+| `runs/` | run table, run records, pictures, and `signoff.csv`, the figures that `signoff run --record` writes and the record check compares |
