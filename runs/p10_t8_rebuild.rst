@@ -245,3 +245,13 @@ Its figures are those of ``runs/signoff.csv``: 46,111 synthesized cells,
 setup +0.128 ns, hold +0.050 ns, 135.8 mW on the workload, static drop
 0.140%. The mutant check caught 27 of 30 in the ``all`` draw and 15 of 20 in
 the ``control`` draw.
+
+The top's whole run 2 began before the partition's passing run had ended, so
+its LVS could not take the partition's inside as clean. A run of ``lvs`` and
+``levels`` alone after it (``t8_lvs_levels``) passed both, the partition's
+inside taken from its own run::
+
+  note: black boxes, not checked inside: bittern_part (passed in .../build/signoff/bittern_part/report.json)
+
+At this landing the top's whole run 2 had reported every check but DRC,
+gate-level simulation, mutants and the RTL check, and it had not ended.

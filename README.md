@@ -68,7 +68,8 @@ the RTL and flow they came from. "Open" means the item stands in
 | Hold, top, shift | >= 0 ns | -0.017 ns fast at `adc_data[183]` (6 endpoints); output hold at `trig_frame` -0.036 ns fast (96 of 210 ports) | T8 `eco` whole run 1 | open |
 | Top electrical rules | sign-off | `clkbuf_0_pclk` drives 16 (fanout limit 8); every port buffered after the ECO | T8 `eco` whole run 1 | open |
 | Top antenna | sign-off | 1 net at ratio 501 (at most 200) after the ECO's three antenna rounds | T8 `eco` whole run 1 | open |
-| Top LVS, levels, DRC, gate-level simulation | sign-off | LVS and levels wait on the partition's passing run, which ended after the top's whole run 2 had started; DRC and gate-level simulation had not ended at this landing | T8 `eco` whole run 2 | open |
+| Top LVS, levels | sign-off | pass, with the partition's passing whole run on the same GDS (its inside is taken from that run) | T8 `eco`, run `t8_lvs_levels` after P10 whole run 2 | met |
+| Top DRC, gate-level simulation | sign-off | had not ended in T8 whole run 2 at this landing | T8 `eco` whole run 2 | open |
 | Top routing, IR drop | sign-off | routing passes on the patched ECO; static drop 0.15% VSS, 0.16% VDD | T8 `eco` whole run 2 | met |
 | Top cell count | <= 42,000 | 39,503, buffers and ties aside | T8 synthesis, `t8_size` | met |
 | Top structure, placement, grid, macros, equivalence, crossings, power, clocks, SDC, bench, coverage | sign-off | pass | T8 `eco` whole runs 1 and 2 | met |
