@@ -79,6 +79,12 @@ TOP_SPEF_RUN = build/signoff/bittern_top_routed
 TOP_ECO_SETUP_MARGIN = 0.10
 # partition outputs whose top net reaches over 200 um get a buffer beside the pin (run T8)
 TOP_ECO_BLOCK_OUTPUT_BUFFER = 200
+# The second top round starts from the first round's sign-off parasitics, on which its setup and
+# shift hold are read as sign-off reads them (run T8, eco2): shift hold is repaired to 0.06 ns at
+# the fast corner, clock buffers are split to the fanout limit of 8, and antennas get six rounds.
+TOP_ECO1_SPEF_RUN = build/signoff/bittern_top_eco_routed
+TOP_ECO2_ARGS = ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SHIFT_HOLD_MARGIN=0.06 ECO_REROUTE_PIN_NETS=1 \
+  ECO_CLOCK_FANOUT=8 ECO_ANTENNA_ROUNDS=6
 SIGNOFF_MISSES = build/signoff/misses.txt
 
 # A failed check is noted and the run goes on, so that one pass shows every miss; the target
@@ -102,12 +108,16 @@ signoff: | build
 	$(MAKE) --no-print-directory top-eco TOP_ECO_SPEF=$(CURDIR)/$(TOP_SPEF_RUN)/parasitics \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_BLOCK_OUTPUT_BUFFER=$(TOP_ECO_BLOCK_OUTPUT_BUFFER)
 	$(MAKE) --no-print-directory top-port-names
+	$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=eco --only parasitics -j $(SIGNOFF_CORES) \
+	  --out $(TOP_ECO1_SPEF_RUN)
+	$(MAKE) --no-print-directory top-eco2 TOP_ECO2_SPEF=$(CURDIR)/$(TOP_ECO1_SPEF_RUN)/parasitics $(TOP_ECO2_ARGS)
+	$(MAKE) --no-print-directory top-port-names TOP_NAMES_VARIANT=eco2
 	$(call judge,$(SIGNOFF) run signoff/bittern_top.toml -j $(SIGNOFF_CORES) --out build/signoff/bittern_top,bittern_top sign-off)
 	$(call judge,scripts/flat_timing.sh,flat timing)
 	$(call judge,$(PYTHON) scripts/ir_sum.py,IR sum)
 	$(call judge,scripts/check_scan.sh part --stage 6_final --part-variant $(PART_ECO_VARIANT),scan flush part)
 	$(call judge,scripts/check_scan.sh top --stage 6_final --part-variant $(PART_ECO_VARIANT) \
-	  --top-variant $(TOP_ECO_VARIANT),scan flush top)
+	  --top-variant $(TOP_ECO2_VARIANT),scan flush top)
 	$(call judge,scripts/check_reset_x.sh,reset X)
 	$(call judge,scripts/check_fill_lead.sh,fill lead)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make signoff: misses:"; cat $(SIGNOFF_MISSES); exit 1; fi

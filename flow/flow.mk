@@ -19,7 +19,7 @@ TOP_SYNTH_V := $(TOP_RESULTS)/1_2_yosys.v
 .PHONY: part-synth part-floorplan part-place part-repair part-check part-image part-abstract
 .PHONY: part-cts part-grt part-route part-final part-eco part-route-image part-clock-report
 .PHONY: top-synth top-floorplan top-place top-repair top-check top-image
-.PHONY: top-cts top-grt top-route top-final top-eco top-port-names top-clock-report top-route-image
+.PHONY: top-cts top-grt top-route top-final top-eco top-eco2 top-port-names top-clock-report top-route-image
 
 # partition
 part-synth:
@@ -74,12 +74,15 @@ ECO_RESET_HOLDS ?= 0
 ECO_MACRO_SLEW ?=
 ECO_REROUTE_PIN_NETS ?= 0
 ECO_BLOCK_OUTPUT_BUFFER ?=
+ECO_CLOCK_FANOUT ?=
+ECO_ANTENNA_ROUNDS ?= 3
 PART_ECO_SPEF ?=
 TOP_ECO_SPEF ?=
 ECO_ARGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_TIMING=$(ECO_TIMING) \
   ECO_RESET_HOLDS=$(ECO_RESET_HOLDS) ECO_MACRO_SLEW=$(ECO_MACRO_SLEW) \
-  ECO_REROUTE_PIN_NETS=$(ECO_REROUTE_PIN_NETS) ECO_BLOCK_OUTPUT_BUFFER=$(ECO_BLOCK_OUTPUT_BUFFER)
+  ECO_REROUTE_PIN_NETS=$(ECO_REROUTE_PIN_NETS) ECO_BLOCK_OUTPUT_BUFFER=$(ECO_BLOCK_OUTPUT_BUFFER) \
+  ECO_CLOCK_FANOUT=$(ECO_CLOCK_FANOUT) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)
 # The partition's ECO times as sign-off's func mode at the slow corner, whose slack it then reads
 # exactly (run P8, eco2); sign-off still found its hold met at the fast corner.
 PART_ECO_SDC ?= $(CURDIR)/sdc/bittern_part_func.sdc
@@ -182,9 +185,32 @@ top-eco:
 	$(ORFS_TOP) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report
 	$(ORFS_TOP) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-gds
 
+# Second round on the routed top ECO, from the sign-off parasitics of the first round's whole run
+# (TOP_ECO2_SPEF): hold in the shift mode at the fast corner in a session of its own
+# (eco_hold.tcl), then setup in the func mode at the slow corner, clock fanout and antennas, with
+# every net that either session changed routed again (eco.tcl)
+TOP_ECO2_VARIANT ?= eco2
+TOP_ECO2_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/bittern_top/$(TOP_ECO2_VARIANT)
+TOP_ECO2_SOURCE ?= $(FLOW_WORK)/results/ihp-sg13g2/bittern_top/eco/6_final.odb
+TOP_ECO2_SPEF ?=
+TOP_ECO2_HOLD_SDC ?= $(CURDIR)/sdc/bittern_top_shift.sdc
+ECO_SHIFT_HOLD_MARGIN ?= 0.06
+top-eco2:
+	@test -n "$(TOP_ECO2_SPEF)" || { echo "top-eco2: set TOP_ECO2_SPEF to the first round's sign-off parasitics"; exit 1; }
+	$(ORFS_TOP) FLOW_VARIANT=$(TOP_ECO2_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_hold \
+	  ECO_SOURCE=$(TOP_ECO2_SOURCE) ECO_SPEF_DIR=$(TOP_ECO2_SPEF) ECO_HOLD_SDC=$(TOP_ECO2_HOLD_SDC) \
+	  ECO_SHIFT_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN) CORNERS=fast
+	$(ORFS_TOP) FLOW_VARIANT=$(TOP_ECO2_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_1_eco \
+	  ECO_SOURCE=$(TOP_ECO2_RESULTS)/6_0_hold.odb ECO_BASELINE=$(TOP_ECO2_RESULTS)/6_0_hold_baseline.tcl \
+	  ECO_SPEF_DIR=$(TOP_ECO2_SPEF) $(ECO_ARGS) ECO_SDC=$(TOP_ECO_SDC) CORNERS="$(TOP_ECO_CORNERS)"
+	cp $(TOP_ECO2_RESULTS)/6_1_fill.sdc $(TOP_ECO2_RESULTS)/6_final.sdc
+	$(ORFS_TOP) FLOW_VARIANT=$(TOP_ECO2_VARIANT) do-6_report
+	$(ORFS_TOP) FLOW_VARIANT=$(TOP_ECO2_VARIANT) do-gds
+
 # Net names of a finished top database, after an ECO that moved ports onto new nets
+TOP_NAMES_VARIANT ?= $(TOP_ECO_VARIANT)
 top-port-names:
-	NAMES_ODB=$(TOP_ECO_RESULTS)/6_final.odb openroad -no_init -no_splash -exit $(CURDIR)/flow/common/port_net_names.tcl
+	NAMES_ODB=$(FLOW_WORK)/results/ihp-sg13g2/bittern_top/$(TOP_NAMES_VARIANT)/6_final.odb openroad -no_init -no_splash -exit $(CURDIR)/flow/common/port_net_names.tcl
 
 TOP_REPORT_STAGE ?= 4_cts
 top-clock-report:

@@ -3,9 +3,10 @@ design = "designs/bittern_top.json"
 patience = 4
 
 # The partition's GDS is the one after its timing ECO; its views are copied to its base results.
+# The top is the one after its second ECO round (make top-eco2).
 [vars]
 part_variant = "eco"
-top_variant = "eco"
+top_variant = "eco2"
 top_flow = "build/flow"
 
 [files]

@@ -45,28 +45,37 @@ report_tns -max
 report_worst_slack -min
 
 # record every cell's master and place, so that the nets of changed cells can be found
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+# With ECO_BASELINE, the record is the one that eco_hold.tcl wrote before its own repair, so
+# that the cells which that session added or moved are routed here too.
+if {[info exists ::env(ECO_BASELINE)] && $::env(ECO_BASELINE) ne ""} {
+  source $::env(ECO_BASELINE)
+  set before $::eco_baseline
+  puts "ECO: placement before the hold session read from [file tail $::env(ECO_BASELINE)], [dict size $before] cells"
+} else {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
 }
 
 # hold cells in the reset tree, on request, with the nets they leave
 # The removal runs ahead of the incremental global route, which stops with GRT-0703 when a
 # buffer is removed under it.
-set reset_nets {}
+# nets routed again besides those of changed cells
+set reroute_nets {}
 if {[info exists ::env(ECO_RESET_HOLDS)] && $::env(ECO_RESET_HOLDS)} {
   source $::env(BITTERN_ROOT)/flow/common/reset_holds.tcl
   foreach inst [$block getInsts] {
     if {[string match "hold*" [$inst getName]] && [reset_only $inst]} {
       foreach term [$inst getITerms] {
         if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND}} {
-          lappend reset_nets [[$term getNet] getName]
+          lappend reroute_nets [[$term getNet] getName]
         }
       }
     }
   }
   remove_reset_holds
-  foreach name $reset_nets {
+  foreach name $reroute_nets {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -186,6 +195,49 @@ if {[info exists ::env(ECO_BLOCK_OUTPUT_BUFFER)] && $::env(ECO_BLOCK_OUTPUT_BUFF
   puts "ECO: $count block outputs reaching over $::env(ECO_BLOCK_OUTPUT_BUFFER) um buffered beside their pins"
 }
 
+# Clock buffers over the fanout limit
+# The tree builder left the root of the pclk tree, clkbuf_0_pclk, driving 16 buffers against the
+# Liberty fanout limit of 8 (run T8, whole runs 1 and 2). With ECO_CLOCK_FANOUT set, each clock
+# buffer that drives more loads than that gets a twin of the same cell on the same input net,
+# and the twin takes the eastern half of the loads. Both halves then see one more buffer's worth
+# of load at their common input only, so the tree's latency moves by the change in that net.
+if {[info exists ::env(ECO_CLOCK_FANOUT)] && $::env(ECO_CLOCK_FANOUT) ne ""} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match "clkbuf_*" [$inst getName]]} continue
+    set out [$inst findITerm X]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+    set net [$out getNet]
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term getIoType] eq "INPUT"} {
+        set box [$term getBBox]
+        lappend loads [list [expr {[$box xMin] + [$box xMax]}] $term]
+      }
+    }
+    if {[llength $loads] <= $::env(ECO_CLOCK_FANOUT)} continue
+    set loads [lsort -integer -index 0 $loads]
+    set half [expr {[llength $loads] / 2}]
+    set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_twin]
+    set twin_net [odb::dbNet_create $block [$net getName]_twin]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm X] connect $twin_net
+    foreach load [lrange $loads $half end] {
+      set term [lindex $load 1]
+      $term disconnect
+      $term connect $twin_net
+    }
+    set location [$inst getLocation]
+    $twin setLocation [lindex $location 0] [lindex $location 1]
+    $twin setPlacementStatus PLACED
+    lappend reroute_nets [$net getName]
+    incr count
+    puts "ECO: [$inst getName] drove [llength $loads] loads; [$twin getName] takes [expr {[llength $loads] - $half}] of them"
+  }
+  puts "ECO: $count clock buffers over a fanout of $::env(ECO_CLOCK_FANOUT) split"
+}
+
 # Macro inputs driven over a long wire by a small buffer: the sign-off parasitics gave three
 # SRAM data pins 0.62 to 0.98 ns of slew against 0.595 ns (run P8, eco2), which repair_design
 # left as they were. With ECO_MACRO_SLEW set, each buffer or inverter that drives a macro input
@@ -257,7 +309,7 @@ foreach inst $changed {
     dict set nets [$net getName] $net
   }
 }
-foreach name $reset_nets {
+foreach name $reroute_nets {
   set net [$block findNet $name]
   if {$net ne "NULL"} {
     dict set nets $name $net
@@ -308,8 +360,13 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
 # antennas on the new wires, as the routing stage repairs them
+# ECO_ANTENNA_ROUNDS rounds at most (3 unless given); the T8 ECO left one net after three.
+set antenna_rounds 3
+if {[info exists ::env(ECO_ANTENNA_ROUNDS)] && $::env(ECO_ANTENNA_ROUNDS) ne ""} {
+  set antenna_rounds $::env(ECO_ANTENNA_ROUNDS)
+}
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
+while {[check_antennas] && $rounds < $antenna_rounds} {
   repair_antennas
   detailed_route {*}$route_args
   incr rounds
