@@ -395,11 +395,17 @@ are:
      - a result register changes other than at the ``clk_h`` edge that ends a
        crossing
    * - Drops
-     - ``res_drop`` rises, since no run plans a drop
+     - of two events of one channel due in one cycle, the younger one is not
+       dropped, or a dropped event gives no ``res_drop`` pulse, or more than
+       one, from 0 to 3 cycles after its release; any other pulse fails too
    * - ``cfg_drained``
      - it is high from 8 cycles after a trigger until the release, or low
        later than 6 cycles after the release or 4 cycles after ``cfg_clear``
-       rises (judged from 64 cycles after ``rst_n``)
+       rises (judged from 64 cycles after the power-up ``rst_n``, and from 4
+       cycles after every later one)
+   * - Baseline trials
+     - the plan of ``drained`` fails to put D of a trial sample within the
+       band that straddles the threshold
    * - Table acknowledge
      - a request gets no ``cfg_tbl_ack`` within 200 cycles, a second pulse
        while it is held, or a pulse comes with no request
@@ -438,8 +444,8 @@ The divider clear mutant is caught only by the 4-cycle limit, the table
 mutant only by ``tables`` and the ``armed`` mutant only by ``enable``. The
 partition bench holds ``sample_gain`` at 0, so the low-gain path and
 ``cfg_ped_lo`` are not exercised. The threshold stays at 0x200, ``cfg_cfd``
-takes only 0x9 and 0x6, and no run drops an event, piles pulses up, accesses
-a table on an enabled or undrained pair, or uses scan. Results near a clear or
+takes only 0x9 and 0x6, and no run piles pulses up, accesses a table on an
+enabled or undrained pair, or uses scan. Results near a clear or
 a reset are accepted with any value.
 
 In the partition's whole sign-off run on P10 (sign-off 1.6d, with the
@@ -447,19 +453,76 @@ partition bench as an extra bench) the check caught 27 of 30 mutants of the
 ``all`` draw (90%, bar 85%) and 15 of 20 of the ``control`` draw (75%, bar
 70%), with two more in each draw proved equivalent. The ``all`` survivors are
 ``rtl/part_lookup.sv:176``, ``rtl/part_align_queue.sv:171`` and
-``rtl/part_search.sv:134``, explained under Mutant survivors. The
-``control`` survivors have not been analysed yet, and each still wants a
-test or a reason:
+``rtl/part_search.sv:134``, explained under Mutant survivors.
 
-* ``rtl/part_align_queue.sv:38``, bit 1 of ``pointer + 3'd1`` stuck at 0 in
-  ``head_next`` of queue 2
-* ``rtl/part_align_queue.sv:93``, ``head[1]`` stuck at 1 as the select of
-  ``due[head]`` in queue 3
-* ``rtl/part_align_queue.sv:135``, ``entry_valid[tail] & ~due[tail]`` stuck
-  at 0 in ``full_next`` of queue 7
-* ``rtl/part_channel.sv:89``, ``buffer_valid`` of channel 5 never reset
-* ``rtl/part_baseline.sv:134``, ``update`` stuck at 0 in ``over_now`` of
-  channel 3
+Each ``control`` survivor was then applied to a copy of the RTL, on its own
+instance only, and the five runs of the bench were run on it. All five
+passed the bench of 9b78aa4. Four show on the partition pins, and the bench
+now catches them. The fifth cannot show:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Result
+   * - ``rtl/part_align_queue.sv:38``, bit 1 of ``pointer + 3'd1`` stuck at
+       0 in ``head_next`` of queue 2
+     - The head then takes only entries 0 and 1, so of two events due in one
+       cycle across the wrap the younger one is sent. ``enable`` fails
+       (``channel 2 trigger 4374 time/energy expected 0af/007d0 got
+       027/01388``).
+   * - ``rtl/part_align_queue.sv:93``, ``head[1]`` stuck at 1 as the select
+       of ``due[head]`` in queue 3
+     - The head misses its own entry leaving. With the queue full it stays
+       on that entry's slot, where the next event is stored, and of the last
+       two events of a train due in one cycle the younger one is sent.
+       ``enable`` fails (``channel 3 trigger 5463 time/energy expected
+       07a/00258 got 001/01388``), and so does the same change on each of
+       the other seven queues. The select reaches past the sixth entry,
+       where the netlist gives X. Read as 1, the mutant also fails the pairs
+       of ``enable``.
+   * - ``rtl/part_align_queue.sv:135``, ``entry_valid[tail] & ~due[tail]``
+       stuck at 0 in ``full_next`` of queue 7
+     - Equivalent. The term keeps the flag up between allocations, and it
+       matters only if an event arrives while six are queued. An event is
+       allocated 13 cycles after its trigger and released at most 56
+       cycles after it, so it stays at most 43 cycles. The next allocation
+       comes at least 48 cycles after that of the oldest entry. The RTL and
+       the mutant were compared directly on random traffic with triggers
+       down to eight samples apart and residuals at the extremes. Over
+       39.1 million cycles, 471,552 channel cycles with a full queue and
+       clears and resets in between, every pin was the same and no event
+       met a full queue.
+   * - ``rtl/part_channel.sv:89``, ``buffer_valid`` of channel 5 never
+       reset
+     - An event in the buffer at ``rst_n`` survives the reset and keeps
+       pair 2 busy for about 21 cycles after the release. ``drained`` fails
+       (``cycle 5724: cfg_drained[2] low with no event in flight``).
+   * - ``rtl/part_baseline.sv:134``, ``update`` stuck at 0 in ``over_now``
+       of channel 3
+     - While the baseline tracks, the trigger then compares D with the
+       baseline of the sample before. ``drained`` fails on the first
+       baseline trial of channel 3 (``cycle 4842: cfg_drained[1] low with
+       no event in flight``).
+
+For these, the reference now tracks the baseline as the specification
+gives it, and drops the younger of two events of a channel due in one
+cycle. A dropped event must pulse ``res_drop`` once, from 0 to 3 cycles after
+its release (the RTL pulses after 1; the window is the bench's own reading).
+``drained`` adds baseline trials, in which a step of 400 counts moves the
+baseline by 50 and a sample brings D within 50 counts of the threshold at
+that step. It also adds three resets with an event in every channel's
+buffer. ``enable`` adds 12 pairs due in one cycle on each channel, reaching
+every queue entry, and 12 trains of eight events, eight samples apart, that
+fill the queue. It skips both with ``DIVIDERS`` = 4, where the second event
+can be dropped in its buffer. All five runs pass on the unmodified RTL, also
+with seeds 1 to 8, with random initial values and with ``DIVIDERS`` = 4. Two
+more bad inputs were seen to fail the new checks: a copy of the RTL that
+leaves out channel 4's drop pulse fails ``enable`` (``channel 4 trigger 3957
+dropped with no res_drop pulse``), and a plan with its rise trials 10 counts
+too high fails ``drained`` (``plan: baseline trial on channel 0 at sample
+5129 has D 522, not 463 to 512``).
 
 Not covered
 -----------
@@ -697,7 +760,7 @@ is still open with the five survivors above.
      - 15 of 20, 2 proved equivalent
 
 The ``control`` draw passes its bar of 14. Its five survivors are the same
-before and after, and were not studied. They are
+before and after, and are taken up in the partition bench above. They are
 ``rtl/part_align_queue.sv:38`` (head pointer bit 1 of queue 2),
 ``rtl/part_align_queue.sv:93`` (head select of queue 3),
 ``rtl/part_align_queue.sv:135`` (full flag of queue 7),

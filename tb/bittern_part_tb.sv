@@ -8,8 +8,9 @@ module bittern_part_tb;
   localparam int CYCLES = 24000;
   localparam int EVENTS = 2048;
   localparam int CLEARS = 256;
-  localparam int RESETS = 4;
+  localparam int RESETS = 8;
   localparam int ACCESSES = 1024;
+  localparam int TRIALS = 64;
   localparam int ACK_TIMEOUT = 200;
   localparam int MAX_REPORTS = 12;
 
@@ -35,8 +36,14 @@ module bittern_part_tb;
   localparam int ENABLE_LAG = 2;
   localparam int JUDGE_AFTER_RESET = 4;
 
+  // A dropped event must pulse res_drop once from DROP_FROM to DROP_TO
+  // cycles after its release cycle.
+  localparam int DROP_FROM = 0;
+  localparam int DROP_TO = 3;
+
   // arming after rst_n, in samples from the first one
   localparam int UNARMED_SAMPLES = 20;
+  localparam int ARMED_SAMPLE = 24;
   localparam int SETTLE_SAMPLES = 64;
 
   // clock and pins
@@ -114,6 +121,8 @@ module bittern_part_tb;
   int release_at [CYCLES];
   bit judged [CYCLES];
   int pulse_y [PART_CHANNELS][CYCLES];
+  int base [PART_CHANNELS][CYCLES];
+  bit base_free [PART_CHANNELS][CYCLES];
   int pedestal [PART_CHANNELS];
   logic [15:0] threshold;
   logic [3:0] cfd_setting;
@@ -140,12 +149,24 @@ module bittern_part_tb;
   int event_clear_start [EVENTS];
   int event_f0 [EVENTS];
   int event_residual_entry [EVENTS];
+  bit event_dropped [EVENTS];
+  int event_reset_end [EVENTS];
+  bit drop_seen [EVENTS];
   logic [TIME_BITS-1:0] event_time [EVENTS];
   logic [ENERGY_BITS-1:0] event_energy [EVENTS];
 
   // expected outputs
   int shown [CYCLES][PART_CHANNELS];
+  int drop_open [CYCLES][PART_CHANNELS];
   int drain_rule [CYCLES][PAIRS];
+
+  // Baseline trials: D of the sample must lie from low to high, so that
+  // the trial straddles the threshold as planned.
+  int trial_count;
+  int trial_channel [TRIALS];
+  int trial_sample [TRIALS];
+  int trial_low [TRIALS];
+  int trial_high [TRIALS];
 
   // tables as planned and as written
   logic [15:0] plan_table [PART_CHANNELS][2][256];
@@ -200,6 +221,7 @@ module bittern_part_tb;
     clear_count = 0;
     event_count = 0;
     access_count = 0;
+    trial_count = 0;
     tables_open = 1'b0;
     threshold = 16'h0200;
     cfd_setting = 4'h9;
@@ -215,7 +237,9 @@ module bittern_part_tb;
       judged[c] = 1'b0;
       for (int ch = 0; ch < PART_CHANNELS; ch++) begin
         pulse_y[ch][c] = 0;
+        base_free[ch][c] = 1'b0;
         shown[c][ch] = NONE;
+        drop_open[c][ch] = NONE;
       end
       for (int p = 0; p < PAIRS; p++) begin
         drain_rule[c][p] = RULE_HIGH;
@@ -379,16 +403,48 @@ module bittern_part_tb;
   endtask
 
   // reference channel, written from the specification
+  function automatic int value_y(input int channel, input int n);
+    if (n < 0) begin
+      return 0;
+    end
+    return pedestal[channel] + pulse_y[channel][n] - base[channel][n];
+  endfunction
+
   function automatic int value_d(input int channel, input int n);
     int sum;
     sum = 0;
     for (int k = 0; k < 4; k++) begin
-      if (n - k >= 0) begin
-        sum += pulse_y[channel][n - k];
-      end
+      sum += value_y(channel, n - k);
     end
     return sum;
   endfunction
+
+  // Track the baseline of every sample. Arming loads the pedestal, since
+  // no plan puts a pulse into the window that arming reads.
+  task automatic build_baselines();
+    int quiet;
+    int sum;
+    for (int ch = 0; ch < PART_CHANNELS; ch++) begin
+      quiet = 0;
+      base[ch][0] = pedestal[ch];
+      for (int n = 0; n < run_cycles - 1; n++) begin
+        if (release_at[n] < 0 || rst_low[n] || n - release_at[n] + 1 < ARMED_SAMPLE) begin
+          quiet = 0;
+          base[ch][n + 1] = pedestal[ch];
+          continue;
+        end
+        quiet = value_d(ch, n) > int'(threshold) ? 0 : (quiet < 16 ? quiet + 1 : 16);
+        base[ch][n + 1] = base[ch][n];
+        if (quiet == 16) begin
+          sum = 0;
+          for (int k = n - 15; k <= n - 8; k++) begin
+            sum += pedestal[ch] + (k >= 0 ? pulse_y[ch][k] : 0);
+          end
+          base[ch][n + 1] = sum / 8;
+        end
+      end
+    end
+  endtask
 
   function automatic int fraction_of(input int y);
     case (cfd_setting[3:2])
@@ -402,7 +458,7 @@ module bittern_part_tb;
   function automatic int value_cfd(input int channel, input int n);
     int delay;
     delay = int'(cfd_setting[1:0]) + 1;
-    return pulse_y[channel][n - delay] - fraction_of(pulse_y[channel][n]);
+    return value_y(channel, n - delay) - fraction_of(value_y(channel, n));
   endfunction
 
   function automatic int clear_before(input int cycle);
@@ -439,8 +495,8 @@ module bittern_part_tb;
         best = k;
         best_slope = value_cfd(channel, k) - value_cfd(channel, k - 1);
       end
-      if (pulse_y[channel][k] > energy) begin
-        energy = pulse_y[channel][k];
+      if (value_y(channel, k) > energy) begin
+        energy = value_y(channel, k);
       end
     end
     if (energy > 131071) begin
@@ -505,9 +561,11 @@ module bittern_part_tb;
     end
 
     // a reset in flight loses the event
+    event_reset_end[n] = -1;
     for (int r = 0; r < reset_count; r++) begin
       if (reset_from[r] <= release_cycle + 12 && reset_to[r] > trigger - 4) begin
         event_kind[n] = KIND_LOOSE;
+        event_reset_end[n] = reset_to[r];
       end
     end
     event_count++;
@@ -517,6 +575,7 @@ module bittern_part_tb;
     int busy_until;
     int release_cycle;
     int position;
+    build_baselines();
     for (int ch = 0; ch < PART_CHANNELS; ch++) begin
       busy_until = -1;
       for (int n = 4; n < run_cycles - 12; n++) begin
@@ -550,11 +609,12 @@ module bittern_part_tb;
   // The baseline must stay at the pedestal, so every non-zero sample has
   // to be followed within eight samples by one whose D is over the
   // threshold. That freezes the tracking until it has left the window.
+  // Only the samples of the baseline trials may move it.
   task automatic check_baseline();
     bit covered;
     for (int ch = 0; ch < PART_CHANNELS; ch++) begin
       for (int n = 0; n < run_cycles; n++) begin
-        if (pulse_y[ch][n] != 0) begin
+        if (pulse_y[ch][n] != 0 && !base_free[ch][n]) begin
           covered = 1'b0;
           for (int k = n; k <= n + 7; k++) begin
             if (value_d(ch, k) > int'(threshold)) begin
@@ -565,6 +625,16 @@ module bittern_part_tb;
             fail(0, $sformatf("plan: channel %0d sample %0d would move the baseline", ch, n));
           end
         end
+      end
+    end
+
+    // each baseline trial straddles the threshold as planned
+    for (int n = 0; n < trial_count; n++) begin
+      if (value_d(trial_channel[n], trial_sample[n]) < trial_low[n] ||
+          value_d(trial_channel[n], trial_sample[n]) > trial_high[n]) begin
+        fail(0, $sformatf("plan: baseline trial on channel %0d at sample %0d has D %0d, not %0d to %0d",
+                          trial_channel[n], trial_sample[n], value_d(trial_channel[n], trial_sample[n]),
+                          trial_low[n], trial_high[n]));
       end
     end
   endtask
@@ -592,19 +662,41 @@ module bittern_part_tb;
       last_shown[n] = -1;
     end
 
+    // of two events of a channel due in one cycle the younger is dropped
+    for (int e = 0; e < event_count; e++) begin
+      event_dropped[e] = 1'b0;
+      drop_seen[e] = 1'b0;
+      for (int f = 0; f < event_count; f++) begin
+        if (event_kind[e] == KIND_EXACT && event_kind[f] == KIND_EXACT &&
+            event_channel[f] == event_channel[e] && event_release[f] == event_release[e] &&
+            event_trigger[f] < event_trigger[e]) begin
+          event_dropped[e] = 1'b1;
+        end
+      end
+    end
+
     for (int e = 0; e < event_count; e++) begin
       ch = event_channel[e];
       pair = ch / 2;
       shown_crossing = crossing_at[event_release[e]] + 1;
       case (event_kind[e])
         KIND_EXACT: begin
-          if (shown_crossing == last_shown[ch]) begin
-            fail(0, $sformatf("plan: channel %0d has two events in one crossing", ch));
-          end
-          last_shown[ch] = shown_crossing;
-          for (int c = event_release[e]; c < run_cycles && c < event_release[e] + 20; c++) begin
-            if (crossing_at[c] == shown_crossing) begin
-              shown[c][ch] = e;
+          if (event_dropped[e]) begin
+            for (int c = event_release[e] + DROP_FROM; c <= event_release[e] + DROP_TO; c++) begin
+              if (drop_open[c][ch] != NONE) begin
+                fail(0, $sformatf("plan: channel %0d has two drops at cycle %0d", ch, c));
+              end
+              drop_open[c][ch] = e;
+            end
+          end else begin
+            if (shown_crossing == last_shown[ch]) begin
+              fail(0, $sformatf("plan: channel %0d has two events in one crossing", ch));
+            end
+            last_shown[ch] = shown_crossing;
+            for (int c = event_release[e]; c < run_cycles && c < event_release[e] + 20; c++) begin
+              if (crossing_at[c] == shown_crossing) begin
+                shown[c][ch] = e;
+              end
             end
           end
           end_low = event_release[e];
@@ -622,7 +714,11 @@ module bittern_part_tb;
           for (int c = event_trigger[e]; c < run_cycles && c < event_release[e] + 20; c++) begin
             shown[c][ch] = ANY;
           end
-          mark_drain(pair, event_trigger[e] - 4, event_release[e] + 20, RULE_ANY);
+          end_low = event_release[e] + 20;
+          if (event_reset_end[e] >= 0 && event_reset_end[e] - 1 < end_low) begin
+            end_low = event_reset_end[e] - 1;
+          end
+          mark_drain(pair, event_trigger[e] - 4, end_low, RULE_ANY);
         end
       endcase
     end
@@ -760,6 +856,7 @@ module bittern_part_tb;
   logic [PART_CHANNELS*TIME_BITS-1:0] last_time;
   logic [PART_CHANNELS*ENERGY_BITS-1:0] last_energy;
   int results_seen;
+  int drops_seen;
   int drained_low_cycles;
 
   task automatic check_outputs(input int cycle);
@@ -803,15 +900,32 @@ module bittern_part_tb;
       end
     end
 
-    // no run plans a drop
-    if (res_drop !== '0) begin
-      fail(cycle, $sformatf("res_drop %08b without a planned drop", res_drop));
+    // one res_drop pulse for each planned drop, and none other
+    for (int ch = 0; ch < PART_CHANNELS; ch++) begin
+      e = drop_open[cycle][ch];
+      checks++;
+      if (res_drop[ch] !== 1'b0) begin
+        if (e == NONE || drop_seen[e] || res_drop[ch] !== 1'b1) begin
+          fail(cycle, $sformatf("res_drop %08b without a planned drop on channel %0d", res_drop, ch));
+        end else begin
+          drop_seen[e] = 1'b1;
+          drops_seen++;
+        end
+      end
+      if (e != NONE && cycle == event_release[e] + DROP_TO && !drop_seen[e]) begin
+        fail(cycle, $sformatf("channel %0d trigger %0d dropped with no res_drop pulse",
+                              ch, event_trigger[e]));
+      end
     end
 
     // Random initial values can keep a pair busy for about 20 cycles after
-    // rst_n, so drained flags are judged from the end of the arming window.
+    // the first rst_n, so drained flags are judged from the end of its
+    // arming window. A later rst_n leaves no event in flight.
     for (int p = 0; p < PAIRS; p++) begin
-      rule = cycle < release_at[cycle] + SETTLE_SAMPLES ? RULE_ANY : drain_rule[cycle][p];
+      rule = drain_rule[cycle][p];
+      if (release_at[cycle] == reset_to[0] && cycle < release_at[cycle] + SETTLE_SAMPLES) begin
+        rule = RULE_ANY;
+      end
       checks++;
       if (rule == RULE_LOW && cfg_drained[p] !== 1'b0) begin
         fail(cycle, $sformatf("cfg_drained[%0d] high with an event in flight", p));
@@ -871,7 +985,7 @@ module bittern_part_tb;
   endtask
 
   task automatic plan_drained();
-    run_cycles = 5200;
+    run_cycles = 6600;
     plan_reset(0, 10);
     plan_enable(40, 8'hFF);
 
@@ -885,11 +999,63 @@ module bittern_part_tb;
               random_range(900, 13000));
       end
     end
+    plan_baseline_trials(4800, 6);
+    plan_resets_in_flight(5700, 3);
+  endtask
+
+  // A step of 400 in one sample raises the baseline by 50 when it enters
+  // the baseline window nine samples later, and lowers it again when it
+  // leaves eight samples after that. A sample at the rise brings D just
+  // under the threshold, and one at the fall just over it, so a decision
+  // made with the baseline of the sample before goes the other way.
+  task automatic plan_baseline_trials(input int from, input int count);
+    int step;
+    int sample;
+    int margin;
+    for (int ch = 0; ch < PART_CHANNELS; ch++) begin
+      for (int n = 0; n < count; n++) begin
+        step = from + 9 * ch + 80 * n;
+        margin = random_range(0, 49);
+        pulse_y[ch][step] = 400;
+        base_free[ch][step] = 1'b1;
+        trial_channel[trial_count] = ch;
+
+        // rise: no trigger, fall: an event
+        if (n % 2 == 0) begin
+          sample = step + 9;
+          pulse_y[ch][sample] = int'(threshold) + 1 + margin;
+          base_free[ch][sample] = 1'b1;
+          trial_low[trial_count] = int'(threshold) - 49;
+          trial_high[trial_count] = int'(threshold);
+        end else begin
+          sample = step + 17;
+          pulse_y[ch][sample] = int'(threshold) + 151 + margin;
+          trial_low[trial_count] = int'(threshold) + 1;
+          trial_high[trial_count] = int'(threshold) + 50;
+        end
+        trial_sample[trial_count] = sample;
+        trial_count++;
+      end
+    end
+  endtask
+
+  // Assert rst_n while every channel has an event in its divider buffer.
+  // An event enters the buffer about 14 samples after its trigger, so the
+  // triggers are placed 15 to 17 samples ahead of the resets.
+  task automatic plan_resets_in_flight(input int from, input int count);
+    int start;
+    for (int n = 0; n < count; n++) begin
+      start = from + 300 * n;
+      plan_reset(start, start + 20);
+      for (int ch = 0; ch < PART_CHANNELS; ch++) begin
+        place(ch, start - 16 - n, 0, 6000);
+      end
+    end
   endtask
 
   task automatic plan_enable_edges();
     int edge_cycle;
-    run_cycles = 3400;
+    run_cycles = 7200;
     plan_reset(0, 10);
 
     // enabled before reset ends, with a pulse before arming
@@ -924,6 +1090,83 @@ module bittern_part_tb;
       plan_enable_bit(edge_cycle + 200, ch, 1'b1);
       plan_enable_bit(edge_cycle + 240, ch, 1'b0);
       place(ch, edge_cycle + 240 - ENABLE_LAG - 1, 0, 8000);
+    end
+
+    // With shared dividers the second event of a pair can find its buffer
+    // full, a drop whose slot the specification leaves open.
+    if (DIVIDERS == PART_CHANNELS) begin
+      plan_pileups(2900);
+    end
+  endtask
+
+  // Two events of a channel due in one cycle. The first has a late zero
+  // crossing and a residual of +511, the second an early one and -512,
+  // so the second is dropped. Three single events after each pair move
+  // the next pair on by five queue entries, which reaches every entry.
+  task automatic plan_pileups(input int from);
+    int pileup [10] = '{1100, 0, 0, 0, 0, 0, 2000, -900, -900, 5000};
+    int start;
+
+    // load the residual entries with every pair idle
+    plan_enable(from, 8'h00);
+    for (int ch = 0; ch < PART_CHANNELS; ch++) begin
+      plan_access(1'b1, ch, 1, (10 << 4) | 10, 16'h01FF, from + 40, from + 900, 3);
+      plan_access(1'b1, ch, 1, (12 << 4) | 12, 16'h0200, from + 40, from + 900, 3);
+      plan_access(1'b1, ch, 1, (9 << 4) | 9, 16'h0000, from + 40, from + 900, 3);
+      plan_access(1'b1, ch, 1, (9 << 4) | 8, ch % 2 == 0 ? 16'h036A : 16'h0064, from + 40, from + 900, 3);
+      plan_access(1'b1, ch, 1, (9 << 4) | 7, 16'h00C8, from + 40, from + 900, 3);
+    end
+    plan_bypass(from + 940, '1, '0);
+    plan_enable(from + 950, 8'hFF);
+
+    // pairs and singles on every channel
+    for (int ch = 0; ch < PART_CHANNELS; ch++) begin
+      start = from + 1020 + 7 * ch;
+      for (int group = 0; group < 12; group++) begin
+        for (int k = 0; k < 10; k++) begin
+          pulse_y[ch][start + k] += pileup[k];
+        end
+        for (int single = 0; single < 3; single++) begin
+          pulse_y[ch][start + 30 + 24 * single] += 5000;
+        end
+        start += 110;
+      end
+    end
+    plan_trains(from + 2500);
+  endtask
+
+  // Trains of events eight samples apart whose zero crossings come six
+  // samples after the trigger. Each stays in the queue for about 40
+  // cycles, so the queue fills: the oldest leaves in the cycle of the
+  // sixth allocation or one or two cycles later, with a residual of -150
+  // on even channels and +100 on odd ones and tail shapes that give
+  // fractions of 141 and 156. The last two events are due in one cycle.
+  // A train has eight events, so the six trains of a shape end on three
+  // different queue entries.
+  task automatic plan_trains(input int from);
+    int tails [2][3] = '{'{150, 320, 40}, '{130, 330, 50}};
+    int start;
+    int shape;
+    for (int ch = 0; ch < PART_CHANNELS; ch++) begin
+      for (int train = 0; train < 12; train++) begin
+        start = from + 5 * ch + 130 * train;
+        shape = train / 6;
+
+        // a first event, then the queued ones with their tails
+        for (int n = 0; n < 6; n++) begin
+          pulse_y[ch][start + 8 * n] += 600;
+          pulse_y[ch][start + 8 * n + 5] += tails[shape][0];
+          pulse_y[ch][start + 8 * n + 6] += tails[shape][1];
+          pulse_y[ch][start + 8 * n + 7] += tails[shape][2];
+        end
+
+        // a later release, then a spike due in the same cycle
+        pulse_y[ch][start + 48] += 600;
+        pulse_y[ch][start + 53] += 60;
+        pulse_y[ch][start + 54] += 320;
+        pulse_y[ch][start + 55] += -20;
+        pulse_y[ch][start + 56] += 5000;
+      end
     end
   endtask
 
@@ -1066,8 +1309,8 @@ module bittern_part_tb;
     if (accesses_done != access_count) begin
       fail(cycle, $sformatf("%0d of %0d table accesses done", accesses_done, access_count));
     end
-    $display("part_tb: %0d checks, %0d results seen, %0d accesses, %0d cycles with a pair not drained",
-             checks, results_seen, accesses_done, drained_low_cycles);
+    $display("part_tb: %0d checks, %0d results seen, %0d drops, %0d accesses, %0d cycles with a pair not drained",
+             checks, results_seen, drops_seen, accesses_done, drained_low_cycles);
     if (errors == 0 && results_seen == 0) begin
       fail(cycle, "no result was seen");
     end
@@ -1097,6 +1340,7 @@ module bittern_part_tb;
     errors = 0;
     checks = 0;
     results_seen = 0;
+    drops_seen = 0;
     drained_low_cycles = 0;
     accesses_done = 0;
     access_next = 0;
