@@ -85,6 +85,12 @@ TOP_ECO_BLOCK_OUTPUT_BUFFER = 200
 TOP_ECO1_SPEF_RUN = build/signoff/bittern_top_eco_routed
 TOP_ECO2_ARGS = ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SHIFT_HOLD_MARGIN=0.06 ECO_REROUTE_PIN_NETS=1 \
   ECO_CLOCK_FANOUT=8 ECO_ANTENNA_ROUNDS=6
+# The third round repeats the second on its sign-off parasitics. Setup is repaired to 0.15 ns,
+# since the second round's own extraction read +0.10 ns where sign-off read -0.067 ns, and the
+# nets at ports and partition pins keep their wires, so that their sign-off parasitics hold.
+TOP_ECO2_SPEF_RUN = build/signoff/bittern_top_eco2_routed
+TOP_ECO3_ARGS = ECO_SETUP_MARGIN=0.15 ECO_SHIFT_HOLD_MARGIN=0.06 ECO_REROUTE_PIN_NETS=0 \
+  ECO_CLOCK_FANOUT=8 ECO_ANTENNA_ROUNDS=6
 SIGNOFF_MISSES = build/signoff/misses.txt
 
 # A failed check is noted and the run goes on, so that one pass shows every miss; the target
@@ -112,12 +118,18 @@ signoff: | build
 	  --out $(TOP_ECO1_SPEF_RUN)
 	$(MAKE) --no-print-directory top-eco2 TOP_ECO2_SPEF=$(CURDIR)/$(TOP_ECO1_SPEF_RUN)/parasitics $(TOP_ECO2_ARGS)
 	$(MAKE) --no-print-directory top-port-names TOP_NAMES_VARIANT=eco2
+	$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=eco2 --only parasitics -j $(SIGNOFF_CORES) \
+	  --out $(TOP_ECO2_SPEF_RUN)
+	$(MAKE) --no-print-directory top-eco2 TOP_ECO2_VARIANT=eco3 \
+	  TOP_ECO2_SOURCE=$(FLOW_WORK)/results/ihp-sg13g2/bittern_top/eco2/6_final.odb \
+	  TOP_ECO2_SPEF=$(CURDIR)/$(TOP_ECO2_SPEF_RUN)/parasitics $(TOP_ECO3_ARGS)
+	$(MAKE) --no-print-directory top-port-names TOP_NAMES_VARIANT=eco3
 	$(call judge,$(SIGNOFF) run signoff/bittern_top.toml -j $(SIGNOFF_CORES) --out build/signoff/bittern_top,bittern_top sign-off)
 	$(call judge,scripts/flat_timing.sh,flat timing)
 	$(call judge,$(PYTHON) scripts/ir_sum.py,IR sum)
 	$(call judge,scripts/check_scan.sh part --stage 6_final --part-variant $(PART_ECO_VARIANT),scan flush part)
 	$(call judge,scripts/check_scan.sh top --stage 6_final --part-variant $(PART_ECO_VARIANT) \
-	  --top-variant $(TOP_ECO2_VARIANT),scan flush top)
+	  --top-variant eco3,scan flush top)
 	$(call judge,scripts/check_reset_x.sh,reset X)
 	$(call judge,scripts/check_fill_lead.sh,fill lead)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make signoff: misses:"; cat $(SIGNOFF_MISSES); exit 1; fi

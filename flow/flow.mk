@@ -19,7 +19,7 @@ TOP_SYNTH_V := $(TOP_RESULTS)/1_2_yosys.v
 .PHONY: part-synth part-floorplan part-place part-repair part-check part-image part-abstract
 .PHONY: part-cts part-grt part-route part-final part-eco part-route-image part-clock-report
 .PHONY: top-synth top-floorplan top-place top-repair top-check top-image
-.PHONY: top-cts top-grt top-route top-final top-eco top-eco2 top-port-names top-clock-report top-route-image
+.PHONY: top-cts top-grt top-route top-final top-eco top-eco2 top-supply-pins top-port-names top-clock-report top-route-image
 
 # partition
 part-synth:
@@ -203,9 +203,17 @@ top-eco2:
 	$(ORFS_TOP) FLOW_VARIANT=$(TOP_ECO2_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_1_eco \
 	  ECO_SOURCE=$(TOP_ECO2_RESULTS)/6_0_hold.odb ECO_BASELINE=$(TOP_ECO2_RESULTS)/6_0_hold_baseline.tcl \
 	  ECO_SPEF_DIR=$(TOP_ECO2_SPEF) $(ECO_ARGS) ECO_SDC=$(TOP_ECO_SDC) CORNERS="$(TOP_ECO_CORNERS)"
+	$(MAKE) -f $(CURDIR)/flow/flow.mk top-supply-pins TOP_PINS_VARIANT=$(TOP_ECO2_VARIANT)
 	cp $(TOP_ECO2_RESULTS)/6_1_fill.sdc $(TOP_ECO2_RESULTS)/6_final.sdc
 	$(ORFS_TOP) FLOW_VARIANT=$(TOP_ECO2_VARIANT) do-6_report
 	$(ORFS_TOP) FLOW_VARIANT=$(TOP_ECO2_VARIANT) do-gds
+
+# Supply pins on the straps over the partitions, on the fill stage of a top ECO variant; the
+# floorplan of a new top makes them already (pdn_parts.tcl), so this changes nothing there
+TOP_PINS_VARIANT ?= $(TOP_ECO2_VARIANT)
+top-supply-pins:
+	SUPPLY_PINS_ODB=$(FLOW_WORK)/results/ihp-sg13g2/bittern_top/$(TOP_PINS_VARIANT)/6_1_fill.odb \
+	  openroad -no_init -no_splash -exit $(CURDIR)/flow/top/supply_pins.tcl
 
 # Net names of a finished top database, after an ECO that moved ports onto new nets
 TOP_NAMES_VARIANT ?= $(TOP_ECO_VARIANT)

@@ -388,6 +388,30 @@ foreach name {clk_s clk_h clk_q pclk} {
   say "         deepest  [lindex $insertion 1]"
 }
 
+# arrivals by top-level instance, to show which branch sets the skew
+say ""
+say "Clock arrivals by top-level instance (ns, mean of early and late)"
+say [format "  %-6s %-12s %6s %8s %8s %8s" clock instance pins earliest mean latest]
+foreach name {clk_s clk_h clk_q pclk} {
+  set groups [dict create]
+  dict for {pin times} [dict get $arrivals $name] {
+    set group [lindex [split $pin /] 0]
+    if {[string match "*\$*" $group] || [llength [split $pin /]] < 3} {
+      set group "(top)"
+    }
+    dict lappend groups $group [expr {([dict get $times min] + [dict get $times max]) / 2.0}]
+  }
+  foreach group [lsort [dict keys $groups]] {
+    set values [dict get $groups $group]
+    set total 0.0
+    foreach value $values {
+      set total [expr {$total + $value}]
+    }
+    say [format "  %-6s %-12s %6d %8.3f %8.3f %8.3f" $name $group [llength $values] \
+      [tcl::mathfunc::min {*}$values] [expr {$total / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+  }
+}
+
 # Clock path of a register, from its clock pin up to the port, as pin names.
 # A vertex with several timing arcs into it takes the one that carries a clock.
 proc clock_parent {vertex} {

@@ -54,6 +54,7 @@ foreach part [$block getInsts] {
   }
 }
 puts "Partition supply joins: $joins TopMetal1 straps"
+source $::env(BITTERN_ROOT)/flow/top/supply_pins.tcl
 
 # every partition's supply pins on the grid
 foreach net_name {VDD VSS} {
