@@ -3,10 +3,10 @@ design = "designs/bittern_top.json"
 patience = 4
 
 # The partition's GDS is the one after its timing ECO; its views are copied to its base results.
-# The top is the one after its third ECO round (make top-eco2 TOP_ECO2_VARIANT=eco3).
+# The top is the one after its fourth ECO round (make top-eco2 TOP_ECO2_VARIANT=eco4).
 [vars]
 part_variant = "eco"
-top_variant = "eco3"
+top_variant = "eco4"
 top_flow = "build/flow"
 
 [files]

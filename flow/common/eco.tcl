@@ -238,6 +238,46 @@ if {[info exists ::env(ECO_CLOCK_FANOUT)] && $::env(ECO_CLOCK_FANOUT) ne ""} {
   puts "ECO: $count clock buffers over a fanout of $::env(ECO_CLOCK_FANOUT) split"
 }
 
+# Clock delay in front of single registers
+# After three rounds one path inside u_cluster stayed 0.013 ns short at the slow corner, and
+# resizing alone reached -0.007 ns (run T8, eco4 trials). Its capture register,
+# g_unit[2].u_unit/kept, had 1.10 ns of setup slack on every path it launches and 0.34 ns of hold
+# at its D pin at the fast corner in both modes, on sign-off's parasitics. ECO_CLOCK_DELAY lists
+# register and cell pairs: each register gets a buffer of that cell beside it in front of its
+# clock pin, which moves its clock about 0.1 ns later at the slow corner. A register is named by
+# a glob pattern that must match one instance, since make and the shell take its brackets and
+# its dollar sign.
+if {[info exists ::env(ECO_CLOCK_DELAY)] && $::env(ECO_CLOCK_DELAY) ne ""} {
+  foreach {pattern cell} $::env(ECO_CLOCK_DELAY) {
+    set found {}
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
+        lappend found $inst
+      }
+    }
+    if {[llength $found] != 1} {
+      error "ECO: [llength $found] registers match $pattern for a clock delay, not 1"
+    }
+    set register [lindex $found 0]
+    set name [string map {\\ ""} [$register getName]]
+    set clock_pin [$register findITerm CLK]
+    set clock_net [$clock_pin getNet]
+    set base [string map {[ _ ] _ / _ . _ \$ _ \\ ""} $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clock_delay_$base]
+    set delayed [odb::dbNet_create $block clock_delay_net_$base]
+    $delayed setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $delayed
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm X] connect $delayed
+    set location [$register getLocation]
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    lappend reroute_nets [$clock_net getName]
+    puts "ECO: $cell in front of the clock pin of $name, on [$clock_net getName]"
+  }
+}
+
 # Macro inputs driven over a long wire by a small buffer: the sign-off parasitics gave three
 # SRAM data pins 0.62 to 0.98 ns of slew against 0.595 ns (run P8, eco2), which repair_design
 # left as they were. With ECO_MACRO_SLEW set, each buffer or inverter that drives a macro input
@@ -286,7 +326,15 @@ if {[info exists ::env(ECO_MACRO_SLEW)] && $::env(ECO_MACRO_SLEW) ne ""} {
 # ECO_SDC with CORNERS = slow times it as sign-off's func mode does.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 if {$::env(ECO_TIMING)} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  # ECO_SETUP_ARGS narrows the moves. A pin swap or a new buffer leaves the nets it touches
+  # without parasitics in this session, so that a long net reads as free: after round 3 of the
+  # top, whose repair had swapped pins on the path, this session read +0.11 ns where sign-off
+  # read -0.057 ns on the same wires. A resized cell keeps its nets' parasitics.
+  set setup_args {}
+  if {[info exists ::env(ECO_SETUP_ARGS)]} {
+    set setup_args $::env(ECO_SETUP_ARGS)
+  }
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$setup_args -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
 detailed_placement
