@@ -40,20 +40,28 @@ Power
 -----
 
 The supply pins are the block's vertical TopMetal1 straps, for ``VDD`` and
-``VSS``. TopMetal2 is free for the chip, and your TopMetal2 straps connect to
-the TopMetal1 pins wherever they cross. The block keeps its static IR drop
-within 3% of the supply from those pins, so the drop of your grid down to the
-pins comes on top of it.
+``VSS``, over the whole height of the block: over the ADC strip, the four
+partitions and the band (191 ``VDD`` and 195 ``VSS`` pin shapes). TopMetal2
+is free for the chip, and your TopMetal2 straps connect to the TopMetal1 pins
+wherever they cross. Cross them over the partitions too, since the
+partitions draw 543 mW of the block's 670 mW on the workload: fed from the
+strip and the band alone, the straps drop 3.05% at the middle of
+``u_part3`` (run T8, eco2). The block keeps its static IR drop within 3% of
+the supply from those pins, so the drop of your grid down to the pins comes
+on top of it.
 
 Clocks and resets
 -----------------
 
 ``clk_s`` (166.7 MHz) must come from the chip's clock pad through the chip's
 top to the block's ``clk_s`` pin, which it shares with the ADC row. The ADC
-port budgets below are counted from ``clk_s`` at that pin and assume that the
-ADC row sees the same edge, so balance your clock tree to both. Inside the
-block the clock reaches its registers 0.9 to 1.5 ns later (estimate, limit
-5.1 ns). ``pclk`` (20 MHz) is asynchronous to ``clk_s``.
+port budgets below are counted from the mean arrival of ``clk_s`` at the
+block's registers, 3.54 ns after the pin at the slow corner and 1.57 ns at the
+fast corner (sign-off, T8 whole run 4), so give the ADC row its clock that
+much later than the block's pin. Inside the block the clock reaches its
+registers 3.33 to 4.21 ns later at the slow corner and 1.48 to 1.85 ns later
+at the fast corner (limit 5.1 ns; flat timing of T8 eco3 with P10,
+``build/flat/t8eco3_p10``). ``pclk`` (20 MHz) is asynchronous to ``clk_s``.
 
 ``rst_n`` and ``presetn`` are asserted asynchronously. ``rst_n`` is released
 through a synchronizer on ``clk_s`` inside the block. Hold ``scan_en`` and
@@ -82,7 +90,8 @@ Port timing
 
 The block is closed against the budgets below in the ``func`` mode. Each is the
 share of the period that belongs to the logic outside the block, counted from
-the clock at the block's pin. ``clk_q`` is made inside the block, and each of
+the mean arrival of the port's clock at the block's registers (see Clocks and
+resets). ``clk_q`` is made inside the block, and each of
 its edges is a ``clk_s`` edge that ``trig_phase`` identifies.
 
 .. list-table::

@@ -370,6 +370,17 @@ Each check was also run once on a bad input, and each failed:
      - generator refuses ``pileup``, and its vectors give 13 frame mismatches
    * - ``rtl/bittern_pkg.sv`` with a release latency of 56 for four dividers
      - the model refuses to load
+   * - ``scripts/ir_sum.py --part tests/cases/ir_sum/part.json --top
+       tests/cases/ir_sum/top_fail.json``, a top that drops 2.05%
+     - ``IR SUM FAIL: 3.260 %``
+   * - the same with ``--top tests/cases/ir_sum/top_not_run.json``
+     - ``IR SUM ERROR``: the run left out the ir check
+
+``scripts/ir_sum.py`` stopped with a Python error on the first real reports
+(T8 whole run 4), whose check figures are objects with a value, where its own
+cases had bare numbers. It now reads both; ``top_pass_objects.json`` is the
+case in the reports' own form. On P10 whole run 2 and T8 whole run 4 it reads
+0.140% and 0.159%, 0.300% together (``IR SUM PASS``).
 
 Partition bench
 ---------------

@@ -51,8 +51,10 @@ def read_drop(path, level):
         stop(f"{path} has no ir check")
 
     # take the check's own figures, else the run's
+    # A check's figure is an object with its value in sign-off 1.6d, a bare number at the run level.
     figures = dict(report.get("figures", {}))
-    figures.update(check.get("figures", {}))
+    for key, figure in check.get("figures", {}).items():
+        figures[key] = figure.get("value") if isinstance(figure, dict) else figure
     missing = [key for key in ("ir_drop_pct", "ir_drop_mv") if figures.get(key) is None]
     if missing:
         stop(f"{path} has no {', '.join(missing)} (ir check status {check.get('status')})")
