@@ -181,10 +181,13 @@ The last column names the run that covers each case. Its results are kept in
        (2.41 to 2.64 ns from their pin, run P6): the top's own registers
        must lie 2.0 to 3.0 ns after the partition pins. The top's tree is
        built to them (runs C3, T5), with the ``clk_q`` gate on the band's
-       tree (T5). Open, because flat on the routed T8 and P10 with sign-off's
-       parasitics the skew between ``clk_s`` and the divided clocks is
-       0.529 ns slow (0.294 ns fast) against 0.5 ns, and the skew within
-       ``clk_s`` 0.679 ns slow against 0.6 ns.
+       tree (T5). Open, because flat on the routed T8 (``eco4``) and P10
+       with sign-off's parasitics the skew between ``clk_s`` and ``clk_h``
+       inside ``u_part1`` is 0.529 ns slow (0.294 ns fast) against 0.5 ns,
+       and the skew within ``clk_s`` 0.680 ns slow against 0.6 ns. The
+       second comes from the south strip, whose registers sit 0.4 ns after
+       the rest at the slow corner, since the tree stage balanced the
+       branches on placement estimates (``runs/t8_eco_rounds.rst``).
      - ``scripts/flat_timing.sh`` (inter-clock skew report), listed as open
        under ``clock_latency_windows``
    * - V2

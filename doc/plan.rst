@@ -449,8 +449,10 @@ The table read data is the tightest of these at the top. ``u_config`` lies at
 the west end of the band, about 3.5 mm of wire from ``u_part3``, and each
 partition output is sized for the 10 fF load of its own port budget. The
 top's ECO therefore puts an ``sg13g2_buf_8`` beside every partition output
-whose net reaches more than 200 um. In run T8 the path still misses setup by
-0.201 ns after that ECO (``runs/p10_t8_rebuild.rst``).
+whose net reaches more than 200 um. In run T8 the path still missed setup by
+0.201 ns after that ECO (``runs/p10_t8_rebuild.rst``), and three more rounds
+on sign-off's parasitics closed it by resizing, at +0.083 ns for the whole
+top in whole run 5 (``runs/t8_eco_rounds.rst``).
 
 Latency in crossings
 ~~~~~~~~~~~~~~~~~~~~

@@ -113,6 +113,97 @@ straps over the partitions pins, before the final report and the GDS::
 
 A second run of the script on the same database adds none.
 
+Whole run 4, ``signoff run signoff/bittern_top.toml -D top_variant=eco3
+--record -j 4``, took 53 minutes::
+
+  FAIL  slack        41 of 42 items passed, 828 s
+          fail setup/func/slow_1p08V_125C: -0.057182 ns (at least 0), u_part3/cfg_tbl_rdata[7] to u_config/response_data[7]$_DFFE_PN0P_/D; 2 of 16943 endpoints miss, by 0.07 ns in all
+  PASS  ir           2 of 2 items passed, 1763 s
+          note: static, with ideal supplies: VSS over its 195 pin shapes on TopMetal1; VDD over its 191 pin shapes on TopMetal1
+  SIGNOFF FAIL bittern_top (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, faults, record
+
+The static drop is 0.159% on VSS and 0.152% on VDD at 669.9 mW, of which
+543.3 mW are the four partitions. The other endpoint that misses is
+``u_cluster/g_unit[2].u_unit/kept`` at -0.013 ns. All 31 chains flush.
+
+The table read path was the same cells as in whole run 3: the repeaters
+still ``sg13g2_buf_4``, the ``sg13g2_a22oi_1`` still driving 116 fF with
+1.5 ns of slew. The round had swapped pins on 50 cells. A swap, like a new
+buffer, leaves the nets it touches without parasitics in the ECO's session,
+which had read sign-off's SPEF and estimates nothing, so a long net there
+reads as free. Resizing keeps a net's parasitics.
+
+Round 4
+-------
+
+Trials on ``eco3`` with whole run 4's parasitics, in the ECO's own
+session, each from the same start (-0.057 ns):
+
+* ``repair_timing -sequence sizeup -skip_pin_swap``: 43 cells up, the table
+  read path to +0.2 ns, ``kept`` left at -0.013 ns.
+* ``-sequence sizeup,sizedown``: 87 cells, ``kept`` at -0.007 ns.
+* ``-sequence sizeup,buffer`` stopped with ``[ERROR RSZ-0074] Failed to build
+  tree from global routes``, since the routed database has no global routes
+  for the nets it would buffer.
+
+``kept`` launches paths with 1.10 ns of setup slack or more, and its D pin
+has 0.34 ns of hold slack at the fast corner in both modes. Round 4
+therefore resizes with ``sizeup,sizedown`` and no pin swaps, and puts an
+``sg13g2_buf_2`` in front of the clock pin of ``kept`` (``ECO_CLOCK_DELAY``)::
+
+  ECO: sg13g2_buf_2 in front of the clock pin of u_cluster/g_unit[2].u_unit/kept$_DFF_PN0_, on clknet_leaf_677_clk_s_north_regs
+  [INFO RSZ-0051] Resized 39 instances: 24 up, 0 up match, 15 down, 0 VT
+  ECO: 21 cells changed, 55 nets to route again
+  worst slack max 0.09        (the flow's extraction after routing)
+
+Whole run 5, ``signoff run signoff/bittern_top.toml -D top_variant=eco4
+--record -j 4``, beside the partition's whole run 3::
+
+  PASS  electrical   19 of 19 items passed, 982 s
+  PASS  slack        42 of 42 items passed, 991 s
+  PASS  lvs          10 of 10 items passed, 1713 s
+  PASS  gatesim      22 of 22 items passed, 2218 s
+  PASS  rtl          6 of 6 items passed, 2224 s
+  PASS  ir           2 of 2 items passed, 2385 s
+  PASS  drc          3 of 3 items passed, 2409 s
+
+Worst slack in its reports: func setup +0.083 ns slow, hold +0.064 ns fast in
+func and shift. Every check it had reported by this record passed; its
+mutant check was still running. All 31 chains flush on the routed netlist.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` with each level's sign-off netlist and
+parasitics, the partition from P10 whole run 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, flat
+     - T8 ``eco3`` with P10
+     - T8 ``eco4`` with P10
+   * - Setup, func, slow (ns)
+     - -0.013
+     - +0.083
+   * - Hold, func and shift, slow and fast (ns)
+     - +0.234, +0.056
+     - +0.234, +0.056
+   * - Skew within clk_s, slow and fast (ns, at most 0.6)
+     - 0.680, 0.280
+     - 0.680, 0.280
+   * - Skew clk_s to divided clocks, slow and fast (ns, at most 0.5)
+     - 0.529, 0.294
+     - 0.529, 0.294
+   * - Insertion delay from clk_s, slow and fast (ns, at most 5.1)
+     - 4.210, 1.847
+     - 4.210, 1.847
+
+Timing now passes flat. The two skew limits stay open: the south strip
+below, and the pair of ``clk_h`` and ``clk_s`` registers inside ``u_part1``
+(``g_lookup[3].u_lookup/slot[0]`` to ``g_queue[7].u_queue/entry_energy[0]``),
+whose skew lies inside the partition's own tree.
+
 The south strip's clock
 -----------------------
 

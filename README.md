@@ -10,17 +10,21 @@ frame at 41.67 MHz. It is built as four identical 8-channel partitions
 
 ![Routed top, run T8: the four partitions side by side with 40 um channels, the ADC strip along the south edge and the band of capture, cluster and configuration logic along the north edge](runs/bittern_top_route.png)
 
-**Status: the partition is signed off, the block is not.** Both levels were
-rebuilt from an empty build folder in runs P10 (partition) and T8 (top),
-each routed to GDS with no routing violation and repaired by one scripted
-timing ECO on sign-off's parasitics. The partition's whole sign-off run on
-its ECO gave `SIGNOFF PASS` (P10 whole run 2): setup +0.128 ns, hold
-+0.050 ns, electrical rules, routing, DRC, LVS, gate-level simulation,
-mutants (90% and 75%) and coverage all pass. The top's whole run on its ECO
-misses setup by 0.201 ns on 9 endpoints (partition outputs over 3.5 mm to
-`u_config`), shift hold by 0.017 ns and shift output hold by 0.036 ns, one
-`pclk` fanout and one antenna ratio. The RTL is frozen (see below). Every
-open item is in `signoff/pending` and in the table below.
+**Status: the partition is signed off; the top's whole sign-off run on its
+fourth ECO round is finishing at this landing, and the block is not signed
+off.** Both levels were rebuilt from an empty build folder in runs P10
+(partition) and T8 (top) and routed to GDS with no routing violation. The
+partition's whole sign-off run on its ECO gave `SIGNOFF PASS` (P10 whole run
+2), and again with the partition bench extended for the mutant survivors
+(whole run 3). The top took four scripted ECO rounds on sign-off's parasitics
+(`runs/t8_eco_rounds.rst`). Its whole run on the fourth (whole run 5) passes
+setup (+0.083 ns), hold (+0.064 ns), the electrical rules, antennas, static
+drop (0.16%), routing, DRC, LVS, gate-level simulation and the RTL check;
+its mutant check had not ended at this landing. Flat timing across both
+levels passes setup and hold in both modes at both corners, and misses two
+clock skew limits: 0.680 ns within `clk_s` (limit 0.6) and 0.529 ns between
+`clk_s` and `clk_h` (limit 0.5), both at the slow corner. The RTL is frozen
+(see below). Every open item is in `signoff/pending` and in the table below.
 
 The sign-off command `signoff` is the project's sign-off. Only its
 `SIGNOFF PASS` signs a level off; the project's own scripts (flat timing,
@@ -61,27 +65,26 @@ the RTL and flow they came from. "Open" means the item stands in
 |---|---|---|---|---|
 | Setup and hold, partition, both modes, three corners | >= 0 ns | func setup +0.128 ns slow, hold +0.050 ns fast; shift hold +0.050 ns fast | P10 `eco`, run `p10eco_timing` | met |
 | Partition electrical rules | sign-off | 0 pins over; worst SRAM slew 0.478 ns (at most 0.595), worst SRAM load 63.2 fF (at most 64), every port buffered | P10 `eco`, `p10eco_timing` | met |
-| Partition whole sign-off run | `SIGNOFF PASS` | 28 checks pass: gate-level simulation, routing, DRC, LVS, equivalence, crossings, static drop 0.140%, 135.8 mW on the workload, lines 100% and branches 99.0% | P10 whole run 2 (`build/signoff/bittern_part`, 1 h 50 min with 4 jobs) | met |
+| Partition whole sign-off run | `SIGNOFF PASS` | 28 checks pass: gate-level simulation, routing, DRC, LVS, equivalence, crossings, static drop 0.140%, 135.8 mW on the workload, lines 100% and branches 99.0%; again with the extended partition bench | P10 whole run 2 (1 h 50 min with 4 jobs); whole run 3 at 28520a3's bench (1 h 56 min with 3 jobs) | met |
 | Partition routing and DRC | sign-off | pass; whole run 1 had found 46,072 `M2.d`, 3,501 `M3.d`, 197 `M4.d` minimum-area faults and 3 `M2.b` on an ECO database written after extraction | P10 whole runs 1 and 2 | met |
-| Partition mutants | 85% of the all draw, 70% of control | 27 of 30 (90%) and 15 of 20 (75%), with the partition bench | P10 whole runs 1 and 2 | met; five control survivors not yet analysed |
-| Setup, top, func, slow | >= 0 ns | -0.201 ns on 9 endpoints (partition outputs to `u_config`); -1.198 ns on 234 before the ECO | T8 `eco` whole run 1, `t8_timing` | open |
-| Hold, top, shift | >= 0 ns | -0.017 ns fast at `adc_data[183]` (6 endpoints); output hold at `trig_frame` -0.036 ns fast (96 of 210 ports) | T8 `eco` whole run 1 | open |
-| Top electrical rules | sign-off | `clkbuf_0_pclk` drives 16 (fanout limit 8); every port buffered after the ECO | T8 `eco` whole run 1 | open |
-| Top antenna | sign-off | 1 net at ratio 501 (at most 200) after the ECO's three antenna rounds | T8 `eco` whole run 1 | open |
-| Top LVS, levels | sign-off | pass, with the partition's passing whole run on the same GDS (its inside is taken from that run) | T8 `eco`, run `t8_lvs_levels` after P10 whole run 2 | met |
-| Top DRC, gate-level simulation | sign-off | had not ended in T8 whole run 2 at this landing | T8 `eco` whole run 2 | open |
-| Top routing, IR drop | sign-off | routing passes on the patched ECO; static drop 0.15% VSS, 0.16% VDD | T8 `eco` whole run 2 | met |
+| Partition mutants | 85% of the all draw, 70% of control | 27 of 30 (90%) and 19 of 20 (95%) with the extended partition bench; 15 of 20 before it. The one control survivor, queue 7's full flag, is equivalent (`doc/verification.rst`). Sign-off counts only the design's own bench at a release, where the all draw would read 83.3%, under its 85% | P10 whole run 3; whole runs 1 and 2 | met; short of the release bar |
+| Setup and hold, top, both modes, three corners | >= 0 ns | func setup +0.083 ns slow; hold +0.064 ns fast in both modes (shift output hold at `trig_frame` was -0.036 ns after the first round) | T8 `eco4`, whole run 5 | met |
+| Top electrical rules, antennas | sign-off | pass; `clkbuf_0_pclk` split into two halves of 8 loads, antennas clear after one repair round | T8 `eco2` to `eco4`, whole runs 3 to 5 | met |
+| Static IR drop, top | <= 1.5% a rail | 0.16% VSS, 0.15% VDD at 669.9 mW, the partitions' 543.3 mW included; 3.05% before the straps over the partitions were made pins | T8 `eco4` whole run 5; `eco2` whole run 3 | met |
+| Top routing, DRC, LVS, gate-level simulation, RTL check | sign-off | pass; DRC on the kit's main rules, without its extra rules (allowed over 10,000 cells) and without density, the partition's inside taken from its own passing run | T8 `eco4`, whole run 5 | met |
+| Top mutants | 85% of the all draw, 70% of control | 29 of 30 (96.7%) and 16 of 20 (80%) on `eco3`; not yet reported on `eco4` at this landing | T8 whole run 4; whole run 5 | met on `eco3` |
+| Top whole sign-off run | `SIGNOFF PASS` | whole run 4 (`eco3`): 29 checks pass, setup -0.057 ns on 2 endpoints; whole run 5 (`eco4`) had passed every check it had reported, all but mutants, levels and goals, at this landing | T8 whole runs 4 and 5 | open |
 | Top cell count | <= 42,000 | 39,503, buffers and ties aside | T8 synthesis, `t8_size` | met |
-| Top structure, placement, grid, macros, equivalence, crossings, power, clocks, SDC, bench, coverage | sign-off | pass | T8 `eco` whole runs 1 and 2 | met |
-| Skew within a clock, flat | <= 0.6 ns | clk_s 0.679 ns slow, 0.280 ns fast | T8 `eco` with P10 `eco`, extracted (`build/flat/t8_p10`) | open |
-| Insertion delay from clk_s, flat | <= 5.1 ns | 4.209 ns slow, 1.846 ns fast | T8 with P10, extracted | met |
-| Skew clk_s to divided clocks, flat | <= 0.5 ns | 0.529 ns slow, 0.294 ns fast | T8 with P10, extracted | open |
-| Flat setup and hold | >= 0 ns | setup -0.081 ns slow; hold +0.234 ns slow, +0.056 ns fast; shift hold -0.013 ns slow | T8 with P10, extracted | open |
-| Scan chains | every chain shifts, at most 1,500 flops | partition 6 chains of 1,459 and 1,460; top 24 partition chains, 6 of 1,326 and 1,327, and 91 on `pclk`; all flushed on the routed netlists | P10 `eco`, T8 `eco` | met |
+| Top structure, placement, grid, macros, equivalence, crossings, power, clocks, SDC, bench, coverage, levels | sign-off | pass | T8 `eco3` whole run 4; `eco4` whole run 5 but levels | met |
+| Skew within a clock, flat | <= 0.6 ns | clk_s 0.680 ns slow, 0.280 ns fast: the south strip's registers 0.4 ns after the rest at the slow corner (`runs/t8_eco_rounds.rst`) | T8 `eco4` with P10 `eco`, extracted (`build/flat/t8eco4_p10`) | open |
+| Insertion delay from clk_s, flat | <= 5.1 ns | 4.210 ns slow, 1.847 ns fast | T8 `eco4` with P10, extracted | met |
+| Skew clk_s to divided clocks, flat | <= 0.5 ns | 0.529 ns slow, 0.294 ns fast, between `clk_h` and `clk_s` registers inside `u_part1` | T8 `eco4` with P10, extracted | open |
+| Flat setup and hold | >= 0 ns | func setup +0.083 ns slow; hold +0.234 ns slow and +0.056 ns fast in both modes | T8 `eco4` with P10, extracted | met |
+| Scan chains | every chain shifts, at most 1,500 flops | partition 6 chains of 1,459 and 1,460; top 24 partition chains, 6 of 1,326 and 1,327, and 91 on `pclk`; all flushed on the routed netlists | P10 `eco`; T8 `eco` to `eco4` | met |
 | Partition utilization | 52% at the outline | 52% outline | P10 | see `doc/plan.rst` |
 | Channels between partitions | <= 40 um | 39.84 um | T8 | met |
 | Block outline | about 2:1 | 4,818.72 x 2,475.90 um, 1.95:1 | T8 | met |
-| Static IR drop, sum of the levels | 3% | partition 0.140% and top 0.16%, about 0.30%, read from the runs' logs; `scripts/ir_sum.py` waits on the top's report | P10 whole run 2, T8 whole run 2 | open |
+| Static IR drop, sum of the levels | 3% | partition 0.140% and top 0.159%, 0.300% together (`scripts/ir_sum.py`) | P10 whole run 2, T8 `eco3` whole run 4 | met |
 | ADC port to trigger port | <= 20 crossings | 18 measured, 19 worst case by the specification | bench workload | met |
 | Corrected times a channel | one every 4 clk_h | 4 clk_h | bench workload | met |
 | Frames | one every clk_q | 1.0 a clk_q cycle | bench workload | met |
@@ -99,11 +102,11 @@ level off.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command of CI: `make ci` after checking the tools |
-| `make ci` | sign-off function checks (lock, design, bench, coverage, mutants), the partition through placement, `signoff run --early` on both levels, the floorplan check and the fill-lead check; 53 minutes on 4 cores beside other runs in the trial of 717d395 (`runs/ci_trial_717d395.txt`), above the 20 minutes aimed at, mostly mutants and placement; the partition's coverage joined it since, which took 40 minutes inside the partition's whole run and has not been timed in CI |
+| `make ci` | sign-off function checks (lock, design, bench, coverage, mutants), the partition through placement, `signoff run --early` on both levels, the floorplan check and the fill-lead check; 53 minutes on 4 cores beside other runs in the trial of 717d395 (`runs/ci_trial_717d395.txt`); CI passed in 1,766 s (29 minutes) on 2afe655, the partition's coverage included, above the 20 minutes aimed at |
 | `make sim` | every bench run on the RTL with Verilator |
 | `make vectors` | regenerates the bench vectors in `tests/cases` from the model |
 | `make part-place`, `make top-place` | each level through placement (stages in `flow/flow.mk`: `-cts`, `-grt`, `-route`, `-final`, `-eco`, and `part-abstract` for the partition's views) |
-| `make signoff` | both levels to GDS, each with one timing ECO on sign-off's parasitics (at the top with a buffer beside each far-reaching partition output, then `make top-port-names`), the sign-off command on each, the partition views from its sign-off parasitics, flat timing, the IR sum, the scan flush of both routed netlists and the other own checks; a failed check is noted in `build/signoff/misses.txt` and the run goes on, failing at the end. It has not been run end to end from a clean checkout as one command: runs P10 and T8 built both levels from an empty build folder by its stages, with the top placed while the partition routed |
+| `make signoff` | both levels to GDS; the partition with one timing ECO on sign-off's parasitics, the top with four (`flow/flow.mk` `top-eco`, then `top-eco2` three times: shift hold at the fast corner in a session of its own, setup at the slow corner, clock fanout, antennas, the supply pins over the partitions, and in the fourth round resizing only and one register's clock delay), each round from the last one's sign-off parasitics; the sign-off command on each level, the partition views from its sign-off parasitics, flat timing, the IR sum, the scan flush of both routed netlists and the other own checks. A failed check is noted in `build/signoff/misses.txt` and the run goes on, failing at the end. It has not been run end to end from a clean checkout as one command: runs P10 and T8 built both levels from an empty build folder by its stages, and T8's rounds 2 to 4 ran from the flow's own targets with the arguments that the Makefile gives them |
 | `scripts/check_clock_spacing.sh` | clk_h and clk_q edge spacing through fast-command resets |
 | `scripts/check_reset_x.sh` | four-state simulation, no unknown control output after reset |
 | `scripts/check_fill_lead.sh` | the bench with a checker bound into every alignment queue: no fill after its release cycle, no fills in consecutive cycles |
