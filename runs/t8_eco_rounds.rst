@@ -167,9 +167,15 @@ Whole run 5, ``signoff run signoff/bittern_top.toml -D top_variant=eco4
   PASS  ir           2 of 2 items passed, 2385 s
   PASS  drc          3 of 3 items passed, 2409 s
 
-Worst slack in its reports: func setup +0.083 ns slow, hold +0.064 ns fast in
-func and shift. Every check it had reported by this record passed; its
-mutant check was still running. All 31 chains flush on the routed netlist.
+  PASS  mutants      2 of 2 items passed, 3288 s
+  SIGNOFF PASS bittern_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+It took 64 minutes. Its figures: setup +0.083 ns (func, slow), hold
++0.064 ns (fast, func and shift), 669.86 mW, mutants 29 of 30 and 16 of 20.
+DRC ran the kit's main rules without its extra rules and without density,
+as the configuration allows over 10,000 cells, and LVS and DRC took the
+partition's inside from its own passing run (P10 whole run 2). All 31 chains
+flush on the routed netlist.
 
 Flat timing
 -----------

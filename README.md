@@ -10,21 +10,20 @@ frame at 41.67 MHz. It is built as four identical 8-channel partitions
 
 ![Routed top, run T8: the four partitions side by side with 40 um channels, the ADC strip along the south edge and the band of capture, cluster and configuration logic along the north edge](runs/bittern_top_route.png)
 
-**Status: the partition is signed off; the top's whole sign-off run on its
-fourth ECO round is finishing at this landing, and the block is not signed
-off.** Both levels were rebuilt from an empty build folder in runs P10
-(partition) and T8 (top) and routed to GDS with no routing violation. The
-partition's whole sign-off run on its ECO gave `SIGNOFF PASS` (P10 whole run
-2), and again with the partition bench extended for the mutant survivors
-(whole run 3). The top took four scripted ECO rounds on sign-off's parasitics
-(`runs/t8_eco_rounds.rst`). Its whole run on the fourth (whole run 5) passes
-setup (+0.083 ns), hold (+0.064 ns), the electrical rules, antennas, static
-drop (0.16%), routing, DRC, LVS, gate-level simulation and the RTL check;
-its mutant check had not ended at this landing. Flat timing across both
-levels passes setup and hold in both modes at both corners, and misses two
-clock skew limits: 0.680 ns within `clk_s` (limit 0.6) and 0.529 ns between
-`clk_s` and `clk_h` (limit 0.5), both at the slow corner. The RTL is frozen
-(see below). Every open item is in `signoff/pending` and in the table below.
+**Status: both levels give `SIGNOFF PASS`; the block is not signed off,
+because flat timing misses two clock skew limits and `make signoff` has not
+been run end to end as one command.** Both levels were rebuilt from an empty
+build folder in runs P10 (partition) and T8 (top) and routed to GDS with no
+routing violation. The partition's whole sign-off run on its ECO gave
+`SIGNOFF PASS` (P10 whole run 2), and again with the partition bench
+extended for the mutant survivors (whole run 3). The top took four scripted
+ECO rounds on sign-off's parasitics (`runs/t8_eco_rounds.rst`), and its
+whole run on the fourth gave `SIGNOFF PASS` (T8 whole run 5: setup
++0.083 ns, hold +0.064 ns, static drop 0.16%, 30 checks). Flat timing across
+both levels passes setup and hold in both modes at both corners, and misses
+0.680 ns of skew within `clk_s` (limit 0.6) and 0.529 ns between `clk_s` and
+`clk_h` (limit 0.5), both at the slow corner. The RTL is frozen (see below).
+Every open item is in `signoff/pending` and in the table below.
 
 The sign-off command `signoff` is the project's sign-off. Only its
 `SIGNOFF PASS` signs a level off; the project's own scripts (flat timing,
@@ -72,10 +71,10 @@ the RTL and flow they came from. "Open" means the item stands in
 | Top electrical rules, antennas | sign-off | pass; `clkbuf_0_pclk` split into two halves of 8 loads, antennas clear after one repair round | T8 `eco2` to `eco4`, whole runs 3 to 5 | met |
 | Static IR drop, top | <= 1.5% a rail | 0.16% VSS, 0.15% VDD at 669.9 mW, the partitions' 543.3 mW included; 3.05% before the straps over the partitions were made pins | T8 `eco4` whole run 5; `eco2` whole run 3 | met |
 | Top routing, DRC, LVS, gate-level simulation, RTL check | sign-off | pass; DRC on the kit's main rules, without its extra rules (allowed over 10,000 cells) and without density, the partition's inside taken from its own passing run | T8 `eco4`, whole run 5 | met |
-| Top mutants | 85% of the all draw, 70% of control | 29 of 30 (96.7%) and 16 of 20 (80%) on `eco3`; not yet reported on `eco4` at this landing | T8 whole run 4; whole run 5 | met on `eco3` |
-| Top whole sign-off run | `SIGNOFF PASS` | whole run 4 (`eco3`): 29 checks pass, setup -0.057 ns on 2 endpoints; whole run 5 (`eco4`) had passed every check it had reported, all but mutants, levels and goals, at this landing | T8 whole runs 4 and 5 | open |
+| Top mutants | 85% of the all draw, 70% of control | 29 of 30 (96.7%) and 16 of 20 (80%) | T8 whole runs 4 and 5 | met |
+| Top whole sign-off run | `SIGNOFF PASS` | `SIGNOFF PASS bittern_top: 30 passed`, 64 minutes with 4 jobs beside the partition's run; whole run 4 (`eco3`) had missed setup by 0.057 ns on 2 endpoints | T8 whole run 5 (`eco4`, `build/signoff/bittern_top`) | met |
 | Top cell count | <= 42,000 | 39,503, buffers and ties aside | T8 synthesis, `t8_size` | met |
-| Top structure, placement, grid, macros, equivalence, crossings, power, clocks, SDC, bench, coverage, levels | sign-off | pass | T8 `eco3` whole run 4; `eco4` whole run 5 but levels | met |
+| Top structure, placement, grid, macros, equivalence, crossings, power, clocks, SDC, bench, coverage, levels | sign-off | pass | T8 `eco4` whole run 5 | met |
 | Skew within a clock, flat | <= 0.6 ns | clk_s 0.680 ns slow, 0.280 ns fast: the south strip's registers 0.4 ns after the rest at the slow corner (`runs/t8_eco_rounds.rst`) | T8 `eco4` with P10 `eco`, extracted (`build/flat/t8eco4_p10`) | open |
 | Insertion delay from clk_s, flat | <= 5.1 ns | 4.210 ns slow, 1.847 ns fast | T8 `eco4` with P10, extracted | met |
 | Skew clk_s to divided clocks, flat | <= 0.5 ns | 0.529 ns slow, 0.294 ns fast, between `clk_h` and `clk_s` registers inside `u_part1` | T8 `eco4` with P10, extracted | open |
@@ -84,7 +83,7 @@ the RTL and flow they came from. "Open" means the item stands in
 | Partition utilization | 52% at the outline | 52% outline | P10 | see `doc/plan.rst` |
 | Channels between partitions | <= 40 um | 39.84 um | T8 | met |
 | Block outline | about 2:1 | 4,818.72 x 2,475.90 um, 1.95:1 | T8 | met |
-| Static IR drop, sum of the levels | 3% | partition 0.140% and top 0.159%, 0.300% together (`scripts/ir_sum.py`) | P10 whole run 2, T8 `eco3` whole run 4 | met |
+| Static IR drop, sum of the levels | 3% | partition 0.140% and top 0.159%, 0.300% together (`scripts/ir_sum.py`) | P10 whole run 2, T8 `eco4` whole run 5 | met |
 | ADC port to trigger port | <= 20 crossings | 18 measured, 19 worst case by the specification | bench workload | met |
 | Corrected times a channel | one every 4 clk_h | 4 clk_h | bench workload | met |
 | Frames | one every clk_q | 1.0 a clk_q cycle | bench workload | met |
