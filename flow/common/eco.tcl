@@ -278,6 +278,32 @@ if {[info exists ::env(ECO_CLOCK_DELAY)] && $::env(ECO_CLOCK_DELAY) ne ""} {
   }
 }
 
+# Clock branch delay taken out
+# The tree stage balanced the top's branches on placement estimates. Routed and extracted, the
+# south strip's registers sat 0.4 ns after the rest of clk_s at the slow corner, and set the flat
+# skew within clk_s at 0.680 ns (run T8, eco4). Taking one of the strip's 14 chain buffers out
+# left 0.03 ns of setup on its adc_data sample registers and hold as it was, by sign-off's
+# parasitics (eco4 trial). ECO_UNDELAY gives a branch and a count: that many chain buffers in
+# front of the branch root are taken out, and the net that then drives the root is routed again.
+if {[info exists ::env(ECO_UNDELAY)] && $::env(ECO_UNDELAY) ne ""} {
+  lassign $::env(ECO_UNDELAY) branch count
+  set head [[$block findInst clk_${branch}_root] findITerm A]
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$head getNet]
+    set buffer [[$net getFirstOutput] getInst]
+    if {![string match "clk_${branch}_delay_*" [$buffer getName]]} {
+      error "ECO: [$buffer getName] drives clk_${branch}_root, not a chain buffer"
+    }
+    set input [[$buffer findITerm A] getNet]
+    $head disconnect
+    $head connect $input
+    puts "ECO: [$buffer getName] taken out, [$input getName] drives clk_${branch}_root"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  lappend reroute_nets [[$head getNet] getName]
+}
+
 # Macro inputs driven over a long wire by a small buffer: the sign-off parasitics gave three
 # SRAM data pins 0.62 to 0.98 ns of slew against 0.595 ns (run P8, eco2), which repair_design
 # left as they were. With ECO_MACRO_SLEW set, each buffer or inverter that drives a macro input
