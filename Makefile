@@ -97,6 +97,12 @@ TOP_ECO3_SPEF_RUN = build/signoff/bittern_top_eco3_routed
 TOP_ECO4_ARGS = ECO_SETUP_MARGIN=0.10 ECO_SHIFT_HOLD_MARGIN=0.06 ECO_REROUTE_PIN_NETS=0 \
   ECO_CLOCK_FANOUT=8 ECO_ANTENNA_ROUNDS=6 ECO_SETUP_ARGS="-sequence sizeup,sizedown -skip_pin_swap" \
   ECO_CLOCK_DELAY='u_cluster/g_unit?2?.u_unit/kept?_DFF_PN0_ sg13g2_buf_2'
+# The fifth takes one chain buffer out in front of the south strip's clock root, whose registers
+# sat 0.4 ns after the rest of clk_s (flat skew 0.680 ns on eco4), and resizes as the fourth.
+TOP_ECO4_SPEF_RUN = build/signoff/bittern_top_eco4_routed
+TOP_ECO5_ARGS = ECO_SETUP_MARGIN=0.10 ECO_SHIFT_HOLD_MARGIN=0.06 ECO_REROUTE_PIN_NETS=0 \
+  ECO_CLOCK_FANOUT=8 ECO_ANTENNA_ROUNDS=6 ECO_SETUP_ARGS="-sequence sizeup,sizedown -skip_pin_swap" \
+  ECO_UNDELAY='south 1'
 SIGNOFF_MISSES = build/signoff/misses.txt
 
 # A failed check is noted and the run goes on, so that one pass shows every miss; the target
@@ -136,12 +142,18 @@ signoff: | build
 	  TOP_ECO2_SOURCE=$(FLOW_WORK)/results/ihp-sg13g2/bittern_top/eco3/6_final.odb \
 	  TOP_ECO2_SPEF=$(CURDIR)/$(TOP_ECO3_SPEF_RUN)/parasitics $(TOP_ECO4_ARGS)
 	$(MAKE) --no-print-directory top-port-names TOP_NAMES_VARIANT=eco4
+	$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=eco4 --only parasitics -j $(SIGNOFF_CORES) \
+	  --out $(TOP_ECO4_SPEF_RUN)
+	$(MAKE) --no-print-directory top-eco2 TOP_ECO2_VARIANT=eco5 \
+	  TOP_ECO2_SOURCE=$(FLOW_WORK)/results/ihp-sg13g2/bittern_top/eco4/6_final.odb \
+	  TOP_ECO2_SPEF=$(CURDIR)/$(TOP_ECO4_SPEF_RUN)/parasitics $(TOP_ECO5_ARGS)
+	$(MAKE) --no-print-directory top-port-names TOP_NAMES_VARIANT=eco5
 	$(call judge,$(SIGNOFF) run signoff/bittern_top.toml -j $(SIGNOFF_CORES) --out build/signoff/bittern_top,bittern_top sign-off)
 	$(call judge,scripts/flat_timing.sh,flat timing)
 	$(call judge,$(PYTHON) scripts/ir_sum.py,IR sum)
 	$(call judge,scripts/check_scan.sh part --stage 6_final --part-variant $(PART_ECO_VARIANT),scan flush part)
 	$(call judge,scripts/check_scan.sh top --stage 6_final --part-variant $(PART_ECO_VARIANT) \
-	  --top-variant eco4,scan flush top)
+	  --top-variant eco5,scan flush top)
 	$(call judge,scripts/check_reset_x.sh,reset X)
 	$(call judge,scripts/check_fill_lead.sh,fill lead)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make signoff: misses:"; cat $(SIGNOFF_MISSES); exit 1; fi

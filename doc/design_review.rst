@@ -181,13 +181,14 @@ The last column names the run that covers each case. Its results are kept in
        (2.41 to 2.64 ns from their pin, run P6): the top's own registers
        must lie 2.0 to 3.0 ns after the partition pins. The top's tree is
        built to them (runs C3, T5), with the ``clk_q`` gate on the band's
-       tree (T5). Open, because flat on the routed T8 (``eco4``) and P10
-       with sign-off's parasitics the skew between ``clk_s`` and ``clk_h``
-       inside ``u_part1`` is 0.529 ns slow (0.294 ns fast) against 0.5 ns,
-       and the skew within ``clk_s`` 0.680 ns slow against 0.6 ns. The
-       second comes from the south strip, whose registers sit 0.4 ns after
-       the rest at the slow corner, since the tree stage balanced the
-       branches on placement estimates (``runs/t8_eco_rounds.rst``).
+       tree (T5). The tree stage balanced the top's branches on placement
+       estimates, and the south strip's registers came out 0.4 ns after
+       the rest at the slow corner (skew within ``clk_s`` 0.680 ns flat on
+       T8 ``eco4``); the fifth ECO round took one chain buffer out, and the
+       skew is 0.563 ns (``runs/t8_eco_rounds.rst``). Open, because flat on
+       the routed T8 (``eco5``) and P10 with sign-off's parasitics the skew
+       between ``clk_s`` and ``clk_h`` inside ``u_part1`` is 0.529 ns slow
+       (0.295 ns fast) against 0.5 ns, set by the partition's own tree.
      - ``scripts/flat_timing.sh`` (inter-clock skew report), listed as open
        under ``clock_latency_windows``
    * - V2

@@ -56,12 +56,12 @@ Clocks and resets
 ``clk_s`` (166.7 MHz) must come from the chip's clock pad through the chip's
 top to the block's ``clk_s`` pin, which it shares with the ADC row. The ADC
 port budgets below are counted from the mean arrival of ``clk_s`` at the
-block's registers, 3.54 ns after the pin at the slow corner and 1.57 ns at the
-fast corner (sign-off, T8 whole run 4), so give the ADC row its clock that
+block's registers, 3.52 ns after the pin at the slow corner and 1.56 ns at the
+fast corner (sign-off, T8 whole run 6), so give the ADC row its clock that
 much later than the block's pin. Inside the block the clock reaches its
-registers 3.33 to 4.21 ns later at the slow corner and 1.48 to 1.85 ns later
-at the fast corner (limit 5.1 ns; flat timing of T8 eco3 with P10,
-``build/flat/t8eco3_p10``). ``pclk`` (20 MHz) is asynchronous to ``clk_s``.
+registers 3.33 to 4.09 ns later at the slow corner and 1.48 to 1.80 ns later
+at the fast corner (limit 5.1 ns; flat timing of T8 eco5 with P10,
+``build/flat/t8eco5_p10``). ``pclk`` (20 MHz) is asynchronous to ``clk_s``.
 
 ``rst_n`` and ``presetn`` are asserted asynchronously. ``rst_n`` is released
 through a synchronizer on ``clk_s`` inside the block. Hold ``scan_en`` and

@@ -452,7 +452,8 @@ top's ECO therefore puts an ``sg13g2_buf_8`` beside every partition output
 whose net reaches more than 200 um. In run T8 the path still missed setup by
 0.201 ns after that ECO (``runs/p10_t8_rebuild.rst``), and three more rounds
 on sign-off's parasitics closed it by resizing, at +0.083 ns for the whole
-top in whole run 5 (``runs/t8_eco_rounds.rst``).
+top in whole run 5 and +0.071 ns after the fifth round
+(``runs/t8_eco_rounds.rst``).
 
 Latency in crossings
 ~~~~~~~~~~~~~~~~~~~~

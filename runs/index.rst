@@ -321,9 +321,9 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
    * - T8
      - top, P10 views
      - ca724f1 RTL, default ABC script
-     - GDS, then four ECO rounds (``t8_eco_rounds.rst``)
-     - -0.255 placed (5); -0.534 after the tree and -0.298 at global route, one corner a session; -1.198 at sign-off before the ECO, -0.201, -0.067 and -0.057 after rounds 1 to 3, +0.083 after round 4
-     - -47.58 at sign-off before the ECO; 0 after round 4
+     - GDS, then five ECO rounds (``t8_eco_rounds.rst``)
+     - -0.255 placed (5); -0.534 after the tree and -0.298 at global route, one corner a session; -1.198 at sign-off before the ECO, -0.201, -0.067 and -0.057 after rounds 1 to 3, +0.083 and +0.071 after rounds 4 and 5
+     - -47.58 at sign-off before the ECO; 0 after rounds 4 and 5
      - met
      - shift -0.017 fast at sign-off before the ECO; met after round 2, +0.064 fast after round 4
      - 0
@@ -378,7 +378,7 @@ Records
   passed in 53 minutes.
 * ``p10_t8_rebuild.rst``: P10 and T8, both levels rebuilt from an empty build
   folder, the top placed while the partition routed, and the ECOs.
-* ``t8_eco_rounds.rst``: T8's ECO rounds 2 to 4, the supply pins over the
+* ``t8_eco_rounds.rst``: T8's ECO rounds 2 to 5, the supply pins over the
   partitions, and the south strip's late clock.
 * ``p4_ci_trial.txt``: P4, ``bash .ci/run`` in a fresh clone of edb237f with
   an empty home folder.

@@ -1,5 +1,5 @@
-T8 ECO rounds 2 and 3
-=====================
+T8 ECO rounds 2 to 5
+====================
 
 Runs on the routed top of T8 (RTL ca724f1) with the partition of P10 after
 its ECO. Each round starts from the last round's database and from the
@@ -177,6 +177,34 @@ as the configuration allows over 10,000 cells, and LVS and DRC took the
 partition's inside from its own passing run (P10 whole run 2). All 31 chains
 flush on the routed netlist.
 
+Round 5
+-------
+
+The strip's clock, below, came a chain buffer earlier: the same target on
+``eco4`` with whole run 5's parasitics, ``ECO_UNDELAY='south 1'`` and the
+resizing of round 4, 18 minutes::
+
+  ECO: clk_south_delay_13 taken out, clk_south_delay_12_net drives clk_south_root
+  [INFO RSZ-0051] Resized 470 instances: 466 up, 0 up match, 4 down, 0 VT
+  ECO: 468 cells changed, 920 nets to route again
+  worst slack max 0.08        (the flow's extraction after routing)
+
+The session read -0.009 ns at the ``adc_data`` sample registers once the
+buffer was out, and resized 466 cells on the paths within its 0.10 ns
+margin. Whole run 6 (``-D top_variant=eco5``)::
+
+  PASS  slack        42 of 42 items passed, 344 s
+  PASS  gatesim      22 of 22 items passed, 815 s
+  PASS  ir           2 of 2 items passed, 940 s
+  PASS  lvs          10 of 10 items passed, 1486 s
+  PASS  drc          3 of 3 items passed, 1763 s
+  PASS  mutants      2 of 2 items passed, 2379 s
+  SIGNOFF PASS bittern_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+It took 53 minutes: setup +0.071 ns (func, slow), hold +0.064 ns (fast),
+669.83 mW, static drop 0.159%, mutants 29 of 30 and 16 of 20. All 31 chains
+flush on the routed netlist. ``runs/signoff.csv`` holds this run's figures.
+
 Flat timing
 -----------
 
@@ -189,24 +217,31 @@ parasitics, the partition from P10 whole run 2:
    * - Figure, flat
      - T8 ``eco3`` with P10
      - T8 ``eco4`` with P10
+     - T8 ``eco5`` with P10
    * - Setup, func, slow (ns)
      - -0.013
      - +0.083
+     - +0.071
    * - Hold, func and shift, slow and fast (ns)
+     - +0.234, +0.056
      - +0.234, +0.056
      - +0.234, +0.056
    * - Skew within clk_s, slow and fast (ns, at most 0.6)
      - 0.680, 0.280
      - 0.680, 0.280
+     - 0.563, 0.233
    * - Skew clk_s to divided clocks, slow and fast (ns, at most 0.5)
      - 0.529, 0.294
      - 0.529, 0.294
+     - 0.529, 0.295
    * - Insertion delay from clk_s, slow and fast (ns, at most 5.1)
      - 4.210, 1.847
      - 4.210, 1.847
+     - 4.087, 1.796
 
-Timing now passes flat. The two skew limits stay open: the south strip
-below, and the pair of ``clk_h`` and ``clk_s`` registers inside ``u_part1``
+On ``eco5`` the strip's registers average 3.792 ns at the slow corner
+(3.741 to 3.893), against 3.908 before. One skew limit stays open: the pair
+of ``clk_h`` and ``clk_s`` registers inside ``u_part1``
 (``g_lookup[3].u_lookup/slot[0]`` to ``g_queue[7].u_queue/entry_energy[0]``),
 whose skew lies inside the partition's own tree.
 
@@ -253,5 +288,10 @@ func fell from -0.07 to -0.26 ns, at ``u_adc_if`` sample registers fed from
 ``adc_data``, whose input budget counts from the mean arrival; hold at the
 fast corner stayed at +0.06 ns in both modes. The sample paths carry the 481
 shift hold buffers of round 2, so centring the strip means repairing setup
-there against shift hold at the fast corner. It was not done in these
-rounds, and the skew stays open.
+there against shift hold at the fast corner.
+
+The same session on whole run 5's database (``eco4``) with one chain buffer
+taken out read +0.03 ns of setup at those sample registers
+(``u_adc_if/g_channel[19].u_channel/sample[6]``), +0.06 ns of hold at the
+fast corner in both modes as before, and moves the strip about 0.1 ns
+earlier, which would bring the skew within ``clk_s`` near 0.575 ns.

@@ -3,10 +3,10 @@ design = "designs/bittern_top.json"
 patience = 4
 
 # The partition's GDS is the one after its timing ECO; its views are copied to its base results.
-# The top is the one after its fourth ECO round (make top-eco2 TOP_ECO2_VARIANT=eco4).
+# The top is the one after its fifth ECO round (make top-eco2 TOP_ECO2_VARIANT=eco5).
 [vars]
 part_variant = "eco"
-top_variant = "eco4"
+top_variant = "eco5"
 top_flow = "build/flow"
 
 [files]
