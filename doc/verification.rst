@@ -535,6 +535,13 @@ dropped with no res_drop pulse``), and a plan with its rise trials 10 counts
 too high fails ``drained`` (``plan: baseline trial on channel 0 at sample
 5129 has D 522, not 463 to 512``).
 
+The partition's whole sign-off run 3 on P10, with this bench, passed
+(``SIGNOFF PASS bittern_part: 28 passed``). Its mutant check caught 27 of 30
+in the ``all`` draw and 19 of 20 in the ``control`` draw; the one ``control``
+survivor is queue 7's full flag above. Sign-off notes that by the design's
+own bench alone, which is what counts at a release, the ``all`` draw reads
+83.3%, under its bar of 85%, and the ``control`` draw 75%.
+
 Not covered
 -----------
 

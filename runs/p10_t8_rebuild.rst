@@ -255,3 +255,6 @@ inside taken from its own run::
 
 At this landing the top's whole run 2 had reported every check but DRC,
 gate-level simulation, mutants and the RTL check, and it had not ended.
+Those four checks, run alone on the same database afterwards (run
+``t8_rest``), all passed; ``t8_eco_rounds.rst`` records them and the rounds
+that followed.
