@@ -105,57 +105,77 @@ TOP_ECO5_ARGS = ECO_SETUP_MARGIN=0.10 ECO_SHIFT_HOLD_MARGIN=0.06 ECO_REROUTE_PIN
   ECO_UNDELAY='south 1'
 SIGNOFF_MISSES = build/signoff/misses.txt
 
+# make signoff runs for over eight hours, so it runs in steps that each leave a stamp in
+# STAMPS, and a later make signoff keeps every stamped step. A step that runs clears the stamps of
+# the steps after it (their names sort in run order), so that everything downstream runs again.
+# SIGNOFF_FROM=NAME clears the stamps from step NAME on; make clean clears them all. The stamp of a
+# judged step holds "pass" or its miss, and a kept miss is noted again.
+STAMPS = build/signoff/stamps
+# named through a variable of its own, so that make -n prints the steps without running them
+STEP_MAKE = $(MAKE) --no-print-directory
+SIGNOFF_FROM ?=
+clear_after = for later in $(STAMPS)/*; do \
+  if [[ -f "$$later" && "$$(basename "$$later")" > "$(1)" ]]; then rm -f "$$later"; fi; done
+step = if [ -f $(STAMPS)/$(1) ]; then echo "make signoff: step $(1) kept from an earlier run"; \
+  else $(call clear_after,$(1)); echo "make signoff: step $(1)"; $(2) && echo pass > $(STAMPS)/$(1); fi
 # A failed check is noted and the run goes on, so that one pass shows every miss; the target
 # fails at the end if anything was noted.
-judge = $(1) || echo "$(2)" >> $(SIGNOFF_MISSES)
+judge = if [ -f $(STAMPS)/$(1) ]; then echo "make signoff: step $(1) kept from an earlier run"; \
+  grep -v '^pass$$' $(STAMPS)/$(1) >> $(SIGNOFF_MISSES) || true; \
+  else $(call clear_after,$(1)); echo "make signoff: step $(1)"; \
+  if $(2); then echo pass > $(STAMPS)/$(1); else echo "$(3)" | tee $(STAMPS)/$(1) >> $(SIGNOFF_MISSES); fi; fi
 
 signoff: | build
-	mkdir -p build/signoff
+	mkdir -p build/signoff $(STAMPS)
 	rm -f $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory part-place part-cts part-grt part-route part-final
-	$(SIGNOFF) run signoff/bittern_part.toml -D variant=base --only parasitics -j $(SIGNOFF_CORES) \
-	  --out $(PART_SPEF_RUN)
-	$(MAKE) --no-print-directory part-eco PART_ECO_SPEF=$(CURDIR)/$(PART_SPEF_RUN)/parasitics \
-	  ECO_MACRO_SLEW=$(PART_ECO_MACRO_SLEW) ECO_SETUP_MARGIN=$(PART_ECO_SETUP_MARGIN)
-	$(call judge,$(SIGNOFF) run signoff/bittern_part.toml -j $(SIGNOFF_CORES) --out build/signoff/bittern_part,bittern_part sign-off)
-	$(MAKE) --no-print-directory part-abstract PART_VIEW_VARIANT=eco \
-	  PART_ABSTRACT_SPEF=$(CURDIR)/build/signoff/bittern_part/parasitics
-	$(MAKE) --no-print-directory top-place top-cts top-grt top-route top-final
-	$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=base --only parasitics -j $(SIGNOFF_CORES) \
-	  --out $(TOP_SPEF_RUN)
-	$(MAKE) --no-print-directory top-eco TOP_ECO_SPEF=$(CURDIR)/$(TOP_SPEF_RUN)/parasitics \
-	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_BLOCK_OUTPUT_BUFFER=$(TOP_ECO_BLOCK_OUTPUT_BUFFER)
-	$(MAKE) --no-print-directory top-port-names
-	$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=eco --only parasitics -j $(SIGNOFF_CORES) \
-	  --out $(TOP_ECO1_SPEF_RUN)
-	$(MAKE) --no-print-directory top-eco2 TOP_ECO2_SPEF=$(CURDIR)/$(TOP_ECO1_SPEF_RUN)/parasitics $(TOP_ECO2_ARGS)
-	$(MAKE) --no-print-directory top-port-names TOP_NAMES_VARIANT=eco2
-	$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=eco2 --only parasitics -j $(SIGNOFF_CORES) \
-	  --out $(TOP_ECO2_SPEF_RUN)
-	$(MAKE) --no-print-directory top-eco2 TOP_ECO2_VARIANT=eco3 \
+	if [ -n "$(SIGNOFF_FROM)" ]; then for stamp in $(STAMPS)/*; do \
+	  if [[ -f "$$stamp" && ! "$$(basename "$$stamp")" < "$(SIGNOFF_FROM)" ]]; then rm -f "$$stamp"; fi; done; fi
+	$(call step,01_part_flow,$(STEP_MAKE) part-place part-cts part-grt part-route part-final)
+	$(call step,02_part_parasitics,$(SIGNOFF) run signoff/bittern_part.toml -D variant=base --only parasitics \
+	  -j $(SIGNOFF_CORES) --out $(PART_SPEF_RUN))
+	$(call step,03_part_eco,$(STEP_MAKE) part-eco PART_ECO_SPEF=$(CURDIR)/$(PART_SPEF_RUN)/parasitics \
+	  ECO_MACRO_SLEW=$(PART_ECO_MACRO_SLEW) ECO_SETUP_MARGIN=$(PART_ECO_SETUP_MARGIN))
+	$(call judge,04_part_signoff,$(SIGNOFF) run signoff/bittern_part.toml -j $(SIGNOFF_CORES) \
+	  --out build/signoff/bittern_part,bittern_part sign-off)
+	$(call step,05_part_views,$(STEP_MAKE) part-abstract PART_VIEW_VARIANT=eco \
+	  PART_ABSTRACT_SPEF=$(CURDIR)/build/signoff/bittern_part/parasitics)
+	$(call step,06_top_flow,$(STEP_MAKE) top-place top-cts top-grt top-route top-final)
+	$(call step,07_top_parasitics,$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=base --only parasitics \
+	  -j $(SIGNOFF_CORES) --out $(TOP_SPEF_RUN))
+	$(call step,08_top_eco,$(STEP_MAKE) top-eco TOP_ECO_SPEF=$(CURDIR)/$(TOP_SPEF_RUN)/parasitics \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_BLOCK_OUTPUT_BUFFER=$(TOP_ECO_BLOCK_OUTPUT_BUFFER) && \
+	  $(STEP_MAKE) top-port-names)
+	$(call step,09_top_eco_parasitics,$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=eco --only parasitics \
+	  -j $(SIGNOFF_CORES) --out $(TOP_ECO1_SPEF_RUN))
+	$(call step,10_top_eco2,$(STEP_MAKE) top-eco2 TOP_ECO2_SPEF=$(CURDIR)/$(TOP_ECO1_SPEF_RUN)/parasitics \
+	  $(TOP_ECO2_ARGS) && $(STEP_MAKE) top-port-names TOP_NAMES_VARIANT=eco2)
+	$(call step,11_top_eco2_parasitics,$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=eco2 --only parasitics \
+	  -j $(SIGNOFF_CORES) --out $(TOP_ECO2_SPEF_RUN))
+	$(call step,12_top_eco3,$(STEP_MAKE) top-eco2 TOP_ECO2_VARIANT=eco3 \
 	  TOP_ECO2_SOURCE=$(FLOW_WORK)/results/ihp-sg13g2/bittern_top/eco2/6_final.odb \
-	  TOP_ECO2_SPEF=$(CURDIR)/$(TOP_ECO2_SPEF_RUN)/parasitics $(TOP_ECO3_ARGS)
-	$(MAKE) --no-print-directory top-port-names TOP_NAMES_VARIANT=eco3
-	$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=eco3 --only parasitics -j $(SIGNOFF_CORES) \
-	  --out $(TOP_ECO3_SPEF_RUN)
-	$(MAKE) --no-print-directory top-eco2 TOP_ECO2_VARIANT=eco4 \
+	  TOP_ECO2_SPEF=$(CURDIR)/$(TOP_ECO2_SPEF_RUN)/parasitics $(TOP_ECO3_ARGS) && \
+	  $(STEP_MAKE) top-port-names TOP_NAMES_VARIANT=eco3)
+	$(call step,13_top_eco3_parasitics,$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=eco3 --only parasitics \
+	  -j $(SIGNOFF_CORES) --out $(TOP_ECO3_SPEF_RUN))
+	$(call step,14_top_eco4,$(STEP_MAKE) top-eco2 TOP_ECO2_VARIANT=eco4 \
 	  TOP_ECO2_SOURCE=$(FLOW_WORK)/results/ihp-sg13g2/bittern_top/eco3/6_final.odb \
-	  TOP_ECO2_SPEF=$(CURDIR)/$(TOP_ECO3_SPEF_RUN)/parasitics $(TOP_ECO4_ARGS)
-	$(MAKE) --no-print-directory top-port-names TOP_NAMES_VARIANT=eco4
-	$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=eco4 --only parasitics -j $(SIGNOFF_CORES) \
-	  --out $(TOP_ECO4_SPEF_RUN)
-	$(MAKE) --no-print-directory top-eco2 TOP_ECO2_VARIANT=eco5 \
+	  TOP_ECO2_SPEF=$(CURDIR)/$(TOP_ECO3_SPEF_RUN)/parasitics $(TOP_ECO4_ARGS) && \
+	  $(STEP_MAKE) top-port-names TOP_NAMES_VARIANT=eco4)
+	$(call step,15_top_eco4_parasitics,$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=eco4 --only parasitics \
+	  -j $(SIGNOFF_CORES) --out $(TOP_ECO4_SPEF_RUN))
+	$(call step,16_top_eco5,$(STEP_MAKE) top-eco2 TOP_ECO2_VARIANT=eco5 \
 	  TOP_ECO2_SOURCE=$(FLOW_WORK)/results/ihp-sg13g2/bittern_top/eco4/6_final.odb \
-	  TOP_ECO2_SPEF=$(CURDIR)/$(TOP_ECO4_SPEF_RUN)/parasitics $(TOP_ECO5_ARGS)
-	$(MAKE) --no-print-directory top-port-names TOP_NAMES_VARIANT=eco5
-	$(call judge,$(SIGNOFF) run signoff/bittern_top.toml -j $(SIGNOFF_CORES) --out build/signoff/bittern_top,bittern_top sign-off)
-	$(call judge,scripts/flat_timing.sh,flat timing)
-	$(call judge,$(PYTHON) scripts/ir_sum.py,IR sum)
-	$(call judge,scripts/check_scan.sh part --stage 6_final --part-variant $(PART_ECO_VARIANT),scan flush part)
-	$(call judge,scripts/check_scan.sh top --stage 6_final --part-variant $(PART_ECO_VARIANT) \
+	  TOP_ECO2_SPEF=$(CURDIR)/$(TOP_ECO4_SPEF_RUN)/parasitics $(TOP_ECO5_ARGS) && \
+	  $(STEP_MAKE) top-port-names TOP_NAMES_VARIANT=eco5)
+	$(call judge,17_top_signoff,$(SIGNOFF) run signoff/bittern_top.toml -j $(SIGNOFF_CORES) \
+	  --out build/signoff/bittern_top,bittern_top sign-off)
+	$(call judge,18_flat_timing,scripts/flat_timing.sh,flat timing)
+	$(call judge,19_ir_sum,$(PYTHON) scripts/ir_sum.py,IR sum)
+	$(call judge,20_scan_part,scripts/check_scan.sh part --stage 6_final --part-variant $(PART_ECO_VARIANT),scan flush part)
+	$(call judge,21_scan_top,scripts/check_scan.sh top --stage 6_final --part-variant $(PART_ECO_VARIANT) \
 	  --top-variant eco5,scan flush top)
-	$(call judge,scripts/check_reset_x.sh,reset X)
-	$(call judge,scripts/check_fill_lead.sh,fill lead)
+	$(call judge,22_reset_x,scripts/check_reset_x.sh,reset X)
+	$(call judge,23_fill_lead,scripts/check_fill_lead.sh,fill lead)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make signoff: misses:"; cat $(SIGNOFF_MISSES); exit 1; fi
 	@echo "make signoff: every level and own check passed"
 
