@@ -103,6 +103,16 @@ TOP_ECO4_SPEF_RUN = build/signoff/bittern_top_eco4_routed
 TOP_ECO5_ARGS = ECO_SETUP_MARGIN=0.10 ECO_SHIFT_HOLD_MARGIN=0.06 ECO_REROUTE_PIN_NETS=0 \
   ECO_CLOCK_FANOUT=8 ECO_ANTENNA_ROUNDS=6 ECO_SETUP_ARGS="-sequence sizeup,sizedown -skip_pin_swap" \
   ECO_UNDELAY='south 1'
+# Once the top is closed, the partition's second ECO takes balance buffers out in front of four
+# clk_h gates, whose branches sat late on sign-off's parasitics: flat on T8 eco5 with P10, the
+# skew from g_lookup[3]'s registers to the queues' was 0.529 ns against 0.5 (flow/common/eco.tcl,
+# ECO_GATE_UNDELAY). It starts from the first ECO's sign-off parasitics and repairs no timing,
+# since with the buffers taken out in a timing session on those parasitics, the worst slacks
+# from and to these gates' registers moved by 0.1 ns at most and stayed at 0.12 ns or more. Its views and GDS then serve the top,
+# which is judged again unchanged.
+PART_FINAL_VARIANT = eco2
+PART_ECO_SPEF_RUN = build/signoff/bittern_part_eco_routed
+PART_ECO2_ARGS = ECO_TIMING=0 ECO_GATE_UNDELAY='11 2 12 1 10 1 3 1' ECO_REROUTE_PIN_NETS=0
 SIGNOFF_MISSES = build/signoff/misses.txt
 
 # make signoff runs for over eight hours, so it runs in steps that each leave a stamp in
@@ -135,47 +145,57 @@ signoff: | build
 	  -j $(SIGNOFF_CORES) --out $(PART_SPEF_RUN))
 	$(call step,03_part_eco,$(STEP_MAKE) part-eco PART_ECO_SPEF=$(CURDIR)/$(PART_SPEF_RUN)/parasitics \
 	  ECO_MACRO_SLEW=$(PART_ECO_MACRO_SLEW) ECO_SETUP_MARGIN=$(PART_ECO_SETUP_MARGIN))
-	$(call judge,04_part_signoff,$(SIGNOFF) run signoff/bittern_part.toml -j $(SIGNOFF_CORES) \
+	$(call judge,04_part_signoff,$(SIGNOFF) run signoff/bittern_part.toml -D variant=eco -j $(SIGNOFF_CORES) \
 	  --out build/signoff/bittern_part,bittern_part sign-off)
 	$(call step,05_part_views,$(STEP_MAKE) part-abstract PART_VIEW_VARIANT=eco \
 	  PART_ABSTRACT_SPEF=$(CURDIR)/build/signoff/bittern_part/parasitics)
 	$(call step,06_top_flow,$(STEP_MAKE) top-place top-cts top-grt top-route top-final)
-	$(call step,07_top_parasitics,$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=base --only parasitics \
+	$(call step,07_top_parasitics,$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=base -D part_variant=eco --only parasitics \
 	  -j $(SIGNOFF_CORES) --out $(TOP_SPEF_RUN))
 	$(call step,08_top_eco,$(STEP_MAKE) top-eco TOP_ECO_SPEF=$(CURDIR)/$(TOP_SPEF_RUN)/parasitics \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_BLOCK_OUTPUT_BUFFER=$(TOP_ECO_BLOCK_OUTPUT_BUFFER) && \
 	  $(STEP_MAKE) top-port-names)
-	$(call step,09_top_eco_parasitics,$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=eco --only parasitics \
+	$(call step,09_top_eco_parasitics,$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=eco -D part_variant=eco --only parasitics \
 	  -j $(SIGNOFF_CORES) --out $(TOP_ECO1_SPEF_RUN))
 	$(call step,10_top_eco2,$(STEP_MAKE) top-eco2 TOP_ECO2_SPEF=$(CURDIR)/$(TOP_ECO1_SPEF_RUN)/parasitics \
 	  $(TOP_ECO2_ARGS) && $(STEP_MAKE) top-port-names TOP_NAMES_VARIANT=eco2)
-	$(call step,11_top_eco2_parasitics,$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=eco2 --only parasitics \
+	$(call step,11_top_eco2_parasitics,$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=eco2 -D part_variant=eco --only parasitics \
 	  -j $(SIGNOFF_CORES) --out $(TOP_ECO2_SPEF_RUN))
 	$(call step,12_top_eco3,$(STEP_MAKE) top-eco2 TOP_ECO2_VARIANT=eco3 \
 	  TOP_ECO2_SOURCE=$(FLOW_WORK)/results/ihp-sg13g2/bittern_top/eco2/6_final.odb \
 	  TOP_ECO2_SPEF=$(CURDIR)/$(TOP_ECO2_SPEF_RUN)/parasitics $(TOP_ECO3_ARGS) && \
 	  $(STEP_MAKE) top-port-names TOP_NAMES_VARIANT=eco3)
-	$(call step,13_top_eco3_parasitics,$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=eco3 --only parasitics \
+	$(call step,13_top_eco3_parasitics,$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=eco3 -D part_variant=eco --only parasitics \
 	  -j $(SIGNOFF_CORES) --out $(TOP_ECO3_SPEF_RUN))
 	$(call step,14_top_eco4,$(STEP_MAKE) top-eco2 TOP_ECO2_VARIANT=eco4 \
 	  TOP_ECO2_SOURCE=$(FLOW_WORK)/results/ihp-sg13g2/bittern_top/eco3/6_final.odb \
 	  TOP_ECO2_SPEF=$(CURDIR)/$(TOP_ECO3_SPEF_RUN)/parasitics $(TOP_ECO4_ARGS) && \
 	  $(STEP_MAKE) top-port-names TOP_NAMES_VARIANT=eco4)
-	$(call step,15_top_eco4_parasitics,$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=eco4 --only parasitics \
+	$(call step,15_top_eco4_parasitics,$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=eco4 -D part_variant=eco --only parasitics \
 	  -j $(SIGNOFF_CORES) --out $(TOP_ECO4_SPEF_RUN))
 	$(call step,16_top_eco5,$(STEP_MAKE) top-eco2 TOP_ECO2_VARIANT=eco5 \
 	  TOP_ECO2_SOURCE=$(FLOW_WORK)/results/ihp-sg13g2/bittern_top/eco4/6_final.odb \
 	  TOP_ECO2_SPEF=$(CURDIR)/$(TOP_ECO4_SPEF_RUN)/parasitics $(TOP_ECO5_ARGS) && \
 	  $(STEP_MAKE) top-port-names TOP_NAMES_VARIANT=eco5)
-	$(call judge,17_top_signoff,$(SIGNOFF) run signoff/bittern_top.toml -j $(SIGNOFF_CORES) \
+	$(call step,17_part_eco_parasitics,$(SIGNOFF) run signoff/bittern_part.toml -D variant=eco --only parasitics \
+	  -j $(SIGNOFF_CORES) --out $(PART_ECO_SPEF_RUN))
+	$(call step,18_part_eco2,$(STEP_MAKE) part-eco PART_ECO_VARIANT=$(PART_FINAL_VARIANT) \
+	  PART_ECO_SOURCE=$(FLOW_WORK)/results/ihp-sg13g2/bittern_part/eco/6_final.odb \
+	  PART_ECO_SPEF=$(CURDIR)/$(PART_ECO_SPEF_RUN)/parasitics $(PART_ECO2_ARGS))
+	$(call judge,19_part_signoff,$(SIGNOFF) run signoff/bittern_part.toml -j $(SIGNOFF_CORES) \
+	  --out build/signoff/bittern_part,bittern_part sign-off)
+	$(call step,20_part_views,$(STEP_MAKE) part-abstract PART_VIEW_VARIANT=$(PART_FINAL_VARIANT) \
+	  PART_ABSTRACT_SPEF=$(CURDIR)/build/signoff/bittern_part/parasitics && \
+	  $(STEP_MAKE) top-part-gds TOP_GDS_VARIANT=eco5 PART_GDS_VARIANT=$(PART_FINAL_VARIANT))
+	$(call judge,21_top_signoff,$(SIGNOFF) run signoff/bittern_top.toml -j $(SIGNOFF_CORES) \
 	  --out build/signoff/bittern_top,bittern_top sign-off)
-	$(call judge,18_flat_timing,scripts/flat_timing.sh,flat timing)
-	$(call judge,19_ir_sum,$(PYTHON) scripts/ir_sum.py,IR sum)
-	$(call judge,20_scan_part,scripts/check_scan.sh part --stage 6_final --part-variant $(PART_ECO_VARIANT),scan flush part)
-	$(call judge,21_scan_top,scripts/check_scan.sh top --stage 6_final --part-variant $(PART_ECO_VARIANT) \
+	$(call judge,22_flat_timing,scripts/flat_timing.sh,flat timing)
+	$(call judge,23_ir_sum,$(PYTHON) scripts/ir_sum.py,IR sum)
+	$(call judge,24_scan_part,scripts/check_scan.sh part --stage 6_final --part-variant $(PART_FINAL_VARIANT),scan flush part)
+	$(call judge,25_scan_top,scripts/check_scan.sh top --stage 6_final --part-variant $(PART_FINAL_VARIANT) \
 	  --top-variant eco5,scan flush top)
-	$(call judge,22_reset_x,scripts/check_reset_x.sh,reset X)
-	$(call judge,23_fill_lead,scripts/check_fill_lead.sh,fill lead)
+	$(call judge,26_reset_x,scripts/check_reset_x.sh,reset X)
+	$(call judge,27_fill_lead,scripts/check_fill_lead.sh,fill lead)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make signoff: misses:"; cat $(SIGNOFF_MISSES); exit 1; fi
 	@echo "make signoff: every level and own check passed"
 

@@ -19,7 +19,7 @@ TOP_SYNTH_V := $(TOP_RESULTS)/1_2_yosys.v
 .PHONY: part-synth part-floorplan part-place part-repair part-check part-image part-abstract
 .PHONY: part-cts part-grt part-route part-final part-eco part-route-image part-clock-report
 .PHONY: top-synth top-floorplan top-place top-repair top-check top-image
-.PHONY: top-cts top-grt top-route top-final top-eco top-eco2 top-supply-pins top-port-names top-clock-report top-route-image
+.PHONY: top-cts top-grt top-route top-final top-eco top-eco2 top-part-gds top-supply-pins top-port-names top-clock-report top-route-image
 
 # partition
 part-synth:
@@ -79,6 +79,7 @@ ECO_ANTENNA_ROUNDS ?= 3
 ECO_SETUP_ARGS ?=
 ECO_CLOCK_DELAY ?=
 ECO_UNDELAY ?=
+ECO_GATE_UNDELAY ?=
 PART_ECO_SPEF ?=
 TOP_ECO_SPEF ?=
 ECO_ARGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
@@ -86,7 +87,7 @@ ECO_ARGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGI
   ECO_RESET_HOLDS=$(ECO_RESET_HOLDS) ECO_MACRO_SLEW=$(ECO_MACRO_SLEW) \
   ECO_REROUTE_PIN_NETS=$(ECO_REROUTE_PIN_NETS) ECO_BLOCK_OUTPUT_BUFFER=$(ECO_BLOCK_OUTPUT_BUFFER) \
   ECO_CLOCK_FANOUT=$(ECO_CLOCK_FANOUT) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" \
-  ECO_CLOCK_DELAY='$(ECO_CLOCK_DELAY)' ECO_UNDELAY='$(ECO_UNDELAY)'
+  ECO_CLOCK_DELAY='$(ECO_CLOCK_DELAY)' ECO_UNDELAY='$(ECO_UNDELAY)' ECO_GATE_UNDELAY='$(ECO_GATE_UNDELAY)'
 # The partition's ECO times as sign-off's func mode at the slow corner, whose slack it then reads
 # exactly (run P8, eco2); sign-off still found its hold met at the fast corner.
 PART_ECO_SDC ?= $(CURDIR)/sdc/bittern_part_func.sdc
@@ -211,6 +212,13 @@ top-eco2:
 	cp $(TOP_ECO2_RESULTS)/6_1_fill.sdc $(TOP_ECO2_RESULTS)/6_final.sdc
 	$(ORFS_TOP) FLOW_VARIANT=$(TOP_ECO2_VARIANT) do-6_report
 	$(ORFS_TOP) FLOW_VARIANT=$(TOP_ECO2_VARIANT) do-gds
+
+# The top's GDS again, with the partition's GDS of PART_GDS_VARIANT merged in, after a partition
+# ECO that left its pins and views' boundary as they were
+TOP_GDS_VARIANT ?= eco5
+PART_GDS_VARIANT ?= eco
+top-part-gds:
+	$(ORFS_TOP) FLOW_VARIANT=$(TOP_GDS_VARIANT) PART_GDS_VARIANT=$(PART_GDS_VARIANT) do-gds
 
 # Supply pins on the straps over the partitions, on the fill stage of a top ECO variant; the
 # floorplan of a new top makes them already (pdn_parts.tcl), so this changes nothing there

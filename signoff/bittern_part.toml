@@ -2,10 +2,12 @@ include = "signoff/bittern_part.limits.toml"
 design = "designs/bittern_part.json"
 patience = 2
 
-# The routed block is judged after the timing ECO (flow variant eco). Sign-off's parasitics
-# for that ECO come from a run on the routed block itself: -D variant=base.
+# The routed block is judged after its second ECO (flow variant eco2), which took clock balance
+# buffers out in front of four clk_h gates. Sign-off's parasitics for the first ECO come from a
+# run on the routed block itself (-D variant=base), those for the second from a run on the
+# first (-D variant=eco).
 [vars]
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/bittern_part/base/1_2_yosys.v"

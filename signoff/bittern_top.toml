@@ -2,10 +2,11 @@ include = "signoff/bittern_top.limits.toml"
 design = "designs/bittern_top.json"
 patience = 4
 
-# The partition's GDS is the one after its timing ECO; its views are copied to its base results.
+# The partition's GDS is the one after its second ECO (eco2); its views are copied to its base
+# results. The top's rounds ran on the first ECO's (-D part_variant=eco).
 # The top is the one after its fifth ECO round (make top-eco2 TOP_ECO2_VARIANT=eco5).
 [vars]
-part_variant = "eco"
+part_variant = "eco2"
 top_variant = "eco5"
 top_flow = "build/flow"
 

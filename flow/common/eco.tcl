@@ -304,6 +304,51 @@ if {[info exists ::env(ECO_UNDELAY)] && $::env(ECO_UNDELAY) ne ""} {
   lappend reroute_nets [[$head getNet] getName]
 }
 
+# Gated branch delay taken out
+# The partition's tree stage balanced each clk_h gate's branch to the mean clk_s arrival on
+# placement estimates (flow/common/balance.tcl). Routed and extracted, the branches of g_gate[11]
+# (g_lookup[3]) and g_gate[12] (u_results) sat late: flat on T8 eco5 with P10, the skew between
+# clk_s and clk_h reached 0.529 ns at the slow corner against 0.5, from g_lookup[3] to a queue,
+# with 0.073 ns the other way; g_gate[10] and g_gate[3] reached 0.468 ns. ECO_GATE_UNDELAY gives
+# gate numbers and counts: that many balance buffers next to gate g_gate[N] are taken out, and
+# the gate's output net is routed again. Each buf_2 stage is about 0.1 ns at the slow corner.
+if {[info exists ::env(ECO_GATE_UNDELAY)] && $::env(ECO_GATE_UNDELAY) ne ""} {
+  foreach {number count} $::env(ECO_GATE_UNDELAY) {
+    set gate ""
+    foreach inst [$block getInsts] {
+      if {[string map {\\ ""} [$inst getName]] eq "g_gate\[$number\].u_gate/u_gate"} {
+        set gate $inst
+      }
+    }
+    if {$gate eq ""} {
+      error "ECO: no clock gate g_gate\[$number\]"
+    }
+    set driven [[$gate findITerm GCLK] getNet]
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer ""
+      foreach term [$driven getITerms] {
+        if {[string match "clk_balance_*" [[$term getInst] getName]]} {
+          set buffer [$term getInst]
+        }
+      }
+      if {$buffer eq ""} {
+        error "ECO: g_gate\[$number\] drives no balance buffer after $index taken out"
+      }
+      set net [[$buffer findITerm X] getNet]
+      foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+          $term disconnect
+          $term connect $driven
+        }
+      }
+      puts "ECO: [$buffer getName] taken out after g_gate\[$number\]"
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+    lappend reroute_nets [$driven getName]
+  }
+}
+
 # Macro inputs driven over a long wire by a small buffer: the sign-off parasitics gave three
 # SRAM data pins 0.62 to 0.98 ns of slew against 0.595 ns (run P8, eco2), which repair_design
 # left as they were. With ECO_MACRO_SLEW set, each buffer or inverter that drives a macro input
