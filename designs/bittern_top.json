@@ -74,7 +74,8 @@
       "+test=random_tables",
       "+test=reset_apb",
       "+test=reset_rst",
-      "+test=tables"
+      "+test=tables",
+      "+test=table_timing"
     ]
   },
   "spec": "doc/specification.rst",

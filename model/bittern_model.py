@@ -10,6 +10,10 @@ SAMPLE_MAX = (1 << 14) - 1
 ENERGY_MAX = (1 << 17) - 1
 HOLD_LENGTH = 8
 
+# clk_s cycles that a table access must keep from a trigger and a release
+# of its pair to be judged for certain
+DRAIN_MARGIN = 8
+
 
 class ScenarioError(Exception):
     pass
@@ -221,6 +225,7 @@ class Scenario:
         self.holds = []
         self.window = None
         self.table_init = {}
+        self.slow_spans = []          # cycles the bench runs at the slow clk_s
 
 
 # simulation
@@ -228,8 +233,9 @@ class Scenario:
 class Timeline:
     """Global clk_s timeline: resets, phases, crossings, clk_q edges and fast commands."""
 
-    def __init__(self, scenario, apply_cycles):
+    def __init__(self, scenario, apply_cycles, undrained=()):
         self.scenario = scenario
+        self.undrained = set(undrained)
         count = scenario.cycles
         self.in_reset = [True] * count
         self.phase = [None] * count
@@ -317,7 +323,8 @@ class Timeline:
                 if op.kind in ("sync", "presetn"):
                     self.op_state.append((index, state))
                     continue
-                error, changed = self._access(op, config, tables, not active, state)
+                error, changed = self._access(op, config, tables, not active, state,
+                                              index in self.undrained)
                 state["error"] = error
                 self.op_state.append((index, state))
                 if changed:
@@ -327,7 +334,7 @@ class Timeline:
         if pointer != len(order):
             raise ScenarioError("register access after the end of the run")
 
-    def _access(self, op, config, tables, in_reset, state):
+    def _access(self, op, config, tables, in_reset, state, undrained=False):
         address = op.address & 0xFFFC
         write = op.kind in ("write", "presetn_write")
         # rst_n clears the request with the clk_s side, so the access is
@@ -339,8 +346,10 @@ class Timeline:
             channel = (table_address >> 9) & 0x1F
             pair = channel // 2
             enable = config["CH_ENABLE"]
-            state["pair"] = pair
             if (enable >> (2 * pair)) & 3:
+                return True, False
+            state["pair"] = pair
+            if undrained:
                 return True, False
             key = (channel, (table_address >> 8) & 1, table_address & 0xFF)
             if write:
@@ -544,9 +553,20 @@ def simulate(scenario, variant="late", arm_offset=0):
         if op.latest is None:
             raise ScenarioError("register access without a following hold")
         apply_cycles.append(op.start if variant == "early" else op.latest)
-    timeline = Timeline(scenario, apply_cycles)
-    tables = TableHistory(scenario.table_init, timeline.table_writes)
-    channels = [run_channel(scenario, timeline, c, tables, arm_offset) for c in range(CHANNELS)]
+
+    # Refuse a table access whose pair has an event in flight over the whole
+    # access. A refusal changes the tables and TBL_ADDR that later events
+    # use, so run again until the refused set is stable.
+    undrained = set()
+    while True:
+        timeline = Timeline(scenario, apply_cycles, undrained)
+        tables = TableHistory(scenario.table_init, timeline.table_writes)
+        channels = [run_channel(scenario, timeline, c, tables, arm_offset)
+                    for c in range(CHANNELS)]
+        found = undrained_accesses(scenario, timeline, [e for ch in channels for e in ch.events])
+        if found <= undrained:
+            break
+        undrained |= found
 
     # release, one event a channel a crossing
     # An event due in the same cycle as an older one of its channel is
@@ -636,6 +656,25 @@ def killed(event, timeline):
     return False
 
 
+def undrained_accesses(scenario, timeline, events):
+    """Table accesses on a disabled pair that has an event in flight from
+    before their start to after their latest cycle, with no clear between."""
+    clears = [cycle for cycle, _, _ in timeline.acting] + timeline.reset_starts
+    found = set()
+    for index, state in timeline.op_state:
+        if "pair" not in state:
+            continue
+        op = scenario.ops[index]
+        last = op.latest + DRAIN_MARGIN
+        for event in events:
+            if (event["channel"] // 2 == state["pair"]
+                    and event["trigger"] + DRAIN_MARGIN <= op.start
+                    and event["release"] >= last
+                    and not any(event["trigger"] < cycle <= last for cycle in clears)):
+                found.add(index)
+    return found
+
+
 def check_drained(scenario, timeline, events):
     for index, state in timeline.op_state:
         if "pair" not in state or state["error"]:
@@ -645,7 +684,8 @@ def check_drained(scenario, timeline, events):
         for event in events:
             if event["channel"] // 2 != pair:
                 continue
-            if event["trigger"] <= op.latest + 8 and event["release"] + 8 >= op.start:
+            if (event["trigger"] <= op.latest + DRAIN_MARGIN
+                    and event["release"] + DRAIN_MARGIN >= op.start):
                 raise ScenarioError("table access %d while pair %d is not drained" % (index, pair))
 
 

@@ -51,6 +51,7 @@ class Builder:
         self.pulses = []
         self.raws = []
         self.noise_spans = []
+        self.slow_spans = []
         self.pattern = [[self.rng.randint(0, 1) for _ in range(8)] for _ in range(CHANNELS)]
         self.ped_hi = [self.rng.randint(300, 700) for _ in range(CHANNELS)]
         self.ped_lo = [self.rng.randint(60, 140) for _ in range(CHANNELS)]
@@ -76,6 +77,9 @@ class Builder:
 
     def noise(self, start, end, level, channels=range(CHANNELS)):
         self.noise_spans.append((start, end, level, list(channels)))
+
+    def slow(self, start, end):
+        self.slow_spans.append((start, end))
 
     # register accesses
     def access(self, kind, register, data=0, start=None):
@@ -157,6 +161,7 @@ class Builder:
         scenario.ops = self.ops
         scenario.holds = list(self.holds)
         scenario.window = self.window
+        scenario.slow_spans = list(self.slow_spans)
         for start, end in self.resets:
             for n in range(start, min(end, cycles)):
                 scenario.rst_n[n] = 0
@@ -302,9 +307,11 @@ def write_case(scenario, result, folder=CASES):
     header = HEADER % bm.DIVIDERS
     holds = set(scenario.holds)
     ends = {s + bm.HOLD_LENGTH - 1 for s in holds}
+    slow = {n for start, end in scenario.slow_spans for n in range(start, end)}
     lines = [header]
     for n in range(scenario.cycles):
         control = scenario.rst_n[n] | (2 if n in holds else 0) | (4 if n in ends else 0)
+        control |= 8 if n in slow else 0
         lines.append("%01x%01x%08x%0112x" % (control, scenario.fcmd[n], result.gain[n], result.adc[n]))
     lines.append("f" + "0" * 121)
     (folder / (name + ".cyc")).write_text("\n".join(lines) + "\n")
@@ -1296,6 +1303,100 @@ def random_tables():
     return solve(random_tables_builder(entries, corrected))
 
 
+# A pulse on channel 4 that triggers at its first sample, with the
+# THRESHOLD of 1,000 and the default CFD.
+GAP_PULSE = [6000, 15000, 9000, 2400]
+GAP_CHANNEL = 4
+GAP_TRIALS = 8
+GAP_DEADLINE = 30
+RACE_CHANNEL = 0
+RACE_TRIALS = 8
+RACE_BASE = 0x40
+
+
+def table_timing():
+    b = Builder("table_timing", 71)
+    power_up(b, THRESHOLD=1000, SEED_THR=150)
+
+    # Run the rest at the slow clk_s, where an access takes about ten cycles
+    # instead of about sixty, so that two accesses fit between a trigger and
+    # its release.
+    slow_from = b.now
+    gap_ops = []
+
+    # give the gap reads an entry, so that only the pair can refuse them
+    b.write("TBL_ADDR", GAP_CHANNEL << 9)
+    b.write("TBL_DATA", 0x0A5A)
+    b.hold()
+
+    # refused right after the disable, one start a trial
+    for trial in range(GAP_TRIALS):
+        b.write("TBL_ADDR", GAP_CHANNEL << 9)
+        b.write("CH_ENABLE", 1 << GAP_CHANNEL)
+        b.hold()
+        b.wait(40)
+        trigger = b.now
+        b.raw(GAP_CHANNEL, trigger, GAP_PULSE)
+
+        # A hold would move the release, so the bench checks a deadline.
+        timed = [b.write("CH_ENABLE", 0, start=trigger + 1),
+                 b.read("TBL_DATA", start=trigger + 9 + trial)]
+        for op in timed:
+            op.latest = op.deadline = trigger + GAP_DEADLINE
+            b.pending.remove(op)
+        gap_ops.append(timed[1])
+        b.read("TBL_ADDR", start=trigger + 9 + trial)
+        b.now = trigger + 100
+        b.hold()
+        b.wait(24)
+
+    # markers behind every entry that a trial writes
+    base = (RACE_CHANNEL << 9) | RACE_BASE
+    b.write("TBL_ADDR", base)
+    for index in range(2 * RACE_TRIALS):
+        b.write("TBL_DATA", 0x5A00 | index)
+    b.hold()
+
+    # table writes under a fast-command reset, one start a trial
+    race = []
+    for trial in range(RACE_TRIALS):
+        b.write("PHASE_ADJUST", 1 + trial % 3)
+        b.write("TBL_ADDR", base + 2 * trial)
+        b.hold()
+        b.wait(24)
+        edge = fast_command(b, 3)
+        b.write("TBL_DATA", 0xC300 | trial, start=edge - 3 + trial)
+        race.append((b.read("TBL_DATA", start=edge - 3 + trial), 0x5A00 | (2 * trial + 1)))
+        b.read("TBL_ADDR", start=edge - 3 + trial)
+        b.now = edge + 40
+        b.hold()
+        b.wait(24)
+
+    b.slow(slow_from, b.now)
+    scenario, result = solve(b)
+    check_table_timing(scenario, result, gap_ops, race)
+    return scenario, result
+
+
+def check_table_timing(scenario, result, gap_ops, race):
+    """Refuse the run unless every gap trial is refused with its pulse in
+    flight and every race trial reads its marker back after a stretched
+    crossing."""
+    expected = dict(zip(map(id, scenario.ops), result.apb))
+    refused = sum(1 for op in gap_ops if expected[id(op)]["error"])
+    print("  table_timing: refused on a pair with an event in flight: %d of %d" %
+          (refused, len(gap_ops)), flush=True)
+    if refused != len(gap_ops):
+        raise bm.ScenarioError("table_timing: a gap trial is not refused")
+    stretched = {cycle for cycle, _, adjust in result.timeline.acting if adjust > 0}
+    read = sum(1 for op, marker in race
+               if expected[id(op)]["error"] is False and expected[id(op)]["data"] == marker)
+    print("  table_timing: markers read after a stretched crossing: %d of %d (%d acting edges)" %
+          (read, len(race), len(stretched)), flush=True)
+    if read != len(race) or len(stretched) != len(race):
+        raise bm.ScenarioError("table_timing: a race trial lost its marker or its stretch")
+
+
 RUNS = {
     "workload": workload,
     "reset_rst": reset_rst,
@@ -1308,6 +1409,7 @@ RUNS = {
     "random": random_run,
     "pairs": pairs,
     "random_tables": random_tables,
+    "table_timing": table_timing,
 }
 
 # runs valid only with DIVIDERS = 4, kept in their own folder

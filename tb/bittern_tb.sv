@@ -29,6 +29,7 @@ module bittern_tb;
   // clocks and ports
   real period_ns = 6.0;
   bit slow_clock = 1'b0;
+  bit slow_line = 1'b0;
   bit slowed = 1'b0;
   logic clk_s = 1'b0;
   logic pclk = 1'b0;
@@ -186,7 +187,7 @@ module bittern_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     if (period_ns <= 0.0)
       period_ns = 6.0;
-    forever #((slow_clock ? SLOW_PERIOD_NS : period_ns) / 2.0) clk_s = ~clk_s;
+    forever #((slow_clock || slow_line ? SLOW_PERIOD_NS : period_ns) / 2.0) clk_s = ~clk_s;
   end
 
   initial begin
@@ -271,9 +272,16 @@ module bittern_tb;
     last_frame = trig_frame;
   endtask
 
+  // Bit 3 of the control runs the line's cycle at the slow clk_s, where an
+  // access takes about ten cycles instead of about sixty. The vectors count
+  // cycles, so they hold at either period.
   task automatic drive_line(int n);
     adc_data <= lines[n][CHANNELS*SAMPLE_BITS-1:0];
     rst_n <= line_control(n)[0];
+    if (line_control(n)[3] != slow_line)
+      $display("bench: clk_s at %0.3f ns from line %0d", line_control(n)[3] ? SLOW_PERIOD_NS :
+               period_ns, n);
+    slow_line <= line_control(n)[3];
   endtask
 
   initial begin
