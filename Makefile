@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
 .PHONY: all help vectors sim ci ci-function ci-flow ci-early ci-floorplan signoff clean
-.PHONY: checks check-clocks check-reset-x check-fill-lead check-scan-part check-scan-top flat-timing ir-sum
+.PHONY: checks check-clocks check-reset-x check-fill-lead check-scan-part check-scan-top flat-timing ir-sum handoff
 
 all: help
 
@@ -48,6 +48,10 @@ check-scan-part: part-place
 
 check-scan-top: top-place
 	scripts/check_scan.sh top
+
+# hand-off views of the routed block; scripts/handoff.sh names every source
+handoff:
+	scripts/handoff.sh
 
 # continuous integration
 ci: ci-function ci-flow ci-early ci-floorplan
@@ -196,6 +200,7 @@ signoff: | build
 	  --top-variant eco5,scan flush top)
 	$(call judge,26_reset_x,scripts/check_reset_x.sh,reset X)
 	$(call judge,27_fill_lead,scripts/check_fill_lead.sh,fill lead)
+	$(call judge,28_handoff,scripts/handoff.sh,hand-off views)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make signoff: misses:"; cat $(SIGNOFF_MISSES); exit 1; fi
 	@echo "make signoff: every level and own check passed"
 

@@ -2,13 +2,13 @@ Integration notes
 =================
 
 Bittern-CFD is delivered as one hard block, ``bittern_top``, to be placed with
-its south edge facing the ADC row. Its outline and pin positions are estimates
-from :doc:`plan` until the first routed run replaces them.
+its south edge facing the ADC row. The outline and pin sides below are those of
+the routed top of run T8, as its abstract LEF gives them.
 
 Outline and pins
 ----------------
 
-The block is about 3,640 x 1,820 um. The ADC ports run along the south edge in
+The block is 4,818.72 x 2,475.90 um (run T8). The ADC ports run along the south edge in
 channel order, channel 0 at the west, each channel's 14 ``adc_data`` bits and
 its ``adc_gain`` bit together.
 
@@ -22,13 +22,12 @@ its ``adc_gain`` bit together.
      - ``adc_data``, ``adc_gain``, ``clk_s`` (middle of the edge)
      - 481
    * - North
-     - ``trig_frame``, ``trig_phase``, ``fcmd``, ``scan_in`` and
-       ``scan_out`` 0 to 27, ``scan_en``, ``test_mode``
-     - 175
+     - ``trig_frame``, ``trig_phase``, ``fcmd``, ``rst_n``, ``scan_in`` and
+       ``scan_out`` 0 to 29, ``scan_en``, ``test_mode``
+     - 180
    * - West
-     - ``pclk``, ``presetn``, APB, ``rst_n``, ``scan_in[28]``,
-       ``scan_out[28]``
-     - 90
+     - ``pclk``, ``presetn``, APB, ``scan_in[30]``, ``scan_out[30]``
+     - 89
    * - East
      - none
      - 0
@@ -128,7 +127,7 @@ above no longer hold.
 Scan
 ----
 
-The block has 29 scan chains, shifted at 25 MHz with ``scan_en`` and
+The block has 31 scan chains, shifted at 25 MHz with ``scan_en`` and
 ``test_mode`` at 1. In ``test_mode`` every internal clock gate passes
 ``clk_s`` and the reset synchronizers are bypassed.
 
@@ -153,26 +152,65 @@ No chain is longer than 1,500 flops. The SRAMs are not on any chain.
 Hand-off views
 --------------
 
+``make handoff`` writes the views below to ``build/handoff`` (``HANDOFF_OUT``),
+with a ``MANIFEST`` that gives each file's sha256 and source, and the logs of
+its OpenROAD sessions to ``build/handoff_logs`` (``HANDOFF_LOGS``). Each source
+is a variable of ``scripts/handoff.sh``, here with its default; ``RESULTS``
+stands for ``build/flow/results/ihp-sg13g2`` and ``CORNER`` for
+``slow_1p08V_125C`` and ``fast_1p32V_m40C``.
+
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Notes
-   * - GDS
-     - whole block, partitions merged
-   * - LEF
-     - abstract of ``bittern_top``
-   * - Liberty
-     - one for each corner, slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
-   * - Netlist
-     - Verilog, both levels
-   * - SPEF
-     - one for each corner
-   * - SDC
-     - one for each mode, ``func`` and ``shift``
-   * - Inter-clock skew report
-     - ``clk_s`` against ``clk_h`` and ``clk_q`` at the exchanging registers,
-       flat, both corners
+     - Files
+     - Source
+   * - GDS, whole block with the partitions merged
+     - ``gds/bittern_top.gds``
+     - ``HANDOFF_TOP_GDS``, ``RESULTS/bittern_top/eco5/6_final.gds``
+   * - LEF, abstract of ``bittern_top``
+     - ``lef/bittern_top.lef``
+     - written from ``HANDOFF_TOP_ODB``,
+       ``RESULTS/bittern_top/eco5/6_final.odb``
+   * - Liberty, slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
+     - ``lib/bittern_top_CORNER.lib``
+     - written from ``HANDOFF_TOP_ODB`` with the top's SPEF of the corner and
+       ``sdc/bittern_top_abstract.sdc`` (``HANDOFF_ABSTRACT_SDC``)
+   * - Netlist, Verilog of both levels
+     - ``verilog/bittern_top.v``, ``verilog/bittern_part.v``
+     - ``HANDOFF_TOP_NETLIST``, ``RESULTS/bittern_top/eco5/6_final.v``;
+       ``HANDOFF_PART_NETLIST``, ``RESULTS/bittern_part/eco2/6_final.v``
+   * - SPEF of both levels, one for each corner
+     - ``spef/bittern_top_CORNER.spef``, ``spef/bittern_part_CORNER.spef``
+     - ``HANDOFF_TOP_SPEF_DIR``, ``build/signoff/bittern_top/parasitics``;
+       ``HANDOFF_PART_SPEF_DIR``, ``build/signoff/bittern_part/parasitics``
+   * - SDC, one for each mode
+     - ``sdc/bittern_top_func.sdc``, ``sdc/bittern_top_shift.sdc``
+     - ``HANDOFF_FUNC_SDC``, ``HANDOFF_SHIFT_SDC``, the same files in ``sdc``
+   * - Inter-clock skew report: ``clk_s`` against ``clk_h`` and ``clk_q`` at
+       the exchanging registers, flat, both corners
+     - ``skew/summary.rpt``, ``skew/CORNER_func.rpt``,
+       ``skew/CORNER_shift.rpt``
+     - ``HANDOFF_SKEW_DIR``, ``build/flat_timing``, as
+       ``scripts/flat_timing.sh`` writes it
 
-You build all of them with ``make handoff``. The target comes with the routed
-flow, and until then no view exists.
+Each Liberty view is written in an OpenROAD session of its own, from the
+stdcell and SRAM Liberty of its corner (``HANDOFF_STDCELL_DIR``,
+``HANDOFF_SRAM_DIR``) and the partition's view of that corner
+(``HANDOFF_PART_VIEWS``, ``RESULTS/bittern_part/base``). The views model the
+``func`` mode with ``scan_en`` and ``test_mode`` at 0 and know only ``clk_s``
+and ``pclk``: the ``clk_q`` ports ``trig_frame``, ``trig_phase`` and ``fcmd``
+have their arcs against ``clk_s`` through the block's clock gate, so time them
+at the chip over the four ``clk_s`` periods of a crossing with a multicycle
+path. Their arcs start at the pins
+with no driver and an input slew of 0.01 to 0.13 ns, and carry no derate or
+clock uncertainty, so your timing adds its own drivers and margins. Both SDCs
+source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which is not among
+the views.
+
+The target fails, and leaves the last good hand-off in place, when a source is
+missing or empty, when an OpenROAD session ends without its closing line, when
+a Liberty view lacks the arcs of ``trig_frame`` or the setup and hold arcs of
+``adc_data`` against ``clk_s``, or when the fast view's ``clk_s`` to
+``trig_frame[0]`` and ``clk_s`` insertion delays are not below the slow
+view's.

@@ -89,7 +89,8 @@ Each file starts with a comment line that names its generator and the
      - Fields, in hex from the left
    * - ``NAME.cyc``
      - ``clk_s`` cycle
-     - control (bit 0 ``rst_n``, bit 1 hold start, bit 2 hold end), ``fcmd``,
+     - control (bit 0 ``rst_n``, bit 1 hold start, bit 2 hold end, bit 3 the
+       cycle runs at the slow ``clk_s``), ``fcmd``,
        expected ``adc_gain``, ``adc_data``
    * - ``NAME.frm``
      - ``clk_q`` edge
@@ -219,6 +220,18 @@ which needs exact sample values.
      - Both channels of every pair hit together (0 to 2 samples apart), each
        channel at most every 20 samples, no drops.
      - Result buffer and drops, Throughput
+     -
+   * - ``table_timing``
+     - Runs at the slow ``clk_s`` (100 ns) after power-up, where an access
+       takes about ten cycles instead of about sixty. Eight trials pulse
+       channel 4, disable it one cycle after the trigger and read
+       ``TBL_DATA`` of its pair 9 to 16 cycles after the trigger, which must
+       end with PSLVERR and leave ``TBL_ADDR`` unchanged. Eight more write
+       ``TBL_DATA`` of channel 0 across a fast-command reset with
+       ``PHASE_ADJUST`` 1 to 3, one start cycle a trial, and read back the
+       marker in the next entry. The generator refuses the run unless all 16
+       trials come out as described.
+     - Disabled channels, Table slots, Fast commands
      -
    * - ``pairs4``
      - Only with ``DIVIDERS`` = 4. Both channels of every pair hit in the same
@@ -563,10 +576,11 @@ The bench does not cover:
   ``rst_n`` clears ``CH_ENABLE`` and an APB write takes longer than the
   24 samples of arming, the bench cannot enable a channel before it arms.
   ``reset_rst`` checks the baseline that arming loads instead.
-* A table access on a disabled pair that is not yet drained, a drop in the same
-  cycle as a write to its ``DROP`` counter, a write to ``PHASE_ADJUST`` in the
-  cycle a reset clears it, and a fast-command reset during a table access. Their
-  cycle cannot be placed from the APB side.
+* A table access that starts or ends within 8 cycles of a trigger or a release
+  of its pair (``table_timing`` covers an event in flight over the whole
+  access), a drop in the same cycle as a write to its ``DROP`` counter, and a
+  write to ``PHASE_ADJUST`` in the cycle a reset clears it. Their cycle cannot
+  be placed from the APB side.
 * Commands shorter than three crossings that the decoder may or may not take,
   other than the one-crossing case, and ``fcmd`` during ``rst_n``.
 * Scan (``scan_en`` and ``test_mode`` are held at 0).

@@ -1,0 +1,194 @@
+#!/usr/bin/env bash
+# Hand-off views of the block
+
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+fail() {
+  echo "handoff: $1"
+  echo "HANDOFF FAIL"
+  exit 1
+}
+
+# name the sources
+flow_results=build/flow/results/ihp-sg13g2
+top_gds=${HANDOFF_TOP_GDS:-$flow_results/bittern_top/eco5/6_final.gds}
+top_odb=${HANDOFF_TOP_ODB:-$flow_results/bittern_top/eco5/6_final.odb}
+top_netlist=${HANDOFF_TOP_NETLIST:-$flow_results/bittern_top/eco5/6_final.v}
+part_netlist=${HANDOFF_PART_NETLIST:-$flow_results/bittern_part/eco2/6_final.v}
+part_views=${HANDOFF_PART_VIEWS:-$flow_results/bittern_part/base}
+top_spef_dir=${HANDOFF_TOP_SPEF_DIR:-build/signoff/bittern_top/parasitics}
+part_spef_dir=${HANDOFF_PART_SPEF_DIR:-build/signoff/bittern_part/parasitics}
+func_sdc=${HANDOFF_FUNC_SDC:-sdc/bittern_top_func.sdc}
+shift_sdc=${HANDOFF_SHIFT_SDC:-sdc/bittern_top_shift.sdc}
+abstract_sdc=${HANDOFF_ABSTRACT_SDC:-sdc/bittern_top_abstract.sdc}
+skew_dir=${HANDOFF_SKEW_DIR:-build/flat_timing}
+stdcell_dir=${HANDOFF_STDCELL_DIR:-${FLOW_HOME:-}/platforms/ihp-sg13g2/lib}
+sram_dir=${HANDOFF_SRAM_DIR:-${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/lib}
+out=${HANDOFF_OUT:-build/handoff}
+logs=${HANDOFF_LOGS:-build/handoff_logs}
+threads=${HANDOFF_THREADS:-2}
+
+corners="slow_1p08V_125C fast_1p32V_m40C"
+declare -A short=([slow_1p08V_125C]=slow [fast_1p32V_m40C]=fast)
+declare -A sram_corner=([slow_1p08V_125C]=slow_1p08V_125C [fast_1p32V_m40C]=fast_1p32V_m55C)
+
+# The views are written to a staging folder and replace the output folder only when every check
+# has passed, so that a failed run leaves the last good hand-off in place
+stage=$out.new
+if [ -e "$out" ] && [ ! -f "$out/MANIFEST" ]; then
+  fail "$out exists and holds no MANIFEST, so it is no earlier hand-off; name another HANDOFF_OUT"
+fi
+rm -rf "$stage"
+mkdir -p "$stage"/{gds,lef,lib,verilog,spef,sdc,skew} "$logs" || fail "cannot make $stage"
+
+# check every source before the first copy
+sources=("$top_gds" "$top_odb" "$top_netlist" "$part_netlist" "$func_sdc" "$shift_sdc" "$abstract_sdc"
+  "$skew_dir/summary.rpt")
+for corner in $corners; do
+  sources+=("$top_spef_dir/$corner.spef" "$part_spef_dir/$corner.spef"
+    "$stdcell_dir/sg13g2_stdcell_$corner.lib"
+    "$sram_dir/RM_IHPSG13_1P_512x32_c2_bm_bist_${sram_corner[$corner]}.lib"
+    "$part_views/bittern_part_${short[$corner]}.lib"
+    "$skew_dir/${corner}_func.rpt" "$skew_dir/${corner}_shift.rpt")
+done
+echo "handoff: checking ${#sources[@]} sources"
+missing=0
+for source in "${sources[@]}"; do
+  if [ ! -s "$source" ]; then
+    echo "handoff: missing or empty source $source"
+    missing=1
+  fi
+done
+[ $missing -eq 0 ] || fail "a source is missing or empty"
+
+# copy a source into the staging folder and note it in the manifest
+manifest=$stage/MANIFEST
+: >"$manifest"
+note() {
+  local file=$1 source=$2
+  printf "%s  %s  %s\n" "$(sha256sum "$stage/$file" | cut -d' ' -f1)" "$file" "$source" >>"$manifest"
+}
+copy() {
+  local source=$1 file=$2
+  echo "handoff: copying $source"
+  cp "$source" "$stage/$file" || fail "cannot copy $source"
+  note "$file" "$source"
+}
+
+# copy the layout, netlists, parasitics, constraints and skew report
+copy "$top_gds" gds/bittern_top.gds
+copy "$top_netlist" verilog/bittern_top.v
+copy "$part_netlist" verilog/bittern_part.v
+for corner in $corners; do
+  copy "$top_spef_dir/$corner.spef" "spef/bittern_top_$corner.spef"
+  copy "$part_spef_dir/$corner.spef" "spef/bittern_part_$corner.spef"
+done
+copy "$func_sdc" sdc/bittern_top_func.sdc
+copy "$shift_sdc" sdc/bittern_top_shift.sdc
+copy "$skew_dir/summary.rpt" skew/summary.rpt
+for corner in $corners; do
+  for mode in func shift; do
+    copy "$skew_dir/${corner}_$mode.rpt" "skew/${corner}_$mode.rpt"
+  done
+done
+
+# Write each corner's view in a session of its own, because with several corners loaded the fast
+# view gets the slow delays and so hides hold misses
+for corner in $corners; do
+  view=lib/bittern_top_$corner.lib
+  lef=""
+  [ "$corner" = slow_1p08V_125C ] && lef=$stage/lef/bittern_top.lef
+  log=$logs/views_$corner.log
+  echo "handoff: writing the $corner view, log $log"
+  start=$SECONDS
+  HANDOFF_CORNER=$corner HANDOFF_VIEW=$stage/$view HANDOFF_LEF=$lef HANDOFF_ODB=$top_odb \
+    HANDOFF_SDC=$abstract_sdc HANDOFF_SPEF=$top_spef_dir/$corner.spef \
+    HANDOFF_LIBERTY="$stdcell_dir/sg13g2_stdcell_$corner.lib $sram_dir/RM_IHPSG13_1P_512x32_c2_bm_bist_${sram_corner[$corner]}.lib $part_views/bittern_part_${short[$corner]}.lib" \
+    openroad -threads "$threads" -no_init -no_splash -exit flow/top/handoff_views.tcl >"$log" 2>&1
+  code=$?
+  grep -E "^handoff_views:|ERROR|Error" "$log" | sed 's/^/  /'
+  if ! tail -n 1 "$log" | grep -q "^handoff_views: $corner finished$"; then
+    fail "the $corner session stopped before its closing line (exit $code), see $log"
+  fi
+  echo "handoff: $corner view in $((SECONDS - start)) s"
+  note "$view" "$top_odb $top_spef_dir/$corner.spef $abstract_sdc"
+  [ -n "$lef" ] && note lef/bittern_top.lef "$top_odb"
+done
+[ -s "$stage/lef/bittern_top.lef" ] || fail "no abstract LEF"
+
+# Read a view's arcs: each port bit with its arc count, then the arcs of adc_data* and trig_frame*
+# against clk_s, and a few arc values as NAME VALUE
+arcs() {
+  awk '
+    /^ *pin\("/ { match($0, /"[^"]+"/); pin = substr($0, RSTART + 1, RLENGTH - 2); ports[pin] = 0; related = ""; next }
+    /timing\(\)/ { ports[pin]++; related = ""; type = ""; next }
+    /related_pin/ { match($0, /"[^"]+"/); related = substr($0, RSTART + 1, RLENGTH - 2); next }
+    /timing_type/ { type = $3; sub(/;/, "", type)
+      if (related == "clk_s") { count[pin, type]++ } next }
+    /(cell_rise|cell_fall|rise_constraint|fall_constraint)\(/ { table = $1; sub(/\(.*/, "", table); next }
+    /values\("/ { match($0, /"[-0-9.]+/); value = substr($0, RSTART + 1, RLENGTH - 1)
+      key = pin ":" (related == "" ? "-" : related) ":" type ":" table
+      if (!(key in values)) { values[key] = value } next }
+    END {
+      for (p in ports) {
+        if (p ~ /^(adc_data|trig_frame)\[/) {
+          printf "port %s %d %d %d %d\n", p, ports[p], count[p, "setup_rising"], count[p, "hold_rising"], count[p, "rising_edge"]
+        }
+      }
+      for (k in values) { printf "value %s %s\n", k, values[k] }
+    }' "$1"
+}
+
+# check the arcs of each view
+declare -A value
+for corner in $corners; do
+  view=$stage/lib/bittern_top_$corner.lib
+  [ -s "$view" ] || fail "no $corner view"
+  arcs "$view" >"$logs/arcs_$corner.txt"
+  read -r adc_bits adc_arcs adc_setup adc_hold <<<"$(awk '$1 == "port" && $2 ~ /^adc_data/ {
+    n++; if ($3 > 0) a++; if ($4 > 0) s++; if ($5 > 0) h++ } END { print n + 0, a + 0, s + 0, h + 0 }' "$logs/arcs_$corner.txt")"
+  read -r frame_bits frame_arcs frame_clocked <<<"$(awk '$1 == "port" && $2 ~ /^trig_frame/ {
+    n++; if ($3 > 0) a++; if ($6 > 0) c++ } END { print n + 0, a + 0, c + 0 }' "$logs/arcs_$corner.txt")"
+  echo "handoff: $corner adc_data: $adc_bits bits, $adc_arcs with arcs, $adc_setup with setup and $adc_hold with hold against clk_s"
+  echo "handoff: $corner trig_frame: $frame_bits bits, $frame_arcs with arcs, $frame_clocked from clk_s"
+  if [ "$adc_bits" -eq 0 ] || [ "$adc_arcs" -ne "$adc_bits" ] || [ "$adc_setup" -ne "$adc_bits" ] ||
+    [ "$adc_hold" -ne "$adc_bits" ]; then
+    fail "the $corner view lacks arcs on adc_data"
+  fi
+  if [ "$frame_bits" -eq 0 ] || [ "$frame_arcs" -ne "$frame_bits" ]; then
+    fail "the $corner view lacks arcs on trig_frame"
+  fi
+  while read -r key number; do
+    value[$corner,$key]=$number
+  done < <(awk '$1 == "value" { print $2, $3 }' "$logs/arcs_$corner.txt")
+done
+
+# compare the corners on a few arcs
+compared=(
+  "trig_frame[0]:clk_s:rising_edge:cell_rise"
+  "trig_frame[0]:clk_s:rising_edge:cell_fall"
+  "clk_s:-:max_clock_tree_path:cell_rise"
+  "adc_data[0]:clk_s:setup_rising:rise_constraint"
+  "adc_data[0]:clk_s:hold_rising:rise_constraint"
+)
+for key in "${compared[@]}"; do
+  slow=${value[slow_1p08V_125C,$key]:-none}
+  fast=${value[fast_1p32V_m40C,$key]:-none}
+  echo "handoff: $key slow $slow fast $fast"
+done
+for key in "${compared[@]:0:3}"; do
+  slow=${value[slow_1p08V_125C,$key]:-}
+  fast=${value[fast_1p32V_m40C,$key]:-}
+  [ -n "$slow" ] && [ -n "$fast" ] || fail "no $key arc in both views"
+  awk -v slow="$slow" -v fast="$fast" 'BEGIN { exit !(fast < slow) }' ||
+    fail "the fast view's $key ($fast ns) is not below the slow view's ($slow ns)"
+done
+
+# replace the output folder
+rm -rf "$out"
+mv "$stage" "$out" || fail "cannot move $stage to $out"
+echo "handoff: $(wc -l <"$out/MANIFEST") files in $out, listed in $out/MANIFEST"
+echo "HANDOFF PASS"

@@ -106,7 +106,7 @@ level off.
 | `make sim` | every bench run on the RTL with Verilator |
 | `make vectors` | regenerates the bench vectors in `tests/cases` from the model |
 | `make part-place`, `make top-place` | each level through placement (stages in `flow/flow.mk`: `-cts`, `-grt`, `-route`, `-final`, `-eco`, and `part-abstract` for the partition's views) |
-| `make signoff` | both levels to GDS; the partition with one timing ECO on sign-off's parasitics, the top with five (`flow/flow.mk` `top-eco`, then `top-eco2` four times: shift hold at the fast corner in a session of its own, setup at the slow corner, clock fanout, antennas, the supply pins over the partitions; in the fourth round resizing only and one register's clock delay, in the fifth one chain buffer out of the south strip's clock), each round from the last one's sign-off parasitics; the sign-off command on each level, the partition views from its sign-off parasitics, flat timing, the IR sum, the scan flush of both routed netlists and the other own checks. A failed check is noted in `build/signoff/misses.txt` and the run goes on, failing at the end. The run takes longer than eight hours, so it goes in 23 numbered steps, each leaving a stamp in `build/signoff/stamps`: a later `make signoff` keeps the stamped steps and goes on from the first unstamped one, a step that runs clears the stamps after it, `SIGNOFF_FROM=NAME` starts again from step NAME, and `make clean` clears every stamp. `make -n signoff` prints the steps. It has not been run end to end from a clean checkout as one command: runs P10 and T8 built both levels from an empty build folder by its stages, and T8's rounds 2 to 5 ran from the flow's own targets with the arguments that the Makefile gives them |
+| `make signoff` | both levels to GDS; the partition with one timing ECO on sign-off's parasitics, the top with five (`flow/flow.mk` `top-eco`, then `top-eco2` four times: shift hold at the fast corner in a session of its own, setup at the slow corner, clock fanout, antennas, the supply pins over the partitions; in the fourth round resizing only and one register's clock delay, in the fifth one chain buffer out of the south strip's clock), each round from the last one's sign-off parasitics; the sign-off command on each level, the partition views from its sign-off parasitics, flat timing, the IR sum, the scan flush of both routed netlists and the other own checks. A failed check is noted in `build/signoff/misses.txt` and the run goes on, failing at the end. The run takes longer than eight hours, so it goes in 28 numbered steps, each leaving a stamp in `build/signoff/stamps`: a later `make signoff` keeps the stamped steps and goes on from the first unstamped one, a step that runs clears the stamps after it, `SIGNOFF_FROM=NAME` starts again from step NAME, and `make clean` clears every stamp. `make -n signoff` prints the steps. It has not been run end to end from a clean checkout as one command: runs P10 and T8 built both levels from an empty build folder by its stages, and T8's rounds 2 to 5 ran from the flow's own targets with the arguments that the Makefile gives them |
 | `scripts/check_clock_spacing.sh` | clk_h and clk_q edge spacing through fast-command resets |
 | `scripts/check_reset_x.sh` | four-state simulation, no unknown control output after reset |
 | `scripts/check_fill_lead.sh` | the bench with a checker bound into every alignment queue: no fill after its release cycle, no fills in consecutive cycles |
@@ -115,6 +115,7 @@ level off.
 | `python3 scripts/check_floorplan.py --level part` | placed design and flow settings against the floorplan and scan targets |
 | `scripts/check_scan.sh part` (or `top`) | shifts a pattern through every scan chain, of the placed netlist or, with `--stage 6_final`, of the routed one |
 | `make checks` | the own checks above |
+| `make handoff` | the hand-off views of the routed block in `build/handoff` (GDS, abstract LEF, Liberty of both corners, netlists and SPEF of both levels, SDC of both modes, the flat inter-clock skew report) with a `MANIFEST` of sources and checksums; fails on a missing source or a view without its port arcs (`doc/integration.rst`) |
 
 ## Layout of the repository
 
