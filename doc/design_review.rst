@@ -185,12 +185,15 @@ The last column names the run that covers each case. Its results are kept in
        estimates, and the south strip's registers came out 0.4 ns after
        the rest at the slow corner (skew within ``clk_s`` 0.680 ns flat on
        T8 ``eco4``); the fifth ECO round took one chain buffer out, and the
-       skew is 0.563 ns (``runs/t8_eco_rounds.rst``). Open, because flat on
-       the routed T8 (``eco5``) and P10 with sign-off's parasitics the skew
-       between ``clk_s`` and ``clk_h`` inside ``u_part1`` is 0.529 ns slow
-       (0.295 ns fast) against 0.5 ns, set by the partition's own tree.
-     - ``scripts/flat_timing.sh`` (inter-clock skew report), listed as open
-       under ``clock_latency_windows``
+       skew is 0.563 ns (``runs/t8_eco_rounds.rst``). Flat on T8 ``eco5``
+       and P10 the skew between ``clk_s`` and ``clk_h`` inside ``u_part1``
+       was 0.529 ns slow against 0.5 ns, set by the late branches of four of
+       the partition's ``clk_h`` gates. The partition's second ECO took five
+       balance buffers out in front of them (run P11,
+       ``runs/p11_part_skew_eco.rst``), and the worst skew between ``clk_s``
+       and a divided clock is now 0.442 ns slow and 0.295 ns fast.
+     - ``scripts/flat_timing.sh`` (inter-clock skew report) on T8 ``eco5``
+       with P11, ``FLAT TIMING PASS``
    * - V2
      - The plan's area table and its rule for the height did not match the
        core the flow built, so the utilization target had no single value.

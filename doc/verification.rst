@@ -555,6 +555,38 @@ survivor is queue 7's full flag above. Sign-off notes that by the design's
 own bench alone, which is what counts at a release, the ``all`` draw reads
 83.3%, under its bar of 85%, and the ``control`` draw 75%.
 
+The top bench then took the run ``table_timing`` (see Runs), written for the
+two ``all`` mutants that only the partition bench caught:
+``rtl/part_search.sv:253`` (``in_flight`` of channel 4 left out) and
+``rtl/part_table_access.sv:54`` (the wait state left early). Patched copies
+of the RTL, each with one of them in every partition, failed only
+``table_timing``, the first in trials 0 to 3::
+
+   MISMATCH cycle 345 access 10  read 0044 pslverr expected 1 got 0
+
+and the second in trials 4 and 5, where the repeated write lands on the next
+entry after the stretched crossing::
+
+   MISMATCH cycle 2656 access 112 read 0044 prdata expected 00005a09 got 0000c304
+
+All twelve top runs pass on the RTL, ``table_timing`` also with random
+initial values (seeds 1 to 3), and the vectors of the other runs came out
+byte for byte the same from the changed model. The partition's whole sign-off
+run on P11 caught 27 of 30 in the ``all`` draw by the design's own bench alone
+(90%, over the release bar of 85%) and 15 of 20 in the ``control`` draw (75%,
+bar 70%), 19 of 20 with the partition bench. The three ``all`` survivors stay
+out of reach of the pins. ``rtl/part_lookup.sv:176`` keeps the read flag high
+after the data has loaded, but the request falls one ``clk_s`` cycle later and
+the next comes about 9 cycles after that, while ``clk_h`` edges are at most 5
+cycles apart, so the flag is always cleared first (a probe bound into the RTL
+counted no such ``clk_h`` edge over all twelve runs, against 165 table reads).
+``rtl/part_align_queue.sv:171`` needs entry 0 due while the head moves to
+entry 1 with an older entry due in the same cycle, which the release spacing
+rules out (no such cycle in the same probe). ``rtl/part_search.sv:134`` is
+bit 18 of a slope that is at most 258,033 over every ``PED_LO`` and
+``FRACTION`` with 14-bit samples (largest seen 111,161 in 14,013 candidate
+pairs).
+
 Not covered
 -----------
 

@@ -330,6 +330,19 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
      - 0
      - 39,503 synthesized (43,578 with buffers)
      - 88% of the design area at placement
+   * - P11
+     - part
+     - ca724f1
+     - P10 ``eco`` with a second ECO round (``eco2``): five clock balance
+       buffers out in front of four ``clk_h`` gates; ``SIGNOFF PASS``
+     - +0.128 at sign-off
+     - 0
+     - met
+     - +0.048 fast (shift) at sign-off
+     - 0
+     - 0
+     - 46,111 synthesized
+     - 52% outline
 
 Records
 -------
@@ -380,5 +393,8 @@ Records
   folder, the top placed while the partition routed, and the ECOs.
 * ``t8_eco_rounds.rst``: T8's ECO rounds 2 to 5, the supply pins over the
   partitions, and the south strip's late clock.
+* ``p11_part_skew_eco.rst``: P11, the partition's late ``clk_h`` branches
+  taken earlier for the flat skew between ``clk_s`` and ``clk_h``, and the
+  whole sign-off runs of both levels on it.
 * ``p4_ci_trial.txt``: P4, ``bash .ci/run`` in a fresh clone of edb237f with
   an empty home folder.

@@ -3,18 +3,18 @@ bittern_part,bench_clk_h_per_time,4
 bittern_part,bench_dividers,8
 bittern_part,bench_frames_per_clk_q,1
 bittern_part,bench_latency_crossings,18
-bittern_part,cell_area_um2,1.08548e+06
+bittern_part,cell_area_um2,1.08544e+06
 bittern_part,core_area_um2,2.29876e+06
 bittern_part,die_area_um2,2.36561e+06
 bittern_part,excepted_endpoints,0
 bittern_part,exceptions,3
-bittern_part,hold_slack_ns,0.049615
+bittern_part,hold_slack_ns,0.048094
 bittern_part,period_ns,6
-bittern_part,power_mw,135.832
+bittern_part,power_mw,135.821
 bittern_part,setup_slack_ns,0.127641
 bittern_part,synth_cells,46111
 bittern_part,timed_endpoints,53666
-bittern_part,wire_length_um,2.62476e+06
+bittern_part,wire_length_um,2.62472e+06
 bittern_top,bench_clk_h_per_time,4
 bittern_top,bench_dividers,8
 bittern_top,bench_frames_per_clk_q,1
@@ -29,7 +29,7 @@ bittern_top,hold_slack_ns,0.063757
 bittern_top,max_delays_ns,6
 bittern_top,multicycles,3
 bittern_top,period_ns,6
-bittern_top,power_mw,669.832
+bittern_top,power_mw,669.787
 bittern_top,setup_slack_ns,0.070795
 bittern_top,synth_cells,43578
 bittern_top,timed_endpoints,48875

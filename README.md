@@ -10,28 +10,30 @@ frame at 41.67 MHz. It is built as four identical 8-channel partitions
 
 ![Routed top, run T8 after its fifth ECO round: the four partitions side by side with 40 um channels, the ADC strip along the south edge and the band of capture, cluster and configuration logic along the north edge](runs/bittern_top_route.png)
 
-**Status: both levels give `SIGNOFF PASS`; the block is not signed off,
-because flat timing misses one clock skew limit and `make signoff` has not
-been run end to end as one command.** Both levels were rebuilt from an empty
-build folder in runs P10 (partition) and T8 (top) and routed to GDS with no
-routing violation. The partition's whole sign-off run on its ECO gave
-`SIGNOFF PASS` (P10 whole run 2), and again with the partition bench
-extended for the mutant survivors (whole run 3). The top took five scripted
-ECO rounds on sign-off's parasitics (`runs/t8_eco_rounds.rst`), and its
-whole runs on the fourth and the fifth gave `SIGNOFF PASS` (T8 whole run 6
-on the fifth: setup +0.071 ns, hold +0.064 ns, static drop 0.16%). Flat
-timing across both levels passes setup and hold in both modes at both
-corners and the skew within each clock, and misses the skew between `clk_s`
-and `clk_h` registers inside `u_part1` by 0.029 ns (0.529 ns against 0.5 at
-the slow corner). The RTL is frozen (see below). Every open item is in
-`signoff/pending` and in the table below.
+**Status: both levels give `SIGNOFF PASS` on their final databases, and flat
+timing across both levels passes every limit; the block is not signed off,
+because `make signoff` has not yet run from a clean checkout to its end.**
+Both levels were rebuilt from an empty build folder in runs P10 (partition)
+and T8 (top) and routed to GDS with no routing violation. The top took five
+scripted ECO rounds on sign-off's parasitics (`runs/t8_eco_rounds.rst`). The
+partition then took a second ECO round, which moved four late `clk_h`
+branches earlier (run P11, `runs/p11_part_skew_eco.rst`), because flat timing
+had read 0.529 ns of skew between `clk_s` and `clk_h` against 0.5. Its whole
+sign-off run on that round gave `SIGNOFF PASS`, with the release bar of the
+mutant check met by the design's own bench; the top's whole run on the same
+partition gave `SIGNOFF PASS` too (T8 whole run 8: setup +0.071 ns, hold
++0.064 ns, static drop 0.16%). Flat timing on both passes every limit (skew
+between `clk_s` and the divided clocks 0.442 ns). A `make signoff` from a
+clean clone has rebuilt the partition to GDS and through its first ECO with
+the same slack as P10 and is going on; every open item is in
+`signoff/pending` and in the table below. The RTL is frozen (see below).
 
 The sign-off command `signoff` is the project's sign-off. Only its
 `SIGNOFF PASS` signs a level off; the project's own scripts (flat timing,
 IR sum, scan flush, reset X, fill lead, floorplan) stand beside it and check
 what it does not.
 
-![Routed partition, run P10 after its ECO: eight channel slices in order above their sample pins, the SRAM column at the east edge](runs/bittern_part_route.png)
+![Routed partition, run P10 after its first ECO (P11 differs by five clock buffers): eight channel slices in order above their sample pins, the SRAM column at the east edge](runs/bittern_part_route.png)
 
 ## RTL freeze
 
@@ -63,32 +65,33 @@ the RTL and flow they came from. "Open" means the item stands in
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup and hold, partition, both modes, three corners | >= 0 ns | func setup +0.128 ns slow, hold +0.050 ns fast; shift hold +0.050 ns fast | P10 `eco`, run `p10eco_timing` | met |
-| Partition electrical rules | sign-off | 0 pins over; worst SRAM slew 0.478 ns (at most 0.595), worst SRAM load 63.2 fF (at most 64), every port buffered | P10 `eco`, `p10eco_timing` | met |
-| Partition whole sign-off run | `SIGNOFF PASS` | 28 checks pass: gate-level simulation, routing, DRC, LVS, equivalence, crossings, static drop 0.140%, 135.8 mW on the workload, lines 100% and branches 99.0%; again with the extended partition bench | P10 whole run 2 (1 h 50 min with 4 jobs); whole run 3 at 28520a3's bench (1 h 56 min with 3 jobs) | met |
+| `make signoff` from a clean checkout | `SIGNOFF PASS` at both levels and every own script passes, in one run | steps 1 to 3 of 28 done in a clean clone (the partition to GDS and its first ECO, slack as in P10); going on from step 4 | clean clone of 7709ab3, then cc2b80d | open |
+| Setup and hold, partition, both modes, three corners | >= 0 ns | func setup +0.128 ns slow, hold +0.050 ns fast; shift hold +0.048 ns fast | P11 `eco2`, whole run | met |
+| Partition electrical rules | sign-off | 0 pins over; worst SRAM slew 0.478 ns (at most 0.595), worst SRAM load 63.2 fF (at most 64), every port buffered; the P11 whole run passes all 19 electrical items | P10 `eco`, `p10eco_timing`; P11 whole run | met |
+| Partition whole sign-off run | `SIGNOFF PASS` | `SIGNOFF PASS bittern_part: 28 passed`: gate-level simulation, routing, DRC, LVS, equivalence, crossings, static drop 0.140%, 135.8 mW on the workload, lines 100% and branches 99.0% | P11 `eco2` whole run (1 h 45 min with 5 jobs beside other runs, `build/signoff/bittern_part`); P10 whole runs 2 and 3 | met |
 | Partition routing and DRC | sign-off | pass; whole run 1 had found 46,072 `M2.d`, 3,501 `M3.d`, 197 `M4.d` minimum-area faults and 3 `M2.b` on an ECO database written after extraction | P10 whole runs 1 and 2 | met |
-| Partition mutants | 85% of the all draw, 70% of control | 27 of 30 (90%) and 19 of 20 (95%) with the extended partition bench; 15 of 20 before it. The one control survivor, queue 7's full flag, is equivalent (`doc/verification.rst`). Sign-off counts only the design's own bench at a release, where the all draw would read 83.3%, under its 85% | P10 whole run 3; whole runs 1 and 2 | met; short of the release bar |
-| Setup and hold, top, both modes, three corners | >= 0 ns | func setup +0.071 ns slow; hold +0.064 ns fast in both modes (shift output hold at `trig_frame` was -0.036 ns after the first round) | T8 `eco5`, whole run 6 | met |
+| Partition mutants | 85% of the all draw, 70% of control, by the design's own bench at a release | 27 of 30 (90%) and 15 of 20 (75%) by the top bench alone, 19 of 20 with the partition bench; the top bench's `table_timing` run catches the two that only the partition bench had caught. The three `all` survivors cannot show at the pins (`doc/verification.rst`) | P11 whole run; P10 whole run 3 read 83.3% by the top bench | met, release bar too |
+| Setup and hold, top, both modes, three corners | >= 0 ns | func setup +0.071 ns slow; hold +0.064 ns fast in both modes (shift output hold at `trig_frame` was -0.036 ns after the first round) | T8 `eco5` with P11, whole run 8 | met |
 | Top electrical rules, antennas | sign-off | pass; `clkbuf_0_pclk` split into two halves of 8 loads, antennas clear after one repair round | T8 `eco2` to `eco5`, whole runs 3 to 6 | met |
-| Static IR drop, top | <= 1.5% a rail | 0.159% VSS, 0.152% VDD at 669.8 mW, the partitions' 543.3 mW included; 3.05% before the straps over the partitions were made pins | T8 `eco5` whole run 6; `eco2` whole run 3 | met |
-| Top routing, DRC, LVS, gate-level simulation, RTL check | sign-off | pass; DRC on the kit's main rules, without its extra rules (allowed over 10,000 cells) and without density, the partition's inside taken from its own passing run | T8 `eco5`, whole run 6 | met |
-| Top mutants | 85% of the all draw, 70% of control | 29 of 30 (96.7%) and 16 of 20 (80%) | T8 whole runs 4 to 6 | met |
-| Top whole sign-off run | `SIGNOFF PASS` | `SIGNOFF PASS bittern_top: 30 passed`, 53 minutes with 5 jobs; the same on `eco4` (whole run 5); whole run 4 (`eco3`) had missed setup by 0.057 ns on 2 endpoints | T8 whole run 6 (`eco5`, `build/signoff/bittern_top`) | met |
+| Static IR drop, top | <= 1.5% a rail | 0.159% VSS, 0.152% VDD at 669.8 mW, the partitions' 543.3 mW included; 3.05% before the straps over the partitions were made pins | T8 `eco5` whole run 8; `eco2` whole run 3 | met |
+| Top routing, DRC, LVS, gate-level simulation, RTL check | sign-off | pass; DRC on the kit's main rules, without its extra rules (allowed over 10,000 cells) and without density, the partition's inside taken from its own passing run; whole run 7 had lost its DRC to an out-of-memory stop and ran before the partition's own run had passed | T8 `eco5` with P11, whole run 8 | met |
+| Top mutants | 85% of the all draw, 70% of control | 29 of 30 (96.7%) and 16 of 20 (80%) | T8 whole runs 4 to 6 and 8 | met |
+| Top whole sign-off run | `SIGNOFF PASS` | `SIGNOFF PASS bittern_top: 30 passed`, 48 minutes with 5 jobs, the partition's GDS and views of P11; the same on P10 (whole runs 5 and 6) | T8 whole run 8 (`eco5`, `build/signoff/bittern_top`) | met |
 | Top cell count | <= 42,000 | 39,503, buffers and ties aside | T8 synthesis, `t8_size` | met |
-| Top structure, placement, grid, macros, equivalence, crossings, power, clocks, SDC, bench, coverage, levels | sign-off | pass | T8 `eco5` whole run 6 | met |
-| Skew within a clock, flat | <= 0.6 ns | clk_s 0.563 ns slow, 0.233 ns fast, with one chain buffer taken out of the south strip's clock; 0.680 ns slow before it (`runs/t8_eco_rounds.rst`) | T8 `eco5` with P10 `eco`, extracted (`build/flat/t8eco5_p10`); `eco4` | met |
-| Insertion delay from clk_s, flat | <= 5.1 ns | 4.087 ns slow, 1.796 ns fast | T8 `eco5` with P10, extracted | met |
-| Skew clk_s to divided clocks, flat | <= 0.5 ns | 0.529 ns slow, 0.295 ns fast, between `clk_h` and `clk_s` registers inside `u_part1`, set by the partition's own tree | T8 `eco5` with P10, extracted | open |
-| Flat setup and hold | >= 0 ns | func setup +0.071 ns slow; hold +0.234 ns slow and +0.056 ns fast in both modes | T8 `eco5` with P10, extracted | met |
-| Scan chains | every chain shifts, at most 1,500 flops | partition 6 chains of 1,459 and 1,460; top 24 partition chains, 6 of 1,326 and 1,327, and 91 on `pclk`; all flushed on the routed netlists | P10 `eco`; T8 `eco` to `eco5` | met |
+| Top structure, placement, grid, macros, equivalence, crossings, power, clocks, SDC, bench, coverage, levels | sign-off | pass | T8 `eco5` whole run 8 | met |
+| Skew within a clock, flat | <= 0.6 ns | clk_s 0.563 ns slow, 0.233 ns fast, with one chain buffer taken out of the south strip's clock; 0.680 ns slow before it (`runs/t8_eco_rounds.rst`); clk_h 0.252 ns slow | T8 `eco5` with P11, extracted (`build/flat_timing`); `eco4` | met |
+| Insertion delay from clk_s, flat | <= 5.1 ns | 4.087 ns slow, 1.796 ns fast | T8 `eco5` with P11, extracted | met |
+| Skew clk_s to divided clocks, flat | <= 0.5 ns | 0.442 ns slow (`clk_q` to `clk_s` at the top), 0.295 ns fast; between `clk_s` and `clk_h` 0.402 ns slow, 0.529 ns before the partition's second ECO | T8 `eco5` with P11, extracted (`build/flat_timing`); with P10 | met |
+| Flat setup and hold | >= 0 ns | func setup +0.071 ns slow; hold +0.234 ns slow and +0.056 ns fast in both modes | T8 `eco5` with P11, extracted | met |
+| Scan chains | every chain shifts, at most 1,500 flops | partition 6 chains of 1,459 and 1,460; top 24 partition chains, 6 of 1,326 and 1,327, and 91 on `pclk`; all flushed on the routed netlists | P11 `eco2`, T8 `eco5`; P10 `eco`; T8 `eco` to `eco4` | met |
 | Partition utilization | 52% at the outline | 52% outline | P10 | see `doc/plan.rst` |
 | Channels between partitions | <= 40 um | 39.84 um | T8 | met |
 | Block outline | about 2:1 | 4,818.72 x 2,475.90 um, 1.95:1 | T8 | met |
-| Static IR drop, sum of the levels | 3% | partition 0.140% and top 0.159%, 0.300% together (`scripts/ir_sum.py`) | P10 whole run 2, T8 `eco5` whole run 6 | met |
+| Static IR drop, sum of the levels | 3% | partition 0.140% and top 0.159%, 0.300% together (`scripts/ir_sum.py`) | P11 whole run, T8 `eco5` whole run 8 | met |
 | ADC port to trigger port | <= 20 crossings | 18 measured, 19 worst case by the specification | bench workload | met |
 | Corrected times a channel | one every 4 clk_h | 4 clk_h | bench workload | met |
 | Frames | one every clk_q | 1.0 a clk_q cycle | bench workload | met |
-| Bench on RTL | every run passes | 14 of 14 items at the partition (top bench and partition bench), 15 of 15 at the top | P10 whole run 1, T8 whole run 1 | met |
+| Bench on RTL | every run passes | 15 of 15 items at the partition (top bench with `table_timing`, and partition bench), 16 of 16 at the top | P11 whole run, T8 whole run 8 | met |
 | Size | about 82,000 placed cells | 4 partitions of 46,111 synthesized cells and a top of 43,578, far over | P10, T8 | over, see `doc/plan.rst` |
 
 ## Using the repository
@@ -106,7 +109,7 @@ level off.
 | `make sim` | every bench run on the RTL with Verilator |
 | `make vectors` | regenerates the bench vectors in `tests/cases` from the model |
 | `make part-place`, `make top-place` | each level through placement (stages in `flow/flow.mk`: `-cts`, `-grt`, `-route`, `-final`, `-eco`, and `part-abstract` for the partition's views) |
-| `make signoff` | both levels to GDS; the partition with one timing ECO on sign-off's parasitics, the top with five (`flow/flow.mk` `top-eco`, then `top-eco2` four times: shift hold at the fast corner in a session of its own, setup at the slow corner, clock fanout, antennas, the supply pins over the partitions; in the fourth round resizing only and one register's clock delay, in the fifth one chain buffer out of the south strip's clock), each round from the last one's sign-off parasitics; the sign-off command on each level, the partition views from its sign-off parasitics, flat timing, the IR sum, the scan flush of both routed netlists and the other own checks. A failed check is noted in `build/signoff/misses.txt` and the run goes on, failing at the end. The run takes longer than eight hours, so it goes in 28 numbered steps, each leaving a stamp in `build/signoff/stamps`: a later `make signoff` keeps the stamped steps and goes on from the first unstamped one, a step that runs clears the stamps after it, `SIGNOFF_FROM=NAME` starts again from step NAME, and `make clean` clears every stamp. `make -n signoff` prints the steps. It has not been run end to end from a clean checkout as one command: runs P10 and T8 built both levels from an empty build folder by its stages, and T8's rounds 2 to 5 ran from the flow's own targets with the arguments that the Makefile gives them |
+| `make signoff` | both levels to GDS; the partition with one timing ECO on sign-off's parasitics, the top with five (`flow/flow.mk` `top-eco`, then `top-eco2` four times: shift hold at the fast corner in a session of its own, setup at the slow corner, clock fanout, antennas, the supply pins over the partitions; in the fourth round resizing only and one register's clock delay, in the fifth one chain buffer out of the south strip's clock), each round from the last one's sign-off parasitics; then the partition's second ECO (balance buffers out in front of four `clk_h` gates), its sign-off run and views, and the top judged again with them; flat timing, the IR sum, the scan flush of both routed netlists, the other own checks and `make handoff`. A failed check is noted in `build/signoff/misses.txt` and the run goes on, failing at the end. The run takes longer than eight hours, so it goes in 28 numbered steps, each leaving a stamp in `build/signoff/stamps`: a later `make signoff` keeps the stamped steps and goes on from the first unstamped one, a step that runs clears the stamps after it, `SIGNOFF_FROM=NAME` starts again from step NAME, and `make clean` clears every stamp. `make -n signoff` prints the steps. It has not yet run end to end from a clean checkout. A clean clone of 7709ab3 ran steps 1 to 3 (the partition to GDS, its parasitics and first ECO, with the same slack as P10 at every stage: -0.20 ns at global route, +0.13 ns and hold +0.23 ns after the ECO); its step 4 was stopped to free memory for the top's whole run, and it goes on from step 4 at cc2b80d. Runs P10, T8 and P11 built both levels by the same stages and targets, with the arguments that the Makefile gives them |
 | `scripts/check_clock_spacing.sh` | clk_h and clk_q edge spacing through fast-command resets |
 | `scripts/check_reset_x.sh` | four-state simulation, no unknown control output after reset |
 | `scripts/check_fill_lead.sh` | the bench with a checker bound into every alignment queue: no fill after its release cycle, no fills in consecutive cycles |
