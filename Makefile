@@ -126,7 +126,7 @@ SIGNOFF_MISSES = build/signoff/misses.txt
 # judged step holds "pass" or its miss, and a kept miss is noted again.
 STAMPS = build/signoff/stamps
 # named through a variable of its own, so that make -n prints the steps without running them
-STEP_MAKE = $(MAKE) --no-print-directory
+STEP_MAKE = $(MAKE) -j1 --no-print-directory
 SIGNOFF_FROM ?=
 clear_after = for later in $(STAMPS)/*; do \
   if [[ -f "$$later" && "$$(basename "$$later")" > "$(1)" ]]; then rm -f "$$later"; fi; done

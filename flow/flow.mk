@@ -4,7 +4,8 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_CORES ?= 8
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
+# The flow's stages and this file's multi-target steps run one at a time, also under make -j (CI)
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
   BITTERN_ROOT=$(CURDIR)
 ORFS_PART = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/part/config.mk
 ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk
@@ -30,7 +31,7 @@ part-floorplan: part-synth
 
 part-place: part-floorplan
 	$(ORFS_PART) place
-	$(MAKE) --no-print-directory part-repair part-check
+	$(MAKE) -j1 --no-print-directory part-repair part-check
 
 # setup repair on the placed block, with its own database
 part-repair:
@@ -151,7 +152,7 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(ORFS_TOP) place
-	$(MAKE) --no-print-directory top-repair top-check
+	$(MAKE) -j1 --no-print-directory top-repair top-check
 
 top-repair:
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/repair_place.tcl RUN_LOG_NAME_STEM=3_6_place_repaired \
