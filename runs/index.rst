@@ -396,5 +396,7 @@ Records
 * ``p11_part_skew_eco.rst``: P11, the partition's late ``clk_h`` branches
   taken earlier for the flat skew between ``clk_s`` and ``clk_h``, and the
   whole sign-off runs of both levels on it.
+* ``ci_trial_5f00aef.txt``: ``bash .ci/run`` with ``make -j2`` in a fresh
+  clone of 5f00aef, passed in 24 minutes.
 * ``p4_ci_trial.txt``: P4, ``bash .ci/run`` in a fresh clone of edb237f with
   an empty home folder.
