@@ -59,8 +59,8 @@ block's registers, 3.52 ns after the pin at the slow corner and 1.56 ns at the
 fast corner (sign-off, T8 whole run 6), so give the ADC row its clock that
 much later than the block's pin. Inside the block the clock reaches its
 registers 3.33 to 4.09 ns later at the slow corner and 1.48 to 1.80 ns later
-at the fast corner (limit 5.1 ns; flat timing of T8 eco5 with P10,
-``build/flat/t8eco5_p10``). ``pclk`` (20 MHz) is asynchronous to ``clk_s``.
+at the fast corner (limit 5.1 ns; flat timing of T8 eco5 with P11,
+``build/flat_timing``, the same as with P10). ``pclk`` (20 MHz) is asynchronous to ``clk_s``.
 
 ``rst_n`` and ``presetn`` are asserted asynchronously. ``rst_n`` is released
 through a synchronizer on ``clk_s`` inside the block. Hold ``scan_en`` and
