@@ -33,7 +33,7 @@ The sign-off command `signoff` is the project's sign-off. Only its
 IR sum, scan flush, reset X, fill lead, floorplan) stand beside it and check
 what it does not.
 
-![Routed partition, run P10 after its first ECO (P11 differs by five clock buffers): eight channel slices in order above their sample pins, the SRAM column at the east edge](runs/bittern_part_route.png)
+![Routed partition, run P11 after its second ECO: eight channel slices in order above their sample pins, the SRAM column at the east edge](runs/bittern_part_route.png)
 
 ## RTL freeze
 
