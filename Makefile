@@ -71,8 +71,11 @@ ci-floorplan: part-place
 	$(PYTHON) scripts/check_floorplan.py --level part
 
 # every level to GDS, then the sign-off command and own checks
-# The partition is routed, judged once for sign-off's parasitics, repaired by the timing ECO on
-# those, and judged whole; its views then serve the top, which follows the same stages.
+# The partition is routed, its sign-off parasitics are extracted, it is repaired by the timing ECO
+# on those, and the ECO's parasitics are extracted again; its views then serve the top, which
+# follows the same stages. The partition's second ECO and its whole run need only the first ECO,
+# so they run beside the top's rounds; the views of the second ECO and everything after wait for
+# both.
 PART_SPEF_RUN = build/signoff/bittern_part_routed
 # SRAM data pins slower than 0.45 ns get a stronger driver, below the slow-corner limit of
 # 0.595 ns, and setup is repaired to 0.10 ns, because the flow's extraction read 0.05 ns
@@ -107,13 +110,14 @@ TOP_ECO4_SPEF_RUN = build/signoff/bittern_top_eco4_routed
 TOP_ECO5_ARGS = ECO_SETUP_MARGIN=0.10 ECO_SHIFT_HOLD_MARGIN=0.06 ECO_REROUTE_PIN_NETS=0 \
   ECO_CLOCK_FANOUT=8 ECO_ANTENNA_ROUNDS=6 ECO_SETUP_ARGS="-sequence sizeup,sizedown -skip_pin_swap" \
   ECO_UNDELAY='south 1'
-# Once the top is closed, the partition's second ECO takes balance buffers out in front of four
-# clk_h gates, whose branches sat late on sign-off's parasitics: flat on T8 eco5 with P10, the
-# skew from g_lookup[3]'s registers to the queues' was 0.529 ns against 0.5 (flow/common/eco.tcl,
+# The partition's second ECO takes balance buffers out in front of four clk_h gates, whose
+# branches sat late on sign-off's parasitics: flat on T8 eco5 with P10, the skew from
+# g_lookup[3]'s registers to the queues' was 0.529 ns against 0.5 (flow/common/eco.tcl,
 # ECO_GATE_UNDELAY). It starts from the first ECO's sign-off parasitics and repairs no timing,
 # since with the buffers taken out in a timing session on those parasitics, the worst slacks
-# from and to these gates' registers moved by 0.1 ns at most and stayed at 0.12 ns or more. Its views and GDS then serve the top,
-# which is judged again unchanged.
+# from and to these gates' registers moved by 0.1 ns at most and stayed at 0.12 ns or more. Its
+# pins and views' boundary stay as they were, so the top's rounds use the first ECO's views. The
+# second ECO's views and GDS then serve the top, which is judged with them.
 PART_FINAL_VARIANT = eco2
 PART_ECO_SPEF_RUN = build/signoff/bittern_part_eco_routed
 PART_ECO2_ARGS = ECO_TIMING=0 ECO_GATE_UNDELAY='11 2 12 1 10 1 3 1' ECO_REROUTE_PIN_NETS=0
@@ -121,15 +125,20 @@ SIGNOFF_MISSES = build/signoff/misses.txt
 
 # make signoff runs for over eight hours, so it runs in steps that each leave a stamp in
 # STAMPS, and a later make signoff keeps every stamped step. A step that runs clears the stamps of
-# the steps after it (their names sort in run order), so that everything downstream runs again.
-# SIGNOFF_FROM=NAME clears the stamps from step NAME on; make clean clears them all. The stamp of a
-# judged step holds "pass" or its miss, and a kept miss is noted again.
+# the steps that depend on it: those whose names sort after its own, except that the top's steps
+# (06 to 16) leave the partition's branch (17 and 18) alone. SIGNOFF_FROM=NAME clears the stamps
+# from step NAME on; make clean clears them all. The stamp of a judged step holds "pass" or its
+# miss, and a kept miss is noted again.
 STAMPS = build/signoff/stamps
-# named through a variable of its own, so that make -n prints the steps without running them
+# Named through a variable of its own, so that make -n prints the steps without running them; the
+# signoff target calls its four groups through $(MAKE), so that make -n enters them.
 STEP_MAKE = $(MAKE) -j1 --no-print-directory
 SIGNOFF_FROM ?=
-clear_after = for later in $(STAMPS)/*; do \
-  if [[ -f "$$later" && "$$(basename "$$later")" > "$(1)" ]]; then rm -f "$$later"; fi; done
+SIGNOFF_PART_BRANCH = 17_ 18_
+branch_kept = $(if $(filter 06_% 07_% 08_% 09_% 10_% 11_% 12_% 13_% 14_% 15_% 16_%,$(1)),$(SIGNOFF_PART_BRANCH))
+clear_after = for later in $(STAMPS)/*; do name=$$(basename "$$later"); \
+  case "$$name" in $(if $(call branch_kept,$(1)),$(subst $(space),|,$(addsuffix *,$(call branch_kept,$(1)))),"")) continue;; esac; \
+  if [[ -f "$$later" && "$$name" > "$(1)" ]]; then rm -f "$$later"; fi; done
 step = if [ -f $(STAMPS)/$(1) ]; then echo "make signoff: step $(1) kept from an earlier run"; \
   else $(call clear_after,$(1)); echo "make signoff: step $(1)"; $(2) && echo pass > $(STAMPS)/$(1); fi
 # A failed check is noted and the run goes on, so that one pass shows every miss; the target
@@ -138,21 +147,36 @@ judge = if [ -f $(STAMPS)/$(1) ]; then echo "make signoff: step $(1) kept from a
   grep -v '^pass$$' $(STAMPS)/$(1) >> $(SIGNOFF_MISSES) || true; \
   else $(call clear_after,$(1)); echo "make signoff: step $(1)"; \
   if $(2); then echo pass > $(STAMPS)/$(1); else echo "$(3)" | tee $(STAMPS)/$(1) >> $(SIGNOFF_MISSES); fi; fi
+empty :=
+space := $(empty) $(empty)
+
+.PHONY: signoff-part-first signoff-top-rounds signoff-part-final signoff-judged
 
 signoff: | build
 	mkdir -p build/signoff $(STAMPS)
 	rm -f $(SIGNOFF_MISSES)
 	if [ -n "$(SIGNOFF_FROM)" ]; then for stamp in $(STAMPS)/*; do \
 	  if [[ -f "$$stamp" && ! "$$(basename "$$stamp")" < "$(SIGNOFF_FROM)" ]]; then rm -f "$$stamp"; fi; done; fi
+	$(MAKE) -j1 --no-print-directory signoff-part-first
+	$(MAKE) -j2 --no-print-directory signoff-top-rounds signoff-part-final
+	$(MAKE) -j1 --no-print-directory signoff-judged
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make signoff: misses:"; cat $(SIGNOFF_MISSES); exit 1; fi
+	@echo "make signoff: every level and own check passed"
+
+# the partition to GDS, its first ECO and the views that the top's rounds use
+signoff-part-first:
 	$(call step,01_part_flow,$(STEP_MAKE) part-place part-cts part-grt part-route part-final)
 	$(call step,02_part_parasitics,$(SIGNOFF) run signoff/bittern_part.toml -D variant=base --only parasitics \
 	  -j $(SIGNOFF_CORES) --out $(PART_SPEF_RUN))
 	$(call step,03_part_eco,$(STEP_MAKE) part-eco PART_ECO_SPEF=$(CURDIR)/$(PART_SPEF_RUN)/parasitics \
 	  ECO_MACRO_SLEW=$(PART_ECO_MACRO_SLEW) ECO_SETUP_MARGIN=$(PART_ECO_SETUP_MARGIN))
-	$(call judge,04_part_signoff,$(SIGNOFF) run signoff/bittern_part.toml -D variant=eco -j $(SIGNOFF_CORES) \
-	  --out build/signoff/bittern_part,bittern_part sign-off)
+	$(call step,04_part_eco_parasitics,$(SIGNOFF) run signoff/bittern_part.toml -D variant=eco --only parasitics \
+	  -j $(SIGNOFF_CORES) --out $(PART_ECO_SPEF_RUN))
 	$(call step,05_part_views,$(STEP_MAKE) part-abstract PART_VIEW_VARIANT=eco \
-	  PART_ABSTRACT_SPEF=$(CURDIR)/build/signoff/bittern_part/parasitics)
+	  PART_ABSTRACT_SPEF=$(CURDIR)/$(PART_ECO_SPEF_RUN)/parasitics)
+
+# the top to GDS and its five ECO rounds, on the first ECO's partition views
+signoff-top-rounds:
 	$(call step,06_top_flow,$(STEP_MAKE) top-place top-cts top-grt top-route top-final)
 	$(call step,07_top_parasitics,$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=base -D part_variant=eco --only parasitics \
 	  -j $(SIGNOFF_CORES) --out $(TOP_SPEF_RUN))
@@ -181,28 +205,30 @@ signoff: | build
 	  TOP_ECO2_SOURCE=$(FLOW_WORK)/results/ihp-sg13g2/bittern_top/eco4/6_final.odb \
 	  TOP_ECO2_SPEF=$(CURDIR)/$(TOP_ECO4_SPEF_RUN)/parasitics $(TOP_ECO5_ARGS) && \
 	  $(STEP_MAKE) top-port-names TOP_NAMES_VARIANT=eco5)
-	$(call step,17_part_eco_parasitics,$(SIGNOFF) run signoff/bittern_part.toml -D variant=eco --only parasitics \
-	  -j $(SIGNOFF_CORES) --out $(PART_ECO_SPEF_RUN))
-	$(call step,18_part_eco2,$(STEP_MAKE) part-eco PART_ECO_VARIANT=$(PART_FINAL_VARIANT) \
+
+# the partition's second ECO and its whole run, beside the top's rounds
+signoff-part-final:
+	$(call step,17_part_eco2,$(STEP_MAKE) part-eco PART_ECO_VARIANT=$(PART_FINAL_VARIANT) \
 	  PART_ECO_SOURCE=$(FLOW_WORK)/results/ihp-sg13g2/bittern_part/eco/6_final.odb \
 	  PART_ECO_SPEF=$(CURDIR)/$(PART_ECO_SPEF_RUN)/parasitics $(PART_ECO2_ARGS))
-	$(call judge,19_part_signoff,$(SIGNOFF) run signoff/bittern_part.toml -j $(SIGNOFF_CORES) \
+	$(call judge,18_part_signoff,$(SIGNOFF) run signoff/bittern_part.toml -j $(SIGNOFF_CORES) \
 	  --out build/signoff/bittern_part,bittern_part sign-off)
-	$(call step,20_part_views,$(STEP_MAKE) part-abstract PART_VIEW_VARIANT=$(PART_FINAL_VARIANT) \
+
+# the second ECO's views and GDS at the top, the top's whole run, flat timing and own checks
+signoff-judged:
+	$(call step,19_part_views,$(STEP_MAKE) part-abstract PART_VIEW_VARIANT=$(PART_FINAL_VARIANT) \
 	  PART_ABSTRACT_SPEF=$(CURDIR)/build/signoff/bittern_part/parasitics && \
 	  $(STEP_MAKE) top-part-gds TOP_GDS_VARIANT=eco5 PART_GDS_VARIANT=$(PART_FINAL_VARIANT))
-	$(call judge,21_top_signoff,$(SIGNOFF) run signoff/bittern_top.toml -j $(SIGNOFF_CORES) \
+	$(call judge,20_top_signoff,$(SIGNOFF) run signoff/bittern_top.toml -j $(SIGNOFF_CORES) \
 	  --out build/signoff/bittern_top,bittern_top sign-off)
-	$(call judge,22_flat_timing,scripts/flat_timing.sh,flat timing)
-	$(call judge,23_ir_sum,$(PYTHON) scripts/ir_sum.py,IR sum)
-	$(call judge,24_scan_part,scripts/check_scan.sh part --stage 6_final --part-variant $(PART_FINAL_VARIANT),scan flush part)
-	$(call judge,25_scan_top,scripts/check_scan.sh top --stage 6_final --part-variant $(PART_FINAL_VARIANT) \
+	$(call judge,21_flat_timing,scripts/flat_timing.sh,flat timing)
+	$(call judge,22_ir_sum,$(PYTHON) scripts/ir_sum.py,IR sum)
+	$(call judge,23_scan_part,scripts/check_scan.sh part --stage 6_final --part-variant $(PART_FINAL_VARIANT),scan flush part)
+	$(call judge,24_scan_top,scripts/check_scan.sh top --stage 6_final --part-variant $(PART_FINAL_VARIANT) \
 	  --top-variant eco5,scan flush top)
-	$(call judge,26_reset_x,scripts/check_reset_x.sh,reset X)
-	$(call judge,27_fill_lead,scripts/check_fill_lead.sh,fill lead)
-	$(call judge,28_handoff,scripts/handoff.sh,hand-off views)
-	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make signoff: misses:"; cat $(SIGNOFF_MISSES); exit 1; fi
-	@echo "make signoff: every level and own check passed"
+	$(call judge,25_reset_x,scripts/check_reset_x.sh,reset X)
+	$(call judge,26_fill_lead,scripts/check_fill_lead.sh,fill lead)
+	$(call judge,27_handoff,scripts/handoff.sh,hand-off views)
 
 clean:
 	rm -rf build/flow build/signoff build/bench

@@ -65,7 +65,7 @@ the RTL and flow they came from. "Open" means the item stands in
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| `make signoff` from a clean checkout | `SIGNOFF PASS` at both levels and every own script passes, in one run | steps 1 to 3 of 28 done in a clean clone (the partition to GDS and its first ECO, slack as in P10); in step 4, the partition's whole run on that ECO, 27 checks had passed and none failed with its DRC still running at 05:52 | clean clone of 7709ab3, then cc2b80d | open |
+| `make signoff` from a clean checkout | `SIGNOFF PASS` at both levels and every own script passes, in one run | steps 1 to 3 of 27 done in a clean clone (the partition to GDS and its first ECO, slack as in P10); the rest runs from step 4 at the commit that split the steps into groups | clean clone of 7709ab3, then this commit | open |
 | Setup and hold, partition, both modes, three corners | >= 0 ns | func setup +0.128 ns slow, hold +0.050 ns fast; shift hold +0.048 ns fast | P11 `eco2`, whole run | met |
 | Partition electrical rules | sign-off | 0 pins over; worst SRAM slew 0.478 ns (at most 0.595), worst SRAM load 63.2 fF (at most 64), every port buffered; the P11 whole run passes all 19 electrical items | P10 `eco`, `p10eco_timing`; P11 whole run | met |
 | Partition whole sign-off run | `SIGNOFF PASS` | `SIGNOFF PASS bittern_part: 28 passed`: gate-level simulation, routing, DRC, LVS, equivalence, crossings, static drop 0.140%, 135.8 mW on the workload, lines 100% and branches 99.0% | P11 `eco2` whole run (1 h 45 min with 5 jobs beside other runs, `build/signoff/bittern_part`); P10 whole runs 2 and 3 | met |
@@ -109,7 +109,7 @@ level off.
 | `make sim` | every bench run on the RTL with Verilator |
 | `make vectors` | regenerates the bench vectors in `tests/cases` from the model |
 | `make part-place`, `make top-place` | each level through placement (stages in `flow/flow.mk`: `-cts`, `-grt`, `-route`, `-final`, `-eco`, and `part-abstract` for the partition's views) |
-| `make signoff` | both levels to GDS; the partition with one timing ECO on sign-off's parasitics, the top with five (`flow/flow.mk` `top-eco`, then `top-eco2` four times: shift hold at the fast corner in a session of its own, setup at the slow corner, clock fanout, antennas, the supply pins over the partitions; in the fourth round resizing only and one register's clock delay, in the fifth one chain buffer out of the south strip's clock), each round from the last one's sign-off parasitics; then the partition's second ECO (balance buffers out in front of four `clk_h` gates), its sign-off run and views, and the top judged again with them; flat timing, the IR sum, the scan flush of both routed netlists, the other own checks and `make handoff`. A failed check is noted in `build/signoff/misses.txt` and the run goes on, failing at the end. The run takes longer than eight hours, so it goes in 28 numbered steps, each leaving a stamp in `build/signoff/stamps`: a later `make signoff` keeps the stamped steps and goes on from the first unstamped one, a step that runs clears the stamps after it, `SIGNOFF_FROM=NAME` starts again from step NAME, and `make clean` clears every stamp. `make -n signoff` prints the steps. It has not yet run end to end from a clean checkout. A clean clone of 7709ab3 ran steps 1 to 3 (the partition to GDS, its parasitics and first ECO, with the same slack as P10 at every stage: -0.20 ns at global route, +0.13 ns and hold +0.23 ns after the ECO); its step 4 was stopped to free memory for the top's whole run, and it went on from step 4 at cc2b80d. Runs P10, T8 and P11 built both levels by the same stages and targets, with the arguments that the Makefile gives them |
+| `make signoff` | both levels to GDS; the partition with one timing ECO on sign-off's parasitics, the top with five (`flow/flow.mk` `top-eco`, then `top-eco2` four times: shift hold at the fast corner in a session of its own, setup at the slow corner, clock fanout, antennas, the supply pins over the partitions; in the fourth round resizing only and one register's clock delay, in the fifth one chain buffer out of the south strip's clock), each round from the last one's sign-off parasitics; then the partition's second ECO (balance buffers out in front of four `clk_h` gates), its sign-off run and views, and the top judged again with them; flat timing, the IR sum, the scan flush of both routed netlists, the other own checks and `make handoff`. A failed check is noted in `build/signoff/misses.txt` and the run goes on, failing at the end. The run takes longer than eight hours, so it goes in 27 numbered steps, each leaving a stamp in `build/signoff/stamps`: a later `make signoff` keeps the stamped steps and goes on from the first unstamped one, a step that runs clears the stamps of the steps that depend on it, `SIGNOFF_FROM=NAME` starts again from step NAME, and `make clean` clears every stamp. The partition's second ECO and its whole run (steps 17 and 18) need only its first ECO, so they run beside the top's rounds (steps 6 to 16, `make -j2` on the two groups); the rest waits for both. `make -n signoff` prints the steps. It has not yet run end to end from a clean checkout (see the table above). Runs P10, T8 and P11 built both levels by the same stages and targets, with the arguments that the Makefile gives them |
 | `scripts/check_clock_spacing.sh` | clk_h and clk_q edge spacing through fast-command resets |
 | `scripts/check_reset_x.sh` | four-state simulation, no unknown control output after reset |
 | `scripts/check_fill_lead.sh` | the bench with a checker bound into every alignment queue: no fill after its release cycle, no fills in consecutive cycles |
