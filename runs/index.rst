@@ -398,5 +398,7 @@ Records
   whole sign-off runs of both levels on it.
 * ``ci_trial_5f00aef.txt``: ``bash .ci/run`` with ``make -j2`` in a fresh
   clone of 5f00aef, passed in 24 minutes.
+* ``s1_clean_signoff.rst``: S1, ``make signoff`` in a clean clone, step by
+  step.
 * ``p4_ci_trial.txt``: P4, ``bash .ci/run`` in a fresh clone of edb237f with
   an empty home folder.
