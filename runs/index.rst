@@ -343,6 +343,44 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
      - 0
      - 46,111 synthesized
      - 52% outline
+   * - S1
+     - part
+     - 7709ab3 (RTL as P11)
+     - ``make signoff`` steps 01 to 05, 17 and 18 in a clean clone; every
+       database and view byte for byte those of P10 and P11; ``SIGNOFF PASS``
+     - +0.128 at sign-off
+     - 0
+     - met
+     - +0.048 fast (shift) at sign-off
+     - 0
+     - 0
+     - 46,111 synthesized
+     - 52% outline
+   * - S1
+     - top, P10 views
+     - 7709ab3 (RTL as T8)
+     - ``make signoff`` steps 06 to 11: GDS and two ECO rounds, then cut off
+       by a session's end; the build was lost with the machine
+     - -0.12 at global route; +0.10 flow extraction after round 1
+     - -1.19 at global route
+     - not measured
+     - +0.23 flow extraction after round 1
+     - 0
+     - 0 (detailed route)
+     - 39,503 synthesized (same netlist as T8)
+     - not measured
+   * - S2
+     - both
+     - 50fd055
+     - ``make signoff`` from step 01 in a fresh clone; see its record
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
 
 Records
 -------
@@ -399,6 +437,8 @@ Records
 * ``ci_trial_5f00aef.txt``: ``bash .ci/run`` with ``make -j2`` in a fresh
   clone of 5f00aef, passed in 24 minutes.
 * ``s1_clean_signoff.rst``: S1, ``make signoff`` in a clean clone, step by
-  step.
+  step, until the session's end and the loss of its build folder.
+* ``s2_clean_signoff.rst``: S2, ``make signoff`` again from step 01 in a fresh
+  clone.
 * ``p4_ci_trial.txt``: P4, ``bash .ci/run`` in a fresh clone of edb237f with
   an empty home folder.

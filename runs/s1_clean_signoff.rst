@@ -71,4 +71,19 @@ third ECO round. Its own figures:
   -5.02), no overflow;
 * detailed route: ``Number of violations = 0``.
 
-Steps 10 to 16 and 19 to 27 are recorded below as they end.
+=========================  ======  ================================================
+Step                       Ended   Result
+=========================  ======  ================================================
+10 top second ECO round    09:24   ``make signoff: step 10_top_eco2`` ended with
+                                   its stamp
+11 top eco2 parasitics     09:27   ``PASS  parasitics``
+12 top third ECO round     --      running when the working session ended, which
+                                   stopped every run
+=========================  ======  ================================================
+
+Run S1 ends here, with steps 01 to 11, 17 and 18 of 27 passed. Before the
+next session the machine was replaced, and the cache folder that held the
+clone, its ``build`` folder and its stamps was not carried over, so no step of
+S1 can be kept. Its logs went with it; the figures above were taken from them
+while the run went on. ``make signoff`` starts again from step 01 in a fresh
+clone as run S2 (``runs/s2_clean_signoff.rst``).
