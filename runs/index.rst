@@ -436,6 +436,8 @@ Records
   whole sign-off runs of both levels on it.
 * ``ci_trial_5f00aef.txt``: ``bash .ci/run`` with ``make -j2`` in a fresh
   clone of 5f00aef, passed in 24 minutes.
+* ``ci_trial_50fd055.txt``: ``bash .ci/run`` in a fresh clone of 50fd055 on
+  the replacement machine, no error in 12 minutes.
 * ``s1_clean_signoff.rst``: S1, ``make signoff`` in a clean clone, step by
   step, until the session's end and the loss of its build folder.
 * ``s2_clean_signoff.rst``: S2, ``make signoff`` again from step 01 in a fresh
