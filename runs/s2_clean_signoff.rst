@@ -7,17 +7,33 @@ replaced, so none of its steps could be kept. Run S2 is ``make signoff`` from
 step 01 in a fresh clone of 50fd055 with an empty ``build`` folder, at 8 flow
 threads and ``signoff run -j 8``, started at 14:13 on 2026-12-22.
 
-The whole run takes about nine hours (S1's steps: partition flow 1 h 41 min,
-the partition's ECO 20 min, the top's flow 1 h 50 min, each top ECO round
-with its parasitics about 35 min, the partition's whole run 1 h 43 min beside
-the top's rounds, the top's whole run about 50 min). It therefore spans more
-than one working session and goes on from its stamps, which holds only while
-the machine and its cache folder are kept.
+The replacement machine runs the flow about 2.6 times as fast as S1's did
+(partition flow 39 min against 1 h 41 min), so the whole run may now fit in
+one working session; where it does not, it goes on from its stamps, which
+holds only while the machine and its cache folder are kept.
 
 =========================  ======  ================================================
 Step                       Ended   Result
 =========================  ======  ================================================
-01 partition flow          --      running at landing
+01 partition flow          14:52   routed with ``Number of violations = 0``;
+                                   39 min
+02 partition parasitics    14:54   stamp written
+03 partition ECO           15:01   ``worst slack max 0.01``, ``worst slack min
+                                   0.23`` on sign-off's extraction before the
+                                   repair; ``worst slack max 0.13``, ``worst
+                                   slack min 0.23`` after it, the flow's
+                                   extraction (S1 and P10: +0.13, +0.23)
+04 partition ECO           15:02   stamp written
+parasitics
+05 partition views         15:03   stamp written
+17 partition second ECO    15:10   stamp written
+06 top flow                --      global route ``worst slack max -0.12``,
+                                   ``tns max -1.19``, as in S1; in detailed
+                                   route at 15:33
+18 partition whole run     --      running beside the top's steps
 =========================  ======  ================================================
+
+No database of S1, P10 or P11 is left on this machine, so S2's cannot be
+compared with theirs byte for byte; the figures above are the same.
 
 Steps are recorded here as they end.
