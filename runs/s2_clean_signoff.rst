@@ -27,13 +27,33 @@ Step                       Ended   Result
 parasitics
 05 partition views         15:03   stamp written
 17 partition second ECO    15:10   stamp written
-06 top flow                --      global route ``worst slack max -0.12``,
-                                   ``tns max -1.19``, as in S1; in detailed
-                                   route at 15:33
-18 partition whole run     --      running beside the top's steps
+06 top flow                15:53   global route ``worst slack max -0.12``,
+                                   ``tns max -1.19``, as in S1; 43 min
+07 top parasitics          15:55   stamp written
+08 top ECO                 16:10   stamp written
+09 top ECO parasitics      16:11   stamp written
+10 top second ECO round    16:26   stamp written
+11 top eco2 parasitics     16:27   stamp written
+18 partition whole run     15:53   ``SIGNOFF PASS bittern_part: 28 passed; not
+                                   applicable: lock, frozen, rebuilt, levels,
+                                   goals, faults`` (DRC 2,576 s, LVS 596 s,
+                                   mutants 582 s)
 =========================  ======  ================================================
 
 No database of S1, P10 or P11 is left on this machine, so S2's cannot be
 compared with theirs byte for byte; the figures above are the same.
+
+The partition's whole run gives the figures of S1 and P11: setup +0.128 ns
+(func, slow), hold +0.050 ns (func, fast) and +0.048 ns (shift, fast), static
+drop 0.140%, 135.8 mW, lines 100% and branches 99.0%, mutants 90% of the
+``all`` draw and 95% of ``control``; its ``record`` check passed.
+
+Its ``lock`` check was not applicable (``there is no ../shared/lock, so
+nothing was compared``): on the replacement machine the clone's parent folder
+did not hold the specification's folder that the command compares the
+project's lock against. With that folder linked beside the clone, ``signoff
+run signoff/bittern_part.toml --only lock`` on the same clone printed ``PASS
+lock 2 of 2 items passed``; the top's whole run (step 20) compares the lock in
+the same run.
 
 Steps are recorded here as they end.
