@@ -372,7 +372,7 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
    * - S2
      - both
      - 50fd055
-     - ``make signoff`` from step 01 in a fresh clone; see its record
+     - ``make signoff`` from step 01 in a fresh clone: steps 01 to 11, 17, 18 passed, step 12 (top ECO round 3) failed with RSZ-0074; see its record
      - see record
      - see record
      - see record

@@ -34,6 +34,14 @@ parasitics
 09 top ECO parasitics      16:11   stamp written
 10 top second ECO round    16:26   stamp written
 11 top eco2 parasitics     16:27   stamp written
+12 top third ECO round     16:54   **failed**: ``[ERROR RSZ-0074] Failed to build
+                                   tree from global routes for pin
+                                   'u_config/_4607_/Y' and net 'u_config/_2078_'
+                                   at grid (925200, 2221200): found route to 1
+                                   pins, expected 2`` (``eco.tcl, 410``, in
+                                   ``repair_timing -setup``, after its first
+                                   moves: 1 cell resized and 6 pin swaps, WNS
+                                   -0.168 to +0.008 ns of 41 endpoints)
 18 partition whole run     15:53   ``SIGNOFF PASS bittern_part: 28 passed; not
                                    applicable: lock, frozen, rebuilt, levels,
                                    goals, faults`` (DRC 2,576 s, LVS 596 s,
@@ -56,4 +64,14 @@ run signoff/bittern_part.toml --only lock`` on the same clone printed ``PASS
 lock 2 of 2 items passed``; the top's whole run (step 20) compares the lock in
 the same run.
 
-Steps are recorded here as they end.
+Step 12 is a miss of ``make signoff``. The round's setup repair runs with
+every move (round 3 gives no ``ECO_SETUP_ARGS``), and the resizer stopped on
+a net whose global route in the session no longer reached both of its pins.
+S1 was stopped inside the same step, and T8's third round, on a database that
+differed from the power grid on, ran through it. Rounds 4 and 5 already skip
+pin swaps (``-sequence sizeup,sizedown -skip_pin_swap``), since a swapped pin
+leaves its nets without parasitics in the session (``flow/common/eco.tcl``);
+whether a swap left this net's route behind was not established from the log,
+which does not name the moves per net. make stopped the top's rounds there;
+the partition's branch had ended, and steps 13 to 16 and 19 to 27 did not
+run.
