@@ -72,6 +72,12 @@ differed from the power grid on, ran through it. Rounds 4 and 5 already skip
 pin swaps (``-sequence sizeup,sizedown -skip_pin_swap``), since a swapped pin
 leaves its nets without parasitics in the session (``flow/common/eco.tcl``);
 whether a swap left this net's route behind was not established from the log,
-which does not name the moves per net. make stopped the top's rounds there;
+which does not name the moves per net. A second try of step 12 with
+``ECO_SETUP_ARGS="-skip_pin_swap"`` added (in the clone only, not committed)
+stopped with the same line at iteration 0, before any move, so a pin swap is
+not the cause: the net's global route in the session was already short of a
+pin. The same driver had given ``[WARNING RSZ-0075] makeBufferedNet failed
+for driver u_config/_4607_/Y`` twice in each of rounds 1 and 2, where the
+repair went on. make stopped the top's rounds there;
 the partition's branch had ended, and steps 13 to 16 and 19 to 27 did not
 run.
