@@ -78,6 +78,16 @@ stopped with the same line at iteration 0, before any move, so a pin swap is
 not the cause: the net's global route in the session was already short of a
 pin. The same driver had given ``[WARNING RSZ-0075] makeBufferedNet failed
 for driver u_config/_4607_/Y`` twice in each of rounds 1 and 2, where the
-repair went on. make stopped the top's rounds there;
+repair went on.
+
+``flow/common/eco.tcl`` now catches ``RSZ-0074`` in the setup repair and makes
+the repair again by resizing only (``-sequence sizeup,sizedown
+-skip_pin_swap``, the moves of rounds 4 and 5), and fails on any other error.
+It changes nothing in a round that does not meet the error, so steps 03, 08,
+10 and 17 are kept. ``make signoff`` in the clone went on from step 12 with it
+(17:15): ``ECO: setup repair stopped with RSZ-0074; repaired again by resizing
+only``, then 38 endpoints repaired to a worst slack of +0.046 ns in the
+session (the 6 pin swaps made before the error kept), and the round went on to
+its detailed route. Its end and the later steps are recorded as they come. make stopped the top's rounds there;
 the partition's branch had ended, and steps 13 to 16 and 19 to 27 did not
 run.

@@ -405,7 +405,19 @@ if {$::env(ECO_TIMING)} {
   if {[info exists ::env(ECO_SETUP_ARGS)]} {
     set setup_args $::env(ECO_SETUP_ARGS)
   }
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$setup_args -verbose
+  # The resizer stops with RSZ-0074 when it builds a buffer tree for a net whose global route
+  # in this session does not reach all of its pins (run S2, top round 3: u_config/_2078_, whose
+  # driver had given RSZ-0075 in rounds 1 and 2). The repair is then made again by resizing
+  # only, the moves of rounds 4 and 5, which keep every net as it was routed.
+  if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$setup_args -verbose} \
+         message]} {
+    if {![string match *RSZ-0074* $message]} {
+      error $message
+    }
+    puts "ECO: setup repair stopped with $message; repaired again by resizing only"
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,sizedown \
+      -skip_pin_swap -verbose
+  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
 detailed_placement
