@@ -88,6 +88,19 @@ It changes nothing in a round that does not meet the error, so steps 03, 08,
 (17:15): ``ECO: setup repair stopped with RSZ-0074; repaired again by resizing
 only``, then 38 endpoints repaired to a worst slack of +0.046 ns in the
 session (the 6 pin swaps made before the error kept), and the round went on to
-its detailed route. Its end and the later steps are recorded as they come. make stopped the top's rounds there;
+its detailed route.
+
+=========================  ======  ================================================
+Step                       Ended   Result
+=========================  ======  ================================================
+12 top third ECO round     17:29   with the fallback: detailed route ``Number of
+                                   violations = 0``; flow extraction after the
+                                   repair ``worst slack max 0.05``, ``worst
+                                   slack min 0.27``
+13 top eco3 parasitics     17:31   stamp written
+14 top fourth ECO round    --      running at 17:32
+=========================  ======  ================================================
+
+The later steps are recorded as they end. make stopped the top's rounds there;
 the partition's branch had ended, and steps 13 to 16 and 19 to 27 did not
 run.
