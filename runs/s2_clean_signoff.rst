@@ -98,7 +98,12 @@ Step                       Ended   Result
                                    repair ``worst slack max 0.05``, ``worst
                                    slack min 0.27``
 13 top eco3 parasitics     17:31   stamp written
-14 top fourth ECO round    --      running at 17:32
+14 top fourth ECO round    17:39   detailed route ``Number of violations = 0``;
+                                   flow extraction after the repair ``worst slack
+                                   max -0.05``, ``worst slack min 0.27`` (the
+                                   step ends on the flow's exit status; slack is
+                                   judged in the top's whole run, step 20)
+15 top eco4 parasitics     --      running at 17:40
 =========================  ======  ================================================
 
 The later steps are recorded as they end. make stopped the top's rounds there;
