@@ -372,7 +372,19 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
    * - S2
      - both
      - 50fd055
-     - ``make signoff`` from step 01 in a fresh clone: steps 01 to 11, 17, 18 passed, step 12 (top ECO round 3) failed with RSZ-0074; see its record
+     - ``make signoff`` from step 01 in a fresh clone: steps 01 to 11, 17, 18 passed, step 12 (top ECO round 3) failed with RSZ-0074; with the ECO's fallback steps 12 to 14 passed, then a session's end stopped it in step 15 and the build was lost with the machine; see its record
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+   * - S3
+     - both
+     - 2abd6b7
+     - ``make signoff`` from step 01 in a fresh clone, with the ECO's fallback on RSZ-0074; see its record
      - see record
      - see record
      - see record
@@ -441,6 +453,8 @@ Records
 * ``s1_clean_signoff.rst``: S1, ``make signoff`` in a clean clone, step by
   step, until the session's end and the loss of its build folder.
 * ``s2_clean_signoff.rst``: S2, ``make signoff`` again from step 01 in a fresh
-  clone.
+  clone, to step 15.
+* ``s3_clean_signoff.rst``: S3, ``make signoff`` a third time from step 01 in
+  a fresh clone.
 * ``p4_ci_trial.txt``: P4, ``bash .ci/run`` in a fresh clone of edb237f with
   an empty home folder.

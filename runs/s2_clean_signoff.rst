@@ -103,9 +103,10 @@ Step                       Ended   Result
                                    max -0.05``, ``worst slack min 0.27`` (the
                                    step ends on the flow's exit status; slack is
                                    judged in the top's whole run, step 20)
-15 top eco4 parasitics     --      running at 17:40
+15 top eco4 parasitics     --      running at 17:40 when the session ended
 =========================  ======  ================================================
 
-The later steps are recorded as they end. make stopped the top's rounds there;
-the partition's branch had ended, and steps 13 to 16 and 19 to 27 did not
-run.
+The session's end stopped the run inside step 15, and the machine was then
+replaced again, so S2's clone, build and stamps were lost with it; steps 15,
+16 and 19 to 27 did not run in S2. Run S3 (``s3_clean_signoff.rst``) starts
+``make signoff`` again from step 01.
