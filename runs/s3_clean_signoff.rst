@@ -25,8 +25,13 @@ Step                       Ended   Result
 parasitics
 05 partition views         20:07   stamp written
 17 partition second ECO    20:25   stamp written
-06 top flow                --      running from 20:07
-18 partition whole run     --      running from 20:25
+06 top flow                21:59   global route ``worst slack max -0.12``,
+                                   ``tns max -1.19``, as in S1 and S2; 1 h 52 min
+07 top parasitics          --      running from 21:59
+18 partition whole run     22:02   ``SIGNOFF PASS bittern_part: 29 passed; not
+                                   applicable: frozen, rebuilt, levels, goals,
+                                   faults``, ``PASS lock 2 of 2 items passed``
+                                   (DRC 5,794 s, LVS 1,410 s, mutants 1,304 s)
 =========================  ======  ================================================
 
 This machine runs the flow about as fast as S1's and 2.5 times as slowly as
@@ -34,5 +39,12 @@ S2's (partition flow 1 h 36 min, against 39 min in S2 and 1 h 41 min in S1),
 so at S2's step times scaled by 2.5 the top's fifth round ends about seven
 hours after the start, and the whole run does not fit in one working session;
 it goes on from its stamps while the machine and its cache folder are kept.
+
+The partition's whole run (step 18) gives the figures of S1, S2 and P11:
+setup +0.128 ns (func, slow), hold +0.050 ns (func, fast) and +0.048 ns
+(shift, fast), static drop 0.140%, 135.8 mW, lines 100% and branches 99.0%,
+mutants 90% of the ``all`` draw and 95% of ``control``; its ``record`` check
+passed, and with the specification's folder beside the clone its ``lock``
+check compared and passed in the same run.
 
 The later steps are recorded as they end.
