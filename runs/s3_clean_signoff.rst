@@ -27,7 +27,22 @@ parasitics
 17 partition second ECO    20:25   stamp written
 06 top flow                21:59   global route ``worst slack max -0.12``,
                                    ``tns max -1.19``, as in S1 and S2; 1 h 52 min
-07 top parasitics          --      running from 21:59
+07 top parasitics          22:02   stamp written
+08 top ECO                 22:33   ``worst slack max -0.58``, ``tns max
+                                   -30.58``, ``worst slack min -0.04`` on
+                                   sign-off's extraction before the repair;
+                                   detailed route ``Number of violations = 0``;
+                                   ``worst slack max 0.10``, ``worst slack min
+                                   0.23`` after it, the flow's extraction (S1:
+                                   +0.10, +0.23)
+09 top ECO parasitics      22:36   stamp written
+10 top second ECO round    23:08   ``worst slack max -0.23``, ``tns max
+                                   -1.10``, ``worst slack min 0.27`` on
+                                   sign-off's extraction before the repair;
+                                   ``Number of violations = 0``; ``worst slack
+                                   max 0.02``, ``worst slack min 0.27`` after
+                                   it, the flow's extraction
+11 top eco2 parasitics     --      running from 23:08
 18 partition whole run     22:02   ``SIGNOFF PASS bittern_part: 29 passed; not
                                    applicable: frozen, rebuilt, levels, goals,
                                    faults``, ``PASS lock 2 of 2 items passed``
