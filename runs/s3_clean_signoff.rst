@@ -42,7 +42,18 @@ parasitics
                                    ``Number of violations = 0``; ``worst slack
                                    max 0.02``, ``worst slack min 0.27`` after
                                    it, the flow's extraction
-11 top eco2 parasitics     --      running from 23:08
+11 top eco2 parasitics     23:11   stamp written
+12 top third ECO round     --      running from 23:11: ``worst slack max
+                                   -0.17``, ``tns max -0.26``, ``worst slack min
+                                   0.27`` on sign-off's extraction before the
+                                   repair; the setup repair stopped with
+                                   ``[ERROR RSZ-0074]`` on net
+                                   ``u_config/_2078_`` at the same grid point as
+                                   in S2, and the ECO printed ``ECO: setup repair
+                                   stopped with RSZ-0074; repaired again by
+                                   resizing only`` and went on (88 cells
+                                   changed, 234 nets routed again; detailed
+                                   route ``Number of violations = 0`` at 23:37)
 18 partition whole run     22:02   ``SIGNOFF PASS bittern_part: 29 passed; not
                                    applicable: frozen, rebuilt, levels, goals,
                                    faults``, ``PASS lock 2 of 2 items passed``
