@@ -43,21 +43,26 @@ parasitics
                                    max 0.02``, ``worst slack min 0.27`` after
                                    it, the flow's extraction
 11 top eco2 parasitics     23:11   stamp written
-12 top third ECO round     --      running from 23:11: ``worst slack max
-                                   -0.17``, ``tns max -0.26``, ``worst slack min
+12 top third ECO round     23:45   ``worst slack max -0.17``, ``tns max
+                                   -0.26``, ``worst slack min 0.27`` on
+                                   sign-off's extraction before the repair; the
+                                   setup repair stopped with ``[ERROR
+                                   RSZ-0074]`` on net ``u_config/_2078_`` at the
+                                   same grid point as in S2, and the ECO printed
+                                   ``ECO: setup repair stopped with RSZ-0074;
+                                   repaired again by resizing only`` and went on
+                                   (88 cells changed, 234 nets routed again);
+                                   ``Number of violations = 0``; ``worst slack
+                                   max 0.05``, ``worst slack min 0.27`` after
+                                   it, the flow's extraction (S2: +0.05, +0.27)
+13 top eco3 parasitics     23:48   stamp written
+14 top fourth ECO round    --      running from 23:48: ``worst slack max
+                                   -0.08``, ``tns max -0.13``, ``worst slack min
                                    0.27`` on sign-off's extraction before the
-                                   repair; the setup repair stopped with
-                                   ``[ERROR RSZ-0074]`` on net
-                                   ``u_config/_2078_`` at the same grid point as
-                                   in S2, and the ECO printed ``ECO: setup repair
-                                   stopped with RSZ-0074; repaired again by
-                                   resizing only`` and went on (88 cells
-                                   changed, 234 nets routed again; detailed
-                                   route ``Number of violations = 0`` at 23:37)
-18 partition whole run     22:02   ``SIGNOFF PASS bittern_part: 29 passed; not
-                                   applicable: frozen, rebuilt, levels, goals,
-                                   faults``, ``PASS lock 2 of 2 items passed``
-                                   (DRC 5,794 s, LVS 1,410 s, mutants 1,304 s)
+                                   repair; ``Number of violations = 0``; ``worst
+                                   slack max -0.05``, ``tns max -0.05``, ``worst
+                                   slack min 0.27`` after it, the flow's
+                                   extraction (S2: -0.05, +0.27)
 =========================  ======  ================================================
 
 This machine runs the flow about as fast as S1's and 2.5 times as slowly as
