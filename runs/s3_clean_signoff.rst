@@ -56,13 +56,28 @@ parasitics
                                    max 0.05``, ``worst slack min 0.27`` after
                                    it, the flow's extraction (S2: +0.05, +0.27)
 13 top eco3 parasitics     23:48   stamp written
-14 top fourth ECO round    --      running from 23:48: ``worst slack max
-                                   -0.08``, ``tns max -0.13``, ``worst slack min
-                                   0.27`` on sign-off's extraction before the
-                                   repair; ``Number of violations = 0``; ``worst
-                                   slack max -0.05``, ``tns max -0.05``, ``worst
-                                   slack min 0.27`` after it, the flow's
-                                   extraction (S2: -0.05, +0.27)
+14 top fourth ECO round    00:09   ``worst slack max -0.08``, ``tns max
+                                   -0.13``, ``worst slack min 0.27`` on
+                                   sign-off's extraction before the repair;
+                                   ``Number of violations = 0``; ``worst slack
+                                   max -0.05``, ``tns max -0.05``, ``worst slack
+                                   min 0.27`` after it, the flow's extraction
+                                   (S2: -0.05, +0.27)
+15 top eco4 parasitics     00:13   stamp written
+16 top fifth ECO round     00:33   ``worst slack max -0.05``, ``tns max
+                                   -0.05``, ``worst slack min 0.27`` on
+                                   sign-off's extraction before the repair; the
+                                   resizing repair (``-sequence sizeup,sizedown
+                                   -skip_pin_swap``) ended ``Unable to repair all
+                                   setup violations`` at ``-0.049`` ns with 3
+                                   endpoints short, the worst
+                                   ``u_config/response_data[30]``;
+                                   ``Number of violations = 0``; ``worst slack
+                                   max -0.05``, ``worst slack min 0.27`` after
+                                   it, the flow's extraction
+19 partition views and     00:36   stamp written
+top GDS
+20 top whole run           --      running from 00:36
 =========================  ======  ================================================
 
 This machine runs the flow about as fast as S1's and 2.5 times as slowly as
