@@ -106,10 +106,16 @@ TOP_ECO4_ARGS = ECO_SETUP_MARGIN=0.10 ECO_SHIFT_HOLD_MARGIN=0.06 ECO_REROUTE_PIN
   ECO_CLOCK_DELAY='u_cluster/g_unit?2?.u_unit/kept?_DFF_PN0_ sg13g2_buf_2'
 # The fifth takes one chain buffer out in front of the south strip's clock root, whose registers
 # sat 0.4 ns after the rest of clk_s (flat skew 0.680 ns on eco4), and resizes as the fourth.
+# It also delays the clock of u_config/response_data[30]: where the third round falls back to
+# resizing (RSZ-0074 on u_config/_2078_, runs S2 and S3), the path from u_part3/cfg_tbl_ack
+# through that net keeps a nor3_2 driving 0.168 pF at 1.64 ns of slew, and the top's whole run
+# read -0.049 ns there, its only miss (S3, step 20). On eco4's sign-off parasitics the register
+# had 4.5 ns of setup slack on every path it launches and 0.350 ns of hold at its D pin at the
+# fast corner in both modes.
 TOP_ECO4_SPEF_RUN = build/signoff/bittern_top_eco4_routed
 TOP_ECO5_ARGS = ECO_SETUP_MARGIN=0.10 ECO_SHIFT_HOLD_MARGIN=0.06 ECO_REROUTE_PIN_NETS=0 \
   ECO_CLOCK_FANOUT=8 ECO_ANTENNA_ROUNDS=6 ECO_SETUP_ARGS="-sequence sizeup,sizedown -skip_pin_swap" \
-  ECO_UNDELAY='south 1'
+  ECO_UNDELAY='south 1' ECO_CLOCK_DELAY='u_config/response_data?30??_DFFE_PN0P_ sg13g2_buf_2'
 # The partition's second ECO takes balance buffers out in front of four clk_h gates, whose
 # branches sat late on sign-off's parasitics: flat on T8 eco5 with P10, the skew from
 # g_lookup[3]'s registers to the queues' was 0.529 ns against 0.5 (flow/common/eco.tcl,

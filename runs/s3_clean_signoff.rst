@@ -77,7 +77,18 @@ parasitics
                                    it, the flow's extraction
 19 partition views and     00:36   stamp written
 top GDS
-20 top whole run           --      running from 00:36
+20 top whole run           01:21   **miss**: ``SIGNOFF FAIL bittern_top (not
+                                   signed off): 30 passed; failed: slack; not
+                                   applicable: frozen, rebuilt, faults``:
+                                   ``fail setup/func/slow_1p08V_125C: -0.04888
+                                   ns (at least 0), u_part3/cfg_tbl_ack to
+                                   u_config/response_data[30]$_DFFE_PN0P_/D; 1
+                                   of 16943 endpoints miss``; hold +0.062 ns
+                                   (fast, both modes), static drop 0.164%,
+                                   670 mW, mutants 96.7% of ``all`` and 80% of
+                                   ``control``; ``PASS lock``, ``PASS drc``
+                                   (2,405 s), ``PASS lvs``, ``PASS record``
+21 flat timing             --      running from 01:21
 =========================  ======  ================================================
 
 This machine runs the flow about as fast as S1's and 2.5 times as slowly as
@@ -92,5 +103,31 @@ setup +0.128 ns (func, slow), hold +0.050 ns (func, fast) and +0.048 ns
 mutants 90% of the ``all`` draw and 95% of ``control``; its ``record`` check
 passed, and with the specification's folder beside the clone its ``lock``
 check compared and passed in the same run.
+
+Step 20's one miss is the path that the third round could not buffer. There
+the setup repair met ``RSZ-0074`` on ``u_config/_2078_``, the net of
+``u_config/_4607_``, and the fallback repaired by resizing only; the path from
+``u_part3/cfg_tbl_ack`` through ``_4607_`` ends in ``u_config/_4628_``
+(``sg13g2_nor3_2``) driving 0.168 pF at 1.64 ns of slew into the register's
+``a21o``. A timing session on eco4's database with its sign-off parasitics
+(slow corner, func; fast corner, func and shift) read the register's setup
+slack on every path it launches at 4.5 ns and more, and its hold at the D pin
+at 0.350 ns at the fast corner in both modes, so a clock delay in front of it
+has room on both sides. The fifth round's resizing alone had ended at
+-0.049 ns.
+
+Trial ``eco5b``, in the same clone beside step 20 and outside ``make
+signoff``: the fifth round again from eco4 with the Makefile's
+``TOP_ECO5_ARGS`` at 8 threads and ``ECO_CLOCK_DELAY='u_config/response_data?30??_DFFE_PN0P_
+sg13g2_buf_2'`` added. The ECO printed ``ECO: sg13g2_buf_2 in front of the
+clock pin of u_config/response_data[30]$_DFFE_PN0P_, on
+clknet_leaf_50_clk_s_north_regs``, the resizing ended at +0.010 ns in the
+session, detailed route ``Number of violations = 0``, and the flow's
+extraction read ``worst slack max 0.01``, ``worst slack min 0.27``. ``signoff
+run signoff/bittern_top.toml -D top_variant=eco5b --only parasitics,slack``
+then printed ``PASS slack 42 of 42 items passed``: setup +0.055 ns (func,
+slow), hold +0.062 ns (fast, both modes), the same hold as eco5. The Makefile
+now gives the fifth round that clock delay; ``make signoff`` has not yet run
+with it, so step 20 stands as a miss of S3 until it does.
 
 The later steps are recorded as they end.

@@ -35,14 +35,19 @@ reached both pins). The ECO script now catches that error and repairs the
 round again by resizing only, and S2 went on from step 12 with it to step 15,
 where a session's end stopped it; the machine was replaced again and S2's build
 was lost. Run S3 started `make signoff` again from its first step in a fresh
-clone (`runs/s3_clean_signoff.rst`) on a machine that runs the flow about as
-slowly as S1's: it signed the partition off whole a third time
-(`SIGNOFF PASS bittern_part: 29 passed`, the lock compared in the same run)
-and reached the top's third ECO round, where the ECO's fallback met the same
-`RSZ-0074` and went on. At S3's step times the whole run takes about nine
-hours on such a machine, longer than a working session, so it goes on from
-its stamps only where the cache folder is kept; the top's last rounds, its
-whole run and the own checks have not yet run from a clean checkout. Every open item is in `signoff/pending` and
+clone of 2abd6b7 (`runs/s3_clean_signoff.rst`) on a machine that runs the flow
+about as slowly as S1's. It signed the partition off whole a third time
+(`SIGNOFF PASS bittern_part: 29 passed`, the lock compared in the same run),
+took the top through all five ECO rounds (the third met the same `RSZ-0074`
+and the fallback went on) and ran the top's whole run: **`SIGNOFF FAIL
+bittern_top: 30 passed; failed: slack`**, one endpoint 0.049 ns short
+(`u_part3/cfg_tbl_ack` to `u_config/response_data[30]`, func, slow), a path
+that the third round's fallback could not buffer. The fifth round now delays
+that register's clock; run alone on S3's build (trial `eco5b`), it gave `PASS
+slack 42 of 42` (setup +0.055 ns, hold +0.062 ns), but `make signoff` has not
+yet run with it. At S3's step times the whole run takes about eight and a
+half hours on such a machine, longer than a working session, so it ends only
+where the cache folder is kept between sessions or on a faster machine. Every open item is in `signoff/pending` and
 in the table below. The RTL is frozen (see below).
 
 The sign-off command `signoff` is the project's sign-off. Only its
@@ -82,7 +87,7 @@ the RTL and flow they came from. "Open" means the item stands in
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| `make signoff` from a clean checkout | `SIGNOFF PASS` at both levels and every own script passes, in one run | run S1 passed steps 1 to 11, 17 and 18 of 27 before a session's end stopped it and its build was lost with the machine. Run S2 from step 1 passed steps 1 to 11, 17 and 18 (`SIGNOFF PASS bittern_part: 28 passed`, its lock compared in a run of its own) and **failed at step 12**, the top's third ECO round: `[ERROR RSZ-0074] Failed to build tree from global routes` in the setup repair; with the ECO's fallback to resizing only it passed steps 12 to 14 before a session's end stopped it in step 15, and its build was lost with the machine (`runs/s2_clean_signoff.rst`). Run S3 from step 1 passed steps 1 to 11, 17 and 18 (`SIGNOFF PASS bittern_part: 29 passed`, lock compared) and met `RSZ-0074` in step 12, which the fallback repaired by resizing (`runs/s3_clean_signoff.rst`); steps 12 to 16 and 19 to 27 had not ended at landing | S1 at 7709ab3/705d904; S2 at 50fd055; S3 at 2abd6b7 | open: not yet run to its end |
+| `make signoff` from a clean checkout | `SIGNOFF PASS` at both levels and every own script passes, in one run | run S1 passed steps 1 to 11, 17 and 18 of 27 before a session's end stopped it and its build was lost with the machine. Run S2 from step 1 passed steps 1 to 11, 17 and 18 (`SIGNOFF PASS bittern_part: 28 passed`, its lock compared in a run of its own) and **failed at step 12**, the top's third ECO round: `[ERROR RSZ-0074] Failed to build tree from global routes` in the setup repair; with the ECO's fallback to resizing only it passed steps 12 to 14 before a session's end stopped it in step 15, and its build was lost with the machine (`runs/s2_clean_signoff.rst`). Run S3 from step 1 passed steps 1 to 19 (`SIGNOFF PASS bittern_part: 29 passed`, lock compared; the fallback went on past `RSZ-0074` in step 12) and **missed step 20**: `SIGNOFF FAIL bittern_top: 30 passed; failed: slack`, setup -0.049 ns at `u_config/response_data[30]`; the fifth round's new clock delay gave `PASS slack 42 of 42` (+0.055 ns setup, +0.062 ns hold) in trial `eco5b` outside `make signoff` (`runs/s3_clean_signoff.rst`) | S1 at 7709ab3/705d904; S2 at 50fd055; S3 at 2abd6b7 | open: top slack missed in S3; fix not yet run in make signoff |
 | Setup and hold, partition, both modes, three corners | >= 0 ns | func setup +0.128 ns slow, hold +0.050 ns fast; shift hold +0.048 ns fast | P11 `eco2`, whole run | met |
 | Partition electrical rules | sign-off | 0 pins over; worst SRAM slew 0.478 ns (at most 0.595), worst SRAM load 63.2 fF (at most 64), every port buffered; the P11 whole run passes all 19 electrical items | P10 `eco`, `p10eco_timing`; P11 whole run | met |
 | Partition whole sign-off run | `SIGNOFF PASS` | `SIGNOFF PASS bittern_part: 28 passed`: gate-level simulation, routing, DRC, LVS, equivalence, crossings, static drop 0.140%, 135.8 mW on the workload, lines 100% and branches 99.0% | P11 `eco2` whole run (1 h 45 min with 5 jobs beside other runs, `build/signoff/bittern_part`); P10 whole runs 2 and 3 | met |
