@@ -88,7 +88,17 @@ top GDS
                                    670 mW, mutants 96.7% of ``all`` and 80% of
                                    ``control``; ``PASS lock``, ``PASS drc``
                                    (2,405 s), ``PASS lvs``, ``PASS record``
-21 flat timing             --      running from 01:21
+21 flat timing             --      running from 01:21; at 01:33 its slow
+                                   corner had read **skew between clk_s and the
+                                   divided clocks 0.767 ns** (limit 0.5, a
+                                   miss): ``clk_q`` launch ``u_fcmd/clear[0]`` to
+                                   ``clk_s`` capture
+                                   ``u_cluster/g_unit[0].u_capture/g_lane[8].clear_held``
+                                   (setup side); func slow setup +0.064 ns, hold
+                                   +0.234 ns, skew within ``clk_s`` 0.579 ns,
+                                   insertion ``clk_s`` 4.091 ns; fast func: hold
+                                   +0.056 ns, skew between ``clk_s`` and the
+                                   divided clocks 0.233 ns
 =========================  ======  ================================================
 
 This machine runs the flow about as fast as S1's and 2.5 times as slowly as
@@ -129,5 +139,16 @@ then printed ``PASS slack 42 of 42 items passed``: setup +0.055 ns (func,
 slow), hold +0.062 ns (fast, both modes), the same hold as eco5. The Makefile
 now gives the fifth round that clock delay; ``make signoff`` has not yet run
 with it, so step 20 stands as a miss of S3 until it does.
+
+Flat timing's slow-corner miss was 0.442 ns on T8 ``eco5`` with P11 (the same
+pair of clocks, ``clk_q`` to ``clk_s``). In S3 the ``u_cluster`` registers on
+``clk_s`` arrive at 3.317 to 3.560 ns (mean 3.454) and the ``u_fcmd``
+registers on ``clk_q`` at 3.737 to 3.916 ns, and ``clk_h`` inside the
+partitions reads 3.989 ns of insertion against P11's 3.869. Where S3's clock
+arrivals part from T8's has not been traced: the rounds that differ from T8
+start at the third, which changed no clock buffer (``0 clock buffers over a
+fanout of 8 split``), so the cause may lie earlier. It is open, and the fifth
+round's new clock delay (a ``u_config`` register, which exchanges data with
+``pclk`` only) does not touch it.
 
 The later steps are recorded as they end.

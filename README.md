@@ -45,7 +45,10 @@ bittern_top: 30 passed; failed: slack`**, one endpoint 0.049 ns short
 that the third round's fallback could not buffer. The fifth round now delays
 that register's clock; run alone on S3's build (trial `eco5b`), it gave `PASS
 slack 42 of 42` (setup +0.055 ns, hold +0.062 ns), but `make signoff` has not
-yet run with it. At S3's step times the whole run takes about eight and a
+yet run with it. S3's flat timing then read 0.767 ns of skew between `clk_s`
+and the divided clocks at the slow corner (limit 0.5; 0.442 ns on T8 with
+P11), from `clk_q` in `u_fcmd` to `clk_s` in `u_cluster`; its cause is not
+yet traced. At S3's step times the whole run takes about eight and a
 half hours on such a machine, longer than a working session, so it ends only
 where the cache folder is kept between sessions or on a faster machine. Every open item is in `signoff/pending` and
 in the table below. The RTL is frozen (see below).
@@ -87,7 +90,7 @@ the RTL and flow they came from. "Open" means the item stands in
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| `make signoff` from a clean checkout | `SIGNOFF PASS` at both levels and every own script passes, in one run | run S1 passed steps 1 to 11, 17 and 18 of 27 before a session's end stopped it and its build was lost with the machine. Run S2 from step 1 passed steps 1 to 11, 17 and 18 (`SIGNOFF PASS bittern_part: 28 passed`, its lock compared in a run of its own) and **failed at step 12**, the top's third ECO round: `[ERROR RSZ-0074] Failed to build tree from global routes` in the setup repair; with the ECO's fallback to resizing only it passed steps 12 to 14 before a session's end stopped it in step 15, and its build was lost with the machine (`runs/s2_clean_signoff.rst`). Run S3 from step 1 passed steps 1 to 19 (`SIGNOFF PASS bittern_part: 29 passed`, lock compared; the fallback went on past `RSZ-0074` in step 12) and **missed step 20**: `SIGNOFF FAIL bittern_top: 30 passed; failed: slack`, setup -0.049 ns at `u_config/response_data[30]`; the fifth round's new clock delay gave `PASS slack 42 of 42` (+0.055 ns setup, +0.062 ns hold) in trial `eco5b` outside `make signoff` (`runs/s3_clean_signoff.rst`) | S1 at 7709ab3/705d904; S2 at 50fd055; S3 at 2abd6b7 | open: top slack missed in S3; fix not yet run in make signoff |
+| `make signoff` from a clean checkout | `SIGNOFF PASS` at both levels and every own script passes, in one run | run S1 passed steps 1 to 11, 17 and 18 of 27 before a session's end stopped it and its build was lost with the machine. Run S2 from step 1 passed steps 1 to 11, 17 and 18 (`SIGNOFF PASS bittern_part: 28 passed`, its lock compared in a run of its own) and **failed at step 12**, the top's third ECO round: `[ERROR RSZ-0074] Failed to build tree from global routes` in the setup repair; with the ECO's fallback to resizing only it passed steps 12 to 14 before a session's end stopped it in step 15, and its build was lost with the machine (`runs/s2_clean_signoff.rst`). Run S3 from step 1 passed steps 1 to 19 (`SIGNOFF PASS bittern_part: 29 passed`, lock compared; the fallback went on past `RSZ-0074` in step 12) and **missed step 20**: `SIGNOFF FAIL bittern_top: 30 passed; failed: slack`, setup -0.049 ns at `u_config/response_data[30]`; the fifth round's new clock delay gave `PASS slack 42 of 42` (+0.055 ns setup, +0.062 ns hold) in trial `eco5b` outside `make signoff` (`runs/s3_clean_signoff.rst`) | S1 at 7709ab3/705d904; S2 at 50fd055; S3 at 2abd6b7 | open: top slack missed in S3, fix not yet run in make signoff; flat skew 0.767 ns in S3 |
 | Setup and hold, partition, both modes, three corners | >= 0 ns | func setup +0.128 ns slow, hold +0.050 ns fast; shift hold +0.048 ns fast | P11 `eco2`, whole run | met |
 | Partition electrical rules | sign-off | 0 pins over; worst SRAM slew 0.478 ns (at most 0.595), worst SRAM load 63.2 fF (at most 64), every port buffered; the P11 whole run passes all 19 electrical items | P10 `eco`, `p10eco_timing`; P11 whole run | met |
 | Partition whole sign-off run | `SIGNOFF PASS` | `SIGNOFF PASS bittern_part: 28 passed`: gate-level simulation, routing, DRC, LVS, equivalence, crossings, static drop 0.140%, 135.8 mW on the workload, lines 100% and branches 99.0% | P11 `eco2` whole run (1 h 45 min with 5 jobs beside other runs, `build/signoff/bittern_part`); P10 whole runs 2 and 3 | met |
