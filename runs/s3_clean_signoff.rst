@@ -88,17 +88,22 @@ top GDS
                                    670 mW, mutants 96.7% of ``all`` and 80% of
                                    ``control``; ``PASS lock``, ``PASS drc``
                                    (2,405 s), ``PASS lvs``, ``PASS record``
-21 flat timing             --      running from 01:21; at 01:33 its slow
-                                   corner had read **skew between clk_s and the
-                                   divided clocks 0.767 ns** (limit 0.5, a
-                                   miss): ``clk_q`` launch ``u_fcmd/clear[0]`` to
-                                   ``clk_s`` capture
+21 flat timing             01:40   **miss**: ``FLAT TIMING FAIL``; slow func
+                                   skew between clk_s and the divided clocks
+                                   0.767 ns (limit 0.5): ``clk_q`` launch
+                                   ``u_fcmd/clear[0]`` to ``clk_s`` capture
                                    ``u_cluster/g_unit[0].u_capture/g_lane[8].clear_held``
-                                   (setup side); func slow setup +0.064 ns, hold
-                                   +0.234 ns, skew within ``clk_s`` 0.579 ns,
-                                   insertion ``clk_s`` 4.091 ns; fast func: hold
-                                   +0.056 ns, skew between ``clk_s`` and the
-                                   divided clocks 0.233 ns
+                                   (setup side); every other figure passed: slow
+                                   func setup +0.064 ns, hold +0.234 ns, skew
+                                   within ``clk_s`` 0.579 ns, insertion
+                                   ``clk_s`` 4.091 ns; fast func hold +0.056 ns,
+                                   skew between clk_s and the divided clocks
+                                   0.233 ns; fast shift hold +0.03 ns
+22 IR sum                  01:41   ``IR SUM PASS: 0.305 % (3.65 mV) against
+                                   3.000 %`` (partition 0.140%, top 0.164%)
+23 scan flush, partition   01:42   ``SCAN FLUSH PASS`` (6 chains, 0 ending on a
+                                   synchronizer's first stage)
+24 scan flush, top         --      running from 01:42 (31 chains)
 =========================  ======  ================================================
 
 This machine runs the flow about as fast as S1's and 2.5 times as slowly as
