@@ -77,7 +77,7 @@ parasitics
                                    it, the flow's extraction
 19 partition views and     00:36   stamp written
 top GDS
-20 top whole run           01:21   **miss**: ``SIGNOFF FAIL bittern_top (not
+20 top whole run           01:16   **miss**: ``SIGNOFF FAIL bittern_top (not
                                    signed off): 30 passed; failed: slack; not
                                    applicable: frozen, rebuilt, faults``:
                                    ``fail setup/func/slow_1p08V_125C: -0.04888
@@ -88,7 +88,7 @@ top GDS
                                    670 mW, mutants 96.7% of ``all`` and 80% of
                                    ``control``; ``PASS lock``, ``PASS drc``
                                    (2,405 s), ``PASS lvs``, ``PASS record``
-21 flat timing             01:40   **miss**: ``FLAT TIMING FAIL``; slow func
+21 flat timing             01:34   **miss**: ``FLAT TIMING FAIL``; slow func
                                    skew between clk_s and the divided clocks
                                    0.767 ns (limit 0.5): ``clk_q`` launch
                                    ``u_fcmd/clear[0]`` to ``clk_s`` capture
@@ -99,11 +99,14 @@ top GDS
                                    ``clk_s`` 4.091 ns; fast func hold +0.056 ns,
                                    skew between clk_s and the divided clocks
                                    0.233 ns; fast shift hold +0.03 ns
-22 IR sum                  01:41   ``IR SUM PASS: 0.305 % (3.65 mV) against
+22 IR sum                  01:34   ``IR SUM PASS: 0.305 % (3.65 mV) against
                                    3.000 %`` (partition 0.140%, top 0.164%)
-23 scan flush, partition   01:42   ``SCAN FLUSH PASS`` (6 chains, 0 ending on a
+23 scan flush, partition   01:37   ``SCAN FLUSH PASS`` (6 chains, 0 ending on a
                                    synchronizer's first stage)
-24 scan flush, top         --      running from 01:42 (31 chains)
+24 scan flush, top         01:48   ``SCAN FLUSH PASS`` (31 chains)
+25 reset X                 01:48   ``RESET X PASS``
+26 fill lead               01:48   ``FILL LEAD PASS``
+27 hand-off views          01:50   ``HANDOFF PASS``
 =========================  ======  ================================================
 
 This machine runs the flow about as fast as S1's and 2.5 times as slowly as
@@ -156,4 +159,6 @@ fanout of 8 split``), so the cause may lie earlier. It is open, and the fifth
 round's new clock delay (a ``u_config`` register, which exchanges data with
 ``pclk`` only) does not touch it.
 
-The later steps are recorded as they end.
+S3 ran to its end at 01:50 on 2026-12-23 (7 h 46 min) and printed ``make
+signoff: misses:`` with ``bittern_top sign-off`` and ``flat timing``; every
+other step passed.

@@ -48,9 +48,9 @@ slack 42 of 42` (setup +0.055 ns, hold +0.062 ns), but `make signoff` has not
 yet run with it. S3's flat timing then read 0.767 ns of skew between `clk_s`
 and the divided clocks at the slow corner (limit 0.5; 0.442 ns on T8 with
 P11), from `clk_q` in `u_fcmd` to `clk_s` in `u_cluster`; its cause is not
-yet traced. At S3's step times the whole run takes about eight and a
-half hours on such a machine, longer than a working session, so it ends only
-where the cache folder is kept between sessions or on a faster machine. Every open item is in `signoff/pending` and
+yet traced. S3 ran to its end in 7 h 46 min with these two misses and
+every other step passed (scan flush at both levels, reset X, fill lead, IR
+sum 0.305%, hand-off views). Every open item is in `signoff/pending` and
 in the table below. The RTL is frozen (see below).
 
 The sign-off command `signoff` is the project's sign-off. Only its
