@@ -278,6 +278,50 @@ if {[info exists ::env(ECO_CLOCK_DELAY)] && $::env(ECO_CLOCK_DELAY) ne ""} {
   }
 }
 
+# Clock gate output driven by a buffer
+# The top's tree stage put the root of the clk_q tree 1.0 mm from the clk_q gate, whose
+# sg13g2_slgcp_1 then drove that wire alone: 1.15 ns through the gate and 0.52 ns through the
+# root buffer behind its slow edge, at the slow corner on sign-off's parasitics (run S3, eco5).
+# clk_q's registers sat 0.3 to 0.4 ns after the clk_s registers they exchange data with, and the
+# flat skew between them read 0.767 ns against 0.5. ECO_CLOCK_GATE_BUFFER gives a gate, named by
+# a glob pattern that must match one instance, and a cell: a buffer of that cell beside the gate
+# takes over the gate's output net, and the gate drives only the buffer.
+if {[info exists ::env(ECO_CLOCK_GATE_BUFFER)] && $::env(ECO_CLOCK_GATE_BUFFER) ne ""} {
+  lassign $::env(ECO_CLOCK_GATE_BUFFER) pattern cell
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "ECO: [llength $found] clock gates match $pattern for a buffer, not 1"
+  }
+  set gate [lindex $found 0]
+  set output [$gate findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    error "ECO: [$gate getName] has no connected GCLK pin"
+  }
+  set gated_net [$output getNet]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "ECO: no cell $cell for the clock gate buffer"
+  }
+  set base [string map {[ _ ] _ / _ . _ \$ _ \\ ""} [$gate getName]]
+  set buffer [odb::dbInst_create $block $master clock_gate_drive_$base]
+  set local [odb::dbNet_create $block clock_gate_drive_net_$base]
+  $local setSigType CLOCK
+  $output disconnect
+  $output connect $local
+  [$buffer findITerm A] connect $local
+  [$buffer findITerm X] connect $gated_net
+  set location [$gate getLocation]
+  $buffer setLocation [lindex $location 0] [lindex $location 1]
+  $buffer setPlacementStatus PLACED
+  lappend reroute_nets [$gated_net getName] [$local getName]
+  puts "ECO: $cell after [$gate getName], driving [$gated_net getName]"
+}
+
 # Clock branch delay taken out
 # The tree stage balanced the top's branches on placement estimates. Routed and extracted, the
 # south strip's registers sat 0.4 ns after the rest of clk_s at the slow corner, and set the flat
