@@ -112,10 +112,22 @@ TOP_ECO4_ARGS = ECO_SETUP_MARGIN=0.10 ECO_SHIFT_HOLD_MARGIN=0.06 ECO_REROUTE_PIN
 # read -0.049 ns there, its only miss (S3, step 20). On eco4's sign-off parasitics the register
 # had 4.5 ns of setup slack on every path it launches and 0.350 ns of hold at its D pin at the
 # fast corner in both modes.
+# Flat timing of run S3 read two pairs of clocks over the limit of 0.5 ns at the slow corner, and
+# the fifth round moves two branches for them. clk_q to clk_s read 0.767 ns: the clk_q gate drove
+# the 1.0 mm wire to its tree's root alone (1.15 ns through the gate), so the round puts an
+# sg13g2_buf_1 and an sg13g2_buf_2 after the gate. One sg13g2_buf_2 alone moved clk_q 0.46 ns
+# earlier and read 0.517 ns the other way, with shift-mode hold at the trig_frame outputs 0.04 ns
+# short at the fast corner (trial eco5c); the extra stage gives back about 0.1 ns, and the round's
+# hold session repairs those outputs with the buffers in place. clk_h to clk_s read 0.523 ns,
+# from the partitions' results to u_cluster's captures, with the partitions' clk_s 0.1 ns later
+# than in run T8, so one of the seven chain buffers of the partitions' branch comes out too; the
+# worst setup from the top into a partition read +0.42 ns and the worst hold from a partition into
+# the top +0.29 ns at the fast corner in S3's whole run.
 TOP_ECO4_SPEF_RUN = build/signoff/bittern_top_eco4_routed
 TOP_ECO5_ARGS = ECO_SETUP_MARGIN=0.10 ECO_SHIFT_HOLD_MARGIN=0.06 ECO_REROUTE_PIN_NETS=0 \
   ECO_CLOCK_FANOUT=8 ECO_ANTENNA_ROUNDS=6 ECO_SETUP_ARGS="-sequence sizeup,sizedown -skip_pin_swap" \
-  ECO_UNDELAY='south 1' ECO_CLOCK_DELAY='u_config/response_data?30??_DFFE_PN0P_ sg13g2_buf_2'
+  ECO_UNDELAY='south 1 parts 1' ECO_CLOCK_DELAY='u_config/response_data?30??_DFFE_PN0P_ sg13g2_buf_2' \
+  ECO_CLOCK_GATE_BUFFER='u_phase/u_gate_q/u_gate sg13g2_buf_1 sg13g2_buf_2'
 # The partition's second ECO takes balance buffers out in front of four clk_h gates, whose
 # branches sat late on sign-off's parasitics: flat on T8 eco5 with P10, the skew from
 # g_lookup[3]'s registers to the queues' was 0.529 ns against 0.5 (flow/common/eco.tcl,

@@ -278,48 +278,16 @@ if {[info exists ::env(ECO_CLOCK_DELAY)] && $::env(ECO_CLOCK_DELAY) ne ""} {
   }
 }
 
-# Clock gate output driven by a buffer
-# The top's tree stage put the root of the clk_q tree 1.0 mm from the clk_q gate, whose
-# sg13g2_slgcp_1 then drove that wire alone: 1.15 ns through the gate and 0.52 ns through the
-# root buffer behind its slow edge, at the slow corner on sign-off's parasitics (run S3, eco5).
-# clk_q's registers sat 0.3 to 0.4 ns after the clk_s registers they exchange data with, and the
-# flat skew between them read 0.767 ns against 0.5. ECO_CLOCK_GATE_BUFFER gives a gate, named by
-# a glob pattern that must match one instance, and a cell: a buffer of that cell beside the gate
-# takes over the gate's output net, and the gate drives only the buffer.
+# Clock gate output driven by buffers (flow/common/gate_drive.tcl gives the reason). The hold
+# session before this one (eco_hold.tcl) has timed the same chain and taken it out again.
 if {[info exists ::env(ECO_CLOCK_GATE_BUFFER)] && $::env(ECO_CLOCK_GATE_BUFFER) ne ""} {
-  lassign $::env(ECO_CLOCK_GATE_BUFFER) pattern cell
-  set found {}
-  foreach inst [$block getInsts] {
-    if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
-      lappend found $inst
-    }
+  source $::env(BITTERN_ROOT)/flow/common/gate_drive.tcl
+  set chain [gate_drive_insert $block [lindex $::env(ECO_CLOCK_GATE_BUFFER) 0] \
+    [lrange $::env(ECO_CLOCK_GATE_BUFFER) 1 end]]
+  lappend reroute_nets [[dict get $chain net] getName]
+  foreach net [dict get $chain nets] {
+    lappend reroute_nets [$net getName]
   }
-  if {[llength $found] != 1} {
-    error "ECO: [llength $found] clock gates match $pattern for a buffer, not 1"
-  }
-  set gate [lindex $found 0]
-  set output [$gate findITerm GCLK]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-    error "ECO: [$gate getName] has no connected GCLK pin"
-  }
-  set gated_net [$output getNet]
-  set master [[ord::get_db] findMaster $cell]
-  if {$master eq "NULL"} {
-    error "ECO: no cell $cell for the clock gate buffer"
-  }
-  set base [string map {[ _ ] _ / _ . _ \$ _ \\ ""} [$gate getName]]
-  set buffer [odb::dbInst_create $block $master clock_gate_drive_$base]
-  set local [odb::dbNet_create $block clock_gate_drive_net_$base]
-  $local setSigType CLOCK
-  $output disconnect
-  $output connect $local
-  [$buffer findITerm A] connect $local
-  [$buffer findITerm X] connect $gated_net
-  set location [$gate getLocation]
-  $buffer setLocation [lindex $location 0] [lindex $location 1]
-  $buffer setPlacementStatus PLACED
-  lappend reroute_nets [$gated_net getName] [$local getName]
-  puts "ECO: $cell after [$gate getName], driving [$gated_net getName]"
 }
 
 # Clock branch delay taken out
@@ -327,25 +295,33 @@ if {[info exists ::env(ECO_CLOCK_GATE_BUFFER)] && $::env(ECO_CLOCK_GATE_BUFFER) 
 # south strip's registers sat 0.4 ns after the rest of clk_s at the slow corner, and set the flat
 # skew within clk_s at 0.680 ns (run T8, eco4). Taking one of the strip's 14 chain buffers out
 # left 0.03 ns of setup on its adc_data sample registers and hold as it was, by sign-off's
-# parasitics (eco4 trial). ECO_UNDELAY gives a branch and a count: that many chain buffers in
-# front of the branch root are taken out, and the net that then drives the root is routed again.
+# parasitics (eco4 trial). ECO_UNDELAY gives branches and counts: that many chain buffers in
+# front of each branch root are taken out, and the net that then drives the root is routed again.
+# The partitions' branch came out late too: in run S3 the flat skew from clk_h in the partitions
+# to clk_s in u_cluster read 0.523 ns (u_part0/u_results to the captures of the results), with the
+# partitions' clk_s 0.1 ns later than in run T8.
 if {[info exists ::env(ECO_UNDELAY)] && $::env(ECO_UNDELAY) ne ""} {
-  lassign $::env(ECO_UNDELAY) branch count
-  set head [[$block findInst clk_${branch}_root] findITerm A]
-  for {set index 0} {$index < $count} {incr index} {
-    set net [$head getNet]
-    set buffer [[$net getFirstOutput] getInst]
-    if {![string match "clk_${branch}_delay_*" [$buffer getName]]} {
-      error "ECO: [$buffer getName] drives clk_${branch}_root, not a chain buffer"
+  foreach {branch count} $::env(ECO_UNDELAY) {
+    set root [$block findInst clk_${branch}_root]
+    if {$root eq "NULL"} {
+      error "ECO: no clock branch root clk_${branch}_root"
     }
-    set input [[$buffer findITerm A] getNet]
-    $head disconnect
-    $head connect $input
-    puts "ECO: [$buffer getName] taken out, [$input getName] drives clk_${branch}_root"
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
+    set head [$root findITerm A]
+    for {set index 0} {$index < $count} {incr index} {
+      set net [$head getNet]
+      set buffer [[$net getFirstOutput] getInst]
+      if {![string match "clk_${branch}_delay_*" [$buffer getName]]} {
+        error "ECO: [$buffer getName] drives clk_${branch}_root, not a chain buffer"
+      }
+      set input [[$buffer findITerm A] getNet]
+      $head disconnect
+      $head connect $input
+      puts "ECO: [$buffer getName] taken out, [$input getName] drives clk_${branch}_root"
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+    lappend reroute_nets [[$head getNet] getName]
   }
-  lappend reroute_nets [[$head getNet] getName]
 }
 
 # Gated branch delay taken out

@@ -44,7 +44,22 @@ close $baseline
 
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
+# With ECO_CLOCK_GATE_BUFFER, eco.tcl puts buffers after a clock gate, which moves the gate's
+# registers earlier (flow/common/gate_drive.tcl). The repair here sees that change: the same
+# chain, with the gate's wire model carried over, stands during the repair and is taken out again.
+set chain ""
+if {[info exists ::env(ECO_CLOCK_GATE_BUFFER)] && $::env(ECO_CLOCK_GATE_BUFFER) ne ""} {
+  source $::env(BITTERN_ROOT)/flow/common/gate_drive.tcl
+  set chain [gate_drive_insert $block [lindex $::env(ECO_CLOCK_GATE_BUFFER) 0] \
+    [lrange $::env(ECO_CLOCK_GATE_BUFFER) 1 end]]
+  puts "ECO hold: slack with the buffers after the clock gate"
+  report_worst_slack -min
+  report_tns -min
+}
 repair_timing -hold -hold_margin $::env(ECO_SHIFT_HOLD_MARGIN) -verbose
+if {$chain ne ""} {
+  gate_drive_remove $chain
+}
 detailed_placement
 check_placement -verbose
 
