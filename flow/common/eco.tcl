@@ -491,13 +491,23 @@ if {[info exists ::env(ECO_REROUTE_PIN_NETS)] && $::env(ECO_REROUTE_PIN_NETS)} {
   }
   puts "ECO: $count more nets at ports and macro pins to route again"
 }
+# A net that the hold session made has no wire to destroy, and the incremental route takes only
+# the nets changed since it started: the 113 nets after the shift hold buffers at the trig_frame
+# outputs were left without a route, and sign-off found them without parasitics (run S4, first
+# fifth round). Connecting a pin of such a net again marks it for the route.
+set unrouted 0
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+  } elseif {[llength [$net getITerms]]} {
+    set term [lindex [$net getITerms] 0]
+    $term disconnect
+    $term connect $net
+    incr unrouted
   }
 }
-puts "ECO: [llength $changed] cells changed, [dict size $nets] nets to route again"
+puts "ECO: [llength $changed] cells changed, [dict size $nets] nets to route again, $unrouted of them without a wire"
 
 # route the changed nets
 # The incremental route gave up with GRT-0232 on one block, so it falls back to new guides for
@@ -521,6 +531,17 @@ while {[check_antennas] && $rounds < $antenna_rounds} {
   repair_antennas
   detailed_route {*}$route_args
   incr rounds
+}
+
+# every net routed again has a wire now
+set open {}
+dict for {name net} $nets {
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend open $name
+  }
+}
+if {[llength $open]} {
+  error "ECO: [llength $open] nets left without a wire after the route: [lrange $open 0 9]"
 }
 
 # fill and supplies
