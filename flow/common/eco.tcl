@@ -491,23 +491,35 @@ if {[info exists ::env(ECO_REROUTE_PIN_NETS)] && $::env(ECO_REROUTE_PIN_NETS)} {
   }
   puts "ECO: $count more nets at ports and macro pins to route again"
 }
-# A net that the hold session made has no wire to destroy, and the incremental route takes only
-# the nets changed since it started: the 113 nets after the shift hold buffers at the trig_frame
-# outputs were left without a route, and sign-off found them without parasitics (run S4, first
-# fifth round). Connecting a pin of such a net again marks it for the route.
-set unrouted 0
+# A net that the hold session made has neither a wire nor a guide, and the incremental route
+# takes only the nets made or changed after it started: the 113 nets after the shift hold buffers
+# at the trig_frame outputs were left without a route, and sign-off found them without parasitics
+# (run S4, first attempt). Connecting a pin again did not put a net in the route (its timing
+# session read "rerouting 0 nets"); a net made anew did. So each such net is made anew, under its
+# own name, with its pins moved over.
+set renewed 0
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-  } elseif {[llength [$net getITerms]]} {
-    set term [lindex [$net getITerms] 0]
-    $term disconnect
-    $term connect $net
-    incr unrouted
+  } elseif {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    set fresh [odb::dbNet_create $block ${name}_eco_renewed]
+    $fresh setSigType [$net getSigType]
+    foreach term [$net getITerms] {
+      $term disconnect
+      $term connect $fresh
+    }
+    foreach term [$net getBTerms] {
+      $term disconnect
+      $term connect $fresh
+    }
+    odb::dbNet_destroy $net
+    $fresh rename $name
+    dict set nets $name $fresh
+    incr renewed
   }
 }
-puts "ECO: [llength $changed] cells changed, [dict size $nets] nets to route again, $unrouted of them without a wire"
+puts "ECO: [llength $changed] cells changed, [dict size $nets] nets to route again, $renewed of them made anew"
 
 # route the changed nets
 # The incremental route gave up with GRT-0232 on one block, so it falls back to new guides for
