@@ -32,7 +32,9 @@ The last column names the run that covers each case. Its results are kept in
      - The ADC interface moved to a south strip of the top on the top's own
        tree.
      - Top-level sign-off timing of ``adc_data`` and ``adc_gain`` in ``func``
-       at both corners, and the flat timing run (not run yet)
+       at both corners (run S4, step 20: ``PASS slack``, ``adc_gain`` output
+       setup +0.439 ns slow), and the flat timing run (S4, step 21:
+       no ``adc_data`` path among the ten worst at the slow corner)
    * - R2
      - With the divided-clock gates in the top, ``clk_s`` and ``clk_h`` shared
        nothing below them. The 5% derates on 1.7 to 3.5 ns of unshared path
@@ -42,7 +44,8 @@ The last column names the run that covers each case. Its results are kept in
        tree, enabled from ``xing_phase``. The budget is 0.12 ns derate,
        0.3 ns mismatch and 0.08 ns reserve.
      - Inter-clock skew report at the exchanging registers, flat, both
-       corners (not run yet)
+       corners (``scripts/flat_timing.sh``; run S4, step 21: 0.441 ns slow,
+       0.233 ns fast, ``clk_h`` to ``clk_s`` 0.427 ns slow)
    * - R3
      - Sixteen parallel cluster time units need 53,000 to 64,000 cells against
        14,000 for the whole top.
@@ -191,9 +194,16 @@ The last column names the run that covers each case. Its results are kept in
        the partition's ``clk_h`` gates. The partition's second ECO took five
        balance buffers out in front of them (run P11,
        ``runs/p11_part_skew_eco.rst``), and the worst skew between ``clk_s``
-       and a divided clock is now 0.442 ns slow and 0.295 ns fast.
+       and a divided clock was 0.442 ns slow and 0.295 ns fast. In run S3
+       the ``clk_q`` tree's root lay 1.0 mm from its gate and the partitions'
+       branch came out 0.1 ns later, and the skew read 0.767 ns; the top's
+       fifth ECO round now puts two buffers after the ``clk_q`` gate and
+       takes one chain buffer out of the partitions' branch, and it is
+       0.441 ns slow and 0.233 ns fast (run S4,
+       ``runs/s4_resume_signoff.rst``).
      - ``scripts/flat_timing.sh`` (inter-clock skew report) on T8 ``eco5``
-       with P11, ``FLAT TIMING PASS``
+       with P11 and in ``make signoff`` (run S4, step 21), ``FLAT TIMING
+       PASS``
    * - V2
      - The plan's area table and its rule for the height did not match the
        core the flow built, so the utilization target had no single value.

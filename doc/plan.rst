@@ -398,6 +398,15 @@ derate on the unshared paths is about 0.35 ns and the flat skew between
 parasitics. The table above assumed the pair below; the tree must be built
 again with the ``clk_q`` gate hung from a late net of the band's tree.
 
+Built so (runs T5 and T8), the pair read 0.442 ns on T8. In run S3 the tree
+stage put the root of the ``clk_q`` tree 1.0 mm from the gate, which then
+drove that wire alone (1.15 ns through the gate at the slow corner), and the
+pair read 0.767 ns; the partitions' ``clk_s`` also came out 0.1 ns later than
+in T8, and ``clk_h`` in the partitions to ``clk_s`` in ``u_cluster`` read
+0.523 ns. The top's fifth ECO round therefore puts two buffers after the
+``clk_q`` gate and takes one chain buffer out of the partitions' branch
+(``runs/s4_resume_signoff.rst``).
+
 The worst pair was expected to be a partition's ``clk_h`` result registers against the top's
 ``clk_s`` capture registers. They share only the root and the start of the
 strip's trunk, about 0.3 ns, which leaves about 1.2 ns unshared on each side.

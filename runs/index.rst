@@ -393,6 +393,18 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
      - see record
      - see record
      - see record
+   * - S4
+     - top
+     - aa33dd1 (RTL of ca724f1)
+     - ``make signoff`` in S3's clone from the top's fifth ECO round, steps 16 and 19 to 27; third attempt passed every step (``SIGNOFF PASS bittern_top: 31 passed``, ``FLAT TIMING PASS``)
+     - +0.110
+     - 0
+     - +0.817 (clk_q, flat)
+     - +0.079
+     - n/a (ECO)
+     - 0
+     - 51,994
+     - see record
 
 Records
 -------
@@ -456,5 +468,8 @@ Records
   clone, to step 15.
 * ``s3_clean_signoff.rst``: S3, ``make signoff`` a third time from step 01 in
   a fresh clone.
+* ``s4_resume_signoff.rst``: S4, the flat skew's cause, the trials of buffers
+  after the ``clk_q`` gate, and ``make signoff`` resumed in S3's clone from the
+  top's fifth round, to its end.
 * ``p4_ci_trial.txt``: P4, ``bash .ci/run`` in a fresh clone of edb237f with
   an empty home folder.
