@@ -77,11 +77,13 @@ at more than +0.078 ns; the trials ran at 4 threads, whose routes differ.
 
 A timing session on ``eco4`` at the fast corner checked how a session can see
 the buffer before it is routed. With the buffer's output left without
-parasitics, the session read ``clk_q`` 0.37 ns early; with the gate's reduced
-wire model (pi model and Elmore delays from sign-off's parasitics) set on the
-buffer's output it read ``clk_q`` 0.145 ns earlier, where sign-off read
-0.121 ns on the routed trial eco5c. ``flow/common/gate_drive.tcl`` does this
-in both sessions of the round.
+parasitics, the session read ``clk_q`` 0.371 ns earlier than without the
+buffer; with the gate's reduced wire model (pi model and Elmore delays from
+sign-off's parasitics) set on the buffer's output it read 0.145 ns earlier.
+On the routed trial eco5c sign-off's shift-mode output hold at
+``trig_frame[10]`` (fast) moved by 0.121 ns against S3's eco5 (+0.081 to
+-0.040 ns), which bounds the real move of ``clk_q`` there.
+``flow/common/gate_drive.tcl`` does this in both sessions of the round.
 
 Fix
 ---

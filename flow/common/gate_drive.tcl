@@ -13,8 +13,9 @@
 # change, the session reads the reduced model of that wire as its own corner's sign-off parasitics
 # give it to the gate (pi model and Elmore delays) and sets it on the last buffer's output. The
 # short nets between the gate and the buffers stay without parasitics. On the fourth round's
-# database at the fast corner this read clk_q 0.145 ns earlier with one sg13g2_buf_2, where
-# sign-off read 0.121 ns earlier once the buffer was routed and extracted (trial eco5c).
+# database at the fast corner this read clk_q 0.145 ns earlier with one sg13g2_buf_2; once that
+# buffer was routed and extracted, sign-off's output hold at trig_frame[10], a clk_q register's
+# port, moved by 0.121 ns (trial eco5c, run S4).
 
 # the one instance whose name matches a glob pattern, the backslashes of escaped names left out
 proc gate_drive_find {block pattern} {
