@@ -82,7 +82,7 @@ buffer; with the gate's reduced wire model (pi model and Elmore delays from
 sign-off's parasitics) set on the buffer's output it read 0.145 ns earlier.
 On the routed trial eco5c sign-off's shift-mode output hold at
 ``trig_frame[10]`` (fast) moved by 0.121 ns against S3's eco5 (+0.081 to
--0.040 ns), which bounds the real move of ``clk_q`` there.
+-0.040 ns), the nearest sign-off figure to the move of ``clk_q`` there.
 ``flow/common/gate_drive.tcl`` does this in both sessions of the round.
 
 Fix
