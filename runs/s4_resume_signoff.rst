@@ -213,7 +213,7 @@ top GDS
 =========================  ======  ================================================
 
 The run ended at 05:38 on 2026-12-23 with ``make signoff: every level and own
-check passed`` and exit status 0, 1 h 49 min after its start. With S3's steps,
+check passed`` and exit status 0, 1 h 29 min after its start. With S3's steps,
 this one build in a clean clone has passed all 27 steps: the partition's
 whole run of S3 (``SIGNOFF PASS bittern_part: 29 passed``) and the top's of S4
 (``SIGNOFF PASS bittern_top: 31 passed``), each with its lock compared, and

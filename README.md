@@ -85,7 +85,7 @@ the RTL and flow they came from. "Open" means the item stands in
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| `make signoff` from a clean checkout | `SIGNOFF PASS` at both levels and every own script passes, in one run | **`make signoff: every level and own check passed`** (exit 0) in one clean clone, in two parts: run S3 from step 01 at 2abd6b7 (7 h 46 min; `SIGNOFF PASS bittern_part: 29 passed`, lock compared) ended with two misses, the top's whole run (setup -0.049 ns) and flat timing (0.767 ns from `clk_q` to `clk_s`); run S4 changed the fifth top round and reran step 16 and steps 19 to 27 from S3's stamps (1 h 49 min, third attempt): `SIGNOFF PASS bittern_top: 31 passed` (lock compared), `FLAT TIMING PASS`, `IR SUM PASS`, scan flush at both levels, reset X, fill lead and hand-off views pass. Its first two attempts stopped on 113 unrouted nets after the hold session's new hold buffers (`runs/s4_resume_signoff.rst`). Earlier: S1 and S2 were stopped by a session's end and lost with the machine; S2 had failed once in round 3 on `RSZ-0074` (`runs/s2_clean_signoff.rst`) | S3 at 2abd6b7 (steps 01 to 15, 17, 18); S4 at aa33dd1 (16, 19 to 27) | met in two parts; open: one run from step 01 at one commit |
+| `make signoff` from a clean checkout | `SIGNOFF PASS` at both levels and every own script passes, in one run | **`make signoff: every level and own check passed`** (exit 0) in one clean clone, in two parts: run S3 from step 01 at 2abd6b7 (7 h 46 min; `SIGNOFF PASS bittern_part: 29 passed`, lock compared) ended with two misses, the top's whole run (setup -0.049 ns) and flat timing (0.767 ns from `clk_q` to `clk_s`); run S4 changed the fifth top round and reran step 16 and steps 19 to 27 from S3's stamps (1 h 29 min, third attempt): `SIGNOFF PASS bittern_top: 31 passed` (lock compared), `FLAT TIMING PASS`, `IR SUM PASS`, scan flush at both levels, reset X, fill lead and hand-off views pass. Its first two attempts stopped on 113 unrouted nets after the hold session's new hold buffers (`runs/s4_resume_signoff.rst`). Earlier: S1 and S2 were stopped by a session's end and lost with the machine; S2 had failed once in round 3 on `RSZ-0074` (`runs/s2_clean_signoff.rst`) | S3 at 2abd6b7 (steps 01 to 15, 17, 18); S4 at aa33dd1 (16, 19 to 27) | met in two parts; open: one run from step 01 at one commit |
 | Setup and hold, partition, both modes, three corners | >= 0 ns | func setup +0.128 ns slow, hold +0.050 ns fast; shift hold +0.048 ns fast | P11 `eco2`, whole run | met |
 | Partition electrical rules | sign-off | 0 pins over; worst SRAM slew 0.478 ns (at most 0.595), worst SRAM load 63.2 fF (at most 64), every port buffered; the P11 whole run passes all 19 electrical items | P10 `eco`, `p10eco_timing`; P11 whole run | met |
 | Partition whole sign-off run | `SIGNOFF PASS` | `SIGNOFF PASS bittern_part: 28 passed`: gate-level simulation, routing, DRC, LVS, equivalence, crossings, static drop 0.140%, 135.8 mW on the workload, lines 100% and branches 99.0% | P11 `eco2` whole run (1 h 45 min with 5 jobs beside other runs, `build/signoff/bittern_part`); P10 whole runs 2 and 3 | met |
