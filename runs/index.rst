@@ -405,6 +405,18 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
      - 0
      - 51,994
      - see record
+   * - S5
+     - both
+     - 9e0d18d
+     - ``make signoff`` from step 01 in a fresh clone, started at 05:42 on 2026-12-23 for a run at one commit; at this landing it had passed steps 01 (partition flow, 1 h 40 min) and 02 and was in step 03; no record yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
 
 Records
 -------

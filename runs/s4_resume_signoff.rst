@@ -229,7 +229,9 @@ hold buffers in its hold session, and the parasitics check after it (step 11)
 found every loaded net extracted; why those nets were routed there and the
 113 of S4's first attempt were not has not been traced (that round also
 routed the 2,199 nets at ports and macro pins again). A run from step 01 at one
-commit takes about eight hours on this machine and has not been made; it
-stands in ``signoff/pending`` (``make_signoff``). The trials of this record ran
+commit takes about eight hours on this machine and has not ended: run S5,
+``make signoff`` from step 01 in a fresh clone of 9e0d18d, started at 05:42
+and had passed steps 01 and 02 at this writing. The item stands in
+``signoff/pending`` (``make_signoff``). The trials of this record ran
 at 4 threads beside the run, outside ``make signoff``; their figures are for
 the choice of the buffer, not sign-off figures.

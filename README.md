@@ -44,7 +44,9 @@ passes of the scan flush at both levels, reset X, fill lead and hand-off
 views. Steps 01 to 15, 17 and 18 of that build are S3's, made at 2abd6b7, and
 the rest are S4's, made at aa33dd1. The commits between change the fifth round
 and, in every round, the route of nets without a wire; a `make signoff` from
-step 01 at one commit (about 8 hours on this machine) has not been run.
+step 01 at one commit (about 8 hours on this machine) has not ended: run S5,
+started in a fresh clone of 9e0d18d, had passed steps 01 and 02 at this
+writing.
 Every open item is in `signoff/pending` and in the table below. The RTL is
 frozen (see below).
 
