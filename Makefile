@@ -142,12 +142,28 @@ PART_ECO2_ARGS = ECO_TIMING=0 ECO_GATE_UNDELAY='11 2 12 1 10 1 3 1' ECO_REROUTE_
 SIGNOFF_MISSES = build/signoff/misses.txt
 
 # make signoff runs for over eight hours, so it runs in steps that each leave a stamp in
-# STAMPS, and a later make signoff keeps every stamped step. A step that runs clears the stamps of
-# the steps that depend on it: those whose names sort after its own, except that the top's steps
-# (06 to 16) leave the partition's branch (17 and 18) alone. SIGNOFF_FROM=NAME clears the stamps
-# from step NAME on; make clean clears them all. The stamp of a judged step holds "pass" or its
-# miss, and a kept miss is noted again.
+# STAMPS, and a later make signoff keeps a stamped step whose inputs are unchanged. The stamp holds
+# the SHA-256 of every file the step reads (the paths given to it), of its expanded command, of
+# the tools' versions and of the core counts (scripts/signoff_stamp.sh). A step whose inputs
+# differ runs again and prints which changed, and so does every step that depends on it: those
+# whose names sort after its own, except that the top's steps (06 to 16) leave the partition's
+# branch (17 and 18) alone. A run resumed from its stamps is so a run at one set of inputs.
+# SIGNOFF_FROM=NAME clears the stamps from step NAME on; make clean clears them all. The stamp of
+# a judged step holds "pass" or its miss, and a kept miss is noted again.
 STAMPS = build/signoff/stamps
+STEP_INPUTS = build/signoff/step_inputs
+STEP_SETTINGS = FLOW_CORES=$(FLOW_CORES) SIGNOFF_CORES=$(SIGNOFF_CORES) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT)
+stamp = STAMPS=$(STAMPS) STEP_INPUTS=$(STEP_INPUTS) STEP_SETTINGS='$(STEP_SETTINGS)' scripts/signoff_stamp.sh
+
+# inputs of each kind of step
+PART_FLOW_INPUTS = rtl designs sdc flow/flow.mk flow/common flow/part
+TOP_FLOW_INPUTS = rtl designs sdc flow/flow.mk flow/common flow/top
+PART_SIGNOFF_INPUTS = signoff/bittern_part.toml signoff/bittern_part.limits.toml pending runs/signoff.csv \
+  rtl designs sdc tb tests
+TOP_SIGNOFF_INPUTS = signoff/bittern_top.toml signoff/bittern_top.limits.toml pending runs/signoff.csv \
+  rtl designs sdc tb tests
+OWN_CHECK_INPUTS = scripts tests tb rtl designs sdc flow
+
 # Named through a variable of its own, so that make -n prints the steps without running them; the
 # signoff target calls its four groups through $(MAKE), so that make -n enters them.
 STEP_MAKE = $(MAKE) -j1 --no-print-directory
@@ -157,21 +173,24 @@ branch_kept = $(if $(filter 06_% 07_% 08_% 09_% 10_% 11_% 12_% 13_% 14_% 15_% 16
 clear_after = for later in $(STAMPS)/*; do name=$$(basename "$$later"); \
   case "$$name" in $(if $(call branch_kept,$(1)),$(subst $(space),|,$(addsuffix *,$(call branch_kept,$(1)))),"")) continue;; esac; \
   if [[ -f "$$later" && "$$name" > "$(1)" ]]; then rm -f "$$later"; fi; done
-step = if [ -f $(STAMPS)/$(1) ]; then echo "make signoff: step $(1) kept from an earlier run"; \
-  else $(call clear_after,$(1)); echo "make signoff: step $(1)"; $(2) && echo pass > $(STAMPS)/$(1); fi
+# step NAME, COMMAND, INPUTS: the command's text is recorded when make expands the recipe
+step = $(file >$(STEP_INPUTS)/$(1).command,$(2))if $(stamp) check $(1) $(3); then \
+  echo "make signoff: step $(1) kept, its inputs unchanged"; \
+  else $(call clear_after,$(1)); echo "make signoff: step $(1)"; $(2) && $(stamp) write $(1) pass; fi
 # A failed check is noted and the run goes on, so that one pass shows every miss; the target
-# fails at the end if anything was noted.
-judge = if [ -f $(STAMPS)/$(1) ]; then echo "make signoff: step $(1) kept from an earlier run"; \
-  grep -v '^pass$$' $(STAMPS)/$(1) >> $(SIGNOFF_MISSES) || true; \
+# fails at the end if anything was noted. judge NAME, COMMAND, MISS, INPUTS
+judge = $(file >$(STEP_INPUTS)/$(1).command,$(2))if $(stamp) check $(1) $(4); then \
+  echo "make signoff: step $(1) kept, its inputs unchanged"; \
+  $(stamp) result $(1) | grep -v '^pass$$' >> $(SIGNOFF_MISSES) || true; \
   else $(call clear_after,$(1)); echo "make signoff: step $(1)"; \
-  if $(2); then echo pass > $(STAMPS)/$(1); else echo "$(3)" | tee $(STAMPS)/$(1) >> $(SIGNOFF_MISSES); fi; fi
+  if $(2); then $(stamp) write $(1) pass; else echo "$(3)" >> $(SIGNOFF_MISSES); $(stamp) write $(1) "$(3)"; fi; fi
 empty :=
 space := $(empty) $(empty)
 
 .PHONY: signoff-part-first signoff-top-rounds signoff-part-final signoff-judged
 
 signoff: | build
-	mkdir -p build/signoff $(STAMPS)
+	mkdir -p build/signoff $(STAMPS) $(STEP_INPUTS)
 	rm -f $(SIGNOFF_MISSES)
 	if [ -n "$(SIGNOFF_FROM)" ]; then for stamp in $(STAMPS)/*; do \
 	  if [[ -f "$$stamp" && ! "$$(basename "$$stamp")" < "$(SIGNOFF_FROM)" ]]; then rm -f "$$stamp"; fi; done; fi
@@ -183,70 +202,70 @@ signoff: | build
 
 # the partition to GDS, its first ECO and the views that the top's rounds use
 signoff-part-first:
-	$(call step,01_part_flow,$(STEP_MAKE) part-place part-cts part-grt part-route part-final)
+	$(call step,01_part_flow,$(STEP_MAKE) part-place part-cts part-grt part-route part-final,$(PART_FLOW_INPUTS))
 	$(call step,02_part_parasitics,$(SIGNOFF) run signoff/bittern_part.toml -D variant=base --only parasitics \
-	  -j $(SIGNOFF_CORES) --out $(PART_SPEF_RUN))
+	  -j $(SIGNOFF_CORES) --out $(PART_SPEF_RUN),$(PART_SIGNOFF_INPUTS))
 	$(call step,03_part_eco,$(STEP_MAKE) part-eco PART_ECO_SPEF=$(CURDIR)/$(PART_SPEF_RUN)/parasitics \
-	  ECO_MACRO_SLEW=$(PART_ECO_MACRO_SLEW) ECO_SETUP_MARGIN=$(PART_ECO_SETUP_MARGIN))
+	  ECO_MACRO_SLEW=$(PART_ECO_MACRO_SLEW) ECO_SETUP_MARGIN=$(PART_ECO_SETUP_MARGIN),$(PART_FLOW_INPUTS))
 	$(call step,04_part_eco_parasitics,$(SIGNOFF) run signoff/bittern_part.toml -D variant=eco --only parasitics \
-	  -j $(SIGNOFF_CORES) --out $(PART_ECO_SPEF_RUN))
+	  -j $(SIGNOFF_CORES) --out $(PART_ECO_SPEF_RUN),$(PART_SIGNOFF_INPUTS))
 	$(call step,05_part_views,$(STEP_MAKE) part-abstract PART_VIEW_VARIANT=eco \
-	  PART_ABSTRACT_SPEF=$(CURDIR)/$(PART_ECO_SPEF_RUN)/parasitics)
+	  PART_ABSTRACT_SPEF=$(CURDIR)/$(PART_ECO_SPEF_RUN)/parasitics,$(PART_FLOW_INPUTS))
 
 # the top to GDS and its five ECO rounds, on the first ECO's partition views
 signoff-top-rounds:
-	$(call step,06_top_flow,$(STEP_MAKE) top-place top-cts top-grt top-route top-final)
+	$(call step,06_top_flow,$(STEP_MAKE) top-place top-cts top-grt top-route top-final,$(TOP_FLOW_INPUTS))
 	$(call step,07_top_parasitics,$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=base -D part_variant=eco --only parasitics \
-	  -j $(SIGNOFF_CORES) --out $(TOP_SPEF_RUN))
+	  -j $(SIGNOFF_CORES) --out $(TOP_SPEF_RUN),$(TOP_SIGNOFF_INPUTS))
 	$(call step,08_top_eco,$(STEP_MAKE) top-eco TOP_ECO_SPEF=$(CURDIR)/$(TOP_SPEF_RUN)/parasitics \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_BLOCK_OUTPUT_BUFFER=$(TOP_ECO_BLOCK_OUTPUT_BUFFER) && \
-	  $(STEP_MAKE) top-port-names)
+	  $(STEP_MAKE) top-port-names,$(TOP_FLOW_INPUTS))
 	$(call step,09_top_eco_parasitics,$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=eco -D part_variant=eco --only parasitics \
-	  -j $(SIGNOFF_CORES) --out $(TOP_ECO1_SPEF_RUN))
+	  -j $(SIGNOFF_CORES) --out $(TOP_ECO1_SPEF_RUN),$(TOP_SIGNOFF_INPUTS))
 	$(call step,10_top_eco2,$(STEP_MAKE) top-eco2 TOP_ECO2_SPEF=$(CURDIR)/$(TOP_ECO1_SPEF_RUN)/parasitics \
-	  $(TOP_ECO2_ARGS) && $(STEP_MAKE) top-port-names TOP_NAMES_VARIANT=eco2)
+	  $(TOP_ECO2_ARGS) && $(STEP_MAKE) top-port-names TOP_NAMES_VARIANT=eco2,$(TOP_FLOW_INPUTS))
 	$(call step,11_top_eco2_parasitics,$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=eco2 -D part_variant=eco --only parasitics \
-	  -j $(SIGNOFF_CORES) --out $(TOP_ECO2_SPEF_RUN))
+	  -j $(SIGNOFF_CORES) --out $(TOP_ECO2_SPEF_RUN),$(TOP_SIGNOFF_INPUTS))
 	$(call step,12_top_eco3,$(STEP_MAKE) top-eco2 TOP_ECO2_VARIANT=eco3 \
 	  TOP_ECO2_SOURCE=$(FLOW_WORK)/results/ihp-sg13g2/bittern_top/eco2/6_final.odb \
 	  TOP_ECO2_SPEF=$(CURDIR)/$(TOP_ECO2_SPEF_RUN)/parasitics $(TOP_ECO3_ARGS) && \
-	  $(STEP_MAKE) top-port-names TOP_NAMES_VARIANT=eco3)
+	  $(STEP_MAKE) top-port-names TOP_NAMES_VARIANT=eco3,$(TOP_FLOW_INPUTS))
 	$(call step,13_top_eco3_parasitics,$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=eco3 -D part_variant=eco --only parasitics \
-	  -j $(SIGNOFF_CORES) --out $(TOP_ECO3_SPEF_RUN))
+	  -j $(SIGNOFF_CORES) --out $(TOP_ECO3_SPEF_RUN),$(TOP_SIGNOFF_INPUTS))
 	$(call step,14_top_eco4,$(STEP_MAKE) top-eco2 TOP_ECO2_VARIANT=eco4 \
 	  TOP_ECO2_SOURCE=$(FLOW_WORK)/results/ihp-sg13g2/bittern_top/eco3/6_final.odb \
 	  TOP_ECO2_SPEF=$(CURDIR)/$(TOP_ECO3_SPEF_RUN)/parasitics $(TOP_ECO4_ARGS) && \
-	  $(STEP_MAKE) top-port-names TOP_NAMES_VARIANT=eco4)
+	  $(STEP_MAKE) top-port-names TOP_NAMES_VARIANT=eco4,$(TOP_FLOW_INPUTS))
 	$(call step,15_top_eco4_parasitics,$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=eco4 -D part_variant=eco --only parasitics \
-	  -j $(SIGNOFF_CORES) --out $(TOP_ECO4_SPEF_RUN))
+	  -j $(SIGNOFF_CORES) --out $(TOP_ECO4_SPEF_RUN),$(TOP_SIGNOFF_INPUTS))
 	$(call step,16_top_eco5,$(STEP_MAKE) top-eco2 TOP_ECO2_VARIANT=eco5 \
 	  TOP_ECO2_SOURCE=$(FLOW_WORK)/results/ihp-sg13g2/bittern_top/eco4/6_final.odb \
 	  TOP_ECO2_SPEF=$(CURDIR)/$(TOP_ECO4_SPEF_RUN)/parasitics $(TOP_ECO5_ARGS) && \
-	  $(STEP_MAKE) top-port-names TOP_NAMES_VARIANT=eco5)
+	  $(STEP_MAKE) top-port-names TOP_NAMES_VARIANT=eco5,$(TOP_FLOW_INPUTS))
 
 # the partition's second ECO and its whole run, beside the top's rounds
 signoff-part-final:
 	$(call step,17_part_eco2,$(STEP_MAKE) part-eco PART_ECO_VARIANT=$(PART_FINAL_VARIANT) \
 	  PART_ECO_SOURCE=$(FLOW_WORK)/results/ihp-sg13g2/bittern_part/eco/6_final.odb \
-	  PART_ECO_SPEF=$(CURDIR)/$(PART_ECO_SPEF_RUN)/parasitics $(PART_ECO2_ARGS))
+	  PART_ECO_SPEF=$(CURDIR)/$(PART_ECO_SPEF_RUN)/parasitics $(PART_ECO2_ARGS),$(PART_FLOW_INPUTS))
 	$(call judge,18_part_signoff,$(SIGNOFF) run signoff/bittern_part.toml -j $(SIGNOFF_CORES) \
-	  --out build/signoff/bittern_part,bittern_part sign-off)
+	  --out build/signoff/bittern_part,bittern_part sign-off,$(PART_SIGNOFF_INPUTS))
 
 # the second ECO's views and GDS at the top, the top's whole run, flat timing and own checks
 signoff-judged:
 	$(call step,19_part_views,$(STEP_MAKE) part-abstract PART_VIEW_VARIANT=$(PART_FINAL_VARIANT) \
 	  PART_ABSTRACT_SPEF=$(CURDIR)/build/signoff/bittern_part/parasitics && \
-	  $(STEP_MAKE) top-part-gds TOP_GDS_VARIANT=eco5 PART_GDS_VARIANT=$(PART_FINAL_VARIANT))
+	  $(STEP_MAKE) top-part-gds TOP_GDS_VARIANT=eco5 PART_GDS_VARIANT=$(PART_FINAL_VARIANT),$(PART_FLOW_INPUTS) flow/top)
 	$(call judge,20_top_signoff,$(SIGNOFF) run signoff/bittern_top.toml -j $(SIGNOFF_CORES) \
-	  --out build/signoff/bittern_top,bittern_top sign-off)
-	$(call judge,21_flat_timing,scripts/flat_timing.sh,flat timing)
-	$(call judge,22_ir_sum,$(PYTHON) scripts/ir_sum.py,IR sum)
-	$(call judge,23_scan_part,scripts/check_scan.sh part --stage 6_final --part-variant $(PART_FINAL_VARIANT),scan flush part)
+	  --out build/signoff/bittern_top,bittern_top sign-off,$(TOP_SIGNOFF_INPUTS))
+	$(call judge,21_flat_timing,scripts/flat_timing.sh,flat timing,$(OWN_CHECK_INPUTS))
+	$(call judge,22_ir_sum,$(PYTHON) scripts/ir_sum.py,IR sum,$(OWN_CHECK_INPUTS))
+	$(call judge,23_scan_part,scripts/check_scan.sh part --stage 6_final --part-variant $(PART_FINAL_VARIANT),scan flush part,$(OWN_CHECK_INPUTS))
 	$(call judge,24_scan_top,scripts/check_scan.sh top --stage 6_final --part-variant $(PART_FINAL_VARIANT) \
-	  --top-variant eco5,scan flush top)
-	$(call judge,25_reset_x,scripts/check_reset_x.sh,reset X)
-	$(call judge,26_fill_lead,scripts/check_fill_lead.sh,fill lead)
-	$(call judge,27_handoff,scripts/handoff.sh,hand-off views)
+	  --top-variant eco5,scan flush top,$(OWN_CHECK_INPUTS))
+	$(call judge,25_reset_x,scripts/check_reset_x.sh,reset X,$(OWN_CHECK_INPUTS))
+	$(call judge,26_fill_lead,scripts/check_fill_lead.sh,fill lead,$(OWN_CHECK_INPUTS))
+	$(call judge,27_handoff,scripts/handoff.sh,hand-off views,$(OWN_CHECK_INPUTS))
 
 clean:
 	rm -rf build/flow build/signoff build/bench
