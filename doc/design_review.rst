@@ -1,15 +1,15 @@
 Design review
 =============
 
-The plan was given to reviewers who had no part in it, with the requirements
-and nothing else. They worked concrete cases through it (areas and pin counts
-against the floorplan, timing budgets across levels and corners, the clock and
-power plans, the design's own hazards) and reported only faults they could
-show with a failing case. The plan was fixed for each finding (R1 to R11), and
-the fixed plan was reviewed again in the same way (S1 to S5). The changes made
-during implementation (the larger partition, the south clock pin, the release
-rule, the alignment stamps and the early result capture) were reviewed once
-more in the same way (V1 to V6).
+The plan was checked in separate review passes, each given only the
+requirements and the plan. They worked concrete cases through it (areas and pin
+counts against the floorplan, timing budgets across levels and corners, the
+clock and power plans, the design's own hazards) and reported only faults they
+could show with a failing case. The plan was fixed for each finding (R1 to
+R11), and the fixed plan was reviewed again in the same way (S1 to S5). The
+changes made during implementation (the larger partition, the south clock pin,
+the release rule, the alignment stamps and the early result capture) were
+reviewed once more in the same way (V1 to V6).
 
 The last column names the run that covers each case. Its results are kept in
 ``runs/`` and in :doc:`verification`, not here.

@@ -489,6 +489,112 @@ which the zero-crossing sample nA is captured.
 
 One crossing (24 ns) of the limit is left as reserve.
 
+Hand fixes in the ECO rounds
+----------------------------
+
+Closure of the block depends on six fixes that name instances or clock
+branches by hand. They are set in the ``Makefile`` (``TOP_ECO4_ARGS``,
+``TOP_ECO5_ARGS`` and ``PART_ECO2_ARGS``) and made by
+``flow/common/eco.tcl``, ``flow/common/gate_drive.tcl`` and
+``flow/common/eco_hold.tcl``. Each one corrects the result of an earlier
+stage. The table gives the cause of each as far as the run records trace it.
+Slack and skew are at the slow corner unless a fast corner is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 20 26
+
+   * - Fix
+     - Cause
+     - Shown by
+     - Stage where the cause arises
+   * - ``sg13g2_buf_2`` in front of the clock pin of
+       ``u_cluster/g_unit[2].u_unit/kept`` (top, fourth round,
+       ``ECO_CLOCK_DELAY``)
+     - After the third round a path into ``kept`` still missed setup by
+       0.013 ns, and resizing alone brought it only to -0.007 ns. The register
+       had 1.10 ns of setup slack on every path it launches and 0.34 ns of
+       hold at its D pin at the fast corner, which leaves room for a later
+       clock (run T8).
+     - T8 whole run 4 on ``eco3`` and the round-4 trials
+       (``runs/t8_eco_rounds.rst``)
+     - Not traced. T8's setup at global route, -0.298 ns on 16 endpoints,
+       already named this register (``runs/p10_t8_rebuild.rst``).
+   * - ``sg13g2_buf_2`` in front of the clock pin of
+       ``u_config/response_data[30]`` (top, fifth round, ``ECO_CLOCK_DELAY``)
+     - The third round's setup repair stopped with ``RSZ-0074`` on net
+       ``u_config/_2078_`` and fell back to resizing. The path from
+       ``u_part3/cfg_tbl_ack`` kept an ``sg13g2_nor3_2`` that drives
+       0.168 pF at 1.64 ns of slew, and it missed by 0.049 ns. The register
+       had 4.5 ns of setup slack on the paths it launches and 0.350 ns of
+       hold at its D pin at the fast corner (run S3).
+     - S2 step 12 (``runs/s2_clean_signoff.rst``), S3 step 20, the top's
+       whole run, and trial ``eco5b`` (``runs/s3_clean_signoff.rst``)
+     - The third ECO round, which could only resize this path. Its session
+       held a global route of that net that reached only one of its two pins
+       before any move (run S2). Where that route was cut short was not
+       traced, and the same driver gave ``RSZ-0075`` in rounds 1 and 2.
+   * - One chain buffer out of the south strip's clock branch (top, fifth
+       round, ``ECO_UNDELAY``)
+     - The strip's registers sat 0.4 ns after the rest of ``clk_s`` (mean
+       3.908 ns against 3.456 to 3.512 ns on T8 ``eco``), and the flat skew
+       within ``clk_s`` read 0.680 ns against 0.6 on T8 ``eco4``. It read
+       0.563 ns on ``eco5``.
+     - Flat timing of T8 ``eco`` and ``eco4`` with P10
+       (``runs/t8_eco_rounds.rst``, "Flat timing" and "The south strip's
+       clock")
+     - The top's tree stage, which balanced the branches on placement
+       estimates (south 3.882 ns, partitions 3.870 ns, run T8). Once routed,
+       the strip's 14 ``sg13g2_buf_2`` chain buffers kept their delay while
+       the long trunks came out faster.
+   * - One of the seven chain buffers out of the partitions' clock branch
+       (top, fifth round, ``ECO_UNDELAY``)
+     - ``clk_h`` in the partitions to ``clk_s`` in ``u_cluster`` read
+       0.523 ns against 0.5 (run S3). The partitions' ``clk_s`` arrived at
+       3.586 to 3.628 ns on average, about 0.1 ns later than the 3.487 to
+       3.512 ns of T8. The pair read 0.427 ns in run S4.
+     - Timing session on the final netlists and parasitics of S3
+       (``runs/s4_resume_signoff.rst``, "Cause of the flat skew")
+     - Not traced. The rounds of S3 that differ from T8 start at the third,
+       which changed no clock buffer, so the cause may lie in an earlier
+       stage (``runs/s3_clean_signoff.rst``).
+   * - ``sg13g2_buf_1`` and ``sg13g2_buf_2`` after the ``clk_q`` gate
+       ``u_phase/u_gate_q/u_gate`` (top, fifth round,
+       ``ECO_CLOCK_GATE_BUFFER``)
+     - The gate, an ``sg13g2_slgcp_1``, drove the wire to its tree's root
+       alone. On the final netlists of S3 it took 1.149 ns and the root
+       buffer 0.517 ns more (run S4). The flat skew from ``clk_q`` to
+       ``clk_s`` read 0.767 ns in run S3 and 0.441 ns with the buffers in
+       run S4.
+     - S3 step 21, flat timing (``runs/s3_clean_signoff.rst``), and the
+       timing session and trials ``eco5c`` to ``eco5e``
+       (``runs/s4_resume_signoff.rst``)
+     - The top's tree stage, which placed the root ``clkbuf_0_clk_q`` at
+       (1609, 2347) um, 1.0 mm from the gate at (2430, 2132) um (run S3).
+       Its loads form two far-apart clusters, and the gate is held fixed
+       through the tree so that the tree builder does not clone it (run T8,
+       ``runs/p10_t8_rebuild.rst``).
+   * - Five balance buffers out after the ``clk_h`` gates ``g_gate[11]``
+       (two), ``g_gate[12]``, ``g_gate[10]`` and ``g_gate[3]`` (partition,
+       second ECO, ``ECO_GATE_UNDELAY``)
+     - The branch of ``g_gate[11]`` (``g_lookup[3]``) sat late, and the flat
+       skew from ``clk_s`` to the divided clocks read 0.529 ns against 0.5,
+       with the other three branches at 0.468 to 0.497 ns (T8 ``eco5`` with
+       P10). The worst ``clk_s`` and ``clk_h`` pair read 0.402 ns in run P11.
+     - Flat timing of T8 ``eco5`` with P10 (``runs/p11_part_skew_eco.rst``,
+       "Cause")
+     - The partition's tree stage, which balances each gated branch to the
+       mean ``clk_s`` arrival on placement estimates
+       (``flow/common/balance.tcl``). ``g_gate[11]`` was among the latest
+       there (2.593 ns against 2.562 ns), and routed its latest register
+       came 0.14 ns after the mean ``clk_h`` arrival of ``u_part1``.
+
+Every fix names instances of the present netlists and was sized on the
+present routes. If you change RTL, placement, the clock tree or routing at
+either level, check each fix again against the new sign-off parasitics.
+Moving each fix into the stage where its cause arises is later work, and so
+is tracing the causes that the table marks as not traced.
+
 Scan
 ----
 

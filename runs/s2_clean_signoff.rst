@@ -56,13 +56,13 @@ The partition's whole run gives the figures of S1 and P11: setup +0.128 ns
 drop 0.140%, 135.8 mW, lines 100% and branches 99.0%, mutants 90% of the
 ``all`` draw and 95% of ``control``; its ``record`` check passed.
 
-Its ``lock`` check was not applicable (``there is no ../shared/lock, so
-nothing was compared``): on the replacement machine the clone's parent folder
-did not hold the specification's folder that the command compares the
-project's lock against. With that folder linked beside the clone, ``signoff
-run signoff/bittern_part.toml --only lock`` on the same clone printed ``PASS
-lock 2 of 2 items passed``; the top's whole run (step 20) compares the lock in
-the same run.
+Its ``lock`` check was not applicable. The check compares the project's lock
+against the lock in the specification's folder, which it looks for beside the
+clone. On the replacement machine no such folder stood beside the clone, and
+the check reported that nothing was compared. With that folder linked beside
+the clone, ``signoff run signoff/bittern_part.toml --only lock`` on the same
+clone printed ``PASS lock 2 of 2 items passed``; the top's whole run (step 20)
+compares the lock in the same run.
 
 Step 12 is a miss of ``make signoff``. The round's setup repair runs with
 every move (round 3 gives no ``ECO_SETUP_ARGS``), and the resizer stopped on
