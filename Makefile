@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
 .PHONY: all help vectors sim ci ci-function ci-flow ci-early ci-floorplan signoff clean
-.PHONY: checks check-clocks check-reset-x check-fill-lead check-scan-part check-scan-top flat-timing ir-sum handoff
+.PHONY: checks check-clocks check-reset-x check-fill-lead check-antenna check-scan-part check-scan-top flat-timing ir-sum handoff
 
 all: help
 
@@ -42,6 +42,13 @@ check-reset-x:
 
 check-fill-lead:
 	scripts/check_fill_lead.sh
+
+# The kit's antenna deck, made stricter at run time, on the top's final GDS with the partitions
+# merged: a diffusion counts only where it joins below the layer judged, which the partition
+# edges need (the sign-off command runs the deck as the kit ships it)
+TOP_FINAL_GDS = $(FLOW_WORK)/results/ihp-sg13g2/bittern_top/eco5/6_final.gds
+check-antenna:
+	scripts/check_antenna.sh $(TOP_FINAL_GDS) bittern_top build/antenna
 
 check-scan-part: part-place
 	scripts/check_scan.sh part
@@ -158,10 +165,11 @@ stamp = STAMPS=$(STAMPS) STEP_INPUTS=$(STEP_INPUTS) STEP_SETTINGS='$(STEP_SETTIN
 # inputs of each kind of step
 PART_FLOW_INPUTS = rtl designs sdc flow/flow.mk flow/common flow/part
 TOP_FLOW_INPUTS = rtl designs sdc flow/flow.mk flow/common flow/top
+BENCH_CASES = $(filter-out tests/cases/antenna,$(wildcard tests/cases/*))
 PART_SIGNOFF_INPUTS = signoff/bittern_part.toml signoff/bittern_part.limits.toml pending runs/signoff.csv \
-  rtl designs sdc tb tests
+  rtl designs sdc tb $(BENCH_CASES)
 TOP_SIGNOFF_INPUTS = signoff/bittern_top.toml signoff/bittern_top.limits.toml pending runs/signoff.csv \
-  rtl designs sdc tb tests
+  rtl designs sdc tb $(BENCH_CASES)
 OWN_CHECK_INPUTS = scripts tests tb rtl designs sdc flow
 
 # Named through a variable of its own, so that make -n prints the steps without running them; the
@@ -266,6 +274,7 @@ signoff-judged:
 	$(call judge,25_reset_x,scripts/check_reset_x.sh,reset X,$(OWN_CHECK_INPUTS))
 	$(call judge,26_fill_lead,scripts/check_fill_lead.sh,fill lead,$(OWN_CHECK_INPUTS))
 	$(call judge,27_handoff,scripts/handoff.sh,hand-off views,$(OWN_CHECK_INPUTS))
+	$(call judge,28_antenna,scripts/check_antenna.sh $(TOP_FINAL_GDS) bittern_top build/antenna,strict antennas,$(OWN_CHECK_INPUTS))
 
 clean:
 	rm -rf build/flow build/signoff build/bench

@@ -425,10 +425,12 @@ if {$::env(ECO_TIMING)} {
   if {[info exists ::env(ECO_SETUP_ARGS)]} {
     set setup_args $::env(ECO_SETUP_ARGS)
   }
-  # The resizer stops with RSZ-0074 when it builds a buffer tree for a net whose global route
-  # in this session does not reach all of its pins (run S2, top round 3: u_config/_2078_, whose
-  # driver had given RSZ-0075 in rounds 1 and 2). The repair is then made again by resizing
-  # only, the moves of rounds 4 and 5, which keep every net as it was routed.
+  # Rebuffering cannot work in this session (runs/e1_eco_buffer_trees.rst). While a net has no
+  # wire, repair_timing leaves the parasitics source unset and every buffer tree fails (RSZ-0075);
+  # once every net has one, it builds the trees from global routes, but the router holds none
+  # here, and a net whose driver shares a routing cell with a load stops the repair with RSZ-0074
+  # (top round 3, u_config/_2078_). Loaded guides and a new global route both stopped it on other
+  # nets. The repair is then made again by resizing only, which keeps every net as it was routed.
   if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$setup_args -verbose} \
          message]} {
     if {![string match *RSZ-0074* $message]} {

@@ -68,3 +68,7 @@ export SCAN_CHAIN_FIRST = 24
 export SCAN_CHAIN_COUNT = 6
 export SCAN_PCLK_CHAIN = 30
 export POST_GLOBAL_PLACE_TCL = $(BITTERN_ROOT)/flow/common/stitch.tcl
+
+# antenna diodes at the partitions' edges, with the routing preparation, ahead of global routing
+export PRE_GLOBAL_ROUTE_TCL = $(BITTERN_ROOT)/flow/top/antenna_cells.tcl
+export TOP_EDGE_DIODE = sg13g2_antennanp
