@@ -165,7 +165,9 @@ stamp = STAMPS=$(STAMPS) STEP_INPUTS=$(STEP_INPUTS) STEP_SETTINGS='$(STEP_SETTIN
 # inputs of each kind of step
 PART_FLOW_INPUTS = rtl designs sdc flow/flow.mk flow/common flow/part
 TOP_FLOW_INPUTS = rtl designs sdc flow/flow.mk flow/common flow/top
-BENCH_CASES = $(filter-out tests/cases/antenna,$(wildcard tests/cases/*))
+# the bench's cases only, so that an own check's bad inputs beside them rerun no sign-off step
+BENCH_CASES = $(wildcard tests/cases/*.apb tests/cases/*.cyc tests/cases/*.frm tests/cases/*.fig) \
+  tests/cases/dividers4 tests/cases/ir_sum
 PART_SIGNOFF_INPUTS = signoff/bittern_part.toml signoff/bittern_part.limits.toml pending runs/signoff.csv \
   rtl designs sdc tb $(BENCH_CASES)
 TOP_SIGNOFF_INPUTS = signoff/bittern_top.toml signoff/bittern_top.limits.toml pending runs/signoff.csv \
