@@ -408,7 +408,31 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
    * - S5
      - both
      - 9e0d18d
-     - ``make signoff`` from step 01 in a fresh clone, started at 05:42 on 2026-12-23 for a run at one commit; at this landing it had passed steps 01 (partition flow, 1 h 40 min) and 02 and was in step 03; no record yet
+     - ``make signoff`` from step 01 in a fresh clone, started at 05:42 on 2026-12-23; steps 01 and 02 passed, then the session's end stopped it in step 03; not resumed, since the commits after it change the top's flow and the stamps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - E1
+     - top
+     - 4648e87 (databases of S4)
+     - sessions on the third and second ECO rounds' inputs: why the routed rounds cannot rebuffer (``RSZ-0074``, ``RSZ-0075``); see its record
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - S6
+     - both
+     - 4648e87 (RTL of ca724f1)
+     - ``make signoff`` from step 01 in a fresh clone with an empty build folder, at 8 flow and 8 sign-off threads, started at 08:49 on 2026-12-23: the first run with content stamps, the edge diodes at the top and the strict antenna check (step 28); under way, see ``s6_one_commit_signoff.rst``
      - not yet
      - not yet
      - not yet
@@ -417,6 +441,27 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
      - not yet
      - not yet
      - not yet
+
+History of the clean runs
+-------------------------
+
+``make signoff`` has run from a clean clone six times. S1 and S2 were stopped
+by a session's end and lost with the machine; S2 had failed once in the top's
+third ECO round on ``RSZ-0074`` before the round's fallback to resizing. S3
+ran from step 01 at 2abd6b7 in 7 h 46 min on a machine that runs the flow about
+2.5 times as slowly as S2's. It signed the partition off (``SIGNOFF PASS
+bittern_part: 29 passed``) and missed twice: the top's whole run (setup
+-0.049 ns at ``u_config/response_data[30]``) and flat timing (0.767 ns of skew
+from ``clk_q`` to ``clk_s`` against 0.5). S4 changed the top's fifth ECO round
+(a clock delay for that register, two buffers after the ``clk_q`` gate, one
+chain buffer out of the partitions' branch) and the route of nets without a
+wire, and ran steps 16 and 19 to 27 again in S3's clone: every step passed
+(``SIGNOFF PASS bittern_top: 31 passed``, ``FLAT TIMING PASS``). Steps 01 to
+15, 17 and 18 of that build are S3's, at 2abd6b7, and the rest S4's, at
+aa33dd1, so the build was not one run at one commit. S5 started that run and
+was stopped by a session's end. S6 is the first run whose stamps hold the
+content of each step's inputs, so that a run resumed from them is a run at one
+commit by construction.
 
 Records
 -------
@@ -483,5 +528,9 @@ Records
 * ``s4_resume_signoff.rst``: S4, the flat skew's cause, the trials of buffers
   after the ``clk_q`` gate, and ``make signoff`` resumed in S3's clone from the
   top's fifth round, to its end.
+* ``e1_eco_buffer_trees.rst``: E1, why the routed ECO rounds cannot rebuffer
+  and the fallback to resizing stays.
+* ``signoff_stamps_check.txt``: the content stamps of ``make signoff`` shown
+  on a changed input.
 * ``p4_ci_trial.txt``: P4, ``bash .ci/run`` in a fresh clone of edb237f with
   an empty home folder.

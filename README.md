@@ -10,45 +10,17 @@ frame at 41.67 MHz. It is built as four identical 8-channel partitions
 
 ![Routed top, run S4 after its fifth ECO round (`make top-route-image FLOW_VARIANT=eco5`): the four partitions side by side with 40 um channels, the ADC strip along the south edge and the band of capture, cluster and configuration logic along the north edge](runs/bittern_top_route.png)
 
-**Status: `make signoff` in a clean clone has run to its end with every
-check passed: `SIGNOFF PASS` at both levels, flat timing, IR sum, scan flush at
-both levels, reset X, fill lead and the hand-off views (runs S3 and S4). It ran
-in two parts at two commits, so one item stays open: a run from step 01 at one
-commit (below, and `signoff/pending`).**
-
-Run S3 (`runs/s3_clean_signoff.rst`) ran `make signoff` from step 01 in a
-fresh clone of 2abd6b7 with an empty build folder, on a machine that runs the
-flow about 2.5 times as slowly as S2's, in 7 h 46 min. It
-signed the partition off (`SIGNOFF PASS bittern_part: 29 passed`, the lock
-compared in the same run), took the top through its five ECO rounds and
-missed twice: the top's whole run (setup -0.049 ns at
-`u_config/response_data[30]`, a path that the third round could only resize)
-and flat timing (0.767 ns of skew from `clk_q` to `clk_s` against 0.5). The
-machine and its cache folder were kept into the next session, and run S4
-(`runs/s4_resume_signoff.rst`) changed the top's fifth ECO round and ran
-`make signoff` again in S3's clone with the stamps of that round and of every
-later step removed. The fifth round now delays that register's clock, puts an
-`sg13g2_buf_1` and an `sg13g2_buf_2` after the `clk_q` gate (the tree stage
-had placed the root of the `clk_q` tree 1.0 mm from the gate, which drove
-that wire alone), and takes one chain buffer out of the partitions' clock
-branch; its hold session times the gate's buffers before they are routed. Two
-attempts of S4 stopped on a fault of the ECO's route that the new buffers
-showed: the nets after hold buffers that the hold session makes had no route
-(sign-off's parasitics check found 113); such nets are now made anew inside
-the incremental route, and the round stops if any net is left without a
-wire. The third attempt gave `SIGNOFF PASS bittern_top: 31 passed` (setup
-+0.110 ns, hold +0.079 ns, static drop 0.164%, 669.9 mW, mutants 96.7% and
-80%, the lock compared), `FLAT TIMING PASS` (skew between `clk_s` and the
-divided clocks 0.441 ns slow and 0.233 ns fast), `IR SUM PASS: 0.305 %`, and
-passes of the scan flush at both levels, reset X, fill lead and hand-off
-views. Steps 01 to 15, 17 and 18 of that build are S3's, made at 2abd6b7, and
-the rest are S4's, made at aa33dd1. The commits between change the fifth round
-and, in every round, the route of nets without a wire; a `make signoff` from
-step 01 at one commit (about 8 hours on this machine) has not ended: run S5,
-started in a fresh clone of 9e0d18d, had passed steps 01 and 02 at this
-writing.
-Every open item is in `signoff/pending` and in the table below. The RTL is
-frozen (see below).
+**Status: not yet signed off at one commit.** Both levels have passed
+`SIGNOFF PASS`, and every own check has passed, in one clean clone but in two
+runs at two commits (S3 at 2abd6b7 and S4 at aa33dd1; `runs/index.rst`,
+"History of the clean runs"). Run S6, `make signoff` from step 01 at 4648e87
+in a fresh clone with an empty build folder, is under way: it is the first
+run with content stamps, with the antenna diodes at the partitions' edges and
+with the strict antenna check (step 28), and it stood in step 01 at this
+writing (`runs/s6_one_commit_signoff.rst`). The figures in the table below
+are still those of S3, S4 and earlier runs, each named. Open: the one-commit
+run (`signoff/pending`, `make_signoff`), and the strict antenna check, which
+has not yet run on a top with the diodes.
 
 The sign-off command `signoff` is the project's sign-off. Only its
 `SIGNOFF PASS` signs a level off; the project's own scripts (flat timing,
@@ -131,7 +103,7 @@ level off.
 | `make sim` | every bench run on the RTL with Verilator |
 | `make vectors` | regenerates the bench vectors in `tests/cases` from the model |
 | `make part-place`, `make top-place` | each level through placement (stages in `flow/flow.mk`: `-cts`, `-grt`, `-route`, `-final`, `-eco`, and `part-abstract` for the partition's views) |
-| `make signoff` | both levels to GDS; the partition with one timing ECO on sign-off's parasitics, the top with five (`flow/flow.mk` `top-eco`, then `top-eco2` four times: shift hold at the fast corner in a session of its own, setup at the slow corner, clock fanout, antennas, the supply pins over the partitions; in the fourth round resizing only and one register's clock delay, in the fifth resizing only, one chain buffer out of the south strip's clock and one out of the partitions', an `sg13g2_buf_1` and an `sg13g2_buf_2` after the `clk_q` gate and a clock delay in front of `u_config/response_data[30]`), each round from the last one's sign-off parasitics; then the partition's second ECO (balance buffers out in front of four `clk_h` gates), its sign-off run and views, and the top judged again with them; flat timing, the IR sum, the scan flush of both routed netlists, the other own checks and `make handoff`. A failed check is noted in `build/signoff/misses.txt` and the run goes on, failing at the end. The run takes longer than eight hours, so it goes in 27 numbered steps, each leaving a stamp in `build/signoff/stamps`: a later `make signoff` keeps the stamped steps and goes on from the first unstamped one, a step that runs clears the stamps of the steps that depend on it, `SIGNOFF_FROM=NAME` starts again from step NAME, and `make clean` clears every stamp. The partition's second ECO and its whole run (steps 17 and 18) need only its first ECO, so they run beside the top's rounds (steps 6 to 16, `make -j2` on the two groups); the rest waits for both. `make -n signoff` prints the steps. It has not yet run end to end from a clean checkout (see the table above). Runs P10, T8 and P11 built both levels by the same stages and targets, with the arguments that the Makefile gives them |
+| `make signoff` | both levels to GDS; the partition with one timing ECO on sign-off's parasitics, the top with five (`flow/flow.mk` `top-eco`, then `top-eco2` four times: shift hold at the fast corner in a session of its own, setup at the slow corner, clock fanout, antennas, the supply pins over the partitions; in the fourth round resizing only and one register's clock delay, in the fifth resizing only, one chain buffer out of the south strip's clock and one out of the partitions', an `sg13g2_buf_1` and an `sg13g2_buf_2` after the `clk_q` gate and a clock delay in front of `u_config/response_data[30]`), each round from the last one's sign-off parasitics; then the partition's second ECO (balance buffers out in front of four `clk_h` gates), its sign-off run and views, and the top judged again with them; flat timing, the IR sum, the scan flush of both routed netlists, the other own checks, `make handoff` and the strict antenna check of the top's GDS. A failed check is noted in `build/signoff/misses.txt` and the run goes on, failing at the end. The run takes about eight hours on this machine (S3: 7 h 46 min), so it goes in 28 numbered steps, each leaving a stamp in `build/signoff/stamps` that holds the SHA-256 of every file the step reads, of its expanded command, of the tools' versions and of the core counts (`scripts/signoff_stamp.sh`). A later `make signoff` keeps every step whose inputs are unchanged and runs again, printing which input changed, any step whose inputs differ and every step that depends on it, so a run resumed from its stamps after a stop is a run at one set of inputs (`runs/signoff_stamps_check.txt`). `SIGNOFF_FROM=NAME` starts again from step NAME, and `make clean` clears every stamp. The partition's second ECO and its whole run (steps 17 and 18) need only its first ECO, so they run beside the top's rounds (steps 6 to 16, `make -j2` on the two groups); the rest waits for both. `make -n signoff` prints the steps. Runs P10, T8 and P11 built both levels by the same stages and targets, with the arguments that the Makefile gives them |
 | `scripts/check_clock_spacing.sh` | clk_h and clk_q edge spacing through fast-command resets |
 | `scripts/check_reset_x.sh` | four-state simulation, no unknown control output after reset |
 | `scripts/check_fill_lead.sh` | the bench with a checker bound into every alignment queue: no fill after its release cycle, no fills in consecutive cycles |
@@ -139,6 +111,7 @@ level off.
 | `python3 scripts/ir_sum.py` | the sum of the two levels' static IR drops from their sign-off reports |
 | `python3 scripts/check_floorplan.py --level part` | placed design and flow settings against the floorplan and scan targets |
 | `scripts/check_scan.sh part` (or `top`) | shifts a pattern through every scan chain, of the placed netlist or, with `--stage 6_final`, of the routed one |
+| `make check-antenna` | the kit's antenna deck, made stricter at run time (a diffusion counts only where it joins below the layer judged), on the top's final GDS with the partitions merged; fails on a ratio over 220, lists those between 200 and 220 (`scripts/check_antenna.sh`) |
 | `make checks` | the own checks above |
 | `make handoff` | the hand-off views of the routed block in `build/handoff` (GDS, abstract LEF, Liberty of both corners, netlists and SPEF of both levels, SDC of both modes, the flat inter-clock skew report) with a `MANIFEST` of sources and checksums; fails on a missing source or a view without its port arcs (`doc/integration.rst`) |
 
