@@ -252,3 +252,62 @@ The last column names the run that covers each case. Its results are kept in
      - The specification now states that the value held in the first cycle
        after the acting edge is applied and cleared at the end of that cycle.
      - ``fast_reset`` run (a write in that exact cycle is not tested)
+
+Findings on the implementation
+------------------------------
+
+A reading of the repository at 18770d5, after runs S3 and S4, gave five
+findings on how the block was closed (F1 to F5). Each is answered by a run or
+a record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - Case
+     - Finding
+     - Severity
+     - Answer
+     - Covered by
+   * - F1
+     - The top's third ECO round stops its setup repair with ``RSZ-0074`` on
+       ``u_config/_2078_`` and falls back to resizing, and the path from
+       ``u_part3/cfg_tbl_ack`` reaches sign-off through an ``sg13g2_nor3_2``
+       driving 0.168 pF at 1.64 ns of slew, closed only by a clock delay.
+     - Medium
+     - Cause found: in the routed ECO the resizer has no parasitics source
+       for buffer trees in rounds 1 and 2 (``RSZ-0075`` on every rebuffer)
+       and no global routes in round 3. Loaded guides, a new global route and
+       Steiner trees were tried and none gave a usable repair, so the
+       fallback and the clock delay stay.
+     - Record E1 (``runs/e1_eco_buffer_trees.rst``); run S6, step 20
+   * - F2
+     - Closure rests on hand fixes named by instance (clock delays, chain and
+       balance buffers taken out, buffers after the ``clk_q`` gate), whose
+       causes were not written down.
+     - Medium
+     - The cause of each, the report that showed it and the stage where it
+       arises are in :doc:`plan`, "Hand fixes in the ECO rounds". Moving them
+       into their stages is later work.
+     - :doc:`plan`; run S6, steps 20 and 21
+   * - F3
+     - Each top round read +0.02 to +0.10 ns of setup on the flow's
+       extraction after its repair, and sign-off's extraction of the same
+       database read -0.05 to -0.58 ns, which is why there are five rounds.
+     - Medium
+     - See the correlation of the two extractions at the fifth round.
+     - ``runs/eco5_correlation_excerpt.txt`` (run S4's database)
+   * - F4
+     - Two wordings: the review record spoke of reviewers, and a run record
+       quoted a command that names a folder outside the repository.
+     - Low
+     - The review record says what was done; the run records describe such
+       folders instead of naming them.
+     - This page; ``runs/s2_clean_signoff.rst``
+   * - F5
+     - The time of ``make signoff`` on this machine, and that it resumes from
+       its stamps, were not in the README.
+     - Low
+     - The README gives the run time and the resume rule; the step times of
+       the one-commit run go there when it ends.
+     - README, ``make signoff``; run S6
