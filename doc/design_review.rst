@@ -295,8 +295,19 @@ a record.
        extraction after its repair, and sign-off's extraction of the same
        database read -0.05 to -0.58 ns, which is why there are five rounds.
      - Medium
-     - See the correlation of the two extractions at the fifth round.
-     - ``runs/eco5_correlation_excerpt.txt`` (run S4's database)
+     - At the fifth round of S4 the flow's extraction and sign-off's are the
+       same extraction, except that sign-off scales capacitance by 1.12 at
+       the slow corner (0.88 at the fast). That costs 0.02 ns on the
+       ``adc_data`` paths and 0.20 to 0.29 ns on the long ``u_rank`` and
+       ``u_config`` paths. The round's closing report, however, never reads
+       its extraction: ``extract_parasitics`` leaves the timer on the SPEF
+       read at the start of the session, the previous round's, on which the
+       nets that the session made or changed read as free. Its +0.08 ns
+       equals that SPEF's figure; sign-off read +0.1095 ns. Reading the
+       flow's extraction back, scaled as sign-off scales it, would give each
+       round a true closing figure; that change is later work.
+     - ``scripts/eco_correlation.tcl``,
+       ``runs/eco5_correlation_excerpt.txt`` (run S4's fifth round)
    * - F4
      - Two wordings: the review record spoke of reviewers, and a run record
        quoted a command that names a folder outside the repository.
