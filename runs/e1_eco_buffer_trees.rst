@@ -70,8 +70,9 @@ resizer reads after the move does not hold. Buffering a routed block in the
 ECO would need its own estimate for every new net; that is later work.
 
 Why the net reached the rounds unbuffered was not traced in the flow's own
-stages. The top's repair after global routing runs on the flow's extraction,
-which read setup 0.1 to 0.6 ns better than sign-off's in every round (finding
+stages, whose repairs time on OpenROAD's estimates rather than on sign-off's
+parasitics. Sign-off scales the extracted capacitance by 1.12 at the slow
+corner, which costs 0.20 to 0.29 ns on the long ``u_config`` paths (finding
 F3, ``runs/eco5_correlation_excerpt.txt``).
 
 Decision
