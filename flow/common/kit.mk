@@ -58,8 +58,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BITTERN_ROOT)/flow/common/cts_repair.tcl
 export BITTERN_FLOW_SDC = $(SDC_FILE)
 
-# clock rules off and more room at the SRAMs before global routing
-export PRE_GLOBAL_ROUTE_TCL = $(BITTERN_ROOT)/flow/common/grt_setup.tcl
+# clock rules off, more room at the SRAMs and antenna diodes at macro pins before global routing
+export PRE_GLOBAL_ROUTE_TCL = $(BITTERN_ROOT)/flow/common/edge_diodes.tcl
+export EDGE_DIODE_CELL = sg13g2_antennanp
 
 # repair at global route in a hook of its own, with a full reroute if the incremental one fails,
 # and antennas repaired once on the final routes

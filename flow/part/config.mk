@@ -44,3 +44,8 @@ export PART_SRAM_BAND = 40
 # scan chains stitched by location after global placement
 export SCAN_CHAIN_COUNT = 6
 export POST_GLOBAL_PLACE_TCL = $(BITTERN_ROOT)/flow/common/stitch.tcl
+
+# antenna diodes at the SRAMs' inputs, whose nets the kit's deck made stricter found over the
+# limit of 200 on two address or data pins of every partition (run S4, up to 256.6)
+export EDGE_DIODE_MACROS = RM_IHPSG13_*
+export EDGE_DIODE_OUTPUTS = 0

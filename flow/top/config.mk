@@ -69,6 +69,6 @@ export SCAN_CHAIN_COUNT = 6
 export SCAN_PCLK_CHAIN = 30
 export POST_GLOBAL_PLACE_TCL = $(BITTERN_ROOT)/flow/common/stitch.tcl
 
-# antenna diodes at the partitions' edges, with the routing preparation, ahead of global routing
-export PRE_GLOBAL_ROUTE_TCL = $(BITTERN_ROOT)/flow/top/antenna_cells.tcl
-export TOP_EDGE_DIODE = sg13g2_antennanp
+# antenna diodes at the partitions' inputs and at the top's gates on their outputs
+export EDGE_DIODE_MACROS = bittern_part
+export EDGE_DIODE_OUTPUTS = 1
