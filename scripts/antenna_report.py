@@ -203,7 +203,7 @@ def main():
             raise ReportError("report lacks the rules " + ", ".join(missing))
         above = set()
         if args.variant:
-            variant_top, variant_limits, variant_violations, _ = read_report(args.variant)
+            _, variant_limits, variant_violations, _ = read_report(args.variant)
             for rule in {v.rule for v in violations if v.ratio is None and limits[v.rule] in ALLOWED}:
                 if variant_limits.get(rule) != ALLOWED[limits[rule]]:
                     raise ReportError(f"variant limit of {rule} is {variant_limits.get(rule)}, not {ALLOWED[limits[rule]]}")

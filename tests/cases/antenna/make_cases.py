@@ -22,12 +22,6 @@ LAYERS = {
     "Metal4": (50, 0),
 }
 
-CASES = {
-    "strict_only": "a 200 um Metal2 wire on a gate whose diffusion joins on Metal4",
-    "clean": "the same wire with the diffusion joined on Metal1, and a short wire without diffusion",
-    "margin": "a wire of antenna ratio about 210 without diffusion",
-}
-
 
 class Builder:
     def __init__(self, layout, cell):
@@ -102,17 +96,24 @@ def margin(build):
     build.wire("Metal2", x, y, x + 134.5, y)
 
 
+CASES = {
+    "strict_only": (strict_only, "a 200 um Metal2 wire on a gate whose diffusion joins on Metal4"),
+    "clean": (clean, "the same wire with the diffusion joined on Metal1, and a short wire without diffusion"),
+    "margin": (margin, "a wire of antenna ratio about 210 without diffusion"),
+}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "antenna_cases")
     args = parser.parse_args()
 
     args.out.mkdir(parents=True, exist_ok=True)
-    for name, text in CASES.items():
+    for name, (draw, text) in CASES.items():
         layout = db.Layout()
         layout.dbu = 0.001
         cell = layout.create_cell(name)
-        globals()[name](Builder(layout, cell))
+        draw(Builder(layout, cell))
         path = args.out / f"{name}.gds"
         layout.write(str(path))
         print(f"make_cases: {path} (top cell {name}): {text}")
