@@ -419,7 +419,7 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
      - n/a
    * - E1
      - top
-     - 4648e87 (databases of S4)
+     - e99eda6 (databases of S4)
      - sessions on the third and second ECO rounds' inputs: why the routed rounds cannot rebuffer (``RSZ-0074``, ``RSZ-0075``); see its record
      - n/a
      - n/a
@@ -431,8 +431,8 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
      - n/a
    * - S6
      - both
-     - 4648e87 (RTL of ca724f1)
-     - ``make signoff`` from step 01 in a fresh clone with an empty build folder, at 8 flow and 8 sign-off threads, started at 08:49 on 2026-12-23: the first run with content stamps, the edge diodes at the top and the strict antenna check (step 28); under way, see ``s6_one_commit_signoff.rst``
+     - cc830ae (RTL of ca724f1)
+     - ``make signoff`` from step 01 in a fresh clone with an empty build folder, at 8 flow and 8 sign-off threads, started at 09:21 on 2026-12-23: the first run with content stamps, the edge diodes at both levels and the strict antenna check (step 28); a first start at 4648e87 at 08:49, with diodes at the top only, was stopped in step 01 when the strict check of S4 found SRAM inputs over the limit inside the partition; under way, see ``s6_one_commit_signoff.rst``
      - not yet
      - not yet
      - not yet

@@ -1,15 +1,23 @@
 S6 make signoff at one commit
 =============================
 
-Run S6 is ``make signoff`` from step 01 in a fresh clone of 4648e87 with an
+Run S6 is ``make signoff`` from step 01 in a fresh clone of cc830ae with an
 empty ``build`` folder, at 8 flow threads and ``signoff run -j 8`` (the
-defaults, as in S3 and S4), started at 08:49 on 2026-12-23. The
+defaults, as in S3 and S4), started at 09:21 on 2026-12-23. The
 specification's folder is linked beside the clone, so that the command's
 ``lock`` check compares in the whole runs. It is the first run whose stamps
-hold the content of each step's inputs, and the first with an
-``sg13g2_antennanp`` beside each partition input and each top gate that a
-partition drives (``flow/top/antenna_cells.tcl``, 884 and 1,187 diodes on
-S4's tree-stage database) and with the strict antenna check as step 28.
+hold the content of each step's inputs, the first with antenna diodes at macro
+pins (``flow/common/edge_diodes.tcl``: an ``sg13g2_antennanp`` beside every
+SRAM signal input in the partition, 620 on S4's tree-stage database, and
+beside every partition signal input and every top gate on a partition output
+at the top, 880 and 1,187), and the first with the strict antenna check as
+step 28.
+
+A first start at 4648e87 (08:49), with diodes at the top only, was stopped in
+step 01 at 09:20, when the strict check of S4's top GDS
+(``runs/antenna_s4_excerpt.txt``) found, besides three partition inputs, two
+SRAM inputs inside every partition over 220 (253.8 to 256.6 and 219.0 to
+221.5), which only a change to the partition's flow could mend.
 
 =========================  ======  ================================================
 Step                       Ended   Result

@@ -13,14 +13,16 @@ frame at 41.67 MHz. It is built as four identical 8-channel partitions
 **Status: not yet signed off at one commit.** Both levels have passed
 `SIGNOFF PASS`, and every own check has passed, in one clean clone but in two
 runs at two commits (S3 at 2abd6b7 and S4 at aa33dd1; `runs/index.rst`,
-"History of the clean runs"). Run S6, `make signoff` from step 01 at 4648e87
+"History of the clean runs"). Run S6, `make signoff` from step 01 at cc830ae
 in a fresh clone with an empty build folder, is under way: it is the first
-run with content stamps, with the antenna diodes at the partitions' edges and
-with the strict antenna check (step 28), and it stood in step 01 at this
-writing (`runs/s6_one_commit_signoff.rst`). The figures in the table below
-are still those of S3, S4 and earlier runs, each named. Open: the one-commit
-run (`signoff/pending`, `make_signoff`), and the strict antenna check, which
-has not yet run on a top with the diodes.
+run with content stamps, with antenna diodes at the SRAM inputs and at the
+partitions' edges, and with the strict antenna check (step 28), and it stood
+in step 01 at this writing (`runs/s6_one_commit_signoff.rst`). The figures in
+the table below are still those of S3, S4 and earlier runs, each named. Open:
+the one-commit run (`signoff/pending`, `make_signoff`), and the strict antenna
+check, which S4's top failed (48 items over a ratio of 220 at three partition
+inputs and two SRAM inputs in every partition, `runs/antenna_s4_excerpt.txt`)
+and which has not yet run on a build with the diodes.
 
 The sign-off command `signoff` is the project's sign-off. Only its
 `SIGNOFF PASS` signs a level off; the project's own scripts (flat timing,
