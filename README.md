@@ -69,6 +69,7 @@ the RTL and flow they came from. "Open" means the item stands in
 | Partition mutants | 85% of the all draw, 70% of control, by the design's own bench at a release | 27 of 30 (90%) and 15 of 20 (75%) by the top bench alone, 19 of 20 with the partition bench; the top bench's `table_timing` run catches the two that only the partition bench had caught. The three `all` survivors cannot show at the pins (`doc/verification.rst`) | P11 whole run; P10 whole run 3 read 83.3% by the top bench | met, release bar too |
 | Setup and hold, top, both modes, three corners | >= 0 ns | func setup +0.110 ns slow; hold +0.079 ns fast in both modes; S3 had missed setup by 0.049 ns at `u_config/response_data[30]`; T8 read +0.071 ns and +0.064 ns | S4 step 20 (top `eco5`, aa33dd1); S3 step 20 | met |
 | Top electrical rules, antennas | sign-off | pass; `clkbuf_0_pclk` split into two halves of 8 loads, antennas clear after one repair round | T8 `eco2` to `eco5`, whole runs 3 to 6 | met |
+| Antennas across the partition edges, strict deck on the top's GDS | ratio <= 200; up to 220 may stand, listed | **fail** on S4's top: 48 items over 220 (three partition inputs at 232.5 to 253.4, two SRAM inputs in every partition at 221.5 and 256.6) and 42 listed between 200 and 220 (`runs/antenna_s4_excerpt.txt`); S6 places diodes at both | S4's GDS, checked at 409c1d0 | open until S6's step 28 |
 | Static IR drop, top | <= 1.5% a rail | 0.164% VSS, 0.158% VDD at 669.9 mW, the partitions' 543.3 mW included; 3.05% before the straps over the partitions were made pins | S4 step 20; T8 `eco2` whole run 3 | met |
 | Top routing, DRC, LVS, gate-level simulation, RTL check | sign-off | pass (DRC 2,199 s, LVS 2,027 s at 8 jobs); DRC on the kit's main rules, without its extra rules (allowed over 10,000 cells) and without density, the partition's inside taken from its own passing run; T8 whole run 7 had lost its DRC to an out-of-memory stop | S4 step 20 | met |
 | Top mutants | 85% of the all draw, 70% of control | 29 of 30 (96.7%) and 16 of 20 (80%) | S4 step 20; S3 step 20; T8 whole runs 4 to 6 and 8 | met |
