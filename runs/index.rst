@@ -528,6 +528,8 @@ Records
 * ``s4_resume_signoff.rst``: S4, the flat skew's cause, the trials of buffers
   after the ``clk_q`` gate, and ``make signoff`` resumed in S3's clone from the
   top's fifth round, to its end.
+* ``ci_trial_409c1d0.txt``: ``bash .ci/run`` in a fresh clone of 409c1d0
+  beside run S6, passed in 22 minutes.
 * ``e1_eco_buffer_trees.rst``: E1, why the routed ECO rounds cannot rebuffer
   and the fallback to resizing stays.
 * ``signoff_stamps_check.txt``: the content stamps of ``make signoff`` shown
