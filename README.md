@@ -101,7 +101,7 @@ level off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command of CI: `make -j2 --output-sync=target ci` after checking the tools, so that the function checks run beside the partition's placement; 24 minutes in a fresh clone of 5f00aef at 4 threads beside another run (`runs/ci_trial_5f00aef.txt`) |
+| `bash .ci/run` | the test command of CI: `make -j2 --output-sync=target ci` after checking the tools, so that the function checks run beside the partition's placement; 22 minutes in a fresh clone of 409c1d0 at 4 threads beside run S6 (`runs/ci_trial_409c1d0.txt`) |
 | `make ci` | sign-off function checks (lock, design, bench, coverage, mutants), the partition through placement, `signoff run --early` on both levels, the floorplan check and the fill-lead check; 53 minutes on 4 cores beside other runs in the trial of 717d395 (`runs/ci_trial_717d395.txt`); CI passed in 1,766 s (29 minutes) on 2afe655, the partition's coverage included, above the 20 minutes aimed at |
 | `make sim` | every bench run on the RTL with Verilator |
 | `make vectors` | regenerates the bench vectors in `tests/cases` from the model |
