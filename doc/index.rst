@@ -11,5 +11,6 @@ readout chip, built in IHP SG13G2 as four 8-channel partitions and a top.
    interface
    plan
    integration
+   scan
    verification
    design_review

@@ -18,6 +18,7 @@ top_gds=${HANDOFF_TOP_GDS:-$flow_results/bittern_top/eco5/6_final.gds}
 top_odb=${HANDOFF_TOP_ODB:-$flow_results/bittern_top/eco5/6_final.odb}
 top_netlist=${HANDOFF_TOP_NETLIST:-$flow_results/bittern_top/eco5/6_final.v}
 part_netlist=${HANDOFF_PART_NETLIST:-$flow_results/bittern_part/eco2/6_final.v}
+part_odb=${HANDOFF_PART_ODB:-$flow_results/bittern_part/eco2/6_final.odb}
 part_views=${HANDOFF_PART_VIEWS:-$flow_results/bittern_part/base}
 top_spef_dir=${HANDOFF_TOP_SPEF_DIR:-build/signoff/bittern_top/parasitics}
 part_spef_dir=${HANDOFF_PART_SPEF_DIR:-build/signoff/bittern_part/parasitics}
@@ -27,6 +28,8 @@ abstract_sdc=${HANDOFF_ABSTRACT_SDC:-sdc/bittern_top_abstract.sdc}
 skew_dir=${HANDOFF_SKEW_DIR:-build/flat_timing}
 stdcell_dir=${HANDOFF_STDCELL_DIR:-${FLOW_HOME:-}/platforms/ihp-sg13g2/lib}
 sram_dir=${HANDOFF_SRAM_DIR:-${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/lib}
+lef_dir=${HANDOFF_LEF_DIR:-${FLOW_HOME:-}/platforms/ihp-sg13g2/lef}
+build=${HANDOFF_BUILD:-$(git rev-parse --short HEAD 2>/dev/null || echo "no commit"), $top_odb}
 out=${HANDOFF_OUT:-build/handoff}
 logs=${HANDOFF_LOGS:-build/handoff_logs}
 threads=${HANDOFF_THREADS:-2}
@@ -42,11 +45,11 @@ if [ -e "$out" ] && [ ! -f "$out/MANIFEST" ]; then
   fail "$out exists and holds no MANIFEST, so it is no earlier hand-off; name another HANDOFF_OUT"
 fi
 rm -rf "$stage"
-mkdir -p "$stage"/{gds,lef,lib,verilog,spef,sdc,skew} "$logs" || fail "cannot make $stage"
+mkdir -p "$stage"/{gds,lef,lib,verilog,spef,sdc,skew,scan} "$logs" || fail "cannot make $stage"
 
 # check every source before the first copy
-sources=("$top_gds" "$top_odb" "$top_netlist" "$part_netlist" "$func_sdc" "$shift_sdc" "$abstract_sdc"
-  "$skew_dir/summary.rpt")
+sources=("$top_gds" "$top_odb" "$top_netlist" "$part_netlist" "$part_odb" "$func_sdc" "$shift_sdc" "$abstract_sdc"
+  "$skew_dir/summary.rpt" "$lef_dir/sg13g2_tech.lef" "$lef_dir/sg13g2_stdcell.lef")
 for corner in $corners; do
   sources+=("$top_spef_dir/$corner.spef" "$part_spef_dir/$corner.spef"
     "$stdcell_dir/sg13g2_stdcell_$corner.lib"
@@ -115,9 +118,25 @@ for corner in $corners; do
   fi
   echo "handoff: $corner view in $((SECONDS - start)) s"
   note "$view" "$top_odb $top_spef_dir/$corner.spef $abstract_sdc"
-  [ -n "$lef" ] && note lef/bittern_top.lef "$top_odb"
 done
 [ -s "$stage/lef/bittern_top.lef" ] || fail "no abstract LEF"
+
+# Add the antenna areas of every signal pin to the abstract, then read it back with OpenROAD's
+# LEF reader and fail if a pin lacks them
+echo "handoff: antenna areas from $top_odb, log $logs/antenna.log"
+openroad -python -no_splash -exit scripts/handoff_antenna.py write --tech-lef "$lef_dir/sg13g2_tech.lef" \
+  --cell-lef "$lef_dir/sg13g2_stdcell.lef" --top-odb "$top_odb" --part-odb "$part_odb" \
+  --lef "$stage/lef/bittern_top.lef" --table "$stage/lef/bittern_top_antenna.txt" >"$logs/antenna.log" 2>&1 ||
+  fail "no antenna areas, see $logs/antenna.log"
+openroad -python -no_splash -exit scripts/handoff_antenna.py check --tech-lef "$lef_dir/sg13g2_tech.lef" \
+  --lef "$stage/lef/bittern_top.lef" --table "$stage/lef/bittern_top_antenna.txt" \
+  --round-trip "$logs/antenna_round_trip.lef" >>"$logs/antenna.log" 2>&1
+code=$?
+grep -E "^handoff_antenna:|^ANTENNA AREAS" "$logs/antenna.log" | sed 's/^/  /'
+[ $code -eq 0 ] && tail -n 1 "$logs/antenna.log" | grep -q "^ANTENNA AREAS PASS$" ||
+  fail "the abstract's antenna areas did not read back, see $logs/antenna.log"
+note lef/bittern_top.lef "$top_odb $part_odb $lef_dir/sg13g2_stdcell.lef"
+note lef/bittern_top_antenna.txt "$top_odb $part_odb $lef_dir/sg13g2_stdcell.lef"
 
 # Read a view's arcs: each port bit with its arc count, then the arcs of adc_data* and trig_frame*
 # against clk_s, and a few arc values as NAME VALUE
@@ -186,6 +205,30 @@ for key in "${compared[@]:0:3}"; do
   awk -v slow="$slow" -v fast="$fast" 'BEGIN { exit !(fast < slow) }' ||
     fail "the fast view's $key ($fast ns) is not below the slow view's ($slow ns)"
 done
+
+# compare the views with flat timing of the routed top
+echo "handoff: views against flat timing, logs in $logs/views_check"
+VIEWS_LIB_DIR=$stage/lib VIEWS_TOP_ODB=$top_odb VIEWS_TOP_SPEF_DIR=$top_spef_dir VIEWS_PART_VIEWS=$part_views \
+  VIEWS_STDCELL_DIR=$stdcell_dir VIEWS_SRAM_DIR=$sram_dir VIEWS_FUNC_SDC=$func_sdc VIEWS_ABSTRACT_SDC=$abstract_sdc \
+  VIEWS_WORK=$logs/views_check VIEWS_REPORT=$stage/lib/bittern_top_views_check.rpt VIEWS_BUILD="$build" \
+  VIEWS_THREADS=$threads scripts/views_check.sh >"$logs/views_check.log" 2>&1
+code=$?
+grep -E "^views_check:|^(slow|fast)_|^VIEWS AGAINST FLAT|^error:" "$logs/views_check.log" | sed 's/^/  /'
+[ $code -eq 0 ] && tail -n 1 "$stage/lib/bittern_top_views_check.rpt" | grep -q "^VIEWS AGAINST FLAT PASS$" ||
+  fail "the views do not match flat timing, see $logs/views_check.log"
+note lib/bittern_top_views_check.rpt "$top_odb $top_spef_dir $func_sdc $abstract_sdc"
+
+# describe the scan chains of the routed netlist
+echo "handoff: scan chains from $top_odb and $part_odb"
+openroad -python -no_splash -exit scripts/scan_description.py --top-odb "$top_odb" --part-odb "$part_odb" \
+  --shift-sdc "$shift_sdc" --build "$build" --table "$stage/scan/bittern_top_chains.rpt" \
+  --order "$stage/scan/bittern_top_scan_order.txt" >"$logs/scan_description.log" 2>&1
+code=$?
+grep -E "^scan_description: [0-9]+ chains|^SCAN DESCRIPTION" "$logs/scan_description.log" | sed 's/^/  /'
+[ $code -eq 0 ] && tail -n 1 "$logs/scan_description.log" | grep -q "^SCAN DESCRIPTION PASS$" ||
+  fail "no scan description, see $logs/scan_description.log"
+note scan/bittern_top_chains.rpt "$top_odb $part_odb $shift_sdc"
+note scan/bittern_top_scan_order.txt "$top_odb $part_odb"
 
 # replace the output folder
 rm -rf "$out"
