@@ -60,6 +60,11 @@ check-scan-top: top-place
 handoff:
 	scripts/handoff.sh
 
+# timing risk reports of the signed-off block; scripts/risk_checks.sh names every source
+.PHONY: risks
+risks:
+	scripts/risk_checks.sh
+
 # continuous integration
 ci: ci-function ci-flow ci-early ci-floorplan
 
