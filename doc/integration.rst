@@ -187,6 +187,19 @@ stands for ``build/flow/results/ihp-sg13g2`` and ``CORNER`` for
    * - SDC, one for each mode
      - ``sdc/bittern_top_func.sdc``, ``sdc/bittern_top_shift.sdc``
      - ``HANDOFF_FUNC_SDC``, ``HANDOFF_SHIFT_SDC``, the same files in ``sdc``
+   * - Antenna areas written into the LEF: gate area on every signal input,
+       diffusion area on every output and on inputs with a diode
+     - ``lef/bittern_top_antenna.txt``, the table behind them
+     - the routed top database and the kit's cell LEF
+       (``scripts/handoff_antenna.py``)
+   * - Views against flat timing at the ADC, trigger, fast-command and APB
+       ports, both corners
+     - ``lib/bittern_top_views_check.rpt``
+     - ``scripts/views_check.sh``
+   * - Scan chains: ports, clock, length, first and last flop, and the whole
+       order (:doc:`scan`)
+     - ``scan/bittern_top_chains.rpt``, ``scan/bittern_top_scan_order.txt``
+     - ``scripts/scan_description.py`` on the routed databases of both levels
    * - Inter-clock skew report: ``clk_s`` against ``clk_h`` and ``clk_q`` at
        the exchanging registers, flat, both corners
      - ``skew/summary.rpt``, ``skew/CORNER_func.rpt``,
@@ -207,6 +220,16 @@ with no driver and an input slew of 0.01 to 0.13 ns, and carry no derate or
 clock uncertainty, so your timing adds its own drivers and margins. Both SDCs
 source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which is not among
 the views.
+
+The views check compares each port's setup and hold through the Liberty view
+with flat timing of the routed top, and fails when the view's own model
+differs by more than 10 ps. The other differences come from sign-off's
+derates, the ``clk_q`` uncertainty and the drivers and clock arrivals that
+sign-off assumes, and are listed by cause. Note that the views' output hold
+is 40 to 66 ps more optimistic than flat timing, because the view keeps only
+the late clock-to-output delay (run S4's build, ``runs/handoff_views_s4.txt``),
+so keep that much hold margin at the chip on ``trig_frame``, ``trig_phase``
+and the APB outputs.
 
 The target fails, and leaves the last good hand-off in place, when a source is
 missing or empty, when an OpenROAD session ends without its closing line, when
