@@ -16,8 +16,9 @@ runs at two commits (S3 at 2abd6b7 and S4 at aa33dd1; `runs/index.rst`,
 "History of the clean runs"). Run S6, `make signoff` from step 01 at cc830ae
 in a fresh clone with an empty build folder, is under way: it is the first
 run with content stamps, with antenna diodes at the SRAM inputs and at the
-partitions' edges, and with the strict antenna check (step 28), and it stood
-in step 01 at this writing (`runs/s6_one_commit_signoff.rst`). The figures in
+partitions' edges, and with the strict antenna check (step 28), and at this
+writing it had passed the partition's steps 01 to 05 and 17 and was in the
+top's flow (step 06) and the partition's whole run (step 18) (`runs/s6_one_commit_signoff.rst`). The figures in
 the table below are still those of S3, S4 and earlier runs, each named. Open:
 the one-commit run (`signoff/pending`, `make_signoff`), and the strict antenna
 check, which S4's top failed (48 items over a ratio of 220 at three partition
@@ -69,7 +70,7 @@ the RTL and flow they came from. "Open" means the item stands in
 | Partition mutants | 85% of the all draw, 70% of control, by the design's own bench at a release | 27 of 30 (90%) and 15 of 20 (75%) by the top bench alone, 19 of 20 with the partition bench; the top bench's `table_timing` run catches the two that only the partition bench had caught. The three `all` survivors cannot show at the pins (`doc/verification.rst`) | P11 whole run; P10 whole run 3 read 83.3% by the top bench | met, release bar too |
 | Setup and hold, top, both modes, three corners | >= 0 ns | func setup +0.110 ns slow; hold +0.079 ns fast in both modes; S3 had missed setup by 0.049 ns at `u_config/response_data[30]`; T8 read +0.071 ns and +0.064 ns | S4 step 20 (top `eco5`, aa33dd1); S3 step 20 | met |
 | Top electrical rules, antennas | sign-off | pass; `clkbuf_0_pclk` split into two halves of 8 loads, antennas clear after one repair round | T8 `eco2` to `eco5`, whole runs 3 to 6 | met |
-| Antennas across the partition edges, strict deck on the top's GDS | ratio <= 200; up to 220 may stand, listed | **fail** on S4's top: 48 items over 220 (three partition inputs at 232.5 to 253.4, two SRAM inputs in every partition at 221.5 and 256.6) and 42 listed between 200 and 220 (`runs/antenna_s4_excerpt.txt`); S6 places diodes at both | S4's GDS, checked at 409c1d0 | open until S6's step 28 |
+| Antennas across the partition edges, strict deck on the top's GDS | ratio <= 200; up to 220 may stand, listed | **fail** on S4's top: 48 items over 220 (three partition inputs at 232.5 to 253.4, two SRAM inputs in every partition at 221.5 and 256.6) and 42 listed between 200 and 220 (`runs/antenna_s4_excerpt.txt`); S6 places diodes at both, and S6's partition GDS alone passes (0 items over 220, one gate at 200.0; `runs/antenna_s6_part_excerpt.txt`) | S4's GDS; S6 step 17's GDS | open until S6's step 28 |
 | Static IR drop, top | <= 1.5% a rail | 0.164% VSS, 0.158% VDD at 669.9 mW, the partitions' 543.3 mW included; 3.05% before the straps over the partitions were made pins | S4 step 20; T8 `eco2` whole run 3 | met |
 | Top routing, DRC, LVS, gate-level simulation, RTL check | sign-off | pass (DRC 2,199 s, LVS 2,027 s at 8 jobs); DRC on the kit's main rules, without its extra rules (allowed over 10,000 cells) and without density, the partition's inside taken from its own passing run; T8 whole run 7 had lost its DRC to an out-of-memory stop | S4 step 20 | met |
 | Top mutants | 85% of the all draw, 70% of control | 29 of 30 (96.7%) and 16 of 20 (80%) | S4 step 20; S3 step 20; T8 whole runs 4 to 6 and 8 | met |
@@ -115,6 +116,7 @@ level off.
 | `python3 scripts/check_floorplan.py --level part` | placed design and flow settings against the floorplan and scan targets |
 | `scripts/check_scan.sh part` (or `top`) | shifts a pattern through every scan chain, of the placed netlist or, with `--stage 6_final`, of the routed one |
 | `make check-antenna` | the kit's antenna deck, made stricter at run time (a diffusion counts only where it joins below the layer judged), on the top's final GDS with the partitions merged; fails on a ratio over 220, lists those between 200 and 220 (`scripts/check_antenna.sh`) |
+| `make risks` | timing reports of the known risks on the signed-off block: the ADC port budgets broken down, `clk_h` at the SRAM clock pins and dividers against their `clk_s` partners (limit 0.5 ns), and the partition's alignment loop (`scripts/risk_checks.sh`; run S4's build in `runs/risk_*_s4.txt`) |
 | `make checks` | the own checks above |
 | `make handoff` | the hand-off views of the routed block in `build/handoff` (GDS, abstract LEF, Liberty of both corners, netlists and SPEF of both levels, SDC of both modes, the flat inter-clock skew report) with a `MANIFEST` of sources and checksums; fails on a missing source or a view without its port arcs (`doc/integration.rst`) |
 
