@@ -35,9 +35,49 @@ parasitics
 05 partition views         11:27   stamp written
 17 partition second ECO    11:42   five balance buffers out after four
                                    ``clk_h`` gates, as in S3 and S4
-06 top flow                running
-18 partition whole run     running
+18 partition whole run     13:11   **miss**: ``SIGNOFF FAIL bittern_part (not
+                                   signed off): 29 passed; failed: electrical``:
+                                   ``fail capacitance/func/slow_1p08V_125C: 3 pins
+                                   over; worst g_lookup[0].u_lookup/u_ram/u_sram/
+                                   A_DOUT[16] 71.82 fF (at most 64)``, the same
+                                   pins in ``shift`` and 65.11 fF at the typical
+                                   corner; setup +0.017 ns, hold +0.045 ns,
+                                   static drop 0.140%, 135.8 mW, mutants 90% and
+                                   95%; ``PASS lock``, ``PASS goals`` (die area
+                                   2,365,606 um2), ``PASS drc`` (5,349 s),
+                                   ``PASS lvs``, ``PASS record``
+06 top flow                13:06   ``Edge diodes: 880 at macro inputs, 1187 at
+                                   cells driven by macros``; global route
+                                   ``worst slack max -0.41``, ``tns max -3.37``
+                                   (S3: -0.12, -1.19); routed with ``Number of
+                                   violations = 0``; 1 h 39 min
+07 top parasitics          13:09   stamp written
+08 top ECO                 running
 =========================  ======  ================================================
+
+Step 18's miss
+--------------
+
+The net from ``A_DOUT[16]`` of the SRAMs of ``g_lookup[0]`` and
+``g_lookup[3]`` carries 0.0588 pF of wire in sign-off's SPEF, at a unit of
+1.12 pF at the slow corner, so with its two loads it reads 71.8 fF against the
+SRAM pin's limit of 64. The net is the same in the flow, the first ECO and the
+second (an SRAM output with two loads, unbuffered); in P10 and P11 the worst
+SRAM output load was 63.2 fF. The likely cause, not traced, is that the diodes at
+the SRAM inputs take room in the rows in front of the SRAM pins, so that the
+read data's loads sit farther away. Neither the flow's repairs nor the ECO's ``repair_design`` buffer a net
+that an SRAM drives: on S6's tree-stage database the global-route stage run
+again with ``CAP_MARGIN = 15`` found 15 capacitance violations instead of 5,
+and still left the worst SRAM output net at 63.8 fF of estimated load
+(65.1 fF without the margin), above the 54.4 fF that the margin asks. The
+top's ECO has the same limit at partition outputs and buffers them beside
+the pin (``ECO_BLOCK_OUTPUT_BUFFER``), but it skips the SRAMs.
+
+The fix needs a buffer beside each SRAM output whose net runs far, made in
+the partition's flow or its first ECO, and so a run from step 01. S6 was left
+to go on, so that the top's rounds, flat timing and the strict antenna check
+of a build with the diodes are seen, and its figures stand for that build
+only.
 
 The partition's GDS of step 17 passes the strict antenna deck on its own
 (``ANTENNA PASS``, 0 items over 220, one gate at a ratio of 200.0 listed;

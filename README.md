@@ -14,16 +14,21 @@ frame at 41.67 MHz. It is built as four identical 8-channel partitions
 `SIGNOFF PASS`, and every own check has passed, in one clean clone but in two
 runs at two commits (S3 at 2abd6b7 and S4 at aa33dd1; `runs/index.rst`,
 "History of the clean runs"). Run S6, `make signoff` from step 01 at cc830ae
-in a fresh clone with an empty build folder, is under way: it is the first
-run with content stamps, with antenna diodes at the SRAM inputs and at the
-partitions' edges, and with the strict antenna check (step 28), and at this
-writing it had passed the partition's steps 01 to 05 and 17 and was in the
-top's flow (step 06) and the partition's whole run (step 18) (`runs/s6_one_commit_signoff.rst`). The figures in
-the table below are still those of S3, S4 and earlier runs, each named. Open:
-the one-commit run (`signoff/pending`, `make_signoff`), and the strict antenna
-check, which S4's top failed (48 items over a ratio of 220 at three partition
-inputs and two SRAM inputs in every partition, `runs/antenna_s4_excerpt.txt`)
-and which has not yet run on a build with the diodes.
+in a fresh clone with an empty build folder, is the first run with content
+stamps, with antenna diodes at the SRAM inputs and at the partitions' edges,
+and with the strict antenna check (step 28). It missed at step 18: the
+partition's whole run gave `SIGNOFF FAIL bittern_part: 29 passed; failed:
+electrical`, an SRAM output loaded with 71.8 fF against 64 (setup +0.017 ns,
+hold +0.045 ns, lock and die-area goal passed). The fix, a buffer beside each
+SRAM output whose net runs far, needs a run from step 01. S6 goes on to show
+the top's rounds with the diodes, and at this writing it was in the top's
+first ECO round (`runs/s6_one_commit_signoff.rst`). The figures in the table
+below are still those of S3, S4 and earlier runs, each named. Open, in
+`signoff/pending`: the one-commit run (`make_signoff`) and the partition's
+SRAM output load; and the strict antenna check, which S4's top failed (48
+items over a ratio of 220 at three partition inputs and two SRAM inputs in
+every partition, `runs/antenna_s4_excerpt.txt`), whose partition half S6's
+partition passes, and which has not yet run on a top with the diodes.
 
 The sign-off command `signoff` is the project's sign-off. Only its
 `SIGNOFF PASS` signs a level off; the project's own scripts (flat timing,
