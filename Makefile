@@ -93,6 +93,9 @@ PART_SPEF_RUN = build/signoff/bittern_part_routed
 # 0.595 ns, and setup is repaired to 0.10 ns, because the flow's extraction read 0.05 ns
 # better than sign-off's after the P8 ECO
 PART_ECO_MACRO_SLEW = 0.45
+# SRAM outputs loaded with more than 54 fF (85% of the pin's 64 fF at the slow corner) get a
+# buffer beside the pin, since no repair buffers a net that an SRAM drives (run S6: 71.8 fF)
+PART_ECO_MACRO_OUTPUT_CAP = 0.054
 PART_ECO_SETUP_MARGIN = 0.10
 TOP_SPEF_RUN = build/signoff/bittern_top_routed
 TOP_ECO_SETUP_MARGIN = 0.10
@@ -150,7 +153,8 @@ TOP_ECO5_ARGS = ECO_SETUP_MARGIN=0.10 ECO_SHIFT_HOLD_MARGIN=0.06 ECO_REROUTE_PIN
 # second ECO's views and GDS then serve the top, which is judged with them.
 PART_FINAL_VARIANT = eco2
 PART_ECO_SPEF_RUN = build/signoff/bittern_part_eco_routed
-PART_ECO2_ARGS = ECO_TIMING=0 ECO_GATE_UNDELAY='11 2 12 1 10 1 3 1' ECO_REROUTE_PIN_NETS=0
+PART_ECO2_ARGS = ECO_TIMING=0 ECO_GATE_UNDELAY='11 2 12 1 10 1 3 1' ECO_REROUTE_PIN_NETS=0 \
+  ECO_MACRO_OUTPUT_CAP=$(PART_ECO_MACRO_OUTPUT_CAP)
 SIGNOFF_MISSES = build/signoff/misses.txt
 
 # make signoff runs for over eight hours, so it runs in steps that each leave a stamp in
@@ -221,7 +225,8 @@ signoff-part-first:
 	$(call step,02_part_parasitics,$(SIGNOFF) run signoff/bittern_part.toml -D variant=base --only parasitics \
 	  -j $(SIGNOFF_CORES) --out $(PART_SPEF_RUN),$(PART_SIGNOFF_INPUTS))
 	$(call step,03_part_eco,$(STEP_MAKE) part-eco PART_ECO_SPEF=$(CURDIR)/$(PART_SPEF_RUN)/parasitics \
-	  ECO_MACRO_SLEW=$(PART_ECO_MACRO_SLEW) ECO_SETUP_MARGIN=$(PART_ECO_SETUP_MARGIN),$(PART_FLOW_INPUTS))
+	  ECO_MACRO_SLEW=$(PART_ECO_MACRO_SLEW) ECO_SETUP_MARGIN=$(PART_ECO_SETUP_MARGIN) \
+	  ECO_MACRO_OUTPUT_CAP=$(PART_ECO_MACRO_OUTPUT_CAP),$(PART_FLOW_INPUTS))
 	$(call step,04_part_eco_parasitics,$(SIGNOFF) run signoff/bittern_part.toml -D variant=eco --only parasitics \
 	  -j $(SIGNOFF_CORES) --out $(PART_ECO_SPEF_RUN),$(PART_SIGNOFF_INPUTS))
 	$(call step,05_part_views,$(STEP_MAKE) part-abstract PART_VIEW_VARIANT=eco \

@@ -52,7 +52,19 @@ parasitics
                                    (S3: -0.12, -1.19); routed with ``Number of
                                    violations = 0``; 1 h 39 min
 07 top parasitics          13:09   stamp written
-08 top ECO                 running
+08 top ECO                 13:39   ``worst slack max -0.66``, ``tns max
+                                   -28.33``, ``worst slack min -0.05`` on
+                                   sign-off's extraction before the repair (S3:
+                                   -0.58, -30.58, -0.04); ``520 cells changed,
+                                   998 nets to route again``; ``worst slack max
+                                   0.10``, ``worst slack min 0.06`` after it
+09 top ECO parasitics      13:42   stamp written
+10 top second ECO round    14:14   ``worst slack max -0.09``, ``tns max -0.17``,
+                                   ``worst slack min 0.27`` before the repair
+                                   (S3: -0.23, -1.10, +0.27); ``worst slack max
+                                   0.05`` after it
+11 top eco2 parasitics     14:17   stamp written
+12 top third ECO round     running at 14:40
 =========================  ======  ================================================
 
 Step 18's miss
@@ -84,3 +96,12 @@ The partition's GDS of step 17 passes the strict antenna deck on its own
 ``runs/antenna_s6_part_excerpt.txt``), where S4's partition had two SRAM
 inputs at 221.5 and 256.6. That check ran beside the run, outside
 ``make signoff``; step 28 checks the top's GDS with the partitions merged.
+
+The fix, ``ECO_MACRO_OUTPUT_CAP`` in ``flow/common/eco.tcl`` (0.054 pF for the
+partition's two ECOs), was tried beside the run on S6's routed partition with
+the first ECO's settings: ``ECO: 24 SRAM outputs over 54.0 fF buffered`` (the
+worst read 77.0 fF on the routed partition before the ECO), ``210 cells
+changed``, detailed route ``Number of violations = 0``, and ``worst slack max
+0.12``, ``worst slack min 0.24`` after it, the ECO's own closing figures. Its
+sign-off run was not made. A new run from step 01 with the fix could not end
+in this session, so S6 was left to go on to the session's end.

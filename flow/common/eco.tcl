@@ -195,6 +195,42 @@ if {[info exists ::env(ECO_BLOCK_OUTPUT_BUFFER)] && $::env(ECO_BLOCK_OUTPUT_BUFF
   puts "ECO: $count block outputs reaching over $::env(ECO_BLOCK_OUTPUT_BUFFER) um buffered beside their pins"
 }
 
+# SRAM outputs over their load limit
+# No repair buffers a net that an SRAM drives, and with the diodes at the SRAM inputs the read
+# data's nets grew: A_DOUT[16] of two SRAMs carried 71.8 fF against the pin's 64 at the slow
+# corner (run S6, the partition's whole run). With ECO_MACRO_OUTPUT_CAP set, every SRAM output
+# whose net loads it with more than that many pF on the parasitics read here gets a strong
+# buffer beside its pin, which takes the net over.
+if {[info exists ::env(ECO_MACRO_OUTPUT_CAP)] && $::env(ECO_MACRO_OUTPUT_CAP) ne ""} {
+  set strong [[ord::get_db] findMaster sg13g2_buf_4]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match "RM_IHPSG13_*" [[$inst getMaster] getName]]} continue
+    foreach term [$inst getITerms] {
+      if {![$term isOutputSignal]} continue
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      set pin [get_pins [$inst getName]/[[$term getMTerm] getName]]
+      set load [[get_nets -of_objects $pin] capacitance [sta::cmd_scene] max]
+      if {$load * 1e12 <= $::env(ECO_MACRO_OUTPUT_CAP)} continue
+      set base [string map {[ _ ] _ / _ . _ \\ ""} "[$inst getName]_[[$term getMTerm] getName]"]
+      set buffer [odb::dbInst_create $block $strong macro_buffer_$base]
+      set inner [odb::dbNet_create $block macro_net_$base]
+      $term disconnect
+      $term connect $inner
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm X] connect $net
+      set box [$term getBBox]
+      $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $buffer setPlacementStatus PLACED
+      puts [format "ECO: SRAM output %s/%s loaded with %.1f fF, buffered beside its pin" \
+        [$inst getName] [[$term getMTerm] getName] [expr {$load * 1e15}]]
+      incr count
+    }
+  }
+  puts "ECO: $count SRAM outputs over [expr {$::env(ECO_MACRO_OUTPUT_CAP) * 1e3}] fF buffered"
+}
+
 # Clock buffers over the fanout limit
 # The tree builder left the root of the pclk tree, clkbuf_0_pclk, driving 16 buffers against the
 # Liberty fanout limit of 8 (run T8, whole runs 1 and 2). With ECO_CLOCK_FANOUT set, each clock
