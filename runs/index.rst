@@ -432,7 +432,20 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
    * - S6
      - both
      - cc830ae (RTL of ca724f1)
-     - ``make signoff`` from step 01 in a fresh clone with an empty build folder, at 8 flow and 8 sign-off threads, started at 09:21 on 2026-12-23: the first run with content stamps, the edge diodes at both levels and the strict antenna check (step 28); a first start at 4648e87 at 08:49, with diodes at the top only, was stopped in step 01 when the strict check of S4 found SRAM inputs over the limit inside the partition; under way, see ``s6_one_commit_signoff.rst``
+     - ``make signoff`` from step 01 in a fresh clone with an empty build folder, at 8 flow and 8 sign-off threads, started at 09:21; steps 01 to 11 and 17 passed, step 18 missed (SRAM output load 71.8 fF against 64), stopped in step 12 at 14:55 on 2026-12-23: the first run with content stamps, the edge diodes at both levels and the strict antenna check (step 28); a first start at 4648e87 at 08:49, with diodes at the top only, was stopped in step 01 when the strict check of S4 found SRAM inputs over the limit inside the partition; see ``s6_one_commit_signoff.rst``
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+
+   * - S7
+     - both
+     - 0f65f80 (RTL of ca724f1)
+     - ``make signoff`` from step 01 in a fresh clone with an empty build folder, with the buffers at SRAM outputs of S6's fix; started at 14:55 on 2026-12-23, in step 01 at this landing
      - not yet
      - not yet
      - not yet

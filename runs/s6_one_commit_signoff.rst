@@ -64,7 +64,7 @@ parasitics
                                    (S3: -0.23, -1.10, +0.27); ``worst slack max
                                    0.05`` after it
 11 top eco2 parasitics     14:17   stamp written
-12 top third ECO round     running at 14:40
+12 top third ECO round     stopped at 14:55 for run S7
 =========================  ======  ================================================
 
 Step 18's miss
@@ -103,5 +103,7 @@ the first ECO's settings: ``ECO: 24 SRAM outputs over 54.0 fF buffered`` (the
 worst read 77.0 fF on the routed partition before the ECO), ``210 cells
 changed``, detailed route ``Number of violations = 0``, and ``worst slack max
 0.12``, ``worst slack min 0.24`` after it, the ECO's own closing figures. Its
-sign-off run was not made. A new run from step 01 with the fix could not end
-in this session, so S6 was left to go on to the session's end.
+sign-off run was not made. S6 was stopped in step 12 at 14:55, and run S7, ``make signoff`` from
+step 01 in a fresh clone of 0f65f80 (the fix included) with an empty build
+folder, was started in its place at 14:55; it had not passed a step at this
+writing, and goes on from its stamps where its build folder is kept.

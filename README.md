@@ -22,9 +22,11 @@ electrical`, an SRAM output loaded with 71.8 fF against 64 (setup +0.017 ns,
 hold +0.045 ns, lock and die-area goal passed). The fix, a buffer beside each
 SRAM output loaded over 54 fF in the partition's ECOs, is committed and was
 tried on S6's partition (24 outputs buffered, route clean), and needs a run
-from step 01, about eight hours, which the next run makes. S6 went on to show
-the top's rounds with the diodes: at this writing its first two rounds had
-passed with clean routes and it was in the third (`runs/s6_one_commit_signoff.rst`). The figures in the table
+from step 01, about eight hours, which the next run makes. S6's first two top rounds passed
+with clean routes before it was stopped in the third
+(`runs/s6_one_commit_signoff.rst`), and run S7, `make signoff` from step 01 at
+0f65f80 with the fix, was started at 14:55 and was in step 01 at this
+landing. The figures in the table
 below are still those of S3, S4 and earlier runs, each named. Open, in
 `signoff/pending`: the one-commit run (`make_signoff`) and the partition's
 SRAM output load; and the strict antenna check, which S4's top failed (48
