@@ -192,17 +192,21 @@ branch_kept = $(if $(filter 06_% 07_% 08_% 09_% 10_% 11_% 12_% 13_% 14_% 15_% 16
 clear_after = for later in $(STAMPS)/*; do name=$$(basename "$$later"); \
   case "$$name" in $(if $(call branch_kept,$(1)),$(subst $(space),|,$(addsuffix *,$(call branch_kept,$(1)))),"")) continue;; esac; \
   if [[ -f "$$later" && "$$name" > "$(1)" ]]; then rm -f "$$later"; fi; done
+# the time in the log's step lines, which scripts/run_record.py reads
+now = $$(date -u '+%F %T')
 # step NAME, COMMAND, INPUTS: the command's text is recorded when make expands the recipe
 step = $(file >$(STEP_INPUTS)/$(1).command,$(2))if $(stamp) check $(1) $(3); then \
   echo "make signoff: step $(1) kept, its inputs unchanged"; \
-  else $(call clear_after,$(1)); echo "make signoff: step $(1)"; $(2) && $(stamp) write $(1) pass; fi
+  else $(call clear_after,$(1)); echo "make signoff: step $(1) started $(now)"; \
+  $(2) && $(stamp) write $(1) pass && echo "make signoff: step $(1) ended $(now)"; fi
 # A failed check is noted and the run goes on, so that one pass shows every miss; the target
 # fails at the end if anything was noted. judge NAME, COMMAND, MISS, INPUTS
 judge = $(file >$(STEP_INPUTS)/$(1).command,$(2))if $(stamp) check $(1) $(4); then \
   echo "make signoff: step $(1) kept, its inputs unchanged"; \
   $(stamp) result $(1) | grep -v '^pass$$' >> $(SIGNOFF_MISSES) || true; \
-  else $(call clear_after,$(1)); echo "make signoff: step $(1)"; \
-  if $(2); then $(stamp) write $(1) pass; else echo "$(3)" >> $(SIGNOFF_MISSES); $(stamp) write $(1) "$(3)"; fi; fi
+  else $(call clear_after,$(1)); echo "make signoff: step $(1) started $(now)"; \
+  if $(2); then $(stamp) write $(1) pass; else echo "$(3)" >> $(SIGNOFF_MISSES); $(stamp) write $(1) "$(3)"; fi; \
+  echo "make signoff: step $(1) ended $(now)"; fi
 empty :=
 space := $(empty) $(empty)
 

@@ -445,7 +445,19 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
    * - S7
      - both
      - 0f65f80 (RTL of ca724f1)
-     - ``make signoff`` from step 01 in a fresh clone with an empty build folder, with the buffers at SRAM outputs of S6's fix; started at 14:55 on 2026-12-23, in step 01 at this landing
+     - ``make signoff`` from step 01 in a fresh clone with an empty build folder, with the buffers at SRAM outputs of S6's fix; started at 14:55 on 2026-12-23 and ended by the session's end in step 01 (its partition placement), before any stamp; its clone was removed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - S8
+     - both
+     - 1573f34 (RTL of ca724f1)
+     - ``make signoff`` from step 01 in a fresh clone with an empty build folder, at 8 flow and 8 sign-off threads, started at 15:30 on 2026-12-23; the same step inputs as S7 (1573f34 changed records only)
      - not yet
      - not yet
      - not yet
@@ -474,7 +486,10 @@ wire, and ran steps 16 and 19 to 27 again in S3's clone: every step passed
 aa33dd1, so the build was not one run at one commit. S5 started that run and
 was stopped by a session's end. S6 is the first run whose stamps hold the
 content of each step's inputs, so that a run resumed from them is a run at one
-commit by construction.
+commit by construction. It missed at step 18 on one SRAM output's load, and
+was stopped in the top's third round once the fix was committed. S7 started
+from step 01 with the fix and was ended by the session's end in step 01. S8
+started again from step 01, in a fresh clone, at the same step inputs.
 
 Records
 -------

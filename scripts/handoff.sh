@@ -69,7 +69,24 @@ done
 
 # copy a source into the staging folder and note it in the manifest
 manifest=$stage/MANIFEST
-: >"$manifest"
+# The header names the commit, whether the checkout differs from it, and the run: the build
+# folder and, under make signoff, the time of its first step's stamp, which a run's record names
+commit=$(git rev-parse HEAD 2>/dev/null || echo "no commit")
+changed=$(git status --porcelain --untracked-files=no 2>/dev/null | wc -l)
+first_stamp=build/signoff/stamps/01_part_flow
+if [ -f "$first_stamp" ]; then
+  run="make signoff in $(pwd)/build, step 01 stamped $(date -u -r "$first_stamp" '+%F %T') UTC"
+else
+  run="no make signoff stamp in $(pwd)/build"
+fi
+{
+  echo "# hand-off of bittern_top"
+  echo "# commit: $commit, $changed tracked files differ from it"
+  echo "# run: $run"
+  echo "# written: $(date -u '+%F %T') UTC"
+  echo "# build: $build"
+  echo "# lines below: SHA-256, file in this folder, its sources"
+} >"$manifest"
 note() {
   local file=$1 source=$2
   printf "%s  %s  %s\n" "$(sha256sum "$stage/$file" | cut -d' ' -f1)" "$file" "$source" >>"$manifest"
@@ -233,5 +250,5 @@ note scan/bittern_top_scan_order.txt "$top_odb $part_odb"
 # replace the output folder
 rm -rf "$out"
 mv "$stage" "$out" || fail "cannot move $stage to $out"
-echo "handoff: $(wc -l <"$out/MANIFEST") files in $out, listed in $out/MANIFEST"
+echo "handoff: $(grep -vc '^#' "$out/MANIFEST") files in $out, listed in $out/MANIFEST"
 echo "HANDOFF PASS"

@@ -10,29 +10,20 @@ frame at 41.67 MHz. It is built as four identical 8-channel partitions
 
 ![Routed top, run S4 after its fifth ECO round (`make top-route-image FLOW_VARIANT=eco5`): the four partitions side by side with 40 um channels, the ADC strip along the south edge and the band of capture, cluster and configuration logic along the north edge](runs/bittern_top_route.png)
 
-**Status: not yet signed off at one commit.** Both levels have passed
-`SIGNOFF PASS`, and every own check has passed, in one clean clone but in two
-runs at two commits (S3 at 2abd6b7 and S4 at aa33dd1; `runs/index.rst`,
-"History of the clean runs"). Run S6, `make signoff` from step 01 at cc830ae
-in a fresh clone with an empty build folder, is the first run with content
-stamps, with antenna diodes at the SRAM inputs and at the partitions' edges,
-and with the strict antenna check (step 28). It missed at step 18: the
-partition's whole run gave `SIGNOFF FAIL bittern_part: 29 passed; failed:
-electrical`, an SRAM output loaded with 71.8 fF against 64 (setup +0.017 ns,
-hold +0.045 ns, lock and die-area goal passed). The fix, a buffer beside each
-SRAM output loaded over 54 fF in the partition's ECOs, is committed and was
-tried on S6's partition (24 outputs buffered, route clean), and needs a run
-from step 01, about eight hours, which the next run makes. S6's first two top rounds passed
-with clean routes before it was stopped in the third
-(`runs/s6_one_commit_signoff.rst`), and run S7, `make signoff` from step 01 at
-0f65f80 with the fix, was started at 14:55 and was in step 01 at this
-landing. The figures in the table
-below are still those of S3, S4 and earlier runs, each named. Open, in
-`signoff/pending`: the one-commit run (`make_signoff`) and the partition's
-SRAM output load; and the strict antenna check, which S4's top failed (48
-items over a ratio of 220 at three partition inputs and two SRAM inputs in
-every partition, `runs/antenna_s4_excerpt.txt`), whose partition half S6's
-partition passes, and which has not yet run on a top with the diodes.
+## Status
+
+| | |
+|---|---|
+| Signed off at one commit | **not yet**: no single `make signoff` run has passed every step at one commit |
+| Run under way | S8, `make signoff` from step 01 at 1573f34 in a fresh clone with an empty build folder, started 2026-12-23 15:30 UTC; about eight hours, resumed from its stamps after a stop |
+| Last complete build | S3 and S4 together, at two commits (2abd6b7 and aa33dd1): `SIGNOFF PASS` at both levels and every own check passed, but not in one run (`runs/s4_resume_signoff.rst`) |
+| Last one-commit attempt | S6 at cc830ae: step 18 `SIGNOFF FAIL bittern_part` on one electrical item, an SRAM output at 71.8 fF against 64; fixed in a0ec088 (a buffer beside each SRAM output over 54 fF), tried on S6's partition (`runs/s6_one_commit_signoff.rst`) |
+| Open in `signoff/pending` | `make_signoff` (the one-commit run) and `bittern_part:electrical:capacitance/*` (S6's SRAM output load) |
+| Open besides | the strict antenna check on a top with the edge diodes (S4's top, without them, failed it; S6's partition alone passes); release 1.0 |
+
+The figures in the table of targets below are those of the runs each row
+names; they move to S8's when it ends. The history of the runs is in
+`runs/index.rst`.
 
 The sign-off command `signoff` is the project's sign-off. Only its
 `SIGNOFF PASS` signs a level off; the project's own scripts (flat timing,
