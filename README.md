@@ -19,7 +19,7 @@ frame at 41.67 MHz. It is built as four identical 8-channel partitions
 | Last complete build | S3 and S4 together, at two commits (2abd6b7 and aa33dd1): `SIGNOFF PASS` at both levels and every own check passed, but not in one run (`runs/s4_resume_signoff.rst`) |
 | Last one-commit attempt | S6 at cc830ae: step 18 `SIGNOFF FAIL bittern_part` on one electrical item, an SRAM output at 71.8 fF against 64; fixed in a0ec088 (a buffer beside each SRAM output over 54 fF), tried on S6's partition (`runs/s6_one_commit_signoff.rst`) |
 | Open in `signoff/pending` | `make_signoff` (the one-commit run) and `bittern_part:electrical:capacitance/*` (S6's SRAM output load) |
-| Open besides | the strict antenna check on a top with the edge diodes (S4's top, without them, failed it; S6's partition alone passes); release 1.0 |
+| Open besides | release 1.0; the strict antenna check has passed on S6's top after its second round with the edge diodes (0 items over 220, 10 listed at a ratio of 200.0; `runs/antenna_s6_top_excerpt.txt`), and is judged again as step 28 of S8 |
 
 The figures in the table of targets below are those of the runs each row
 names; they move to S8's when it ends. The history of the runs is in
@@ -70,7 +70,7 @@ the RTL and flow they came from. "Open" means the item stands in
 | Partition mutants | 85% of the all draw, 70% of control, by the design's own bench at a release | 27 of 30 (90%) and 15 of 20 (75%) by the top bench alone, 19 of 20 with the partition bench; the top bench's `table_timing` run catches the two that only the partition bench had caught. The three `all` survivors cannot show at the pins (`doc/verification.rst`) | P11 whole run; P10 whole run 3 read 83.3% by the top bench | met, release bar too |
 | Setup and hold, top, both modes, three corners | >= 0 ns | func setup +0.110 ns slow; hold +0.079 ns fast in both modes; S3 had missed setup by 0.049 ns at `u_config/response_data[30]`; T8 read +0.071 ns and +0.064 ns | S4 step 20 (top `eco5`, aa33dd1); S3 step 20 | met |
 | Top electrical rules, antennas | sign-off | pass; `clkbuf_0_pclk` split into two halves of 8 loads, antennas clear after one repair round | T8 `eco2` to `eco5`, whole runs 3 to 6 | met |
-| Antennas across the partition edges, strict deck on the top's GDS | ratio <= 200; up to 220 may stand, listed | **fail** on S4's top: 48 items over 220 (three partition inputs at 232.5 to 253.4, two SRAM inputs in every partition at 221.5 and 256.6) and 42 listed between 200 and 220 (`runs/antenna_s4_excerpt.txt`); S6 places diodes at both, and S6's partition GDS alone passes (0 items over 220, one gate at 200.0; `runs/antenna_s6_part_excerpt.txt`) | S4's GDS; S6 step 17's GDS | open until S6's step 28 |
+| Antennas across the partition edges, strict deck on the top's GDS | ratio <= 200; up to 220 may stand, listed | **fail** on S4's top: 48 items over 220 (three partition inputs at 232.5 to 253.4, two SRAM inputs in every partition at 221.5 and 256.6) and 42 listed between 200 and 220 (`runs/antenna_s4_excerpt.txt`); S6 places diodes at both: S6's partition GDS alone passes (0 items over 220, one gate at 200.0; `runs/antenna_s6_part_excerpt.txt`), and so does S6's whole top after its second round (0 items over 220; 10 listed at 200.0, two shapes inside each partition whose gates are on the top; 52 min; `runs/antenna_s6_top_excerpt.txt`) | S4's GDS; S6 step 17's GDS; S6's top `eco2` GDS | passed on S6's top; step 28 of S8 to come |
 | Static IR drop, top | <= 1.5% a rail | 0.164% VSS, 0.158% VDD at 669.9 mW, the partitions' 543.3 mW included; 3.05% before the straps over the partitions were made pins | S4 step 20; T8 `eco2` whole run 3 | met |
 | Top routing, DRC, LVS, gate-level simulation, RTL check | sign-off | pass (DRC 2,199 s, LVS 2,027 s at 8 jobs); DRC on the kit's main rules, without its extra rules (allowed over 10,000 cells) and without density, the partition's inside taken from its own passing run; T8 whole run 7 had lost its DRC to an out-of-memory stop | S4 step 20 | met |
 | Top mutants | 85% of the all draw, 70% of control | 29 of 30 (96.7%) and 16 of 20 (80%) | S4 step 20; S3 step 20; T8 whole runs 4 to 6 and 8 | met |
