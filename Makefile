@@ -185,6 +185,14 @@ PART_SIGNOFF_INPUTS = signoff/bittern_part.toml signoff/bittern_part.limits.toml
   rtl designs sdc tb $(BENCH_CASES)
 TOP_SIGNOFF_INPUTS = signoff/bittern_top.toml signoff/bittern_top.limits.toml pending runs/signoff.csv \
   rtl designs sdc tb $(BENCH_CASES)
+# A parasitics step runs the sign-off command's parasitics check alone, which reads neither the
+# recorded figures, the bench nor the pending rows of other checks, so that a new runs/signoff.csv
+# or a pending row of another check reruns the whole runs (steps 18 and 20) and what follows them,
+# and keeps the flow's steps
+PART_PARASITICS_INPUTS = signoff/bittern_part.toml signoff/bittern_part.limits.toml pending=parasitics \
+  rtl designs sdc
+TOP_PARASITICS_INPUTS = signoff/bittern_top.toml signoff/bittern_top.limits.toml pending=parasitics \
+  rtl designs sdc
 OWN_CHECK_INPUTS = scripts tests tb rtl designs sdc flow
 
 # Named through a variable of its own, so that make -n prints the steps without running them; the
@@ -231,12 +239,12 @@ signoff: | build
 signoff-part-first:
 	$(call step,01_part_flow,$(STEP_MAKE) part-place part-cts part-grt part-route part-final,$(PART_FLOW_INPUTS))
 	$(call step,02_part_parasitics,$(SIGNOFF) run signoff/bittern_part.toml -D variant=base --only parasitics \
-	  -j $(SIGNOFF_CORES) --out $(PART_SPEF_RUN),$(PART_SIGNOFF_INPUTS))
+	  -j $(SIGNOFF_CORES) --out $(PART_SPEF_RUN),$(PART_PARASITICS_INPUTS))
 	$(call step,03_part_eco,$(STEP_MAKE) part-eco PART_ECO_SPEF=$(CURDIR)/$(PART_SPEF_RUN)/parasitics \
 	  ECO_MACRO_SLEW=$(PART_ECO_MACRO_SLEW) ECO_SETUP_MARGIN=$(PART_ECO_SETUP_MARGIN) \
 	  ECO_MACRO_OUTPUT_CAP=$(PART_ECO_MACRO_OUTPUT_CAP),$(PART_FLOW_INPUTS))
 	$(call step,04_part_eco_parasitics,$(SIGNOFF) run signoff/bittern_part.toml -D variant=eco --only parasitics \
-	  -j $(SIGNOFF_CORES) --out $(PART_ECO_SPEF_RUN),$(PART_SIGNOFF_INPUTS))
+	  -j $(SIGNOFF_CORES) --out $(PART_ECO_SPEF_RUN),$(PART_PARASITICS_INPUTS))
 	$(call step,05_part_views,$(STEP_MAKE) part-abstract PART_VIEW_VARIANT=eco \
 	  PART_ABSTRACT_SPEF=$(CURDIR)/$(PART_ECO_SPEF_RUN)/parasitics,$(PART_FLOW_INPUTS))
 
@@ -244,28 +252,28 @@ signoff-part-first:
 signoff-top-rounds:
 	$(call step,06_top_flow,$(STEP_MAKE) top-place top-cts top-grt top-route top-final,$(TOP_FLOW_INPUTS))
 	$(call step,07_top_parasitics,$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=base -D part_variant=eco --only parasitics \
-	  -j $(SIGNOFF_CORES) --out $(TOP_SPEF_RUN),$(TOP_SIGNOFF_INPUTS))
+	  -j $(SIGNOFF_CORES) --out $(TOP_SPEF_RUN),$(TOP_PARASITICS_INPUTS))
 	$(call step,08_top_eco,$(STEP_MAKE) top-eco TOP_ECO_SPEF=$(CURDIR)/$(TOP_SPEF_RUN)/parasitics \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_BLOCK_OUTPUT_BUFFER=$(TOP_ECO_BLOCK_OUTPUT_BUFFER) && \
 	  $(STEP_MAKE) top-port-names,$(TOP_FLOW_INPUTS))
 	$(call step,09_top_eco_parasitics,$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=eco -D part_variant=eco --only parasitics \
-	  -j $(SIGNOFF_CORES) --out $(TOP_ECO1_SPEF_RUN),$(TOP_SIGNOFF_INPUTS))
+	  -j $(SIGNOFF_CORES) --out $(TOP_ECO1_SPEF_RUN),$(TOP_PARASITICS_INPUTS))
 	$(call step,10_top_eco2,$(STEP_MAKE) top-eco2 TOP_ECO2_SPEF=$(CURDIR)/$(TOP_ECO1_SPEF_RUN)/parasitics \
 	  $(TOP_ECO2_ARGS) && $(STEP_MAKE) top-port-names TOP_NAMES_VARIANT=eco2,$(TOP_FLOW_INPUTS))
 	$(call step,11_top_eco2_parasitics,$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=eco2 -D part_variant=eco --only parasitics \
-	  -j $(SIGNOFF_CORES) --out $(TOP_ECO2_SPEF_RUN),$(TOP_SIGNOFF_INPUTS))
+	  -j $(SIGNOFF_CORES) --out $(TOP_ECO2_SPEF_RUN),$(TOP_PARASITICS_INPUTS))
 	$(call step,12_top_eco3,$(STEP_MAKE) top-eco2 TOP_ECO2_VARIANT=eco3 \
 	  TOP_ECO2_SOURCE=$(FLOW_WORK)/results/ihp-sg13g2/bittern_top/eco2/6_final.odb \
 	  TOP_ECO2_SPEF=$(CURDIR)/$(TOP_ECO2_SPEF_RUN)/parasitics $(TOP_ECO3_ARGS) && \
 	  $(STEP_MAKE) top-port-names TOP_NAMES_VARIANT=eco3,$(TOP_FLOW_INPUTS))
 	$(call step,13_top_eco3_parasitics,$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=eco3 -D part_variant=eco --only parasitics \
-	  -j $(SIGNOFF_CORES) --out $(TOP_ECO3_SPEF_RUN),$(TOP_SIGNOFF_INPUTS))
+	  -j $(SIGNOFF_CORES) --out $(TOP_ECO3_SPEF_RUN),$(TOP_PARASITICS_INPUTS))
 	$(call step,14_top_eco4,$(STEP_MAKE) top-eco2 TOP_ECO2_VARIANT=eco4 \
 	  TOP_ECO2_SOURCE=$(FLOW_WORK)/results/ihp-sg13g2/bittern_top/eco3/6_final.odb \
 	  TOP_ECO2_SPEF=$(CURDIR)/$(TOP_ECO3_SPEF_RUN)/parasitics $(TOP_ECO4_ARGS) && \
 	  $(STEP_MAKE) top-port-names TOP_NAMES_VARIANT=eco4,$(TOP_FLOW_INPUTS))
 	$(call step,15_top_eco4_parasitics,$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=eco4 -D part_variant=eco --only parasitics \
-	  -j $(SIGNOFF_CORES) --out $(TOP_ECO4_SPEF_RUN),$(TOP_SIGNOFF_INPUTS))
+	  -j $(SIGNOFF_CORES) --out $(TOP_ECO4_SPEF_RUN),$(TOP_PARASITICS_INPUTS))
 	$(call step,16_top_eco5,$(STEP_MAKE) top-eco2 TOP_ECO2_VARIANT=eco5 \
 	  TOP_ECO2_SOURCE=$(FLOW_WORK)/results/ihp-sg13g2/bittern_top/eco4/6_final.odb \
 	  TOP_ECO2_SPEF=$(CURDIR)/$(TOP_ECO4_SPEF_RUN)/parasitics $(TOP_ECO5_ARGS) && \

@@ -9,6 +9,7 @@
 # by make into STEP_INPUTS/NAME.command), of the tools' versions, and of the settings that reach
 # the step from make's command line. The word "pending" stands for the rows of signoff/pending
 # that the sign-off command reads (keys with a colon); the project's own rows are left out.
+# "pending=CHECK" stands for those of them whose key names CHECK, for a run of that check alone.
 set -euo pipefail
 
 stamps=${STAMPS:?STAMPS is not set}
@@ -48,6 +49,11 @@ digest() {
   for path in "$@"; do
     if [[ $path == pending ]]; then
       echo "$(grep -E '^[^[:space:]#]*:' signoff/pending 2>/dev/null | sha256sum | cut -d' ' -f1)  (pending rows)"
+    elif [[ $path == pending=* ]]; then
+      check=${path#pending=}
+      [[ $check =~ ^[a-z_]+$ ]] || { echo "signoff_stamp: bad check name in $path" >&2; exit 2; }
+      echo "$(grep -E "^([^[:space:]#]*:)?$check(:[^[:space:]]*)?[[:space:]]" signoff/pending 2>/dev/null |
+        grep -E '^[^[:space:]#]*:' | sha256sum | cut -d' ' -f1)  (pending rows of $check)"
     elif [[ -e $path ]]; then
       find "$path" -type f -not -name '*.pyc' -not -path '*/__pycache__/*' -print0 | sort -z | xargs -0 -r sha256sum
     else
