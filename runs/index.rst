@@ -457,7 +457,7 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
    * - S8
      - both
      - 1573f34 (RTL of ca724f1)
-     - ``make signoff`` from step 01 in a fresh clone with an empty build folder, at 8 flow and 8 sign-off threads, started at 15:30 on 2026-12-23; the same step inputs as S7 (1573f34 changed records only)
+     - ``make signoff`` from step 01 in a fresh clone with an empty build folder, at 8 flow and 8 sign-off threads, started at 15:30 on 2026-12-23; the same step inputs as S7 (1573f34 changed records only); step 01 ended at 17:06 (1 h 36 min), the run was then stopped and started again on 82a7c4c, which kept step 01 by its hash and gave the parasitics steps their own input sets and steps 18 and 20 the release bars; the pending row of S6's SRAM output load was taken out before step 18
      - not yet
      - not yet
      - not yet

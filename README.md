@@ -15,10 +15,10 @@ frame at 41.67 MHz. It is built as four identical 8-channel partitions
 | | |
 |---|---|
 | Signed off at one commit | **not yet**: no single `make signoff` run has passed every step at one commit |
-| Run under way | S8, `make signoff` from step 01 at 1573f34 in a fresh clone with an empty build folder, started 2026-12-23 15:30 UTC; about eight hours, resumed from its stamps after a stop |
+| Run under way | S8, `make signoff` from step 01 in a fresh clone with an empty build folder, started 2026-12-23 15:30 UTC at 1573f34; restarted at 17:07 on 82a7c4c once step 01 had its stamp (step 01 kept by hash, since the new commits changed only the parasitics steps' input sets, the step lines' times and the release bars of steps 18 and 20), then taking this commit's pending list before step 18; about eight hours |
 | Last complete build | S3 and S4 together, at two commits (2abd6b7 and aa33dd1): `SIGNOFF PASS` at both levels and every own check passed, but not in one run (`runs/s4_resume_signoff.rst`) |
 | Last one-commit attempt | S6 at cc830ae: step 18 `SIGNOFF FAIL bittern_part` on one electrical item, an SRAM output at 71.8 fF against 64; fixed in a0ec088 (a buffer beside each SRAM output over 54 fF), tried on S6's partition (`runs/s6_one_commit_signoff.rst`) |
-| Open in `signoff/pending` | `make_signoff` (the one-commit run) and `bittern_part:electrical:capacitance/*` (S6's SRAM output load) |
+| Open in `signoff/pending` | `make_signoff` (the one-commit run). The row for S6's SRAM output load is taken out, so that S8's release-bar runs judge it: if it misses again, it goes back with S8's figure |
 | Open besides | release 1.0; the strict antenna check has passed on S6's top after its second round with the edge diodes (0 items over 220, 10 listed at a ratio of 200.0; `runs/antenna_s6_top_excerpt.txt`), and is judged again as step 28 of S8 |
 
 The figures in the table of targets below are those of the runs each row
