@@ -237,3 +237,34 @@ a Liberty view lacks the arcs of ``trig_frame`` or the setup and hold arcs of
 ``adc_data`` against ``clk_s``, or when the fast view's ``clk_s`` to
 ``trig_frame[0]`` and ``clk_s`` insertion delays are not below the slow
 view's.
+
+Known limitations
+-----------------
+
+Each item below is a property of the delivered block that the chip must
+allow for. The figures come from the runs named with them.
+
+* The Liberty views model the ``func`` mode only, with ``scan_en`` and
+  ``test_mode`` at 0, and know only ``clk_s`` and ``pclk``. Shift timing at
+  the chip is yours to close from the netlist and SPEF of both levels, which
+  the hand-off carries; the block's own shift mode passes sign-off with the
+  budgets of ``sdc/bittern_top_shift.sdc``.
+* The views' output hold is optimistic by tens of picoseconds, because each
+  view keeps only the late clock-to-output delay (Hand-off views above).
+* The static drop that the block reports is counted from its TopMetal1 pins.
+  The drop of the chip's grid down to those pins comes on top, and the
+  specification's 3% is the sum.
+* The block's DRC ran the kit's main rule deck. The kit's extra rules, which
+  the sign-off command leaves out at over 10,000 cells, and the density rules
+  were not run on the block; fill and density are the chip's, at its own
+  level.
+* Antennas across the partitions' edges are judged by the project's strict
+  check of the kit's deck (``make check-antenna``). Ratios up to 220 against
+  the limit of 200 may stand there, and the hand-off's check lists them.
+* The SRAMs are on no scan chain, and their built-in self-test ports are tied
+  off (``rtl/table_ram.sv``), so the chip cannot test the calibration tables
+  except by writing and reading them over APB.
+* The block holds about 280,000 placed cells as the sign-off command counts
+  them (four partitions of 57,104 and a top of 51,994 in runs S3 and S4), far
+  over the 82,000 of the first estimate (``doc/plan.rst``), with the area and
+  power that come with them.

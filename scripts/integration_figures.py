@@ -106,6 +106,12 @@ def item(data, check, name):
 
 def power_section(root):
     top, part = report(root, "bittern_top"), report(root, "bittern_part")
+    cells = {level: data.get("figures", {}).get("placed_cells") for level, data in
+             (("top", top), ("partition", part))}
+    if None in cells.values():
+        fail("a report has no placed_cells figure")
+    print(f"placed cells: top {cells['top']:,.0f}, partition {cells['partition']:,.0f}, "
+          f"block {cells['top'] + 4 * cells['partition']:,.0f}")
     print(f"power top: {item(top, 'power', 'total')}")
     print(f"power partition alone: {item(part, 'power', 'total')}")
     drops = {}
