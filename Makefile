@@ -303,6 +303,7 @@ signoff-judged:
 	$(call judge,26_fill_lead,scripts/check_fill_lead.sh,fill lead,$(OWN_CHECK_INPUTS))
 	$(call judge,27_handoff,scripts/handoff.sh,hand-off views,$(OWN_CHECK_INPUTS))
 	$(call judge,28_antenna,scripts/check_antenna.sh $(TOP_FINAL_GDS) bittern_top build/antenna,strict antennas,$(OWN_CHECK_INPUTS))
+	$(call judge,29_risks,scripts/risk_checks.sh,known-risk reports,$(OWN_CHECK_INPUTS))
 
 clean:
 	rm -rf build/flow build/signoff build/bench
