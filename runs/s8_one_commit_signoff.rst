@@ -1,0 +1,53 @@
+S8 make signoff at one commit
+=============================
+
+Run S8 is ``make signoff`` from step 01 in a fresh clone with an empty
+``build`` folder, at 8 flow threads and ``signoff run -j 8`` (the defaults,
+as in S3, S4 and S6). The specification's folder is linked beside the clone,
+so that the command's ``lock`` check compares in the whole runs. It is the
+first run with a buffer beside every SRAM output loaded over 54 fF in the
+partition's ECOs (``ECO_MACRO_OUTPUT_CAP``), the fix of S6's miss at step 18,
+besides S6's edge diodes and strict antenna check.
+
+How it ran
+----------
+
+* 15:30 on 2026-12-23, at 1573f34: ``make signoff`` from an empty build
+  folder. Step 01 ended at 17:06 (1 h 36 min).
+* 17:07: the run was stopped while step 02 began, and started again on
+  82a7c4c, which gives the parasitics steps their own input sets (the
+  parasitics check's pending rows, no recorded figures, no bench), writes each
+  step's start and end time into the log, and makes steps 18 and 20 judge the
+  release bars. Step 01's inputs were unchanged, and the log printed ``make
+  signoff: step 01_part_flow kept, its inputs unchanged``.
+* Before step 18 the clone took 50ee92b, whose pending list no longer holds
+  the row of S6's SRAM output load, so that the partition's release-bar run
+  judges it, and 6239aaf, which adds step 29 (the known-risk reports). Neither
+  changes an input of steps 01 to 17.
+
+Each step's stamp holds the hash of every file it read; a step whose stamp
+matches a commit's files is a step of a run at that commit.
+
+Steps so far
+------------
+
+=========================  ======  ================================================
+Step                       Ended   Result
+=========================  ======  ================================================
+01 partition flow          17:06   routed with ``Number of violations = 0``;
+                                   1 h 36 min
+02 partition parasitics    17:09   stamp written
+03 partition ECO           17:34   ``worst slack max -0.25``, ``worst slack min
+                                   0.24`` on sign-off's extraction before the
+                                   repair, as in S6; 24 SRAM outputs buffered
+                                   beside their pins
+                                   (loads of 56.2 to 85.7 fF on sign-off's
+                                   extraction), 12 drivers of SRAM inputs
+                                   resized; ``210 cells changed, 279 nets to
+                                   route again``; routed with ``Number of
+                                   violations = 0``; ``worst slack max 0.12``,
+                                   ``worst slack min 0.24`` after it (the flow's
+                                   extraction)
+=========================  ======  ================================================
+
+The run goes on; this record is completed when it ends.
