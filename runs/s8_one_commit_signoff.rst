@@ -48,6 +48,28 @@ Step                       Ended   Result
                                    violations = 0``; ``worst slack max 0.12``,
                                    ``worst slack min 0.24`` after it (the flow's
                                    extraction)
+04 partition ECO           17:37   stamp written
+parasitics
+05 partition views         17:39   stamp written
+17 partition second ECO    17:55   2 more SRAM outputs buffered (58.8 and 54.5
+                                   fF); five balance buffers out after four
+                                   ``clk_h`` gates, as in S3, S4 and S6; ``13
+                                   cells changed, 20 nets to route again``;
+                                   ``worst slack max 0.02``, ``worst slack min
+                                   0.24`` after it (the flow's extraction)
+18 partition whole run,    18:21   ``SIGNOFF PASS bittern_part: 30 passed; not
+release bars                       applicable: frozen, rebuilt, levels,
+                                   faults``, 26 min: setup +0.017 ns (func,
+                                   slow), hold +0.045 ns (shift, fast); worst
+                                   SRAM output load 51.03 fF (at most 64; S6:
+                                   71.82), worst SRAM input slew 0.4956 ns (at
+                                   most 0.5952); static drop 0.140%, 135.8 mW;
+                                   mutants 27 of 30 and 15 of 20; lines 100%,
+                                   branches 99.0%; ``PASS lock``, ``PASS
+                                   goals`` (die area 2,365,606 um2 against
+                                   2,366,000), ``PASS drc`` (1,552 s), ``PASS
+                                   lvs`` (1,440 s), ``PASS record`` against the
+                                   figures recorded before this run
 =========================  ======  ================================================
 
 The run goes on; this record is completed when it ends.
