@@ -63,11 +63,11 @@ the RTL and flow they came from. "Open" means the item stands in
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | `make signoff` from a clean checkout | `SIGNOFF PASS` at both levels and every own script passes, in one run | **`make signoff: every level and own check passed`** (exit 0) in one clean clone, in two parts: run S3 from step 01 at 2abd6b7 (7 h 46 min; `SIGNOFF PASS bittern_part: 29 passed`, lock compared) ended with two misses, the top's whole run (setup -0.049 ns) and flat timing (0.767 ns from `clk_q` to `clk_s`); run S4 changed the fifth top round and reran step 16 and steps 19 to 27 from S3's stamps (1 h 29 min, third attempt): `SIGNOFF PASS bittern_top: 31 passed` (lock compared), `FLAT TIMING PASS`, `IR SUM PASS`, scan flush at both levels, reset X, fill lead and hand-off views pass. Its first two attempts stopped on 113 unrouted nets after the hold session's new hold buffers (`runs/s4_resume_signoff.rst`). Earlier: S1 and S2 were stopped by a session's end and lost with the machine; S2 had failed once in round 3 on `RSZ-0074` (`runs/s2_clean_signoff.rst`) | S3 at 2abd6b7 (steps 01 to 15, 17, 18); S4 at aa33dd1 (16, 19 to 27) | met in two parts; open: one run from step 01 at one commit |
-| Setup and hold, partition, both modes, three corners | >= 0 ns | func setup +0.128 ns slow, hold +0.050 ns fast; shift hold +0.048 ns fast | P11 `eco2`, whole run | met |
-| Partition electrical rules | sign-off | 0 pins over; worst SRAM slew 0.478 ns (at most 0.595), worst SRAM load 63.2 fF (at most 64), every port buffered; the P11 whole run passes all 19 electrical items | P10 `eco`, `p10eco_timing`; P11 whole run | met |
-| Partition whole sign-off run | `SIGNOFF PASS` | `SIGNOFF PASS bittern_part: 28 passed`: gate-level simulation, routing, DRC, LVS, equivalence, crossings, static drop 0.140%, 135.8 mW on the workload, lines 100% and branches 99.0% | P11 `eco2` whole run (1 h 45 min with 5 jobs beside other runs, `build/signoff/bittern_part`); P10 whole runs 2 and 3 | met |
-| Partition routing and DRC | sign-off | pass; whole run 1 had found 46,072 `M2.d`, 3,501 `M3.d`, 197 `M4.d` minimum-area faults and 3 `M2.b` on an ECO database written after extraction | P10 whole runs 1 and 2 | met |
-| Partition mutants | 85% of the all draw, 70% of control, by the design's own bench at a release | 27 of 30 (90%) and 15 of 20 (75%) by the top bench alone, 19 of 20 with the partition bench; the top bench's `table_timing` run catches the two that only the partition bench had caught. The three `all` survivors cannot show at the pins (`doc/verification.rst`) | P11 whole run; P10 whole run 3 read 83.3% by the top bench | met, release bar too |
+| Setup and hold, partition, both modes, three corners | >= 0 ns | func setup +0.017 ns slow; hold +0.045 ns fast (shift), +0.048 ns fast (func) | S8 step 18 | met |
+| Partition electrical rules | sign-off | 19 of 19 items pass, 0 pins over; worst SRAM input slew 0.496 ns (at most 0.595), worst SRAM output load 51.0 fF (at most 64; S6 read 71.8 before the SRAM output buffers) | S8 step 18 | met |
+| Partition whole sign-off run | `SIGNOFF PASS`, release bars | `SIGNOFF PASS bittern_part: 30 passed; not applicable: frozen, rebuilt, levels, faults` under `--release`, lock compared: gate-level simulation, routing, DRC (1,552 s), LVS (1,440 s), equivalence, crossings, static drop 0.140%, 135.8 mW on the workload, lines 100% and branches 99.0%, die-area goal 2,365,606 um2 (at most 2,366,000) | S8 step 18 (26 min at 8 jobs) | met |
+| Partition routing and DRC | sign-off | pass, 0 router violations, 590 rules of the kit's deck run | S8 step 18 | met |
+| Partition mutants | 85% of the all draw, 70% of control, by the design's own bench at a release | 27 of 30 (90%) and 15 of 20 (75%) under the release bars; the three `all` survivors cannot show at the pins (`doc/verification.rst`) | S8 step 18 | met, release bar too |
 | Setup and hold, top, both modes, three corners | >= 0 ns | func setup +0.110 ns slow; hold +0.079 ns fast in both modes; S3 had missed setup by 0.049 ns at `u_config/response_data[30]`; T8 read +0.071 ns and +0.064 ns | S4 step 20 (top `eco5`, aa33dd1); S3 step 20 | met |
 | Top electrical rules, antennas | sign-off | pass; `clkbuf_0_pclk` split into two halves of 8 loads, antennas clear after one repair round | T8 `eco2` to `eco5`, whole runs 3 to 6 | met |
 | Antennas across the partition edges, strict deck on the top's GDS | ratio <= 200; up to 220 may stand, listed | **fail** on S4's top: 48 items over 220 (three partition inputs at 232.5 to 253.4, two SRAM inputs in every partition at 221.5 and 256.6) and 42 listed between 200 and 220 (`runs/antenna_s4_excerpt.txt`); S6 places diodes at both: S6's partition GDS alone passes (0 items over 220, one gate at 200.0; `runs/antenna_s6_part_excerpt.txt`), and so does S6's whole top after its second round (0 items over 220; 10 listed at 200.0, two shapes inside each partition whose gates are on the top; 52 min; `runs/antenna_s6_top_excerpt.txt`) | S4's GDS; S6 step 17's GDS; S6's top `eco2` GDS | passed on S6's top; step 28 of S8 to come |
