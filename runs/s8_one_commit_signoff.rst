@@ -70,6 +70,17 @@ release bars                       applicable: frozen, rebuilt, levels,
                                    2,366,000), ``PASS drc`` (1,552 s), ``PASS
                                    lvs`` (1,440 s), ``PASS record`` against the
                                    figures recorded before this run
+06 top flow                19:23   ``Edge diodes: 880 at macro inputs, 1187 at
+                                   cells driven by macros``; global route
+                                   ``worst slack max -0.17``, ``tns max -1.13``
+                                   (S6: -0.41, -3.37); routed with ``Number of
+                                   violations = 0``; 1 h 44 min beside steps 17
+                                   and 18
+07 top parasitics          19:25   stamp written
+08 top ECO, round 1        (runs)  ``worst slack max -0.83``, ``tns max
+                                   -39.43``, ``worst slack min 0.00`` on
+                                   sign-off's extraction before the repair (S6:
+                                   -0.66, -28.33, -0.05)
 =========================  ======  ================================================
 
 The run goes on; this record is completed when it ends.
