@@ -457,7 +457,7 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
    * - S8
      - both
      - 1573f34 (RTL of ca724f1)
-     - ``make signoff`` from step 01 in a fresh clone with an empty build folder, at 8 flow and 8 sign-off threads, started at 15:30 on 2026-12-23; the same step inputs as S7 (1573f34 changed records only); step 01 ended at 17:06 (1 h 36 min), the run was then stopped and started again on 82a7c4c, which kept step 01 by its hash and gave the parasitics steps their own input sets and steps 18 and 20 the release bars; the pending row of S6's SRAM output load was taken out before step 18
+     - ``make signoff`` from step 01 in a fresh clone with an empty build folder, at 8 flow and 8 sign-off threads, started at 15:30 on 2026-12-23; the same step inputs as S7 (1573f34 changed records only); step 01 ended at 17:06 (1 h 36 min), the run was then stopped and started again on 82a7c4c, which kept step 01 by its hash and gave the parasitics steps their own input sets and steps 18 and 20 the release bars; the pending row of S6's SRAM output load was taken out before step 18, which then gave ``SIGNOFF PASS bittern_part: 30 passed`` under the release bars; see ``s8_one_commit_signoff.rst``
      - not yet
      - not yet
      - not yet
@@ -564,3 +564,8 @@ Records
   on a changed input.
 * ``p4_ci_trial.txt``: P4, ``bash .ci/run`` in a fresh clone of edb237f with
   an empty home folder.
+* ``s8_one_commit_signoff.rst``: S8, ``make signoff`` from step 01 in a fresh
+  clone with the SRAM output buffers, the partition's release-bar run at step
+  18, and the top's rounds.
+* ``antenna_s6_top_excerpt.txt``: the strict antenna check on S6's top after
+  its second round, with the edge diodes: passed.

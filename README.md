@@ -15,14 +15,14 @@ frame at 41.67 MHz. It is built as four identical 8-channel partitions
 | | |
 |---|---|
 | Signed off at one commit | **not yet**: no single `make signoff` run has passed every step at one commit |
-| Run under way | S8, `make signoff` from step 01 in a fresh clone with an empty build folder, started 2026-12-23 15:30 UTC at 1573f34; restarted at 17:07 on 82a7c4c once step 01 had its stamp (step 01 kept by hash, since the new commits changed only the parasitics steps' input sets, the step lines' times and the release bars of steps 18 and 20), then taking this commit's pending list before step 18; about eight hours |
+| Run under way | S8, `make signoff` from step 01 in a fresh clone with an empty build folder, started 2026-12-23 15:30 UTC at 1573f34 and restarted at 17:07 on 82a7c4c after step 01 (kept by its hash); its steps 01 to 07 and 17 have passed, and step 18 gave `SIGNOFF PASS bittern_part: 30 passed` under the release bars (worst SRAM output load 51.0 fF against 64, setup +0.017 ns, hold +0.045 ns); the top's ECO rounds were running at this landing (`runs/s8_one_commit_signoff.rst`) |
+| Next | when S8 ends: record the top's figures into `runs/signoff.csv` as the partition's are, and resume `make signoff` in S8's clone at that commit, which keeps steps 01 to 17 by their hashes and runs steps 18 to 29 again, so that the whole run is one run at one commit |
 | Last complete build | S3 and S4 together, at two commits (2abd6b7 and aa33dd1): `SIGNOFF PASS` at both levels and every own check passed, but not in one run (`runs/s4_resume_signoff.rst`) |
-| Last one-commit attempt | S6 at cc830ae: step 18 `SIGNOFF FAIL bittern_part` on one electrical item, an SRAM output at 71.8 fF against 64; fixed in a0ec088 (a buffer beside each SRAM output over 54 fF), tried on S6's partition (`runs/s6_one_commit_signoff.rst`) |
-| Open in `signoff/pending` | `make_signoff` (the one-commit run). The row for S6's SRAM output load is taken out, so that S8's release-bar runs judge it: if it misses again, it goes back with S8's figure |
+| Open in `signoff/pending` | `make_signoff` (the one-commit run). The row for S6's SRAM output load is taken out: S8's partition run passes that item |
 | Open besides | release 1.0; the strict antenna check has passed on S6's top after its second round with the edge diodes (0 items over 220, 10 listed at a ratio of 200.0; `runs/antenna_s6_top_excerpt.txt`), and is judged again as step 28 of S8 |
 
 The figures in the table of targets below are those of the runs each row
-names; they move to S8's when it ends. The history of the runs is in
+names; the partition's are S8's, the rest move to S8's when it ends. The history of the runs is in
 `runs/index.rst`.
 
 The sign-off command `signoff` is the project's sign-off. Only its
