@@ -564,6 +564,9 @@ Records
   on a changed input.
 * ``p4_ci_trial.txt``: P4, ``bash .ci/run`` in a fresh clone of edb237f with
   an empty home folder.
+* ``s6_one_commit_signoff.rst``: S6, the first ``make signoff`` with content
+  stamps and edge diodes, its miss at step 18 on an SRAM output's load, and
+  the fix.
 * ``s8_one_commit_signoff.rst``: S8, ``make signoff`` from step 01 in a fresh
   clone with the SRAM output buffers, the partition's release-bar run at step
   18, and the top's rounds.
