@@ -77,10 +77,21 @@ release bars                       applicable: frozen, rebuilt, levels,
                                    violations = 0``; 1 h 44 min beside steps 17
                                    and 18
 07 top parasitics          19:25   stamp written
-08 top ECO, round 1        (runs)  ``worst slack max -0.83``, ``tns max
+08 top ECO, round 1        19:56   ``worst slack max -0.83``, ``tns max
                                    -39.43``, ``worst slack min 0.00`` on
                                    sign-off's extraction before the repair (S6:
-                                   -0.66, -28.33, -0.05)
+                                   -0.66, -28.33, -0.05); 254 partition outputs
+                                   reaching over 200 um buffered beside their
+                                   pins; ``465 cells changed, 884 nets to route
+                                   again``; routed with ``Number of violations
+                                   = 0``; ``worst slack max 0.09``, ``worst
+                                   slack min 0.24`` after it (the flow's
+                                   extraction)
+09 top parasitics, round 1 19:59   stamp written
+10 top ECO, round 2        (runs)  ``worst slack max -0.16``, ``tns max -2.17``
+                                   on sign-off's extraction before the repair
+                                   (S6: -0.09); hold session from ``worst slack
+                                   min -0.10`` to 0.06
 =========================  ======  ================================================
 
 The run goes on; this record is completed when it ends.
