@@ -95,7 +95,9 @@ def steps_section(root, logs):
     for name in STEPS:
         path = os.path.join(stamps, name)
         if not os.path.isfile(path):
-            rows.append((name, starts.get(name, "-"), "-", "-", "no stamp"))
+            start = starts.get(name)
+            rows.append((name, start.strftime("%m-%d %H:%M") if start else "-", "-", "-",
+                         "no stamp"))
             continue
         with open(path) as handle:
             results = [line[7:].strip() for line in handle if line.startswith("result ")]
