@@ -88,10 +88,20 @@ release bars                       applicable: frozen, rebuilt, levels,
                                    slack min 0.24`` after it (the flow's
                                    extraction)
 09 top parasitics, round 1 19:59   stamp written
-10 top ECO, round 2        (runs)  ``worst slack max -0.16``, ``tns max -2.17``
+10 top ECO, round 2        20:27   ``worst slack max -0.16``, ``tns max -2.17``
                                    on sign-off's extraction before the repair
                                    (S6: -0.09); hold session from ``worst slack
-                                   min -0.10`` to 0.06
+                                   min -0.10`` to 0.06; ``1846 cells changed,
+                                   5106 nets to route again``; routed with
+                                   ``Number of violations = 0``; ``worst slack
+                                   max 0.10``, ``worst slack min 0.25`` after it
+11 top parasitics, round 2 20:29   stamp written
+12 top ECO, round 3        (runs)  ``worst slack max -0.04``, ``tns max -0.08``
+                                   on sign-off's extraction before the repair;
+                                   the setup repair stopped on ``RSZ-0074``
+                                   (``u_config/_1271_``, a route to 1 of 4
+                                   pins) and fell back to resizing, as recorded
+                                   in ``e1_eco_buffer_trees.rst``
 =========================  ======  ================================================
 
 The run goes on; this record is completed when it ends.
