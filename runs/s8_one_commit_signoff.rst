@@ -31,6 +31,9 @@ matches a commit's files is a step of a run at that commit.
 Steps so far
 ------------
 
+Step 01's start is that of the first invocation; the rest are the times in
+the log's step lines.
+
 =========================  ======  ================================================
 Step                       Ended   Result
 =========================  ======  ================================================
@@ -96,12 +99,17 @@ release bars                       applicable: frozen, rebuilt, levels,
                                    ``Number of violations = 0``; ``worst slack
                                    max 0.10``, ``worst slack min 0.25`` after it
 11 top parasitics, round 2 20:29   stamp written
-12 top ECO, round 3        (runs)  ``worst slack max -0.04``, ``tns max -0.08``
+12 top ECO, round 3        20:46   ``worst slack max -0.04``, ``tns max -0.08``
                                    on sign-off's extraction before the repair;
                                    the setup repair stopped on ``RSZ-0074``
                                    (``u_config/_1271_``, a route to 1 of 4
                                    pins) and fell back to resizing, as recorded
-                                   in ``e1_eco_buffer_trees.rst``
+                                   in ``e1_eco_buffer_trees.rst``; routed with
+                                   ``Number of violations = 0``; ``worst slack
+                                   max 0.01``, ``worst slack min 0.25`` after it
+13 top parasitics, round 3 20:48   stamp written
+14 top ECO, round 4        (runs)  ``worst slack max -0.01``, ``tns max -0.01``
+                                   on sign-off's extraction before the repair
 =========================  ======  ================================================
 
 The run goes on; this record is completed when it ends.
