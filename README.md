@@ -15,7 +15,7 @@ frame at 41.67 MHz. It is built as four identical 8-channel partitions
 | | |
 |---|---|
 | Signed off at one commit | **not yet**: no single `make signoff` run has passed every step at one commit |
-| Run under way | S8, `make signoff` from step 01 in a fresh clone with an empty build folder, started 2026-12-23 15:30 UTC at 1573f34 and restarted at 17:07 on 82a7c4c after step 01 (kept by its hash); its steps 01 to 07 and 17 have passed, and step 18 gave `SIGNOFF PASS bittern_part: 30 passed` under the release bars (worst SRAM output load 51.0 fF against 64, setup +0.017 ns, hold +0.045 ns); the top's first three ECO rounds routed clean (round 4 started from -0.01 ns on sign-off's extraction, S6 and S4 read -0.09 ns and less there) and round 4 was running at this landing (`runs/s8_one_commit_signoff.rst`) |
+| Run under way | S8, `make signoff` from step 01 in a fresh clone with an empty build folder, started 2026-12-23 15:30 UTC at 1573f34 and restarted at 17:07 on 82a7c4c after step 01 (kept by its hash); its steps 01 to 07 and 17 have passed, and step 18 gave `SIGNOFF PASS bittern_part: 30 passed` under the release bars (worst SRAM output load 51.0 fF against 64, setup +0.017 ns, hold +0.045 ns); the top's first three ECO rounds routed clean (round 4 started from -0.01 ns on sign-off's extraction) and round 4 was running at this landing (`runs/s8_one_commit_signoff.rst`) |
 | Next | when S8 ends: record the top's figures into `runs/signoff.csv` as the partition's are, and resume `make signoff` in S8's clone at that commit, which keeps steps 01 to 17 by their hashes and runs steps 18 to 29 again, so that the whole run is one run at one commit |
 | Last complete build | S3 and S4 together, at two commits (2abd6b7 and aa33dd1): `SIGNOFF PASS` at both levels and every own check passed, but not in one run (`runs/s4_resume_signoff.rst`) |
 | Open in `signoff/pending` | `make_signoff` (the one-commit run). The row for S6's SRAM output load is taken out: S8's partition run passes that item |
