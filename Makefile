@@ -167,7 +167,8 @@ SIGNOFF_BARS ?= --release
 # the tools' versions and of the core counts (scripts/signoff_stamp.sh). A step whose inputs
 # differ runs again and prints which changed, and so does every step that depends on it: those
 # whose names sort after its own, except that the top's steps (06 to 16) leave the partition's
-# branch (17 and 18) alone. A run resumed from its stamps is so a run at one set of inputs.
+# branch (17 and 18) alone, and that steps 20 to 29 clear only the steps listed as reading what
+# they write (dependents_NAME below). A run resumed from its stamps is so a run at one set of inputs.
 # SIGNOFF_FROM=NAME clears the stamps from step NAME on; make clean clears them all. The stamp of
 # a judged step holds "pass" or its miss, and a kept miss is noted again.
 STAMPS = build/signoff/stamps
@@ -181,9 +182,11 @@ TOP_FLOW_INPUTS = rtl designs sdc flow/flow.mk flow/common flow/top
 # the bench's cases only, so that an own check's bad inputs beside them rerun no sign-off step
 BENCH_CASES = $(wildcard tests/cases/*.apb tests/cases/*.cyc tests/cases/*.frm tests/cases/*.fig) \
   tests/cases/dividers4 tests/cases/ir_sum
-PART_SIGNOFF_INPUTS = signoff/bittern_part.toml signoff/bittern_part.limits.toml pending runs/signoff.csv \
+# record=NAME stands for NAME's rows of runs/signoff.csv, which its record check reads, so that
+# recording one level's figures reruns that level's whole run alone
+PART_SIGNOFF_INPUTS = signoff/bittern_part.toml signoff/bittern_part.limits.toml pending record=bittern_part \
   rtl designs sdc tb $(BENCH_CASES)
-TOP_SIGNOFF_INPUTS = signoff/bittern_top.toml signoff/bittern_top.limits.toml pending runs/signoff.csv \
+TOP_SIGNOFF_INPUTS = signoff/bittern_top.toml signoff/bittern_top.limits.toml pending record=bittern_top \
   rtl designs sdc tb $(BENCH_CASES)
 # A parasitics step runs the sign-off command's parasitics check alone, which reads neither the
 # recorded figures, the bench nor the pending rows of other checks, so that a new runs/signoff.csv
@@ -201,9 +204,21 @@ STEP_MAKE = $(MAKE) -j1 --no-print-directory
 SIGNOFF_FROM ?=
 SIGNOFF_PART_BRANCH = 17_ 18_
 branch_kept = $(if $(filter 06_% 07_% 08_% 09_% 10_% 11_% 12_% 13_% 14_% 15_% 16_%,$(1)),$(SIGNOFF_PART_BRANCH))
-clear_after = for later in $(STAMPS)/*; do name=$$(basename "$$later"); \
+clear_later = for later in $(STAMPS)/*; do name=$$(basename "$$later"); \
   case "$$name" in $(if $(call branch_kept,$(1)),$(subst $(space),|,$(addsuffix *,$(call branch_kept,$(1)))),"")) continue;; esac; \
   if [[ -f "$$later" && "$$name" > "$(1)" ]]; then rm -f "$$later"; fi; done
+# The steps from 20 on name the steps that read what they write (dependents_NAME), so that they
+# can run side by side and a rerun of one clears only its readers' stamps: 21 reads the whole
+# runs' netlists and parasitics, 22 their reports, 27 their parasitics and 21's skew, 29 both
+# runs and 21's results; 22 to 29 write nothing that a step reads.
+dependents_20_top_signoff = 21_ 22_ 27_ 29_
+dependents_21_flat_timing = 27_ 29_
+$(foreach leaf,22_ir_sum 23_scan_part 24_scan_top 25_reset_x 26_fill_lead 27_handoff 28_antenna 29_risks,\
+  $(eval dependents_$(leaf) = none))
+rparen := )
+clear_named = for later in $(STAMPS)/*; do name=$$(basename "$$later"); \
+  case "$$name" in $(subst $(space),|,$(addsuffix *,$(1)))$(rparen) rm -f "$$later";; esac; done
+clear_after = $(if $(dependents_$(1)),$(call clear_named,$(dependents_$(1))),$(call clear_later,$(1)))
 # the time in the log's step lines, which scripts/run_record.py reads
 now = $$(date -u '+%F %T')
 # step NAME, COMMAND, INPUTS: the command's text is recorded when make expands the recipe
@@ -222,7 +237,8 @@ judge = $(file >$(STEP_INPUTS)/$(1).command,$(2))if $(stamp) check $(1) $(4); th
 empty :=
 space := $(empty) $(empty)
 
-.PHONY: signoff-part-first signoff-top-rounds signoff-part-final signoff-judged
+.PHONY: signoff-part-first signoff-top-rounds signoff-part-final signoff-judged signoff-judged-runs \
+  signoff-judged-layout
 
 signoff: | build
 	mkdir -p build/signoff $(STAMPS) $(STEP_INPUTS)
@@ -292,18 +308,25 @@ signoff-judged:
 	$(call step,19_part_views,$(STEP_MAKE) part-abstract PART_VIEW_VARIANT=$(PART_FINAL_VARIANT) \
 	  PART_ABSTRACT_SPEF=$(CURDIR)/build/signoff/bittern_part/parasitics && \
 	  $(STEP_MAKE) top-part-gds TOP_GDS_VARIANT=eco5 PART_GDS_VARIANT=$(PART_FINAL_VARIANT),$(PART_FLOW_INPUTS) flow/top)
+	$(MAKE) -j2 --no-print-directory signoff-judged-runs signoff-judged-layout
+
+# the top's whole run and the own checks that read the whole runs
+signoff-judged-runs:
 	$(call judge,20_top_signoff,$(SIGNOFF) run signoff/bittern_top.toml $(SIGNOFF_BARS) -j $(SIGNOFF_CORES) \
 	  --out build/signoff/bittern_top,bittern_top sign-off,$(TOP_SIGNOFF_INPUTS))
 	$(call judge,21_flat_timing,scripts/flat_timing.sh,flat timing,$(OWN_CHECK_INPUTS))
 	$(call judge,22_ir_sum,$(PYTHON) scripts/ir_sum.py,IR sum,$(OWN_CHECK_INPUTS))
-	$(call judge,23_scan_part,scripts/check_scan.sh part --stage 6_final --part-variant $(PART_FINAL_VARIANT),scan flush part,$(OWN_CHECK_INPUTS))
+	$(call judge,27_handoff,scripts/handoff.sh,hand-off views,$(OWN_CHECK_INPUTS))
+	$(call judge,29_risks,scripts/risk_checks.sh,known-risk reports,$(OWN_CHECK_INPUTS))
+
+# the own checks of the layouts and the RTL, beside the whole run
+signoff-judged-layout:
+	$(call judge,28_antenna,scripts/check_antenna.sh $(TOP_FINAL_GDS) bittern_top build/antenna,strict antennas,$(OWN_CHECK_INPUTS))
 	$(call judge,24_scan_top,scripts/check_scan.sh top --stage 6_final --part-variant $(PART_FINAL_VARIANT) \
 	  --top-variant eco5,scan flush top,$(OWN_CHECK_INPUTS))
+	$(call judge,23_scan_part,scripts/check_scan.sh part --stage 6_final --part-variant $(PART_FINAL_VARIANT),scan flush part,$(OWN_CHECK_INPUTS))
 	$(call judge,25_reset_x,scripts/check_reset_x.sh,reset X,$(OWN_CHECK_INPUTS))
 	$(call judge,26_fill_lead,scripts/check_fill_lead.sh,fill lead,$(OWN_CHECK_INPUTS))
-	$(call judge,27_handoff,scripts/handoff.sh,hand-off views,$(OWN_CHECK_INPUTS))
-	$(call judge,28_antenna,scripts/check_antenna.sh $(TOP_FINAL_GDS) bittern_top build/antenna,strict antennas,$(OWN_CHECK_INPUTS))
-	$(call judge,29_risks,scripts/risk_checks.sh,known-risk reports,$(OWN_CHECK_INPUTS))
 
 clean:
 	rm -rf build/flow build/signoff build/bench

@@ -10,6 +10,7 @@
 # the step from make's command line. The word "pending" stands for the rows of signoff/pending
 # that the sign-off command reads (keys with a colon); the project's own rows are left out.
 # "pending=CHECK" stands for those of them whose key names CHECK, for a run of that check alone.
+# "record=NAME" stands for the rows of runs/signoff.csv that NAME's record check reads.
 set -euo pipefail
 
 stamps=${STAMPS:?STAMPS is not set}
@@ -48,12 +49,17 @@ digest() {
   echo "$(printf '%s\n' "${STEP_SETTINGS:-}" | sha256sum | cut -d' ' -f1)  (settings)"
   for path in "$@"; do
     if [[ $path == pending ]]; then
-      echo "$(grep -E '^[^[:space:]#]*:' signoff/pending 2>/dev/null | sha256sum | cut -d' ' -f1)  (pending rows)"
+      echo "$(grep -E '^[^[:space:]#]*:' signoff/pending 2>/dev/null | sha256sum | cut -d' ' -f1)  (pending-rows)"
     elif [[ $path == pending=* ]]; then
       check=${path#pending=}
       [[ $check =~ ^[a-z_]+$ ]] || { echo "signoff_stamp: bad check name in $path" >&2; exit 2; }
       echo "$(grep -E "^([^[:space:]#]*:)?$check(:[^[:space:]]*)?[[:space:]]" signoff/pending 2>/dev/null |
-        grep -E '^[^[:space:]#]*:' | sha256sum | cut -d' ' -f1)  (pending rows of $check)"
+        grep -E '^[^[:space:]#]*:' | sha256sum | cut -d' ' -f1)  (pending-rows:$check)"
+    elif [[ $path == record=* ]]; then
+      design=${path#record=}
+      [[ $design =~ ^[a-z_]+$ ]] || { echo "signoff_stamp: bad design name in $path" >&2; exit 2; }
+      [[ -f runs/signoff.csv ]] || { echo "signoff_stamp: runs/signoff.csv does not exist" >&2; exit 2; }
+      echo "$(grep -E "^$design," runs/signoff.csv | sha256sum | cut -d' ' -f1)  (recorded-rows:$design)"
     elif [[ -e $path ]]; then
       find "$path" -type f -not -name '*.pyc' -not -path '*/__pycache__/*' -print0 | sort -z | xargs -0 -r sha256sum
     else
