@@ -457,7 +457,19 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
    * - S8
      - both
      - 1573f34 (RTL of ca724f1)
-     - ``make signoff`` from step 01 in a fresh clone with an empty build folder, at 8 flow and 8 sign-off threads, started at 15:30 on 2026-12-23; the same step inputs as S7 (1573f34 changed records only); step 01 ended at 17:06 (1 h 36 min), the run was then stopped and started again on 82a7c4c, which kept step 01 by its hash and gave the parasitics steps their own input sets and steps 18 and 20 the release bars; the pending row of S6's SRAM output load was taken out before step 18, which then gave ``SIGNOFF PASS bittern_part: 30 passed`` under the release bars; see ``s8_one_commit_signoff.rst``
+     - ``make signoff`` from step 01 in a fresh clone with an empty build folder, at 8 flow and 8 sign-off threads, started at 15:30 on 2026-12-23; the same step inputs as S7 (1573f34 changed records only); step 01 ended at 17:06 (1 h 36 min), the run was then stopped and started again on 82a7c4c, which kept step 01 by its hash and gave the parasitics steps their own input sets and steps 18 and 20 the release bars; the pending row of S6's SRAM output load was taken out before step 18, which then gave ``SIGNOFF PASS bittern_part: 30 passed`` under the release bars; the top's rounds 1 to 3 routed clean and round 4 was running when the session ended; the next session began on a new machine without S8's clone and build, so S8 ended in step 14; see ``s8_one_commit_signoff.rst``
+     - top: -0.01 before round 4 (sign-off's extraction)
+     - n/a
+     - n/a
+     - part: +0.045
+     - 0
+     - 0 (part)
+     - n/a
+     - n/a
+   * - S9
+     - both
+     - 245ece5 (RTL of ca724f1)
+     - ``make signoff`` from step 01 in a fresh clone with an empty build folder, at 8 flow and 8 sign-off threads, started at 21:38 on 2026-12-23; the same step inputs of steps 01 to 17 as S8; during step 01 the clone took 8039231, which runs the judged steps in two branches side by side and makes each level's recorded rows the input of its whole run, and changes no input of step 01; see ``s9_one_commit_signoff.rst``
      - not yet
      - not yet
      - not yet
@@ -470,7 +482,7 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
 History of the clean runs
 -------------------------
 
-``make signoff`` has run from a clean clone six times. S1 and S2 were stopped
+``make signoff`` has run from a clean clone eight times (S4 resumed S3's clone). S1 and S2 were stopped
 by a session's end and lost with the machine; S2 had failed once in the top's
 third ECO round on ``RSZ-0074`` before the round's fallback to resizing. S3
 ran from step 01 at 2abd6b7 in 7 h 46 min on a machine that runs the flow about
@@ -489,7 +501,10 @@ content of each step's inputs, so that a run resumed from them is a run at one
 commit by construction. It missed at step 18 on one SRAM output's load, and
 was stopped in the top's third round once the fix was committed. S7 started
 from step 01 with the fix and was ended by the session's end in step 01. S8
-started again from step 01, in a fresh clone, at the same step inputs.
+started again from step 01, in a fresh clone, at the same step inputs; its
+partition signed off under the release bars at step 18, and it ended in the
+top's fourth round with the session, its build lost with the machine. S9
+started again from step 01 at the same inputs of steps 01 to 17.
 
 Records
 -------
@@ -570,5 +585,7 @@ Records
 * ``s8_one_commit_signoff.rst``: S8, ``make signoff`` from step 01 in a fresh
   clone with the SRAM output buffers, the partition's release-bar run at step
   18, and the top's rounds.
+* ``s9_one_commit_signoff.rst``: S9, ``make signoff`` from step 01 in a fresh
+  clone at the inputs of S8, with the judged steps side by side.
 * ``antenna_s6_top_excerpt.txt``: the strict antenna check on S6's top after
   its second round, with the edge diodes: passed.

@@ -112,4 +112,6 @@ release bars                       applicable: frozen, rebuilt, levels,
                                    on sign-off's extraction before the repair
 =========================  ======  ================================================
 
-The run goes on; this record is completed when it ends.
+S8 ended there: the session ended while round 4 ran, and the next session
+began on a new machine without S8's clone and build. Run S9 repeats it from
+step 01 at the same inputs of steps 01 to 17 (``s9_one_commit_signoff.rst``).

@@ -1,0 +1,32 @@
+S9 make signoff at one commit
+=============================
+
+Run S9 is ``make signoff`` from step 01 in a fresh clone with an empty
+``build`` folder, at 8 flow threads and ``signoff run -j 8`` (the defaults, as
+in S3, S4, S6 and S8). The specification's folder is linked beside the clone,
+so that the command's ``lock`` check compares in the whole runs. Its steps 01
+to 17 have the same inputs as S8's (no file under ``rtl``, ``designs``,
+``sdc``, ``flow`` or ``signoff`` changed between 82a7c4c and 245ece5), so at
+the same thread counts it is expected to repeat S8's partition.
+
+How it ran
+----------
+
+* 21:38 on 2026-12-23, at 245ece5: ``make signoff`` from an empty build
+  folder.
+* During step 01 the clone took 8039231. It runs the judged steps in two
+  branches side by side after step 19 (the top's whole run with the checks
+  that read it: 20, 21, 22, 27, 29; and the layout and RTL checks: 28, 24, 23,
+  25, 26), makes a rerun of one of them clear only the stamps of the steps that
+  read what it writes, and makes a level's rows of ``runs/signoff.csv`` the
+  input of that level's whole run in place of the whole file. It changes no
+  input of step 01, whose command and files are as they were, and each later
+  step's stamp is computed when the step starts.
+
+Each step's stamp holds the hash of every file it read; a step whose stamp
+matches a commit's files is a step of a run at that commit.
+
+Steps so far
+------------
+
+The run goes on; this record is completed as it ends.
