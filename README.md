@@ -15,8 +15,8 @@ frame at 41.67 MHz. It is built as four identical 8-channel partitions
 | | |
 |---|---|
 | Signed off at one commit | **not yet**: no single `make signoff` run has passed every step at one commit |
-| Run under way | S8, `make signoff` from step 01 in a fresh clone with an empty build folder, started 2026-12-23 15:30 UTC at 1573f34 and restarted at 17:07 on 82a7c4c after step 01 (kept by its hash); its steps 01 to 07 and 17 have passed, and step 18 gave `SIGNOFF PASS bittern_part: 30 passed` under the release bars (worst SRAM output load 51.0 fF against 64, setup +0.017 ns, hold +0.045 ns); the top's first three ECO rounds routed clean (round 4 started from -0.01 ns on sign-off's extraction) and round 4 was running at this landing (`runs/s8_one_commit_signoff.rst`) |
-| Next | when S8 ends: record the top's figures into `runs/signoff.csv` as the partition's are, and resume `make signoff` in S8's clone at that commit, which keeps steps 01 to 17 by their hashes and runs steps 18 to 29 again, so that the whole run is one run at one commit |
+| Run under way | S9, `make signoff` from step 01 in a fresh clone with an empty build folder, started 2026-12-23 21:38 UTC at 245ece5 (the clone took 8039231 during step 01, which changes no input of step 01), at the same inputs of steps 01 to 17 as S8 (`runs/s9_one_commit_signoff.rst`). S8 signed the partition off under the release bars at step 18 and ended in the top's fourth round when its machine was replaced (`runs/s8_one_commit_signoff.rst`) |
+| Next | when S9's step 19 has written the top's final database: record the top's figures into `runs/signoff.csv`; a changed row reruns step 20 and the steps that read it (21, 22, 27, 29), and keeps the rest by their hashes |
 | Last complete build | S3 and S4 together, at two commits (2abd6b7 and aa33dd1): `SIGNOFF PASS` at both levels and every own check passed, but not in one run (`runs/s4_resume_signoff.rst`) |
 | Open in `signoff/pending` | `make_signoff` (the one-commit run). The row for S6's SRAM output load is taken out: S8's partition run passes that item |
 | Open besides | release 1.0; the strict antenna check has passed on S6's top after its second round with the edge diodes (0 items over 220, 10 listed at a ratio of 200.0; `runs/antenna_s6_top_excerpt.txt`), and is judged again as step 28 of S8 |
@@ -107,7 +107,7 @@ level off.
 | `make sim` | every bench run on the RTL with Verilator |
 | `make vectors` | regenerates the bench vectors in `tests/cases` from the model |
 | `make part-place`, `make top-place` | each level through placement (stages in `flow/flow.mk`: `-cts`, `-grt`, `-route`, `-final`, `-eco`, and `part-abstract` for the partition's views) |
-| `make signoff` | both levels to GDS; the partition with one timing ECO on sign-off's parasitics, the top with five (`flow/flow.mk` `top-eco`, then `top-eco2` four times: shift hold at the fast corner in a session of its own, setup at the slow corner, clock fanout, antennas, the supply pins over the partitions; in the fourth round resizing only and one register's clock delay, in the fifth resizing only, one chain buffer out of the south strip's clock and one out of the partitions', an `sg13g2_buf_1` and an `sg13g2_buf_2` after the `clk_q` gate and a clock delay in front of `u_config/response_data[30]`), each round from the last one's sign-off parasitics; then the partition's second ECO (balance buffers out in front of four `clk_h` gates), its sign-off run and views, and the top judged again with them; flat timing, the IR sum, the scan flush of both routed netlists, the other own checks, `make handoff`, the strict antenna check of the top's GDS and the known-risk reports (`make risks`). A failed check is noted in `build/signoff/misses.txt` and the run goes on, failing at the end. The run takes about eight hours on this machine (S3: 7 h 46 min), so it goes in 29 numbered steps, each leaving a stamp in `build/signoff/stamps` that holds the SHA-256 of every file the step reads, of its expanded command, of the tools' versions and of the core counts (`scripts/signoff_stamp.sh`). A later `make signoff` keeps every step whose inputs are unchanged and runs again, printing which input changed, any step whose inputs differ and every step that depends on it, so a run resumed from its stamps after a stop is a run at one set of inputs (`runs/signoff_stamps_check.txt`). The whole runs of both levels (steps 18 and 20) read the recorded figures `runs/signoff.csv` and every pending row, and judge the release bars (`SIGNOFF_BARS`, default `--release`; `SIGNOFF_BARS=` for the plain ones); the parasitics steps read only their own check's inputs, so that newly recorded figures rerun steps 18 to 29 and keep the flow. Each step's log line carries its start and end time, and `scripts/run_record.py` makes a record's tables from the build. `SIGNOFF_FROM=NAME` starts again from step NAME, and `make clean` clears every stamp. The partition's second ECO and its whole run (steps 17 and 18) need only its first ECO, so they run beside the top's rounds (steps 6 to 16, `make -j2` on the two groups); the rest waits for both. `make -n signoff` prints the steps. Runs P10, T8 and P11 built both levels by the same stages and targets, with the arguments that the Makefile gives them |
+| `make signoff` | both levels to GDS; the partition with one timing ECO on sign-off's parasitics, the top with five (`flow/flow.mk` `top-eco`, then `top-eco2` four times: shift hold at the fast corner in a session of its own, setup at the slow corner, clock fanout, antennas, the supply pins over the partitions; in the fourth round resizing only and one register's clock delay, in the fifth resizing only, one chain buffer out of the south strip's clock and one out of the partitions', an `sg13g2_buf_1` and an `sg13g2_buf_2` after the `clk_q` gate and a clock delay in front of `u_config/response_data[30]`), each round from the last one's sign-off parasitics; then the partition's second ECO (balance buffers out in front of four `clk_h` gates), its sign-off run and views, and the top judged again with them; flat timing, the IR sum, the scan flush of both routed netlists, the other own checks, `make handoff`, the strict antenna check of the top's GDS and the known-risk reports (`make risks`). A failed check is noted in `build/signoff/misses.txt` and the run goes on, failing at the end. The run takes about eight hours on this machine (S3: 7 h 46 min), so it goes in 29 numbered steps, each leaving a stamp in `build/signoff/stamps` that holds the SHA-256 of every file the step reads, of its expanded command, of the tools' versions and of the core counts (`scripts/signoff_stamp.sh`). A later `make signoff` keeps every step whose inputs are unchanged and runs again, printing which input changed, any step whose inputs differ and every step that depends on it, so a run resumed from its stamps after a stop is a run at one set of inputs (`runs/signoff_stamps_check.txt`). The whole runs of both levels (steps 18 and 20) read their level's rows of the recorded figures `runs/signoff.csv` and every pending row, and judge the release bars (`SIGNOFF_BARS`, default `--release`; `SIGNOFF_BARS=` for the plain ones); the parasitics steps read only their own check's inputs, so that newly recorded figures of the top rerun step 20 and the steps that read it (21, 22, 27, 29) and keep the flow, and those of the partition rerun steps 18 to 29. Each step's log line carries its start and end time, and `scripts/run_record.py` makes a record's tables from the build. `SIGNOFF_FROM=NAME` starts again from step NAME, and `make clean` clears every stamp. The partition's second ECO and its whole run (steps 17 and 18) need only its first ECO, so they run beside the top's rounds (steps 6 to 16, `make -j2` on the two groups); step 19 waits for both, and after it the top's whole run with the checks that read it (20, 21, 22, 27, 29) runs beside the layout and RTL checks (28, 24, 23, 25, 26). `make -n signoff` prints the steps. Runs P10, T8 and P11 built both levels by the same stages and targets, with the arguments that the Makefile gives them |
 | `scripts/check_clock_spacing.sh` | clk_h and clk_q edge spacing through fast-command resets |
 | `scripts/check_reset_x.sh` | four-state simulation, no unknown control output after reset |
 | `scripts/check_fill_lead.sh` | the bench with a checker bound into every alignment queue: no fill after its release cycle, no fills in consecutive cycles |
