@@ -29,4 +29,22 @@ matches a commit's files is a step of a run at that commit.
 Steps so far
 ------------
 
+=========================  ======  ================================================
+Step                       Ended   Result
+=========================  ======  ================================================
+01 partition flow          22:24   routed with ``Number of violations = 0``;
+                                   46 min (S8: 1 h 36 min: this machine runs
+                                   the flow about twice as fast)
+02 partition parasitics    22:25   stamp written
+03 partition ECO           22:37   ``worst slack max -0.25``, ``worst slack min
+                                   0.24`` on sign-off's extraction before the
+                                   repair; the same 24 SRAM outputs buffered at
+                                   the same loads (56.2 to 85.7 fF) as in S8:
+                                   the partition repeats S8's
+04 partition ECO           22:39   stamp written
+parasitics
+05 partition views         22:39   stamp written
+06 top flow                (runs)  started 22:39, beside step 17
+=========================  ======  ================================================
+
 The run goes on; this record is completed as it ends.
