@@ -44,7 +44,25 @@ Step                       Ended   Result
 04 partition ECO           22:39   stamp written
 parasitics
 05 partition views         22:39   stamp written
-06 top flow                (runs)  started 22:39, beside step 17
+17 partition second ECO    22:47   as in S8: 2 more SRAM outputs buffered, five
+                                   balance buffers out after four ``clk_h``
+                                   gates
+18 partition whole run,    22:58   ``SIGNOFF PASS bittern_part: 30 passed; not
+release bars                       applicable: frozen, rebuilt, levels,
+                                   faults``, 11 min; every figure as in S8's
+                                   step 18 and as recorded in
+                                   ``runs/signoff.csv`` from S8's build: setup
+                                   +0.017336 ns (func, slow), hold +0.045245 ns
+                                   (shift, fast), 135.79 mW, static drop
+                                   0.1405%, 57,796 placed cells, die area
+                                   2,365,606 um2 (goal at most 2,366,000)
+06 top flow                23:25   global route ``worst slack max -0.17``,
+                                   ``tns max -1.13``, as in S8; 45 min beside
+                                   steps 17 and 18
+07 top parasitics          23:27   stamp written
+08 top ECO, round 1        (runs)  ``worst slack max -0.83``, ``tns max
+                                   -39.43`` on sign-off's extraction before the
+                                   repair, as in S8
 =========================  ======  ================================================
 
 The run goes on; this record is completed as it ends.
