@@ -138,10 +138,28 @@ TOP_ECO4_ARGS = ECO_SETUP_MARGIN=0.10 ECO_SHIFT_HOLD_MARGIN=0.06 ECO_REROUTE_PIN
 # than in run T8, so one of the seven chain buffers of the partitions' branch comes out too; the
 # worst setup from the top into a partition read +0.42 ns and the worst hold from a partition into
 # the top +0.29 ns at the fast corner in S3's whole run.
+# Run S9 (first pass of step 16) showed the partitions' branch the other way: with one chain
+# buffer out, the partitions' clk_s came 0.1 ns before u_config and u_cluster (3.32 to 3.36 ns
+# mean at the slow corner), the flat skew within clk_s read 0.670 ns (u_part0 at 3.170 against
+# u_adc_if at 3.840) and clk_h to clk_s 0.600 ns (u_part1/u_results/res_valid[7] to
+# u_cluster/g_unit[2].u_capture/energies[11]). A timing session on S9's final netlists and
+# sign-off parasitics with that buffer's delay put back read 0.576 and 0.505 ns, so the round
+# leaves the partitions' chain whole. The same run read 153.45 ps of clock slew at the typical
+# corner (limit 150) on four u_fcmd registers (capture1[1] to [3] and clear[6]): the tree's leaf
+# buffer clkbuf_5_1_0_clk_q stands at x = 1,667 um and drives them 1.1 to 1.3 mm to the west over
+# 1.55 mm of wire. Each gets an sg13g2_buf_2 beside its clock pin, which drives it over a short
+# wire; and so does u_fcmd/clear[2], whose clk_q to clk_s pair into
+# u_cluster/g_unit[2].u_unit/kept read 0.504 ns (limit 0.5; kept's clock carries the fourth
+# round's delay). The session with the five buffers' delays added read that pair family at
+# 0.424 ns, skew within clk_q 0.216 ns, and setup and hold as before (+0.026 ns slow, +0.057 ns
+# fast).
 TOP_ECO4_SPEF_RUN = build/signoff/bittern_top_eco4_routed
 TOP_ECO5_ARGS = ECO_SETUP_MARGIN=0.10 ECO_SHIFT_HOLD_MARGIN=0.06 ECO_REROUTE_PIN_NETS=0 \
   ECO_CLOCK_FANOUT=8 ECO_ANTENNA_ROUNDS=6 ECO_SETUP_ARGS="-sequence sizeup,sizedown -skip_pin_swap" \
-  ECO_UNDELAY='south 1 parts 1' ECO_CLOCK_DELAY='u_config/response_data?30??_DFFE_PN0P_ sg13g2_buf_2' \
+  ECO_UNDELAY='south 1' ECO_CLOCK_DELAY='u_config/response_data?30??_DFFE_PN0P_ sg13g2_buf_2 \
+  u_fcmd/capture1?1??_DFF_PN0_ sg13g2_buf_2 u_fcmd/capture1?2??_DFF_PN0_ sg13g2_buf_2 \
+  u_fcmd/capture1?3??_DFF_PN0_ sg13g2_buf_2 u_fcmd/clear?6??_DFF_PN0_ sg13g2_buf_2 \
+  u_fcmd/clear?2??_DFF_PN0_ sg13g2_buf_2' \
   ECO_CLOCK_GATE_BUFFER='u_phase/u_gate_q/u_gate sg13g2_buf_1 sg13g2_buf_2'
 # The partition's second ECO takes balance buffers out in front of four clk_h gates, whose
 # branches sat late on sign-off's parasitics: flat on T8 eco5 with P10, the skew from
