@@ -169,9 +169,16 @@ TOP_ECO5_ARGS = ECO_SETUP_MARGIN=0.10 ECO_SHIFT_HOLD_MARGIN=0.06 ECO_REROUTE_PIN
 # from and to these gates' registers moved by 0.1 ns at most and stayed at 0.12 ns or more. Its
 # pins and views' boundary stay as they were, so the top's rounds use the first ECO's views. The
 # second ECO's views and GDS then serve the top, which is judged with them.
+# Run S9 leaves g_gate[12]'s branch whole (three gates in place of four): with its buffer out,
+# the flat skew from clk_h in u_part1/u_results (on that branch) to clk_s in
+# u_cluster/g_unit[2].u_capture read 0.600 ns, and 0.505 ns with the top's partition chain whole.
+# A timing session on S9's final netlists and parasitics with that buffer's delay put back in
+# every partition read 0.412 ns for that pair at the slow corner, 0.438 ns for the worst pair
+# across clocks, 0.387 ns for the worst from clk_s to clk_h, and setup and hold of +0.092 and
+# +0.057 ns (fast); the branch is then as the first ECO, whose slack the second ECO keeps.
 PART_FINAL_VARIANT = eco2
 PART_ECO_SPEF_RUN = build/signoff/bittern_part_eco_routed
-PART_ECO2_ARGS = ECO_TIMING=0 ECO_GATE_UNDELAY='11 2 12 1 10 1 3 1' ECO_REROUTE_PIN_NETS=0 \
+PART_ECO2_ARGS = ECO_TIMING=0 ECO_GATE_UNDELAY='11 2 10 1 3 1' ECO_REROUTE_PIN_NETS=0 \
   ECO_MACRO_OUTPUT_CAP=$(PART_ECO_MACRO_OUTPUT_CAP)
 SIGNOFF_MISSES = build/signoff/misses.txt
 # The whole runs of both levels (steps 18 and 20) judge the release bars, under which nothing may
