@@ -493,7 +493,9 @@ Hand fixes in the ECO rounds
 ----------------------------
 
 Closure of the block depends on six fixes that name instances or clock
-branches by hand. They are set in the ``Makefile`` (``TOP_ECO4_ARGS``,
+branches by hand; the table also keeps a seventh, the partitions' chain
+buffer, which run S9 showed working against the skew and which is no longer
+made. They are set in the ``Makefile`` (``TOP_ECO4_ARGS``,
 ``TOP_ECO5_ARGS`` and ``PART_ECO2_ARGS``) and made by
 ``flow/common/eco.tcl``, ``flow/common/gate_drive.tcl`` and
 ``flow/common/eco_hold.tcl``. Each one corrects the result of an earlier
@@ -548,7 +550,7 @@ Slack and skew are at the slow corner unless a fast corner is named.
        the strip's 14 ``sg13g2_buf_2`` chain buffers kept their delay while
        the long trunks came out faster.
    * - One of the seven chain buffers out of the partitions' clock branch
-       (top, fifth round, ``ECO_UNDELAY``)
+       (top, fifth round, ``ECO_UNDELAY``); dropped from 040412c on
      - ``clk_h`` in the partitions to ``clk_s`` in ``u_cluster`` read
        0.523 ns against 0.5 (run S3). The partitions' ``clk_s`` arrived at
        3.586 to 3.628 ns on average, about 0.1 ns later than the 3.487 to
@@ -557,7 +559,12 @@ Slack and skew are at the slow corner unless a fast corner is named.
        (``runs/s4_resume_signoff.rst``, "Cause of the flat skew")
      - Not traced. The rounds of S3 that differ from T8 start at the third,
        which changed no clock buffer, so the cause may lie in an earlier
-       stage (``runs/s3_clean_signoff.rst``).
+       stage (``runs/s3_clean_signoff.rst``). In run S9 (partition with the
+       SRAM output buffers, top with the edge diodes) the partitions' branch
+       came out 0.1 ns early instead, the fix then raised the flat skew
+       within ``clk_s`` to 0.670 ns, and the fifth round leaves the chain
+       whole (``runs/s9_one_commit_signoff.rst``). Why the branch moves
+       between runs by 0.2 ns is not traced.
    * - ``sg13g2_buf_1`` and ``sg13g2_buf_2`` after the ``clk_q`` gate
        ``u_phase/u_gate_q/u_gate`` (top, fifth round,
        ``ECO_CLOCK_GATE_BUFFER``)
@@ -576,7 +583,10 @@ Slack and skew are at the slow corner unless a fast corner is named.
        ``runs/p10_t8_rebuild.rst``).
    * - Five balance buffers out after the ``clk_h`` gates ``g_gate[11]``
        (two), ``g_gate[12]``, ``g_gate[10]`` and ``g_gate[3]`` (partition,
-       second ECO, ``ECO_GATE_UNDELAY``)
+       second ECO, ``ECO_GATE_UNDELAY``); four from 1a75f57 on, with
+       ``g_gate[12]``'s left in place, since in run S9 its branch launched
+       the worst pair from ``clk_h`` to ``clk_s`` at the top (0.600 ns, from
+       ``u_part1/u_results`` into ``u_cluster``)
      - The branch of ``g_gate[11]`` (``g_lookup[3]``) sat late, and the flat
        skew from ``clk_s`` to the divided clocks read 0.529 ns against 0.5,
        with the other three branches at 0.468 to 0.497 ns (T8 ``eco5`` with
@@ -588,6 +598,21 @@ Slack and skew are at the slow corner unless a fast corner is named.
        (``flow/common/balance.tcl``). ``g_gate[11]`` was among the latest
        there (2.593 ns against 2.562 ns), and routed its latest register
        came 0.14 ns after the mean ``clk_h`` arrival of ``u_part1``.
+
+   * - ``sg13g2_buf_2`` in front of the clock pins of
+       ``u_fcmd/capture1[1]`` to ``[3]``, ``u_fcmd/clear[6]`` and
+       ``u_fcmd/clear[2]`` (top, fifth round, ``ECO_CLOCK_DELAY``, from
+       040412c)
+     - The tree's leaf ``clkbuf_5_1_0_clk_q`` stands at x = 1,667 um and
+       drives the first four 1.1 to 1.3 mm to the west over 1.55 mm of wire:
+       153.45 ps of clock slew at the typical corner against 150 (run S9,
+       step 20). ``clear[2]`` launched the worst pair from ``clk_q`` to
+       ``clk_s`` (0.504 ns into ``u_cluster/g_unit[2].u_unit/kept``, whose
+       clock carries the fourth round's delay).
+     - S9 step 20 (``clocks``) and step 21, and the timing sessions on S9's
+       final netlists (``runs/s9_one_commit_signoff.rst``)
+     - The top's tree stage, which placed the leaf buffer at the band's
+       middle, far from the ``fcmd`` pins at the north-west corner.
 
 Every fix names instances of the present netlists and was sized on the
 present routes. If you change RTL, placement, the clock tree or routing at
