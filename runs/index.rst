@@ -468,16 +468,16 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
      - n/a
    * - S9
      - both
-     - 245ece5 (RTL of ca724f1)
-     - ``make signoff`` from step 01 in a fresh clone with an empty build folder, at 8 flow and 8 sign-off threads, started at 21:38 on 2026-12-23; the same step inputs of steps 01 to 17 as S8; during step 01 the clone took 8039231, which runs the judged steps in two branches side by side and makes each level's recorded rows the input of its whole run, and changes no input of step 01; see ``s9_one_commit_signoff.rst``
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
+     - 1a75f57 (RTL of ca724f1)
+     - ``make signoff`` from step 01 in a fresh clone with an empty build folder, at 8 flow and 8 sign-off threads, started at 21:38 on 2026-12-23 at 245ece5; first pass to 01:09 (3 h 31 min) with two misses (the top's clock slew at four ``fcmd`` registers, flat skew); the fifth top round and the partition's second ECO changed (040412c, 1a75f57) and the second pass (01:25 to 02:23) ran steps 16 to 29 again with 01 to 15 kept by their hashes: ``make signoff: every level and own check passed``, both levels ``SIGNOFF PASS`` under the release bars; every stamp matches 1a75f57; see ``s9_one_commit_signoff.rst``
+     - +0.092 (top), +0.120 (part)
+     - 0
+     - n/a
+     - +0.060 (top), +0.046 (part)
+     - 0
+     - 0
+     - 53,923 (top), 57,797 (part)
+     - n/a
 
 History of the clean runs
 -------------------------
@@ -504,7 +504,9 @@ from step 01 with the fix and was ended by the session's end in step 01. S8
 started again from step 01, in a fresh clone, at the same step inputs; its
 partition signed off under the release bars at step 18, and it ended in the
 top's fourth round with the session, its build lost with the machine. S9
-started again from step 01 at the same inputs of steps 01 to 17.
+started again from step 01 at the same inputs of steps 01 to 17, missed on
+the top's clock slew and the flat skew in its first pass, and passed every
+step in its second, at one commit (1a75f57).
 
 Records
 -------

@@ -14,15 +14,13 @@ frame at 41.67 MHz. It is built as four identical 8-channel partitions
 
 | | |
 |---|---|
-| Signed off at one commit | **not yet**: no single `make signoff` run has passed every step at one commit |
-| Run under way | S9, `make signoff` from step 01 in a fresh clone with an empty build folder, started 2026-12-23 21:38 UTC at 245ece5 (the clone took 8039231 during step 01, which changes no input of step 01), at the same inputs of steps 01 to 17 as S8 (`runs/s9_one_commit_signoff.rst`). S8 signed the partition off under the release bars at step 18 and ended in the top's fourth round when its machine was replaced (`runs/s8_one_commit_signoff.rst`) |
-| Next | when S9's step 19 has written the top's final database: record the top's figures into `runs/signoff.csv`; a changed row reruns step 20 and the steps that read it (21, 22, 27, 29), and keeps the rest by their hashes |
-| Last complete build | S3 and S4 together, at two commits (2abd6b7 and aa33dd1): `SIGNOFF PASS` at both levels and every own check passed, but not in one run (`runs/s4_resume_signoff.rst`) |
-| Open in `signoff/pending` | `make_signoff` (the one-commit run). The row for S6's SRAM output load is taken out: S8's partition run passes that item |
-| Open besides | release 1.0; the strict antenna check has passed on S6's top after its second round with the edge diodes (0 items over 220, 10 listed at a ratio of 200.0; `runs/antenna_s6_top_excerpt.txt`), and is judged again as step 28 of S8 |
+| Signed off at one commit | **yes**: `make signoff` from step 01 in a fresh clone with an empty build folder (run S9) printed `make signoff: every level and own check passed` (exit 0) with every step's stamp matching commit 1a75f57: `SIGNOFF PASS bittern_part: 30 passed` and `SIGNOFF PASS bittern_top: 31 passed` under the release bars (`signoff run --release`, lock compared, die-area goals passed), and flat timing, IR sum, scan flush at both levels, reset X, fill lead, hand-off views, the strict antenna check and the known-risk reports passed (`runs/s9_one_commit_signoff.rst`) |
+| Run | S9: first pass 21:38 to 01:09 on 2026-12-23/24 (3 h 31 min) with two misses (the top's clock slew at four `fcmd` registers, flat skew), fixed in the top's fifth round and the partition's second ECO (040412c, 1a75f57); second pass 01:25 to 02:23 (58 min), steps 01 to 15 kept by their hashes. A later `make signoff` at bf5acd6 kept all 29 steps and passed in 31 s |
+| Open in `signoff/pending` | nothing |
+| Open besides | release 1.0 (notes, README heading); the integration notes' figures still come from T8 and S4 and move to S9's; `runs/signoff.csv` holds the top's figures of S9's first pass and the partition's of S8 (which S9's first pass repeated to the last digit), all within the record check's 2% of S9's final figures; recording the final ones reruns steps 18 to 29 (about 50 min) |
 
 The figures in the table of targets below are those of the runs each row
-names; the partition's are S8's, the rest move to S8's when it ends. The history of the runs is in
+names; the sign-off rows are S9's, the one-commit run. The history of the runs is in
 `runs/index.rst`.
 
 The sign-off command `signoff` is the project's sign-off. Only its
@@ -62,30 +60,30 @@ the RTL and flow they came from. "Open" means the item stands in
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| `make signoff` from a clean checkout | `SIGNOFF PASS` at both levels and every own script passes, in one run | **`make signoff: every level and own check passed`** (exit 0) in one clean clone, in two parts: run S3 from step 01 at 2abd6b7 (7 h 46 min; `SIGNOFF PASS bittern_part: 29 passed`, lock compared) ended with two misses, the top's whole run (setup -0.049 ns) and flat timing (0.767 ns from `clk_q` to `clk_s`); run S4 changed the fifth top round and reran step 16 and steps 19 to 27 from S3's stamps (1 h 29 min, third attempt): `SIGNOFF PASS bittern_top: 31 passed` (lock compared), `FLAT TIMING PASS`, `IR SUM PASS`, scan flush at both levels, reset X, fill lead and hand-off views pass. Its first two attempts stopped on 113 unrouted nets after the hold session's new hold buffers (`runs/s4_resume_signoff.rst`). Earlier: S1 and S2 were stopped by a session's end and lost with the machine; S2 had failed once in round 3 on `RSZ-0074` (`runs/s2_clean_signoff.rst`) | S3 at 2abd6b7 (steps 01 to 15, 17, 18); S4 at aa33dd1 (16, 19 to 27) | met in two parts; open: one run from step 01 at one commit |
-| Setup and hold, partition, both modes, three corners | >= 0 ns | func setup +0.017 ns slow; hold +0.045 ns fast (shift), +0.048 ns fast (func) | S8 step 18 | met |
-| Partition electrical rules | sign-off | 19 of 19 items pass, 0 pins over; worst SRAM input slew 0.496 ns (at most 0.595), worst SRAM output load 51.0 fF (at most 64; S6 read 71.8 before the SRAM output buffers) | S8 step 18 | met |
-| Partition whole sign-off run | `SIGNOFF PASS`, release bars | `SIGNOFF PASS bittern_part: 30 passed; not applicable: frozen, rebuilt, levels, faults` under `--release`, lock compared: gate-level simulation, routing, DRC (1,552 s), LVS (1,440 s), equivalence, crossings, static drop 0.140%, 135.8 mW on the workload, lines 100% and branches 99.0%, die-area goal 2,365,606 um2 (at most 2,366,000) | S8 step 18 (26 min at 8 jobs) | met |
-| Partition routing and DRC | sign-off | pass, 0 router violations, 590 rules of the kit's deck run | S8 step 18 | met |
-| Partition mutants | 85% of the all draw, 70% of control, by the design's own bench at a release | 27 of 30 (90%) and 15 of 20 (75%) under the release bars; the three `all` survivors cannot show at the pins (`doc/verification.rst`) | S8 step 18 | met, release bar too |
-| Setup and hold, top, both modes, three corners | >= 0 ns | func setup +0.110 ns slow; hold +0.079 ns fast in both modes; S3 had missed setup by 0.049 ns at `u_config/response_data[30]`; T8 read +0.071 ns and +0.064 ns | S4 step 20 (top `eco5`, aa33dd1); S3 step 20 | met |
-| Top electrical rules, antennas | sign-off | pass; `clkbuf_0_pclk` split into two halves of 8 loads, antennas clear after one repair round | T8 `eco2` to `eco5`, whole runs 3 to 6 | met |
-| Antennas across the partition edges, strict deck on the top's GDS | ratio <= 200; up to 220 may stand, listed | **fail** on S4's top: 48 items over 220 (three partition inputs at 232.5 to 253.4, two SRAM inputs in every partition at 221.5 and 256.6) and 42 listed between 200 and 220 (`runs/antenna_s4_excerpt.txt`); S6 places diodes at both: S6's partition GDS alone passes (0 items over 220, one gate at 200.0; `runs/antenna_s6_part_excerpt.txt`), and so does S6's whole top after its second round (0 items over 220; 10 listed at 200.0, two shapes inside each partition whose gates are on the top; 52 min; `runs/antenna_s6_top_excerpt.txt`) | S4's GDS; S6 step 17's GDS; S6's top `eco2` GDS | passed on S6's top; step 28 of S8 to come |
-| Static IR drop, top | <= 1.5% a rail | 0.164% VSS, 0.158% VDD at 669.9 mW, the partitions' 543.3 mW included; 3.05% before the straps over the partitions were made pins | S4 step 20; T8 `eco2` whole run 3 | met |
-| Top routing, DRC, LVS, gate-level simulation, RTL check | sign-off | pass (DRC 2,199 s, LVS 2,027 s at 8 jobs); DRC on the kit's main rules, without its extra rules (allowed over 10,000 cells) and without density, the partition's inside taken from its own passing run; T8 whole run 7 had lost its DRC to an out-of-memory stop | S4 step 20 | met |
-| Top mutants | 85% of the all draw, 70% of control | 29 of 30 (96.7%) and 16 of 20 (80%) | S4 step 20; S3 step 20; T8 whole runs 4 to 6 and 8 | met |
-| Top whole sign-off run | `SIGNOFF PASS` | `SIGNOFF PASS bittern_top: 31 passed; not applicable: frozen, rebuilt, faults`, the lock compared, the partition's GDS and views of S3's second partition ECO; `SIGNOFF FAIL` (slack) in S3; `SIGNOFF PASS bittern_top: 30 passed` on T8 whole run 8 | S4 step 20 (`build/signoff/bittern_top` in the clone) | met |
+| `make signoff` from a clean checkout | `SIGNOFF PASS` at both levels and every own script passes, in one run | **`make signoff: every level and own check passed`** (exit 0) in one fresh clone at one commit: 29 steps, first pass 3 h 31 min with two misses fixed in the fifth top round and the partition's second ECO, second pass 58 min with steps 01 to 15 kept by their hashes; every stamp matches 1a75f57 (`runs/s9_one_commit_signoff.rst`). Earlier S3 and S4 passed in two parts at two commits | S9 at 1a75f57 | met |
+| Setup and hold, partition, both modes, three corners | >= 0 ns | func setup +0.120 ns slow; hold +0.046 ns fast (shift), +0.048 ns fast (func) | S9 step 18 | met |
+| Partition electrical rules | sign-off | 0 pins over; worst SRAM input slew 0.496 ns (at most 0.595), worst SRAM output load 51.0 fF (at most 64; S6 read 71.8 before the SRAM output buffers) | S9 step 18 | met |
+| Partition whole sign-off run | `SIGNOFF PASS`, release bars | `SIGNOFF PASS bittern_part: 30 passed; not applicable: frozen, rebuilt, levels, faults` under `--release`, lock compared: gate-level simulation, routing, DRC (568 s), LVS (518 s), equivalence, crossings, static drop 0.1405%, 135.8 mW on the workload, lines 100% and branches 99.0%, die-area goal 2,365,606 um2 (at most 2,366,000) | S9 step 18 (10 min at 8 jobs) | met |
+| Partition routing and DRC | sign-off | pass, 0 router violations | S9 step 18 | met |
+| Partition mutants | 85% of the all draw, 70% of control, by the design's own bench at a release | 27 of 30 (90%) and 15 of 20 (75%) under the release bars; the three `all` survivors cannot show at the pins (`doc/verification.rst`) | S9 step 18 | met, release bar too |
+| Setup and hold, top, both modes, three corners | >= 0 ns | func setup +0.092 ns slow (`u_cluster/g_unit[3].u_unit/a_seed[3]` to `b_sum[17]`); hold +0.060 ns fast in both modes | S9 step 20 | met |
+| Top electrical rules, antennas | sign-off | pass, 0 pins over; worst load 263.4 fF (at most 300) | S9 step 20 | met |
+| Antennas across the partition edges, strict deck on the top's GDS | ratio <= 200; up to 220 may stand, listed | `ANTENNA PASS`: 0 items over 220; 10 listed at 200.0 (two shapes inside each partition whose gates are on the top), 30 min; S4's top without the edge diodes had 48 items over 220 (`runs/antenna_s4_excerpt.txt`) | S9 step 28 | met, 10 listed |
+| Static IR drop, top | <= 1.5% a rail | 0.158% VSS, 0.141% VDD at 669.7 mW, the partitions' 543.2 mW included | S9 step 20 | met |
+| Top routing, DRC, LVS, gate-level simulation, RTL check | sign-off | pass (DRC 884 s, LVS 810 s at 8 jobs); DRC on the kit's main rules, without its extra rules (left out over 10,000 cells) and without density, the partition's inside taken from its own passing run | S9 step 20 | met |
+| Top mutants | 85% of the all draw, 70% of control | 29 of 30 (96.7%) and 16 of 20 (80%) | S9 step 20 | met |
+| Top whole sign-off run | `SIGNOFF PASS`, release bars | `SIGNOFF PASS bittern_top: 31 passed; not applicable: frozen, rebuilt, faults` under `--release`, lock compared, die-area goal 11,930,669 um2 (at most 11,931,000); worst clock slew at the typical corner 147.81 ps (at most 150); `SIGNOFF FAIL` (clocks, record) in S9's first pass | S9 step 20 (19 min at 8 jobs) | met |
 | Top cell count | <= 42,000 | 39,503, buffers and ties aside | T8 synthesis, `t8_size` | met |
-| Top structure, placement, grid, macros, equivalence, crossings, power, clocks, SDC, bench, coverage, levels | sign-off | pass | S4 step 20 | met |
-| Skew within a clock, flat | <= 0.6 ns | clk_s 0.586 ns slow, 0.222 ns fast (the south strip's clock with one chain buffer out; 0.680 ns slow before it on T8 `eco4`, `runs/t8_eco_rounds.rst`); clk_h 0.268 ns slow; clk_q 0.244 ns slow | S4 step 21 (`build/flat_timing`) | met |
-| Insertion delay from clk_s, flat | <= 5.1 ns | 4.091 ns slow, 1.785 ns fast (clk_q 3.779 ns slow, 4.112 ns in S3) | S4 step 21 | met |
-| Skew clk_s to divided clocks, flat | <= 0.5 ns | 0.441 ns slow (`clk_q` to `clk_s`, `u_fcmd/clear[0]` to a `u_cluster` capture), 0.233 ns fast; `clk_h` to `clk_s` 0.427 ns slow; S3 read 0.767 ns slow before the fifth round's clock buffers (`runs/s4_resume_signoff.rst`) | S4 step 21; S3 step 21 | met |
-| Flat setup and hold | >= 0 ns | func setup +0.019 ns slow; hold +0.234 ns slow in both modes, +0.056 ns fast in both modes | S4 step 21 | met |
-| Scan chains | every chain shifts, at most 1,500 flops | partition 6 chains of 1,459 and 1,460; top 24 partition chains, 6 of 1,326 and 1,327, and 91 on `pclk`; all flushed on the routed netlists | P11 `eco2`, T8 `eco5`; P10 `eco`; T8 `eco` to `eco4` | met |
+| Top structure, placement, grid, macros, equivalence, crossings, power, clocks, SDC, bench, coverage, levels | sign-off | pass | S9 step 20 | met |
+| Skew within a clock, flat | <= 0.6 ns | clk_s 0.577 ns slow, 0.230 ns fast (0.670 ns slow in S9's first pass, with a chain buffer out of the partitions' branch); clk_h 0.320 ns slow; clk_q 0.294 ns slow | S9 step 21 (`build/flat_timing`) | met |
+| Insertion delay from clk_s, flat | <= 5.1 ns | 4.033 ns slow, 1.766 ns fast (clk_q 3.721 ns slow) | S9 step 21 | met |
+| Skew clk_s to divided clocks, flat | <= 0.5 ns | 0.438 ns slow (`clk_s` to `clk_q`, `u_reset_sync/stage2` to `u_cluster/trig_frame[21]` recovery), 0.27 ns fast; `clk_q` to `clk_s` 0.423 ns, `clk_h` to `clk_s` 0.405 ns slow (0.504 and 0.600 ns in S9's first pass) | S9 step 21 | met |
+| Flat setup and hold | >= 0 ns | func setup +0.092 ns slow; hold +0.236 ns slow, +0.057 ns fast in both modes | S9 step 21 | met |
+| Scan chains | every chain shifts, at most 1,500 flops | partition 6 chains of 1,459 and 1,460; top 24 partition chains, 6 of 1,326 and 1,327, and 91 on `pclk`; all flushed on the routed netlists | S9 steps 23 and 24 | met |
 | Partition utilization | 52% at the outline | 52% outline | P10 | see `doc/plan.rst` |
 | Channels between partitions | <= 40 um | 39.84 um | T8 | met |
 | Block outline | about 2:1 | 4,818.72 x 2,475.90 um, 1.95:1 | T8 | met |
-| Static IR drop, sum of the levels | 3% | partition 0.140% and top 0.164%, 0.305% together (`scripts/ir_sum.py`, `IR SUM PASS`) | S3 step 18, S4 step 22 | met |
+| Static IR drop, sum of the levels | 3% | partition 0.1405% and top 0.158%, 0.299% together (`scripts/ir_sum.py`, `IR SUM PASS`) | S9 step 22 | met |
 | ADC port to trigger port | <= 20 crossings | 18 measured, 19 worst case by the specification | bench workload | met |
 | Corrected times a channel | one every 4 clk_h | 4 clk_h | bench workload | met |
 | Frames | one every clk_q | 1.0 a clk_q cycle | bench workload | met |
@@ -107,7 +105,7 @@ level off.
 | `make sim` | every bench run on the RTL with Verilator |
 | `make vectors` | regenerates the bench vectors in `tests/cases` from the model |
 | `make part-place`, `make top-place` | each level through placement (stages in `flow/flow.mk`: `-cts`, `-grt`, `-route`, `-final`, `-eco`, and `part-abstract` for the partition's views) |
-| `make signoff` | both levels to GDS; the partition with one timing ECO on sign-off's parasitics, the top with five (`flow/flow.mk` `top-eco`, then `top-eco2` four times: shift hold at the fast corner in a session of its own, setup at the slow corner, clock fanout, antennas, the supply pins over the partitions; in the fourth round resizing only and one register's clock delay, in the fifth resizing only, one chain buffer out of the south strip's clock and one out of the partitions', an `sg13g2_buf_1` and an `sg13g2_buf_2` after the `clk_q` gate and a clock delay in front of `u_config/response_data[30]`), each round from the last one's sign-off parasitics; then the partition's second ECO (balance buffers out in front of four `clk_h` gates), its sign-off run and views, and the top judged again with them; flat timing, the IR sum, the scan flush of both routed netlists, the other own checks, `make handoff`, the strict antenna check of the top's GDS and the known-risk reports (`make risks`). A failed check is noted in `build/signoff/misses.txt` and the run goes on, failing at the end. The run takes about eight hours on this machine (S3: 7 h 46 min), so it goes in 29 numbered steps, each leaving a stamp in `build/signoff/stamps` that holds the SHA-256 of every file the step reads, of its expanded command, of the tools' versions and of the core counts (`scripts/signoff_stamp.sh`). A later `make signoff` keeps every step whose inputs are unchanged and runs again, printing which input changed, any step whose inputs differ and every step that depends on it, so a run resumed from its stamps after a stop is a run at one set of inputs (`runs/signoff_stamps_check.txt`). The whole runs of both levels (steps 18 and 20) read their level's rows of the recorded figures `runs/signoff.csv` and every pending row, and judge the release bars (`SIGNOFF_BARS`, default `--release`; `SIGNOFF_BARS=` for the plain ones); the parasitics steps read only their own check's inputs, so that newly recorded figures of the top rerun step 20 and the steps that read it (21, 22, 27, 29) and keep the flow, and those of the partition rerun steps 18 to 29. Each step's log line carries its start and end time, and `scripts/run_record.py` makes a record's tables from the build. `SIGNOFF_FROM=NAME` starts again from step NAME, and `make clean` clears every stamp. The partition's second ECO and its whole run (steps 17 and 18) need only its first ECO, so they run beside the top's rounds (steps 6 to 16, `make -j2` on the two groups); step 19 waits for both, and after it the top's whole run with the checks that read it (20, 21, 22, 27, 29) runs beside the layout and RTL checks (28, 24, 23, 25, 26). `make -n signoff` prints the steps. Runs P10, T8 and P11 built both levels by the same stages and targets, with the arguments that the Makefile gives them |
+| `make signoff` | both levels to GDS; the partition with one timing ECO on sign-off's parasitics, the top with five (`flow/flow.mk` `top-eco`, then `top-eco2` four times: shift hold at the fast corner in a session of its own, setup at the slow corner, clock fanout, antennas, the supply pins over the partitions; in the fourth round resizing only and one register's clock delay, in the fifth resizing only, one chain buffer out of the south strip's clock and one out of the partitions', an `sg13g2_buf_1` and an `sg13g2_buf_2` after the `clk_q` gate and a clock delay in front of `u_config/response_data[30]`), each round from the last one's sign-off parasitics; then the partition's second ECO (balance buffers out in front of four `clk_h` gates), its sign-off run and views, and the top judged again with them; flat timing, the IR sum, the scan flush of both routed netlists, the other own checks, `make handoff`, the strict antenna check of the top's GDS and the known-risk reports (`make risks`). A failed check is noted in `build/signoff/misses.txt` and the run goes on, failing at the end. From step 01 the run took 3 h 31 min on S9's machine (S3's, 2.5 times slower, took 7 h 46 min; step times in `runs/s9_one_commit_signoff.rst`), and it resumes from where it stopped: it goes in 29 numbered steps, each leaving a stamp in `build/signoff/stamps` that holds the SHA-256 of every file the step reads, of its expanded command, of the tools' versions and of the core counts (`scripts/signoff_stamp.sh`). A later `make signoff` keeps every step whose inputs are unchanged and runs again, printing which input changed, any step whose inputs differ and every step that depends on it, so a run resumed from its stamps after a stop is a run at one set of inputs (`runs/signoff_stamps_check.txt`). The whole runs of both levels (steps 18 and 20) read their level's rows of the recorded figures `runs/signoff.csv` and every pending row, and judge the release bars (`SIGNOFF_BARS`, default `--release`; `SIGNOFF_BARS=` for the plain ones); the parasitics steps read only their own check's inputs, so that newly recorded figures of the top rerun step 20 and the steps that read it (21, 22, 27, 29) and keep the flow, and those of the partition rerun steps 18 to 29. Each step's log line carries its start and end time, and `scripts/run_record.py` makes a record's tables from the build. `SIGNOFF_FROM=NAME` starts again from step NAME, and `make clean` clears every stamp. The partition's second ECO and its whole run (steps 17 and 18) need only its first ECO, so they run beside the top's rounds (steps 6 to 16, `make -j2` on the two groups); step 19 waits for both, and after it the top's whole run with the checks that read it (20, 21, 22, 27, 29) runs beside the layout and RTL checks (28, 24, 23, 25, 26). `make -n signoff` prints the steps. Runs P10, T8 and P11 built both levels by the same stages and targets, with the arguments that the Makefile gives them |
 | `scripts/check_clock_spacing.sh` | clk_h and clk_q edge spacing through fast-command resets |
 | `scripts/check_reset_x.sh` | four-state simulation, no unknown control output after reset |
 | `scripts/check_fill_lead.sh` | the bench with a checker bound into every alignment queue: no fill after its release cycle, no fills in consecutive cycles |
