@@ -2,13 +2,15 @@ Integration notes
 =================
 
 Bittern-CFD is delivered as one hard block, ``bittern_top``, to be placed with
-its south edge facing the ADC row. The outline and pin sides below are those of
-the routed top of run T8, as its abstract LEF gives them.
+its south edge facing the ADC row. Every figure below comes from run S9, the
+one-commit ``make signoff`` at 1a75f57 (``runs/s9_one_commit_signoff.rst``),
+as ``scripts/integration_figures.py`` reads them from its build
+(``runs/integration_figures_s9.txt``) unless another run is named.
 
 Outline and pins
 ----------------
 
-The block is 4,818.72 x 2,475.90 um (run T8). The ADC ports run along the south edge in
+The block is 4,818.72 x 2,475.90 um (run S9, the hand-off's abstract LEF). The ADC ports run along the south edge in
 channel order, channel 0 at the west, each channel's 14 ``adc_data`` bits and
 its ``adc_gain`` bit together.
 
@@ -43,11 +45,12 @@ The supply pins are the block's vertical TopMetal1 straps, for ``VDD`` and
 partitions and the band (191 ``VDD`` and 195 ``VSS`` pin shapes). TopMetal2
 is free for the chip, and your TopMetal2 straps connect to the TopMetal1 pins
 wherever they cross. Cross them over the partitions too, since the
-partitions draw 543 mW of the block's 670 mW on the workload: fed from the
-strip and the band alone, the straps drop 3.05% at the middle of
-``u_part3`` (run T8, eco2). The block keeps its static IR drop within 3% of
-the supply from those pins, so the drop of your grid down to the pins comes
-on top of it.
+partitions draw 543.2 mW of the block's 669.7 mW on the workload (typical
+corner): fed from the strip and the band alone, the straps drop 3.05% at the
+middle of ``u_part3`` (run T8, eco2). From those pins the block's static drop
+is 0.158% (VSS) and 0.141% (VDD) at the top and 0.1405% inside a partition,
+0.299% summed (run S9), so the drop of your grid down to the pins comes on
+top of it, within the specification's 3% for the sum.
 
 Clocks and resets
 -----------------
@@ -55,12 +58,14 @@ Clocks and resets
 ``clk_s`` (166.7 MHz) must come from the chip's clock pad through the chip's
 top to the block's ``clk_s`` pin, which it shares with the ADC row. The ADC
 port budgets below are counted from the mean arrival of ``clk_s`` at the
-block's registers, 3.52 ns after the pin at the slow corner and 1.56 ns at the
-fast corner (sign-off, T8 whole run 6), so give the ADC row its clock that
-much later than the block's pin. Inside the block the clock reaches its
-registers 3.33 to 4.09 ns later at the slow corner and 1.48 to 1.80 ns later
-at the fast corner (limit 5.1 ns; flat timing of T8 eco5 with P11,
-``build/flat_timing``, the same as with P10). ``pclk`` (20 MHz) is asynchronous to ``clk_s``.
+block's port registers, 3.477 ns after the pin at the slow corner, 2.219 ns
+at the typical and 1.542 ns at the fast corner (sign-off's ``clocks`` check,
+run S9), so give the ADC row its clock that much later than the block's pin.
+Inside the block ``clk_s`` reaches its registers 3.264 to 3.841 ns after the
+pin at the slow corner and 1.452 to 1.682 ns at the fast corner (flat timing
+of run S9; insertion at most 4.033 ns against the limit of 5.1 ns). ``clk_q``
+reaches its port registers at a mean of 3.296 ns (slow) and 1.393 ns (fast),
+``pclk`` at 0.432 ns and 0.185 ns. ``pclk`` (20 MHz) is asynchronous to ``clk_s``.
 
 ``rst_n`` and ``presetn`` are asserted asynchronously. ``rst_n`` is released
 through a synchronizer on ``clk_s`` inside the block. Hold ``scan_en`` and
@@ -264,7 +269,11 @@ allow for. The figures come from the runs named with them.
 * The SRAMs are on no scan chain, and their built-in self-test ports are tied
   off (``rtl/table_ram.sv``), so the chip cannot test the calibration tables
   except by writing and reading them over APB.
-* The block holds about 280,000 placed cells as the sign-off command counts
-  them (four partitions of 57,104 and a top of 51,994 in runs S3 and S4), far
-  over the 82,000 of the first estimate (``doc/plan.rst``), with the area and
-  power that come with them.
+* The block holds 285,111 placed cells as the sign-off command counts them
+  (four partitions of 57,797 and a top of 53,923 in run S9), far over the
+  82,000 of the first estimate (``doc/plan.rst``), with the area and power
+  that come with them.
+* The ``fcmd`` capture registers' clock slew at the typical corner is
+  147.81 ps against 150 (run S9): the clock tree's leaf for them stands far
+  from them, and the fifth ECO round gives five of them their own buffers
+  (``doc/plan.rst``).
