@@ -232,7 +232,7 @@ differs by more than 10 ps. The other differences come from sign-off's
 derates, the ``clk_q`` uncertainty and the drivers and clock arrivals that
 sign-off assumes, and are listed by cause. Note that the views' output hold
 is 40 to 66 ps more optimistic than flat timing, because the view keeps only
-the late clock-to-output delay (run S4's build, ``runs/handoff_views_s4.txt``),
+the late clock-to-output delay (64 to 66 ps at the slow corner and 40 to 42 ps at the fast, run S9, ``runs/handoff_views_s9.txt``),
 so keep that much hold margin at the chip on ``trig_frame``, ``trig_phase``
 and the APB outputs.
 

@@ -114,7 +114,7 @@ level off.
 | `python3 scripts/check_floorplan.py --level part` | placed design and flow settings against the floorplan and scan targets |
 | `scripts/check_scan.sh part` (or `top`) | shifts a pattern through every scan chain, of the placed netlist or, with `--stage 6_final`, of the routed one |
 | `make check-antenna` | the kit's antenna deck, made stricter at run time (a diffusion counts only where it joins below the layer judged), on the top's final GDS with the partitions merged; fails on a ratio over 220, lists those between 200 and 220 (`scripts/check_antenna.sh`) |
-| `make risks` | timing reports of the known risks on the signed-off block: the ADC port budgets broken down, `clk_h` at the SRAM clock pins and dividers against their `clk_s` partners (limit 0.5 ns), and the partition's alignment loop (`scripts/risk_checks.sh`; run S4's build in `runs/risk_*_s4.txt`) |
+| `make risks` | timing reports of the known risks on the signed-off block: the ADC port budgets broken down, `clk_h` at the SRAM clock pins and dividers against their `clk_s` partners (limit 0.5 ns), and the partition's alignment loop (`scripts/risk_checks.sh`; step 29 of `make signoff`; the one-commit run S9 in `runs/risk_*_s9.txt` (adc_data setup +0.177 ns worst, SRAM pairs 0.348 ns and divider pairs 0.387 ns against 0.5, alignment loop +0.548 ns worst), run S4's in `runs/risk_*_s4.txt`) |
 | `make checks` | the own checks above |
 | `make handoff` | the hand-off views of the routed block in `build/handoff` (GDS, abstract LEF, Liberty of both corners, netlists and SPEF of both levels, SDC of both modes, the flat inter-clock skew report, the antenna areas on the LEF's signal pins, the views-against-flat check and the scan chains' description) with a `MANIFEST` of sources and checksums; fails on a missing source or a view without its port arcs (`doc/integration.rst`) |
 
