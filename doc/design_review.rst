@@ -280,7 +280,8 @@ a record.
        and no global routes in round 3. Loaded guides, a new global route and
        Steiner trees were tried and none gave a usable repair, so the
        fallback and the clock delay stay.
-     - Record E1 (``runs/e1_eco_buffer_trees.rst``); run S6, step 20
+     - Record E1 (``runs/e1_eco_buffer_trees.rst``); run S9, steps 12 and
+       20 (the same fallback; the top passed)
    * - F2
      - Closure rests on hand fixes named by instance (clock delays, chain and
        balance buffers taken out, buffers after the ``clk_q`` gate), whose
@@ -289,7 +290,8 @@ a record.
      - The cause of each, the report that showed it and the stage where it
        arises are in :doc:`plan`, "Hand fixes in the ECO rounds". Moving them
        into their stages is later work.
-     - :doc:`plan`; run S6, steps 20 and 21
+     - :doc:`plan`; run S9, steps 20 and 21, in which two of the fixes
+       were changed and one added after its first pass missed
    * - F3
      - Each top round read +0.02 to +0.10 ns of setup on the flow's
        extraction after its repair, and sign-off's extraction of the same
@@ -319,6 +321,7 @@ a record.
      - The time of ``make signoff`` on this machine, and that it resumes from
        its stamps, were not in the README.
      - Low
-     - The README gives the run time and the resume rule; the step times of
-       the one-commit run go there when it ends.
-     - README, ``make signoff``; run S6
+     - The README gives the run time (3 h 31 min from step 01 on S9's
+       machine, 7 h 46 min on S3's) and the resume rule; the step times of
+       the one-commit run S9 are in its record.
+     - README, ``make signoff``; run S9 (``runs/s9_one_commit_signoff.rst``)

@@ -14,3 +14,4 @@ readout chip, built in IHP SG13G2 as four 8-channel partitions and a top.
    scan
    verification
    design_review
+   release

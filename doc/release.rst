@@ -1,0 +1,133 @@
+Release 1.0
+===========
+
+Release 1.0 of Bittern-CFD is the block ``bittern_top`` with its four
+``bittern_part`` partitions as built and judged by run S9, one ``make
+signoff`` from step 01 in a fresh clone with an empty build folder
+(``runs/s9_one_commit_signoff.rst``).
+
+Version and commit
+------------------
+
+* Version: 1.0, 2026-12-24.
+* Signed-off inputs: commit 1a75f57. Every stamp of run S9 holds the hashes of
+  that commit's inputs, and the hand-off manifest names it with no tracked
+  file changed.
+* The release commit, which carries these notes, changes no file that a step
+  of ``make signoff`` reads (only ``README.md``, ``doc/`` and ``runs/``
+  records besides ``runs/signoff.csv``, which it leaves as it was). In run
+  S9's clone, ``make signoff`` at bf5acd6 kept all 29 steps by their hashes
+  and printed ``make signoff: every level and own check passed``; a clean
+  checkout of the release commit is expected to reproduce the figures below
+  from step 01 at the same thread counts (8 flow threads, ``signoff run -j
+  8``).
+
+Sign-off
+--------
+
+Both whole runs were ``signoff run --release`` (the release bars: nothing
+may stand open), with the specification's locked limits compared and the
+die-area goals judged:
+
+* ``SIGNOFF PASS bittern_part: 30 passed; not applicable: frozen, rebuilt,
+  levels, faults`` (S9 step 18).
+* ``SIGNOFF PASS bittern_top: 31 passed; not applicable: frozen, rebuilt,
+  faults`` (S9 step 20).
+
+The project's own checks passed in the same run: flat timing of both levels
+on their final netlists and sign-off parasitics, the sum of the levels'
+static drops, scan flush of both routed netlists, reset X, fill lead, the
+hand-off views with their views-against-flat check, the strict antenna check
+of the top's GDS with the partitions merged, and the known-risk reports.
+``signoff/pending`` is empty.
+
+Main figures
+------------
+
+All from run S9 at 1a75f57; the README's table of targets gives each with
+its limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top (block)
+   * - Setup slack, func, slow corner (ns)
+     - +0.120
+     - +0.092
+   * - Hold slack, fast corner (ns)
+     - +0.046 (shift)
+     - +0.060
+   * - Power on the workload, typical corner (mW)
+     - 135.8
+     - 669.7 (partitions included)
+   * - Static drop, worst rail
+     - 0.1405%
+     - 0.158% (sum of the levels 0.299%)
+   * - Placed cells
+     - 57,797
+     - 53,923 (285,111 in the block)
+   * - Die area (um2)
+     - 2,365,606
+     - 11,930,669 (4,818.72 x 2,475.90 um)
+   * - Flat skew within ``clk_s``, slow corner (ns)
+     -
+     - 0.577 (limit 0.6)
+   * - Flat skew from ``clk_s`` to the divided clocks, slow (ns)
+     -
+     - 0.438 (limit 0.5)
+   * - Strict antenna check
+     -
+     - 0 items over 220, 10 listed at 200.0
+   * - Mutants caught, ``all`` and ``control`` draws
+     - 27 of 30, 15 of 20
+     - 29 of 30, 16 of 20
+
+Contents
+--------
+
+* ``rtl/``: the SystemVerilog of the block, frozen at ca724f1.
+* ``sdc/``: constraints of both levels in the ``func`` and ``shift`` modes.
+* ``flow/``, ``Makefile``: the flow settings, hooks and ECO rounds that
+  ``make signoff`` runs.
+* ``signoff/``, ``designs/``: the sign-off configurations with the
+  specification's locked limits.
+* ``tb/``, ``tests/``, ``model/``: the self-checking bench, the own checks'
+  benches and the reference model with its vectors.
+* ``scripts/``: the own checks, the hand-off and the records' generators.
+* ``doc/``: specification, interface, plan, integration notes, scan,
+  verification plan, design-review record and these notes.
+
+The hand-off views (GDS, abstract LEF with antenna areas, Liberty of both
+corners, netlists and SPEF of both levels, SDC of both modes, the flat skew
+report, the views check and the scan description) are not committed: ``make
+signoff`` writes them to ``build/handoff`` with a ``MANIFEST`` of checksums
+(``doc/integration.rst``; S9's manifest header in
+``runs/s9_one_commit_signoff.rst``).
+
+Open items and listed misses
+----------------------------
+
+No item is open in ``signoff/pending``. Listed, each with its record:
+
+* Six closure fixes name instances or clock branches by hand
+  (``doc/plan.rst``); a change to RTL, placement, the clock tree or routing
+  needs each checked again.
+* The ``fcmd`` capture registers' clock slew at the typical corner is
+  147.81 ps against 150, a margin of 2.2 ps.
+* ``runs/signoff.csv`` holds the top's figures of S9's first pass and the
+  partition's of S8 (which S9's first pass repeated exactly); S9's final
+  figures lie within the record check's 2%, which passed at both levels,
+  but the partition's setup slack there reads +0.017 ns against +0.120 ns
+  measured.
+* Ten antenna items stand at a ratio of 200.0, within the allowance of 220.
+* The Liberty views model ``func`` only, and their output hold is 40 to 66
+  ps optimistic (``doc/integration.rst``, Known limitations).
+* DRC ran the kit's main rule deck without its extra rules and without
+  density.
+* Surviving mutants: one of 30 and four of 20 at the top, three of 30 and
+  five of 20 at the partition, each explained in ``doc/verification.rst``.
+* The block holds 285,111 placed cells against the first estimate of
+  82,000 (``doc/plan.rst``).
+* The SRAMs are on no scan chain and their self-test ports are tied off.

@@ -1,5 +1,10 @@
 # Bittern-CFD
 
+**Release 1.0 (2026-12-24).** Signed off at commit 1a75f57 by run S9, one
+`make signoff` from a clean checkout: `SIGNOFF PASS` at both levels under
+`signoff run --release`, and every own check passed. Nothing is open in
+`signoff/pending`; the listed misses and limits are in `doc/release.rst`.
+
 Bittern-CFD is the timing back end of a 32-cell calorimeter readout chip in
 IHP SG13G2. It takes 32 channels of 14-bit ADC samples at 166.7 MHz, times
 every pulse to 1/256 of a sample with a digital constant-fraction
@@ -17,7 +22,7 @@ frame at 41.67 MHz. It is built as four identical 8-channel partitions
 | Signed off at one commit | **yes**: `make signoff` from step 01 in a fresh clone with an empty build folder (run S9) printed `make signoff: every level and own check passed` (exit 0) with every step's stamp matching commit 1a75f57: `SIGNOFF PASS bittern_part: 30 passed` and `SIGNOFF PASS bittern_top: 31 passed` under the release bars (`signoff run --release`, lock compared, die-area goals passed), and flat timing, IR sum, scan flush at both levels, reset X, fill lead, hand-off views, the strict antenna check and the known-risk reports passed (`runs/s9_one_commit_signoff.rst`) |
 | Run | S9: first pass 21:38 to 01:09 on 2026-12-23/24 (3 h 31 min) with two misses (the top's clock slew at four `fcmd` registers, flat skew), fixed in the top's fifth round and the partition's second ECO (040412c, 1a75f57); second pass 01:25 to 02:23 (58 min), steps 01 to 15 kept by their hashes. A later `make signoff` at bf5acd6 kept all 29 steps and passed in 31 s |
 | Open in `signoff/pending` | nothing |
-| Open besides | release 1.0 (notes, README heading); the integration notes' figures still come from T8 and S4 and move to S9's; `runs/signoff.csv` holds the top's figures of S9's first pass and the partition's of S8 (which S9's first pass repeated to the last digit), all within the record check's 2% of S9's final figures; recording the final ones reruns steps 18 to 29 (about 50 min) |
+| Open besides | nothing for release 1.0 (`doc/release.rst`); `runs/signoff.csv` holds the top's figures of S9's first pass and the partition's of S8 (which S9's first pass repeated to the last digit), all within the record check's 2% of S9's final figures; recording the final ones reruns steps 18 to 29 (about 50 min) |
 
 The figures in the table of targets below are those of the runs each row
 names; the sign-off rows are S9's, the one-commit run. The history of the runs is in
