@@ -16,8 +16,10 @@ Version and commit
 * The release commit, which carries these notes, changes no file that a step
   of ``make signoff`` reads (only ``README.md``, ``doc/`` and ``runs/``
   records besides ``runs/signoff.csv``, which it leaves as it was). In run
-  S9's clone, ``make signoff`` at bf5acd6 kept all 29 steps by their hashes
-  and printed ``make signoff: every level and own check passed``; a clean
+  S9's clone, ``make signoff`` at bf5acd6 and again at the release commit
+  e862f22 kept all 29 steps by their hashes and printed ``make signoff:
+  every level and own check passed`` (``runs/release_stamps_check.txt``); a
+  clean
   checkout of the release commit is expected to reproduce the figures below
   from step 01 at the same thread counts (8 flow threads, ``signoff run -j
   8``).
