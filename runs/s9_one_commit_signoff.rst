@@ -209,6 +209,14 @@ Weaknesses seen in this run, listed:
   (0.12 ns), which passed at both levels. Recording the second pass's
   figures changes step 18's and 20's inputs, so it waits for a run that can
   repeat steps 18 to 29 (about 50 min).
+* ``signoff run --only bench,size,placement,routing,power,slack,constrained,
+  exceptions,goals --record -j 3`` on S9's final build (second checkouts at
+  bf5acd6 whose ``build`` is S9's; their ``runs/signoff.csv`` not committed)
+  wrote these rows that differ from the committed ones: top cell area
+  1.02058e6 (1.02053e6), hold +0.059965 (+0.060054), 669.686 mW (669.666),
+  setup +0.091924 (+0.091925), wire length 3.74397e6 (3.74383e6); partition
+  cell area 1.08972e6 (1.08971e6), hold +0.046328 (+0.045245), 135.794 mW
+  (135.792), setup +0.120267 (+0.017336). Every other row is the same.
 * The partitions' clock branch moved by about 0.2 ns between S3 and S9 at
   the top, for a cause not traced (``doc/plan.rst``).
 
