@@ -13,7 +13,7 @@ sends the four most energetic clusters of each bunch crossing in a 112-bit
 frame at 41.67 MHz. It is built as four identical 8-channel partitions
 (`bittern_part`, each with four 512x32 SRAMs) and a top (`bittern_top`).
 
-![Routed top, run S4 after its fifth ECO round (`make top-route-image FLOW_VARIANT=eco5`): the four partitions side by side with 40 um channels, the ADC strip along the south edge and the band of capture, cluster and configuration logic along the north edge](runs/bittern_top_route.png)
+![Routed top, run S9 after its fifth ECO round at 1a75f57 (`make top-route-image FLOW_VARIANT=eco5`): the four partitions side by side with 40 um channels, the ADC strip along the south edge and the band of capture, cluster and configuration logic along the north edge, with `u_fcmd` (green) at its west end](runs/bittern_top_route.png)
 
 ## Status
 
