@@ -588,6 +588,12 @@ Records
   clone with the SRAM output buffers, the partition's release-bar run at step
   18, and the top's rounds.
 * ``s9_one_commit_signoff.rst``: S9, ``make signoff`` from step 01 in a fresh
-  clone at the inputs of S8, with the judged steps side by side.
+  clone, its two passes and the misses between them; the run of release 1.0,
+  at one commit (1a75f57).
+* ``risk_adc_s9.txt``, ``risk_divided_s9.txt``, ``risk_align_s9.txt``,
+  ``handoff_views_s9.txt``, ``integration_figures_s9.txt``: S9's known-risk
+  reports, hand-off views check and integration figures.
+* ``release_stamps_check.txt``: ``make signoff`` at the release commit, every
+  step kept by its hashes.
 * ``antenna_s6_top_excerpt.txt``: the strict antenna check on S6's top after
   its second round, with the edge diodes: passed.
