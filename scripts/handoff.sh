@@ -223,6 +223,24 @@ for key in "${compared[@]:0:3}"; do
     fail "the fast view's $key ($fast ns) is not below the slow view's ($slow ns)"
 done
 
+# Every delay arc of each block's views in corner order: the partition's views that the top's
+# rounds read (eco) and that the top's hand-off reads (eco2, copied to base), and the top's own.
+# A view written with several corners loaded can carry the slow delays in its fast view.
+part_view_variants=${HANDOFF_PART_VIEW_VARIANTS:-"$flow_results/bittern_part/eco $flow_results/bittern_part/eco2"}
+for variant in $part_view_variants; do
+  python3 scripts/view_corners.py "partition $(basename "$variant")" \
+    "$variant/bittern_part_slow.lib" "$variant/bittern_part_typ.lib" "$variant/bittern_part_fast.lib" \
+    >"$logs/view_corners_$(basename "$variant").log" 2>&1
+  code=$?
+  sed 's/^/  /' "$logs/view_corners_$(basename "$variant").log"
+  [ $code -eq 0 ] || fail "the partition's views in $variant are not in corner order"
+done
+python3 scripts/view_corners.py top "$stage/lib/bittern_top_slow_1p08V_125C.lib" \
+  "$stage/lib/bittern_top_fast_1p32V_m40C.lib" >"$logs/view_corners_top.log" 2>&1
+code=$?
+sed 's/^/  /' "$logs/view_corners_top.log"
+[ $code -eq 0 ] || fail "the top's views are not in corner order"
+
 # compare the views with flat timing of the routed top
 echo "handoff: views against flat timing, logs in $logs/views_check"
 VIEWS_LIB_DIR=$stage/lib VIEWS_TOP_ODB=$top_odb VIEWS_TOP_SPEF_DIR=$top_spef_dir VIEWS_PART_VIEWS=$part_views \

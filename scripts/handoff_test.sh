@@ -13,7 +13,8 @@ lef_dir=${HANDOFF_LEF_DIR:-${FLOW_HOME:-}/platforms/ihp-sg13g2/lef}
 corners="slow_1p08V_125C fast_1p32V_m40C"
 
 for input in "$handoff/MANIFEST" "$handoff/lef/bittern_top.lef" "$handoff/lef/bittern_top_antenna.txt" \
-  "$logs/views_check/flat_slow_1p08V_125C.txt" "$lef_dir/sg13g2_tech.lef"; do
+  "$logs/views_check/flat_slow_1p08V_125C.txt" "$lef_dir/sg13g2_tech.lef" \
+  "${HANDOFF_TEST_PART_VIEWS:-build/flow/results/ihp-sg13g2/bittern_part/eco2}/bittern_part_fast.lib"; do
   if [ ! -s "$input" ]; then
     echo "handoff_test: missing or empty input $input; run scripts/handoff.sh first"
     echo "HANDOFF TESTS FAIL"
@@ -36,7 +37,7 @@ expect() {
   if { [ "$verdict" = PASS ] && [ $code -eq 0 ] && [[ "$line" == *PASS ]]; } ||
     { [ "$verdict" = FAIL ] && [ $code -ne 0 ] && [[ "$line" == *FAIL ]]; }; then
     echo "  as expected: $line (exit $code)"
-    grep -E "^(error:|views_check: missing|handoff_antenna: .*(no |missing)|scan_description: missing)" \
+    grep -E "^(error:|view_corners: .*NOT below|views_check: missing|handoff_antenna: .*(no |missing)|scan_description: missing)" \
       "$work/$name.log" | head -n 3 | sed 's/^/  /'
   else
     echo "  NOT as expected: ${line:-no verdict} (exit $code), see $work/$name.log"
@@ -60,6 +61,18 @@ for case in good arc missing; do
     VIEWS_FLAT_FROM="$logs/views_check" VIEWS_WORK="$work/views_${case}_work" VIEWS_BUILD="test case $case" \
     scripts/views_check.sh
 done
+
+# corner order of the partition's views: its own, a fast view with the slow clock-to-output (as
+# a session with both corners loaded writes it), and a missing fast view
+views=${HANDOFF_TEST_PART_VIEWS:-build/flow/results/ihp-sg13g2/bittern_part/eco2}
+python3 tests/cases/view_corners/make_case.py "$views/bittern_part_slow.lib" "$views/bittern_part_fast.lib" \
+  "$work/bittern_part_fast_mixed.lib" || exit 1
+expect corners_good PASS "^VIEW CORNERS" python3 scripts/view_corners.py partition \
+  "$views/bittern_part_slow.lib" "$views/bittern_part_typ.lib" "$views/bittern_part_fast.lib"
+expect corners_mixed FAIL "^VIEW CORNERS" python3 scripts/view_corners.py partition \
+  "$views/bittern_part_slow.lib" "$views/bittern_part_typ.lib" "$work/bittern_part_fast_mixed.lib"
+expect corners_missing FAIL "^VIEW CORNERS" python3 scripts/view_corners.py partition \
+  "$views/bittern_part_slow.lib" "$work/no_such_fast.lib"
 
 # antenna areas: the hand-off's own, a pin without them, and no table
 python3 tests/cases/handoff_antenna/make_case.py "$handoff/lef/bittern_top.lef" "$work/bittern_top_pin.lef" || exit 1
