@@ -3,7 +3,7 @@ Integration notes
 
 Bittern-CFD is delivered as one hard block, ``bittern_top``, to be placed with
 its south edge facing the ADC row. Every figure below comes from run S9, the
-one-commit ``make signoff`` at 1a75f57 (``runs/s9_one_commit_signoff.rst``),
+one-commit ``make signoff``, whose stamps match 9c5f3c6 (``runs/s9_one_commit_signoff.rst``),
 as ``scripts/integration_figures.py`` reads them from its build
 (``runs/integration_figures_s9.txt``) unless another run is named.
 
@@ -225,6 +225,17 @@ with no driver and an input slew of 0.01 to 0.13 ns, and carry no derate or
 clock uncertainty, so your timing adds its own drivers and margins. Both SDCs
 source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which is not among
 the views.
+
+A session with several corners loaded can write the slow corner's delays
+into the fast view, which would hide hold misses at the chip. ``make
+handoff`` therefore reads every clock-to-output and clock-tree arc of the
+top's two views and of the partition's three views (those the top's rounds
+read and those of its second ECO) and fails unless each entry falls from the
+slow view to the typical to the fast, the fast at most 0.8 of the slow
+(``scripts/view_corners.py``; a fast view given the slow clock-to-output
+fails it, ``scripts/handoff_test.sh``). In run S9's third pass the largest fast-to-slow
+entry ratio was 0.544 for the top's views and 0.465 for the partition's
+(``runs/view_corners_s9.txt``).
 
 The views check compares each port's setup and hold through the Liberty view
 with flat timing of the routed top, and fails when the view's own model

@@ -10,19 +10,24 @@ Version and commit
 ------------------
 
 * Version: 1.0, 2026-12-24.
-* Signed-off inputs: commit 1a75f57. Every stamp of run S9 holds the hashes of
-  that commit's inputs, and the hand-off manifest names it with no tracked
-  file changed.
+* Signed-off inputs: commit 9c5f3c6. Run S9 ran in three passes in one
+  clone; in the third, after the final figures were recorded in
+  ``runs/signoff.csv`` (9c5f3c6) and the hand-off's view corner-order check
+  was added (97020f2), steps 01 to 17 were kept by their hashes and steps 18
+  to 29 ran again and passed. Every stamp of run S9 now holds the hashes of
+  9c5f3c6's inputs, and the hand-off manifest names it with no tracked file
+  changed.
 * The release commit, which carries these notes, changes no file that a step
   of ``make signoff`` reads (only ``README.md``, ``doc/`` and ``runs/``
-  records besides ``runs/signoff.csv``, which it leaves as it was). In run
-  S9's clone, ``make signoff`` at bf5acd6 and again at the release commit
-  e862f22 kept all 29 steps by their hashes and printed ``make signoff:
-  every level and own check passed`` (``runs/release_stamps_check.txt``); a
-  clean
-  checkout of the release commit is expected to reproduce the figures below
-  from step 01 at the same thread counts (8 flow threads, ``signoff run -j
-  8``).
+  records other than ``runs/signoff.csv``). In run S9's clone, ``make
+  signoff`` at the release commit kept all 29 steps by their hashes and
+  printed ``make signoff: every level and own check passed``
+  (``runs/release_stamps_check.txt``); a clean checkout of the release
+  commit is expected to reproduce the figures below from step 01 at the same
+  thread counts (8 flow threads, ``signoff run -j 8``).
+* Release 1.0 was first tagged on the build of S9's second pass (signed-off
+  inputs 1a75f57, whose recorded figures were partly S8's); the tag ``v1.0``
+  now names the release commit of these notes.
 
 Sign-off
 --------
@@ -39,14 +44,14 @@ die-area goals judged:
 The project's own checks passed in the same run: flat timing of both levels
 on their final netlists and sign-off parasitics, the sum of the levels'
 static drops, scan flush of both routed netlists, reset X, fill lead, the
-hand-off views with their views-against-flat check, the strict antenna check
+hand-off views with their views-against-flat and corner-order checks, the strict antenna check
 of the top's GDS with the partitions merged, and the known-risk reports.
 ``signoff/pending`` is empty.
 
 Main figures
 ------------
 
-All from run S9 at 1a75f57; the README's table of targets gives each with
+All from run S9 (stamps matching 9c5f3c6; the figures of the second and third passes are equal); the README's table of targets gives each with
 its limit.
 
 .. list-table::
@@ -118,11 +123,6 @@ No item is open in ``signoff/pending``. Listed, each with its record:
   needs each checked again.
 * The ``fcmd`` capture registers' clock slew at the typical corner is
   147.81 ps against 150, a margin of 2.2 ps.
-* ``runs/signoff.csv`` holds the top's figures of S9's first pass and the
-  partition's of S8 (which S9's first pass repeated exactly); S9's final
-  figures lie within the record check's 2%, which passed at both levels,
-  but the partition's setup slack there reads +0.017 ns against +0.120 ns
-  measured.
 * Ten antenna items stand at a ratio of 200.0, within the allowance of 220.
 * The Liberty views model ``func`` only, and their output hold is 40 to 66
   ps optimistic (``doc/integration.rst``, Known limitations).

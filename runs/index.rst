@@ -468,8 +468,8 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
      - n/a
    * - S9
      - both
-     - 1a75f57 (RTL of ca724f1)
-     - ``make signoff`` from step 01 in a fresh clone with an empty build folder, at 8 flow and 8 sign-off threads, started at 21:38 on 2026-12-23 at 245ece5; first pass to 01:09 (3 h 31 min) with two misses (the top's clock slew at four ``fcmd`` registers, flat skew); the fifth top round and the partition's second ECO changed (040412c, 1a75f57) and the second pass (01:25 to 02:23) ran steps 16 to 29 again with 01 to 15 kept by their hashes: ``make signoff: every level and own check passed``, both levels ``SIGNOFF PASS`` under the release bars; every stamp matches 1a75f57; see ``s9_one_commit_signoff.rst``
+     - 9c5f3c6 (RTL of ca724f1; 1a75f57 after the second pass)
+     - ``make signoff`` from step 01 in a fresh clone with an empty build folder, at 8 flow and 8 sign-off threads, started at 21:38 on 2026-12-23 at 245ece5; first pass to 01:09 (3 h 31 min) with two misses (the top's clock slew at four ``fcmd`` registers, flat skew); the fifth top round and the partition's second ECO changed (040412c, 1a75f57) and the second pass (01:25 to 02:23) ran steps 16 to 29 again with 01 to 15 kept by their hashes: ``make signoff: every level and own check passed``, both levels ``SIGNOFF PASS`` under the release bars; every stamp matches 1a75f57; see ``s9_one_commit_signoff.rst``; third pass 03:13 to 04:08 on 2026-12-24 at 9c5f3c6 after the final figures were recorded in ``runs/signoff.csv``: steps 01 to 17 kept, 18 to 29 run again with equal figures, every level and own check passed
      - +0.092 (top), +0.120 (part)
      - 0
      - n/a
@@ -506,7 +506,8 @@ partition signed off under the release bars at step 18, and it ended in the
 top's fourth round with the session, its build lost with the machine. S9
 started again from step 01 at the same inputs of steps 01 to 17, missed on
 the top's clock slew and the flat skew in its first pass, and passed every
-step in its second, at one commit (1a75f57).
+step in its second, at one commit (1a75f57); its third pass, after its final
+figures were recorded, ran steps 18 to 29 again and passed at 9c5f3c6.
 
 Records
 -------
@@ -588,11 +589,13 @@ Records
   clone with the SRAM output buffers, the partition's release-bar run at step
   18, and the top's rounds.
 * ``s9_one_commit_signoff.rst``: S9, ``make signoff`` from step 01 in a fresh
-  clone, its two passes and the misses between them; the run of release 1.0,
-  at one commit (1a75f57).
+  clone, its three passes and the misses between them; the run of release
+  1.0, at one commit (9c5f3c6).
 * ``risk_adc_s9.txt``, ``risk_divided_s9.txt``, ``risk_align_s9.txt``,
   ``handoff_views_s9.txt``, ``integration_figures_s9.txt``: S9's known-risk
   reports, hand-off views check and integration figures.
+* ``view_corners_s9.txt``: the corner order of both levels' timing views in
+  S9's third pass, and the check on a bad view.
 * ``release_stamps_check.txt``: ``make signoff`` at the release commit, every
   step kept by its hashes.
 * ``antenna_s6_top_excerpt.txt``: the strict antenna check on S6's top after

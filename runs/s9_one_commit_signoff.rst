@@ -9,6 +9,12 @@ to 17 have the same inputs as S8's (no file under ``rtl``, ``designs``,
 ``sdc``, ``flow`` or ``signoff`` changed between 82a7c4c and 245ece5), so at
 the same thread counts it is expected to repeat S8's partition.
 
+It ran in three passes in the same clone: the first from step 01 (3 h 31
+min, two misses), the second after the fixes of those misses (58 min, every
+level and own check passed), and the third after the final figures were
+recorded in ``runs/signoff.csv`` (55 min, steps 18 to 29 again, every level
+and own check passed). Its stamps match commit 9c5f3c6.
+
 How it ran
 ----------
 
@@ -47,8 +53,8 @@ parasitics
 17 partition second ECO    22:47   as in S8: 2 more SRAM outputs buffered, five
                                    balance buffers out after four ``clk_h``
                                    gates
-18 partition whole run,    22:58   ``SIGNOFF PASS bittern_part: 30 passed; not
-release bars                       applicable: frozen, rebuilt, levels,
+18 partition whole run     22:58   ``SIGNOFF PASS bittern_part: 30 passed; not
+                                   applicable: frozen, rebuilt, levels,
                                    faults``, 11 min; every figure as in S8's
                                    step 18 and as recorded in
                                    ``runs/signoff.csv`` from S8's build: setup
@@ -79,9 +85,9 @@ release bars                       applicable: frozen, rebuilt, levels,
 15 parasitics              00:18   stamp written
 16 top ECO, round 5        00:26   before ``0.08``; ``472 cells changed, 948
                                    nets to route again``; after ``0.09``
-19 partition views and GDS 00:28   stamp written
-20 top whole run, release  00:47   **miss**: ``SIGNOFF FAIL bittern_top (not
-bars                               signed off): 29 passed; failed: clocks,
+19 partition views, GDS    00:28   stamp written
+20 top whole run           00:47   **miss**: ``SIGNOFF FAIL bittern_top (not
+                                   signed off): 29 passed; failed: clocks,
                                    record``, 20 min: ``fail slew/func/
                                    typ_1p20V_25C: 153.45 ps (at most 150),
                                    u_fcmd/capture1[1]$_DFF_PN0_/CLK; 4 of 8049
@@ -171,10 +177,10 @@ The second pass ended at 02:23 with ``make signoff: every level and own
 check passed`` (exit 0), 58 min after it started; the whole of S9 took 3 h 31
 min for its first pass and 58 min for its second.
 
-At one commit
--------------
+At one commit, after the second pass
+------------------------------------
 
-Every step's stamp matches the inputs of 1a75f57: ``make signoff`` in the same
+After the second pass, every step's stamp matched the inputs of 1a75f57: ``make signoff`` in the same
 clone at bf5acd6 (a change of ``doc/plan.rst`` only) printed ``kept, its
 inputs unchanged`` for all 29 steps and ``make signoff: every level and own
 check passed`` in 31 s (exit 0). The hand-off manifest names 1a75f57 with no
@@ -202,23 +208,52 @@ Weaknesses seen in this run, listed:
 * The clock slew at the ``fcmd`` registers passes by 2.2 ps: ``capture2[1]``
   hangs on the same far leaf as the four registers that now have their own
   buffers. The cause is the tree stage's leaf placement (``doc/plan.rst``).
-* The recorded rows in ``runs/signoff.csv`` come from this run's first pass
-  (the top's) and from S8, whose partition the first pass repeated to the
-  last digit (the partition's). The second pass moved the partition's setup
-  slack from +0.017 to +0.120 ns, inside the record check's 2% of the period
-  (0.12 ns), which passed at both levels. Recording the second pass's
-  figures changes step 18's and 20's inputs, so it waits for a run that can
-  repeat steps 18 to 29 (about 50 min).
-* ``signoff run --only bench,size,placement,routing,power,slack,constrained,
-  exceptions,goals --record -j 3`` on S9's final build (second checkouts at
-  bf5acd6 whose ``build`` is S9's; their ``runs/signoff.csv`` not committed)
-  wrote these rows that differ from the committed ones: top cell area
-  1.02058e6 (1.02053e6), hold +0.059965 (+0.060054), 669.686 mW (669.666),
-  setup +0.091924 (+0.091925), wire length 3.74397e6 (3.74383e6); partition
-  cell area 1.08972e6 (1.08971e6), hold +0.046328 (+0.045245), 135.794 mW
-  (135.792), setup +0.120267 (+0.017336). Every other row is the same.
+* Until the third pass, the recorded rows in ``runs/signoff.csv`` came from
+  this run's first pass (the top's) and from S8 (the partition's), all
+  within the record check's 2% of the period of the final figures. The third
+  pass below records the final figures and judges them.
 * The partitions' clock branch moved by about 0.2 ns between S3 and S9 at
   the top, for a cause not traced (``doc/plan.rst``).
+
+Third pass: the recorded figures
+--------------------------------
+
+``signoff run --only bench,size,placement,routing,power,slack,constrained,
+exceptions,goals --record -j 3`` on S9's final build (second checkouts whose
+``build`` is S9's) wrote these rows that differ from those committed before:
+top cell area 1.02058e6 (1.02053e6), hold +0.059965 (+0.060054), 669.686 mW
+(669.666), setup +0.091924 (+0.091925), wire length 3.74397e6 (3.74383e6);
+partition cell area 1.08972e6 (1.08971e6), hold +0.046328 (+0.045245),
+135.794 mW (135.792), setup +0.120267 (+0.017336). Every other row is the
+same. 9c5f3c6 commits them, and 97020f2 before it adds the hand-off's check
+of the timing views' corner order (``scripts/view_corners.py``, read by step
+27).
+
+``make signoff`` again in the same clone at 9c5f3c6, from 03:13 on
+2026-12-24: steps 01 to 17 kept by their hashes; step 18 ran again, naming
+``(recorded-rows:bittern_part)`` as the changed input, and so did every step
+after it (each ``has no stamp`` once step 18 had cleared the later
+stamps); step 20's recorded rows had changed as well. The third pass ended at 04:08 with ``make signoff: every level and own
+check passed`` (exit 0), 55 min after it started:
+
+* step 18: ``SIGNOFF PASS bittern_part: 30 passed; not applicable: frozen,
+  rebuilt, levels, faults`` under ``--release``, with the record check
+  comparing the newly recorded rows;
+* step 20: ``SIGNOFF PASS bittern_top: 31 passed; not applicable: frozen,
+  rebuilt, faults`` under ``--release``;
+* steps 21 to 29 passed with the same figures as the second pass: flat
+  timing (``FLAT TIMING PASS``, every line equal), the IR sum, the strict
+  antenna check (10 items listed at 200.0, 0 over 220; 32 min 50 s), scan
+  flush of both levels, reset X, fill lead, the known-risk reports and the
+  hand-off, whose new corner-order check passed on the partition's views
+  (largest fast-to-slow entry ratio 0.469 for the first ECO's views, 0.465
+  for the second's) and on the top's (0.544), against the bound of 0.8
+  (``runs/view_corners_s9.txt``).
+
+Every step's stamp now matches the inputs of 9c5f3c6, and the hand-off
+manifest names 9c5f3c6 with no tracked file changed. The tables below are
+those of the build after the third pass: steps 01 to 17 from the first two
+passes, 18 to 29 from the third.
 
 .. generated by scripts/run_record.py from the build folder of the clone that made the run
 
@@ -245,18 +280,18 @@ Step                    Started      Ended        Wall    Result
 15_top_eco4_parasitics  12-24 00:17  12-24 00:18  1 min   pass
 16_top_eco5             12-24 01:25  12-24 01:35  10 min  pass
 17_part_eco2            12-24 01:25  12-24 01:33  8 min   pass
-18_part_signoff         12-24 01:33  12-24 01:43  10 min  pass
-19_part_views           12-24 01:43  12-24 01:44  1 min   pass
-20_top_signoff          12-24 01:44  12-24 02:04  19 min  pass
-21_flat_timing          12-24 02:04  12-24 02:12  8 min   pass
-22_ir_sum               12-24 02:12  12-24 02:12  0 min   pass
-23_scan_part            12-24 02:21  12-24 02:22  1 min   pass
-24_scan_top             12-24 02:15  12-24 02:21  7 min   pass
-25_reset_x              12-24 02:23  12-24 02:23  0 min   pass
-26_fill_lead            12-24 02:23  12-24 02:23  0 min   pass
-27_handoff              12-24 02:12  12-24 02:17  6 min   pass
-28_antenna              12-24 01:44  12-24 02:15  30 min  pass
-29_risks                12-24 02:17  12-24 02:21  4 min   pass
+18_part_signoff         12-24 03:13  12-24 03:25  11 min  pass
+19_part_views           12-24 03:25  12-24 03:26  1 min   pass
+20_top_signoff          12-24 03:26  12-24 03:48  21 min  pass
+21_flat_timing          12-24 03:48  12-24 03:56  9 min   pass
+22_ir_sum               12-24 03:56  12-24 03:56  0 min   pass
+23_scan_part            12-24 04:07  12-24 04:08  1 min   pass
+24_scan_top             12-24 03:59  12-24 04:07  7 min   pass
+25_reset_x              12-24 04:08  12-24 04:08  0 min   pass
+26_fill_lead            12-24 04:08  12-24 04:08  0 min   pass
+27_handoff              12-24 03:56  12-24 04:03  6 min   pass
+28_antenna              12-24 03:26  12-24 03:59  33 min  pass
+29_risks                12-24 04:03  12-24 04:07  4 min   pass
 ======================  ===========  ===========  ======  ======
 
 Verdicts and goals
@@ -347,7 +382,7 @@ Strict antenna check
   Antenna check of bittern_top in CLONE/build/flow/results/ihp-sg13g2/bittern_top/eco5/6_final.gds
   Deck: strict (CLONE/build/antenna/strict.drc), 4 threads
   Command: klayout -b -r CLONE/build/antenna/strict.drc -rd input=CLONE/build/flow/results/ihp-sg13g2/bittern_top/eco5/6_final.gds -rd topcell=bittern_top -rd report=CLONE/build/antenna/antenna.lyrdb -rd threads=4
-  Run time: 30 min 5 s, peak memory 5.3 GiB
+  Run time: 32 min 50 s, peak memory 5.2 GiB
   Rules checked: 31, with violations: 5, items: 10
     Ant.b_Metal3            2   limit 200.0
     Ant.b_Metal4            2   limit 200.0
@@ -374,9 +409,9 @@ Hand-off
 ``build/handoff/MANIFEST``, its header and file count::
 
   # hand-off of bittern_top
-  # commit: 1a75f5733280bef13b8ded1caa40fe1676c1afc8, 0 tracked files differ from it
+  # commit: 9c5f3c678b9161f5f1ac6e5fa2b63f485d8085eb, 0 tracked files differ from it
   # run: make signoff in CLONE/build, step 01 stamped 2026-12-23 22:24:01 UTC
-  # written: 2026-12-24 02:12:11 UTC
-  # build: 1a75f57, build/flow/results/ihp-sg13g2/bittern_top/eco5/6_final.odb
+  # written: 2026-12-24 03:56:50 UTC
+  # build: 9c5f3c6, build/flow/results/ihp-sg13g2/bittern_top/eco5/6_final.odb
   # lines below: SHA-256, file in this folder, its sources
   (21 files; CLONE stands for the clone's folder)

@@ -1,7 +1,7 @@
 # Bittern-CFD
 
-**Release 1.0 (2026-12-24).** Signed off at commit 1a75f57 by run S9, one
-`make signoff` from a clean checkout: `SIGNOFF PASS` at both levels under
+**Release 1.0 (2026-12-24).** Signed off at commit 9c5f3c6 by run S9, one
+`make signoff` from a clean checkout, whose stamps all match that commit: `SIGNOFF PASS` at both levels under
 `signoff run --release`, and every own check passed. Nothing is open in
 `signoff/pending`; the listed misses and limits are in `doc/release.rst`.
 
@@ -13,16 +13,16 @@ sends the four most energetic clusters of each bunch crossing in a 112-bit
 frame at 41.67 MHz. It is built as four identical 8-channel partitions
 (`bittern_part`, each with four 512x32 SRAMs) and a top (`bittern_top`).
 
-![Routed top, run S9 after its fifth ECO round at 1a75f57 (`make top-route-image FLOW_VARIANT=eco5`): the four partitions side by side with 40 um channels, the ADC strip along the south edge and the band of capture, cluster and configuration logic along the north edge, with `u_fcmd` (green) at its west end](runs/bittern_top_route.png)
+![Routed top, run S9 after its fifth ECO round (step 16, whose inputs are the same at 1a75f57 and 9c5f3c6; `make top-route-image FLOW_VARIANT=eco5`): the four partitions side by side with 40 um channels, the ADC strip along the south edge and the band of capture, cluster and configuration logic along the north edge, with `u_fcmd` (green) at its west end](runs/bittern_top_route.png)
 
 ## Status
 
 | | |
 |---|---|
-| Signed off at one commit | **yes**: `make signoff` from step 01 in a fresh clone with an empty build folder (run S9) printed `make signoff: every level and own check passed` (exit 0) with every step's stamp matching commit 1a75f57: `SIGNOFF PASS bittern_part: 30 passed` and `SIGNOFF PASS bittern_top: 31 passed` under the release bars (`signoff run --release`, lock compared, die-area goals passed), and flat timing, IR sum, scan flush at both levels, reset X, fill lead, hand-off views, the strict antenna check and the known-risk reports passed (`runs/s9_one_commit_signoff.rst`) |
-| Run | S9: first pass 21:38 to 01:09 on 2026-12-23/24 (3 h 31 min) with two misses (the top's clock slew at four `fcmd` registers, flat skew), fixed in the top's fifth round and the partition's second ECO (040412c, 1a75f57); second pass 01:25 to 02:23 (58 min), steps 01 to 15 kept by their hashes. A later `make signoff` at bf5acd6 kept all 29 steps and passed in 31 s |
+| Signed off at one commit | **yes**: `make signoff` from step 01 in a fresh clone with an empty build folder (run S9) printed `make signoff: every level and own check passed` (exit 0) with every step's stamp matching commit 9c5f3c6: `SIGNOFF PASS bittern_part: 30 passed` and `SIGNOFF PASS bittern_top: 31 passed` under the release bars (`signoff run --release`, lock compared, die-area goals passed), and flat timing, IR sum, scan flush at both levels, reset X, fill lead, hand-off views with their corner-order check, the strict antenna check and the known-risk reports passed (`runs/s9_one_commit_signoff.rst`) |
+| Run | S9: first pass 21:38 to 01:09 on 2026-12-23/24 (3 h 31 min) with two misses (the top's clock slew at four `fcmd` registers, flat skew), fixed in the top's fifth round and the partition's second ECO (040412c, 1a75f57); second pass 01:25 to 02:23 (58 min), steps 01 to 15 kept by their hashes; third pass 03:13 to 04:08 (55 min) at 9c5f3c6, after S9's final figures were recorded in `runs/signoff.csv`: steps 01 to 17 kept, 18 to 29 run again with equal figures. `make signoff` at the release commit kept all 29 steps and passed (`runs/release_stamps_check.txt`) |
 | Open in `signoff/pending` | nothing |
-| Open besides | nothing for release 1.0 (`doc/release.rst`); `runs/signoff.csv` holds the top's figures of S9's first pass and the partition's of S8 (which S9's first pass repeated to the last digit), all within the record check's 2% of S9's final figures; recording the final ones reruns steps 18 to 29 (about 50 min) |
+| Open besides | nothing for release 1.0; listed misses and limits in `doc/release.rst`. `runs/signoff.csv` holds S9's final figures of both levels |
 
 The figures in the table of targets below are those of the runs each row
 names; the sign-off rows are S9's, the one-commit run. The history of the runs is in
@@ -65,7 +65,7 @@ the RTL and flow they came from. "Open" means the item stands in
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| `make signoff` from a clean checkout | `SIGNOFF PASS` at both levels and every own script passes, in one run | **`make signoff: every level and own check passed`** (exit 0) in one fresh clone at one commit: 29 steps, first pass 3 h 31 min with two misses fixed in the fifth top round and the partition's second ECO, second pass 58 min with steps 01 to 15 kept by their hashes; every stamp matches 1a75f57 (`runs/s9_one_commit_signoff.rst`). Earlier S3 and S4 passed in two parts at two commits | S9 at 1a75f57 | met |
+| `make signoff` from a clean checkout | `SIGNOFF PASS` at both levels and every own script passes, in one run | **`make signoff: every level and own check passed`** (exit 0) in one fresh clone at one commit: 29 steps, first pass 3 h 31 min with two misses fixed in the fifth top round and the partition's second ECO, second pass 58 min with steps 01 to 15 kept by their hashes, third pass 55 min (steps 18 to 29, after the final figures were recorded); every stamp matches 9c5f3c6 (`runs/s9_one_commit_signoff.rst`). Earlier S3 and S4 passed in two parts at two commits | S9 at 9c5f3c6 | met |
 | Setup and hold, partition, both modes, three corners | >= 0 ns | func setup +0.120 ns slow; hold +0.046 ns fast (shift), +0.048 ns fast (func) | S9 step 18 | met |
 | Partition electrical rules | sign-off | 0 pins over; worst SRAM input slew 0.496 ns (at most 0.595), worst SRAM output load 51.0 fF (at most 64; S6 read 71.8 before the SRAM output buffers) | S9 step 18 | met |
 | Partition whole sign-off run | `SIGNOFF PASS`, release bars | `SIGNOFF PASS bittern_part: 30 passed; not applicable: frozen, rebuilt, levels, faults` under `--release`, lock compared: gate-level simulation, routing, DRC (568 s), LVS (518 s), equivalence, crossings, static drop 0.1405%, 135.8 mW on the workload, lines 100% and branches 99.0%, die-area goal 2,365,606 um2 (at most 2,366,000) | S9 step 18 (10 min at 8 jobs) | met |
@@ -121,7 +121,7 @@ level off.
 | `make check-antenna` | the kit's antenna deck, made stricter at run time (a diffusion counts only where it joins below the layer judged), on the top's final GDS with the partitions merged; fails on a ratio over 220, lists those between 200 and 220 (`scripts/check_antenna.sh`) |
 | `make risks` | timing reports of the known risks on the signed-off block: the ADC port budgets broken down, `clk_h` at the SRAM clock pins and dividers against their `clk_s` partners (limit 0.5 ns), and the partition's alignment loop (`scripts/risk_checks.sh`; step 29 of `make signoff`; the one-commit run S9 in `runs/risk_*_s9.txt` (adc_data setup +0.177 ns worst, SRAM pairs 0.348 ns and divider pairs 0.387 ns against 0.5, alignment loop +0.548 ns worst), run S4's in `runs/risk_*_s4.txt`) |
 | `make checks` | the own checks above |
-| `make handoff` | the hand-off views of the routed block in `build/handoff` (GDS, abstract LEF, Liberty of both corners, netlists and SPEF of both levels, SDC of both modes, the flat inter-clock skew report, the antenna areas on the LEF's signal pins, the views-against-flat check and the scan chains' description) with a `MANIFEST` of sources and checksums; fails on a missing source or a view without its port arcs (`doc/integration.rst`) |
+| `make handoff` | the hand-off views of the routed block in `build/handoff` (GDS, abstract LEF, Liberty of both corners, netlists and SPEF of both levels, SDC of both modes, the flat inter-clock skew report, the antenna areas on the LEF's signal pins, the views-against-flat check and the scan chains' description) with a `MANIFEST` of sources and checksums; fails on a missing source, a view without its port arcs, or a timing view of either level whose delay arcs do not fall from the slow corner to the fast (`scripts/view_corners.py`, `runs/view_corners_s9.txt`; `doc/integration.rst`). `scripts/handoff_test.sh` runs its checks on bad inputs |
 
 ## Layout of the repository
 
