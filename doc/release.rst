@@ -27,7 +27,8 @@ Version and commit
   thread counts (8 flow threads, ``signoff run -j 8``).
 * Release 1.0 was first tagged on the build of S9's second pass (signed-off
   inputs 1a75f57, whose recorded figures were partly S8's); the tag ``v1.0``
-  now names the release commit of these notes.
+  now names the last commit of the release on S9's third pass, which, like
+  the release commit 91bd4c2, changes no input of a ``make signoff`` step.
 
 Sign-off
 --------
