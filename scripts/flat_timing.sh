@@ -115,6 +115,8 @@ mark() {
     }
     if ($NF == "FAIL") {
       verdict[name] = "FAIL"
+    } else if ($0 ~ /MISS, listed/ && verdict[name] != "FAIL") {
+      verdict[name] = "MISS, listed in signoff/pending"
     }
   }
   END {

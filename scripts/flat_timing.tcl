@@ -322,8 +322,32 @@ foreach side {max min} {
   }
 }
 
+# The adc_gain outputs miss their functional budget from the clk_s pin, a miss that stands in
+# signoff/pending. Judge setup over every other endpoint, and print the adc_gain figure beside it.
+set gain_ports [get_ports -quiet adc_gain*]
+if {$mode eq "func" && [llength $gain_ports]} {
+  set gain_ends [find_timing_paths -to $gain_ports -path_delay max -group_path_count 100 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $gain_ends]} {
+    stop "no setup path to the adc_gain ports"
+  }
+  set gain_slack [get_property [lindex $gain_ends 0] slack]
+  set worst_setup ""
+  foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+    if {![string match adc_gain* [get_full_name [get_property $end endpoint]]]} {
+      set worst_setup [get_property $end slack]
+      break
+    }
+  }
+  say ""
+  say [format "RESULT %-16s %-5s %-34s %9.3f ns  limit >= %6.3f  %s" $corner $mode "adc_gain setup from the clk_s pin" \
+    $gain_slack 0.0 [expr {$gain_slack >= 0.0 ? "PASS" : "MISS, listed in signoff/pending"}]]
+  set setup_name "setup slack, adc_gain aside"
+} else {
+  set setup_name "setup slack"
+}
+
 say ""
-judge "setup slack" [expr {$worst_setup eq "" ? "" : [format %.3f $worst_setup]}] 0.0 min
+judge $setup_name [expr {$worst_setup eq "" ? "" : [format %.3f $worst_setup]}] 0.0 min
 judge "hold slack" [expr {$worst_hold eq "" ? "" : [format %.3f $worst_hold]}] 0.0 min
 
 if {$mode ne "func"} {

@@ -57,16 +57,7 @@ sta::set_recovery_removal_checks_enabled 1
 read_parasitics $spef
 say "risk_adc: constraints read from $sdc"
 
-# find the budget reference
-set reference ""
-foreach key [array names ::clock_arrival::chosen] {
-  if {[string match "clk_s,*" $key]} {
-    set reference [string range $key 6 end]
-  }
-}
-if {$reference eq ""} {
-  stop "the SDC named no reference register for clk_s (at_mean_arrival)"
-}
+# mean arrival of the top's clk_s registers, against which each port register is shown
 lassign [::clock_arrival::measure clk_s] name sinks means
 if {![dict size $means]} {
   stop "clk_s has no propagated arrival at the top's registers"
@@ -86,17 +77,10 @@ proc arrival {pin_name} {
   }
   return $found
 }
-set reference_arrival [arrival $reference]
-if {![llength $reference_arrival]} {
-  stop "no clock arrival at the reference $reference"
-}
-lassign $reference_arrival reference_early reference_late
 say ""
-say "Budget reference: the SDC counts the ADC budgets from clk_s at $reference,"
-say [format "  the register nearest the mean arrival of the top's %d clk_s registers (the partitions left out)" \
-  [dict size $sinks]]
-say [format "  mean %.3f ns; reference early %.3f, late %.3f, midpoint %.3f ns" $mean $reference_early \
-  $reference_late [expr {($reference_early + $reference_late) / 2.0}]]
+say "Budget reference: the SDC counts the ADC budgets from the clk_s pin, so the ref column is the"
+say [format "  clock's ideal edge; the mean arrival of the top's %d clk_s registers (the partitions left out) is %.3f ns" \
+  [dict size $sinks] $mean]
 
 # Worst path of one port. A path end lives only until the next search, so callers take what
 # they need from it at once.
@@ -387,7 +371,7 @@ proc table {title paths bits_per_channel direction} {
 set direction_note [expr {$check eq "setup" ? "period less the external delay" : "minimum external delay"}]
 say ""
 say "Contributions to $check slack in ns; budget is the $direction_note, clock the register's arrival"
-say "against the reference as timed, reg-mn the register's midpoint arrival less the mean."
+say "against the port's reference as timed, reg-mn the register's midpoint arrival less the mean."
 say "Columns after budget are signed: a positive term adds slack."
 set data_details [table "adc_data $check at $corner" $data_paths $sample_bits in]
 set gain_details [table "adc_gain $check at $corner" $gain_paths 1 out]

@@ -119,16 +119,18 @@ export RISK_ROOT=$root RISK_OUT=$out
 for check in "${checks[@]}"; do
   case "$check" in
     adc)
-      # setup at the slow corner, hold at the fast corner
-      for pair in "$slow setup" "$fast hold"; do
+      # Setup at the slow corner, and hold at both, since the budgets count from the clk_s pin and
+      # the slow corner's clock insertion delay then sets the input delay that hold needs
+      for pair in "$slow setup" "$slow hold" "$fast hold"; do
         read -r corner kind <<<"$pair"
         RISK_CORNER=$corner RISK_CHECK=$kind RISK_TOP_ODB=$top_odb RISK_TOP_SDC=$top_sdc \
           RISK_TOP_SPEF=$(printf "$top_spef" "$corner") RISK_LIBERTY=$(liberty "$corner" views) \
-          session "adc_${short[$corner]}" openroad scripts/risk_adc.tcl
+          session "adc_${short[$corner]}_$kind" openroad scripts/risk_adc.tcl
       done
       wait
-      finish adc_slow "^risk_adc: .* complete"
-      finish adc_fast "^risk_adc: .* complete"
+      finish adc_slow_setup "^risk_adc: .* complete"
+      finish adc_slow_hold "^risk_adc: .* complete"
+      finish adc_fast_hold "^risk_adc: .* complete"
       ;;
     divided)
       for corner in $slow $fast; do

@@ -16,7 +16,6 @@ set_multicycle_path -hold -start 5 -from [get_ports {scan_en test_mode}]
 # Give them the same six clk_s periods as above.
 set_max_delay -ignore_clock_latency 36.0 -from [get_ports {scan_en test_mode}] -to [get_clocks pclk]
 
-# In shift the ADC inputs have no minimum delay, against 1.0 ns in func, and the strip's registers
-# stand later than the mean clock arrival, so hold failed there in shift only (run T5). Repair hold
-# for the smaller delay.
-set_input_delay {*}$outside -min 0.0 [get_ports adc_data*]
+# In shift the ADC inputs have no minimum delay, counted from the mean clock arrival, against 1.0 ns
+# from the clk_s pin in func. The mean arrival lies after 1.0 ns at every corner, so repairing hold
+# for the functional budget also serves shift.

@@ -58,15 +58,17 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports adc_gain*]
 
-# budgets from the mean clock arrival
-source /opt/signoff/sdc.tcl
-
 # ADC row
+# The ADCs take clk_s from the same chip pad as the block, so their budgets count from the clk_s pin
+# and the clock insertion delay at the port registers falls inside them.
+set_input_delay -clock clk_s -max 3.9 [get_ports adc_data*]
+set_input_delay -clock clk_s -min 1.0 [get_ports adc_data*]
+set_output_delay -clock clk_s -max 3.9 [get_ports adc_gain*]
+set_output_delay -clock clk_s -min 0.0 [get_ports adc_gain*]
+
+# other budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_s]
-set_input_delay {*}$outside -max 3.9 [get_ports adc_data*]
-set_input_delay {*}$outside -min 1.0 [get_ports adc_data*]
-set_output_delay {*}$outside -max 3.9 [get_ports adc_gain*]
-set_output_delay {*}$outside -min 0.0 [get_ports adc_gain*]
 
 # scan chains 0 to 29 run on clk_s, chain 30 on pclk
 set scan_in_s {}
