@@ -1269,6 +1269,98 @@ def check_spacing(result, samples):
                                        (index, first, second, samples))
 
 
+# y from sample t-2 on: D crosses THRESHOLD at t, and (t-1, t) is the only
+# zero-crossing candidate with the default CFD, so nA = t-1
+SLOT_PULSE = [600, 350, 900, 600, 400, 250, 120, 50]
+SLOT_BESIDE = [480, 280, 720, 480, 320, 200, 96, 40]
+SLOT_PHASES = 16
+SLOT_SPACING = 2 * SLOT_PHASES + 1
+
+
+def release4_builder(entries):
+    b = Builder("release4", 107)
+    for c in range(CHANNELS):
+        b.pattern[c] = [0] * 8
+    power_up(b, THRESHOLD=1000, SEED_THR=150)
+    if entries is not None:
+        b.table_load(entries, readback=False)
+        b.configure(FRAC_BYPASS=0, RES_BYPASS=0)
+    b.write("CH_ENABLE", ALL)
+    b.hold()
+    b.wait(40)
+
+    # Sweep t - (e+1) through all 16 phases of the slot counter, one trial
+    # a phase. The odd channel of pair p fires alone, and pair p+8 fires both
+    # channels in the same sample. The bench can replay a hold block, which
+    # moves the phase on the RTL by 8, so only the whole sweep is certain to
+    # reach a given phase.
+    first = b.resets[0][1] + 1
+    start = b.now + (first - b.now) % SLOT_PHASES
+    b.slot_trials = []
+    for phase in range(SLOT_PHASES):
+        t = start + SLOT_SPACING * phase
+        alone = 2 * phase + 1
+        pair = (phase + 8) % SLOT_PHASES
+        b.raw(alone, t - 2, SLOT_PULSE)
+        b.raw(2 * pair + 1, t - 2, SLOT_PULSE)
+        b.raw(2 * pair, t - 2, SLOT_BESIDE)
+        b.slot_trials.append((phase, t, alone, 2 * pair + 1))
+    b.now = start + SLOT_SPACING * SLOT_PHASES + 4 * 24
+    b.hold()
+    return b
+
+
+def release4():
+    dry = bm.simulate(release4_builder(None).scenario())
+    entries = {}
+    for channel, table, index in needed_entries(dry):
+        entries[(channel, table, index)] = 0x0200 if table else 0x0000
+    b = release4_builder(entries)
+    scenario, result = solve(b)
+    check_release4(b, scenario, result)
+    return scenario, result
+
+
+def check_release4(b, scenario, result):
+    """Refuse the run unless every odd-channel event has nA = t-1, F = 0 and
+    R = -512, is released in n_rel = floor(T / 256) + RELEASE_LATENCY and
+    is sent as the seed of a record with the time {phase(n_rel), T mod 256}."""
+    first = next(n for n in range(1, scenario.cycles)
+                 if scenario.rst_n[n - 1] and scenario.rst_n[n])
+    frames = {cycle: frame for cycle, frame, _ in result.frames}
+    for phase, t, alone, beside in b.slot_trials:
+        if (t - first) % SLOT_PHASES != phase:
+            raise bm.ScenarioError("release4: trial at %d is not at phase %d" % (t, phase))
+        corrected = 256 * (t - 1) - 512
+        n_rel = corrected // 256 + bm.RELEASE_LATENCY
+        expected = ((n_rel - first) % 4) << 8 | corrected % 256
+        times = []
+        for channel in (alone, beside):
+            events = [e for e in result.events if e["channel"] == channel and e["trigger"] == t]
+            if (len(events) != 1 or events[0]["n_a"] != t - 1 or events[0]["fraction"] != 0
+                    or events[0]["residual"] != -512):
+                raise bm.ScenarioError("release4: channel %d has no event as planned at %d" %
+                                       (channel, t))
+            event = events[0]
+            if event["release"] != n_rel:
+                raise bm.ScenarioError("release4: channel %d released at %d, not n_rel = %d" %
+                                       (channel, event["release"], n_rel))
+            frame = frames.get(event.get("framed"), 0)
+            records = [(frame >> (28 * i)) & 0xFFFFFFF for i in range(4)]
+            found = [(record >> 13) & 0x3FF for record in records if record >> 23 == channel]
+            if found != [expected]:
+                raise bm.ScenarioError("release4: record of channel %d shows %s, not time %d" %
+                                       (channel, found, expected))
+            times.append(found[0])
+        partner = [e for e in result.events if e["channel"] == beside - 1 and e["trigger"] == t]
+        if len(partner) != 1 or partner[0]["release"] != n_rel:
+            raise bm.ScenarioError("release4: channel %d fires no event beside channel %d" %
+                                   (beside - 1, beside))
+        print("  release4: phase %2d, t = %d, n_rel = t+%d, channel %2d alone, %2d beside %2d, "
+              "record times %d %d" % (phase, t, n_rel - t, alone, beside, beside - 1, *times),
+              flush=True)
+
+
 def random_tables_builder(entries, corrected):
     b = Builder("random_tables", 111)
     b.ped_lo = [120] * CHANNELS
@@ -1415,6 +1507,7 @@ RUNS = {
 # runs valid only with DIVIDERS = 4, kept in their own folder
 RUNS_DIVIDERS_4 = {
     "pairs4": pairs4,
+    "release4": release4,
 }
 
 
