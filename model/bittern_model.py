@@ -20,7 +20,7 @@ class ScenarioError(Exception):
 
 
 # release latency for each DIVIDERS value of the package
-RELEASE_LATENCIES = {8: 48, 4: 52}
+RELEASE_LATENCIES = {8: 48, 4: 53}
 FRAME_LATENCY = 6
 ADC_LATENCY = 2
 

@@ -174,8 +174,8 @@ def test_apb_reset_rules():
 def test_dividers():
     try:
         bm.set_dividers(4)
-        assert bm.RELEASE_LATENCY == 52
-        assert bm.release_of(100, 200, 100) == (153, 44)
+        assert bm.RELEASE_LATENCY == 53
+        assert bm.release_of(100, 200, 100) == (154, 44)
     finally:
         bm.set_dividers(8)
     assert bm.release_of(100, 200, 100) == (149, 44)

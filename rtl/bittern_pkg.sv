@@ -18,8 +18,10 @@ package bittern_pkg;
   // Sharing a divider makes an odd channel wait two more slots for its
   // tables, so the release latency grows by one crossing.
 `ifdef BITTERN_DIVIDERS_4
+  // 53 is the least latency at which the odd channel's residual reaches
+  // its queue by the release cycle at every phase of the slot counter.
   localparam int DIVIDERS = 4;
-  localparam int RELEASE_LATENCY = 52;
+  localparam int RELEASE_LATENCY = 53;
 `else
   localparam int DIVIDERS = 8;
   localparam int RELEASE_LATENCY = 48;
