@@ -91,8 +91,10 @@ The last column names the run that covers each case. Its results are kept in
        waits.
      - ``pairs4`` run of the ``+define+BITTERN_DIVIDERS_4`` build
        (``BENCH_DIVIDERS=4 tb/run_bench.sh``), simultaneous pulses on both
-       channels of every pair. It also showed that the shared slots need a
-       release latency of 52 cycles in that build.
+       channels of every pair. The ``release4`` run of the same build shows
+       that the shared slots need a release latency of 53 cycles, the least
+       at which the odd channel's event is released in n_rel at every phase
+       of the slot counter.
    * - R8
      - With the crossing taken as A < 0 <= B, A = -300 and B = 0 give a
        fraction of 256, which wraps to 0 in 8 bits (a 6 ns error).
@@ -230,12 +232,12 @@ The last column names the run that covers each case. Its results are kept in
        so that access is acknowledged after the next one would start, and it
        catches the mutant that drops the wait for the old request.
    * - V4
-     - With ``DIVIDERS`` = 4 and a release latency of 52, a frame can leave
+     - With ``DIVIDERS`` = 4 and a release latency of 53, a frame can leave
        483 ns after its sample reached the port, over the 480 ns of 20
        crossings once the port delays are counted.
      - Low
      - None. ``DIVIDERS`` stays 8, whose worst case is 19 crossings.
-     - ``pairs4`` run (function only)
+     - ``pairs4`` and ``release4`` runs (function only)
    * - V5
      - A two-period multicycle path on the early result capture needs its
        hold counterpart, or every result bit would need 6 ns of minimum

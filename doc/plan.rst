@@ -691,8 +691,10 @@ alignment queues (1,005 each) and, at the top, the four cluster time units
 3.6% of the block, which does not bring it near the estimate, and it costs the
 two things the estimate was meant to buy time for: each channel's throughput
 halves to one time every eight ``clk_h`` cycles, and the release latency grows
-to 52 cycles, which uses the whole latency reserve (20 crossings against the
-limit of 20). No function was added or removed to move the count.
+to 53 cycles, which uses the whole latency reserve. The release then comes at
+most 55 cycles after nA, in crossing Qz+14, and the frame is driven from the
+end of Qz+19 (20 crossings against the limit of 20). No function was added or
+removed to move the count.
 
 The partition outline is therefore derived from the measured area, not from
 the estimate above (see "Partition outline").

@@ -231,7 +231,7 @@ Corrections
 Release
    The corrected time is T = 256 nA + F + R. The event is released in cycle
    n_rel = floor(T / 256) + ``RELEASE_LATENCY`` with the fraction T mod 256.
-   ``RELEASE_LATENCY`` is 48 with ``DIVIDERS`` = 8 and 52 with
+   ``RELEASE_LATENCY`` is 48 with ``DIVIDERS`` = 8 and 53 with
    ``DIVIDERS`` = 4. The event's crossing-relative time is
    {phase(n_rel), T mod 256}, 10 bits.
 

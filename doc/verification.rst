@@ -24,7 +24,7 @@ models. Other simulators must supply their own cell models, so keep
 
 Set ``BENCH_DIVIDERS=4`` to build the shared-divider variant
 (``+define+BITTERN_DIVIDERS_4``) in ``build/bench/dividers4``. Its release
-latency is 52 cycles instead of 48, so every frame comes one crossing later and
+latency is 53 cycles instead of 48, so every frame comes one crossing later and
 none of the runs in ``tests/cases`` is valid in it. That build runs only the
 vectors in ``tests/cases/dividers4``, which the generator makes with the model
 set to four dividers, and the default build never sees them. Keep the runs of
@@ -241,6 +241,20 @@ which needs exact sample values.
        does not predict buffer drops.
      - Release, Result buffer and drops
      - R7
+   * - ``release4``
+     - Only with ``DIVIDERS`` = 4. Fraction entries 0 and residual entries
+       0x200 (R = -512), both bypasses off. Every pulse triggers at sample t
+       with its zero crossing at the first candidate (nA = t-1), the
+       earliest release an event can have. The trials step t - (e+1)
+       through all 16 phases of the slot counter, each with the odd channel
+       of one pair alone and both channels of another pair in the same
+       sample, over all 16 pairs. A replayed hold block moves the slot phase
+       of the RTL by 8 against the vectors, so only the whole sweep is
+       certain to reach a given phase. The generator refuses the run unless
+       every event is released in n_rel and each odd seed's record carries
+       {phase(n_rel), 0}.
+     - Release, Result buffer and drops
+     - R7
 
 Figures
 -------
@@ -340,7 +354,7 @@ accesses, simulates about 26,000 cycles), after about 25 s of build.
      - 11 runs, 0 failed. ``workload``: ``clk_h_per_time`` 4, ``dividers`` 8,
        ``frames_per_clk_q`` 1, ``latency_crossings`` 18
    * - ``BENCH_BUILD=build/verif/bench BENCH_DIVIDERS=4 tb/run_bench.sh``
-     - 1 run (``pairs4``), 0 failed
+     - 2 runs (``pairs4``, ``release4``), 0 failed
    * - ``python3 model/test_model.py``
      - 11 tests, 0 failed
    * - ``signoff run signoff/bittern_top.toml --only mutants -j 6``
@@ -383,6 +397,12 @@ Each check was also run once on a bad input, and each failed:
      - generator refuses ``pileup``, and its vectors give 13 frame mismatches
    * - ``rtl/bittern_pkg.sv`` with a release latency of 56 for four dividers
      - the model refuses to load
+   * - ``rtl/bittern_pkg.sv`` and the model with a release latency of 52 for
+       four dividers, ``release4`` regenerated
+     - one frame mismatch, at slot phase 4, where both odd seeds show the
+       event a cycle late (``MISMATCH cycle 7821 line 645 trig_frame
+       expected 00000000000000ca000e14a00195 got
+       00000000000000cc000e14b1e195``)
    * - ``scripts/ir_sum.py --part tests/cases/ir_sum/part.json --top
        tests/cases/ir_sum/top_fail.json``, a top that drops 2.05%
      - ``IR SUM FAIL: 3.260 %``
@@ -837,7 +857,7 @@ Model readings
 Where the specification leaves a choice, the model takes the reading below.
 
 * The model predicts one build at a time. It starts with eight dividers, and
-  ``set_dividers(4)`` selects the release latency of 52. On import it checks
+  ``set_dividers(4)`` selects the release latency of 53. On import it checks
   the latencies of both builds in ``rtl/bittern_pkg.sv`` against its own.
 * Two events of one channel due in the same cycle are ordered by trigger
   sample, so the older one is sent and the younger one counted in ``DROP``.
