@@ -256,8 +256,8 @@ low until the access ends. ``pslverr`` is valid with ``pready``.
 An access ends with PSLVERR and has no effect when:
 
 * the address is not in the table below,
-* the ``clk_s`` logic is in reset (``rst_n`` low or not yet released), or
-  ``rst_n`` is asserted before the access ends (see below for a table write),
+* the ``clk_s`` logic is in reset, or ``rst_n`` is asserted before the
+  ``pclk`` edge at which ``pready`` rises (see below for a table write),
 * it reaches ``TBL_DATA`` while either channel of the addressed pair is enabled
   or the pair is not drained,
 * it writes a read-only register.
@@ -386,14 +386,23 @@ Where requests meet
      - the counter becomes 0, the drop is not counted
    * - APB access while ``rst_n`` holds the ``clk_s`` logic
      - PSLVERR, no effect
-   * - ``rst_n`` asserted during an access, even for one ``clk_s`` cycle
+   * - APB access after the ``clk_s`` logic has left reset, but before
+       ``rst_n`` has ended for the APB port (see APB during ``rst_n`` in
+       :doc:`specification`)
+     - PSLVERR with no effect, or served
+   * - ``rst_n`` asserted during an access before the ``pclk`` edge at which
+       ``pready`` rises, even for one ``clk_s`` cycle
      - PSLVERR, and the access is never served after the reset. A register
        write is lost with the reset, but a table write may already have been
        made.
+   * - ``rst_n`` asserted after the ``pclk`` edge at which ``pready`` rises
+     - the response stands. A register write that it reports is lost with
+       the reset.
    * - ``presetn`` during an access whose request is raised
      - the access completes in the ``clk_s`` domain without a response, and
        the next access waits until its acknowledge has come and gone
-   * - Access after ``presetn`` alone, or once ``rst_n`` alone has ended
+   * - Access after ``presetn`` alone, or once ``rst_n`` alone has ended for
+       the APB port
      - as without the reset, with no stale data and no extra PSLVERR
    * - Fast-command reset while a table access is under way
      - the access completes, tables are kept

@@ -107,11 +107,19 @@ Arming after ``rst_n``
 
 APB during ``rst_n``
    An access that finds the ``clk_s`` logic in reset ends with PSLVERR and has no
-   effect. If ``rst_n`` is asserted while an access is under way, however
-   short the pulse, the access also ends with PSLVERR. Its request is cleared
-   with the ``clk_s`` logic, so it is never served once the reset is over. A
-   register write is lost with the reset anyway, but a table write may
-   already have been made, because the tables keep their contents.
+   effect. The slave learns of the end of the reset from a flag that the
+   ``clk_s`` logic sets at edge e+2 and that then crosses a two-stage ``pclk``
+   synchronizer. An access whose setup phase begins less than three ``pclk``
+   periods after ``clk_s`` edge e+2 may end with PSLVERR, with no effect. For
+   the APB port, ``rst_n`` has ended three ``pclk`` periods after edge e+2.
+
+   If ``rst_n`` is asserted before the ``pclk`` edge at which ``pready`` rises,
+   however short the pulse, the access ends with PSLVERR. Its request is
+   cleared with the ``clk_s`` logic, so it is never served once the reset is
+   over. If ``rst_n`` is asserted after that edge, the response stands, and a
+   read returns the value read before the reset. Either way a register write
+   is lost with the reset, while a table write may have been made, because
+   the tables keep their contents.
 
 APB during ``presetn``
    ``presetn`` alone does not stop the other domain. An access whose request

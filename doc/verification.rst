@@ -610,9 +610,10 @@ The bench does not cover:
   ``reset_rst`` checks the baseline that arming loads instead.
 * A table access that starts or ends within 8 cycles of a trigger or a release
   of its pair (``table_timing`` covers an event in flight over the whole
-  access), a drop in the same cycle as a write to its ``DROP`` counter, and a
-  write to ``PHASE_ADJUST`` in the cycle a reset clears it. Their cycle cannot
-  be placed from the APB side.
+  access), a drop in the same cycle as a write to its ``DROP`` counter, a
+  write to ``PHASE_ADJUST`` in the cycle a reset clears it, and an ``rst_n``
+  asserted after the ``pclk`` edge at which ``pready`` rises. Their cycle
+  cannot be placed from the APB side.
 * Commands shorter than three crossings that the decoder may or may not take,
   other than the one-crossing case, and ``fcmd`` during ``rst_n``.
 * Scan (``scan_en`` and ``test_mode`` are held at 0).
