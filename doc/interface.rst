@@ -80,7 +80,8 @@ Top ports
      - out
      - 32
      - ``pclk``
-     - read data, 0 when no read completes
+     - read data with ``pready`` of a read that ends OKAY, 0 otherwise (also
+       for a read that ends with PSLVERR)
    * - ``pready``, ``pslverr``
      - out
      - 1 each

@@ -91,19 +91,23 @@ Resets
        direction
    * - fast-command reset
      - pulses, events and clusters in flight, result registers and the frame
-     - configuration, tables, sample windows, baselines, drop counters
+     - configuration, tables, sample windows, baselines, quiet counts, drop
+       counters
 
 Leaving ``rst_n``
    If ``rst_n`` is first sampled high at ``clk_s`` edge e, the logic leaves
-   reset at edge e+1. Cycle e+1 has phase 0, and the first ``clk_q`` edge is
-   edge e+5. During reset ``clk_h`` and ``clk_q`` have no edges, ``adc_gain``
-   is 0 and ``trig_frame`` and ``trig_phase`` are 0.
+   reset at edge e+1. Cycle e+1 has phase 0, and the first ``clk_q`` edge and
+   the first ``clk_h`` edge are both edge e+5. During reset ``clk_h`` and
+   ``clk_q`` have no edges, ``adc_gain`` is 0 and ``trig_frame`` and
+   ``trig_phase`` are 0.
 
 Arming after ``rst_n``
    A channel starts with empty windows. It counts the samples that reach it
    after reset. At its 16th sample it loads its baseline from the baseline
    window, and it can trigger from its 24th sample on. Pulses that reach the
    port within the first 64 cycles after edge e are not guaranteed to be found.
+   The channel counts as armed from its 24th sample on, for its quiet count
+   as for its trigger, and the arming load is the load at its 16th sample.
 
 APB during ``rst_n``
    An access that finds the ``clk_s`` logic in reset ends with PSLVERR and has no
@@ -129,6 +133,12 @@ APB during ``presetn``
    handshake has ended, that is until the request and the acknowledge are
    both low. No ``pclk`` cycles are counted, so the rule holds for any ratio
    of the two clock frequencies.
+
+   An access that ``presetn`` cuts before its request is raised has no
+   effect, provided ``psel`` is low while ``presetn`` is asserted. The slave
+   raises a request whenever ``psel`` is high and no handshake is under way,
+   whatever ``presetn``. An access left on the bus while ``presetn`` is
+   asserted is therefore made, and the slave gives no response for it.
 
 ADC interface
 -------------
@@ -167,7 +177,9 @@ Values
    * g(n) = 1: y(n) = 8 (x(n) - ``PED_LO``).
 
    The pedestal of the sample's own gain is subtracted before the low-gain
-   rescale.
+   rescale. y(n) is formed once, with the baseline B(n) of its own sample, and
+   kept in the window. D(n) and cfd(n) therefore mix the baselines of their
+   samples.
 
 Windows
    One delay line holds the last 16 samples with their gain tags. The baseline
@@ -234,7 +246,9 @@ Corrections
    {amplitude bin, slope bin}, gives the residual R = entry[9:0] as a signed
    number (-512 to 511, in 1/256 of a sample). Entry bits above these are stored
    and read back but not used. With the channel's bit set in ``FRAC_BYPASS``,
-   F = F0. With its bit set in ``RES_BYPASS``, R = 0.
+   F = F0. With its bit set in ``RES_BYPASS``, R = 0. For an event in flight
+   the old or the new value of a bypass bit may apply, so change the bits of
+   a channel only while its pair is drained.
 
 Release
    The corrected time is T = 256 nA + F + R. The event is released in cycle
@@ -262,9 +276,15 @@ Result buffer and drops
    ``DIVIDERS`` = 8 a channel's divider takes a new operand pair every four
    ``clk_h`` cycles, so a channel that triggers at most every eight samples
    never drops. With ``DIVIDERS`` = 4 channels 2k and 2k+1 share a divider in
-   fixed alternating slots and each gets one every eight ``clk_h`` cycles. A
-   pulse that finds its channel's buffer still full is dropped and counted.
-   Both kinds of drop increment the channel's saturating 8-bit ``DROP`` counter.
+   fixed alternating slots and each gets one every eight ``clk_h`` cycles.
+   The slots are counted over every ``clk_h`` edge from ``rst_n`` on, and a
+   fast-command reset does not restart the count. Channel 2k loads the
+   divider at the 4th ``clk_h`` edge (``clk_s`` edge e+11) and at every 8th
+   edge after it, and channel 2k+1 four ``clk_h`` edges later. A pulse that
+   finds its channel's buffer still full is dropped and counted. A trigger
+   whose region has no candidate neither takes the buffer nor counts as a
+   drop. Both kinds of drop increment the channel's saturating 8-bit ``DROP``
+   counter.
 
 Disabled channels
    A disabled channel keeps its windows, baseline and quiet count running but
@@ -309,7 +329,9 @@ Cluster
    between the smallest and largest time of the three, so it is 0 to 1,023.
 
 Window
-   A cluster is kept if ``WINDOW.LO`` <= t <= ``WINDOW.HI``.
+   A cluster is kept if ``WINDOW.LO`` <= t <= ``WINDOW.HI``. A write to
+   ``SEED_THR`` or ``WINDOW`` that lands while a frame is formed can apply to
+   some of its seed positions and not to others.
 
 Ranking
    The four kept clusters with the largest S are sent, in descending S, ties to
@@ -366,7 +388,8 @@ fast-command reset and 4'h0 is idle. All other codes are ignored.
 * Drive a command for at least three crossings. The chip's crossing clock and
   ``clk_q`` may be up to three cycles apart before alignment, so a shorter
   command can be missed.
-* ``fcmd`` is ignored while ``rst_n`` holds the logic in reset.
+* ``fcmd`` is ignored while ``rst_n`` holds the logic in reset, and ``rst_n``
+  leaves the decoder armed.
 
 At the acting edge:
 

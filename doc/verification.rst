@@ -592,9 +592,9 @@ Not covered
 
 The bench does not cover:
 
-* Buffer drops with ``DIVIDERS`` = 4 (R7). The specification does not give the
-  slot timing that the model would need to predict them, so the variant is run
-  only with pulses far enough apart that nothing is dropped. The
+* Buffer drops with ``DIVIDERS`` = 4 (R7). The model does not follow the
+  divider slots, so the variant is run only with pulses far enough apart that
+  nothing is dropped. The
   ``DIVIDERS`` = 4 build runs only ``pairs4``. ``workload``, ``gain`` and
   ``edges`` are not generated for it.
 * The ``clk_s`` to ``clk_h`` skew (R2). The ``clk_h`` edge spacing (S4) is
@@ -617,6 +617,15 @@ The bench does not cover:
 * Commands shorter than three crossings that the decoder may or may not take,
   other than the one-crossing case, and ``fcmd`` during ``rst_n``.
 * Scan (``scan_en`` and ``test_mode`` are held at 0).
+* The quiet count in its first samples after ``rst_n``. The model starts it
+  at the 17th sample, one after the arming load, while the design starts it
+  at the 24th. The model's first tracking update can therefore come at the
+  32nd sample instead of the 39th, but no run sends a pulse in the first 64
+  cycles, and from the 39th sample on both track alike.
+* A fast-command reset that clears the quiet counts. The ``fast_reset`` run
+  holds the noise to a pattern that leaves the baseline unchanged, so such a
+  design gives the same frames.
+* ``prdata`` of a read that ends with PSLVERR. The vectors mask it.
 
 Mutant survivors
 ----------------
@@ -844,13 +853,5 @@ Where the specification leaves a choice, the model takes the reading below.
   sample, so the older one is sent and the younger one counted in ``DROP``.
   Of two events of one channel released in different cycles of one crossing,
   the one released first is sent, whichever is older.
-
-* y(n) is computed once with the baseline B(n) of its own sample and kept in
-  the window, so D(n) and cfd(n) mix the baselines of four or five samples.
-* A channel is armed at its 16th sample, when the baseline is loaded, and its
-  quiet count starts at the next sample. Its first sample is the one captured
-  at the edge at which the logic leaves reset.
-* The fast-command reset keeps the quiet count of the front end.
-  The ``fast_reset`` run holds the noise to a pattern that leaves the baseline
-  unchanged, so a design that clears the quiet count gives the same frames.
-* A failed read is not checked for ``prdata``.
+* A channel's first sample is the one captured at the edge at which the
+  logic leaves reset.
