@@ -2,6 +2,133 @@
 
 `timescale 1ns / 1ps
 
+package table_watch;
+  int watches = 0;
+  int changes = 0;
+  int entry_changes = 0;
+  int writes_started = 0;
+  int write_sram = -1;
+  realtime write_time;
+  realtime write_edge;
+  event write_seen;
+
+  // entry that a trial may change
+  event take;
+  event compare;
+  int allowed_sram = -1;
+  logic [8:0] allowed_address;
+  logic [31:0] allowed_mask;
+  logic [31:0] allowed_new;
+endpackage
+
+// Watch the pins of one table SRAM. An address, data or mask bit that
+// changes between clk_h edges while the write is enabled could reach the
+// SRAM inside its setup window, so the bench fails on any such change. The
+// write is judged by its value before the time step, because zero-delay
+// simulation orders the write and the other inputs of one step at random.
+module table_ram_watch (
+  input logic        clk,
+  input logic        enable,
+  input logic        write,
+  input logic [8:0]  addr,
+  input logic [31:0] wdata,
+  input logic [31:0] wmask,
+  input logic [31:0] memory [512]
+);
+
+  string   name;
+  int      sram = -1;
+  realtime last_edge = -1.0;
+  realtime write_changed_at = -1.0;
+  logic    written = 1'b0;
+  logic    written_before = 1'b0;
+  logic [31:0] kept [512];
+
+  // name the SRAM by partition and pair
+  initial begin
+    int part = -1;
+    int pair = -1;
+    name = $sformatf("%m");
+    for (int i = 0; i + 9 < name.len(); i++) begin
+      if (name.substr(i, i + 5) == "u_part")
+        part = name.getc(i + 6) - "0";
+      if (name.substr(i, i + 8) == "g_lookup[")
+        pair = name.getc(i + 9) - "0";
+    end
+    if (part >= 0 && part < 4 && pair >= 0 && pair < 4)
+      sram = 4 * part + pair;
+    table_watch::watches++;
+  end
+
+  always @(posedge clk)
+    last_edge = $realtime;
+
+  // keep the write's value from before the current time step
+  always @(enable or write) begin
+    logic previous;
+    if ($realtime != write_changed_at) begin
+      written_before = written;
+      write_changed_at = $realtime;
+    end
+    previous = written;
+    written = enable & write;
+    if (!previous && written) begin
+      table_watch::write_sram = sram;
+      table_watch::write_time = $realtime;
+      table_watch::write_edge = last_edge;
+      table_watch::writes_started++;
+      -> table_watch::write_seen;
+    end
+  end
+
+  function automatic logic written_until_now();
+    return ($realtime == write_changed_at) ? written_before : written;
+  endfunction
+
+  always @(addr or wdata or wmask) begin
+    if ($realtime != last_edge && written_until_now()) begin
+      table_watch::changes++;
+      if (table_watch::changes <= 8)
+        $display("MISMATCH %0.3f ns SRAM %0d: address %03h data %08h mask %08h changed while written",
+                 $realtime, sram, addr, wdata, wmask);
+    end
+  end
+
+  // compare every entry with the copy taken before the trial
+  always @(table_watch::take) begin
+    for (int a = 0; a < 512; a++)
+      kept[a] = memory[a];
+  end
+
+  always @(table_watch::compare) begin
+    logic [31:0] mask;
+    logic [31:0] updated;
+    for (int a = 0; a < 512; a++) begin
+      mask = 32'd0;
+      if (sram == table_watch::allowed_sram && a == int'(table_watch::allowed_address))
+        mask = table_watch::allowed_mask;
+      updated = (kept[a] & ~mask) | (table_watch::allowed_new & mask);
+      if (memory[a] !== kept[a] && memory[a] !== updated) begin
+        table_watch::entry_changes++;
+        if (table_watch::entry_changes <= 8)
+          $display("MISMATCH SRAM %0d address %03h changed from %08h to %08h", sram, a, kept[a],
+                   memory[a]);
+      end
+    end
+  end
+
+endmodule
+
+bind table_ram table_ram_watch u_watch (
+  .clk   (clk),
+  .enable(enable),
+  .write (write),
+  .addr  (addr),
+  .wdata (wdata),
+  .wmask (wmask),
+  .memory(u_sram.i_SRAM_1P_behavioral_bm_bist.memory)
+);
+
 module bittern_tb;
   import bittern_pkg::*;
 
@@ -286,47 +413,53 @@ module bittern_tb;
 
   initial begin
     int following;
-    load();
+    void'($value$plusargs("test=%s", test_name));
+    if (test_name == "table_reset") begin
+      table_reset_run();
+    end else begin
+      load();
 
-    // Power-on: hold both resets high for four pclk cycles, then assert them.
-    // A flop with an asynchronous reset is cleared in simulation only on a
-    // falling edge of its reset, and the reset synchronizers' outputs give
-    // one only once they have shifted in a one.
-    repeat (4) @(posedge pclk);
-    rst_n = 1'b0;
-    presetn = 1'b0;
-    loaded = 1'b1;
-    drive_line(0);
-    fcmd = line_fcmd(0);
-    forever begin
-      @(posedge clk_s);
-      following = next_line(line);
+      // Power-on: hold both resets high for four pclk cycles, then assert them.
+      // A flop with an asynchronous reset is cleared in simulation only on a
+      // falling edge of its reset, and the reset synchronizers' outputs give
+      // one only once they have shifted in a one.
+      repeat (4) @(posedge pclk);
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      loaded = 1'b1;
+      drive_line(0);
+      fcmd = line_fcmd(0);
+      forever begin
+        @(posedge clk_s);
+        following = next_line(line);
 
-      // fast commands change right after the edge, as the serializer clock would
-      #0.001;
-      if (following < line_count)
-        fcmd <= line_fcmd(following);
+        // fast commands change right after the edge, as the serializer clock would
+        #0.001;
+        if (following < line_count)
+          fcmd <= line_fcmd(following);
 
-      @(negedge clk_s);
-      check_cycle(line);
-      if (following == line + 1 && line_control(line)[2]) begin
-        holds_passed++;
-        $display("bench: hold %0d passed at line %0d, cycle %0d", holds_passed, line, bench_cycle);
+        @(negedge clk_s);
+        check_cycle(line);
+        if (following == line + 1 && line_control(line)[2]) begin
+          holds_passed++;
+          $display("bench: hold %0d passed at line %0d, cycle %0d", holds_passed, line,
+                   bench_cycle);
+        end
+        if (following < line)
+          frame_pointer = frame_pointer_hold;
+        bench_cycle++;
+        if (bench_cycle > line_count + REPLAY_LIMIT) begin
+          report($sformatf("cycle %0d watchdog: stuck at line %0d waiting for the APB side",
+                           bench_cycle, line));
+          break;
+        end
+        if (following >= line_count)
+          break;
+        drive_line(following);
+        line = following;
       end
-      if (following < line)
-        frame_pointer = frame_pointer_hold;
-      bench_cycle++;
-      if (bench_cycle > line_count + REPLAY_LIMIT) begin
-        report($sformatf("cycle %0d watchdog: stuck at line %0d waiting for the APB side",
-                         bench_cycle, line));
-        break;
-      end
-      if (following >= line_count)
-        break;
-      drive_line(following);
-      line = following;
+      run_done = 1'b1;
     end
-    run_done = 1'b1;
   end
 
   // trig_phase edges at least one clk_q period apart
@@ -474,6 +607,160 @@ module bittern_tb;
     apb_done = 1'b1;
   end
 
+  // Run table_reset: rst_n during TBL_DATA writes, one SRAM a trial. It
+  // has no vector files, because the reset must fall in the clk_h cycle
+  // that presents the write, which an APB access cannot place.
+  localparam logic [15:0] ADDRESS_TBL_ADDR = 16'h0040;
+  localparam logic [15:0] ADDRESS_TBL_DATA = 16'h0044;
+  localparam int TRIALS = 16;
+  localparam int TRIAL_RESET_CYCLES = 10;
+  localparam logic [13:0] TRIAL_ADDRESS [TRIALS] = '{
+    14'h03A5, 14'h0512, 14'h0AFF, 14'h0C00, 14'h13C3, 14'h1477, 14'h1B5A, 14'h1E01,
+    14'h2280, 14'h25F0, 14'h2A3C, 14'h2D0F, 14'h3301, 14'h34FE, 14'h3BA5, 14'h3D55};
+  localparam logic [15:0] TRIAL_DATA [TRIALS] = '{
+    16'hFFFF, 16'h8001, 16'h5A5A, 16'hA5A5, 16'h7FFE, 16'h0F0F, 16'hF0F0, 16'h1234,
+    16'hFEDC, 16'h0001, 16'h8000, 16'hC3C3, 16'h3C3C, 16'h6996, 16'h9669, 16'hBEEF};
+
+  // Time from rst_n to the clk_h edge that would take the write. A write
+  // presented in the second clk_s cycle of its clk_h cycle leaves at most
+  // 6 ns, so the later offsets fall right after it in those trials.
+  localparam real TRIAL_BEFORE_EDGE_NS [TRIALS] = '{
+    0.05, 0.2, 0.5, 1.0, 1.5, 2.5, 2.95, 3.05, 4.0, 5.0, 5.9, 6.5, 8.0, 9.5, 11.0, 11.9};
+
+  task automatic table_apb(input logic write, input logic [15:0] address, input logic [31:0] data,
+                           input string what, output logic [31:0] read_data);
+    logic error;
+    bit responded;
+    apb_access(write, address, data, 1'b0, read_data, error, responded);
+    if (!responded || error !== 1'b0)
+      report($sformatf("%s: %s %h ended with pslverr %b", what, write ? "write" : "read",
+                       address, error));
+  endtask
+
+  task automatic table_reset_trial(input int trial);
+    logic [13:0] address;
+    logic [15:0] data;
+    logic [15:0] old;
+    logic [15:0] other;
+    logic [31:0] read_data;
+    logic error;
+    bit responded;
+    int sram;
+    int started;
+    int changes_before;
+    int entries_before;
+    realtime target;
+    realtime edge_next;
+    string what;
+
+    address = TRIAL_ADDRESS[trial];
+    edge_next = $realtime;
+    data = TRIAL_DATA[trial];
+    old = ~data;
+    other = 16'h1357 + 16'(trial);
+    sram = int'(address[13:10]);
+    what = $sformatf("trial %0d", trial);
+
+    // load the entry and the other channel's half of its word
+    table_apb(1'b1, ADDRESS_TBL_ADDR, 32'(address ^ 14'h200), what, read_data);
+    table_apb(1'b1, ADDRESS_TBL_DATA, 32'(other), what, read_data);
+    table_apb(1'b1, ADDRESS_TBL_ADDR, 32'(address), what, read_data);
+    table_apb(1'b1, ADDRESS_TBL_DATA, 32'(old), what, read_data);
+    table_apb(1'b1, ADDRESS_TBL_ADDR, 32'(address), what, read_data);
+
+    table_watch::allowed_sram = sram;
+    table_watch::allowed_address = address[8:0];
+    table_watch::allowed_mask = address[9] ? 32'hFFFF_0000 : 32'h0000_FFFF;
+    table_watch::allowed_new = {data, data};
+    -> table_watch::take;
+    started = table_watch::writes_started;
+    changes_before = table_watch::changes;
+    entries_before = table_watch::entry_changes;
+
+    // write the entry and cut it with rst_n
+    fork
+      begin
+        apb_access(1'b1, ADDRESS_TBL_DATA, 32'(data), 1'b0, read_data, error, responded);
+        if (!responded || error !== 1'b1)
+          report($sformatf("%s: write cut by rst_n ended with pslverr %b", what, error));
+      end
+      begin
+        fork
+          @(table_watch::write_seen);
+          #(400.0 * period_ns);
+        join_any
+        if (table_watch::writes_started == started) begin
+          report($sformatf("%s: no SRAM write seen", what));
+        end else begin
+          if (table_watch::write_sram != sram)
+            report($sformatf("%s: SRAM %0d written, expected %0d", what, table_watch::write_sram,
+                             sram));
+          edge_next = table_watch::write_edge + 2.0 * period_ns;
+          target = edge_next - TRIAL_BEFORE_EDGE_NS[trial];
+          if (target <= $realtime)
+            target = $realtime + 0.01;
+          #(target - $realtime);
+        end
+        rst_n = 1'b0;
+        $display("bench: %s TBL_ADDR %h data %h, rst_n %0.2f ns before the clk_h edge, write from %0.2f ns before",
+                 what, address, data, edge_next - $realtime, edge_next - table_watch::write_time);
+        repeat (TRIAL_RESET_CYCLES) @(posedge clk_s);
+        @(negedge clk_s);
+        rst_n = 1'b1;
+      end
+    join
+    repeat (10) @(posedge pclk);
+    if (table_watch::changes != changes_before)
+      report($sformatf("%s: %0d SRAM input changes while written", what,
+                       table_watch::changes - changes_before));
+
+    // no entry but the addressed one may have changed
+    -> table_watch::compare;
+    @(posedge pclk);
+    if (table_watch::entry_changes != entries_before)
+      report($sformatf("%s: %0d SRAM entries changed besides %h", what,
+                       table_watch::entry_changes - entries_before, address));
+
+    // read both halves of the word back
+    table_apb(1'b1, ADDRESS_TBL_ADDR, 32'(address), what, read_data);
+    table_apb(1'b0, ADDRESS_TBL_DATA, 32'(~old), what, read_data);
+    if (read_data !== 32'(old) && read_data !== 32'(data))
+      report($sformatf("%s: entry %h reads %h, expected %h or %h", what, address, read_data, old,
+                       data));
+    table_apb(1'b1, ADDRESS_TBL_ADDR, 32'(address ^ 14'h200), what, read_data);
+    table_apb(1'b0, ADDRESS_TBL_DATA, 32'(~other), what, read_data);
+    if (read_data !== 32'(other))
+      report($sformatf("%s: entry %h reads %h, expected %h", what, address ^ 14'h200, read_data,
+                       other));
+  endtask
+
+  task automatic table_reset_run();
+    $display("bench: test table_reset, %0d trials, clk_s period %0.3f ns", TRIALS, period_ns);
+
+    // power-up as in the vector runs
+    repeat (4) @(posedge pclk);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (4) @(posedge pclk);
+    presetn = 1'b1;
+    repeat (16) @(posedge clk_s);
+    @(negedge clk_s);
+    rst_n = 1'b1;
+    repeat (10) @(posedge pclk);
+    if (table_watch::watches != PARTS * PAIRS)
+      report($sformatf("%0d SRAMs watched, expected %0d", table_watch::watches, PARTS * PAIRS));
+
+    for (int trial = 0; trial < TRIALS; trial++)
+      table_reset_trial(trial);
+
+    $display("bench: %0d trials run, %0d mismatches", TRIALS, mismatches);
+    if (mismatches == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
   // results
   function automatic string figure(real value);
     if (value == $floor(value))
@@ -492,6 +779,8 @@ module bittern_tb;
       report($sformatf("%0d of %0d expected clk_q edges seen", frame_pointer, frame_count));
     if (test_name == "reset_apb" && !slowed)
       report("no access cut by presetn ran with the slow clk_s");
+    if (table_watch::changes != 0)
+      report($sformatf("%0d SRAM input changes while written", table_watch::changes));
 
     if (figures_wanted) begin
       slowest = 32'h7FFFFFFF;

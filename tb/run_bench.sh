@@ -58,6 +58,9 @@ else
   for file in "$cases"/*.cyc; do
     tests+=("$(basename "$file" .cyc)")
   done
+
+  # runs that the bench makes without vectors
+  tests+=(table_reset)
 fi
 
 # run each test
