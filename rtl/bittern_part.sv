@@ -99,8 +99,6 @@ module bittern_part
       res_bypass_q <= '1;
       table_request_q <= 1'b0;
       table_write_q <= 1'b0;
-      table_addr_q <= '0;
-      table_wdata_q <= '0;
     end else begin
       for (int c = 0; c < PART_CHANNELS; c++) begin
         sample_q[c] <= sample_data[c*SAMPLE_BITS +: SAMPLE_BITS];
@@ -115,9 +113,19 @@ module bittern_part
       res_bypass_q <= cfg_res_bypass;
       table_request_q <= cfg_tbl_req;
       table_write_q <= cfg_tbl_write;
-      table_addr_q <= cfg_tbl_addr;
-      table_wdata_q <= cfg_tbl_wdata;
     end
+  end
+
+  // Register the table address, data and request for the SRAMs' address,
+  // data and mask without a reset. rst_n can then cut a table write only by
+  // its write enable, never by moving the entry the SRAM is about to take.
+  // During rst_n they load the top's cleared outputs at every clk_s edge.
+  logic table_request_held;
+
+  always_ff @(posedge clk_s) begin
+    table_request_held <= cfg_tbl_req;
+    table_addr_q <= cfg_tbl_addr;
+    table_wdata_q <= cfg_tbl_wdata;
   end
 
   // Register the clear in parallel copies, one for each channel and one
@@ -369,6 +377,7 @@ module bittern_part
       .frac_bypass        (frac_bypass_q[2*k +: 2]),
       .res_bypass         (res_bypass_q[2*k +: 2]),
       .table_go           (table_go[k]),
+      .table_select       (table_request_held && table_addr_q[11:10] == 2'(k)),
       .table_write        (table_write_q),
       .table_addr         (table_addr_q[8:0]),
       .table_half         (table_addr_q[9]),

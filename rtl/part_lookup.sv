@@ -16,6 +16,7 @@ module part_lookup
   input  logic [1:0]                  frac_bypass,
   input  logic [1:0]                  res_bypass,
   input  logic                        table_go,
+  input  logic                        table_select,
   input  logic                        table_write,
   input  logic [8:0]                  table_addr,
   input  logic                        table_half,
@@ -78,9 +79,12 @@ module part_lookup
   logic [31:0] ram_wmask;
   logic [31:0] ram_rdata;
 
+  // The address follows the table while its access is requested, which
+  // only a disabled, drained pair allows. A select without a reset keeps
+  // the address still when rst_n clears the slot and event registers.
   assign ram_enable = event_access | table_access;
   assign ram_write = table_access & table_write;
-  assign ram_addr = event_access ? event_addr : table_addr;
+  assign ram_addr = table_select ? table_addr : event_addr;
   assign ram_wdata = {table_wdata, table_wdata};
   assign ram_wmask = table_half ? 32'hFFFF_0000 : 32'h0000_FFFF;
 
