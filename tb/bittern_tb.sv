@@ -2,6 +2,9 @@
 
 `timescale 1ns / 1ps
 
+// The SRAM watch reaches inside the design, which the sign-off bench must
+// not do, so it is built only with BENCH_SRAM_WATCH (set by tb/run_bench.sh).
+`ifdef BENCH_SRAM_WATCH
 package table_watch;
   int watches = 0;
   int changes = 0;
@@ -128,6 +131,7 @@ bind table_ram table_ram_watch u_watch (
   .wmask (wmask),
   .memory(u_sram.i_SRAM_1P_behavioral_bm_bist.memory)
 );
+`endif
 
 module bittern_tb;
   import bittern_pkg::*;
@@ -610,6 +614,7 @@ module bittern_tb;
   // Run table_reset: rst_n during TBL_DATA writes, one SRAM a trial. It
   // has no vector files, because the reset must fall in the clk_h cycle
   // that presents the write, which an APB access cannot place.
+`ifdef BENCH_SRAM_WATCH
   localparam logic [15:0] ADDRESS_TBL_ADDR = 16'h0040;
   localparam logic [15:0] ADDRESS_TBL_DATA = 16'h0044;
   localparam int TRIALS = 16;
@@ -760,6 +765,13 @@ module bittern_tb;
       $display("BENCH FAIL");
     $finish;
   endtask
+`else
+  task automatic table_reset_run();
+    $display("bench: table_reset needs the SRAM watch, build with +define+BENCH_SRAM_WATCH");
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+`endif
 
   // results
   function automatic string figure(real value);
@@ -779,8 +791,10 @@ module bittern_tb;
       report($sformatf("%0d of %0d expected clk_q edges seen", frame_pointer, frame_count));
     if (test_name == "reset_apb" && !slowed)
       report("no access cut by presetn ran with the slow clk_s");
+`ifdef BENCH_SRAM_WATCH
     if (table_watch::changes != 0)
       report($sformatf("%0d SRAM input changes while written", table_watch::changes));
+`endif
 
     if (figures_wanted) begin
       slowest = 32'h7FFFFFFF;

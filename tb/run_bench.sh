@@ -6,7 +6,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench}
 jobs=${BENCH_THREADS:-4}
-defines=(+define+FUNCTIONAL)
+defines=(+define+FUNCTIONAL +define+BENCH_SRAM_WATCH)
 cases=tests/cases
 
 # Build the shared-divider variant in its own folder. Its release latency
