@@ -241,6 +241,36 @@ which needs exact sample values.
        does not predict buffer drops.
      - Release, Result buffer and drops
      - R7
+   * - ``table_reset``
+     - Made by the bench, without vector files, in both builds. Sixteen
+       ``TBL_DATA`` writes, one on each SRAM of the four partitions, with
+       ``TBL_ADDR`` bit 9 both 0 and 1 (first ``0x3A5``) and different data.
+       ``rst_n`` is asserted 0.05 to 11.9 ns before the ``clk_h`` edge that
+       would take the write, held for 10 cycles, and the write must end with
+       PSLVERR. Every entry of every SRAM is then compared with a copy taken
+       before the write, and both halves of the word are read back.
+     - APB during ``rst_n``, Resets, Table slots
+     -
+
+Table SRAM watch
+----------------
+
+The SRAM watch (``table_ram_watch`` in ``tb/bittern_tb.sv``) is bound into
+every ``table_ram``, 16 in all, and is active in every run. It fails the run
+when an address, data or byte-mask pin of an SRAM changes between two
+``clk_h`` edges while the SRAM's write is enabled. The write is judged by its
+value before the time step of the change, because zero-delay simulation
+orders a write and an address that fall together at random. Such a change can
+reach the SRAM inside its setup window, where it writes an entry other than
+the one addressed, which no zero-delay run shows. In ``table_reset`` the
+watch also compares every entry with a copy taken before each trial and
+allows only the addressed half word to change, to the old or the new value.
+
+The watch reaches inside ``dut``, which the sign-off bench rules forbid, so
+it and ``table_reset`` are built only with ``BENCH_SRAM_WATCH``, which
+``tb/run_bench.sh`` defines. A build without it fails ``table_reset``.
+``table_reset`` is not in ``designs/bittern_top.json``, which holds the
+twelve runs that sign-off allows.
 
 Figures
 -------
@@ -327,7 +357,7 @@ carried a cluster, so the cluster count is what caught it.
 Results
 -------
 
-All runs pass on the current RTL. The eleven runs of the default build take
+All runs pass on the current RTL. The vector runs of the default build take
 about 4 s of simulation in Verilator (the ``workload`` run, with 469 register
 accesses, simulates about 26,000 cycles), after about 25 s of build.
 
@@ -337,10 +367,10 @@ accesses, simulates about 26,000 cycles), after about 25 s of build.
    * - Command
      - Result
    * - ``BENCH_BUILD=build/verif/bench tb/run_bench.sh``
-     - 11 runs, 0 failed. ``workload``: ``clk_h_per_time`` 4, ``dividers`` 8,
+     - 13 runs, 0 failed. ``workload``: ``clk_h_per_time`` 4, ``dividers`` 8,
        ``frames_per_clk_q`` 1, ``latency_crossings`` 18
    * - ``BENCH_BUILD=build/verif/bench BENCH_DIVIDERS=4 tb/run_bench.sh``
-     - 1 run (``pairs4``), 0 failed
+     - 2 runs (``pairs4``, ``table_reset``), 0 failed
    * - ``python3 model/test_model.py``
      - 11 tests, 0 failed
    * - ``signoff run signoff/bittern_top.toml --only mutants -j 6``
