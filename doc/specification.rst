@@ -170,12 +170,27 @@ Windows
 Baseline
    A quiet count is held at 0 until the channel is armed, is cleared at every
    sample with D(n) > ``THRESHOLD``, and otherwise counts up to 16 and stays
-   there. When the quiet count is 16 after
-   sample n and samples n-15 to n-8 all have g = 0, the baseline becomes
-   B(n+1) = floor(sum(x(n-15) .. x(n-8)) / 8). Otherwise B(n+1) = B(n). Tracking
-   is so frozen during a pulse and until its samples have left the baseline
-   window. At arming the baseline is loaded from the window once, whatever the
-   quiet count.
+   there. A stale count holds the number of samples since the baseline was
+   last loaded, up to 64. The baseline is loaded at sample n, that is
+   B(n+1) = floor(sum(x(n-15) .. x(n-8)) / 8), when samples n-15 to n-8 all
+   have g = 0 and either the quiet count is 16 after sample n (tracking) or
+   the stale count is 64 at sample n (forced load). Otherwise B(n+1) = B(n).
+   At arming the baseline is loaded from the window once, whatever the quiet
+   count, and the stale count starts from that load.
+
+   Tracking is so frozen during a pulse and until its samples have left the
+   baseline window. A pulse that holds D above ``THRESHOLD`` for fewer than 48
+   samples on a tracking channel never sees a forced load. Traffic that keeps
+   the quiet count under 16 for 64 samples, such as a long pile-up, gets a
+   forced load every 64 samples from a window that holds pulse samples. B then
+   sits above the input level, so pulses are measured low and can be missed,
+   until the quiet count reaches 16 and tracking brings B back.
+
+   A channel whose input settles at a new level in high gain at sample s can
+   trigger again from sample s+83 on, whatever ``THRESHOLD``. The last load
+   whose window still holds a sample before s comes at s+14 at the latest, and
+   the forced load follows by s+78. Because each y(n) keeps the baseline of its
+   own sample, D settles four samples after that load, at s+82.
 
 Trigger
    Channel c triggers at sample t when it is enabled (``CH_ENABLE[c]``), armed,
@@ -259,8 +274,8 @@ Result buffer and drops
    Both kinds of drop increment the channel's saturating 8-bit ``DROP`` counter.
 
 Disabled channels
-   A disabled channel keeps its windows, baseline and quiet count running but
-   does not trigger. Events already in flight complete. A pair is drained when
+   A disabled channel keeps its windows, baseline, quiet count and stale count
+   running but does not trigger. Events already in flight complete. A pair is drained when
    neither of its channels has an event anywhere between its trigger and its
    release.
 

@@ -10,6 +10,11 @@ SAMPLE_MAX = (1 << 14) - 1
 ENERGY_MAX = (1 << 17) - 1
 HOLD_LENGTH = 8
 
+# baseline: quiet samples before tracking, samples without a load before a
+# forced load
+QUIET_FULL = 16
+STALE_FULL = 64
+
 # clk_s cycles that a table access must keep from a trigger and a release
 # of its pair to be judged for certain
 DRAIN_MARGIN = 8
@@ -426,6 +431,7 @@ def run_channel(scenario, timeline, channel, tables, arm_offset):
     samples = 0
     baseline = 0
     quiet = 0
+    stale = 0
     busy_until = -1
     trigger = None
     acting = {cycle for cycle, _, _ in timeline.acting}
@@ -443,6 +449,7 @@ def run_channel(scenario, timeline, channel, tables, arm_offset):
             samples = 0
             baseline = 0
             quiet = 0
+            stale = 0
             busy_until = -1
             trigger = None
             result.gain[n] = 0
@@ -485,10 +492,14 @@ def run_channel(scenario, timeline, channel, tables, arm_offset):
         threshold = config["THRESHOLD"] & 0xFFFF
         if counted == 16:
             baseline = sum(x_history[n - 15:n - 7]) // 8
+            stale = 0
         elif counted > 16:
-            quiet = 0 if d_value > threshold else min(quiet + 1, 16)
-            if quiet == 16 and not any(g_history[n - 15:n - 7]):
+            quiet = 0 if d_value > threshold else min(quiet + 1, QUIET_FULL)
+            stale = min(stale + 1, STALE_FULL)
+            clean = not any(g_history[n - 15:n - 7])
+            if clean and (quiet == QUIET_FULL or stale == STALE_FULL):
                 baseline = sum(x_history[n - 15:n - 7]) // 8
+                stale = 0
         delay = (config["CFD"] & 3) + 1
         fraction_code = (config["CFD"] >> 2) & 3
         delayed = y_history[n - delay] if n - delay >= n - samples + 1 else 0

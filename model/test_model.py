@@ -187,6 +187,43 @@ def test_dividers():
         raise AssertionError("DIVIDERS = 6 accepted")
 
 
+def baseline_triggers(step, first, cycles=400):
+    """Triggers of channel 0, by sample, after a lasting step of its level at sample 60."""
+    scenario = bm.Scenario("unit", cycles)
+    for n in range(10):
+        scenario.rst_n[n] = 0
+    enable = bm.ApbOp("write", bm.ADDRESS["CH_ENABLE"], 1, 20)
+    enable.latest = 20
+    scenario.ops = [enable]
+    # sample 1 is captured in cycle 11
+    origin = 10
+    analog = scenario.analog[0]
+    for n in range(origin + 60, cycles):
+        analog[n] = step
+    for offset, value in enumerate((2000, 4000, 3000, 1500, 500)):
+        analog[origin + first + offset] += value
+    timeline = bm.Timeline(scenario, [20])
+    tables = bm.TableHistory({}, [])
+    channel = bm.run_channel(scenario, timeline, 0, tables, 0)
+    return [n - origin for n in channel.triggers]
+
+
+def test_forced_load():
+    # The step of 400 is tracked once, at sample 60, and triggers at 61. The
+    # forced load follows at 124, so D settles at 127 and a pulse from 128
+    # on triggers.
+    assert baseline_triggers(400, 200) == [61, 200]
+    assert baseline_triggers(400, 128) == [61, 128]
+    assert baseline_triggers(400, 127) == [61]
+    # with tracking alone the channel stays blind
+    kept = bm.STALE_FULL
+    try:
+        bm.STALE_FULL = 1000
+        assert baseline_triggers(400, 200) == [61]
+    finally:
+        bm.STALE_FULL = kept
+
+
 def main():
     tests = [(name, value) for name, value in globals().items()
              if name.startswith("test_") and callable(value)]

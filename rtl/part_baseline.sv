@@ -19,6 +19,7 @@ module part_baseline
   localparam int WIDE = VALUE_BITS + 3;
   localparam int WINDOW_BITS = SAMPLE_BITS + 3;
   localparam int QUIET_FULL = 16;
+  localparam int STALE_FULL = 64;
 
   logic [SAMPLE_BITS-1:0] past_sample [1:16];
   logic [16:1]            past_gain;
@@ -31,6 +32,8 @@ module part_baseline
   logic                   over_load;
   logic                   update;
   logic [4:0]             quiet;
+  logic [5:0]             stale;
+  logic                   stale_due;
 
   function automatic logic [WIDE-1:0] majority(
     input logic [WIDE-1:0] a,
@@ -133,7 +136,7 @@ module part_baseline
 
   assign over_now = update ? over_load : over_hold;
   assign quiet_full = armed & ~over_now & (quiet >= 5'(QUIET_FULL - 1));
-  assign update_next = arm_load | (quiet_full & window_high);
+  assign update_next = arm_load | (quiet_full & window_high) | (stale_due & ~update);
 
   always_comb begin
     if (!armed || over_now) begin
@@ -146,6 +149,26 @@ module part_baseline
   end
 
   assign value_wide = raw_old + offset_old + WIDE'(1);
+
+  // Count the samples since the last load from the registered update, so
+  // the count lags by two samples and is full three short of the limit. The
+  // forced load is decided a cycle early, with the next sample's window in
+  // past_gain[15:8], and a load in the cycle between is masked with update.
+  // This keeps the count and its compare off the update path.
+  logic [5:0] stale_next;
+  logic       stale_due_next;
+
+  always_comb begin
+    if (update) begin
+      stale_next = '0;
+    end else if (stale == 6'(STALE_FULL - 3)) begin
+      stale_next = stale;
+    end else begin
+      stale_next = stale + 6'd1;
+    end
+  end
+
+  assign stale_due_next = ~update & (stale == 6'(STALE_FULL - 3)) & ~|past_gain[15:8];
 
   // prepare y(n) + y(n-1) - THRESHOLD - 1 for the next comparison
   logic [WIDE-1:0] value_ext;
@@ -167,6 +190,8 @@ module part_baseline
     if (!rst_n) begin
       update <= 1'b0;
       quiet <= '0;
+      stale <= '0;
+      stale_due <= 1'b0;
       base <= '0;
       value <= '0;
       pair_margin <= '0;
@@ -175,6 +200,8 @@ module part_baseline
     end else begin
       update <= update_next;
       quiet <= quiet_next;
+      stale <= stale_next;
+      stale_due <= stale_due_next;
       if (update_next) begin
         base <= window_mean;
       end
