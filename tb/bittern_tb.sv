@@ -7,7 +7,7 @@ module bittern_tb;
 
   localparam int MAX_LINES = 8192;
   localparam int MAX_FRAMES = 2048;
-  localparam int MAX_OPS = 1024;
+  localparam int MAX_OPS = 4096;
   localparam int MAX_EDGES = 65536;
   localparam int MAX_REPORTS = 12;
   localparam int APB_TIMEOUT = 400;
