@@ -75,7 +75,11 @@
       "+test=reset_apb",
       "+test=reset_rst",
       "+test=tables",
-      "+test=table_timing"
+      "+test=table_timing",
+      "+test=baseline_step",
+      "+test=baseline_undershoot",
+      "+test=baseline_arming",
+      "+test=baseline_bound"
     ]
   },
   "spec": "doc/specification.rst",

@@ -50,6 +50,7 @@ class Builder:
         self.commands = []
         self.pulses = []
         self.raws = []
+        self.steps = []
         self.noise_spans = []
         self.slow_spans = []
         self.pattern = [[self.rng.randint(0, 1) for _ in range(8)] for _ in range(CHANNELS)]
@@ -74,6 +75,9 @@ class Builder:
 
     def raw(self, channel, start, values):
         self.raws.append((channel, start, list(values)))
+
+    def step(self, channel, start, offset):
+        self.steps.append((channel, start, offset))
 
     def noise(self, start, end, level, channels=range(CHANNELS)):
         self.noise_spans.append((start, end, level, list(channels)))
@@ -186,6 +190,9 @@ class Builder:
             for offset, value in enumerate(values):
                 if start + offset < cycles:
                     scenario.analog[channel][start + offset] += value
+        for channel, start, offset in self.steps:
+            for n in range(start, cycles):
+                scenario.analog[channel][n] += offset
         return scenario
 
 
@@ -1397,6 +1404,196 @@ def check_table_timing(scenario, result, gap_ops, race):
         raise bm.ScenarioError("table_timing: a race trial lost its marker or its stretch")
 
 
+# Baseline runs. Every channel sits at its own level of 1,000 to 3,000
+# counts, is disturbed, and after a long quiet stretch gets two pulses of
+# 4,000 counts, one channel every 12 samples so that each pulse makes a
+# record of its own.
+BASELINE_SPACING = 12
+BASELINE_QUIET = 1000
+BASELINE_PULSE = 4000
+
+# The bound of the specification: a channel whose input settles at sample
+# s can trigger again from sample s + BASELINE_BOUND on.
+BASELINE_BOUND = 83
+
+
+def baseline_builder(name, seed):
+    b = Builder(name, seed)
+    b.ped_hi = [b.rng.randint(1000, 3000) for _ in range(CHANNELS)]
+    return b
+
+
+def enable_all(b, **config):
+    power_up(b, SEED_THR=100, **config)
+    b.write("CH_ENABLE", ALL)
+    b.hold()
+    b.wait(40)
+
+
+def cr_rc_pulse(b, channel, first, amplitude):
+    """CR-RC pulse whose first non-zero sample is first, peaking 1.5 samples after its start."""
+    b.pulse(channel, first - 0.5, amplitude, 1.5)
+
+
+def late_pulses(b, rounds=2):
+    """Pulses on every channel after the quiet stretch; returns (channel, first sample)."""
+    b.wait(BASELINE_QUIET)
+    pulses = []
+    for repeat in range(rounds):
+        for c in range(CHANNELS):
+            first = b.now + BASELINE_SPACING * (CHANNELS * repeat + c)
+            cr_rc_pulse(b, c, first, BASELINE_PULSE)
+            pulses.append((c, first))
+    b.now += BASELINE_SPACING * CHANNELS * rounds + 160
+    return pulses
+
+
+def recorded(result, channel, first):
+    """True if the pulse from sample first gives an event that a frame carries."""
+    return any(e["channel"] == channel and first <= e["trigger"] <= first + 3 and "framed" in e
+               for e in result.events)
+
+
+def check_records(name, result, pulses, found=True, rule="the model"):
+    missing = [(c, first) for c, first in pulses if recorded(result, c, first) != found]
+    print("  %s: %s gives %s record for %d of %d pulses" %
+          (name, rule, "a" if found else "no", len(pulses) - len(missing), len(pulses)), flush=True)
+    if missing:
+        raise bm.ScenarioError("%s: %s, pulse on channel %d at %d %s a record" %
+                               (name, rule, missing[0][0], missing[0][1],
+                                "has no" if found else "has"))
+
+
+def without_forced_load(scenario):
+    """Run the model with tracking alone, the forced load out of reach."""
+    kept = bm.STALE_FULL
+    bm.STALE_FULL = scenario.cycles + 1
+    try:
+        return bm.simulate(scenario, "late")
+    finally:
+        bm.STALE_FULL = kept
+
+
+def baseline_step():
+    b = baseline_builder("baseline_step", 121)
+    enable_all(b)
+
+    # lasting steps, 200 counts on even and 100 on odd channels
+    start = b.now
+    for c in range(CHANNELS):
+        b.step(c, start + 4 * c, 200 if c % 2 == 0 else 100)
+    b.now = start + 4 * CHANNELS
+    pulses = late_pulses(b)
+    b.hold()
+    scenario, result = solve(b)
+    check_records("baseline_step", result, pulses)
+
+    # without the forced load the 200-count channels stay blind
+    old = without_forced_load(scenario)
+    stepped = [(c, first) for c, first in pulses if c % 2 == 0]
+    check_records("baseline_step", old, stepped, False, "tracking alone")
+    check_records("baseline_step", old, [(c, first) for c, first in pulses if c % 2],
+                  True, "tracking alone")
+    return scenario, result
+
+
+def bipolar(amplitude, depth):
+    """Unipolar lobe peaking 3 samples after its start and an undershoot that ends at sample 30."""
+    values = []
+    for t in range(30):
+        lobe = amplitude * shape(t, 3.0)
+        trough = depth * math.sin(math.pi * (t - 4) / 26) ** 2 if t > 4 else 0.0
+        values.append(int(round(lobe - trough)))
+    return values
+
+
+def baseline_undershoot():
+    b = baseline_builder("baseline_undershoot", 131)
+    enable_all(b)
+
+    # bipolar pulse, then a pulse 30 to 37 samples after its start
+    start = b.now
+    for c in range(CHANNELS):
+        first = start + BASELINE_SPACING * c
+        b.raw(c, first, bipolar(6000, 700))
+        cr_rc_pulse(b, c, first + 30 + c % 8, 3000)
+    b.now = start + BASELINE_SPACING * CHANNELS + 40
+    pulses = late_pulses(b)
+    b.hold()
+    scenario, result = solve(b)
+    check_records("baseline_undershoot", result, pulses)
+    check_records("baseline_undershoot", without_forced_load(scenario), pulses, False,
+                  "tracking alone")
+    return scenario, result
+
+
+def baseline_arming():
+    b = baseline_builder("baseline_arming", 141)
+
+    # The level returns before the first hold, because a replayed hold
+    # would move the return past the first sample that can trigger.
+    b.reset(16)
+    release = b.now + 1
+    for c in range(CHANNELS):
+        b.raw(c, 0, [-300] * (release + 20))
+    b.wait(48)
+    b.configure(SEED_THR=100, CH_ENABLE=ALL)
+    b.hold()
+    b.wait(96)
+    pulses = late_pulses(b)
+    b.hold()
+    scenario, result = solve(b)
+    check_records("baseline_arming", result, pulses)
+    check_records("baseline_arming", without_forced_load(scenario), pulses, False,
+                  "tracking alone")
+    return scenario, result
+
+
+def baseline_bound():
+    """The bound at THRESHOLD 0x40, reached exactly, and at 0x1000."""
+    b = baseline_builder("baseline_bound", 151)
+    enable_all(b, THRESHOLD=0x40)
+
+    # A spike of +1,000 and one of -1,000 in the two samples before s. The
+    # quiet count is cleared by the first and reaches 16 at s + 14, whose
+    # load still takes the second into the window, and D then stays above
+    # the threshold until the forced load at s + 78.
+    start = b.now
+    early = []
+    bound = []
+    for c in range(CHANNELS):
+        settle = start + BASELINE_SPACING * c
+        b.raw(c, settle - 2, [1000, -1000])
+        if c % 2:
+            cr_rc_pulse(b, c, settle + BASELINE_BOUND - 1, BASELINE_PULSE)
+            early.append((c, settle + BASELINE_BOUND - 1))
+        else:
+            cr_rc_pulse(b, c, settle + BASELINE_BOUND, BASELINE_PULSE)
+            bound.append((c, settle + BASELINE_BOUND))
+    b.now = start + BASELINE_SPACING * CHANNELS + BASELINE_BOUND + 80
+    b.hold()
+
+    # a step of 2,000 counts at THRESHOLD 0x1000
+    b.configure(THRESHOLD=0x1000)
+    b.hold()
+    b.wait(40)
+    start = b.now
+    for c in range(CHANNELS):
+        settle = start + BASELINE_SPACING * c
+        b.step(c, settle, 2000)
+        cr_rc_pulse(b, c, settle + BASELINE_BOUND, BASELINE_PULSE)
+        bound.append((c, settle + BASELINE_BOUND))
+    b.now = start + BASELINE_SPACING * CHANNELS + BASELINE_BOUND + 80
+    pulses = late_pulses(b, rounds=1)
+    b.hold()
+    scenario, result = solve(b)
+    check_records("baseline_bound", result, bound + pulses)
+    check_records("baseline_bound", result, early, False)
+    check_records("baseline_bound", without_forced_load(scenario), bound[:CHANNELS // 2], False,
+                  "tracking alone")
+    return scenario, result
+
+
 RUNS = {
     "workload": workload,
     "reset_rst": reset_rst,
@@ -1410,6 +1607,10 @@ RUNS = {
     "pairs": pairs,
     "random_tables": random_tables,
     "table_timing": table_timing,
+    "baseline_step": baseline_step,
+    "baseline_undershoot": baseline_undershoot,
+    "baseline_arming": baseline_arming,
+    "baseline_bound": baseline_bound,
 }
 
 # runs valid only with DIVIDERS = 4, kept in their own folder
