@@ -233,6 +233,35 @@ which needs exact sample values.
        trials come out as described.
      - Disabled channels, Table slots, Fast commands
      -
+   * - ``baseline_step``
+     - Lasting level steps of 200 counts on the even channels and 100 on the
+       odd ones at the reset ``THRESHOLD``, levels of 1,000 to 3,000 counts.
+       After 1,000 quiet cycles every channel gets two pulses of 4,000
+       counts, one channel every 12 samples.
+     - Baseline
+     -
+   * - ``baseline_undershoot``
+     - A bipolar pulse of 6,000 counts whose undershoot of about 700 counts
+       ends 30 samples after its start, and a pulse of 3,000 counts 30 to 37
+       samples after it, on every channel. Tracking follows the undershoot
+       down. Later pulses as in ``baseline_step``.
+     - Baseline
+     -
+   * - ``baseline_arming``
+     - ``rst_n`` is released with every level 300 counts low, and the level
+       returns 20 samples later, before the first hold, so the arming load
+       takes the low window. Later pulses as in ``baseline_step``.
+     - Baseline, Arming after ``rst_n``
+     -
+   * - ``baseline_bound``
+     - At ``THRESHOLD`` 0x40 a spike of +1,000 and one of -1,000 counts in the
+       two samples before s, which keeps D over the threshold until the
+       latest forced load the bound allows. A pulse from s+83 must give a
+       record on the even channels, one from s+82 must not on the odd ones.
+       At 0x1000 a step of 2,000 counts and a pulse from s+83 on every
+       channel.
+     - Baseline
+     -
    * - ``pairs4``
      - Only with ``DIVIDERS`` = 4. Both channels of every pair hit in the same
        sample (or 0.3 samples apart), each channel at most every 18 samples.
@@ -265,6 +294,31 @@ measured window is the steady part of the traffic, about 100 crossings.
        that holds a cluster's earliest zero-crossing sample to the edge that
        sends its frame
 
+Baseline runs
+-------------
+
+The four ``baseline`` runs check the property, not only the RTL against the
+model. The generator refuses a run unless every later pulse gives a record.
+It also runs the model with the forced load out of reach, that is with
+tracking alone, and refuses the run unless the disturbed channels then give
+no record (the 100-count steps of ``baseline_step`` still give theirs). The
+current vectors print, for example::
+
+   baseline_step: the model gives a record for 64 of 64 pulses
+   baseline_step: tracking alone gives no record for 32 of 32 pulses
+   baseline_step: tracking alone gives a record for 32 of 32 pulses
+
+A design without the forced load fails them with 32, 64, 64 and 80 frame
+mismatches (``baseline_step``, ``baseline_undershoot``, ``baseline_arming``,
+``baseline_bound``), the first in ``baseline_step``::
+
+   MISMATCH cycle 1481 line 1377 trig_frame expected 00000000000000000000001cc3e8 got 0000000000000000000000000000
+
+The forced load also acts in dense traffic, where the quiet count stays under
+16 for 64 samples. ``workload``, with a pulse every 8 samples on every
+channel, finds 1,728 of its 2,048 pulses, and the bench prints
+``FIGURE clk_h_per_time 5.622``.
+
 Release order
 -------------
 
@@ -272,14 +326,14 @@ When you generate ``pileup``, the generator counts the cases of the release
 rule and refuses the run if any count is 0. The current vectors print::
 
    pileup release order: younger first, both shown      4
-   pileup release order: younger first, older dropped   12
-   pileup release order: due together, younger dropped  16
-   pileup release order: younger first on channel 5     8
-   pileup release order: due together on channel 5      8
+   pileup release order: younger first, older dropped   9
+   pileup release order: due together, younger dropped  12
+   pileup release order: younger first on channel 5     5
+   pileup release order: due together on channel 5      4
 
 A model that sends the younger of two events due in one cycle is refused by
-these counts, and its vectors fail on the RTL with 13 frame mismatches, the
-first at cycle 4297 (line 273).
+these counts, and its vectors fail on the RTL with 12 frame mismatches, the
+first at cycle 4257 (line 273).
 
 Clock spacing check
 -------------------
@@ -847,7 +901,8 @@ Where the specification leaves a choice, the model takes the reading below.
 * y(n) is computed once with the baseline B(n) of its own sample and kept in
   the window, so D(n) and cfd(n) mix the baselines of four or five samples.
 * A channel is armed at its 16th sample, when the baseline is loaded, and its
-  quiet count starts at the next sample. Its first sample is the one captured
+  quiet count starts at the next sample. The stale count starts at the
+  arming load. Its first sample is the one captured
   at the edge at which the logic leaves reset.
 * The fast-command reset keeps the quiet count of the front end.
   The ``fast_reset`` run holds the noise to a pattern that leaves the baseline
