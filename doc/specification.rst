@@ -170,27 +170,27 @@ Windows
 Baseline
    A quiet count is held at 0 until the channel is armed, is cleared at every
    sample with D(n) > ``THRESHOLD``, and otherwise counts up to 16 and stays
-   there. A stale count holds the number of samples since the baseline was
-   last loaded, up to 64. The baseline is loaded at sample n, that is
+   there. A stale count is held at 0 until the channel is armed, is cleared at
+   every sample with D(n) <= ``THRESHOLD``, and otherwise counts up to 64 and
+   stays there. The baseline is loaded at sample n, that is
    B(n+1) = floor(sum(x(n-15) .. x(n-8)) / 8), when samples n-15 to n-8 all
    have g = 0 and either the quiet count is 16 after sample n (tracking) or
-   the stale count is 64 at sample n (forced load). Otherwise B(n+1) = B(n).
-   At arming the baseline is loaded from the window once, whatever the quiet
-   count, and the stale count starts from that load.
+   the stale count is 64 after sample n (forced load). A load clears the stale
+   count. Otherwise B(n+1) = B(n). At arming the baseline is loaded from the
+   window once, whatever the quiet count.
 
    Tracking is so frozen during a pulse and until its samples have left the
-   baseline window. A pulse that holds D above ``THRESHOLD`` for fewer than 48
-   samples on a tracking channel never sees a forced load. Traffic that keeps
-   the quiet count under 16 for 64 samples, such as a long pile-up, gets a
-   forced load every 64 samples from a window that holds pulse samples. B then
-   sits above the input level, so pulses are measured low and can be missed,
-   until the quiet count reaches 16 and tracking brings B back.
+   baseline window. A forced load needs 64 samples in a row with D over
+   ``THRESHOLD``, which a lasting change of the input level, a long stretch
+   in low gain or a continuous pile-up gives. After a forced load during a pile-up, B sits
+   above the input level and D falls below ``THRESHOLD``, so the quiet count
+   reaches 16 and tracking brings B back.
 
    A channel whose input settles at a new level in high gain at sample s can
-   trigger again from sample s+83 on, whatever ``THRESHOLD``. The last load
-   whose window still holds a sample before s comes at s+14 at the latest, and
-   the forced load follows by s+78. Because each y(n) keeps the baseline of its
-   own sample, D settles four samples after that load, at s+82.
+   trigger again from sample s+83 on, whatever ``THRESHOLD``. A load whose
+   window still holds a sample before s comes at s+14 at the latest, the
+   forced load after it by s+78, and because each y(n) keeps the baseline of
+   its own sample, D settles four samples later, at s+82.
 
 Trigger
    Channel c triggers at sample t when it is enabled (``CH_ENABLE[c]``), armed,

@@ -314,10 +314,9 @@ mismatches (``baseline_step``, ``baseline_undershoot``, ``baseline_arming``,
 
    MISMATCH cycle 1481 line 1377 trig_frame expected 00000000000000000000001cc3e8 got 0000000000000000000000000000
 
-The forced load also acts in dense traffic, where the quiet count stays under
-16 for 64 samples. ``workload``, with a pulse every 8 samples on every
-channel, finds 1,728 of its 2,048 pulses, and the bench prints
-``FIGURE clk_h_per_time 5.622``.
+With the forced load out of reach, every other run gives the same vectors.
+With it, one frame of ``random_tables`` changes, where a channel in low gain
+holds D over the threshold for 64 samples in a row.
 
 Release order
 -------------
@@ -326,14 +325,14 @@ When you generate ``pileup``, the generator counts the cases of the release
 rule and refuses the run if any count is 0. The current vectors print::
 
    pileup release order: younger first, both shown      4
-   pileup release order: younger first, older dropped   9
-   pileup release order: due together, younger dropped  12
-   pileup release order: younger first on channel 5     5
-   pileup release order: due together on channel 5      4
+   pileup release order: younger first, older dropped   12
+   pileup release order: due together, younger dropped  16
+   pileup release order: younger first on channel 5     8
+   pileup release order: due together on channel 5      8
 
 A model that sends the younger of two events due in one cycle is refused by
-these counts, and its vectors fail on the RTL with 12 frame mismatches, the
-first at cycle 4257 (line 273).
+these counts, and its vectors fail on the RTL with 13 frame mismatches, the
+first at cycle 4297 (line 273).
 
 Clock spacing check
 -------------------
@@ -901,8 +900,7 @@ Where the specification leaves a choice, the model takes the reading below.
 * y(n) is computed once with the baseline B(n) of its own sample and kept in
   the window, so D(n) and cfd(n) mix the baselines of four or five samples.
 * A channel is armed at its 16th sample, when the baseline is loaded, and its
-  quiet count starts at the next sample. The stale count starts at the
-  arming load. Its first sample is the one captured
+  quiet count starts at the next sample. Its first sample is the one captured
   at the edge at which the logic leaves reset.
 * The fast-command reset keeps the quiet count of the front end.
   The ``fast_reset`` run holds the noise to a pattern that leaves the baseline

@@ -10,8 +10,8 @@ SAMPLE_MAX = (1 << 14) - 1
 ENERGY_MAX = (1 << 17) - 1
 HOLD_LENGTH = 8
 
-# baseline: quiet samples before tracking, samples without a load before a
-# forced load
+# baseline: quiet samples before tracking, samples over the threshold in a
+# row before a forced load
 QUIET_FULL = 16
 STALE_FULL = 64
 
@@ -492,10 +492,10 @@ def run_channel(scenario, timeline, channel, tables, arm_offset):
         threshold = config["THRESHOLD"] & 0xFFFF
         if counted == 16:
             baseline = sum(x_history[n - 15:n - 7]) // 8
-            stale = 0
-        elif counted > 16:
-            quiet = 0 if d_value > threshold else min(quiet + 1, QUIET_FULL)
-            stale = min(stale + 1, STALE_FULL)
+        elif counted >= 24:
+            over = d_value > threshold
+            quiet = 0 if over else min(quiet + 1, QUIET_FULL)
+            stale = min(stale + 1, STALE_FULL) if over else 0
             clean = not any(g_history[n - 15:n - 7])
             if clean and (quiet == QUIET_FULL or stale == STALE_FULL):
                 baseline = sum(x_history[n - 15:n - 7]) // 8

@@ -33,7 +33,6 @@ module part_baseline
   logic                   update;
   logic [4:0]             quiet;
   logic [5:0]             stale;
-  logic                   stale_due;
 
   function automatic logic [WIDE-1:0] majority(
     input logic [WIDE-1:0] a,
@@ -129,6 +128,7 @@ module part_baseline
   // decide quiet count and baseline for the current sample
   logic                   over_now;
   logic                   quiet_full;
+  logic                   stale_full;
   logic                   update_next;
   logic [4:0]             quiet_next;
   logic [WIDE-1:0]        value_wide;
@@ -136,7 +136,8 @@ module part_baseline
 
   assign over_now = update ? over_load : over_hold;
   assign quiet_full = armed & ~over_now & (quiet >= 5'(QUIET_FULL - 1));
-  assign update_next = arm_load | (quiet_full & window_high) | (stale_due & ~update);
+  assign stale_full = armed & over_now & (stale == 6'(STALE_FULL - 1));
+  assign update_next = arm_load | (window_high & (quiet_full | stale_full));
 
   always_comb begin
     if (!armed || over_now) begin
@@ -150,25 +151,18 @@ module part_baseline
 
   assign value_wide = raw_old + offset_old + WIDE'(1);
 
-  // Count the samples since the last load from the registered update, so
-  // the count lags by two samples and is full three short of the limit. The
-  // forced load is decided a cycle early, with the next sample's window in
-  // past_gain[15:8], and a load in the cycle between is masked with update.
-  // This keeps the count and its compare off the update path.
+  // count samples over the threshold in a row
   logic [5:0] stale_next;
-  logic       stale_due_next;
 
   always_comb begin
-    if (update) begin
+    if (!armed || !over_now || (stale_full & window_high)) begin
       stale_next = '0;
-    end else if (stale == 6'(STALE_FULL - 3)) begin
+    end else if (stale == 6'(STALE_FULL - 1)) begin
       stale_next = stale;
     end else begin
       stale_next = stale + 6'd1;
     end
   end
-
-  assign stale_due_next = ~update & (stale == 6'(STALE_FULL - 3)) & ~|past_gain[15:8];
 
   // prepare y(n) + y(n-1) - THRESHOLD - 1 for the next comparison
   logic [WIDE-1:0] value_ext;
@@ -191,7 +185,6 @@ module part_baseline
       update <= 1'b0;
       quiet <= '0;
       stale <= '0;
-      stale_due <= 1'b0;
       base <= '0;
       value <= '0;
       pair_margin <= '0;
@@ -201,7 +194,6 @@ module part_baseline
       update <= update_next;
       quiet <= quiet_next;
       stale <= stale_next;
-      stale_due <= stale_due_next;
       if (update_next) begin
         base <= window_mean;
       end
