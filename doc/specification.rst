@@ -190,12 +190,27 @@ Windows
 Baseline
    A quiet count is held at 0 until the channel is armed, is cleared at every
    sample with D(n) > ``THRESHOLD``, and otherwise counts up to 16 and stays
-   there. When the quiet count is 16 after
-   sample n and samples n-15 to n-8 all have g = 0, the baseline becomes
-   B(n+1) = floor(sum(x(n-15) .. x(n-8)) / 8). Otherwise B(n+1) = B(n). Tracking
-   is so frozen during a pulse and until its samples have left the baseline
-   window. At arming the baseline is loaded from the window once, whatever the
-   quiet count.
+   there. A stale count is held at 0 until the channel is armed, is cleared at
+   every sample with D(n) <= ``THRESHOLD``, and otherwise counts up to 64 and
+   stays there. The baseline is loaded at sample n, that is
+   B(n+1) = floor(sum(x(n-15) .. x(n-8)) / 8), when samples n-15 to n-8 all
+   have g = 0 and either the quiet count is 16 after sample n (tracking) or
+   the stale count is 64 after sample n (forced load). A load clears the stale
+   count. Otherwise B(n+1) = B(n). At arming the baseline is loaded from the
+   window once, whatever the quiet count.
+
+   Tracking is so frozen during a pulse and until its samples have left the
+   baseline window. A forced load needs 64 samples in a row with D over
+   ``THRESHOLD``, which a lasting change of the input level, a long stretch
+   in low gain or a continuous pile-up gives. After a forced load during a pile-up, B sits
+   above the input level and D falls below ``THRESHOLD``, so the quiet count
+   reaches 16 and tracking brings B back.
+
+   A channel whose input settles at a new level in high gain at sample s can
+   trigger again from sample s+83 on, whatever ``THRESHOLD``. A load whose
+   window still holds a sample before s comes at s+14 at the latest, the
+   forced load after it by s+78, and because each y(n) keeps the baseline of
+   its own sample, D settles four samples later, at s+82.
 
 Trigger
    Channel c triggers at sample t when it is enabled (``CH_ENABLE[c]``), armed,
@@ -287,8 +302,8 @@ Result buffer and drops
    counter.
 
 Disabled channels
-   A disabled channel keeps its windows, baseline and quiet count running but
-   does not trigger. Events already in flight complete. A pair is drained when
+   A disabled channel keeps its windows, baseline, quiet count and stale count
+   running but does not trigger. Events already in flight complete. A pair is drained when
    neither of its channels has an event anywhere between its trigger and its
    release.
 

@@ -233,6 +233,35 @@ which needs exact sample values.
        trials come out as described.
      - Disabled channels, Table slots, Fast commands
      -
+   * - ``baseline_step``
+     - Lasting level steps of 200 counts on the even channels and 100 on the
+       odd ones at the reset ``THRESHOLD``, levels of 1,000 to 3,000 counts.
+       After 1,000 quiet cycles every channel gets two pulses of 4,000
+       counts, one channel every 12 samples.
+     - Baseline
+     -
+   * - ``baseline_undershoot``
+     - A bipolar pulse of 6,000 counts whose undershoot of about 700 counts
+       ends 30 samples after its start, and a pulse of 3,000 counts 30 to 37
+       samples after it, on every channel. Tracking follows the undershoot
+       down. Later pulses as in ``baseline_step``.
+     - Baseline
+     -
+   * - ``baseline_arming``
+     - ``rst_n`` is released with every level 300 counts low, and the level
+       returns 20 samples later, before the first hold, so the arming load
+       takes the low window. Later pulses as in ``baseline_step``.
+     - Baseline, Arming after ``rst_n``
+     -
+   * - ``baseline_bound``
+     - At ``THRESHOLD`` 0x40 a spike of +1,000 and one of -1,000 counts in the
+       two samples before s, which keeps D over the threshold until the
+       latest forced load the bound allows. A pulse from s+83 must give a
+       record on the even channels, one from s+82 must not on the odd ones.
+       At 0x1000 a step of 2,000 counts and a pulse from s+83 on every
+       channel.
+     - Baseline
+     -
    * - ``pairs4``
      - Only with ``DIVIDERS`` = 4. Both channels of every pair hit in the same
        sample (or 0.3 samples apart), each channel at most every 18 samples.
@@ -308,6 +337,30 @@ measured window is the steady part of the traffic, about 100 crossings.
      - the largest number of ``clk_q`` edges from the start of the crossing
        that holds a cluster's earliest zero-crossing sample to the edge that
        sends its frame
+
+Baseline runs
+-------------
+
+The four ``baseline`` runs check the property, not only the RTL against the
+model. The generator refuses a run unless every later pulse gives a record.
+It also runs the model with the forced load out of reach, that is with
+tracking alone, and refuses the run unless the disturbed channels then give
+no record (the 100-count steps of ``baseline_step`` still give theirs). The
+current vectors print, for example::
+
+   baseline_step: the model gives a record for 64 of 64 pulses
+   baseline_step: tracking alone gives no record for 32 of 32 pulses
+   baseline_step: tracking alone gives a record for 32 of 32 pulses
+
+A design without the forced load fails them with 32, 64, 64 and 80 frame
+mismatches (``baseline_step``, ``baseline_undershoot``, ``baseline_arming``,
+``baseline_bound``), the first in ``baseline_step``::
+
+   MISMATCH cycle 1481 line 1377 trig_frame expected 00000000000000000000001cc3e8 got 0000000000000000000000000000
+
+With the forced load out of reach, every other run gives the same vectors.
+With it, one frame of ``random_tables`` changes, where a channel in low gain
+holds D over the threshold for 64 samples in a row.
 
 Release order
 -------------

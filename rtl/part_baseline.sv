@@ -19,6 +19,7 @@ module part_baseline
   localparam int WIDE = VALUE_BITS + 3;
   localparam int WINDOW_BITS = SAMPLE_BITS + 3;
   localparam int QUIET_FULL = 16;
+  localparam int STALE_FULL = 64;
 
   logic [SAMPLE_BITS-1:0] past_sample [1:16];
   logic [16:1]            past_gain;
@@ -31,6 +32,7 @@ module part_baseline
   logic                   over_load;
   logic                   update;
   logic [4:0]             quiet;
+  logic [5:0]             stale;
 
   function automatic logic [WIDE-1:0] majority(
     input logic [WIDE-1:0] a,
@@ -126,6 +128,7 @@ module part_baseline
   // decide quiet count and baseline for the current sample
   logic                   over_now;
   logic                   quiet_full;
+  logic                   stale_full;
   logic                   update_next;
   logic [4:0]             quiet_next;
   logic [WIDE-1:0]        value_wide;
@@ -133,7 +136,8 @@ module part_baseline
 
   assign over_now = update ? over_load : over_hold;
   assign quiet_full = armed & ~over_now & (quiet >= 5'(QUIET_FULL - 1));
-  assign update_next = arm_load | (quiet_full & window_high);
+  assign stale_full = armed & over_now & (stale == 6'(STALE_FULL - 1));
+  assign update_next = arm_load | (window_high & (quiet_full | stale_full));
 
   always_comb begin
     if (!armed || over_now) begin
@@ -146,6 +150,19 @@ module part_baseline
   end
 
   assign value_wide = raw_old + offset_old + WIDE'(1);
+
+  // count samples over the threshold in a row
+  logic [5:0] stale_next;
+
+  always_comb begin
+    if (!armed || !over_now || (stale_full & window_high)) begin
+      stale_next = '0;
+    end else if (stale == 6'(STALE_FULL - 1)) begin
+      stale_next = stale;
+    end else begin
+      stale_next = stale + 6'd1;
+    end
+  end
 
   // prepare y(n) + y(n-1) - THRESHOLD - 1 for the next comparison
   logic [WIDE-1:0] value_ext;
@@ -167,6 +184,7 @@ module part_baseline
     if (!rst_n) begin
       update <= 1'b0;
       quiet <= '0;
+      stale <= '0;
       base <= '0;
       value <= '0;
       pair_margin <= '0;
@@ -175,6 +193,7 @@ module part_baseline
     end else begin
       update <= update_next;
       quiet <= quiet_next;
+      stale <= stale_next;
       if (update_next) begin
         base <= window_mean;
       end
