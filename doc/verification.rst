@@ -434,12 +434,12 @@ accesses, simulates about 26,000 cycles), after about 25 s of build.
    * - Command
      - Result
    * - ``BENCH_BUILD=build/verif/bench tb/run_bench.sh``
-     - 13 runs, 0 failed. ``workload``: ``clk_h_per_time`` 4, ``dividers`` 8,
+     - 17 runs, 0 failed. ``workload``: ``clk_h_per_time`` 4, ``dividers`` 8,
        ``frames_per_clk_q`` 1, ``latency_crossings`` 18
    * - ``BENCH_BUILD=build/verif/bench BENCH_DIVIDERS=4 tb/run_bench.sh``
      - 3 runs (``pairs4``, ``release4``, ``table_reset``), 0 failed
    * - ``python3 model/test_model.py``
-     - 11 tests, 0 failed
+     - 13 tests, 0 failed
    * - ``signoff run signoff/bittern_top.toml --only mutants -j 6``
      - pass, 29 of 30 mutants caught in the ``all`` draw and 16 of 20 in the
        ``control`` draw, with the five survivors listed under Mutant
@@ -720,11 +720,6 @@ The bench does not cover:
 * Commands shorter than three crossings that the decoder may or may not take,
   other than the one-crossing case, and ``fcmd`` during ``rst_n``.
 * Scan (``scan_en`` and ``test_mode`` are held at 0).
-* The quiet count in its first samples after ``rst_n``. The model starts it
-  at the 17th sample, one after the arming load, while the design starts it
-  at the 24th. The model's first tracking update can therefore come at the
-  32nd sample instead of the 39th, but no run sends a pulse in the first 64
-  cycles, and from the 39th sample on both track alike.
 * A fast-command reset that clears the quiet counts. The ``fast_reset`` run
   holds the noise to a pattern that leaves the baseline unchanged, so such a
   design gives the same frames.
