@@ -184,8 +184,11 @@ PART_ECO2_ARGS = ECO_TIMING=0 ECO_GATE_UNDELAY='11 2 10 1 3 1' ECO_REROUTE_PIN_N
 SIGNOFF_MISSES = build/signoff/misses.txt
 # The whole runs of both levels (steps 18 and 20) judge the release bars, under which nothing may
 # stand in signoff/pending, so that a passing make signoff is a release build. SIGNOFF_BARS= runs
-# them with the plain bars, which pass a check listed as pending as SIGNOFF OPEN.
+# them with the plain bars, which pass a check listed as pending as SIGNOFF OPEN. Each level can be
+# given its own (PART_SIGNOFF_BARS, TOP_SIGNOFF_BARS).
 SIGNOFF_BARS ?= --release
+PART_SIGNOFF_BARS ?= $(SIGNOFF_BARS)
+TOP_SIGNOFF_BARS ?= $(SIGNOFF_BARS)
 
 # make signoff runs for over eight hours, so it runs in steps that each leave a stamp in
 # STAMPS, and a later make signoff keeps a stamped step whose inputs are unchanged. The stamp holds
@@ -326,7 +329,7 @@ signoff-part-final:
 	$(call step,17_part_eco2,$(STEP_MAKE) part-eco PART_ECO_VARIANT=$(PART_FINAL_VARIANT) \
 	  PART_ECO_SOURCE=$(FLOW_WORK)/results/ihp-sg13g2/bittern_part/eco/6_final.odb \
 	  PART_ECO_SPEF=$(CURDIR)/$(PART_ECO_SPEF_RUN)/parasitics $(PART_ECO2_ARGS),$(PART_FLOW_INPUTS))
-	$(call judge,18_part_signoff,$(SIGNOFF) run signoff/bittern_part.toml $(SIGNOFF_BARS) -j $(SIGNOFF_CORES) \
+	$(call judge,18_part_signoff,$(SIGNOFF) run signoff/bittern_part.toml $(PART_SIGNOFF_BARS) -j $(SIGNOFF_CORES) \
 	  --out build/signoff/bittern_part,bittern_part sign-off,$(PART_SIGNOFF_INPUTS))
 
 # the second ECO's views and GDS at the top, the top's whole run, flat timing and own checks
@@ -338,7 +341,7 @@ signoff-judged:
 
 # the top's whole run and the own checks that read the whole runs
 signoff-judged-runs:
-	$(call judge,20_top_signoff,$(SIGNOFF) run signoff/bittern_top.toml $(SIGNOFF_BARS) -j $(SIGNOFF_CORES) \
+	$(call judge,20_top_signoff,$(SIGNOFF) run signoff/bittern_top.toml $(TOP_SIGNOFF_BARS) -j $(SIGNOFF_CORES) \
 	  --out build/signoff/bittern_top,bittern_top sign-off,$(TOP_SIGNOFF_INPUTS))
 	$(call judge,21_flat_timing,scripts/flat_timing.sh,flat timing,$(OWN_CHECK_INPUTS))
 	$(call judge,22_ir_sum,$(PYTHON) scripts/ir_sum.py,IR sum,$(OWN_CHECK_INPUTS))
