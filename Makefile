@@ -65,12 +65,16 @@ handoff:
 risks:
 	scripts/risk_checks.sh
 
+# Bench runs beyond the twelve that the sign-off bench allows: the SRAM watch, which binds into
+# the design, and the baseline runs
+EXTRA_RUNS = table_reset baseline_step baseline_undershoot baseline_arming baseline_bound
+
 # continuous integration
 ci: ci-function ci-flow ci-early ci-floorplan
 
 ci-function: | build
 	scripts/check_fill_lead.sh
-	BENCH_BUILD=build/bench_watch tb/run_bench.sh table_reset
+	BENCH_BUILD=build/bench_extra tb/run_bench.sh $(EXTRA_RUNS)
 	$(SIGNOFF) run signoff/bittern_part.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_part_function
 	$(SIGNOFF) run signoff/bittern_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top_function
 
@@ -242,7 +246,7 @@ clear_later = for later in $(STAMPS)/*; do name=$$(basename "$$later"); \
 # runs and 21's results; 22 to 30 write nothing that a step reads.
 dependents_20_top_signoff = 21_ 22_ 27_ 29_
 dependents_21_flat_timing = 27_ 29_
-$(foreach leaf,22_ir_sum 23_scan_part 24_scan_top 25_reset_x 26_fill_lead 27_handoff 28_antenna 29_risks 30_sram_watch,\
+$(foreach leaf,22_ir_sum 23_scan_part 24_scan_top 25_reset_x 26_fill_lead 27_handoff 28_antenna 29_risks 30_extra_runs,\
   $(eval dependents_$(leaf) = none))
 rparen := )
 clear_named = for later in $(STAMPS)/*; do name=$$(basename "$$later"); \
@@ -356,7 +360,7 @@ signoff-judged-layout:
 	$(call judge,23_scan_part,scripts/check_scan.sh part --stage 6_final --part-variant $(PART_FINAL_VARIANT),scan flush part,$(OWN_CHECK_INPUTS))
 	$(call judge,25_reset_x,scripts/check_reset_x.sh,reset X,$(OWN_CHECK_INPUTS))
 	$(call judge,26_fill_lead,scripts/check_fill_lead.sh,fill lead,$(OWN_CHECK_INPUTS))
-	$(call judge,30_sram_watch,BENCH_BUILD=build/bench_watch tb/run_bench.sh table_reset,SRAM watch,$(OWN_CHECK_INPUTS))
+	$(call judge,30_extra_runs,BENCH_BUILD=build/bench_extra tb/run_bench.sh $(EXTRA_RUNS),extra bench runs,$(OWN_CHECK_INPUTS))
 
 clean:
 	rm -rf build/flow build/signoff build/bench

@@ -75,11 +75,7 @@
       "+test=reset_apb",
       "+test=reset_rst",
       "+test=tables",
-      "+test=table_timing",
-      "+test=baseline_step",
-      "+test=baseline_undershoot",
-      "+test=baseline_arming",
-      "+test=baseline_bound"
+      "+test=table_timing"
     ]
   },
   "spec": "doc/specification.rst",

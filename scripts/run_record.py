@@ -30,7 +30,7 @@ STEPS = [
     "13_top_eco3_parasitics", "14_top_eco4", "15_top_eco4_parasitics", "16_top_eco5",
     "17_part_eco2", "18_part_signoff", "19_part_views", "20_top_signoff",
     "21_flat_timing", "22_ir_sum", "23_scan_part", "24_scan_top", "25_reset_x",
-    "26_fill_lead", "27_handoff", "28_antenna", "29_risks", "30_sram_watch",
+    "26_fill_lead", "27_handoff", "28_antenna", "29_risks", "30_extra_runs",
 ]
 LEVELS = ["bittern_part", "bittern_top"]
 STAMP_TIME = re.compile(r"(\d{4}-\d\d-\d\d[ T]\d\d:\d\d:\d\d)")
