@@ -313,7 +313,8 @@ The watch reaches inside ``dut``, which the sign-off bench rules forbid, so
 it and ``table_reset`` are built only with ``BENCH_SRAM_WATCH``, which
 ``tb/run_bench.sh`` defines. A build without it fails ``table_reset``.
 ``table_reset`` is not in ``designs/bittern_top.json``, which holds the
-twelve runs that sign-off allows.
+twelve runs that sign-off allows, and runs among the extra runs (Baseline
+runs below).
 
 Figures
 -------
@@ -361,6 +362,13 @@ mismatches (``baseline_step``, ``baseline_undershoot``, ``baseline_arming``,
 With the forced load out of reach, every other run gives the same vectors.
 With it, one frame of ``random_tables`` changes, where a channel in low gain
 holds D over the threshold for 64 samples in a row.
+
+The sign-off bench allows twelve runs a design, and ``designs/bittern_top.json``
+and ``designs/bittern_part.json`` hold twelve already. The four ``baseline``
+runs therefore run with ``table_reset`` as the bench's extra runs
+(``EXTRA_RUNS`` in the ``Makefile``), in CI and as step 30 of ``make
+signoff``, and the sign-off command's coverage and mutant draws do not see
+them.
 
 Release order
 -------------
