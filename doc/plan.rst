@@ -309,9 +309,19 @@ passes ``clk_s``, and ``clk_s`` and ``pclk`` run at 40 ns.
 Latency windows
 ~~~~~~~~~~~~~~~
 
-Each port budget counts from the mean clock arrival at the registers of its
-level (``at_mean_arrival`` in the constraints), so the absolute depth of a tree
-does not eat into the ADC's 3.9 ns. What binds the trees are three flat
+The ADC row's budgets count from the block's ``clk_s`` pin, because the ADCs
+take their clock from the same pad, so the insertion delay at the strip's port
+registers falls inside the 2.1 ns that the block keeps of each budget. The
+other port budgets count from the mean clock arrival at the registers of their
+level (``at_mean_arrival`` in the constraints). ``adc_gain`` then leaves
+6.0 - 3.9 - 0.18 = 1.92 ns at the slow corner for the gain register's clock,
+its clock-to-output and the output buffer, so its clock would have to arrive
+within about 1.1 ns of the pin. The partition's own tree alone takes about
+2.1 ns behind its pin, and the 0.6 ns skew limit within ``clk_s`` holds every
+``clk_s`` register within 0.6 ns of the partitions', so the budget and the skew
+limit cannot both be met. The block keeps the skew limit, and ``adc_gain``
+stands as a miss (``signoff/pending``). ``adc_data`` meets its budget with
+hold delay in front of its sample registers. What binds the trees are three flat
 limits, counted across the levels from the block's ``clk_s`` port at both
 corners: 0.6 ns of skew within each clock, 5.1 ns of insertion delay, and
 0.5 ns between ``clk_s`` and a divided clock at registers that exchange data.
