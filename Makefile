@@ -169,11 +169,12 @@ TOP_ECO5_ARGS = ECO_SETUP_MARGIN=0.10 ECO_SHIFT_HOLD_MARGIN=0.06 ECO_REROUTE_PIN
 # The partition's second ECO takes balance buffers out in front of four clk_h gates, whose
 # branches sat late on sign-off's parasitics: flat on T8 eco5 with P10, the skew from
 # g_lookup[3]'s registers to the queues' was 0.529 ns against 0.5 (flow/common/eco.tcl,
-# ECO_GATE_UNDELAY). It starts from the first ECO's sign-off parasitics and repairs no timing,
-# since with the buffers taken out in a timing session on those parasitics, the worst slacks
-# from and to these gates' registers moved by 0.1 ns at most and stayed at 0.12 ns or more. Its
-# pins and views' boundary stay as they were, so the top's rounds use the first ECO's views. The
-# second ECO's views and GDS then serve the top, which is judged with them.
+# ECO_GATE_UNDELAY). It starts from the first ECO's sign-off parasitics and, with the buffers
+# out, repairs setup and hold on them as the first ECO does: run S10 (mended RTL) read -0.043 ns
+# of setup at the slow corner after this ECO without a repair (g_queue[7].u_queue/chosen[1] to
+# u_results/res_time[73]), where runs before it had kept 0.12 ns. Its pin nets keep their wires,
+# so the top's rounds use the first ECO's views. The second ECO's views and GDS then serve the
+# top, which is judged with them.
 # Run S9 leaves g_gate[12]'s branch whole (three gates in place of four): with its buffer out,
 # the flat skew from clk_h in u_part1/u_results (on that branch) to clk_s in
 # u_cluster/g_unit[2].u_capture read 0.600 ns, and 0.505 ns with the top's partition chain whole.
@@ -183,8 +184,8 @@ TOP_ECO5_ARGS = ECO_SETUP_MARGIN=0.10 ECO_SHIFT_HOLD_MARGIN=0.06 ECO_REROUTE_PIN
 # +0.057 ns (fast); the branch is then as the first ECO, whose slack the second ECO keeps.
 PART_FINAL_VARIANT = eco2
 PART_ECO_SPEF_RUN = build/signoff/bittern_part_eco_routed
-PART_ECO2_ARGS = ECO_TIMING=0 ECO_GATE_UNDELAY='11 2 10 1 3 1' ECO_REROUTE_PIN_NETS=0 \
-  ECO_MACRO_OUTPUT_CAP=$(PART_ECO_MACRO_OUTPUT_CAP)
+PART_ECO2_ARGS = ECO_TIMING=1 ECO_SETUP_MARGIN=$(PART_ECO_SETUP_MARGIN) ECO_GATE_UNDELAY='11 2 10 1 3 1' \
+  ECO_REROUTE_PIN_NETS=0 ECO_MACRO_OUTPUT_CAP=$(PART_ECO_MACRO_OUTPUT_CAP)
 SIGNOFF_MISSES = build/signoff/misses.txt
 # The whole runs of both levels (steps 18 and 20) judge the release bars, under which nothing may
 # stand in signoff/pending, so that a passing make signoff is a release build. SIGNOFF_BARS= runs

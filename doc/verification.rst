@@ -200,9 +200,15 @@ which needs exact sample values.
        data on ``pwdata`` and then sends clusters that a read which loaded
        the data would change. A segment after it sends pulses that peak 1 to
        31 counts under ``THRESHOLD`` on four channels, stepping through bits
-       3 and 4 of the first samples. The generator refuses the run if any of
-       these cases does not come out as described.
-     - Zero crossing, Fraction, Seeds, Cluster, Ranking, Record
+       3 and 4 of the first samples. After an ``rst_n`` pulse, the run ends
+       with the forced baseline load: the spikes of ``baseline_bound`` at
+       ``THRESHOLD`` 0x40 (a pulse from s+83 gives a record, one from s+82
+       does not), then a lasting step of 200 counts on every channel at the
+       reset ``THRESHOLD``, followed by a pulse on each. It so brings the
+       forced load into the sign-off bench, whose twelve runs are full. The
+       generator refuses the run if any of these cases does not come out as
+       described.
+     - Zero crossing, Fraction, Seeds, Cluster, Ranking, Record, Baseline
      - R8, R9, R10, S2
    * - ``random``
      - Four segments of random pulses (800 to 40,000 counts) with random
@@ -367,8 +373,8 @@ The sign-off bench allows twelve runs a design, and ``designs/bittern_top.json``
 and ``designs/bittern_part.json`` hold twelve already. The four ``baseline``
 runs therefore run with ``table_reset`` as the bench's extra runs
 (``EXTRA_RUNS`` in the ``Makefile``), in CI and as step 30 of ``make
-signoff``, and the sign-off command's coverage and mutant draws do not see
-them.
+signoff``. The sign-off command's coverage and mutant draws see the forced
+load through the end of ``edges``, which repeats the bound and a step.
 
 Release order
 -------------

@@ -1074,10 +1074,13 @@ def edges_run():
     b.now = start + 580
     b.hold()
     near_threshold(b)
+    stepped, bound, early = baseline_tail(b)
     scenario, result = solve(b)
     check_edges(b, result)
     check_read_loads(b, result)
     check_near_threshold(b, result)
+    check_records("edges", result, stepped + bound)
+    check_records("edges", result, early, False)
     return scenario, result
 
 
@@ -1684,6 +1687,44 @@ def baseline_bound():
     check_records("baseline_bound", without_forced_load(scenario), bound[:CHANNELS // 2], False,
                   "tracking alone")
     return scenario, result
+
+
+def baseline_tail(b):
+    """The forced load in a run of the sign-off bench: after a reset and a
+    step that lifts every level, the bound at THRESHOLD 0x40 as in
+    baseline_bound, then a lasting step of 200
+    counts on every channel at the reset THRESHOLD, with later pulses.
+    Returns the pulses that must give a record and those that must not."""
+    power_up(b, SEED_THR=100, THRESHOLD=0x40)
+    b.write("CH_ENABLE", ALL)
+    b.hold()
+
+    # raise every level by 1,500 counts, so that the spikes below stay in range
+    for c in range(CHANNELS):
+        b.step(c, b.now, 1500)
+    b.wait(300)
+    start = b.now
+    early = []
+    bound = []
+    for c in range(CHANNELS):
+        settle = start + BASELINE_SPACING * c
+        b.raw(c, settle - 2, [1000, -1000])
+        first = settle + BASELINE_BOUND - (c % 2)
+        cr_rc_pulse(b, c, first, BASELINE_PULSE)
+        (early if c % 2 else bound).append((c, first))
+    b.now = start + BASELINE_SPACING * CHANNELS + BASELINE_BOUND + 80
+    b.hold()
+
+    b.configure(THRESHOLD=0x200)
+    b.hold()
+    b.wait(40)
+    start = b.now
+    for c in range(CHANNELS):
+        b.step(c, start + 4 * c, 200)
+    b.now = start + 4 * CHANNELS
+    stepped = late_pulses(b, rounds=1)
+    b.hold()
+    return stepped, bound, early
 
 
 RUNS = {

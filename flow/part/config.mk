@@ -26,6 +26,11 @@ export CORE_UTILIZATION = 52
 # its straps exactly over the partitions' own. Each channel slice is about 146 um wide.
 export PART_CORE_WIDTH = 1149.6
 
+# The outline was frozen with the RTL at 1,169.76 x 2,022.30 um, which the die-area goal holds.
+# The later baseline and table mends add about 0.5% of cells, which at 52% would add one row,
+# so the core height stays at the frozen 1,999.62 um (52.0% on that netlist).
+export PART_CORE_HEIGHT_MAX = 1999.62
+
 export PRE_FLOORPLAN_TCL = $(BITTERN_ROOT)/flow/part/outline.tcl
 export POST_FLOORPLAN_TCL = $(BITTERN_ROOT)/flow/part/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(BITTERN_ROOT)/flow/part/macros.tcl

@@ -43,6 +43,9 @@ set sram_column [expr {4 * (191.34 + 40.0) + 2 * $row_height}]
 set core_height [expr {($cell_area + $macro_area) / ($target * $core_width)}]
 set core_height [expr {max($core_height, $sram_column + 100.0)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+if {[info exists ::env(PART_CORE_HEIGHT_MAX)]} {
+  set core_height [expr {min($core_height, $::env(PART_CORE_HEIGHT_MAX))}]
+}
 
 puts [format "Outline: cells %.0f um2 (scan adds %.0f), SRAMs %.0f um2" $cell_area $scan_extra $macro_area]
 puts [format "Outline: core %.2f x %.2f um at %.1f%% utilization" $core_width $core_height \
