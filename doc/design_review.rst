@@ -32,9 +32,10 @@ The last column names the run that covers each case. Its results are kept in
      - The ADC interface moved to a south strip of the top on the top's own
        tree.
      - Top-level sign-off timing of ``adc_data`` and ``adc_gain`` in ``func``
-       at both corners (run S4, step 20: ``PASS slack``, ``adc_gain`` output
-       setup +0.439 ns slow), and the flat timing run (S4, step 21:
-       no ``adc_data`` path among the ten worst at the slow corner)
+       at every corner, counted from the ``clk_s`` pin, with ``adc_gain`` the
+       miss of row S1 (the mended design's top sign-off is still to run;
+       release 1.0's run S4 timed them from the mean clock arrival), and the
+       ADC risk report (``make risks``)
    * - R2
      - With the divided-clock gates in the top, ``clk_s`` and ``clk_h`` shared
        nothing below them. The 5% derates on 1.7 to 3.5 ns of unshared path
@@ -133,9 +134,15 @@ The last column names the run that covers each case. Its results are kept in
        and comes back 1.5 mm, which does not fit.
      - High
      - The partition's ``clk_s`` pin is on its south edge, and latency windows
-       are derived for each level (:doc:`plan`).
-     - Flat timing and inter-clock skew report (not built yet). The partition
-       placement shows the pin side.
+       are derived for each level (:doc:`plan`). With the budgets counted from
+       the ``clk_s`` pin, the skew limit keeps the gain registers about 3 ns
+       after the pin at the slow corner, so ``adc_gain`` misses its budget,
+       which stands in ``signoff/pending``.
+     - Timing of ``adc_gain`` against the pin on sign-off's parasitics (run
+       S10, the top's ECO rounds: -2.96 ns at the slow corner, the listed
+       miss); the top's sign-off run, ``make risks`` and flat timing of the
+       mended design are still to run. The partition placement shows the pin
+       side.
    * - S2
      - Cluster sums reach about 393,000 counts in 19 bits, but a 3-bit
        exponent with a 10-bit mantissa stops at 130,944. A seed of 100,000

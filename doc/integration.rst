@@ -2,10 +2,15 @@ Integration notes
 =================
 
 Bittern-CFD is delivered as one hard block, ``bittern_top``, to be placed with
-its south edge facing the ADC row. Every figure below comes from run S9, the
-one-commit ``make signoff``, whose stamps match 9c5f3c6 (``runs/s9_one_commit_signoff.rst``),
-as ``scripts/integration_figures.py`` reads them from its build
-(``runs/integration_figures_s9.txt``) unless another run is named.
+its south edge facing the ADC row. The block is not signed off in its present
+form (see Known limitations and ``doc/release.rst``). The figures below come
+from run S9, the signed-off layout of release 1.0, whose stamps match 9c5f3c6
+(``runs/s9_one_commit_signoff.rst``), as ``scripts/integration_figures.py``
+reads them from its build (``runs/integration_figures_s9.txt``), unless run
+S10 is named. Run S10 laid out the present RTL and constraints once
+(``runs/s10_mended_layout.rst``), with partitions one row taller than the
+frozen outline that the present flow keeps. The figures here will be replaced
+by those of the run that signs the block off.
 
 Outline and pins
 ----------------
@@ -57,10 +62,12 @@ Clocks and resets
 
 ``clk_s`` (166.7 MHz) must come from the chip's clock pad through the chip's
 top to the block's ``clk_s`` pin, which it shares with the ADC row. The ADC
-port budgets below are counted from the mean arrival of ``clk_s`` at the
-block's port registers, 3.477 ns after the pin at the slow corner, 2.219 ns
-at the typical and 1.542 ns at the fast corner (sign-off's ``clocks`` check,
-run S9), so give the ADC row its clock that much later than the block's pin.
+port budgets below are counted from that pin, with the ADCs clocked from the
+same pad edge. The clock insertion delay at the block's port registers,
+3.855 ns after the pin at the slow corner and 1.968 ns at the fast corner
+(mean over the top's 7,829 ``clk_s`` registers after the tree, run S10), therefore
+falls inside the block's share of each budget. ``adc_data`` meets its budget,
+and ``adc_gain`` misses it (Known limitations).
 Inside the block ``clk_s`` reaches its registers 3.264 to 3.841 ns after the
 pin at the slow corner and 1.452 to 1.682 ns at the fast corner (flat timing
 of run S9; insertion at most 4.033 ns against the limit of 5.1 ns). ``clk_q``
@@ -92,11 +99,13 @@ data.
 Port timing
 -----------
 
-The block is closed against the budgets below in the ``func`` mode. Each is the
-share of the period that belongs to the logic outside the block, counted from
-the mean arrival of the port's clock at the block's registers (see Clocks and
-resets). ``clk_q`` is made inside the block, and each of
-its edges is a ``clk_s`` edge that ``trig_phase`` identifies.
+The block is closed against the budgets below in the ``func`` mode, except
+``adc_gain``, which misses its budget (Known limitations). Each is the share
+of the period that belongs to the logic outside the block. The ADC row's
+budgets count from the ``clk_s`` pin, the others from the mean arrival of the
+port's clock at the block's registers (see Clocks and resets). ``clk_q`` is
+made inside the block, and each of its edges is a ``clk_s`` edge that
+``trig_phase`` identifies.
 
 .. list-table::
    :header-rows: 1
@@ -260,6 +269,16 @@ Known limitations
 Each item below is a property of the delivered block that the chip must
 allow for. The figures come from the runs named with them.
 
+* ``adc_gain`` misses its output budget. Counted from the ``clk_s`` pin, the
+  budget leaves the block 6.0 - 3.9 = 2.1 ns, less 0.18 ns of clock
+  uncertainty, and the gain bits leave the block up to 4.88 ns after the
+  pin's edge at the slow corner, a setup slack of -2.96 ns (``adc_gain[8]``,
+  run S10, the ECO rounds' timing on sign-off's parasitics). The gain
+  registers hang on the ``clk_s`` tree about 3.9 ns after the pin, because the 0.6 ns
+  skew limit within ``clk_s`` ties them to the partitions' registers behind
+  their own 2.1 ns tree. Meeting the budget would need their clock within
+  about 1.1 ns of the pin. The miss stands in ``signoff/pending``; the block
+  is not signed off at the top with it.
 * The Liberty views model the ``func`` mode only, with ``scan_en`` and
   ``test_mode`` at 0, and know only ``clk_s`` and ``pclk``. Shift timing at
   the chip is yours to close from the netlist and SPEF of both levels, which

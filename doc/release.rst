@@ -1,5 +1,56 @@
+Releases
+========
+
+After release 1.0
+-----------------
+
+Release 1.0 is superseded by four mends, and the mended design is not yet
+signed off, so there is no release after it. The faults of release 1.0, each
+with the bench run or check that fails on it:
+
+* A channel whose baseline fell more than ``THRESHOLD``/4 behind its input
+  level (a lasting step, the end of an undershoot, a level that moved during
+  arming) never triggered again. The baseline now takes a forced load after
+  64 samples in a row with D over ``THRESHOLD``, and a channel whose input
+  settles at sample s can trigger again from s+83 (specification,
+  Baseline). Runs ``baseline_step``, ``baseline_undershoot``,
+  ``baseline_arming``, ``baseline_bound`` and the end of ``edges``.
+* ``rst_n`` during a table write could change the SRAM's address, data or
+  byte mask while its write was enabled and so write another entry. The
+  table address, data and mask registers have no reset now, and no SRAM
+  input mux has a reset-cleared select. Run ``table_reset`` with the SRAM
+  watch.
+* The ADC budgets counted from the mean clock arrival at the top's
+  registers, which left the clock insertion delay outside the block's
+  2.1 ns. They count from the ``clk_s`` pin now, as the specification's
+  locked limits do (``against = "pin"``). ``adc_data`` meets its budget with
+  hold delay in front of its sample registers. ``adc_gain`` misses by about
+  3 ns at the slow corner (-2.96 ns, ``adc_gain[8]``, run S10), because the
+  0.6 ns skew limit within ``clk_s`` holds the gain registers near the
+  partitions' clock arrival, about 3.9 ns after the pin. That miss stands in
+  ``signoff/pending`` and in the integration notes' known limitations, and
+  it is neither met nor a budget for the chip to absorb.
+* With ``DIVIDERS`` = 4 an odd channel's earliest event was released one
+  cycle late at one phase of the slot counter. ``RELEASE_LATENCY`` is 53 in
+  that build (run ``release4``); the delivered ``DIVIDERS`` = 8 build is
+  unchanged by it.
+
+The documents also state the APB slave's behaviour at the edges of ``rst_n``
+and ``presetn`` and close twelve gaps of the specification.
+
+Run S10 (00d55d0) laid the mended design out once and failed at the
+partition (setup -0.043 ns, the ``all`` mutant draw at 83.3%, the die-area
+goal); a00d846 fixes the three (``runs/s10_mended_layout.rst``). Run S11 at
+a00d846 was under way when these notes were written. A release after 1.0
+needs ``make signoff`` to pass every step at one commit, with the
+``adc_gain`` miss as the only open item and the top judged with the plain
+bars (``TOP_SIGNOFF_BARS=``), since the release bars allow nothing open.
+
 Release 1.0
-===========
+-----------
+
+The notes below are those of release 1.0 and describe the block as S9 built
+it, before the mends above.
 
 Release 1.0 of Bittern-CFD is the block ``bittern_top`` with its four
 ``bittern_part`` partitions as built and judged by run S9, one ``make
@@ -7,7 +58,7 @@ signoff`` from step 01 in a fresh clone with an empty build folder
 (``runs/s9_one_commit_signoff.rst``).
 
 Version and commit
-------------------
+~~~~~~~~~~~~~~~~~~
 
 * Version: 1.0, 2026-12-24.
 * Signed-off inputs: commit 9c5f3c6. Run S9 ran in three passes in one
@@ -31,7 +82,7 @@ Version and commit
   the release commit 91bd4c2, changes no input of a ``make signoff`` step.
 
 Sign-off
---------
+~~~~~~~~
 
 Both whole runs were ``signoff run --release`` (the release bars: nothing
 may stand open), with the specification's locked limits compared and the
@@ -50,7 +101,7 @@ of the top's GDS with the partitions merged, and the known-risk reports.
 ``signoff/pending`` is empty.
 
 Main figures
-------------
+~~~~~~~~~~~~
 
 All from run S9 (stamps matching 9c5f3c6; the figures of the second and third passes are equal); the README's table of targets gives each with
 its limit.
@@ -93,7 +144,7 @@ its limit.
      - 29 of 30, 16 of 20
 
 Contents
---------
+~~~~~~~~
 
 * ``rtl/``: the SystemVerilog of the block, frozen at ca724f1.
 * ``sdc/``: constraints of both levels in the ``func`` and ``shift`` modes.
@@ -115,7 +166,7 @@ signoff`` writes them to ``build/handoff`` with a ``MANIFEST`` of checksums
 ``runs/s9_one_commit_signoff.rst``).
 
 Open items and listed misses
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 No item is open in ``signoff/pending``. Listed, each with its record:
 

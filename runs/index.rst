@@ -478,6 +478,30 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
      - 0
      - 53,923 (top), 57,797 (part)
      - n/a
+   * - S10
+     - both
+     - 00d55d0 (mended RTL of 7707f63, ADC budgets from the ``clk_s`` pin)
+     - ``make signoff TOP_SIGNOFF_BARS=`` from step 01 in a fresh clone, 18:51 on 2026-12-24, stopped at 22:05 in step 14; partition ``SIGNOFF FAIL`` at step 18 (setup, mutants, die-area goal, record), fixed in a00d846; see ``s10_mended_layout.rst``
+     - -2.96 (top, ``adc_gain[8]``, ECO sessions on sign-off's parasitics), -0.043 (part)
+     - -91.8 (top, the 32 ``adc_gain`` outputs)
+     - n/a
+     - +0.09 (top, ECO session), +0.027 (part)
+     - 0
+     - 0
+     - 57,721 (part)
+     - 61.3% (part, sign-off's count)
+   * - S11
+     - both
+     - a00d846
+     - ``make signoff TOP_SIGNOFF_BARS=`` from step 01 in a fresh clone, started at 20:49 on 2026-12-24 (orchestration restarted at 22:06 from its stamps, steps 01 to 05 and 17 kept); under way when this was written
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 History of the clean runs
 -------------------------
@@ -600,3 +624,8 @@ Records
   step kept by its hashes.
 * ``antenna_s6_top_excerpt.txt``: the strict antenna check on S6's top after
   its second round, with the edge diodes: passed.
+* ``s10_mended_layout.rst``: S10, the first layout of the mended RTL and of
+  the ADC budgets from the ``clk_s`` pin, its partition's four misses and
+  their fixes, and the ``adc_gain`` figure of its top rounds.
+* ``adc_pin_sdc_check.txt``: the sign-off ``sdc`` check against the pin
+  budgets with the SDC of a5322b3 (fails) and the pin-based one (passes).

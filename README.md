@@ -1,9 +1,14 @@
 # Bittern-CFD
 
-**Release 1.0 (2026-12-24).** Signed off at commit 9c5f3c6 by run S9, one
-`make signoff` from a clean checkout, whose stamps all match that commit: `SIGNOFF PASS` at both levels under
-`signoff run --release`, and every own check passed. Nothing is open in
-`signoff/pending`; the listed misses and limits are in `doc/release.rst`.
+**Not signed off.** Release 1.0 (tag `v1.0`, signed off by run S9 at
+9c5f3c6) had four faults, which are mended here: a channel whose baseline fell
+behind its input never triggered again, `rst_n` during a table write could
+write another entry, the ADC budgets counted from the mean clock arrival
+instead of the `clk_s` pin, and an odd channel's event came one cycle late
+with `DIVIDERS` = 4. The mended design has not yet passed `make signoff`.
+Counted from the `clk_s` pin, `adc_gain` misses its budget by about 3 ns, a
+miss that stands in `signoff/pending` because it cannot be met together with
+the 0.6 ns skew limit within `clk_s` (`doc/plan.rst`, Latency windows).
 
 Bittern-CFD is the timing back end of a 32-cell calorimeter readout chip in
 IHP SG13G2. It takes 32 channels of 14-bit ADC samples at 166.7 MHz, times
@@ -19,13 +24,14 @@ frame at 41.67 MHz. It is built as four identical 8-channel partitions
 
 | | |
 |---|---|
-| Signed off at one commit | **yes**: `make signoff` from step 01 in a fresh clone with an empty build folder (run S9) printed `make signoff: every level and own check passed` (exit 0) with every step's stamp matching commit 9c5f3c6: `SIGNOFF PASS bittern_part: 30 passed` and `SIGNOFF PASS bittern_top: 31 passed` under the release bars (`signoff run --release`, lock compared, die-area goals passed), and flat timing, IR sum, scan flush at both levels, reset X, fill lead, hand-off views with their corner-order check, the strict antenna check and the known-risk reports passed (`runs/s9_one_commit_signoff.rst`) |
-| Run | S9: first pass 21:38 to 01:09 on 2026-12-23/24 (3 h 31 min) with two misses (the top's clock slew at four `fcmd` registers, flat skew), fixed in the top's fifth round and the partition's second ECO (040412c, 1a75f57); second pass 01:25 to 02:23 (58 min), steps 01 to 15 kept by their hashes; third pass 03:13 to 04:08 (55 min) at 9c5f3c6, after S9's final figures were recorded in `runs/signoff.csv`: steps 01 to 17 kept, 18 to 29 run again with equal figures. `make signoff` at the release commit kept all 29 steps and passed (`runs/release_stamps_check.txt`) |
-| Open in `signoff/pending` | nothing |
-| Open besides | nothing for release 1.0; listed misses and limits in `doc/release.rst`. `runs/signoff.csv` holds S9's final figures of both levels |
+| Signed off | **no**. The last sign-off is release 1.0's (run S9 at 9c5f3c6, before the mends). Run S10 (00d55d0) laid out the mended design once: its partition failed sign-off on setup (-0.043 ns), the `all` mutant draw (83.3%, at least 85%) and the die-area goal (one row taller), fixed in a00d846; its top rounds read `adc_gain[8]` at -2.96 ns from the pin and were stopped before the top's sign-off (`runs/s10_mended_layout.rst`). Run S11 at a00d846 was under way when this was written |
+| Open in `signoff/pending` | `bittern_top:slack:output_setup/func/*`: `adc_gain` against its budget from the `clk_s` pin, a miss that the block cannot meet together with the skew limit within `clk_s`, neither met nor a budget for the chip |
+| Open besides | the sign-off of both levels at one commit by `make signoff` (run S11 or later), and with it the recorded figures in `runs/signoff.csv`, which are still S9's |
+| Mended since release 1.0 | forced baseline load (`rtl/part_baseline.sv`, bench runs `baseline_*` and the end of `edges`); table address, data and mask registers without reset (`table_reset` with the SRAM watch); ADC budgets from the pin (`sdc/bittern_top_func.sdc`, `runs/adc_pin_sdc_check.txt`); `RELEASE_LATENCY` 53 with `DIVIDERS` = 4 (`release4`) |
 
-The figures in the table of targets below are those of the runs each row
-names; the sign-off rows are S9's, the one-commit run. The history of the runs is in
+The table of targets below holds release 1.0's figures (run S9, before the
+mends), except the rows that name run S10 or a later commit; it will be
+replaced by the figures of the run that signs the mended design off. The history of the runs is in
 `runs/index.rst`.
 
 The sign-off command `signoff` is the project's sign-off. Only its
@@ -37,12 +43,14 @@ what it does not.
 
 ## RTL freeze
 
-The RTL is frozen at ca724f1, the last commit that changed `rtl/`. The
-routed netlists of both levels of runs P10 and T8 shift a pattern through
-every scan chain (`scripts/check_scan.sh`): the partition's six chains of
-1,459 and 1,460 flops, and at the top the 24 partition chains, six `clk_s`
-chains of 1,326 and 1,327 flops and the `pclk` chain of 91. A later RTL
-change needs a reason from a report, a review or a failing test.
+The RTL was frozen at ca724f1 for release 1.0 and changed after it only to
+mend three faults, each with a bench run that fails on the RTL before the
+mend: the forced baseline load (the `baseline` runs), the table registers that
+`rst_n` no longer clears (`table_reset` with the SRAM watch), and the release
+latency of 53 with `DIVIDERS` = 4 (`release4`, which leaves the delivered
+`DIVIDERS` = 8 build unchanged). The last commit that changed `rtl/` is
+7707f63. A later RTL change needs a reason from a report, a review or a
+failing test.
 
 The outline that the partitions' 52% utilization gives, to join the limits as
 a goal:
@@ -65,7 +73,10 @@ the RTL and flow they came from. "Open" means the item stands in
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| `make signoff` from a clean checkout | `SIGNOFF PASS` at both levels and every own script passes, in one run | **`make signoff: every level and own check passed`** (exit 0) in one fresh clone at one commit: 29 steps, first pass 3 h 31 min with two misses fixed in the fifth top round and the partition's second ECO, second pass 58 min with steps 01 to 15 kept by their hashes, third pass 55 min (steps 18 to 29, after the final figures were recorded); every stamp matches 9c5f3c6 (`runs/s9_one_commit_signoff.rst`). Earlier S3 and S4 passed in two parts at two commits | S9 at 9c5f3c6 | met |
+| `make signoff` from a clean checkout | `SIGNOFF PASS` at both levels and every own script passes, in one run | **`make signoff: every level and own check passed`** (exit 0) in one fresh clone at one commit: 29 steps, first pass 3 h 31 min with two misses fixed in the fifth top round and the partition's second ECO, second pass 58 min with steps 01 to 15 kept by their hashes, third pass 55 min (steps 18 to 29, after the final figures were recorded); every stamp matches 9c5f3c6 (`runs/s9_one_commit_signoff.rst`). Earlier S3 and S4 passed in two parts at two commits | S9 at 9c5f3c6 | met at release 1.0; open for the mended design (S10 failed, S11 under way) |
+| `adc_gain` budget from the `clk_s` pin | output delay 3.9 ns of the 6.0 ns period, setup >= 0 | -2.96 ns at the slow corner (`adc_gain[8]`, which leaves the block 4.88 ns after the pin's edge against 1.92 ns); S9's layout, reread from the pin, -3.08 ns | S10 top ECO sessions on sign-off's parasitics, 00d55d0 | **open**, listed miss |
+| `adc_data` budget from the `clk_s` pin | input delay 1.0 ns minimum, 3.9 ns maximum | the flow repairs hold with 3,521 hold buffers at the tree stage; sign-off's `sdc` check passes with the pin-based SDC and fails with that of a5322b3 (`runs/adc_pin_sdc_check.txt`) | S10 (flow), trial top | top sign-off not yet run |
+| Partition whole sign-off run, mended design | `SIGNOFF PASS`, release bars | `SIGNOFF FAIL`: setup -0.043 ns slow, `all` mutants 83.3% (at least 85), die area 2,370,027 um2 (at most 2,366,000), record; every other check passed (DRC, LVS, equivalence, gate-level simulation, 0 router violations, hold +0.027 ns) | S10 step 18, 00d55d0 | open; fixed in a00d846, S11 under way |
 | Setup and hold, partition, both modes, three corners | >= 0 ns | func setup +0.120 ns slow; hold +0.046 ns fast (shift), +0.048 ns fast (func) | S9 step 18 | met |
 | Partition electrical rules | sign-off | 0 pins over; worst SRAM input slew 0.496 ns (at most 0.595), worst SRAM output load 51.0 fF (at most 64; S6 read 71.8 before the SRAM output buffers) | S9 step 18 | met |
 | Partition whole sign-off run | `SIGNOFF PASS`, release bars | `SIGNOFF PASS bittern_part: 30 passed; not applicable: frozen, rebuilt, levels, faults` under `--release`, lock compared: gate-level simulation, routing, DRC (568 s), LVS (518 s), equivalence, crossings, static drop 0.1405%, 135.8 mW on the workload, lines 100% and branches 99.0%, die-area goal 2,365,606 um2 (at most 2,366,000) | S9 step 18 (10 min at 8 jobs) | met |
@@ -106,11 +117,11 @@ level off.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command of CI: `make -j2 --output-sync=target ci` after checking the tools, so that the function checks run beside the partition's placement; 22 minutes in a fresh clone of 409c1d0 at 4 threads beside run S6 (`runs/ci_trial_409c1d0.txt`) |
-| `make ci` | sign-off function checks (lock, design, bench, coverage, mutants), the partition through placement, `signoff run --early` on both levels, the floorplan check and the fill-lead check; 53 minutes on 4 cores beside other runs in the trial of 717d395 (`runs/ci_trial_717d395.txt`); CI passed in 1,766 s (29 minutes) on 2afe655, the partition's coverage included, above the 20 minutes aimed at |
+| `make ci` | sign-off function checks (lock, design, bench, coverage, mutants), the partition through placement, `signoff run --early` on both levels, the floorplan check, the fill-lead check and the bench's extra runs (`EXTRA_RUNS`: `table_reset` with the SRAM watch, which binds into the design, and the four `baseline` runs, which the sign-off bench's limit of twelve runs leaves out); 53 minutes on 4 cores beside other runs in the trial of 717d395 (`runs/ci_trial_717d395.txt`); CI passed in 1,766 s (29 minutes) on 2afe655, the partition's coverage included, above the 20 minutes aimed at |
 | `make sim` | every bench run on the RTL with Verilator |
 | `make vectors` | regenerates the bench vectors in `tests/cases` from the model |
 | `make part-place`, `make top-place` | each level through placement (stages in `flow/flow.mk`: `-cts`, `-grt`, `-route`, `-final`, `-eco`, and `part-abstract` for the partition's views) |
-| `make signoff` | both levels to GDS; the partition with one timing ECO on sign-off's parasitics, the top with five (`flow/flow.mk` `top-eco`, then `top-eco2` four times: shift hold at the fast corner in a session of its own, setup at the slow corner, clock fanout, antennas, the supply pins over the partitions; in the fourth round resizing only and one register's clock delay, in the fifth resizing only, one chain buffer out of the south strip's clock and one out of the partitions', an `sg13g2_buf_1` and an `sg13g2_buf_2` after the `clk_q` gate and a clock delay in front of `u_config/response_data[30]`), each round from the last one's sign-off parasitics; then the partition's second ECO (balance buffers out in front of four `clk_h` gates), its sign-off run and views, and the top judged again with them; flat timing, the IR sum, the scan flush of both routed netlists, the other own checks, `make handoff`, the strict antenna check of the top's GDS and the known-risk reports (`make risks`). A failed check is noted in `build/signoff/misses.txt` and the run goes on, failing at the end. From step 01 the run took 3 h 31 min on S9's machine (S3's, 2.5 times slower, took 7 h 46 min; step times in `runs/s9_one_commit_signoff.rst`), and it resumes from where it stopped: it goes in 29 numbered steps, each leaving a stamp in `build/signoff/stamps` that holds the SHA-256 of every file the step reads, of its expanded command, of the tools' versions and of the core counts (`scripts/signoff_stamp.sh`). A later `make signoff` keeps every step whose inputs are unchanged and runs again, printing which input changed, any step whose inputs differ and every step that depends on it, so a run resumed from its stamps after a stop is a run at one set of inputs (`runs/signoff_stamps_check.txt`). The whole runs of both levels (steps 18 and 20) read their level's rows of the recorded figures `runs/signoff.csv` and every pending row, and judge the release bars (`SIGNOFF_BARS`, default `--release`; `SIGNOFF_BARS=` for the plain ones); the parasitics steps read only their own check's inputs, so that newly recorded figures of the top rerun step 20 and the steps that read it (21, 22, 27, 29) and keep the flow, and those of the partition rerun steps 18 to 29. Each step's log line carries its start and end time, and `scripts/run_record.py` makes a record's tables from the build. `SIGNOFF_FROM=NAME` starts again from step NAME, and `make clean` clears every stamp. The partition's second ECO and its whole run (steps 17 and 18) need only its first ECO, so they run beside the top's rounds (steps 6 to 16, `make -j2` on the two groups); step 19 waits for both, and after it the top's whole run with the checks that read it (20, 21, 22, 27, 29) runs beside the layout and RTL checks (28, 24, 23, 25, 26). `make -n signoff` prints the steps. Runs P10, T8 and P11 built both levels by the same stages and targets, with the arguments that the Makefile gives them |
+| `make signoff` | both levels to GDS; the partition with one timing ECO on sign-off's parasitics, the top with five (`flow/flow.mk` `top-eco`, then `top-eco2` four times: shift hold at the fast corner in a session of its own, setup at the slow corner, clock fanout, antennas, the supply pins over the partitions; in the fourth round resizing only and one register's clock delay, in the fifth resizing only, one chain buffer out of the south strip's clock and one out of the partitions', an `sg13g2_buf_1` and an `sg13g2_buf_2` after the `clk_q` gate and a clock delay in front of `u_config/response_data[30]`), each round from the last one's sign-off parasitics; then the partition's second ECO (balance buffers out in front of four `clk_h` gates, then setup and hold repair), its sign-off run and views, and the top judged again with them; flat timing, the IR sum, the scan flush of both routed netlists, the other own checks, `make handoff`, the strict antenna check of the top's GDS and the known-risk reports (`make risks`). A failed check is noted in `build/signoff/misses.txt` and the run goes on, failing at the end. From step 01 the run took 3 h 31 min on S9's machine (S3's, 2.5 times slower, took 7 h 46 min; step times in `runs/s9_one_commit_signoff.rst`), and it resumes from where it stopped: it goes in 30 numbered steps, each leaving a stamp in `build/signoff/stamps` that holds the SHA-256 of every file the step reads, of its expanded command, of the tools' versions and of the core counts (`scripts/signoff_stamp.sh`). A later `make signoff` keeps every step whose inputs are unchanged and runs again, printing which input changed, any step whose inputs differ and every step that depends on it, so a run resumed from its stamps after a stop is a run at one set of inputs (`runs/signoff_stamps_check.txt`). The whole runs of both levels (steps 18 and 20) read their level's rows of the recorded figures `runs/signoff.csv` and every pending row, and judge the release bars (`SIGNOFF_BARS`, default `--release`; `SIGNOFF_BARS=` for the plain ones, or `PART_SIGNOFF_BARS` and `TOP_SIGNOFF_BARS` for one level; with the `adc_gain` miss listed, the top passes only the plain bars, as `SIGNOFF OPEN`, so runs S10 and S11 were `make signoff TOP_SIGNOFF_BARS=`); the parasitics steps read only their own check's inputs, so that newly recorded figures of the top rerun step 20 and the steps that read it (21, 22, 27, 29) and keep the flow, and those of the partition rerun steps 18 to 29. Each step's log line carries its start and end time, and `scripts/run_record.py` makes a record's tables from the build. `SIGNOFF_FROM=NAME` starts again from step NAME, and `make clean` clears every stamp. The partition's second ECO and its whole run (steps 17 and 18) need only its first ECO, so they run beside the top's rounds (steps 6 to 16, `make -j2` on the two groups); step 19 waits for both, and after it the top's whole run with the checks that read it (20, 21, 22, 27, 29) runs beside the layout and RTL checks (28, 24, 23, 25, 26) and the bench's extra runs (30: `table_reset` with the SRAM watch and the four `baseline` runs, `EXTRA_RUNS`). `make -n signoff` prints the steps. Runs P10, T8 and P11 built both levels by the same stages and targets, with the arguments that the Makefile gives them |
 | `scripts/check_clock_spacing.sh` | clk_h and clk_q edge spacing through fast-command resets |
 | `scripts/check_reset_x.sh` | four-state simulation, no unknown control output after reset |
 | `scripts/check_fill_lead.sh` | the bench with a checker bound into every alignment queue: no fill after its release cycle, no fills in consecutive cycles |
