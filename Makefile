@@ -172,7 +172,9 @@ TOP_ECO5_ARGS = ECO_SETUP_MARGIN=0.10 ECO_SHIFT_HOLD_MARGIN=0.06 ECO_REROUTE_PIN
 # ECO_GATE_UNDELAY). It starts from the first ECO's sign-off parasitics and, with the buffers
 # out, repairs setup and hold on them as the first ECO does: run S10 (mended RTL) read -0.043 ns
 # of setup at the slow corner after this ECO without a repair (g_queue[7].u_queue/chosen[1] to
-# u_results/res_time[73]), where runs before it had kept 0.12 ns. Its pin nets keep their wires,
+# u_results/res_time[73]), where runs before it had kept 0.12 ns. It also gives the SRAM inputs
+# over PART_ECO_MACRO_SLEW their drivers again, since run S11 read A_DIN[2] of two SRAMs at 0.62 ns
+# against 0.595 after this ECO without it. Its pin nets keep their wires,
 # so the top's rounds use the first ECO's views. The second ECO's views and GDS then serve the
 # top, which is judged with them.
 # Run S9 leaves g_gate[12]'s branch whole (three gates in place of four): with its buffer out,
@@ -185,7 +187,7 @@ TOP_ECO5_ARGS = ECO_SETUP_MARGIN=0.10 ECO_SHIFT_HOLD_MARGIN=0.06 ECO_REROUTE_PIN
 PART_FINAL_VARIANT = eco2
 PART_ECO_SPEF_RUN = build/signoff/bittern_part_eco_routed
 PART_ECO2_ARGS = ECO_TIMING=1 ECO_SETUP_MARGIN=$(PART_ECO_SETUP_MARGIN) ECO_GATE_UNDELAY='11 2 10 1 3 1' \
-  ECO_REROUTE_PIN_NETS=0 ECO_MACRO_OUTPUT_CAP=$(PART_ECO_MACRO_OUTPUT_CAP)
+  ECO_REROUTE_PIN_NETS=0 ECO_MACRO_OUTPUT_CAP=$(PART_ECO_MACRO_OUTPUT_CAP) ECO_MACRO_SLEW=$(PART_ECO_MACRO_SLEW)
 SIGNOFF_MISSES = build/signoff/misses.txt
 # The whole runs of both levels (steps 18 and 20) judge the release bars, under which nothing may
 # stand in signoff/pending, so that a passing make signoff is a release build. SIGNOFF_BARS= runs

@@ -408,7 +408,8 @@ if {[info exists ::env(ECO_GATE_UNDELAY)] && $::env(ECO_GATE_UNDELAY) ne ""} {
 # Macro inputs driven over a long wire by a small buffer: the sign-off parasitics gave three
 # SRAM data pins 0.62 to 0.98 ns of slew against 0.595 ns (run P8, eco2), which repair_design
 # left as they were. With ECO_MACRO_SLEW set, each buffer or inverter that drives a macro input
-# slower than that many ns is resized to the strength-4 cell of its kind, in place.
+# slower than that many ns is resized to the strength-4 cell of its kind, in place, and a pin
+# behind any other driver gets a buffer of its own.
 if {[info exists ::env(ECO_MACRO_SLEW)] && $::env(ECO_MACRO_SLEW) ne ""} {
   set resized {}
   foreach inst [$block getInsts] {
@@ -435,7 +436,19 @@ if {[info exists ::env(ECO_MACRO_SLEW)] && $::env(ECO_MACRO_SLEW) ne ""} {
       }
       set master [[$driver getMaster] getName]
       if {![regexp {^sg13g2_(buf|inv)_[12]$} $master -> kind]} {
-        puts "ECO: macro pin [get_full_name $pin] at [format %.3f $slew] ns, driver $master left to repair_design"
+        # Give the pin a strong buffer of its own beside it, because repair_design left such pins
+        # over the limit: A_DIN[2] of two SRAMs at 0.62 ns behind sg13g2_buf_4 (run S11, step 18).
+        set base [string map {[ _ ] _ / _ . _ \\ ""} "[$inst getName]_[[$term getMTerm] getName]"]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] macro_buffer_$base]
+        set inner [odb::dbNet_create $block macro_net_$base]
+        $term disconnect
+        $term connect $inner
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+        set box [$term getBBox]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $buffer setPlacementStatus PLACED
+        puts "ECO: macro pin [get_full_name $pin] at [format %.3f $slew] ns, driver $master, sg13g2_buf_4 beside the pin"
         continue
       }
       if {[lsearch $resized [$driver getName]] >= 0} continue
