@@ -493,7 +493,19 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
    * - S11
      - both
      - a00d846
-     - ``make signoff TOP_SIGNOFF_BARS=`` from step 01 in a fresh clone, started at 20:49 on 2026-12-24 (orchestration restarted at 22:06 from its stamps, steps 01 to 05 and 17 kept); under way when this was written
+     - ``make signoff TOP_SIGNOFF_BARS=`` from step 01 in a fresh clone, started at 20:49 on 2026-12-24 (its make stopped by mistake at 22:05 and started again from its stamps, steps 01 to 05 and 17 kept, 06 and 18 run again); partition ``SIGNOFF FAIL`` at step 18 on ``electrical`` alone (two SRAM inputs' slew), fixed in e41953a (``s11_part_macro_slew_trial.txt``); the top under way when this was written
+     - +0.110 (part, trial eco2t)
+     - 0 (part)
+     - n/a
+     - +0.039 (part, trial eco2t)
+     - 0
+     - 0
+     - n/a
+     - 52.0% (part outline)
+   * - S12
+     - both
+     - e41953a
+     - ``make signoff TOP_SIGNOFF_BARS=`` from step 01 in a fresh clone, started at 22:38 on 2026-12-24; under way when this was written
      - n/a
      - n/a
      - n/a
@@ -629,3 +641,5 @@ Records
   their fixes, and the ``adc_gain`` figure of its top rounds.
 * ``adc_pin_sdc_check.txt``: the sign-off ``sdc`` check against the pin
   budgets with the SDC of a5322b3 (fails) and the pin-based one (passes).
+* ``s11_part_macro_slew_trial.txt``: S11's partition electrical miss and the
+  trial of the second ECO that buffers the SRAM inputs.
