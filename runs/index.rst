@@ -493,7 +493,7 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
    * - S11
      - both
      - a00d846
-     - ``make signoff TOP_SIGNOFF_BARS=`` from step 01 in a fresh clone, started at 20:49 on 2026-12-24 (its make stopped by mistake at 22:05 and started again from its stamps, steps 01 to 05 and 17 kept, 06 and 18 run again); partition ``SIGNOFF FAIL`` at step 18 on ``electrical`` alone (two SRAM inputs' slew), fixed in e41953a (``s11_part_macro_slew_trial.txt``); the top under way when this was written
+     - ``make signoff TOP_SIGNOFF_BARS=`` from step 01 in a fresh clone, started at 20:49 on 2026-12-24 (its make ended at 22:05 together with run S10's and was started again from its stamps, steps 01 to 05 and 17 kept, 06 and 18 run again); partition ``SIGNOFF FAIL`` at step 18 on ``electrical`` alone (two SRAM inputs' slew), fixed in e41953a (``s11_part_macro_slew_trial.txt``); the top under way when this was written
      - +0.110 (part, trial eco2t)
      - 0 (part)
      - n/a
