@@ -43,7 +43,9 @@ partition (setup -0.043 ns, the ``all`` mutant draw at 83.3%, the die-area
 goal); a00d846 fixes the three (``runs/s10_mended_layout.rst``). Run S11 at
 a00d846 failed the partition's electrical check alone, on two SRAM data
 inputs' slew, which e41953a fixes (``runs/s11_part_macro_slew_trial.txt``).
-Run S12 at e41953a was under way when these notes were written. A release after 1.0
+Run S12 at e41953a signed the partition off under the release bars at step
+18 (``SIGNOFF PASS bittern_part: 29 passed``), and its top was under way when
+these notes were written. A release after 1.0
 needs ``make signoff`` to pass every step at one commit, with the
 ``adc_gain`` miss as the only open item and the top judged with the plain
 bars (``TOP_SIGNOFF_BARS=``), since the release bars allow nothing open.

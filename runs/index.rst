@@ -505,15 +505,15 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
    * - S12
      - both
      - e41953a
-     - ``make signoff TOP_SIGNOFF_BARS=`` from step 01 in a fresh clone, started at 22:38 on 2026-12-24; under way when this was written
+     - ``make signoff TOP_SIGNOFF_BARS=`` from step 01 in a fresh clone, started at 22:38 on 2026-12-24; step 18 ``SIGNOFF PASS bittern_part: 29 passed`` under the release bars at 00:03 on 2026-12-25; the top under way when this was written
+     - +0.106 (part)
+     - 0 (part)
      - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
+     - +0.039 (part)
+     - 0
+     - 0 (part)
+     - 57,658 (part)
+     - 52.0% (part outline)
 
 History of the clean runs
 -------------------------

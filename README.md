@@ -24,7 +24,7 @@ frame at 41.67 MHz. It is built as four identical 8-channel partitions
 
 | | |
 |---|---|
-| Signed off | **no**. The last sign-off is release 1.0's (run S9 at 9c5f3c6, before the mends). Run S10 (00d55d0) laid out the mended design once: its partition failed sign-off on setup (-0.043 ns), the `all` mutant draw (83.3%, at least 85%) and the die-area goal (one row taller), fixed in a00d846; its top rounds read `adc_gain[8]` at -2.96 ns from the pin and were stopped before the top's sign-off (`runs/s10_mended_layout.rst`). Run S11 (a00d846) kept the frozen outline, and its partition passed every check but `electrical`: two SRAM data inputs at 0.62 ns of slew against 0.595, fixed in e41953a (`runs/s11_part_macro_slew_trial.txt`). S11 went on with the top for its figures, and run S12 at e41953a started from step 01; both were under way when this was written |
+| Signed off | **no**. The last sign-off is release 1.0's (run S9 at 9c5f3c6, before the mends). Run S10 (00d55d0) laid out the mended design once: its partition failed sign-off on setup (-0.043 ns), the `all` mutant draw (83.3%, at least 85%) and the die-area goal (one row taller), fixed in a00d846; its top rounds read `adc_gain[8]` at -2.96 ns from the pin and were stopped before the top's sign-off (`runs/s10_mended_layout.rst`). Run S11 (a00d846) kept the frozen outline, and its partition passed every check but `electrical`: two SRAM data inputs at 0.62 ns of slew against 0.595, fixed in e41953a (`runs/s11_part_macro_slew_trial.txt`). Run S12 at e41953a, from step 01: `SIGNOFF PASS bittern_part: 29 passed` under the release bars at step 18 (setup +0.106 ns, hold +0.039 ns, mutants 90% and 75%, die area 2,365,606 um2); its top (steps 06 on) was under way when this was written, and S11 went on with its top beside it |
 | Open in `signoff/pending` | `bittern_top:slack:output_setup/func/*`: `adc_gain` against its budget from the `clk_s` pin, a miss that the block cannot meet together with the skew limit within `clk_s`, neither met nor a budget for the chip |
 | Open besides | the sign-off of both levels at one commit by `make signoff` (run S12 or later), and with it the recorded figures in `runs/signoff.csv`, which are still S9's |
 | Mended since release 1.0 | forced baseline load (`rtl/part_baseline.sv`, bench runs `baseline_*` and the end of `edges`); table address, data and mask registers without reset (`table_reset` with the SRAM watch); ADC budgets from the pin (`sdc/bittern_top_func.sdc`, `runs/adc_pin_sdc_check.txt`); `RELEASE_LATENCY` 53 with `DIVIDERS` = 4 (`release4`) |
@@ -77,7 +77,8 @@ the RTL and flow they came from. "Open" means the item stands in
 | `adc_gain` budget from the `clk_s` pin | output delay 3.9 ns of the 6.0 ns period, setup >= 0 | -2.96 ns at the slow corner (`adc_gain[8]`, which leaves the block 4.88 ns after the pin's edge against 1.92 ns); S9's layout, reread from the pin, -3.08 ns | S10 top ECO sessions on sign-off's parasitics, 00d55d0 | **open**, listed miss |
 | `adc_data` budget from the `clk_s` pin | input delay 1.0 ns minimum, 3.9 ns maximum | the flow repairs hold with 3,521 hold buffers at the tree stage; sign-off's `sdc` check passes with the pin-based SDC and fails with that of a5322b3 (`runs/adc_pin_sdc_check.txt`) | S10 (flow), trial top | top sign-off not yet run |
 | Partition whole sign-off run, mended design | `SIGNOFF PASS`, release bars | `SIGNOFF FAIL`: setup -0.043 ns slow, `all` mutants 83.3% (at least 85), die area 2,370,027 um2 (at most 2,366,000), record; every other check passed (DRC, LVS, equivalence, gate-level simulation, 0 router violations, hold +0.027 ns) | S10 step 18, 00d55d0 | open; fixed in a00d846 |
-| Partition whole sign-off run, frozen outline | `SIGNOFF PASS`, release bars | `SIGNOFF FAIL bittern_part: 28 passed; failed: electrical`: A_DIN[2] of two SRAMs at 0.6211 and 0.6099 ns of slew (at most 0.5952); slack, mutants, die-area goal (2,365,606 um2) and record passed | S11 step 18, a00d846 | open; fixed in e41953a (trial: electrical and slack pass, setup +0.110 ns, hold +0.039 ns), S12 under way |
+| Partition whole sign-off run, frozen outline | `SIGNOFF PASS`, release bars | `SIGNOFF FAIL bittern_part: 28 passed; failed: electrical`: A_DIN[2] of two SRAMs at 0.6211 and 0.6099 ns of slew (at most 0.5952); slack, mutants, die-area goal (2,365,606 um2) and record passed | S11 step 18, a00d846 | fixed in e41953a |
+| Partition whole sign-off run, mended design | `SIGNOFF PASS`, release bars | `SIGNOFF PASS bittern_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` under `--release` (lock not applicable in that clone, which has no locked copy beside it; `signoff lock` passes in the repository): setup +0.106 ns, hold +0.039 ns, `all` mutants 90%, control 75%, lines 100%, branches 99.1%, die area 2,365,606 um2, 57,658 placed cells, 136.5 mW, static drop 0.153%, 0 DRC and router violations, record within 2% of S9's rows | S12 step 18, e41953a | met; the top of the same run not yet judged |
 | Setup and hold, partition, both modes, three corners | >= 0 ns | func setup +0.120 ns slow; hold +0.046 ns fast (shift), +0.048 ns fast (func) | S9 step 18 | met |
 | Partition electrical rules | sign-off | 0 pins over; worst SRAM input slew 0.496 ns (at most 0.595), worst SRAM output load 51.0 fF (at most 64; S6 read 71.8 before the SRAM output buffers) | S9 step 18 | met |
 | Partition whole sign-off run | `SIGNOFF PASS`, release bars | `SIGNOFF PASS bittern_part: 30 passed; not applicable: frozen, rebuilt, levels, faults` under `--release`, lock compared: gate-level simulation, routing, DRC (568 s), LVS (518 s), equivalence, crossings, static drop 0.1405%, 135.8 mW on the workload, lines 100% and branches 99.0%, die-area goal 2,365,606 um2 (at most 2,366,000) | S9 step 18 (10 min at 8 jobs) | met |
