@@ -66,8 +66,8 @@ risks:
 	scripts/risk_checks.sh
 
 # Bench runs beyond the twelve that the sign-off bench allows: the SRAM watch, which binds into
-# the design, and the baseline runs
-EXTRA_RUNS = table_reset baseline_step baseline_undershoot baseline_arming baseline_bound
+# the design, the baseline runs and the APB accesses that meet presetn
+EXTRA_RUNS = table_reset baseline_step baseline_undershoot baseline_arming baseline_bound apb_presetn
 
 # continuous integration
 ci: ci-function ci-flow ci-early ci-floorplan
@@ -212,8 +212,10 @@ STEP_INPUTS = build/signoff/step_inputs
 STEP_SETTINGS = FLOW_CORES=$(FLOW_CORES) SIGNOFF_CORES=$(SIGNOFF_CORES) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT)
 stamp = STAMPS=$(STAMPS) STEP_INPUTS=$(STEP_INPUTS) STEP_SETTINGS='$(STEP_SETTINGS)' scripts/signoff_stamp.sh
 
-# inputs of each kind of step
-PART_FLOW_INPUTS = rtl designs sdc flow/flow.mk flow/common flow/part
+# inputs of each kind of step; the partition's flow reads only the RTL files that
+# designs/bittern_part.json lists for its netlist, not the top's
+PART_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/bittern_part.json"))["files"]))')
+PART_FLOW_INPUTS = $(PART_RTL) designs sdc flow/flow.mk flow/common flow/part
 TOP_FLOW_INPUTS = rtl designs sdc flow/flow.mk flow/common flow/top
 # the bench's cases only, so that an own check's bad inputs beside them rerun no sign-off step
 BENCH_CASES = $(wildcard tests/cases/*.apb tests/cases/*.cyc tests/cases/*.frm tests/cases/*.fig) \
@@ -229,7 +231,7 @@ TOP_SIGNOFF_INPUTS = signoff/bittern_top.toml signoff/bittern_top.limits.toml pe
 # or a pending row of another check reruns the whole runs (steps 18 and 20) and what follows them,
 # and keeps the flow's steps
 PART_PARASITICS_INPUTS = signoff/bittern_part.toml signoff/bittern_part.limits.toml pending=parasitics \
-  rtl designs sdc
+  $(PART_RTL) designs sdc
 TOP_PARASITICS_INPUTS = signoff/bittern_top.toml signoff/bittern_top.limits.toml pending=parasitics \
   rtl designs sdc
 OWN_CHECK_INPUTS = scripts tests tb rtl designs sdc flow

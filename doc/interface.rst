@@ -404,7 +404,12 @@ Where requests meet
        the next access waits until its acknowledge has come and gone
    * - Access after ``presetn`` alone, or once ``rst_n`` alone has ended for
        the APB port
-     - as without the reset, with no stale data and no extra PSLVERR
+     - as without the reset, with no stale data and no extra PSLVERR. An
+       access whose setup phase begins at the first ``pclk`` edge after
+       ``presetn`` rises is made once.
+   * - Access held on the bus while ``presetn`` is asserted
+     - not made and not answered; the slave takes no access until its bus
+       logic leaves reset at the second ``pclk`` edge after ``presetn`` rises
    * - Fast-command reset while a table access is under way
      - the access completes, tables are kept
    * - Write to ``PHASE_ADJUST`` in the cycle in which a reset clears it

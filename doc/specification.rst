@@ -91,8 +91,8 @@ Resets
        direction
    * - fast-command reset
      - pulses, events and clusters in flight, result registers and the frame
-     - configuration, tables, sample windows, baselines, quiet counts, drop
-       counters
+     - configuration, tables, sample windows, baselines, quiet counts, stale
+       counts, drop counters
 
 Leaving ``rst_n``
    If ``rst_n`` is first sampled high at ``clk_s`` edge e, the logic leaves
@@ -134,11 +134,13 @@ APB during ``presetn``
    both low. No ``pclk`` cycles are counted, so the rule holds for any ratio
    of the two clock frequencies.
 
-   An access that ``presetn`` cuts before its request is raised has no
-   effect, provided ``psel`` is low while ``presetn`` is asserted. The slave
-   raises a request whenever ``psel`` is high and no handshake is under way,
-   whatever ``presetn``. An access left on the bus while ``presetn`` is
-   asserted is therefore made, and the slave gives no response for it.
+   The slave takes no access while ``presetn`` is asserted or before its bus
+   logic leaves reset at the second ``pclk`` edge after ``presetn`` rises. An
+   access that ``presetn`` cuts before its request is raised has no effect.
+   An access left on the bus while ``presetn`` is asserted is not made and
+   gets no response. An access whose setup phase begins at the first
+   ``pclk`` edge after ``presetn`` rises is made once, at the next edge, and
+   answered as without the reset.
 
 ADC interface
 -------------

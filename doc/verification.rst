@@ -300,6 +300,18 @@ which needs exact sample values.
        before the write, and both halves of the word are read back.
      - APB during ``rst_n``, Resets, Table slots
      -
+   * - ``apb_presetn``
+     - Made by the bench, without vector files, in both builds. Twelve
+       ``TBL_DATA`` accesses (eight writes, four reads) on disabled pairs,
+       each with its setup phase beginning at the first ``pclk`` edge after a
+       ``presetn`` pulse of 103 to 149 ns that rises 0.4 to 46 ns before that
+       edge. Each must end OKAY, step ``TBL_ADDR`` by one and change or
+       return only the addressed entry, which is read back with the next one.
+       Then a ``TBL_DATA`` write held on the bus through 6 us of ``presetn``
+       and dropped before it rises, which must not be answered, must leave
+       ``TBL_ADDR`` unchanged and the 24 entries from it unwritten.
+     - APB during ``presetn``, Resets
+     -
 
 Table SRAM watch
 ----------------
@@ -371,7 +383,7 @@ holds D over the threshold for 64 samples in a row.
 
 The sign-off bench allows twelve runs a design, and ``designs/bittern_top.json``
 and ``designs/bittern_part.json`` hold twelve already. The four ``baseline``
-runs therefore run with ``table_reset`` as the bench's extra runs
+runs therefore run with ``table_reset`` and ``apb_presetn`` as the bench's extra runs
 (``EXTRA_RUNS`` in the ``Makefile``), in CI and as step 30 of ``make
 signoff``. The sign-off command's coverage and mutant draws see the forced
 load through the end of ``edges``, which repeats the bound and a step.
@@ -448,10 +460,10 @@ accesses, simulates about 26,000 cycles), after about 25 s of build.
    * - Command
      - Result
    * - ``BENCH_BUILD=build/verif/bench tb/run_bench.sh``
-     - 17 runs, 0 failed. ``workload``: ``clk_h_per_time`` 4, ``dividers`` 8,
+     - 18 runs, 0 failed. ``workload``: ``clk_h_per_time`` 4, ``dividers`` 8,
        ``frames_per_clk_q`` 1, ``latency_crossings`` 18
    * - ``BENCH_BUILD=build/verif/bench BENCH_DIVIDERS=4 tb/run_bench.sh``
-     - 3 runs (``pairs4``, ``release4``, ``table_reset``), 0 failed
+     - 4 runs (``pairs4``, ``release4``, ``table_reset``, ``apb_presetn``), 0 failed
    * - ``python3 model/test_model.py``
      - 13 tests, 0 failed
    * - ``signoff run signoff/bittern_top.toml --only mutants -j 6``

@@ -73,8 +73,10 @@ module top_apb (
 
   // A new access waits until the last handshake is over, including one
   // that presetn has cut. The cycle that completes a transfer still shows
-  // psel and is skipped.
-  assign start = (state == IDLE) && psel && !pready && !request && !acknowledge_sync;
+  // psel and is skipped. None starts while the bus logic is held in reset,
+  // because the request register answers only to rst_n and the state
+  // machine would stay in IDLE and raise it again after each handshake.
+  assign start = bus_rst_n && (state == IDLE) && psel && !pready && !request && !acknowledge_sync;
   assign launch = start && alive_sync;
 
   // The request belongs to the clk_s side's handshake, so presetn leaves it

@@ -420,6 +420,8 @@ module bittern_tb;
     void'($value$plusargs("test=%s", test_name));
     if (test_name == "table_reset") begin
       table_reset_run();
+    end else if (test_name == "apb_presetn") begin
+      apb_presetn_run();
     end else begin
       load();
 
@@ -614,9 +616,9 @@ module bittern_tb;
   // Run table_reset: rst_n during TBL_DATA writes, one SRAM a trial. It
   // has no vector files, because the reset must fall in the clk_h cycle
   // that presents the write, which an APB access cannot place.
-`ifdef BENCH_SRAM_WATCH
   localparam logic [15:0] ADDRESS_TBL_ADDR = 16'h0040;
   localparam logic [15:0] ADDRESS_TBL_DATA = 16'h0044;
+`ifdef BENCH_SRAM_WATCH
   localparam int TRIALS = 16;
   localparam int TRIAL_RESET_CYCLES = 10;
   localparam logic [13:0] TRIAL_ADDRESS [TRIALS] = '{
@@ -772,6 +774,183 @@ module bittern_tb;
     $finish;
   endtask
 `endif
+
+  // Run apb_presetn: accesses that meet presetn, from the interface's rule
+  // for an access after presetn alone (as without the reset, with no stale
+  // data and no extra PSLVERR) and the requirement that no port accepts a
+  // transfer while the logic behind it is in reset. It has no vector files,
+  // because presetn must rise at a set time between two pclk edges.
+  //
+  // Case a: presetn low for 100 to 150 ns, rising 0.4 to 46 ns before a pclk
+  // edge; at that edge the master starts a TBL_DATA access to an entry whose
+  // pair is disabled. The access must be made once: a write changes only the
+  // addressed entry, a read returns it, and TBL_ADDR steps by one.
+  // Case b: a TBL_DATA write held on the bus (psel and penable high) through
+  // 6 us of presetn and dropped before presetn rises. It must have no effect
+  // and no response: TBL_ADDR and the entries after it unchanged.
+  localparam int PRESETN_TRIALS = 12;
+  localparam real PRESETN_OFFSET_NS [PRESETN_TRIALS] = '{
+    0.4, 1.0, 3.0, 6.5, 10.0, 15.0, 21.0, 25.0, 30.0, 36.0, 41.0, 46.0};
+  localparam int PRESETN_HELD_ENTRIES = 24;
+
+  int presetn_responses = 0;
+
+  always @(posedge pclk)
+    if (pready === 1'b1)
+      presetn_responses++;
+
+  function automatic logic [13:0] presetn_entry(int trial);
+    // channels 0 to 7 of partition 0, both tables, entries 0x010 to 0x0C7
+    return {5'(trial % 8), 1'(trial / 8), 8'(8'h10 + 8'(trial * 15))};
+  endfunction
+
+  task automatic presetn_apb(input logic write, input logic [15:0] address,
+                             input logic [31:0] data, input string what,
+                             output logic [31:0] read_data);
+    logic error;
+    bit responded;
+    apb_access(write, address, data, 1'b0, read_data, error, responded);
+    if (!responded || error !== 1'b0)
+      report($sformatf("%s: %s %h ended with pslverr %b, responded %b", what,
+                       write ? "write" : "read", address, error, responded));
+  endtask
+
+  task automatic presetn_read_entry(input logic [13:0] entry, input logic [15:0] expected,
+                                    input string what);
+    logic [31:0] read_data;
+    presetn_apb(1'b1, ADDRESS_TBL_ADDR, 32'(entry), what, read_data);
+    presetn_apb(1'b0, ADDRESS_TBL_DATA, 32'h0, what, read_data);
+    if (read_data[15:0] !== expected)
+      report($sformatf("%s: entry %h reads %h, expected %h", what, entry, read_data[15:0],
+                       expected));
+  endtask
+
+  task automatic presetn_access_trial(input int trial);
+    logic [13:0] entry;
+    logic [15:0] value;
+    logic [15:0] next_value;
+    logic [15:0] data;
+    logic [31:0] read_data;
+    logic error;
+    bit responded;
+    bit write;
+    realtime edge_time;
+    realtime rise;
+    string what;
+
+    entry = presetn_entry(trial);
+    value = 16'h5A00 + 16'(trial);
+    next_value = 16'hA500 + 16'(trial);
+    data = 16'h1234 + 16'(trial << 8);
+    write = (trial % 3) != 2;
+    what = $sformatf("case a trial %0d (%s, presetn rises %0.1f ns before the edge)", trial,
+                     write ? "write" : "read", PRESETN_OFFSET_NS[trial]);
+
+    // load the addressed entry and the next one, and point TBL_ADDR at the first
+    presetn_apb(1'b1, ADDRESS_TBL_ADDR, 32'(entry), what, read_data);
+    presetn_apb(1'b1, ADDRESS_TBL_DATA, 32'(value), what, read_data);
+    presetn_apb(1'b1, ADDRESS_TBL_DATA, 32'(next_value), what, read_data);
+    presetn_apb(1'b1, ADDRESS_TBL_ADDR, 32'(entry), what, read_data);
+    repeat (4) @(posedge pclk);
+
+    // presetn low for 149 ns less the offset, rising that long before the third edge
+    @(posedge pclk);
+    edge_time = $realtime;
+    #1.0;
+    presetn = 1'b0;
+    rise = edge_time + 150.0 - PRESETN_OFFSET_NS[trial];
+    #(rise - $realtime);
+    presetn = 1'b1;
+
+    // P1: the master starts the access
+    @(posedge pclk);
+    apb_access(write, ADDRESS_TBL_DATA, write ? 32'(data) : 32'h0, 1'b0, read_data, error,
+               responded);
+    if (!responded || error !== 1'b0)
+      report($sformatf("%s: TBL_DATA %s ended with pslverr %b, responded %b", what,
+                       write ? "write" : "read", error, responded));
+    if (!write && read_data[15:0] !== value)
+      report($sformatf("%s: TBL_DATA read %h, expected entry %h's %h", what, read_data[15:0],
+                       entry, value));
+    repeat (2) @(posedge pclk);
+
+    // TBL_ADDR stepped once, and only the addressed entry written
+    presetn_apb(1'b0, ADDRESS_TBL_ADDR, 32'h0, what, read_data);
+    if (read_data[13:0] !== entry + 14'd1)
+      report($sformatf("%s: TBL_ADDR %h after the access, expected %h", what, read_data[13:0],
+                       entry + 14'd1));
+    presetn_read_entry(entry, write ? data : value, what);
+    presetn_read_entry(entry + 14'd1, next_value, what);
+  endtask
+
+  task automatic presetn_held_trial();
+    logic [13:0] entry;
+    logic [31:0] read_data;
+    int responses;
+    string what;
+
+    entry = 14'h0310;
+    what = "case b";
+    presetn_apb(1'b1, ADDRESS_TBL_ADDR, 32'(entry), what, read_data);
+    for (int i = 0; i < PRESETN_HELD_ENTRIES; i++)
+      presetn_apb(1'b1, ADDRESS_TBL_DATA, 32'h6100 + 32'(i), what, read_data);
+    presetn_apb(1'b1, ADDRESS_TBL_ADDR, 32'(entry), what, read_data);
+    repeat (4) @(posedge pclk);
+
+    // a master outside presetn holds a write on the bus through it
+    @(posedge pclk);
+    #1.0;
+    presetn = 1'b0;
+    #20.0;
+    responses = presetn_responses;
+    psel = 1'b1;
+    penable = 1'b1;
+    pwrite = 1'b1;
+    paddr = ADDRESS_TBL_DATA;
+    pwdata = 32'h0000_BEEF;
+    #6000.0;
+    psel = 1'b0;
+    penable = 1'b0;
+    #20.0;
+    if (presetn_responses != responses)
+      report($sformatf("%s: %0d responses while presetn was low", what,
+                       presetn_responses - responses));
+    presetn = 1'b1;
+    repeat (4) @(posedge pclk);
+
+    presetn_apb(1'b0, ADDRESS_TBL_ADDR, 32'h0, what, read_data);
+    if (read_data[13:0] !== entry)
+      report($sformatf("%s: TBL_ADDR %h after presetn, expected %h", what, read_data[13:0],
+                       entry));
+    for (int i = 0; i < PRESETN_HELD_ENTRIES; i++)
+      presetn_read_entry(entry + 14'(i), 16'h6100 + 16'(i), what);
+  endtask
+
+  task automatic apb_presetn_run();
+    $display("bench: test apb_presetn, %0d trials of case a and one of case b", PRESETN_TRIALS);
+
+    // power-up as in the vector runs; every channel is disabled after rst_n
+    repeat (4) @(posedge pclk);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (4) @(posedge pclk);
+    presetn = 1'b1;
+    repeat (16) @(posedge clk_s);
+    @(negedge clk_s);
+    rst_n = 1'b1;
+    repeat (10) @(posedge pclk);
+
+    for (int trial = 0; trial < PRESETN_TRIALS; trial++)
+      presetn_access_trial(trial);
+    presetn_held_trial();
+
+    $display("bench: %0d trials run, %0d mismatches", PRESETN_TRIALS + 1, mismatches);
+    if (mismatches == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
 
   // results
   function automatic string figure(real value);

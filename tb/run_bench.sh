@@ -60,7 +60,7 @@ else
   done
 
   # runs that the bench makes without vectors
-  tests+=(table_reset)
+  tests+=(table_reset apb_presetn)
 fi
 
 # run each test
