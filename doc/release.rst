@@ -4,9 +4,18 @@ Releases
 After release 1.0
 -----------------
 
-Release 1.0 is superseded by four mends, and the mended design is not yet
+Release 1.0 is superseded by five mends, and the mended design is not
 signed off, so there is no release after it. The faults of release 1.0, each
 with the bench run or check that fails on it:
+
+* The APB slave raised its request while its bus logic was held in reset,
+  during ``presetn`` and up to the second ``pclk`` edge after it. An access
+  whose setup phase began at the first ``pclk`` edge after ``presetn`` rose
+  was made twice (a ``TBL_DATA`` write to two entries, ``TBL_ADDR`` stepped
+  by two), and a write held on the bus through ``presetn`` was made once
+  for every handshake, without a response. No access starts now until the
+  bus logic has left reset (specification, APB during ``presetn``). Run
+  ``apb_presetn``.
 
 * A channel whose baseline fell more than ``THRESHOLD``/4 behind its input
   level (a lasting step, the end of an undershoot, a level that moved during

@@ -493,7 +493,7 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
    * - S11
      - both
      - a00d846
-     - ``make signoff TOP_SIGNOFF_BARS=`` from step 01 in a fresh clone, started at 20:49 on 2026-12-24 (its make ended at 22:05 together with run S10's and was started again from its stamps, steps 01 to 05 and 17 kept, 06 and 18 run again); partition ``SIGNOFF FAIL`` at step 18 on ``electrical`` alone (two SRAM inputs' slew), fixed in e41953a (``s11_part_macro_slew_trial.txt``); the top under way when this was written
+     - ``make signoff TOP_SIGNOFF_BARS=`` from step 01 in a fresh clone, started at 20:49 on 2026-12-24 (its make ended at 22:05 together with run S10's and was started again from its stamps, steps 01 to 05 and 17 kept, 06 and 18 run again); partition ``SIGNOFF FAIL`` at step 18 on ``electrical`` alone (two SRAM inputs' slew), fixed in e41953a (``s11_part_macro_slew_trial.txt``); its top reached step 20, which the end of the session stopped before its verdict
      - +0.110 (part, trial eco2t)
      - 0 (part)
      - n/a
@@ -505,7 +505,7 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
    * - S12
      - both
      - e41953a
-     - ``make signoff TOP_SIGNOFF_BARS=`` from step 01 in a fresh clone, started at 22:38 on 2026-12-24; step 18 ``SIGNOFF PASS bittern_part: 29 passed`` under the release bars at 00:03 on 2026-12-25; the top under way when this was written
+     - ``make signoff TOP_SIGNOFF_BARS=`` from step 01 in a fresh clone, started at 22:38 on 2026-12-24; step 18 ``SIGNOFF PASS bittern_part: 29 passed`` under the release bars at 00:03 on 2026-12-25; the end of the session stopped its top in step 06 (detailed routing), and run S13 went on in its clone
      - +0.106 (part)
      - 0 (part)
      - n/a

@@ -44,12 +44,14 @@ what it does not.
 ## RTL freeze
 
 The RTL was frozen at ca724f1 for release 1.0 and changed after it only to
-mend three faults, each with a bench run that fails on the RTL before the
+mend four faults, each with a bench run that fails on the RTL before the
 mend: the forced baseline load (the `baseline` runs), the table registers that
-`rst_n` no longer clears (`table_reset` with the SRAM watch), and the release
+`rst_n` no longer clears (`table_reset` with the SRAM watch), the release
 latency of 53 with `DIVIDERS` = 4 (`release4`, which leaves the delivered
-`DIVIDERS` = 8 build unchanged). The last commit that changed `rtl/` is
-7707f63. A later RTL change needs a reason from a report, a review or a
+`DIVIDERS` = 8 build unchanged), and the APB slave's start, which no longer
+raises a request while its bus logic is held in reset (`apb_presetn`,
+`runs/apb_presetn_before_mend.txt`). The last commit that changed `rtl/` is
+63c9444. A later RTL change needs a reason from a report, a review or a
 failing test.
 
 The outline that the partitions' 52% utilization gives, to join the limits as
@@ -119,11 +121,11 @@ level off.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command of CI: `make -j2 --output-sync=target ci` after checking the tools, so that the function checks run beside the partition's placement; 22 minutes in a fresh clone of 409c1d0 at 4 threads beside run S6 (`runs/ci_trial_409c1d0.txt`) |
-| `make ci` | sign-off function checks (lock, design, bench, coverage, mutants), the partition through placement, `signoff run --early` on both levels, the floorplan check, the fill-lead check and the bench's extra runs (`EXTRA_RUNS`: `table_reset` with the SRAM watch, which binds into the design, and the four `baseline` runs, which the sign-off bench's limit of twelve runs leaves out); 53 minutes on 4 cores beside other runs in the trial of 717d395 (`runs/ci_trial_717d395.txt`); CI passed in 1,766 s (29 minutes) on 2afe655, the partition's coverage included, above the 20 minutes aimed at |
+| `make ci` | sign-off function checks (lock, design, bench, coverage, mutants), the partition through placement, `signoff run --early` on both levels, the floorplan check, the fill-lead check and the bench's extra runs (`EXTRA_RUNS`: `table_reset` with the SRAM watch, which binds into the design, and the four `baseline` runs and `apb_presetn`, which the sign-off bench's limit of twelve runs leaves out); 53 minutes on 4 cores beside other runs in the trial of 717d395 (`runs/ci_trial_717d395.txt`); CI passed in 1,766 s (29 minutes) on 2afe655, the partition's coverage included, above the 20 minutes aimed at |
 | `make sim` | every bench run on the RTL with Verilator |
 | `make vectors` | regenerates the bench vectors in `tests/cases` from the model |
 | `make part-place`, `make top-place` | each level through placement (stages in `flow/flow.mk`: `-cts`, `-grt`, `-route`, `-final`, `-eco`, and `part-abstract` for the partition's views) |
-| `make signoff` | both levels to GDS; the partition with one timing ECO on sign-off's parasitics, the top with five (`flow/flow.mk` `top-eco`, then `top-eco2` four times: shift hold at the fast corner in a session of its own, setup at the slow corner, clock fanout, antennas, the supply pins over the partitions; in the fourth round resizing only and one register's clock delay, in the fifth resizing only, one chain buffer out of the south strip's clock and one out of the partitions', an `sg13g2_buf_1` and an `sg13g2_buf_2` after the `clk_q` gate and a clock delay in front of `u_config/response_data[30]`), each round from the last one's sign-off parasitics; then the partition's second ECO (balance buffers out in front of four `clk_h` gates, then setup and hold repair), its sign-off run and views, and the top judged again with them; flat timing, the IR sum, the scan flush of both routed netlists, the other own checks, `make handoff`, the strict antenna check of the top's GDS and the known-risk reports (`make risks`). A failed check is noted in `build/signoff/misses.txt` and the run goes on, failing at the end. From step 01 the run took 3 h 31 min on S9's machine (S3's, 2.5 times slower, took 7 h 46 min; step times in `runs/s9_one_commit_signoff.rst`), and it resumes from where it stopped: it goes in 30 numbered steps, each leaving a stamp in `build/signoff/stamps` that holds the SHA-256 of every file the step reads, of its expanded command, of the tools' versions and of the core counts (`scripts/signoff_stamp.sh`). A later `make signoff` keeps every step whose inputs are unchanged and runs again, printing which input changed, any step whose inputs differ and every step that depends on it, so a run resumed from its stamps after a stop is a run at one set of inputs (`runs/signoff_stamps_check.txt`). The whole runs of both levels (steps 18 and 20) read their level's rows of the recorded figures `runs/signoff.csv` and every pending row, and judge the release bars (`SIGNOFF_BARS`, default `--release`; `SIGNOFF_BARS=` for the plain ones, or `PART_SIGNOFF_BARS` and `TOP_SIGNOFF_BARS` for one level; with the `adc_gain` miss listed, the top passes only the plain bars, as `SIGNOFF OPEN`, so runs S10 and S11 were `make signoff TOP_SIGNOFF_BARS=`); the parasitics steps read only their own check's inputs, so that newly recorded figures of the top rerun step 20 and the steps that read it (21, 22, 27, 29) and keep the flow, and those of the partition rerun steps 18 to 29. Each step's log line carries its start and end time, and `scripts/run_record.py` makes a record's tables from the build. `SIGNOFF_FROM=NAME` starts again from step NAME, and `make clean` clears every stamp. The partition's second ECO and its whole run (steps 17 and 18) need only its first ECO, so they run beside the top's rounds (steps 6 to 16, `make -j2` on the two groups); step 19 waits for both, and after it the top's whole run with the checks that read it (20, 21, 22, 27, 29) runs beside the layout and RTL checks (28, 24, 23, 25, 26) and the bench's extra runs (30: `table_reset` with the SRAM watch and the four `baseline` runs, `EXTRA_RUNS`). `make -n signoff` prints the steps. Runs P10, T8 and P11 built both levels by the same stages and targets, with the arguments that the Makefile gives them |
+| `make signoff` | both levels to GDS; the partition with one timing ECO on sign-off's parasitics, the top with five (`flow/flow.mk` `top-eco`, then `top-eco2` four times: shift hold at the fast corner in a session of its own, setup at the slow corner, clock fanout, antennas, the supply pins over the partitions; in the fourth round resizing only and one register's clock delay, in the fifth resizing only, one chain buffer out of the south strip's clock and one out of the partitions', an `sg13g2_buf_1` and an `sg13g2_buf_2` after the `clk_q` gate and a clock delay in front of `u_config/response_data[30]`), each round from the last one's sign-off parasitics; then the partition's second ECO (balance buffers out in front of four `clk_h` gates, then setup and hold repair), its sign-off run and views, and the top judged again with them; flat timing, the IR sum, the scan flush of both routed netlists, the other own checks, `make handoff`, the strict antenna check of the top's GDS and the known-risk reports (`make risks`). A failed check is noted in `build/signoff/misses.txt` and the run goes on, failing at the end. From step 01 the run took 3 h 31 min on S9's machine (S3's, 2.5 times slower, took 7 h 46 min; step times in `runs/s9_one_commit_signoff.rst`), and it resumes from where it stopped: it goes in 30 numbered steps, each leaving a stamp in `build/signoff/stamps` that holds the SHA-256 of every file the step reads, of its expanded command, of the tools' versions and of the core counts (`scripts/signoff_stamp.sh`). A later `make signoff` keeps every step whose inputs are unchanged and runs again, printing which input changed, any step whose inputs differ and every step that depends on it, so a run resumed from its stamps after a stop is a run at one set of inputs (`runs/signoff_stamps_check.txt`). The whole runs of both levels (steps 18 and 20) read their level's rows of the recorded figures `runs/signoff.csv` and every pending row, and judge the release bars (`SIGNOFF_BARS`, default `--release`; `SIGNOFF_BARS=` for the plain ones, or `PART_SIGNOFF_BARS` and `TOP_SIGNOFF_BARS` for one level; with the `adc_gain` miss listed, the top passes only the plain bars, as `SIGNOFF OPEN`, so runs S10 and S11 were `make signoff TOP_SIGNOFF_BARS=`); the parasitics steps read only their own check's inputs, so that newly recorded figures of the top rerun step 20 and the steps that read it (21, 22, 27, 29) and keep the flow, and those of the partition rerun steps 18 to 29. Each step's log line carries its start and end time, and `scripts/run_record.py` makes a record's tables from the build. `SIGNOFF_FROM=NAME` starts again from step NAME, and `make clean` clears every stamp. The partition's second ECO and its whole run (steps 17 and 18) need only its first ECO, so they run beside the top's rounds (steps 6 to 16, `make -j2` on the two groups); step 19 waits for both, and after it the top's whole run with the checks that read it (20, 21, 22, 27, 29) runs beside the layout and RTL checks (28, 24, 23, 25, 26) and the bench's extra runs (30: `table_reset` with the SRAM watch, the four `baseline` runs and `apb_presetn`, `EXTRA_RUNS`). `make -n signoff` prints the steps. Runs P10, T8 and P11 built both levels by the same stages and targets, with the arguments that the Makefile gives them |
 | `scripts/check_clock_spacing.sh` | clk_h and clk_q edge spacing through fast-command resets |
 | `scripts/check_reset_x.sh` | four-state simulation, no unknown control output after reset |
 | `scripts/check_fill_lead.sh` | the bench with a checker bound into every alignment queue: no fill after its release cycle, no fills in consecutive cycles |
