@@ -119,11 +119,19 @@ TOP_ECO2_SPEF_RUN = build/signoff/bittern_top_eco2_routed
 TOP_ECO3_ARGS = ECO_SETUP_MARGIN=0.15 ECO_SHIFT_HOLD_MARGIN=0.06 ECO_REROUTE_PIN_NETS=0 \
   ECO_CLOCK_FANOUT=8 ECO_ANTENNA_ROUNDS=6
 # The fourth round resizes only, since a resized cell keeps its nets' sign-off parasitics, and
-# delays the clock of the one register that resizing left short (run T8, eco4).
+# delays the clock of the one register that resizing left short (run T8, eco4). In run S13 an
+# sg13g2_buf_2 there (0.105 ns at the slow corner) left u_divider/bits[4][1] to kept at -0.111 ns
+# in the top's whole run, with the launch on a north-band leaf 0.34 ns later than kept's and an
+# sg13g2_xnor2_1 driving 48 fF at 0.64 ns of slew, which resizing cannot mend; at eco4 it read
+# -0.107 ns. On S13's final layout and sign-off parasitics, kept had 0.770 ns of setup on every
+# path it launches (slow) and 0.234 ns of hold at D and 0.138 ns at its scan input (fast, both
+# modes), so an sg13g2_dlygate4sd2_1 (about 0.28 ns slow and 0.12 ns fast into one clock pin,
+# 0.18 and 0.08 ns more than the buffer) takes its place; the fifth round's hold session repairs
+# the scan input if it falls under that round's margin.
 TOP_ECO3_SPEF_RUN = build/signoff/bittern_top_eco3_routed
 TOP_ECO4_ARGS = ECO_SETUP_MARGIN=0.10 ECO_SHIFT_HOLD_MARGIN=0.06 ECO_REROUTE_PIN_NETS=0 \
   ECO_CLOCK_FANOUT=8 ECO_ANTENNA_ROUNDS=6 ECO_SETUP_ARGS="-sequence sizeup,sizedown -skip_pin_swap" \
-  ECO_CLOCK_DELAY='u_cluster/g_unit?2?.u_unit/kept?_DFF_PN0_ sg13g2_buf_2'
+  ECO_CLOCK_DELAY='u_cluster/g_unit?2?.u_unit/kept?_DFF_PN0_ sg13g2_dlygate4sd2_1'
 # The fifth takes one chain buffer out in front of the south strip's clock root, whose registers
 # sat 0.4 ns after the rest of clk_s (flat skew 0.680 ns on eco4), and resizes as the fourth.
 # It also delays the clock of u_config/response_data[30]: where the third round falls back to
@@ -158,13 +166,17 @@ TOP_ECO4_ARGS = ECO_SETUP_MARGIN=0.10 ECO_SHIFT_HOLD_MARGIN=0.06 ECO_REROUTE_PIN
 # round's delay). The session with the five buffers' delays added read that pair family at
 # 0.424 ns, skew within clk_q 0.216 ns, and setup and hold as before (+0.026 ns slow, +0.057 ns
 # fast).
+# Run S13 read 185.55 ps at the typical corner on u_fcmd/clear[0], the one register left on the
+# leaf clkbuf_5_2_0_clk_q (at x = 1,696 um) beside clear[6]'s buffer, 1.2 mm to the west (x = 478
+# um); clear[0] gets an sg13g2_buf_2 as well. On S13's final layout it had 0.408 ns of hold at D
+# and 1.311 ns at its scan input (fast), and 2.3 ns of setup on every path it launches (slow).
 TOP_ECO4_SPEF_RUN = build/signoff/bittern_top_eco4_routed
 TOP_ECO5_ARGS = ECO_SETUP_MARGIN=0.10 ECO_SHIFT_HOLD_MARGIN=0.06 ECO_REROUTE_PIN_NETS=0 \
   ECO_CLOCK_FANOUT=8 ECO_ANTENNA_ROUNDS=6 ECO_SETUP_ARGS="-sequence sizeup,sizedown -skip_pin_swap" \
   ECO_UNDELAY='south 1' ECO_CLOCK_DELAY='u_config/response_data?30??_DFFE_PN0P_ sg13g2_buf_2 \
   u_fcmd/capture1?1??_DFF_PN0_ sg13g2_buf_2 u_fcmd/capture1?2??_DFF_PN0_ sg13g2_buf_2 \
   u_fcmd/capture1?3??_DFF_PN0_ sg13g2_buf_2 u_fcmd/clear?6??_DFF_PN0_ sg13g2_buf_2 \
-  u_fcmd/clear?2??_DFF_PN0_ sg13g2_buf_2' \
+  u_fcmd/clear?2??_DFF_PN0_ sg13g2_buf_2 u_fcmd/clear?0??_DFF_PN0_ sg13g2_buf_2' \
   ECO_CLOCK_GATE_BUFFER='u_phase/u_gate_q/u_gate sg13g2_buf_1 sg13g2_buf_2'
 # The partition's second ECO takes balance buffers out in front of four clk_h gates, whose
 # branches sat late on sign-off's parasitics: flat on T8 eco5 with P10, the skew from
