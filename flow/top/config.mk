@@ -37,6 +37,12 @@ export CORE_UTILIZATION = 50
 export TOP_CHANNEL = 40
 export TOP_STRAP_PITCH = 75.6
 export TOP_ADC_STRIP = 30
+# The outline was frozen with the RTL at 4,818.72 x 2,475.90 um, which the die-area goal holds,
+# with a north band of 343.98 um. The top's cells of run S13 (688,412 um2 besides the ADC
+# interface) gave the band one row more, 347.76 um, and the die 11,948,900 um2 against the
+# goal's 11,931,000, so the band stays at the frozen height: its cells with the fifth that the
+# tree and repair add then fill 50.05% of it, against the 50% aimed at.
+export TOP_BAND_HEIGHT_MAX = 343.98
 export PRE_FLOORPLAN_TCL = $(BITTERN_ROOT)/flow/top/outline.tcl
 export POST_FLOORPLAN_TCL = $(BITTERN_ROOT)/flow/top/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(BITTERN_ROOT)/flow/top/macros.tcl

@@ -57,6 +57,9 @@ set strip [expr {max($::env(TOP_ADC_STRIP), 1.2 * $adc_area / 0.4 / $core_width)
 set strip [expr {ceil($strip / $row_height) * $row_height}]
 set band [expr {1.2 * $cell_area / $target / $core_width}]
 set band [expr {ceil(max($band, 60.0) / $row_height) * $row_height}]
+if {[info exists ::env(TOP_BAND_HEIGHT_MAX)]} {
+  set band [expr {min($band, $::env(TOP_BAND_HEIGHT_MAX))}]
+}
 set core_height [expr {$strip + ceil($part_height / $row_height) * $row_height + $band}]
 puts [format "Outline: ADC interface %.0f um2, other top cells %.0f um2, partitions %.2f x %.2f um" \
   $adc_area $cell_area $part_width $part_height]

@@ -1,0 +1,76 @@
+Run S13: the layout of every mend since release 1.0
+===================================================
+
+Run S13 is ``make signoff TOP_SIGNOFF_BARS=`` in run S12's clone
+(``/var/cache`` on the build machine), at 8 flow threads and ``signoff run
+-j 8``. Its RTL is that of 63c9444: the forced baseline load, the table
+registers without reset, the release latency of 53 with ``DIVIDERS`` = 4, and
+the APB slave's start gated by its bus reset. Its constraints count the ADC
+budgets from the ``clk_s`` pin.
+
+Pass 1, at 63c9444
+------------------
+
+Started at 02:06 on 2026-12-25.
+
+* Steps 01 to 05 and 17, the partition's flow, were kept from run S12
+  (e41953a). 63c9444 narrows those steps' inputs to the RTL files that
+  ``designs/bittern_part.json`` lists, and under the narrowed inputs S12's
+  stamps differed only by the top's RTL files, which the new list leaves out
+  (``s13_kept_steps.txt``). The stamps were written again under the new list.
+* Step 18, the partition's whole run under ``--release``, ran again, since
+  the bench and the top's RTL are among its inputs: ``SIGNOFF PASS
+  bittern_part: 29 passed; not applicable: lock, frozen, rebuilt, levels,
+  faults`` (02:06 to 02:18).
+* Steps 06 to 16, the top's flow and its five ECO rounds, ran from 02:06 to
+  04:37, step 19 to 04:38.
+* Step 20, the top's whole run, read two misses besides the listed
+  ``adc_gain`` one, and was stopped at 04:58 during its mutant draws, before
+  its verdict; steps 21 to 30 did not end.
+
+.. code-block:: text
+
+   FAIL  slack        38 of 42 items passed, 159 s
+           fail setup/func/slow_1p08V_125C: -0.11113 ns (at least 0), u_cluster/g_unit[2].u_unit/u_divider/bits[4][1]$_SDFF_PN1_/Q to u_cluster/g_unit[2].u_unit/kept$_DFF_PN0_/D; 1 of 16944 endpoints miss, by 0.1111 ns in all
+           fail output_setup/func/slow_1p08V_125C: -2.8279 ns (at least 0), u_adc_if/g_channel[31].u_channel/adc_gain$_DFF_PN0_/Q to adc_gain[31]; 32 of 210 endpoints miss, by 86.46 ns in all [open: ...]
+           fail output_setup/func/typ_1p20V_25C: -1.073 ns (at least 0), ... adc_gain[31]; 32 of 210 endpoints miss, by 32.04 ns in all [open: ...]
+           fail output_setup/func/fast_1p32V_m40C: -0.12137 ns (at least 0), ... adc_gain[31]; 32 of 210 endpoints miss, by 2.558 ns in all [open: ...]
+   FAIL  clocks       17 of 19 items passed, 341 s
+           fail slew/func/typ_1p20V_25C: 185.55 ps (at most 150), u_fcmd/clear[0]$_DFF_PN0_/CLK; 1 of 8049 pins over
+           fail slew/shift/typ_1p20V_25C: 185.55 ps (at most 150), u_fcmd/clear[0]$_DFF_PN0_/CLK; 1 of 8049 pins over
+
+Every other check that ended passed: design, size, bench, structure,
+crossings, antenna, placement, equivalence, parasitics, electrical, corners,
+grid, macros, gate-level simulation, coverage, power, exceptions,
+constrained, sdc, ir, routing, rtl, LVS (874 s) and DRC (944 s). The
+``adc_data`` input budgets from the pin were met at every corner (the slack
+items other than the four above passed).
+
+Causes, read from a timing session on the final layout with sign-off's
+parasitics, one corner a session (the same -0.111 ns as sign-off), and the
+fixes in a27fef5:
+
+* Setup into ``g_unit[2].u_unit/kept``. The launch register's clock comes
+  from a north-band leaf 0.34 ns after kept's, and the path holds an
+  ``sg13g2_xnor2_1`` driving 48 fF at 0.64 ns of slew, which the fourth and
+  fifth rounds, resizing only, cannot mend (eco4 read -0.107 ns). Kept
+  already carried the fourth round's ``sg13g2_buf_2`` clock delay (0.105 ns).
+  With 0.770 ns of setup on every path it launches (slow) and 0.234 ns of hold
+  at D and 0.138 ns at its scan input (fast, both modes), the fourth round now
+  puts an ``sg13g2_dlygate4sd2_1`` there, about 0.18 ns later at the slow
+  corner and 0.08 ns at the fast.
+* Clock slew at ``u_fcmd/clear[0]``. The leaf ``clkbuf_5_2_0_clk_q`` stands
+  at x = 1,696 um and drove clear[0] at x = 478 um over 1.2 mm beside
+  clear[6]'s delay buffer. The fifth round gives clear[0] an ``sg13g2_buf_2``
+  beside its clock pin, as it does four other ``u_fcmd`` registers (0.408 ns
+  of hold at D, 1.311 ns at the scan input, 2.3 ns of setup on what it
+  launches).
+* The ``adc_gain`` row of ``signoff/pending`` quotes S13's figures: clock at
+  the gain register 4.06 ns after the pin, output at 4.75 ns, against 1.92 ns.
+
+Pass 2, at a27fef5
+------------------
+
+Started at 04:58 from the stamps: steps 01 to 13 and 17 kept, step 14 (the
+fourth round) and every step after it ran again, and step 18 too, since the
+pending rows are among its inputs.
