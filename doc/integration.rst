@@ -271,14 +271,15 @@ allow for. The figures come from the runs named with them.
 
 * ``adc_gain`` misses its output budget. Counted from the ``clk_s`` pin, the
   budget leaves the block 6.0 - 3.9 = 2.1 ns, less 0.18 ns of clock
-  uncertainty, and the gain bits leave the block up to 4.88 ns after the
-  pin's edge at the slow corner, a setup slack of -2.96 ns (``adc_gain[8]``,
-  run S10, the ECO rounds' timing on sign-off's parasitics). The gain
-  registers hang on the ``clk_s`` tree about 3.9 ns after the pin, because the 0.6 ns
+  uncertainty, and the gain bits leave the block up to 4.75 ns after the
+  pin's edge at the slow corner, a setup slack of -2.83 ns (``adc_gain[31]``;
+  -1.07 ns typical, -0.12 ns fast; run S13, the top's whole sign-off run).
+  The gain registers' clock arrives 4.06 ns after the pin, because the 0.6 ns
   skew limit within ``clk_s`` ties them to the partitions' registers behind
   their own 2.1 ns tree. Meeting the budget would need their clock within
-  about 1.1 ns of the pin. The miss stands in ``signoff/pending``; the block
-  is not signed off at the top with it.
+  about 1.2 ns of the pin. The miss stands in ``signoff/pending``; it is
+  neither met nor a budget for the chip to absorb, and the block is not
+  signed off at the top with it.
 * The Liberty views model the ``func`` mode only, with ``scan_en`` and
   ``test_mode`` at 0, and know only ``clk_s`` and ``pclk``. Shift timing at
   the chip is yours to close from the netlist and SPEF of both levels, which

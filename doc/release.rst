@@ -33,10 +33,10 @@ with the bench run or check that fails on it:
   registers, which left the clock insertion delay outside the block's
   2.1 ns. They count from the ``clk_s`` pin now, as the specification's
   locked limits do (``against = "pin"``). ``adc_data`` meets its budget with
-  hold delay in front of its sample registers. ``adc_gain`` misses by about
-  3 ns at the slow corner (-2.96 ns, ``adc_gain[8]``, run S10), because the
-  0.6 ns skew limit within ``clk_s`` holds the gain registers near the
-  partitions' clock arrival, about 3.9 ns after the pin. That miss stands in
+  hold delay in front of its sample registers. ``adc_gain`` misses by
+  2.83 ns at the slow corner (``adc_gain[31]``; -1.07 ns typical, -0.12 ns
+  fast; run S13), because the 0.6 ns skew limit within ``clk_s`` holds the
+  gain registers near the partitions' clock arrival, 4.06 ns after the pin. That miss stands in
   ``signoff/pending`` and in the integration notes' known limitations, and
   it is neither met nor a budget for the chip to absorb.
 * With ``DIVIDERS`` = 4 an odd channel's earliest event was released one
@@ -47,14 +47,18 @@ with the bench run or check that fails on it:
 The documents also state the APB slave's behaviour at the edges of ``rst_n``
 and ``presetn`` and close twelve gaps of the specification.
 
-Run S10 (00d55d0) laid the mended design out once and failed at the
-partition (setup -0.043 ns, the ``all`` mutant draw at 83.3%, the die-area
-goal); a00d846 fixes the three (``runs/s10_mended_layout.rst``). Run S11 at
-a00d846 failed the partition's electrical check alone, on two SRAM data
-inputs' slew, which e41953a fixes (``runs/s11_part_macro_slew_trial.txt``).
-Run S12 at e41953a signed the partition off under the release bars at step
-18 (``SIGNOFF PASS bittern_part: 29 passed``), and its top was under way when
-these notes were written. A release after 1.0
+Run S13 laid out every mend (``runs/s13_mended_layout.rst``). At a27fef5
+the partition's whole run gave ``SIGNOFF PASS bittern_part: 29 passed``
+under the release bars, and the top's ``SIGNOFF FAIL bittern_top: 27
+passed; failed: goals, record; open: slack``: the die-area goal (11,948,884
+um2 against at most 11,931,000, a north band one row taller than the frozen
+outline), the record check against release 1.0's rows, which were then
+recorded from S13, and the listed ``adc_gain`` miss. The project's flat
+timing check failed one figure, the skew from ``clk_q`` to ``clk_s`` at one
+register pair (0.814 ns against 0.5). 4fd53dd holds the band at the frozen
+height; no layout has used it yet, and the per-register clock delays of the
+top's fourth and fifth ECO rounds are to be judged again on that layout.
+A release after 1.0
 needs ``make signoff`` to pass every step at one commit, with the
 ``adc_gain`` miss as the only open item and the top judged with the plain
 bars (``TOP_SIGNOFF_BARS=``), since the release bars allow nothing open.

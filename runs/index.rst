@@ -514,6 +514,18 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
      - 0 (part)
      - 57,658 (part)
      - 52.0% (part outline)
+   * - S13
+     - both
+     - 63c9444 (pass 1) and a27fef5 (pass 2): every mend since release 1.0, the APB slave's start among them
+     - ``make signoff TOP_SIGNOFF_BARS=`` in S12's clone from 02:06 on 2026-12-25, the partition's steps 01 to 05 and 17 kept from S12 (``s13_kept_steps.txt``); pass 1 stopped in step 20 on two top misses, mended in a27fef5; pass 2 from step 14: partition ``SIGNOFF PASS`` (29 passed, release bars), top ``SIGNOFF FAIL`` (die-area goal, record; ``adc_gain`` open), flat timing one skew pair over; see ``s13_mended_layout.rst``
+     - +0.041 (top, ``adc_gain`` aside; -2.83 at ``adc_gain[31]``, listed), +0.106 (part)
+     - -86.46 (top, the 32 ``adc_gain`` outputs)
+     - n/a
+     - +0.058 (top), +0.039 (part)
+     - 0
+     - 0
+     - 55,780 (top), 57,658 (part)
+     - 52.0% (part outline)
 
 History of the clean runs
 -------------------------
@@ -643,3 +655,9 @@ Records
   budgets with the SDC of a5322b3 (fails) and the pin-based one (passes).
 * ``s11_part_macro_slew_trial.txt``: S11's partition electrical miss and the
   trial of the second ECO that buffers the SRAM inputs.
+* ``s13_mended_layout.rst``: S13, the layout of every mend since release 1.0,
+  its two passes, the misses of each and their fixes.
+* ``s13_kept_steps.txt``: the partition steps that S13 kept from S12, with the
+  stamp check that named only the top's RTL files as changed.
+* ``apb_presetn_before_mend.txt``: the bench run ``apb_presetn`` on the RTL
+  before the APB slave's start was gated by its bus reset.

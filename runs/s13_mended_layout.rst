@@ -74,3 +74,62 @@ Pass 2, at a27fef5
 Started at 04:58 from the stamps: steps 01 to 13 and 17 kept, step 14 (the
 fourth round) and every step after it ran again, and step 18 too, since the
 pending rows are among its inputs.
+
+.. code-block:: text
+
+   SIGNOFF PASS bittern_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   OPEN  slack        39 of 42 items passed, 162 s
+           fail output_setup/func/slow_1p08V_125C: -2.8279 ns (at least 0), u_adc_if/g_channel[31].u_channel/adc_gain$_DFF_PN0_/Q to adc_gain[31]; 32 of 210 endpoints miss, by 86.46 ns in all [open: ...]
+           fail output_setup/func/typ_1p20V_25C: -1.073 ns (at least 0), ... [open: ...]
+           fail output_setup/func/fast_1p32V_m40C: -0.12137 ns (at least 0), ... [open: ...]
+   PASS  clocks       19 of 19 items passed, 363 s
+   PASS  lvs          10 of 10 items passed, 1043 s
+   PASS  drc          3 of 3 items passed, 1168 s
+   PASS  mutants      2 of 2 items passed, 1391 s
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail die_area_um2: 1.1949e+07 (at most 1.1931e+07)
+   FAIL  record       19 of 21 items passed, 0 s
+           fail cell_area_um2: 1.0518e+06, recorded as 1.0206e+06 (within 2.04e+04)
+           fail setup_slack_ns: -2.8279, recorded as 0.091924 (within 0.12)
+   SIGNOFF FAIL bittern_top (not signed off): 27 passed; failed: goals, record; open: slack; not applicable: lock, frozen, rebuilt, faults
+
+The partition's whole run (step 18, 04:58 to 05:09) passed again with the
+figures of S12's layout: setup +0.106 ns, hold +0.039 ns, mutants 90% and
+75%, die area 2,365,606 um2. The top's whole run (step 20, 05:28 to 05:51):
+
+* Both misses of pass 1 are mended: setup +0.041 ns at the slow corner with
+  ``adc_gain`` aside (``u_cluster/frame_hold[10]`` to ``trig_frame[10]``),
+  hold +0.058 ns at the fast corner (shift and func, ``u_config`` to
+  ``u_part0``), worst clock slew 101.7 ps.
+* ``adc_gain``: -2.83 ns slow, -1.07 ns typical, -0.12 ns fast, listed.
+* Die-area goal: 11,948,884 um2 (4,818.72 x 2,479.68 um) against at most
+  11,931,000. The outline script sizes the north band from the top's cells,
+  and their 688,412 um2 (besides the ADC interface) gave it one row more than
+  the frozen outline, 347.76 um against 343.98. 4fd53dd holds the band at
+  343.98 um (``TOP_BAND_HEIGHT_MAX``); a floorplan of the top at 4fd53dd gave
+  a core of 4,798.56 x 2,453.22 um, the frozen die of 4,818.72 x 2,475.90 um.
+  Neither a layout nor a sign-off run has used it yet.
+* Record: the top's rows of ``runs/signoff.csv`` were S9's. They were
+  recorded from this layout in a second checkout of a27fef5 whose build was
+  this run's (``signoff run signoff/bittern_top.toml --only
+  bench,size,placement,routing,power,slack,constrained,exceptions,goals
+  --record -j 3``), 2531abf.
+* Every other check passed: mutants 96.7% and 80%, lines 99.8%, branches
+  99.3%, static drop 0.164%, 673.0 mW on the workload, 0 DRC and router
+  violations, LVS, equivalence, gate-level simulation, crossings.
+
+The own checks that read the whole runs:
+
+* Flat timing (step 21): ``FLAT TIMING FAIL`` on one figure, the skew from
+  ``clk_q`` to ``clk_s`` at the slow corner, 0.814 ns against 0.5, for the
+  pair ``u_fcmd/clear[2]`` to ``u_cluster/g_unit[2].u_unit/kept`` (a hold
+  path). Kept's clock carries the fourth round's delay, which a27fef5 made
+  0.18 ns longer at that corner to mend its setup. Every other flat figure
+  passed: setup +0.041 ns with ``adc_gain`` aside, hold +0.062 ns fast, skew
+  within ``clk_s`` 0.498 ns, ``clk_h`` 0.361 ns, ``clk_q`` 0.266 ns (slow),
+  insertion delay 4.092 ns (``clk_s``, slow), ``clk_s`` to the divided clocks
+  0.418 ns at the fast corner.
+* IR sum (step 22): ``IR SUM PASS: 0.317 %``.
+* Strict antennas on the top's GDS (step 28, 34 min): ``ANTENNA PASS``, no
+  item over 220, 12 listed at a ratio of 201.5 (two shapes inside each
+  partition whose gates are on the top).
