@@ -133,3 +133,18 @@ The own checks that read the whole runs:
 * Strict antennas on the top's GDS (step 28, 34 min): ``ANTENNA PASS``, no
   item over 220, 12 listed at a ratio of 201.5 (two shapes inside each
   partition whose gates are on the top).
+* Scan flush (steps 23 and 24), reset X (25), fill lead (26), hand-off
+  (27, ``HANDOFF PASS``, view corners and views against flat timing passed)
+  and the bench's extra runs (30, 6 runs, 0 failed, ``apb_presetn``
+  included) passed.
+* Known-risk reports (step 29): ``risk_checks: a report is incomplete``.
+  ``risk_adc`` stopped on ``adc_gain[0]``, since with the budgets counted
+  from the pin a port's side of the path has a clock network delay and no
+  clock pins, which the script did not read. The script reads that line now
+  (the commit after ae01d60); run again in a second checkout whose build was
+  this run's, it completed: ``adc_data`` setup +1.067 ns at the slow corner
+  (``adc_data[312]``), hold +0.444 ns slow (``adc_data[227]``) and +0.713 ns
+  fast (``adc_data[70]``); ``adc_gain`` -2.828 ns (``adc_gain[31]``, listed);
+  SRAM pairs 0.416 ns and divider pairs 0.469 ns against 0.5; the alignment
+  loop complete (``risk_adc_s13.txt``). Step 29 of a ``make signoff`` has not
+  yet run with the mended script.

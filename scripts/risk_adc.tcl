@@ -202,6 +202,14 @@ proc breakdown {port direction register} {
       "library * time" {
         dict set terms library $delay
       }
+      "clock network delay (*)" {
+        # a port's side of the path: the clock at the pin, with no clock pins to list
+        if {$stage eq "launch"} {
+          set launch_clock $time
+        } elseif {$stage eq "capture"} {
+          set capture_clock [expr {$time - $edge}]
+        }
+      }
       "* (*)" {
         set pin [lindex $description 0]
         if {$stage eq "launch"} {
