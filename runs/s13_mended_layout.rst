@@ -141,7 +141,7 @@ The own checks that read the whole runs:
   ``risk_adc`` stopped on ``adc_gain[0]``, since with the budgets counted
   from the pin a port's side of the path has a clock network delay and no
   clock pins, which the script did not read. The script reads that line now
-  (the commit after ae01d60); run again in a second checkout whose build was
+  (8506a9b); run again in a second checkout whose build was
   this run's, it completed: ``adc_data`` setup +1.067 ns at the slow corner
   (``adc_data[312]``), hold +0.444 ns slow (``adc_data[227]``) and +0.713 ns
   fast (``adc_data[70]``); ``adc_gain`` -2.828 ns (``adc_gain[31]``, listed);
