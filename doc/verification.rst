@@ -746,9 +746,14 @@ The bench does not cover:
 * Commands shorter than three crossings that the decoder may or may not take,
   other than the one-crossing case, and ``fcmd`` during ``rst_n``.
 * Scan (``scan_en`` and ``test_mode`` are held at 0).
-* A fast-command reset that clears the quiet counts. The ``fast_reset`` run
-  holds the noise to a pattern that leaves the baseline unchanged, so such a
-  design gives the same frames.
+* A fast-command reset that clears the quiet or the stale counts. The
+  ``fast_reset`` run holds the noise to a pattern that leaves the baseline
+  unchanged, so such a design gives the same frames.
+* Around ``presetn``, ``apb_presetn`` makes only ``TBL_DATA`` accesses to
+  disabled pairs, at one ``pclk`` phase of the setup phase (the first edge
+  after ``presetn`` rises) and with one access held through it. Register
+  accesses there, a setup phase at the second edge, and a ``presetn`` that
+  rises or falls during an access's setup phase are not run.
 * ``prdata`` of a read that ends with PSLVERR. The vectors mask it.
 
 Mutant survivors

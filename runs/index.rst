@@ -526,6 +526,18 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
      - 0
      - 55,780 (top), 57,658 (part)
      - 52.0% (part outline)
+   * - S14
+     - both
+     - eff5f46 (S13's RTL, the top's north band held at the frozen height)
+     - ``make signoff TOP_SIGNOFF_BARS=`` in S13's clone from 06:16 on 2026-12-25, steps 01 to 05, 17 and 18 kept, the top from step 06; not ended when this was written
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 History of the clean runs
 -------------------------

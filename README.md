@@ -30,7 +30,7 @@ frame at 41.67 MHz. It is built as four identical 8-channel partitions
 |---|---|
 | Signed off | **no**. The last sign-off is release 1.0's (run S9 at 9c5f3c6, before the mends). Run S13 laid out every mend (`runs/s13_mended_layout.rst`): at a27fef5 the partition's whole run under the release bars gave `SIGNOFF PASS bittern_part: 29 passed` (setup +0.106 ns, hold +0.039 ns), and the top's whole run with the plain bars `SIGNOFF FAIL bittern_top: 27 passed; failed: goals, record; open: slack`: the die-area goal at 11,948,884 um2 against at most 11,931,000, the record check against S9's rows (since recorded from S13, 2531abf), and `adc_gain` open; setup +0.041 ns and hold +0.058 ns besides `adc_gain`, DRC, LVS, mutants 96.7% and 80% passed. The band fix (4fd53dd) gives the frozen outline at the floorplan (4,818.72 x 2,475.90 um) and has not been laid out or judged |
 | Open in `signoff/pending` | `bittern_top:slack:output_setup/func/*`: `adc_gain` against its budget from the `clk_s` pin, -2.83 ns at the slow corner, -1.07 ns typical, -0.12 ns fast (S13), a miss that the block cannot meet together with the skew limit within `clk_s`, neither met nor a budget for the chip |
-| Open besides | the top's die-area goal until a layout with the frozen band is judged; the sign-off of both levels at one commit by `make signoff` |
+| Open besides | the top's die-area goal until a layout with the frozen band is judged; the flat check's `clk_q` to `clk_s` skew at `u_fcmd/clear[2]` to `u_cluster/g_unit[2].u_unit/kept` (0.814 ns against 0.5 in S13), which follows from kept's clock delay; the known-risk reports, complete on S13's build only with the script of 8506a9b, run outside `make signoff`; the sign-off of both levels at one commit by `make signoff`. Run S14 (eff5f46, the frozen band) started from step 06 in S13's clone at 06:16 on 2026-12-25 and had not ended when this was written; no figure here comes from it |
 | Mended since release 1.0 | forced baseline load (`rtl/part_baseline.sv`, bench runs `baseline_*` and the end of `edges`); table address, data and mask registers without reset (`table_reset` with the SRAM watch); ADC budgets from the pin (`sdc/bittern_top_func.sdc`, `runs/adc_pin_sdc_check.txt`); `RELEASE_LATENCY` 53 with `DIVIDERS` = 4 (`release4`); no APB access while the bus logic is held in reset (`rtl/top_apb.sv`, `apb_presetn`) |
 
 The table of targets below holds run S13's figures where it names S13, and
@@ -132,7 +132,7 @@ level off.
 | `make sim` | every bench run on the RTL with Verilator |
 | `make vectors` | regenerates the bench vectors in `tests/cases` from the model |
 | `make part-place`, `make top-place` | each level through placement (stages in `flow/flow.mk`: `-cts`, `-grt`, `-route`, `-final`, `-eco`, and `part-abstract` for the partition's views) |
-| `make signoff` | both levels to GDS; the partition with one timing ECO on sign-off's parasitics, the top with five (`flow/flow.mk` `top-eco`, then `top-eco2` four times: shift hold at the fast corner in a session of its own, setup at the slow corner, clock fanout, antennas, the supply pins over the partitions; in the fourth round resizing only and one register's clock delay, in the fifth resizing only, one chain buffer out of the south strip's clock and one out of the partitions', an `sg13g2_buf_1` and an `sg13g2_buf_2` after the `clk_q` gate and a clock delay in front of `u_config/response_data[30]`), each round from the last one's sign-off parasitics; then the partition's second ECO (balance buffers out in front of four `clk_h` gates, then setup and hold repair), its sign-off run and views, and the top judged again with them; flat timing, the IR sum, the scan flush of both routed netlists, the other own checks, `make handoff`, the strict antenna check of the top's GDS and the known-risk reports (`make risks`). A failed check is noted in `build/signoff/misses.txt` and the run goes on, failing at the end. From step 01 the run took 3 h 31 min on S9's machine (S3's, 2.5 times slower, took 7 h 46 min; step times in `runs/s9_one_commit_signoff.rst`), and it resumes from where it stopped: it goes in 30 numbered steps, each leaving a stamp in `build/signoff/stamps` that holds the SHA-256 of every file the step reads, of its expanded command, of the tools' versions and of the core counts (`scripts/signoff_stamp.sh`). A later `make signoff` keeps every step whose inputs are unchanged and runs again, printing which input changed, any step whose inputs differ and every step that depends on it, so a run resumed from its stamps after a stop is a run at one set of inputs (`runs/signoff_stamps_check.txt`). The whole runs of both levels (steps 18 and 20) read their level's rows of the recorded figures `runs/signoff.csv` and every pending row, and judge the release bars (`SIGNOFF_BARS`, default `--release`; `SIGNOFF_BARS=` for the plain ones, or `PART_SIGNOFF_BARS` and `TOP_SIGNOFF_BARS` for one level; with the `adc_gain` miss listed, the top passes only the plain bars, as `SIGNOFF OPEN`, so runs S10 and S11 were `make signoff TOP_SIGNOFF_BARS=`); the parasitics steps read only their own check's inputs, so that newly recorded figures of the top rerun step 20 and the steps that read it (21, 22, 27, 29) and keep the flow, and those of the partition rerun steps 18 to 29. Each step's log line carries its start and end time, and `scripts/run_record.py` makes a record's tables from the build. `SIGNOFF_FROM=NAME` starts again from step NAME, and `make clean` clears every stamp. The partition's second ECO and its whole run (steps 17 and 18) need only its first ECO, so they run beside the top's rounds (steps 6 to 16, `make -j2` on the two groups); step 19 waits for both, and after it the top's whole run with the checks that read it (20, 21, 22, 27, 29) runs beside the layout and RTL checks (28, 24, 23, 25, 26) and the bench's extra runs (30: `table_reset` with the SRAM watch, the four `baseline` runs and `apb_presetn`, `EXTRA_RUNS`). `make -n signoff` prints the steps. Runs P10, T8 and P11 built both levels by the same stages and targets, with the arguments that the Makefile gives them |
+| `make signoff` | both levels to GDS; the partition with one timing ECO on sign-off's parasitics, the top with five (`flow/flow.mk` `top-eco`, then `top-eco2` four times: shift hold at the fast corner in a session of its own, setup at the slow corner, clock fanout, antennas, the supply pins over the partitions; in the fourth round resizing only and one register's clock delay, in the fifth resizing only, one chain buffer out of the south strip's clock and one out of the partitions', an `sg13g2_buf_1` and an `sg13g2_buf_2` after the `clk_q` gate and a clock delay in front of `u_config/response_data[30]` and of six `u_fcmd` registers), each round from the last one's sign-off parasitics; then the partition's second ECO (balance buffers out in front of four `clk_h` gates, then setup and hold repair), its sign-off run and views, and the top judged again with them; flat timing, the IR sum, the scan flush of both routed netlists, the other own checks, `make handoff`, the strict antenna check of the top's GDS and the known-risk reports (`make risks`). A failed check is noted in `build/signoff/misses.txt` and the run goes on, failing at the end. From step 01 the run took 3 h 31 min on S9's machine (S3's, 2.5 times slower, took 7 h 46 min; step times in `runs/s9_one_commit_signoff.rst`), and it resumes from where it stopped: it goes in 30 numbered steps, each leaving a stamp in `build/signoff/stamps` that holds the SHA-256 of every file the step reads, of its expanded command, of the tools' versions and of the core counts (`scripts/signoff_stamp.sh`). A later `make signoff` keeps every step whose inputs are unchanged and runs again, printing which input changed, any step whose inputs differ and every step that depends on it, so a run resumed from its stamps after a stop is a run at one set of inputs (`runs/signoff_stamps_check.txt`). The whole runs of both levels (steps 18 and 20) read their level's rows of the recorded figures `runs/signoff.csv` and every pending row, and judge the release bars (`SIGNOFF_BARS`, default `--release`; `SIGNOFF_BARS=` for the plain ones, or `PART_SIGNOFF_BARS` and `TOP_SIGNOFF_BARS` for one level; with the `adc_gain` miss listed, the top passes only the plain bars, as `SIGNOFF OPEN`, so runs S10 and S11 were `make signoff TOP_SIGNOFF_BARS=`); the parasitics steps read only their own check's inputs, so that newly recorded figures of the top rerun step 20 and the steps that read it (21, 22, 27, 29) and keep the flow, and those of the partition rerun steps 18 to 29. Each step's log line carries its start and end time, and `scripts/run_record.py` makes a record's tables from the build. `SIGNOFF_FROM=NAME` starts again from step NAME, and `make clean` clears every stamp. The partition's second ECO and its whole run (steps 17 and 18) need only its first ECO, so they run beside the top's rounds (steps 6 to 16, `make -j2` on the two groups); step 19 waits for both, and after it the top's whole run with the checks that read it (20, 21, 22, 27, 29) runs beside the layout and RTL checks (28, 24, 23, 25, 26) and the bench's extra runs (30: `table_reset` with the SRAM watch, the four `baseline` runs and `apb_presetn`, `EXTRA_RUNS`). `make -n signoff` prints the steps. Runs P10, T8 and P11 built both levels by the same stages and targets, with the arguments that the Makefile gives them |
 | `scripts/check_clock_spacing.sh` | clk_h and clk_q edge spacing through fast-command resets |
 | `scripts/check_reset_x.sh` | four-state simulation, no unknown control output after reset |
 | `scripts/check_fill_lead.sh` | the bench with a checker bound into every alignment queue: no fill after its release cycle, no fills in consecutive cycles |
