@@ -135,13 +135,14 @@ The last column names the run that covers each case. Its results are kept in
      - High
      - The partition's ``clk_s`` pin is on its south edge, and latency windows
        are derived for each level (:doc:`plan`). With the budgets counted from
-       the ``clk_s`` pin, the skew limit keeps the gain registers about 3 ns
+       the ``clk_s`` pin, the skew limit keeps the gain registers about 4 ns
        after the pin at the slow corner, so ``adc_gain`` misses its budget,
        which stands in ``signoff/pending``.
-     - Timing of ``adc_gain`` against the pin on sign-off's parasitics (run
-       S10, the top's ECO rounds: -2.96 ns at the slow corner, the listed
-       miss); the top's sign-off run, ``make risks`` and flat timing of the
-       mended design are still to run. The partition placement shows the pin
+     - The top's whole sign-off run of the mended design (run S13, step 20):
+       ``adc_gain`` -2.83 ns at the slow corner, the listed miss; ``adc_data``
+       met. ``make risks`` on S13's build breaks both down (+1.067 ns setup
+       and +0.444 ns hold at the slow corner for ``adc_data``,
+       ``runs/risk_adc_s13.txt``). The partition placement shows the pin
        side.
    * - S2
      - Cluster sums reach about 393,000 counts in 19 bits, but a 3-bit
