@@ -7,9 +7,10 @@ write another entry, the ADC budgets counted from the mean clock arrival
 instead of the `clk_s` pin, an odd channel's event came one cycle late with
 `DIVIDERS` = 4, and the APB slave took an access while its bus logic was held
 in reset. Run S13 laid the mended design out: the partition signs off, and the
-top fails only its die-area goal (its north band came out one row taller,
-fixed in 4fd53dd and not yet laid out) and the record of its figures, besides
-the listed `adc_gain` miss. Counted from the `clk_s` pin, `adc_gain` misses
+top's sign-off fails only its die-area goal (its north band came out one row
+taller, fixed in 4fd53dd and not yet laid out) and the record of its figures,
+besides the listed `adc_gain` miss; the project's flat timing check fails one
+`clk_q` to `clk_s` register pair. Counted from the `clk_s` pin, `adc_gain` misses
 its budget by 2.83 ns, a miss that stands in `signoff/pending` because it
 cannot be met together with the 0.6 ns skew limit within `clk_s`
 (`doc/plan.rst`, Latency windows).
@@ -22,7 +23,7 @@ sends the four most energetic clusters of each bunch crossing in a 112-bit
 frame at 41.67 MHz. It is built as four identical 8-channel partitions
 (`bittern_part`, each with four 512x32 SRAMs) and a top (`bittern_top`).
 
-![Routed top, run S9 after its fifth ECO round (step 16, whose inputs are the same at 1a75f57 and 9c5f3c6; `make top-route-image FLOW_VARIANT=eco5`): the four partitions side by side with 40 um channels, the ADC strip along the south edge and the band of capture, cluster and configuration logic along the north edge, with `u_fcmd` (green) at its west end](runs/bittern_top_route.png)
+![Routed top, run S13 pass 2 after its fifth ECO round (a27fef5; `make top-route-image FLOW_VARIANT=eco5` in a checkout whose build was S13's): the four partitions side by side with 40 um channels, the ADC strip along the south edge (red) and the band of cluster (yellow) and configuration (blue) logic along the north edge, with `u_fcmd` (green) at its west end, 1.2 mm from the `clk_q` tree's leaves that feed it](runs/bittern_top_route.png)
 
 ## Status
 
