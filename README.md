@@ -23,7 +23,7 @@ sends the four most energetic clusters of each bunch crossing in a 112-bit
 frame at 41.67 MHz. It is built as four identical 8-channel partitions
 (`bittern_part`, each with four 512x32 SRAMs) and a top (`bittern_top`).
 
-![Routed top, run S13 pass 2 after its fifth ECO round (a27fef5; `make top-route-image FLOW_VARIANT=eco5` in a checkout whose build was S13's): the four partitions side by side with 40 um channels, the ADC strip along the south edge (red) and the band of cluster (yellow) and configuration (blue) logic along the north edge, with `u_fcmd` (green) at its west end, 1.2 mm from the `clk_q` tree's leaves that feed it](runs/bittern_top_route.png)
+![Routed top, run S13 pass 2 after its fifth ECO round (a27fef5; `make top-route-image FLOW_VARIANT=eco5` in a checkout whose build was S13's): the four partitions side by side with 40 um channels, the ADC strip along the south edge (`u_adc_if`, red) and the band of cluster (`u_cluster`, yellow) and configuration (`u_config`, light blue) logic along the north edge, with `u_apb` (green) at its west end and `u_fcmd` (orange) in its north-west corner, 1.2 mm from the `clk_q` tree's leaves that feed it](runs/bittern_top_route.png)
 
 ## Status
 
