@@ -8,7 +8,7 @@ from run S13, the layout of the present RTL and constraints at a27fef5
 (``runs/s13_mended_layout.rst``), as ``scripts/integration_figures.py`` reads
 them from its build (``runs/integration_figures_s13.txt``), unless run S9 is
 named. S13's top is one row taller than the frozen outline, which the present
-flow keeps (4fd53dd) and whose layout (run S14) had not ended when these notes were written. The figures here will be
+flow keeps (4fd53dd) and whose layout (run S14) stopped in its clock-tree stage. The figures here will be
 replaced by those of the run that signs the block off.
 
 Outline and pins

@@ -56,8 +56,9 @@ outline), the record check against release 1.0's rows, which were then
 recorded from S13, and the listed ``adc_gain`` miss. The project's flat
 timing check failed one figure, the skew from ``clk_q`` to ``clk_s`` at one
 register pair (0.814 ns against 0.5). 4fd53dd holds the band at the frozen
-height; run S14 was laying it out when these notes were written, and the
-per-register clock delays of the top's fourth and fifth ECO rounds are to be
+height; its layout, run S14, stopped in the clock-tree stage, where the
+top's balance script found no band tree net early enough to tap for the
+``clk_q`` gate; the per-register clock delays of the top's fourth and fifth ECO rounds are to be
 judged again on that layout.
 A release after 1.0
 needs ``make signoff`` to pass every step at one commit, with the

@@ -529,7 +529,7 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
    * - S14
      - both
      - eff5f46 (S13's RTL, the top's north band held at the frozen height)
-     - ``make signoff TOP_SIGNOFF_BARS=`` in S13's clone from 06:16 on 2026-12-25, steps 01 to 05, 17 and 18 kept, the top from step 06; floorplan core 4,798.56 x 2,453.22 um (the frozen outline); in step 06's clock-tree stage at 07:00, when this was written
+     - ``make signoff TOP_SIGNOFF_BARS=`` in S13's clone from 06:16 on 2026-12-25, steps 01 to 05, 17 and 18 kept, the top from step 06; floorplan core 4,798.56 x 2,453.22 um (the frozen outline); stopped at 06:25 in step 06's clock-tree stage, where ``flow/top/cts_balance.tcl`` found no north-band tree net within 1,000 um of the ``clk_q`` gate arriving by the 1.253 ns it wanted (the ``clk_q`` tree under the gate 1.814 ns, 1.673 ns in S13)
      - n/a
      - n/a
      - n/a

@@ -108,7 +108,11 @@ figures of S12's layout: setup +0.106 ns, hold +0.039 ns, mutants 90% and
   the frozen outline, 347.76 um against 343.98. 4fd53dd holds the band at
   343.98 um (``TOP_BAND_HEIGHT_MAX``); a floorplan of the top at 4fd53dd gave
   a core of 4,798.56 x 2,453.22 um, the frozen die of 4,818.72 x 2,475.90 um.
-  Run S14 lays it out; it had not ended when this record was written.
+  Run S14 laid it out from step 06 in this clone and stopped at 06:25 in
+  the clock-tree stage: ``flow/top/cts_balance.tcl`` wanted the ``clk_q``
+  gate's tap at 1.253 ns, since the ``clk_q`` tree under the gate came out
+  at 1.814 ns (1.673 ns here), and found no north-band tree net within
+  1,000 um arriving by then (this run tapped one at 1.407 ns).
 * Record: the top's rows of ``runs/signoff.csv`` were S9's. They were
   recorded from this layout in a second checkout of a27fef5 whose build was
   this run's (``signoff run signoff/bittern_top.toml --only

@@ -8,7 +8,7 @@ instead of the `clk_s` pin, an odd channel's event came one cycle late with
 `DIVIDERS` = 4, and the APB slave took an access while its bus logic was held
 in reset. Run S13 laid the mended design out: the partition signs off, and the
 top's sign-off fails only its die-area goal (its north band came out one row
-taller, fixed in 4fd53dd, whose layout, run S14, has not ended) and the record of its figures,
+taller; 4fd53dd holds it at the frozen height, and its layout, run S14, stopped at the clock tree) and the record of its figures,
 besides the listed `adc_gain` miss; the project's flat timing check fails one
 `clk_q` to `clk_s` register pair. Counted from the `clk_s` pin, `adc_gain` misses
 its budget by 2.83 ns, a miss that stands in `signoff/pending` because it
@@ -29,9 +29,9 @@ frame at 41.67 MHz. It is built as four identical 8-channel partitions
 
 | | |
 |---|---|
-| Signed off | **no**. The last sign-off is release 1.0's (run S9 at 9c5f3c6, before the mends). Run S13 laid out every mend (`runs/s13_mended_layout.rst`): at a27fef5 the partition's whole run under the release bars gave `SIGNOFF PASS bittern_part: 29 passed` (setup +0.106 ns, hold +0.039 ns), and the top's whole run with the plain bars `SIGNOFF FAIL bittern_top: 27 passed; failed: goals, record; open: slack`: the die-area goal at 11,948,884 um2 against at most 11,931,000, the record check against S9's rows (since recorded from S13, 2531abf), and `adc_gain` open; setup +0.041 ns and hold +0.058 ns besides `adc_gain`, DRC, LVS, mutants 96.7% and 80% passed. The band fix (4fd53dd) gives the frozen outline at the floorplan (4,818.72 x 2,475.90 um); its layout, run S14, has not been judged |
+| Signed off | **no**. The last sign-off is release 1.0's (run S9 at 9c5f3c6, before the mends). Run S13 laid out every mend (`runs/s13_mended_layout.rst`): at a27fef5 the partition's whole run under the release bars gave `SIGNOFF PASS bittern_part: 29 passed` (setup +0.106 ns, hold +0.039 ns), and the top's whole run with the plain bars `SIGNOFF FAIL bittern_top: 27 passed; failed: goals, record; open: slack`: the die-area goal at 11,948,884 um2 against at most 11,931,000, the record check against S9's rows (since recorded from S13, 2531abf), and `adc_gain` open; setup +0.041 ns and hold +0.058 ns besides `adc_gain`, DRC, LVS, mutants 96.7% and 80% passed. The band fix (4fd53dd) gives the frozen outline at the floorplan (4,818.72 x 2,475.90 um); its layout, run S14, stopped in the clock-tree stage of step 06 |
 | Open in `signoff/pending` | `bittern_top:slack:output_setup/func/*`: `adc_gain` against its budget from the `clk_s` pin, -2.83 ns at the slow corner, -1.07 ns typical, -0.12 ns fast (S13), a miss that the block cannot meet together with the skew limit within `clk_s`, neither met nor a budget for the chip |
-| Open besides | the top's die-area goal until a layout with the frozen band is judged; the flat check's `clk_q` to `clk_s` skew at `u_fcmd/clear[2]` to `u_cluster/g_unit[2].u_unit/kept` (0.814 ns against 0.5 in S13), which follows from kept's clock delay; the known-risk reports, complete on S13's build only with the script of 8506a9b, run outside `make signoff`; the sign-off of both levels at one commit by `make signoff`. Run S14 (eff5f46, the frozen band) started from step 06 in S13's clone at 06:16 on 2026-12-25; its floorplan gave the frozen core of 4,798.56 x 2,453.22 um (north band 343.98 um), and it was in its clock-tree stage at 07:00, when this was written. No other figure here comes from it. Every ECO round and per-register setting in the `Makefile` (`TOP_ECO4_ARGS`, `TOP_ECO5_ARGS`) runs in the build and none has been moved out of it; which of the per-register clock delays S14's layout still needs is to be read from its whole run |
+| Open besides | the top's die-area goal until a layout with the frozen band is judged; the flat check's `clk_q` to `clk_s` skew at `u_fcmd/clear[2]` to `u_cluster/g_unit[2].u_unit/kept` (0.814 ns against 0.5 in S13), which follows from kept's clock delay; the known-risk reports, complete on S13's build only with the script of 8506a9b, run outside `make signoff`; the sign-off of both levels at one commit by `make signoff`. Run S14 (eff5f46, the frozen band) started from step 06 in S13's clone at 06:16 on 2026-12-25; its floorplan gave the frozen core of 4,798.56 x 2,453.22 um (north band 343.98 um), and then run S14 stopped at 06:25 in step 06's clock-tree stage: `flow/top/cts_balance.tcl` wanted the `clk_q` gate's tap at 1.253 ns (the `clk_q` tree under the gate came out at 1.814 ns, against 1.673 ns in S13) and found no north-band tree net within 1,000 um that arrives by then (S13 tapped one at 1.407 ns); the tap search of that script is open. No other figure here comes from it. Every ECO round and per-register setting in the `Makefile` (`TOP_ECO4_ARGS`, `TOP_ECO5_ARGS`) runs in the build and none has been moved out of it; which of the per-register clock delays S14's layout still needs is to be read from its whole run |
 | Mended since release 1.0 | forced baseline load (`rtl/part_baseline.sv`, bench runs `baseline_*` and the end of `edges`); table address, data and mask registers without reset (`table_reset` with the SRAM watch); ADC budgets from the pin (`sdc/bittern_top_func.sdc`, `runs/adc_pin_sdc_check.txt`); `RELEASE_LATENCY` 53 with `DIVIDERS` = 4 (`release4`); no APB access while the bus logic is held in reset (`rtl/top_apb.sv`, `apb_presetn`) |
 
 The table of targets below holds run S13's figures where it names S13, and
@@ -84,7 +84,7 @@ the RTL and flow they came from. "Open" means the item stands in
 | `adc_gain` budget from the `clk_s` pin | output delay 3.9 ns of the 6.0 ns period, setup >= 0 | -2.83 ns at the slow corner (`adc_gain[31]`, clock at the gain register 4.06 ns and the output 4.75 ns after the pin's edge, against 1.92 ns), -1.07 ns typical, -0.12 ns fast | S13 step 20, a27fef5 | **open**, listed miss |
 | `adc_data` budget from the `clk_s` pin | input delay 1.0 ns minimum, 3.9 ns maximum | met at every corner in the top's whole run (its setup and hold items pass; the worst fast-corner setup path starts at `adc_data[312]`, +1.66 ns) | S13 step 20, a27fef5 | met |
 | Partition whole sign-off run, mended design | `SIGNOFF PASS`, release bars | `SIGNOFF PASS bittern_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` under `--release` (lock not applicable in that clone, which has no locked copy beside it; `signoff lock` passes in the repository): setup +0.106 ns, hold +0.039 ns, `all` mutants 90%, control 75%, lines 100%, branches 99.1%, die area 2,365,606 um2, 57,658 placed cells, 136.5 mW, static drop 0.153%, 0 DRC and router violations | S13 step 18, a27fef5 (the layout of S12, e41953a, whose partition inputs are the same) | met |
-| Top whole sign-off run, mended design | `SIGNOFF PASS` (`SIGNOFF OPEN` with the listed `adc_gain` miss alone), plain bars | `SIGNOFF FAIL bittern_top: 27 passed; failed: goals, record; open: slack; not applicable: lock, frozen, rebuilt, faults`: die area 11,948,884 um2 (at most 11,931,000); record against S9's rows (cell area, setup), since recorded from S13; DRC, LVS, equivalence, gate-level simulation, mutants 96.7% and 80%, clocks (worst slew 101.7 ps), electrical, 673.0 mW, static drop 0.164% passed | S13 step 20, a27fef5 | **open**: die area fixed in 4fd53dd, whose layout (S14) has not been judged |
+| Top whole sign-off run, mended design | `SIGNOFF PASS` (`SIGNOFF OPEN` with the listed `adc_gain` miss alone), plain bars | `SIGNOFF FAIL bittern_top: 27 passed; failed: goals, record; open: slack; not applicable: lock, frozen, rebuilt, faults`: die area 11,948,884 um2 (at most 11,931,000); record against S9's rows (cell area, setup), since recorded from S13; DRC, LVS, equivalence, gate-level simulation, mutants 96.7% and 80%, clocks (worst slew 101.7 ps), electrical, 673.0 mW, static drop 0.164% passed | S13 step 20, a27fef5 | **open**: die area held in 4fd53dd, whose layout (S14) stopped at the clock tree |
 | Setup and hold, top, mended design | >= 0 ns | setup +0.041 ns slow with `adc_gain` aside (`u_cluster/frame_hold[10]` to `trig_frame[10]`); hold +0.058 ns fast (`u_config/cfg_tbl_wdata[8]` to `u_part0`) | S13 step 20 | met |
 | Flat timing, mended design | setup and hold >= 0, skew within a clock <= 0.6 ns, `clk_s` to divided clocks <= 0.5 ns | `FLAT TIMING FAIL`: `clk_q` to `clk_s` 0.814 ns at the slow corner (`u_fcmd/clear[2]` to `u_cluster/g_unit[2].u_unit/kept`, whose clock carries the fourth ECO round's delay); setup +0.041 ns, hold +0.062 ns, skew within `clk_s` 0.498 ns, insertion delay 4.092 ns passed | S13 step 21 | **open** |
 | Strict antennas, mended design | ratio <= 200; up to 220 may stand, listed | `ANTENNA PASS`, 0 items over 220, 12 listed at 201.5 | S13 step 28 | met |
