@@ -200,9 +200,14 @@ set wanted [expr {$clk_s_mean - $gate_delay - $subtree}]
 puts [format "Gate tap: clk_s registers %.3f ns, gate %.3f ns, clk_q tree %.3f ns, tap wanted at %.3f ns" \
   $clk_s_mean $gate_delay $subtree $wanted]
 
-# candidate nets: band tree buffers near the gate that arrive no later than wanted
+# candidate nets: band tree buffers near the gate that arrive no later than wanted, else the
+# earliest within 1,000 um. In run S14 the clk_q tree under the gate came out at 1.814 ns and
+# wanted its tap at 1.253 ns, before any band tree net within 1,000 um (the earliest that S13
+# found near it arrived at 1.407 ns), and the stage stopped; the earliest net then leaves
+# clk_q that much later than clk_s, which the flat check of clk_s to the divided clocks judges.
 lassign [center $gate] gate_x gate_y
 set best ""
+set earliest ""
 foreach reach {250 500 1000} {
   set pending [list [$block findNet clk_s_north]]
   while {[llength $pending]} {
@@ -221,12 +226,20 @@ foreach reach {250 500 1000} {
       if {$arrival <= $wanted && ($best eq "" || $arrival > [lindex $best 0])} {
         set best [list $arrival [$output getNet] [$inst getName] $distance]
       }
+      if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+        set earliest [list $arrival [$output getNet] [$inst getName] $distance]
+      }
     }
   }
   if {$best ne ""} break
 }
+if {$best eq "" && $earliest eq ""} {
+  error "no band tree net within 1000 um of $gate_name"
+}
 if {$best eq ""} {
-  error "no band tree net within 1000 um of $gate_name arrives by [format %.3f $wanted] ns"
+  set best $earliest
+  puts [format "Gate tap: no band tree net within 1000 um arrives by %.3f ns; the earliest, at %.3f ns, is %.3f ns late" \
+    $wanted [lindex $best 0] [expr {[lindex $best 0] - $wanted}]]
 }
 lassign $best tap_arrival tap_net tap_driver tap_distance
 set old_net [[$gate findITerm CLK] getNet]
