@@ -538,6 +538,18 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
      - n/a
      - n/a
      - n/a
+   * - S15
+     - both
+     - 9cbe22a (S14's, with the balance script tapping the earliest band tree net when none is early enough)
+     - ``make signoff TOP_SIGNOFF_BARS=`` in S13's clone from 07:21 on 2026-12-25, the top from step 06; not past its placement when this was written
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 History of the clean runs
 -------------------------

@@ -112,7 +112,9 @@ figures of S12's layout: setup +0.106 ns, hold +0.039 ns, mutants 90% and
   the clock-tree stage: ``flow/top/cts_balance.tcl`` wanted the ``clk_q``
   gate's tap at 1.253 ns, since the ``clk_q`` tree under the gate came out
   at 1.814 ns (1.673 ns here), and found no north-band tree net within
-  1,000 um arriving by then (this run tapped one at 1.407 ns).
+  1,000 um arriving by then (this run tapped one at 1.407 ns). 9cbe22a
+  taps the earliest such net instead and prints how late it is; run S15
+  started with it from step 06 at 07:21.
 * Record: the top's rows of ``runs/signoff.csv`` were S9's. They were
   recorded from this layout in a second checkout of a27fef5 whose build was
   this run's (``signoff run signoff/bittern_top.toml --only
