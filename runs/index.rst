@@ -541,7 +541,7 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
    * - S15
      - both
      - 9cbe22a (S14's, with the balance script tapping the earliest band tree net when none is early enough)
-     - ``make signoff TOP_SIGNOFF_BARS=`` in S13's clone from 07:21 on 2026-12-25, the top from step 06; not past its placement when this was written
+     - ``make signoff TOP_SIGNOFF_BARS=`` in S13's clone from 07:21 on 2026-12-25, the top from step 06 on S14's placement (the same inputs); the gate tap at 1.260 ns, 0.007 ns after the 1.253 ns wanted; in detailed routing when this was written
      - n/a
      - n/a
      - n/a

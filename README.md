@@ -31,7 +31,7 @@ frame at 41.67 MHz. It is built as four identical 8-channel partitions
 |---|---|
 | Signed off | **no**. The last sign-off is release 1.0's (run S9 at 9c5f3c6, before the mends). Run S13 laid out every mend (`runs/s13_mended_layout.rst`): at a27fef5 the partition's whole run under the release bars gave `SIGNOFF PASS bittern_part: 29 passed` (setup +0.106 ns, hold +0.039 ns), and the top's whole run with the plain bars `SIGNOFF FAIL bittern_top: 27 passed; failed: goals, record; open: slack`: the die-area goal at 11,948,884 um2 against at most 11,931,000, the record check against S9's rows (since recorded from S13, 2531abf), and `adc_gain` open; setup +0.041 ns and hold +0.058 ns besides `adc_gain`, DRC, LVS, mutants 96.7% and 80% passed. The band fix (4fd53dd) gives the frozen outline at the floorplan (4,818.72 x 2,475.90 um); its layout, run S14, stopped in the clock-tree stage of step 06 |
 | Open in `signoff/pending` | `bittern_top:slack:output_setup/func/*`: `adc_gain` against its budget from the `clk_s` pin, -2.83 ns at the slow corner, -1.07 ns typical, -0.12 ns fast (S13), a miss that the block cannot meet together with the skew limit within `clk_s`, neither met nor a budget for the chip |
-| Open besides | the top's die-area goal until a layout with the frozen band is judged; the flat check's `clk_q` to `clk_s` skew at `u_fcmd/clear[2]` to `u_cluster/g_unit[2].u_unit/kept` (0.814 ns against 0.5 in S13), which follows from kept's clock delay; the known-risk reports, complete on S13's build only with the script of 8506a9b, run outside `make signoff`; the sign-off of both levels at one commit by `make signoff`. Run S14 (eff5f46, the frozen band) started from step 06 in S13's clone at 06:16 on 2026-12-25; its floorplan gave the frozen core of 4,798.56 x 2,453.22 um (north band 343.98 um), and then run S14 stopped at 06:25 in step 06's clock-tree stage: `flow/top/cts_balance.tcl` wanted the `clk_q` gate's tap at 1.253 ns (the `clk_q` tree under the gate came out at 1.814 ns, against 1.673 ns in S13) and found no north-band tree net within 1,000 um that arrives by then (S13 tapped one at 1.407 ns). 9cbe22a lets the script tap the earliest such net and print how late it is; run S15 started from step 06 with it at 07:21 in the same clone and had not reached the clock tree when this was written. No other figure here comes from S14 or S15. Every ECO round and per-register setting in the `Makefile` (`TOP_ECO4_ARGS`, `TOP_ECO5_ARGS`) runs in the build and none has been moved out of it; which of the per-register clock delays S14's layout still needs is to be read from its whole run |
+| Open besides | the top's die-area goal until a layout with the frozen band is judged; the flat check's `clk_q` to `clk_s` skew at `u_fcmd/clear[2]` to `u_cluster/g_unit[2].u_unit/kept` (0.814 ns against 0.5 in S13), which follows from kept's clock delay; the known-risk reports, complete on S13's build only with the script of 8506a9b, run outside `make signoff`; the sign-off of both levels at one commit by `make signoff`. Run S14 (eff5f46, the frozen band) started from step 06 in S13's clone at 06:16 on 2026-12-25; its floorplan gave the frozen core of 4,798.56 x 2,453.22 um (north band 343.98 um), and then run S14 stopped at 06:25 in step 06's clock-tree stage: `flow/top/cts_balance.tcl` wanted the `clk_q` gate's tap at 1.253 ns (the `clk_q` tree under the gate came out at 1.814 ns, against 1.673 ns in S13) and found no north-band tree net within 1,000 um that arrives by then (S13 tapped one at 1.407 ns). 9cbe22a lets the script tap the earliest such net and print how late it is; run S15 started from step 06 with it at 07:21 in the same clone, on S14's placement, whose inputs are the same: the script tapped `clk_s_north_regs` at 1.260 ns, 0.007 ns later than wanted, and the run was in detailed routing when this was written. No other figure here comes from S14 or S15. Every ECO round and per-register setting in the `Makefile` (`TOP_ECO4_ARGS`, `TOP_ECO5_ARGS`) runs in the build and none has been moved out of it; which of the per-register clock delays S14's layout still needs is to be read from its whole run |
 | Mended since release 1.0 | forced baseline load (`rtl/part_baseline.sv`, bench runs `baseline_*` and the end of `edges`); table address, data and mask registers without reset (`table_reset` with the SRAM watch); ADC budgets from the pin (`sdc/bittern_top_func.sdc`, `runs/adc_pin_sdc_check.txt`); `RELEASE_LATENCY` 53 with `DIVIDERS` = 4 (`release4`); no APB access while the bus logic is held in reset (`rtl/top_apb.sv`, `apb_presetn`) |
 
 The table of targets below holds run S13's figures where it names S13, and
