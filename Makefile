@@ -119,65 +119,47 @@ TOP_ECO2_SPEF_RUN = build/signoff/bittern_top_eco2_routed
 TOP_ECO3_ARGS = ECO_SETUP_MARGIN=0.15 ECO_SHIFT_HOLD_MARGIN=0.06 ECO_REROUTE_PIN_NETS=0 \
   ECO_CLOCK_FANOUT=8 ECO_ANTENNA_ROUNDS=6
 # The fourth round resizes only, since a resized cell keeps its nets' sign-off parasitics, and
-# delays the clock of the one register that resizing left short (run T8, eco4). In run S13 an
-# sg13g2_buf_2 there (0.105 ns at the slow corner) left u_divider/bits[4][1] to kept at -0.111 ns
-# in the top's whole run, with the launch on a north-band leaf 0.34 ns later than kept's and an
-# sg13g2_xnor2_1 driving 48 fF at 0.64 ns of slew, which resizing cannot mend; at eco4 it read
-# -0.107 ns. On S13's final layout and sign-off parasitics, kept had 0.770 ns of setup on every
-# path it launches (slow) and 0.234 ns of hold at D and 0.138 ns at its scan input (fast, both
-# modes), so an sg13g2_dlygate4sd2_1 (about 0.28 ns slow and 0.12 ns fast into one clock pin,
-# 0.18 and 0.08 ns more than the buffer) takes its place; the fifth round's hold session repairs
-# the scan input if it falls under that round's margin.
+# delays the clock of the one register that resizing cannot close. On run S15's third round,
+# read with sign-off's parasitics at the slow corner, u_cluster/g_unit[2].u_unit/u_divider/
+# bits[4][1] to kept had -0.380 ns over 5.7 ns of logic whose cells are at their largest sizes,
+# launched from a north-band leaf 0.33 ns later than kept's; resizing with buffers or pin swaps
+# cannot run in these sessions (flow/common/eco.tcl). An sg13g2_dlygate4sd2_1 in front of
+# kept's clock pin (0.28 ns at the slow corner) and the round's resizing left -0.013 ns, which
+# the fifth round's resizing closes (+0.037 ns in its trial, eco5t2). kept launches with 0.745 ns
+# of setup to spare and had 0.163 ns of hold at D (fast). The larger sg13g2_dlygate4sd3_1 would
+# put kept more than 0.5 ns after u_fcmd/clear[2], which sends it data from clk_q (0.631 ns in
+# a timing session with that delay), since clear[2] also feeds g_unit[2] registers that sit
+# 0.3 ns earlier on the same tree.
 TOP_ECO3_SPEF_RUN = build/signoff/bittern_top_eco3_routed
 TOP_ECO4_ARGS = ECO_SETUP_MARGIN=0.10 ECO_SHIFT_HOLD_MARGIN=0.06 ECO_REROUTE_PIN_NETS=0 \
   ECO_CLOCK_FANOUT=8 ECO_ANTENNA_ROUNDS=6 ECO_SETUP_ARGS="-sequence sizeup,sizedown -skip_pin_swap" \
   ECO_CLOCK_DELAY='u_cluster/g_unit?2?.u_unit/kept?_DFF_PN0_ sg13g2_dlygate4sd2_1'
-# The fifth takes one chain buffer out in front of the south strip's clock root, whose registers
-# sat 0.4 ns after the rest of clk_s (flat skew 0.680 ns on eco4), and resizes as the fourth.
-# It also delays the clock of u_config/response_data[30]: where the third round falls back to
-# resizing (RSZ-0074 on u_config/_2078_, runs S2 and S3), the path from u_part3/cfg_tbl_ack
-# through that net keeps a nor3_2 driving 0.168 pF at 1.64 ns of slew, and the top's whole run
-# read -0.049 ns there, its only miss (S3, step 20). On eco4's sign-off parasitics the register
-# had 4.5 ns of setup slack on every path it launches and 0.350 ns of hold at its D pin at the
-# fast corner in both modes.
-# Flat timing of run S3 read two pairs of clocks over the limit of 0.5 ns at the slow corner, and
-# the fifth round moves two branches for them. clk_q to clk_s read 0.767 ns: the clk_q gate drove
-# the 1.0 mm wire to its tree's root alone (1.15 ns through the gate), so the round puts an
-# sg13g2_buf_1 and an sg13g2_buf_2 after the gate. One sg13g2_buf_2 alone moved clk_q 0.46 ns
-# earlier and read 0.517 ns the other way, with shift-mode hold at the trig_frame outputs 0.04 ns
-# short at the fast corner (trial eco5c); the extra stage gives back about 0.1 ns, and the round's
-# hold session repairs those outputs with the buffers in place. clk_h to clk_s read 0.523 ns,
-# from the partitions' results to u_cluster's captures, with the partitions' clk_s 0.1 ns later
-# than in run T8, so one of the seven chain buffers of the partitions' branch comes out too; the
-# worst setup from the top into a partition read +0.42 ns and the worst hold from a partition into
-# the top +0.29 ns at the fast corner in S3's whole run.
-# Run S9 (first pass of step 16) showed the partitions' branch the other way: with one chain
-# buffer out, the partitions' clk_s came 0.1 ns before u_config and u_cluster (3.32 to 3.36 ns
-# mean at the slow corner), the flat skew within clk_s read 0.670 ns (u_part0 at 3.170 against
-# u_adc_if at 3.840) and clk_h to clk_s 0.600 ns (u_part1/u_results/res_valid[7] to
-# u_cluster/g_unit[2].u_capture/energies[11]). A timing session on S9's final netlists and
-# sign-off parasitics with that buffer's delay put back read 0.576 and 0.505 ns, so the round
-# leaves the partitions' chain whole. The same run read 153.45 ps of clock slew at the typical
-# corner (limit 150) on four u_fcmd registers (capture1[1] to [3] and clear[6]): the tree's leaf
-# buffer clkbuf_5_1_0_clk_q stands at x = 1,667 um and drives them 1.1 to 1.3 mm to the west over
-# 1.55 mm of wire. Each gets an sg13g2_buf_2 beside its clock pin, which drives it over a short
-# wire; and so does u_fcmd/clear[2], whose clk_q to clk_s pair into
-# u_cluster/g_unit[2].u_unit/kept read 0.504 ns (limit 0.5; kept's clock carries the fourth
-# round's delay). The session with the five buffers' delays added read that pair family at
-# 0.424 ns, skew within clk_q 0.216 ns, and setup and hold as before (+0.026 ns slow, +0.057 ns
-# fast).
-# Run S13 read 185.55 ps at the typical corner on u_fcmd/clear[0], the one register left on the
-# leaf clkbuf_5_2_0_clk_q (at x = 1,696 um) beside clear[6]'s buffer, 1.2 mm to the west (x = 478
-# um); clear[0] gets an sg13g2_buf_2 as well. On S13's final layout it had 0.408 ns of hold at D
-# and 1.311 ns at its scan input (fast), and 2.3 ns of setup on every path it launches (slow).
+# The fifth round sets the clock branches against the flat limits (0.6 ns within a clock, 0.5 ns
+# between clk_s and a divided clock at registers that exchange data, scripts/flat_timing.sh),
+# as read on run S15's fourth round with sign-off's parasitics at the slow corner, and resizes
+# as the fourth.
+# - Two chain buffers come out in front of the south strip's root: u_adc_if's registers sat at
+#   3.94 ns against 3.33 ns for the earliest clk_s register (0.61 ns with one out).
+# - Two come out in front of the partitions' root: clk_h in u_part2/u_results launched 0.665 ns
+#   after the early clk_s arrival at u_cluster/g_unit[2].u_capture, which shares no tree with it.
+# - The clk_q gate's sg13g2_slgcp_1 drives the 1.0 mm wire to its tree's root, a slow edge that
+#   the tree stage balanced; a chain of sg13g2_dlygate4sd2_1, sg13g2_buf_1 and sg13g2_buf_2 after
+#   the gate drives it instead and keeps clk_q where the tree stage put it. With only an
+#   sg13g2_buf_1 and an sg13g2_buf_2 clk_q came 0.25 ns early (0.567 ns from u_cluster/frame_hold
+#   to trig_frame); the delay gate alone left u_fcmd/clear[2] 0.539 ns before kept.
+# - u_fcmd/clear[2] gets an sg13g2_buf_2 in front of its clock pin, which puts it between kept
+#   (late by its delay) and the other g_unit[2] registers it feeds (early): 0.454 and 0.387 ns in
+#   a timing session with the chain above; an sg13g2_dlygate4sd1_1 there put it 0.519 ns after
+#   g_unit[2].u_unit/e_valid[3] (trial eco5t1).
+# Without per-register buffers the u_fcmd clock pins read at most 107 ps of slew at the typical
+# corner on the fourth round (limit 150 ps). The per-register buffers of run S13's fifth round
+# (a27fef5: u_config/response_data[30] and five u_fcmd registers) are not set here: on S15's
+# layout they put u_fcmd/capture1[0] at 279.7 ps of slew and clk_q 0.58 ns after clk_s.
 TOP_ECO4_SPEF_RUN = build/signoff/bittern_top_eco4_routed
 TOP_ECO5_ARGS = ECO_SETUP_MARGIN=0.10 ECO_SHIFT_HOLD_MARGIN=0.06 ECO_REROUTE_PIN_NETS=0 \
   ECO_CLOCK_FANOUT=8 ECO_ANTENNA_ROUNDS=6 ECO_SETUP_ARGS="-sequence sizeup,sizedown -skip_pin_swap" \
-  ECO_UNDELAY='south 1' ECO_CLOCK_DELAY='u_config/response_data?30??_DFFE_PN0P_ sg13g2_buf_2 \
-  u_fcmd/capture1?1??_DFF_PN0_ sg13g2_buf_2 u_fcmd/capture1?2??_DFF_PN0_ sg13g2_buf_2 \
-  u_fcmd/capture1?3??_DFF_PN0_ sg13g2_buf_2 u_fcmd/clear?6??_DFF_PN0_ sg13g2_buf_2 \
-  u_fcmd/clear?2??_DFF_PN0_ sg13g2_buf_2 u_fcmd/clear?0??_DFF_PN0_ sg13g2_buf_2' \
-  ECO_CLOCK_GATE_BUFFER='u_phase/u_gate_q/u_gate sg13g2_buf_1 sg13g2_buf_2'
+  ECO_UNDELAY='south 2 parts 2' ECO_CLOCK_DELAY='u_fcmd/clear?2??_DFF_PN0_ sg13g2_buf_2' \
+  ECO_CLOCK_GATE_BUFFER='u_phase/u_gate_q/u_gate sg13g2_dlygate4sd2_1 sg13g2_buf_1 sg13g2_buf_2'
 # The partition's second ECO takes balance buffers out in front of four clk_h gates, whose
 # branches sat late on sign-off's parasitics: flat on T8 eco5 with P10, the skew from
 # g_lookup[3]'s registers to the queues' was 0.529 ns against 0.5 (flow/common/eco.tcl,
