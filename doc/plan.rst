@@ -503,14 +503,16 @@ Hand fixes in the ECO rounds
 ----------------------------
 
 Closure of the block depends on six fixes that name instances or clock
-branches by hand; the table also keeps a seventh, the partitions' chain
-buffer, which run S9 showed working against the skew and which is no longer
-made. They are set in the ``Makefile`` (``TOP_ECO4_ARGS``,
+branches by hand. They are set in the ``Makefile`` (``TOP_ECO4_ARGS``,
 ``TOP_ECO5_ARGS`` and ``PART_ECO2_ARGS``) and made by
 ``flow/common/eco.tcl``, ``flow/common/gate_drive.tcl`` and
 ``flow/common/eco_hold.tcl``. Each one corrects the result of an earlier
 stage. The table gives the cause of each as far as the run records trace it.
-Slack and skew are at the slow corner unless a fast corner is named.
+Slack and skew are at the slow corner unless a fast corner is named. The
+top's fixes were set for run S15's layout (2a5d5e5); those of earlier layouts
+(a clock buffer in front of ``u_config/response_data[30]`` and of five
+``u_fcmd`` registers, an ``sg13g2_buf_1`` and an ``sg13g2_buf_2`` after the
+``clk_q`` gate, one chain buffer out of the south strip) ran at a27fef5.
 
 .. list-table::
    :header-rows: 1
@@ -520,77 +522,62 @@ Slack and skew are at the slow corner unless a fast corner is named.
      - Cause
      - Shown by
      - Stage where the cause arises
-   * - ``sg13g2_buf_2`` in front of the clock pin of
+   * - ``sg13g2_dlygate4sd2_1`` in front of the clock pin of
        ``u_cluster/g_unit[2].u_unit/kept`` (top, fourth round,
        ``ECO_CLOCK_DELAY``)
-     - After the third round a path into ``kept`` still missed setup by
-       0.013 ns, and resizing alone brought it only to -0.007 ns. The register
-       had 1.10 ns of setup slack on every path it launches and 0.34 ns of
-       hold at its D pin at the fast corner, which leaves room for a later
-       clock (run T8).
-     - T8 whole run 4 on ``eco3`` and the round-4 trials
-       (``runs/t8_eco_rounds.rst``)
-     - Not traced. T8's setup at global route, -0.298 ns on 16 endpoints,
-       already named this register (``runs/p10_t8_rebuild.rst``).
-   * - ``sg13g2_buf_2`` in front of the clock pin of
-       ``u_config/response_data[30]`` (top, fifth round, ``ECO_CLOCK_DELAY``)
-     - The third round's setup repair stopped with ``RSZ-0074`` on net
-       ``u_config/_2078_`` and fell back to resizing. The path from
-       ``u_part3/cfg_tbl_ack`` kept an ``sg13g2_nor3_2`` that drives
-       0.168 pF at 1.64 ns of slew, and it missed by 0.049 ns. The register
-       had 4.5 ns of setup slack on the paths it launches and 0.350 ns of
-       hold at its D pin at the fast corner (run S3).
-     - S2 step 12 (``runs/s2_clean_signoff.rst``), S3 step 20, the top's
-       whole run, and trial ``eco5b`` (``runs/s3_clean_signoff.rst``)
-     - The third ECO round, which could only resize this path. Its session
-       held a global route of that net that reached only one of its two pins
-       before any move (run S2). Where that route was cut short was not
-       traced, and the same driver gave ``RSZ-0075`` in rounds 1 and 2.
-   * - One chain buffer out of the south strip's clock branch (top, fifth
+     - After the third round ``u_divider/bits[4][1]`` to ``kept`` missed setup
+       by 0.380 ns over 5.7 ns of logic, most of its cells at their largest
+       size, launched from a leaf 0.33 ns later than kept's. With the delay
+       and two rounds of resizing it reads +0.037 ns; kept launches with
+       0.745 ns to spare. A larger delay would put kept more than 0.5 ns
+       after ``u_fcmd/clear[2]``, which feeds it from ``clk_q``.
+     - Timing sessions on S15's third and fourth rounds and S15's trials of
+       the fifth (``runs/s15_layout.rst``)
+     - Not traced. T8's setup at global route already named this register
+       (``runs/p10_t8_rebuild.rst``), and every layout since has needed a
+       delay here.
+   * - Two chain buffers out of the south strip's clock branch (top, fifth
        round, ``ECO_UNDELAY``)
-     - The strip's registers sat 0.4 ns after the rest of ``clk_s`` (mean
-       3.908 ns against 3.456 to 3.512 ns on T8 ``eco``), and the flat skew
-       within ``clk_s`` read 0.680 ns against 0.6 on T8 ``eco4``. It read
-       0.563 ns on ``eco5``.
-     - Flat timing of T8 ``eco`` and ``eco4`` with P10
-       (``runs/t8_eco_rounds.rst``, "Flat timing" and "The south strip's
-       clock")
-     - The top's tree stage, which balanced the branches on placement
-       estimates (south 3.882 ns, partitions 3.870 ns, run T8). Once routed,
-       the strip's 14 ``sg13g2_buf_2`` chain buffers kept their delay while
-       the long trunks came out faster.
-   * - One of the seven chain buffers out of the partitions' clock branch
-       (top, fifth round, ``ECO_UNDELAY``); dropped from 040412c on
-     - ``clk_h`` in the partitions to ``clk_s`` in ``u_cluster`` read
-       0.523 ns against 0.5 (run S3). The partitions' ``clk_s`` arrived at
-       3.586 to 3.628 ns on average, about 0.1 ns later than the 3.487 to
-       3.512 ns of T8. The pair read 0.427 ns in run S4.
-     - Timing session on the final netlists and parasitics of S3
-       (``runs/s4_resume_signoff.rst``, "Cause of the flat skew")
-     - Not traced. The rounds of S3 that differ from T8 start at the third,
-       which changed no clock buffer, so the cause may lie in an earlier
-       stage (``runs/s3_clean_signoff.rst``). In run S9 (partition with the
-       SRAM output buffers, top with the edge diodes) the partitions' branch
-       came out 0.1 ns early instead, the fix then raised the flat skew
-       within ``clk_s`` to 0.670 ns, and the fifth round leaves the chain
-       whole (``runs/s9_one_commit_signoff.rst``). Why the branch moves
-       between runs by 0.2 ns is not traced.
-   * - ``sg13g2_buf_1`` and ``sg13g2_buf_2`` after the ``clk_q`` gate
-       ``u_phase/u_gate_q/u_gate`` (top, fifth round,
+     - ``u_adc_if``'s registers sat at 3.94 ns (mean) against 3.33 ns for the
+       earliest ``clk_s`` register, 0.61 ns with one buffer out (run S15).
+       With two out the flat skew within ``clk_s`` reads 0.575 ns.
+     - S15 pass 1, step 21, and trial ``eco5t2`` (``runs/s15_layout.rst``)
+     - The top's tree stage, which balances the branches on placement
+       estimates. Once routed, the strip's ``sg13g2_buf_2`` chain buffers
+       keep their delay while the long trunks come out faster (run T8).
+   * - Two chain buffers out of the partitions' clock branch (top, fifth
+       round, ``ECO_UNDELAY``)
+     - ``clk_h`` in ``u_part2/u_results`` launched 0.665 ns after the early
+       ``clk_s`` arrival at ``u_cluster/g_unit[2].u_capture``, which shares
+       no tree with it (run S15, fourth round). With two out, the worst pair
+       from ``clk_h`` to ``clk_s`` lies inside a partition (0.471 ns).
+     - S15's fourth round, flat timing, and trial ``eco5t2``
+     - Not traced. The branch has come out 0.1 to 0.2 ns early or late
+       between runs S3, S9 and S15.
+   * - ``sg13g2_dlygate4sd2_1``, ``sg13g2_buf_1`` and ``sg13g2_buf_2`` after
+       the ``clk_q`` gate ``u_phase/u_gate_q/u_gate`` (top, fifth round,
        ``ECO_CLOCK_GATE_BUFFER``)
-     - The gate, an ``sg13g2_slgcp_1``, drove the wire to its tree's root
-       alone. On the final netlists of S3 it took 1.149 ns and the root
-       buffer 0.517 ns more (run S4). The flat skew from ``clk_q`` to
-       ``clk_s`` read 0.767 ns in run S3 and 0.441 ns with the buffers in
-       run S4.
-     - S3 step 21, flat timing (``runs/s3_clean_signoff.rst``), and the
-       timing session and trials ``eco5c`` to ``eco5e``
-       (``runs/s4_resume_signoff.rst``)
-     - The top's tree stage, which placed the root ``clkbuf_0_clk_q`` at
-       (1609, 2347) um, 1.0 mm from the gate at (2430, 2132) um (run S3).
-       Its loads form two far-apart clusters, and the gate is held fixed
-       through the tree so that the tree builder does not clone it (run T8,
-       ``runs/p10_t8_rebuild.rst``).
+     - The gate, an ``sg13g2_slgcp_1``, drives the 1.0 mm wire to its tree's
+       root alone, a slow edge that the tree stage's gate tap allows for. The
+       chain takes over the wire and keeps ``clk_q`` near that place: with
+       two buffers alone ``clk_q`` came 0.25 ns early (0.567 ns from
+       ``u_cluster/frame_hold`` to ``trig_frame``), with the delay gate and
+       one buffer ``clear[2]`` sat 0.539 ns before kept; with this chain the
+       ``clk_q`` pairs read at most 0.456 ns.
+     - S15 pass 1, step 21, and trials ``eco5t2`` and ``eco5t4``
+     - The top's tree stage, which places the root of the ``clk_q`` tree
+       1.0 mm from the gate; its loads form two far-apart clusters, and the
+       gate is held fixed through the tree so that the tree builder does not
+       clone it (run T8, ``runs/p10_t8_rebuild.rst``).
+   * - ``sg13g2_buf_2`` in front of the clock pin of ``u_fcmd/clear[2]``
+       (top, fifth round, ``ECO_CLOCK_DELAY``)
+     - ``clear[2]`` feeds kept, late by its delay, and other ``g_unit[2]``
+       registers 0.3 ns earlier on the same tree, so it must sit between
+       them: 0.394 and 0.453 ns in S15's whole run. An
+       ``sg13g2_dlygate4sd1_1`` there put it 0.519 ns after
+       ``g_unit[2].u_unit/e_valid[3]`` (trial ``eco5t1``).
+     - S15's trials (``runs/s15_layout.rst``)
+     - The fourth round's delay at kept.
    * - Five balance buffers out after the ``clk_h`` gates ``g_gate[11]``
        (two), ``g_gate[12]``, ``g_gate[10]`` and ``g_gate[3]`` (partition,
        second ECO, ``ECO_GATE_UNDELAY``); four from 1a75f57 on, with
@@ -608,21 +595,6 @@ Slack and skew are at the slow corner unless a fast corner is named.
        (``flow/common/balance.tcl``). ``g_gate[11]`` was among the latest
        there (2.593 ns against 2.562 ns), and routed its latest register
        came 0.14 ns after the mean ``clk_h`` arrival of ``u_part1``.
-
-   * - ``sg13g2_buf_2`` in front of the clock pins of
-       ``u_fcmd/capture1[1]`` to ``[3]``, ``u_fcmd/clear[6]`` and
-       ``u_fcmd/clear[2]`` (top, fifth round, ``ECO_CLOCK_DELAY``, from
-       040412c)
-     - The tree's leaf ``clkbuf_5_1_0_clk_q`` stands at x = 1,667 um and
-       drives the first four 1.1 to 1.3 mm to the west over 1.55 mm of wire:
-       153.45 ps of clock slew at the typical corner against 150 (run S9,
-       step 20). ``clear[2]`` launched the worst pair from ``clk_q`` to
-       ``clk_s`` (0.504 ns into ``u_cluster/g_unit[2].u_unit/kept``, whose
-       clock carries the fourth round's delay).
-     - S9 step 20 (``clocks``) and step 21, and the timing sessions on S9's
-       final netlists (``runs/s9_one_commit_signoff.rst``)
-     - The top's tree stage, which placed the leaf buffer at the band's
-       middle, far from the ``fcmd`` pins at the north-west corner.
 
 Every fix names instances of the present netlists and was sized on the
 present routes. If you change RTL, placement, the clock tree or routing at

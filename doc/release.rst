@@ -34,9 +34,9 @@ with the bench run or check that fails on it:
   2.1 ns. They count from the ``clk_s`` pin now, as the specification's
   locked limits do (``against = "pin"``). ``adc_data`` meets its budget with
   hold delay in front of its sample registers. ``adc_gain`` misses by
-  2.83 ns at the slow corner (``adc_gain[31]``; -1.07 ns typical, -0.12 ns
-  fast; run S13), because the 0.6 ns skew limit within ``clk_s`` holds the
-  gain registers near the partitions' clock arrival, 4.06 ns after the pin. That miss stands in
+  2.73 ns at the slow corner (``adc_gain[31]``; -1.01 ns typical, -0.08 ns
+  fast; run S15), because the 0.6 ns skew limit within ``clk_s`` holds the
+  gain registers near the partitions' clock arrival, 3.95 ns after the pin. That miss stands in
   ``signoff/pending`` and in the integration notes' known limitations, and
   it is neither met nor a budget for the chip to absorb.
 * With ``DIVIDERS`` = 4 an odd channel's earliest event was released one
@@ -47,19 +47,16 @@ with the bench run or check that fails on it:
 The documents also state the APB slave's behaviour at the edges of ``rst_n``
 and ``presetn`` and close twelve gaps of the specification.
 
-Run S13 laid out every mend (``runs/s13_mended_layout.rst``). At a27fef5
-the partition's whole run gave ``SIGNOFF PASS bittern_part: 29 passed``
-under the release bars, and the top's ``SIGNOFF FAIL bittern_top: 27
-passed; failed: goals, record; open: slack``: the die-area goal (11,948,884
-um2 against at most 11,931,000, a north band one row taller than the frozen
-outline), the record check against release 1.0's rows, which were then
-recorded from S13, and the listed ``adc_gain`` miss. The project's flat
-timing check failed one figure, the skew from ``clk_q`` to ``clk_s`` at one
-register pair (0.814 ns against 0.5). 4fd53dd holds the band at the frozen
-height; its layout, run S14, stopped in the clock-tree stage, where the
-top's balance script found no band tree net early enough to tap for the
-``clk_q`` gate; the per-register clock delays of the top's fourth and fifth ECO rounds are to be
-judged again on that layout.
+Run S15 laid out every mend at the frozen outline (``runs/s15_layout.rst``).
+At 87c37ba, in one clone, ``make signoff TOP_SIGNOFF_BARS=`` ended with
+``make signoff: every level and own check passed``: ``SIGNOFF PASS
+bittern_part: 29 passed`` under the release bars, ``SIGNOFF OPEN
+bittern_top: 29 passed; open: slack`` with the listed ``adc_gain`` miss as
+the one open item, and the project's flat timing, IR sum, antenna, scan,
+reset, fill, hand-off and known-risk checks passing. That clone kept the
+partition's flow from runs S12 and S13 and the top's first fifteen steps
+from S15's first pass by the hashes of their inputs; ``make signoff`` from a
+clean checkout has not been run on the mended design.
 A release after 1.0
 needs ``make signoff`` to pass every step at one commit, with the
 ``adc_gain`` miss as the only open item and the top judged with the plain

@@ -540,16 +540,16 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
      - n/a
    * - S15
      - both
-     - 9cbe22a (S14's, with the balance script tapping the earliest band tree net when none is early enough)
-     - ``make signoff TOP_SIGNOFF_BARS=`` in S13's clone from 07:21 on 2026-12-25, the top from step 06 on S14's placement (the same inputs); the gate tap at 1.260 ns, 0.007 ns after the 1.253 ns wanted; in detailed routing when this was written
+     - 9cbe22a, then 2a5d5e5 and 87c37ba (S14's, with the balance script tapping the earliest band tree net when none is early enough; the fifth top round set for S15's layout; S15's figures recorded)
+     - ``make signoff TOP_SIGNOFF_BARS=`` in S13's clone from 07:21 on 2026-12-25, the top from step 06 on S14's placement; pass 1 (9cbe22a) failed the top's setup by 0.012 ns at kept, its clock slew and the flat skew limits; trials of the fifth round (eco5t1 to eco5t4), then pass 2 from step 16 at 87c37ba: partition ``SIGNOFF PASS`` (29 passed, release bars), top ``SIGNOFF OPEN`` (29 passed; ``adc_gain`` open), flat timing, antennas, IR sum and every own check pass, ``make signoff: every level and own check passed``; see ``s15_layout.rst``
+     - +0.037 (top, ``adc_gain`` aside; -2.73 at ``adc_gain[31]``, listed), +0.106 (part)
+     - -83.34 (top, the 32 ``adc_gain`` outputs)
      - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
+     - +0.063 (top), +0.039 (part)
+     - 0
+     - 0
+     - 55,646 (top), 57,658 (part)
+     - 52.0% (part outline)
 
 History of the clean runs
 -------------------------
@@ -685,3 +685,7 @@ Records
   stamp check that named only the top's RTL files as changed.
 * ``apb_presetn_before_mend.txt``: the bench run ``apb_presetn`` on the RTL
   before the APB slave's start was gated by its bus reset.
+* ``s15_layout.rst``: S15, the top at the frozen outline, its first pass, the
+  causes of its misses, the trials of the fifth ECO round and the second pass.
+* ``integration_figures_s15.txt``, ``risk_adc_s15.txt``: the integration
+  figures and the ADC budget breakdown of S15's second pass.

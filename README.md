@@ -6,14 +6,14 @@ behind its input never triggered again, `rst_n` during a table write could
 write another entry, the ADC budgets counted from the mean clock arrival
 instead of the `clk_s` pin, an odd channel's event came one cycle late with
 `DIVIDERS` = 4, and the APB slave took an access while its bus logic was held
-in reset. Run S13 laid the mended design out: the partition signs off, and the
-top's sign-off fails only its die-area goal (its north band came out one row
-taller; 4fd53dd holds it at the frozen height, and its layout, run S14, stopped at the clock tree) and the record of its figures,
-besides the listed `adc_gain` miss; the project's flat timing check fails one
-`clk_q` to `clk_s` register pair. Counted from the `clk_s` pin, `adc_gain` misses
-its budget by 2.83 ns, a miss that stands in `signoff/pending` because it
-cannot be met together with the 0.6 ns skew limit within `clk_s`
-(`doc/plan.rst`, Latency windows).
+in reset. Run S15 laid the mended design out at the frozen outline
+(`runs/s15_layout.rst`): at 87c37ba the partition signs off under the release
+bars, and the top's sign-off, with the plain bars, is open on one item alone,
+the listed `adc_gain` miss; the project's flat timing check passes. Counted
+from the `clk_s` pin, `adc_gain` misses its budget by 2.73 ns at the slow
+corner, a miss that stands in `signoff/pending` because it cannot be met
+together with the 0.6 ns skew limit within `clk_s` (`doc/plan.rst`, Latency
+windows).
 
 Bittern-CFD is the timing back end of a 32-cell calorimeter readout chip in
 IHP SG13G2. It takes 32 channels of 14-bit ADC samples at 166.7 MHz, times
@@ -23,20 +23,20 @@ sends the four most energetic clusters of each bunch crossing in a 112-bit
 frame at 41.67 MHz. It is built as four identical 8-channel partitions
 (`bittern_part`, each with four 512x32 SRAMs) and a top (`bittern_top`).
 
-![Routed top, run S13 pass 2 after its fifth ECO round (a27fef5; `make top-route-image FLOW_VARIANT=eco5` in a checkout whose build was S13's): the four partitions side by side with 40 um channels, the ADC strip along the south edge (`u_adc_if`, red) and the band of cluster (`u_cluster`, yellow) and configuration (`u_config`, light blue) logic along the north edge, with `u_apb` (green) at its west end and `u_fcmd` (orange) in its north-west corner, 1.2 mm from the `clk_q` tree's leaves that feed it](runs/bittern_top_route.png)
+![Routed top, run S15 pass 2 after its fifth ECO round (87c37ba; `make top-route-image FLOW_VARIANT=eco5` in a checkout whose build was S15's): the four partitions side by side with 40 um channels, the ADC strip along the south edge (`u_adc_if`, red) and the band of cluster (`u_cluster`, yellow) and configuration (`u_config`, light blue) logic along the north edge, with `u_apb` (green) at its west end and `u_fcmd` (orange) in its north-west corner](runs/bittern_top_route.png)
 
 ## Status
 
 | | |
 |---|---|
-| Signed off | **no**. The last sign-off is release 1.0's (run S9 at 9c5f3c6, before the mends). Run S13 laid out every mend (`runs/s13_mended_layout.rst`): at a27fef5 the partition's whole run under the release bars gave `SIGNOFF PASS bittern_part: 29 passed` (setup +0.106 ns, hold +0.039 ns), and the top's whole run with the plain bars `SIGNOFF FAIL bittern_top: 27 passed; failed: goals, record; open: slack`: the die-area goal at 11,948,884 um2 against at most 11,931,000, the record check against S9's rows (since recorded from S13, 2531abf), and `adc_gain` open; setup +0.041 ns and hold +0.058 ns besides `adc_gain`, DRC, LVS, mutants 96.7% and 80% passed. The band fix (4fd53dd) gives the frozen outline at the floorplan (4,818.72 x 2,475.90 um); its layout, run S14, stopped in the clock-tree stage of step 06 |
-| Open in `signoff/pending` | `bittern_top:slack:output_setup/func/*`: `adc_gain` against its budget from the `clk_s` pin, -2.83 ns at the slow corner, -1.07 ns typical, -0.12 ns fast (S13), a miss that the block cannot meet together with the skew limit within `clk_s`, neither met nor a budget for the chip |
-| Open besides | the top's die-area goal until a layout with the frozen band is judged; the flat check's `clk_q` to `clk_s` skew at `u_fcmd/clear[2]` to `u_cluster/g_unit[2].u_unit/kept` (0.814 ns against 0.5 in S13), which follows from kept's clock delay; the known-risk reports, complete on S13's build only with the script of 8506a9b, run outside `make signoff`; the sign-off of both levels at one commit by `make signoff`. Run S14 (eff5f46, the frozen band) started from step 06 in S13's clone at 06:16 on 2026-12-25; its floorplan gave the frozen core of 4,798.56 x 2,453.22 um (north band 343.98 um), and then run S14 stopped at 06:25 in step 06's clock-tree stage: `flow/top/cts_balance.tcl` wanted the `clk_q` gate's tap at 1.253 ns (the `clk_q` tree under the gate came out at 1.814 ns, against 1.673 ns in S13) and found no north-band tree net within 1,000 um that arrives by then (S13 tapped one at 1.407 ns). 9cbe22a lets the script tap the earliest such net and print how late it is; run S15 started from step 06 with it at 07:21 in the same clone, on S14's placement, whose inputs are the same: the script tapped `clk_s_north_regs` at 1.260 ns, 0.007 ns later than wanted, and the run was in detailed routing when this was written. No other figure here comes from S14 or S15. Every ECO round and per-register setting in the `Makefile` (`TOP_ECO4_ARGS`, `TOP_ECO5_ARGS`) runs in the build and none has been moved out of it; which of the per-register clock delays S14's layout still needs is to be read from its whole run |
+| Signed off | **no**: the top's sign-off is open on the listed `adc_gain` miss. Run S15 (`runs/s15_layout.rst`) laid every mend out at the frozen outline; at 87c37ba, in one clone, `make signoff TOP_SIGNOFF_BARS=` gave `SIGNOFF PASS bittern_part: 29 passed` under the release bars (setup +0.106 ns, hold +0.039 ns) and `SIGNOFF OPEN bittern_top: 29 passed; open: slack` with the plain bars: setup +0.037 ns and hold +0.063 ns besides `adc_gain`, die area 11,930,669 um2 (goal at most 11,931,000), DRC, LVS, mutants 96.7% and 80%, clock slew at most 120.3 ps. The last `SIGNOFF PASS` of the top is release 1.0's (run S9 at 9c5f3c6, before the mends) |
+| Open in `signoff/pending` | `bittern_top:slack:output_setup/func/*`: `adc_gain` against its budget from the `clk_s` pin, -2.73 ns at the slow corner, -1.01 ns typical, -0.08 ns fast (S15), a miss that the block cannot meet together with the skew limit within `clk_s`, neither met nor a budget for the chip |
+| Open besides | `make signoff` from a clean checkout for the mended design: run S15 ended with `make signoff: every level and own check passed` (top with the plain bars) at 87c37ba, but in a clone whose steps 01 to 05 and 17 came from runs S12 and S13 and steps 06 to 15 from its own first pass, each kept by the hashes of its inputs (`runs/s15_layout.rst`). The flat limits pass with thin margins (skew within `clk_s` 0.575 ns against 0.6, `clk_s` to divided clocks 0.471 ns against 0.5), and the fourth and fifth top ECO rounds' clock settings in the `Makefile` (`TOP_ECO4_ARGS`, `TOP_ECO5_ARGS`) are set for S15's layout and are to be judged again on any other; the per-register settings of S13's fifth round, which S15's layout does not need, ran at a27fef5 |
 | Mended since release 1.0 | forced baseline load (`rtl/part_baseline.sv`, bench runs `baseline_*` and the end of `edges`); table address, data and mask registers without reset (`table_reset` with the SRAM watch); ADC budgets from the pin (`sdc/bittern_top_func.sdc`, `runs/adc_pin_sdc_check.txt`); `RELEASE_LATENCY` 53 with `DIVIDERS` = 4 (`release4`); no APB access while the bus logic is held in reset (`rtl/top_apb.sv`, `apb_presetn`) |
 
-The table of targets below holds run S13's figures where it names S13, and
-release 1.0's (run S9, before the mends) where it names S9; those rows will
-be replaced by the figures of the run that signs the mended design off. The history of the runs is in
+The table of targets below holds run S15's figures where it names S15, and
+release 1.0's (run S9, before the mends) where it names S9, for the targets
+that S15's rows do not restate. The history of the runs is in
 `runs/index.rst`.
 
 The sign-off command `signoff` is the project's sign-off. Only its
@@ -80,15 +80,15 @@ the RTL and flow they came from. "Open" means the item stands in
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| `make signoff` from a clean checkout | `SIGNOFF PASS` at both levels and every own script passes, in one run | **`make signoff: every level and own check passed`** (exit 0) in one fresh clone at one commit: 29 steps, first pass 3 h 31 min with two misses fixed in the fifth top round and the partition's second ECO, second pass 58 min with steps 01 to 15 kept by their hashes, third pass 55 min (steps 18 to 29, after the final figures were recorded); every stamp matches 9c5f3c6 (`runs/s9_one_commit_signoff.rst`). Earlier S3 and S4 passed in two parts at two commits | S9 at 9c5f3c6 | met at release 1.0; open for the mended design (S13: the partition passes, the top fails its die-area goal and the flat check fails one skew pair) |
-| `adc_gain` budget from the `clk_s` pin | output delay 3.9 ns of the 6.0 ns period, setup >= 0 | -2.83 ns at the slow corner (`adc_gain[31]`, clock at the gain register 4.06 ns and the output 4.75 ns after the pin's edge, against 1.92 ns), -1.07 ns typical, -0.12 ns fast | S13 step 20, a27fef5 | **open**, listed miss |
-| `adc_data` budget from the `clk_s` pin | input delay 1.0 ns minimum, 3.9 ns maximum | met at every corner in the top's whole run (its setup and hold items pass; the worst fast-corner setup path starts at `adc_data[312]`, +1.66 ns) | S13 step 20, a27fef5 | met |
-| Partition whole sign-off run, mended design | `SIGNOFF PASS`, release bars | `SIGNOFF PASS bittern_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` under `--release` (lock not applicable in that clone, which has no locked copy beside it; `signoff lock` passes in the repository): setup +0.106 ns, hold +0.039 ns, `all` mutants 90%, control 75%, lines 100%, branches 99.1%, die area 2,365,606 um2, 57,658 placed cells, 136.5 mW, static drop 0.153%, 0 DRC and router violations | S13 step 18, a27fef5 (the layout of S12, e41953a, whose partition inputs are the same) | met |
-| Top whole sign-off run, mended design | `SIGNOFF PASS` (`SIGNOFF OPEN` with the listed `adc_gain` miss alone), plain bars | `SIGNOFF FAIL bittern_top: 27 passed; failed: goals, record; open: slack; not applicable: lock, frozen, rebuilt, faults`: die area 11,948,884 um2 (at most 11,931,000); record against S9's rows (cell area, setup), since recorded from S13; DRC, LVS, equivalence, gate-level simulation, mutants 96.7% and 80%, clocks (worst slew 101.7 ps), electrical, 673.0 mW, static drop 0.164% passed | S13 step 20, a27fef5 | **open**: die area held in 4fd53dd, whose layout (S14) stopped at the clock tree |
-| Setup and hold, top, mended design | >= 0 ns | setup +0.041 ns slow with `adc_gain` aside (`u_cluster/frame_hold[10]` to `trig_frame[10]`); hold +0.058 ns fast (`u_config/cfg_tbl_wdata[8]` to `u_part0`) | S13 step 20 | met |
-| Flat timing, mended design | setup and hold >= 0, skew within a clock <= 0.6 ns, `clk_s` to divided clocks <= 0.5 ns | `FLAT TIMING FAIL`: `clk_q` to `clk_s` 0.814 ns at the slow corner (`u_fcmd/clear[2]` to `u_cluster/g_unit[2].u_unit/kept`, whose clock carries the fourth ECO round's delay); setup +0.041 ns, hold +0.062 ns, skew within `clk_s` 0.498 ns, insertion delay 4.092 ns passed | S13 step 21 | **open** |
-| Strict antennas, mended design | ratio <= 200; up to 220 may stand, listed | `ANTENNA PASS`, 0 items over 220, 12 listed at 201.5 | S13 step 28 | met |
-| Static IR drop, sum of the levels, mended design | 3% | 0.317% (`IR SUM PASS`) | S13 step 22 | met |
+| `make signoff` from a clean checkout | `SIGNOFF PASS` at both levels and every own script passes, in one run | **`make signoff: every level and own check passed`** (exit 0) in one fresh clone at one commit: 29 steps, first pass 3 h 31 min with two misses fixed in the fifth top round and the partition's second ECO, second pass 58 min with steps 01 to 15 kept by their hashes, third pass 55 min (steps 18 to 29, after the final figures were recorded); every stamp matches 9c5f3c6 (`runs/s9_one_commit_signoff.rst`). Earlier S3 and S4 passed in two parts at two commits | S9 at 9c5f3c6 | met at release 1.0; open for the mended design: run S15 passed every step at 87c37ba with the top open on `adc_gain`, in a clone that kept earlier runs' steps, not from a clean checkout |
+| `adc_gain` budget from the `clk_s` pin | output delay 3.9 ns of the 6.0 ns period, setup >= 0 | -2.73 ns at the slow corner (`adc_gain[31]`, clock at the gain register 3.95 ns and the output 4.65 ns after the pin's edge, against 1.92 ns), -1.01 ns typical, -0.08 ns fast | S15 step 20, 87c37ba | **open**, listed miss |
+| `adc_data` budget from the `clk_s` pin | input delay 1.0 ns minimum, 3.9 ns maximum | met at every corner in the top's whole run (its setup and hold items pass); `make risks` breaks it down: setup +0.857 ns slow (`adc_data[412]`), hold +0.510 ns slow and +0.737 ns fast (`adc_data[221]`; `runs/risk_adc_s15.txt`) | S15 steps 20 and 29, 87c37ba | met |
+| Partition whole sign-off run, mended design | `SIGNOFF PASS`, release bars | `SIGNOFF PASS bittern_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` under `--release` (lock not applicable in that clone, which has no locked copy beside it; `signoff lock` passes in the repository): setup +0.106 ns, hold +0.039 ns, `all` mutants 90%, control 75%, lines 100%, branches 99.1%, die area 2,365,606 um2, 57,658 placed cells, 136.5 mW, static drop 0.153%, 0 DRC and router violations | S15 step 18, 87c37ba (the layout of S12, e41953a, whose partition inputs are the same) | met |
+| Top whole sign-off run, mended design | `SIGNOFF PASS` (`SIGNOFF OPEN` with the listed `adc_gain` miss alone), plain bars | `SIGNOFF OPEN bittern_top: 29 passed; open: slack; not applicable: lock, frozen, rebuilt, faults`: `adc_gain` alone open; die area 11,930,669 um2 (at most 11,931,000), record against S15's rows (recorded at 87c37ba from the same layout), DRC (1,101 s), LVS (1,020 s), equivalence, gate-level simulation, mutants 96.7% and 80%, clocks (worst slew 120.3 ps at the typical corner, at most 150), electrical, 673.0 mW, static drop 0.135% passed | S15 step 20, 87c37ba | open on `adc_gain` alone |
+| Setup and hold, top, mended design | >= 0 ns | setup +0.037 ns slow with `adc_gain` aside (`u_cluster/g_unit[2].u_unit/u_divider/bits[4][1]` to `kept`, whose clock the fourth ECO round delays); hold +0.063 ns fast in both modes (`u_cluster/g_unit[0].u_unit/e_sum[32]` to `next_sum[13]`) | S15 step 20 | met |
+| Flat timing, mended design | setup and hold >= 0, skew within a clock <= 0.6 ns, `clk_s` to divided clocks <= 0.5 ns, insertion <= 5.1 ns | `FLAT TIMING PASS`: setup +0.037 ns, hold +0.063 ns; skew within `clk_s` 0.575 ns slow (`u_part3` at 3.258 ns to `u_adc_if/lo_local[19]` at 3.833), 0.212 ns fast; `clk_s` to divided clocks 0.471 ns slow (`clk_h` to `clk_s` inside a partition), 0.240 ns fast, `clk_q` pairs at most 0.456 ns; insertion 4.025 ns | S15 step 21 | met |
+| Strict antennas, mended design | ratio <= 200; up to 220 may stand, listed | `ANTENNA PASS`, 0 items over 220, 12 listed at 201.5 (two partition shapes whose gates are on the top, in each of four partitions), 37 min | S15 step 28 | met |
+| Static IR drop, sum of the levels, mended design | 3% | 0.287% (`IR SUM PASS`: partition 0.153%, top 0.135%) | S15 step 22 | met |
 | Setup and hold, partition, both modes, three corners | >= 0 ns | func setup +0.120 ns slow; hold +0.046 ns fast (shift), +0.048 ns fast (func) | S9 step 18 | met |
 | Partition electrical rules | sign-off | 0 pins over; worst SRAM input slew 0.496 ns (at most 0.595), worst SRAM output load 51.0 fF (at most 64; S6 read 71.8 before the SRAM output buffers) | S9 step 18 | met |
 | Partition whole sign-off run | `SIGNOFF PASS`, release bars | `SIGNOFF PASS bittern_part: 30 passed; not applicable: frozen, rebuilt, levels, faults` under `--release`, lock compared: gate-level simulation, routing, DRC (568 s), LVS (518 s), equivalence, crossings, static drop 0.1405%, 135.8 mW on the workload, lines 100% and branches 99.0%, die-area goal 2,365,606 um2 (at most 2,366,000) | S9 step 18 (10 min at 8 jobs) | met |
@@ -115,7 +115,7 @@ the RTL and flow they came from. "Open" means the item stands in
 | ADC port to trigger port | <= 20 crossings | 18 measured, 19 worst case by the specification | bench workload | met |
 | Corrected times a channel | one every 4 clk_h | 4 clk_h | bench workload | met |
 | Frames | one every clk_q | 1.0 a clk_q cycle | bench workload | met |
-| Bench on RTL | every run passes | 15 of 15 items at the partition and 16 of 16 at the top (sign-off bench); 18 of 18 runs of `tb/run_bench.sh`, `table_reset` and `apb_presetn` included, and 4 of 4 with `DIVIDERS` = 4 | S13 steps 18 and 20, a27fef5; `tb/run_bench.sh` at 63c9444 | met |
+| Bench on RTL | every run passes | 15 of 15 items at the partition and 16 of 16 at the top (sign-off bench); 18 of 18 runs of `tb/run_bench.sh`, `table_reset` and `apb_presetn` included, and 4 of 4 with `DIVIDERS` = 4 | S15 steps 18 and 20, 87c37ba (and its step 30, the six extra runs); `tb/run_bench.sh` at 63c9444 | met |
 | Size | about 82,000 placed cells | 4 partitions of 46,111 synthesized cells and a top of 43,578, far over | P10, T8 | over, see `doc/plan.rst` |
 
 ## Using the repository
@@ -133,7 +133,7 @@ level off.
 | `make sim` | every bench run on the RTL with Verilator |
 | `make vectors` | regenerates the bench vectors in `tests/cases` from the model |
 | `make part-place`, `make top-place` | each level through placement (stages in `flow/flow.mk`: `-cts`, `-grt`, `-route`, `-final`, `-eco`, and `part-abstract` for the partition's views) |
-| `make signoff` | both levels to GDS; the partition with one timing ECO on sign-off's parasitics, the top with five (`flow/flow.mk` `top-eco`, then `top-eco2` four times: shift hold at the fast corner in a session of its own, setup at the slow corner, clock fanout, antennas, the supply pins over the partitions; in the fourth round resizing only and one register's clock delay, in the fifth resizing only, one chain buffer out of the south strip's clock and one out of the partitions', an `sg13g2_buf_1` and an `sg13g2_buf_2` after the `clk_q` gate and a clock delay in front of `u_config/response_data[30]` and of six `u_fcmd` registers), each round from the last one's sign-off parasitics; then the partition's second ECO (balance buffers out in front of four `clk_h` gates, then setup and hold repair), its sign-off run and views, and the top judged again with them; flat timing, the IR sum, the scan flush of both routed netlists, the other own checks, `make handoff`, the strict antenna check of the top's GDS and the known-risk reports (`make risks`). A failed check is noted in `build/signoff/misses.txt` and the run goes on, failing at the end. From step 01 the run took 3 h 31 min on S9's machine (S3's, 2.5 times slower, took 7 h 46 min; step times in `runs/s9_one_commit_signoff.rst`), and it resumes from where it stopped: it goes in 30 numbered steps, each leaving a stamp in `build/signoff/stamps` that holds the SHA-256 of every file the step reads, of its expanded command, of the tools' versions and of the core counts (`scripts/signoff_stamp.sh`). A later `make signoff` keeps every step whose inputs are unchanged and runs again, printing which input changed, any step whose inputs differ and every step that depends on it, so a run resumed from its stamps after a stop is a run at one set of inputs (`runs/signoff_stamps_check.txt`). The whole runs of both levels (steps 18 and 20) read their level's rows of the recorded figures `runs/signoff.csv` and every pending row, and judge the release bars (`SIGNOFF_BARS`, default `--release`; `SIGNOFF_BARS=` for the plain ones, or `PART_SIGNOFF_BARS` and `TOP_SIGNOFF_BARS` for one level; with the `adc_gain` miss listed, the top passes only the plain bars, as `SIGNOFF OPEN`, so runs S10 and S11 were `make signoff TOP_SIGNOFF_BARS=`); the parasitics steps read only their own check's inputs, so that newly recorded figures of the top rerun step 20 and the steps that read it (21, 22, 27, 29) and keep the flow, and those of the partition rerun steps 18 to 29. Each step's log line carries its start and end time, and `scripts/run_record.py` makes a record's tables from the build. `SIGNOFF_FROM=NAME` starts again from step NAME, and `make clean` clears every stamp. The partition's second ECO and its whole run (steps 17 and 18) need only its first ECO, so they run beside the top's rounds (steps 6 to 16, `make -j2` on the two groups); step 19 waits for both, and after it the top's whole run with the checks that read it (20, 21, 22, 27, 29) runs beside the layout and RTL checks (28, 24, 23, 25, 26) and the bench's extra runs (30: `table_reset` with the SRAM watch, the four `baseline` runs and `apb_presetn`, `EXTRA_RUNS`). `make -n signoff` prints the steps. Runs P10, T8 and P11 built both levels by the same stages and targets, with the arguments that the Makefile gives them |
+| `make signoff` | both levels to GDS; the partition with one timing ECO on sign-off's parasitics, the top with five (`flow/flow.mk` `top-eco`, then `top-eco2` four times: shift hold at the fast corner in a session of its own, setup at the slow corner, clock fanout, antennas, the supply pins over the partitions; in the fourth round resizing only and one register's clock delay, in the fifth resizing only, two chain buffers out of the south strip's clock and two out of the partitions', an `sg13g2_dlygate4sd2_1`, an `sg13g2_buf_1` and an `sg13g2_buf_2` after the `clk_q` gate and a clock buffer in front of `u_fcmd/clear[2]`), each round from the last one's sign-off parasitics; then the partition's second ECO (balance buffers out in front of four `clk_h` gates, then setup and hold repair), its sign-off run and views, and the top judged again with them; flat timing, the IR sum, the scan flush of both routed netlists, the other own checks, `make handoff`, the strict antenna check of the top's GDS and the known-risk reports (`make risks`). A failed check is noted in `build/signoff/misses.txt` and the run goes on, failing at the end. From step 01 the run took 3 h 31 min on S9's machine (S3's, 2.5 times slower, took 7 h 46 min; step times in `runs/s9_one_commit_signoff.rst`), and it resumes from where it stopped: it goes in 30 numbered steps, each leaving a stamp in `build/signoff/stamps` that holds the SHA-256 of every file the step reads, of its expanded command, of the tools' versions and of the core counts (`scripts/signoff_stamp.sh`). A later `make signoff` keeps every step whose inputs are unchanged and runs again, printing which input changed, any step whose inputs differ and every step that depends on it, so a run resumed from its stamps after a stop is a run at one set of inputs (`runs/signoff_stamps_check.txt`). The whole runs of both levels (steps 18 and 20) read their level's rows of the recorded figures `runs/signoff.csv` and every pending row, and judge the release bars (`SIGNOFF_BARS`, default `--release`; `SIGNOFF_BARS=` for the plain ones, or `PART_SIGNOFF_BARS` and `TOP_SIGNOFF_BARS` for one level; with the `adc_gain` miss listed, the top passes only the plain bars, as `SIGNOFF OPEN`, so runs S10 and S11 were `make signoff TOP_SIGNOFF_BARS=`); the parasitics steps read only their own check's inputs, so that newly recorded figures of the top rerun step 20 and the steps that read it (21, 22, 27, 29) and keep the flow, and those of the partition rerun steps 18 to 29. Each step's log line carries its start and end time, and `scripts/run_record.py` makes a record's tables from the build. `SIGNOFF_FROM=NAME` starts again from step NAME, and `make clean` clears every stamp. The partition's second ECO and its whole run (steps 17 and 18) need only its first ECO, so they run beside the top's rounds (steps 6 to 16, `make -j2` on the two groups); step 19 waits for both, and after it the top's whole run with the checks that read it (20, 21, 22, 27, 29) runs beside the layout and RTL checks (28, 24, 23, 25, 26) and the bench's extra runs (30: `table_reset` with the SRAM watch, the four `baseline` runs and `apb_presetn`, `EXTRA_RUNS`). `make -n signoff` prints the steps. Runs P10, T8 and P11 built both levels by the same stages and targets, with the arguments that the Makefile gives them |
 | `scripts/check_clock_spacing.sh` | clk_h and clk_q edge spacing through fast-command resets |
 | `scripts/check_reset_x.sh` | four-state simulation, no unknown control output after reset |
 | `scripts/check_fill_lead.sh` | the bench with a checker bound into every alignment queue: no fill after its release cycle, no fills in consecutive cycles |
@@ -142,7 +142,7 @@ level off.
 | `python3 scripts/check_floorplan.py --level part` | placed design and flow settings against the floorplan and scan targets |
 | `scripts/check_scan.sh part` (or `top`) | shifts a pattern through every scan chain, of the placed netlist or, with `--stage 6_final`, of the routed one |
 | `make check-antenna` | the kit's antenna deck, made stricter at run time (a diffusion counts only where it joins below the layer judged), on the top's final GDS with the partitions merged; fails on a ratio over 220, lists those between 200 and 220 (`scripts/check_antenna.sh`) |
-| `make risks` | timing reports of the known risks on the signed-off block: the ADC port budgets broken down, `clk_h` at the SRAM clock pins and dividers against their `clk_s` partners (limit 0.5 ns), and the partition's alignment loop (`scripts/risk_checks.sh`; step 29 of `make signoff`; the one-commit run S9 in `runs/risk_*_s9.txt` (adc_data setup +0.177 ns worst, SRAM pairs 0.348 ns and divider pairs 0.387 ns against 0.5, alignment loop +0.548 ns worst), run S4's in `runs/risk_*_s4.txt`) |
+| `make risks` | timing reports of the known risks on the signed-off block: the ADC port budgets broken down, `clk_h` at the SRAM clock pins and dividers against their `clk_s` partners (limit 0.5 ns), and the partition's alignment loop (`scripts/risk_checks.sh`; step 29 of `make signoff`; the one-commit run S9 in `runs/risk_*_s9.txt` (adc_data setup +0.177 ns worst, SRAM pairs 0.348 ns and divider pairs 0.387 ns against 0.5, alignment loop +0.548 ns worst), run S4's in `runs/risk_*_s4.txt`; the ADC breakdown of run S15, the mended layout, in `runs/risk_adc_s15.txt` (adc_data setup +0.857 ns worst; SRAM pairs 0.418 ns and divider pairs 0.471 ns)) |
 | `make checks` | the own checks above |
 | `make handoff` | the hand-off views of the routed block in `build/handoff` (GDS, abstract LEF, Liberty of both corners, netlists and SPEF of both levels, SDC of both modes, the flat inter-clock skew report, the antenna areas on the LEF's signal pins, the views-against-flat check and the scan chains' description) with a `MANIFEST` of sources and checksums; fails on a missing source, a view without its port arcs, or a timing view of either level whose delay arcs do not fall from the slow corner to the fast (`scripts/view_corners.py`, `runs/view_corners_s9.txt`; `doc/integration.rst`). `scripts/handoff_test.sh` runs its checks on bad inputs |
 
