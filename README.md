@@ -31,7 +31,7 @@ frame at 41.67 MHz. It is built as four identical 8-channel partitions
 |---|---|
 | Signed off | **no**: the top's sign-off is open on the listed `adc_gain` miss. Run S15 (`runs/s15_layout.rst`) laid every mend out at the frozen outline; at 87c37ba, in one clone, `make signoff TOP_SIGNOFF_BARS=` gave `SIGNOFF PASS bittern_part: 29 passed` under the release bars (setup +0.106 ns, hold +0.039 ns) and `SIGNOFF OPEN bittern_top: 29 passed; open: slack` with the plain bars: setup +0.037 ns and hold +0.063 ns besides `adc_gain`, die area 11,930,669 um2 (goal at most 11,931,000), DRC, LVS, mutants 96.7% and 80%, clock slew at most 120.3 ps. The last `SIGNOFF PASS` of the top is release 1.0's (run S9 at 9c5f3c6, before the mends) |
 | Open in `signoff/pending` | `bittern_top:slack:output_setup/func/*`: `adc_gain` against its budget from the `clk_s` pin, -2.73 ns at the slow corner, -1.01 ns typical, -0.08 ns fast (S15), a miss that the block cannot meet together with the skew limit within `clk_s`, neither met nor a budget for the chip |
-| Open besides | `make signoff` from a clean checkout for the mended design: run S15 ended with `make signoff: every level and own check passed` (top with the plain bars) at 87c37ba, but in a clone whose steps 01 to 05 and 17 came from runs S12 and S13 and steps 06 to 15 from its own first pass, each kept by the hashes of its inputs (`runs/s15_layout.rst`). The flat limits pass with thin margins (skew within `clk_s` 0.575 ns against 0.6, `clk_s` to divided clocks 0.471 ns against 0.5), and the fourth and fifth top ECO rounds' clock settings in the `Makefile` (`TOP_ECO4_ARGS`, `TOP_ECO5_ARGS`) are set for S15's layout and are to be judged again on any other; the per-register settings of S13's fifth round, which S15's layout does not need, ran at a27fef5 |
+| Open besides | `make signoff` from a clean checkout for the mended design: run S15 ended with `make signoff: every level and own check passed` (top with the plain bars) at 87c37ba, but in a clone whose steps 01 to 05 and 17 came from runs S12 and S13 and steps 06 to 15 from its own first pass, each kept by the hashes of its inputs (`runs/s15_layout.rst`). The flat limits pass with thin margins (skew within `clk_s` 0.575 ns against 0.6, `clk_s` to divided clocks 0.471 ns against 0.5), and the fourth and fifth top ECO rounds' clock settings in the `Makefile` (`TOP_ECO4_ARGS`, `TOP_ECO5_ARGS`) are set for S15's layout and are to be judged again on any other; the per-register settings of S13's fifth round, which S15's layout does not need, ran at a27fef5. The comment in `rtl/bittern_pkg.sv` says that sharing a divider makes the release latency grow by one crossing; it grows by 5 `clk_s` cycles (48 to 53), more than one crossing of 4, and the comment stays as it is until the next RTL change, since a change to `rtl/` lays the block out again |
 | Mended since release 1.0 | forced baseline load (`rtl/part_baseline.sv`, bench runs `baseline_*` and the end of `edges`); table address, data and mask registers without reset (`table_reset` with the SRAM watch); ADC budgets from the pin (`sdc/bittern_top_func.sdc`, `runs/adc_pin_sdc_check.txt`); `RELEASE_LATENCY` 53 with `DIVIDERS` = 4 (`release4`); no APB access while the bus logic is held in reset (`rtl/top_apb.sv`, `apb_presetn`) |
 
 The table of targets below holds run S15's figures where it names S15, and
