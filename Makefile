@@ -125,7 +125,7 @@ TOP_ECO3_ARGS = ECO_SETUP_MARGIN=0.15 ECO_SHIFT_HOLD_MARGIN=0.06 ECO_REROUTE_PIN
 # launched from a north-band leaf 0.33 ns later than kept's; resizing with buffers or pin swaps
 # cannot run in these sessions (flow/common/eco.tcl). An sg13g2_dlygate4sd2_1 in front of
 # kept's clock pin (0.28 ns at the slow corner) and the round's resizing left -0.013 ns, which
-# the fifth round's resizing closes (+0.037 ns in its trial, eco5t2). kept launches with 0.745 ns
+# the fifth round's resizing closes (+0.037 ns in run S15's whole run). kept launches with 0.745 ns
 # of setup to spare and had 0.163 ns of hold at D (fast). The larger sg13g2_dlygate4sd3_1 would
 # put kept more than 0.5 ns after u_fcmd/clear[2], which sends it data from clk_q (0.631 ns in
 # a timing session with that delay), since clear[2] also feeds g_unit[2] registers that sit
@@ -146,15 +146,17 @@ TOP_ECO4_ARGS = ECO_SETUP_MARGIN=0.10 ECO_SHIFT_HOLD_MARGIN=0.06 ECO_REROUTE_PIN
 #   the tree stage balanced; a chain of sg13g2_dlygate4sd2_1, sg13g2_buf_1 and sg13g2_buf_2 after
 #   the gate drives it instead and keeps clk_q where the tree stage put it. With only an
 #   sg13g2_buf_1 and an sg13g2_buf_2 clk_q came 0.25 ns early (0.567 ns from u_cluster/frame_hold
-#   to trig_frame); the delay gate alone left u_fcmd/clear[2] 0.539 ns before kept.
+#   to trig_frame); with the delay gate and the sg13g2_buf_2 alone u_fcmd/clear[2] sat 0.539 ns
+#   before kept (trial eco5t2).
 # - u_fcmd/clear[2] gets an sg13g2_buf_2 in front of its clock pin, which puts it between kept
-#   (late by its delay) and the other g_unit[2] registers it feeds (early): 0.454 and 0.387 ns in
-#   a timing session with the chain above; an sg13g2_dlygate4sd1_1 there put it 0.519 ns after
+#   (late by its delay) and the other g_unit[2] registers it feeds (early): 0.394 and 0.453 ns in
+#   run S15's flat timing; an sg13g2_dlygate4sd1_1 there put it 0.519 ns after
 #   g_unit[2].u_unit/e_valid[3] (trial eco5t1).
 # Without per-register buffers the u_fcmd clock pins read at most 107 ps of slew at the typical
 # corner on the fourth round (limit 150 ps). The per-register buffers of run S13's fifth round
 # (a27fef5: u_config/response_data[30] and five u_fcmd registers) are not set here: on S15's
-# layout they put u_fcmd/capture1[0] at 279.7 ps of slew and clk_q 0.58 ns after clk_s.
+# layout they left u_fcmd/capture1[0], on the same tree net, at 279.7 ps of slew (first pass,
+# step 20).
 TOP_ECO4_SPEF_RUN = build/signoff/bittern_top_eco4_routed
 TOP_ECO5_ARGS = ECO_SETUP_MARGIN=0.10 ECO_SHIFT_HOLD_MARGIN=0.06 ECO_REROUTE_PIN_NETS=0 \
   ECO_CLOCK_FANOUT=8 ECO_ANTENNA_ROUNDS=6 ECO_SETUP_ARGS="-sequence sizeup,sizedown -skip_pin_swap" \
