@@ -206,7 +206,7 @@ The build is not a run from a clean checkout: steps 01 to 05 and 17 are
 runs S12's and S13's, steps 06 to 15 pass 1's, each kept because the hashes
 of its inputs, command and tools match 87c37ba.
 
-At 9d4cc82, whose changes since 87c37ba are to documents only, ``make
-signoff TOP_SIGNOFF_BARS=`` in the same clone kept all 30 steps by their
-stamps and printed ``make signoff: every level and own check passed``
-(exit 0).
+At 9d4cc82 and again at 6a6d5f0, whose changes since 87c37ba are to
+documents and to ``Makefile`` comments only, ``make signoff
+TOP_SIGNOFF_BARS=`` in the same clone kept all 30 steps by their stamps and
+printed ``make signoff: every level and own check passed`` (exit 0).
