@@ -89,10 +89,10 @@ ci-floorplan: part-place
 
 # every level to GDS, then the sign-off command and own checks
 # The partition is routed, its sign-off parasitics are extracted, it is repaired by the timing ECO
-# on those, and the ECO's parasitics are extracted again; its views then serve the top, which
-# follows the same stages. The partition's second ECO and its whole run need only the first ECO,
-# so they run beside the top's rounds; the views of the second ECO and everything after wait for
-# both.
+# on those, the ECO's parasitics are extracted again, and its second ECO repairs it on those. The
+# second ECO's parasitics give the views that the top's flow and every top round read, the same
+# views that judge the top. The partition's whole run goes beside the top's rounds; the
+# partition's GDS at the top and everything after wait for both.
 PART_SPEF_RUN = build/signoff/bittern_part_routed
 # SRAM data pins slower than 0.45 ns get a stronger driver, below the slow-corner limit of
 # 0.595 ns, and setup is repaired to 0.10 ns, because the flow's extraction read 0.05 ns
@@ -170,9 +170,9 @@ TOP_ECO5_ARGS = ECO_SETUP_MARGIN=0.10 ECO_SHIFT_HOLD_MARGIN=0.06 ECO_REROUTE_PIN
 # of setup at the slow corner after this ECO without a repair (g_queue[7].u_queue/chosen[1] to
 # u_results/res_time[73]), where runs before it had kept 0.12 ns. It also gives the SRAM inputs
 # over PART_ECO_MACRO_SLEW their drivers again, since run S11 read A_DIN[2] of two SRAMs at 0.62 ns
-# against 0.595 after this ECO without it. Its pin nets keep their wires,
-# so the top's rounds use the first ECO's views. The second ECO's views and GDS then serve the
-# top, which is judged with them.
+# against 0.595 after this ECO without it. Its views, written from its own sign-off parasitics
+# (PART_ECO2_SPEF_RUN), are the ones that the top's flow, its five rounds and its whole run read,
+# since the partition's clock latency in them sets the top's tree.
 # Run S9 leaves g_gate[12]'s branch whole (three gates in place of four): with its buffer out,
 # the flat skew from clk_h in u_part1/u_results (on that branch) to clk_s in
 # u_cluster/g_unit[2].u_capture read 0.600 ns, and 0.505 ns with the top's partition chain whole.
@@ -182,6 +182,7 @@ TOP_ECO5_ARGS = ECO_SETUP_MARGIN=0.10 ECO_SHIFT_HOLD_MARGIN=0.06 ECO_REROUTE_PIN
 # +0.057 ns (fast); the branch is then as the first ECO, whose slack the second ECO keeps.
 PART_FINAL_VARIANT = eco2
 PART_ECO_SPEF_RUN = build/signoff/bittern_part_eco_routed
+PART_ECO2_SPEF_RUN = build/signoff/bittern_part_eco2_routed
 PART_ECO2_ARGS = ECO_TIMING=1 ECO_SETUP_MARGIN=$(PART_ECO_SETUP_MARGIN) ECO_GATE_UNDELAY='11 2 10 1 3 1' \
   ECO_REROUTE_PIN_NETS=0 ECO_MACRO_OUTPUT_CAP=$(PART_ECO_MACRO_OUTPUT_CAP) ECO_MACRO_SLEW=$(PART_ECO_MACRO_SLEW)
 SIGNOFF_MISSES = build/signoff/misses.txt
@@ -193,13 +194,13 @@ SIGNOFF_BARS ?= --release
 PART_SIGNOFF_BARS ?= $(SIGNOFF_BARS)
 TOP_SIGNOFF_BARS ?= $(SIGNOFF_BARS)
 
-# make signoff runs for over eight hours, so it runs in steps that each leave a stamp in
+# make signoff runs for hours, so it runs in steps that each leave a stamp in
 # STAMPS, and a later make signoff keeps a stamped step whose inputs are unchanged. The stamp holds
 # the SHA-256 of every file the step reads (the paths given to it), of its expanded command, of
 # the tools' versions and of the core counts (scripts/signoff_stamp.sh). A step whose inputs
 # differ runs again and prints which changed, and so does every step that depends on it: those
 # whose names sort after its own, except that the top's steps (06 to 16) leave the partition's
-# branch (17 and 18) alone, and that steps 20 to 29 clear only the steps listed as reading what
+# whole run (18) alone, and that steps 20 to 29 clear only the steps listed as reading what
 # they write (dependents_NAME below). A run resumed from its stamps is so a run at one set of inputs.
 # SIGNOFF_FROM=NAME clears the stamps from step NAME on; make clean clears them all. The stamp of
 # a judged step holds "pass" or its miss, and a kept miss is noted again.
@@ -236,7 +237,7 @@ OWN_CHECK_INPUTS = scripts tests tb rtl designs sdc flow
 # signoff target calls its four groups through $(MAKE), so that make -n enters them.
 STEP_MAKE = $(MAKE) -j1 --no-print-directory
 SIGNOFF_FROM ?=
-SIGNOFF_PART_BRANCH = 17_ 18_
+SIGNOFF_PART_BRANCH = 18_
 branch_kept = $(if $(filter 06_% 07_% 08_% 09_% 10_% 11_% 12_% 13_% 14_% 15_% 16_%,$(1)),$(SIGNOFF_PART_BRANCH))
 clear_later = for later in $(STAMPS)/*; do name=$$(basename "$$later"); \
   case "$$name" in $(if $(call branch_kept,$(1)),$(subst $(space),|,$(addsuffix *,$(call branch_kept,$(1)))),"")) continue;; esac; \
@@ -285,7 +286,7 @@ signoff: | build
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make signoff: misses:"; cat $(SIGNOFF_MISSES); exit 1; fi
 	@echo "make signoff: every level and own check passed"
 
-# the partition to GDS, its first ECO and the views that the top's rounds use
+# the partition to GDS, its two ECOs and the views that the top's flow and rounds read
 signoff-part-first:
 	$(call step,01_part_flow,$(STEP_MAKE) part-place part-cts part-grt part-route part-final,$(PART_FLOW_INPUTS))
 	$(call step,02_part_parasitics,$(SIGNOFF) run signoff/bittern_part.toml -D variant=base --only parasitics \
@@ -295,10 +296,15 @@ signoff-part-first:
 	  ECO_MACRO_OUTPUT_CAP=$(PART_ECO_MACRO_OUTPUT_CAP),$(PART_FLOW_INPUTS))
 	$(call step,04_part_eco_parasitics,$(SIGNOFF) run signoff/bittern_part.toml -D variant=eco --only parasitics \
 	  -j $(SIGNOFF_CORES) --out $(PART_ECO_SPEF_RUN),$(PART_PARASITICS_INPUTS))
-	$(call step,05_part_views,$(STEP_MAKE) part-abstract PART_VIEW_VARIANT=eco \
-	  PART_ABSTRACT_SPEF=$(CURDIR)/$(PART_ECO_SPEF_RUN)/parasitics,$(PART_FLOW_INPUTS))
+	$(call step,05_part_eco2,$(STEP_MAKE) part-eco PART_ECO_VARIANT=$(PART_FINAL_VARIANT) \
+	  PART_ECO_SOURCE=$(FLOW_WORK)/results/ihp-sg13g2/bittern_part/eco/6_final.odb \
+	  PART_ECO_SPEF=$(CURDIR)/$(PART_ECO_SPEF_RUN)/parasitics $(PART_ECO2_ARGS) && \
+	  $(SIGNOFF) run signoff/bittern_part.toml -D variant=$(PART_FINAL_VARIANT) --only parasitics \
+	  -j $(SIGNOFF_CORES) --out $(PART_ECO2_SPEF_RUN) && \
+	  $(STEP_MAKE) part-abstract PART_VIEW_VARIANT=$(PART_FINAL_VARIANT) \
+	  PART_ABSTRACT_SPEF=$(CURDIR)/$(PART_ECO2_SPEF_RUN)/parasitics,$(PART_FLOW_INPUTS) $(PART_PARASITICS_INPUTS))
 
-# the top to GDS and its five ECO rounds, on the first ECO's partition views
+# the top to GDS and its five ECO rounds, on the second ECO's partition views
 signoff-top-rounds:
 	$(call step,06_top_flow,$(STEP_MAKE) top-place top-cts top-grt top-route top-final,$(TOP_FLOW_INPUTS))
 	$(call step,07_top_parasitics,$(SIGNOFF) run signoff/bittern_top.toml -D top_variant=base -D part_variant=eco --only parasitics \
@@ -329,19 +335,15 @@ signoff-top-rounds:
 	  TOP_ECO2_SPEF=$(CURDIR)/$(TOP_ECO4_SPEF_RUN)/parasitics $(TOP_ECO5_ARGS) && \
 	  $(STEP_MAKE) top-port-names TOP_NAMES_VARIANT=eco5,$(TOP_FLOW_INPUTS))
 
-# the partition's second ECO and its whole run, beside the top's rounds
+# the partition's whole run, beside the top's rounds
 signoff-part-final:
-	$(call step,17_part_eco2,$(STEP_MAKE) part-eco PART_ECO_VARIANT=$(PART_FINAL_VARIANT) \
-	  PART_ECO_SOURCE=$(FLOW_WORK)/results/ihp-sg13g2/bittern_part/eco/6_final.odb \
-	  PART_ECO_SPEF=$(CURDIR)/$(PART_ECO_SPEF_RUN)/parasitics $(PART_ECO2_ARGS),$(PART_FLOW_INPUTS))
 	$(call judge,18_part_signoff,$(SIGNOFF) run signoff/bittern_part.toml $(PART_SIGNOFF_BARS) -j $(SIGNOFF_CORES) \
 	  --out build/signoff/bittern_part,bittern_part sign-off,$(PART_SIGNOFF_INPUTS))
 
-# the second ECO's views and GDS at the top, the top's whole run, flat timing and own checks
+# the second ECO's GDS at the top, the top's whole run, flat timing and own checks
 signoff-judged:
-	$(call step,19_part_views,$(STEP_MAKE) part-abstract PART_VIEW_VARIANT=$(PART_FINAL_VARIANT) \
-	  PART_ABSTRACT_SPEF=$(CURDIR)/build/signoff/bittern_part/parasitics && \
-	  $(STEP_MAKE) top-part-gds TOP_GDS_VARIANT=eco5 PART_GDS_VARIANT=$(PART_FINAL_VARIANT),$(PART_FLOW_INPUTS) flow/top)
+	$(call step,19_part_gds,$(STEP_MAKE) top-part-gds TOP_GDS_VARIANT=eco5 \
+	  PART_GDS_VARIANT=$(PART_FINAL_VARIANT),$(PART_FLOW_INPUTS) flow/top)
 	$(MAKE) -j2 --no-print-directory signoff-judged-runs signoff-judged-layout
 
 # the top's whole run and the own checks that read the whole runs

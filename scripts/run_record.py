@@ -25,10 +25,10 @@ import sys
 
 STEPS = [
     "01_part_flow", "02_part_parasitics", "03_part_eco", "04_part_eco_parasitics",
-    "05_part_views", "06_top_flow", "07_top_parasitics", "08_top_eco",
+    "05_part_eco2", "06_top_flow", "07_top_parasitics", "08_top_eco",
     "09_top_eco_parasitics", "10_top_eco2", "11_top_eco2_parasitics", "12_top_eco3",
     "13_top_eco3_parasitics", "14_top_eco4", "15_top_eco4_parasitics", "16_top_eco5",
-    "17_part_eco2", "18_part_signoff", "19_part_views", "20_top_signoff",
+    "18_part_signoff", "19_part_gds", "20_top_signoff",
     "21_flat_timing", "22_ir_sum", "23_scan_part", "24_scan_top", "25_reset_x",
     "26_fill_lead", "27_handoff", "28_antenna", "29_risks", "30_extra_runs",
 ]
