@@ -16,7 +16,7 @@ package bittern_pkg;
 
   // interpolation dividers a partition, 8 or 4
   // Sharing a divider makes an odd channel wait two more slots for its
-  // tables, so the release latency grows by one crossing.
+  // tables, so the release latency grows by 5 clk_s cycles (48 to 53).
 `ifdef BITTERN_DIVIDERS_4
   // 53 is the least latency at which the odd channel's residual reaches
   // its queue by the release cycle at every phase of the slot counter.

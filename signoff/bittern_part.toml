@@ -5,7 +5,7 @@ patience = 2
 # The routed block is judged after its second ECO (flow variant eco2), which took clock balance
 # buffers out in front of four clk_h gates. Sign-off's parasitics for the first ECO come from a
 # run on the routed block itself (-D variant=base), those for the second from a run on the
-# first (-D variant=eco).
+# first (-D variant=eco), and those of its views from a run on the second (-D variant=eco2).
 [vars]
 variant = "eco2"
 

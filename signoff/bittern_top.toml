@@ -2,8 +2,9 @@ include = "signoff/bittern_top.limits.toml"
 design = "designs/bittern_top.json"
 patience = 4
 
-# The partition's GDS is the one after its second ECO (eco2); its views are copied to its base
-# results. The top's rounds ran on the first ECO's (-D part_variant=eco).
+# The partition's GDS is the one after its second ECO (eco2); its views, from the same ECO, are
+# copied to its base results, where the top's flow, its rounds and this run read them. The
+# parasitics runs between the top's rounds name the first ECO's GDS (-D part_variant=eco).
 # The top is the one after its fifth ECO round (make top-eco2 TOP_ECO2_VARIANT=eco5).
 [vars]
 part_variant = "eco2"
