@@ -224,9 +224,9 @@ for key in "${compared[@]:0:3}"; do
 done
 
 # Every delay arc of each block's views in corner order: the partition's views that the top's
-# rounds read (eco) and that the top's hand-off reads (eco2, copied to base), and the top's own.
-# A view written with several corners loaded can carry the slow delays in its fast view.
-part_view_variants=${HANDOFF_PART_VIEW_VARIANTS:-"$flow_results/bittern_part/eco $flow_results/bittern_part/eco2"}
+# flow, its rounds and its hand-off read (eco2, copied to base), and the top's own. A view
+# written with several corners loaded can carry the slow delays in its fast view.
+part_view_variants=${HANDOFF_PART_VIEW_VARIANTS:-"$flow_results/bittern_part/eco2"}
 for variant in $part_view_variants; do
   python3 scripts/view_corners.py "partition $(basename "$variant")" \
     "$variant/bittern_part_slow.lib" "$variant/bittern_part_typ.lib" "$variant/bittern_part_fast.lib" \
