@@ -138,11 +138,11 @@ The last column names the run that covers each case. Its results are kept in
        the ``clk_s`` pin, the skew limit keeps the gain registers about 4 ns
        after the pin at the slow corner, so ``adc_gain`` misses its budget,
        which stands in ``signoff/pending``.
-     - The top's whole sign-off run of the mended design (run S15, step 20):
+     - The top's whole sign-off run of the mended design (run S16, step 20):
        ``adc_gain`` -2.73 ns at the slow corner, the listed miss; ``adc_data``
-       met. ``make risks`` on S15's build breaks both down (+0.857 ns setup
-       and +0.510 ns hold at the slow corner for ``adc_data``,
-       ``runs/risk_adc_s15.txt``). The partition placement shows the pin
+       met. ``make risks`` on S16's build breaks both down (+0.838 ns setup
+       and +0.526 ns hold at the slow corner for ``adc_data``,
+       ``runs/risk_adc_s16.txt``). The partition placement shows the pin
        side.
    * - S2
      - Cluster sums reach about 393,000 counts in 19 bits, but a 3-bit

@@ -4,15 +4,15 @@ Integration notes
 Bittern-CFD is delivered as one hard block, ``bittern_top``, to be placed with
 its south edge facing the ADC row. The block is not signed off in its present
 form (see Known limitations and ``doc/release.rst``). The figures below come
-from run S15, the layout of the present RTL, constraints and flow at 87c37ba
-(``runs/s15_layout.rst``), as ``scripts/integration_figures.py`` reads
-them from its build (``runs/integration_figures_s15.txt``), unless run S9 is
-named.
+from run S16, the layout of the present RTL, constraints and flow, built by
+``make signoff`` from step 01 in a fresh clone (``runs/s16_clean_signoff.rst``),
+as ``scripts/integration_figures.py`` reads them from its build
+(``runs/integration_figures_s16.txt``), unless another run is named.
 
 Outline and pins
 ----------------
 
-The block is 4,818.72 x 2,475.90 um, the frozen outline (run S15's abstract LEF). The ADC ports run along the south edge in
+The block is 4,818.72 x 2,475.90 um, the frozen outline (run S16's abstract LEF). The ADC ports run along the south edge in
 channel order, channel 0 at the west, each channel's 14 ``adc_data`` bits and
 its ``adc_gain`` bit together.
 
@@ -48,10 +48,10 @@ partitions and the band (191 ``VDD`` and 195 ``VSS`` pin shapes). TopMetal2
 is free for the chip, and your TopMetal2 straps connect to the TopMetal1 pins
 wherever they cross. Cross them over the partitions too, since the
 partitions draw 546.2 mW of the block's 673.0 mW on the workload (typical
-corner, run S15): fed from the strip and the band alone, the straps drop
+corner, run S16): fed from the strip and the band alone, the straps drop
 3.05% at the middle of ``u_part3`` (run T8, eco2). From those pins the
-block's static drop is 0.135% (VDD) and 0.130% (VSS) at the top and 0.153%
-inside a partition, 0.287% summed (run S15), so the drop of your grid down to
+block's static drop is 0.135% (VDD) and 0.131% (VSS) at the top and 0.153%
+inside a partition, 0.287% summed (run S16), so the drop of your grid down to
 the pins comes on top of it, within the specification's 3% for the sum.
 
 Clocks and resets
@@ -61,14 +61,14 @@ Clocks and resets
 top to the block's ``clk_s`` pin, which it shares with the ADC row. The ADC
 port budgets below are counted from that pin, with the ADCs clocked from the
 same pad edge. The clock insertion delay at the block's port registers,
-3.520 ns after the pin at the slow corner and 1.561 ns at the fast corner
-(mean over the port registers, run S15), therefore falls inside the block's
+3.519 ns after the pin at the slow corner and 1.561 ns at the fast corner
+(mean over the port registers, run S16), therefore falls inside the block's
 share of each budget. ``adc_data`` meets its budget, and ``adc_gain`` misses
 it (Known limitations). Inside the block ``clk_s`` reaches its registers
-3.258 to 3.833 ns after the pin at the slow corner and 1.476 to 1.688 ns at
-the fast corner (flat timing of run S15; insertion at most 4.025 ns against
+3.260 to 3.818 ns after the pin at the slow corner and 1.475 to 1.670 ns at
+the fast corner (flat timing of run S16; insertion at most 4.009 ns against
 the limit of 5.1 ns). ``clk_q`` reaches its port registers at a mean of
-3.508 ns (slow) and 1.488 ns (fast), ``pclk`` at 0.408 ns and 0.175 ns. ``pclk`` (20 MHz) is asynchronous to ``clk_s``.
+3.485 ns (slow) and 1.479 ns (fast), ``pclk`` at 0.403 ns and 0.172 ns. ``pclk`` (20 MHz) is asynchronous to ``clk_s``.
 
 ``rst_n`` and ``presetn`` are asserted asynchronously. ``rst_n`` is released
 through a synchronizer on ``clk_s`` inside the block. Hold ``scan_en`` and
@@ -269,8 +269,8 @@ allow for. The figures come from the runs named with them.
   budget leaves the block 6.0 - 3.9 = 2.1 ns, less 0.18 ns of clock
   uncertainty, and the gain bits leave the block up to 4.65 ns after the
   pin's edge at the slow corner, a setup slack of -2.73 ns (``adc_gain[31]``;
-  -1.01 ns typical, -0.08 ns fast; run S15, the top's whole sign-off run).
-  The gain registers' clock arrives 3.95 ns after the pin, because the 0.6 ns
+  -1.01 ns typical, -0.08 ns fast; run S16, the top's whole sign-off run).
+  The gain registers' clock arrives 3.94 ns after the pin, because the 0.6 ns
   skew limit within ``clk_s`` ties them to the partitions' registers behind
   their own 2.1 ns tree. Meeting the budget would need their clock within
   about 1.2 ns of the pin. The miss stands in ``signoff/pending``; it is
@@ -296,15 +296,15 @@ allow for. The figures come from the runs named with them.
 * The SRAMs are on no scan chain, and their built-in self-test ports are tied
   off (``rtl/table_ram.sv``), so the chip cannot test the calibration tables
   except by writing and reading them over APB.
-* The block holds 286,278 placed cells as the sign-off command counts them
-  (four partitions of 57,658 and a top of 55,646 in run S15), far over the
+* The block holds 286,264 placed cells as the sign-off command counts them
+  (four partitions of 57,658 and a top of 55,632 in run S16), far over the
   82,000 of the first estimate (``doc/plan.rst``), with the area and power
   that come with them.
-* The flat clock limits pass with thin margins (run S15, slow corner): skew
-  within ``clk_s`` 0.575 ns against 0.6, and 0.471 ns against 0.5 between
+* The flat clock limits pass with thin margins (run S16, slow corner): skew
+  within ``clk_s`` 0.558 ns against 0.6, and 0.471 ns against 0.5 between
   ``clk_s`` and a divided clock at registers that exchange data. Register
   ``u_cluster/g_unit[2].u_unit/kept`` takes its clock through a delay gate
-  to meet setup (+0.037 ns), and ``u_fcmd/clear[2]``, which feeds it,
+  to meet setup (+0.051 ns), and ``u_fcmd/clear[2]``, which feeds it,
   through a buffer (``Makefile``, ``TOP_ECO4_ARGS`` and ``TOP_ECO5_ARGS``).
   The block's views carry these arrivals; the chip sees only the port
   arrivals above.
