@@ -47,16 +47,15 @@ with the bench run or check that fails on it:
 The documents also state the APB slave's behaviour at the edges of ``rst_n``
 and ``presetn`` and close twelve gaps of the specification.
 
-Run S15 laid out every mend at the frozen outline (``runs/s15_layout.rst``).
-At 87c37ba, in one clone, ``make signoff TOP_SIGNOFF_BARS=`` ended with
-``make signoff: every level and own check passed``: ``SIGNOFF PASS
-bittern_part: 29 passed`` under the release bars, ``SIGNOFF OPEN
+Run S16 built every mend from step 01 in a fresh clone with an empty build
+folder (``runs/s16_clean_signoff.rst``). ``make signoff TOP_SIGNOFF_BARS=``
+ended with ``make signoff: every level and own check passed``: ``SIGNOFF
+PASS bittern_part: 29 passed`` under the release bars, ``SIGNOFF OPEN
 bittern_top: 29 passed; open: slack`` with the listed ``adc_gain`` miss as
 the one open item, and the project's flat timing, IR sum, antenna, scan,
-reset, fill, hand-off and known-risk checks passing. That clone kept the
-partition's flow from runs S12 and S13 and the top's first fifteen steps
-from S15's first pass by the hashes of their inputs; ``make signoff`` from a
-clean checkout has not been run on the mended design.
+reset, fill, hand-off and known-risk checks passing. Its steps 01 to 20 ran
+at 4fa95a6 and steps 21 to 30 at 60bc102, whose inputs of steps 01 to 20 are
+the same, so its stamps hold 60bc102's inputs.
 A release after 1.0
 needs ``make signoff`` to pass every step at one commit, with the
 ``adc_gain`` miss as the only open item and the top judged with the plain

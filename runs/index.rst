@@ -550,6 +550,18 @@ ideal. Runs on an RTL snapshot name the last commit that it came before.
      - 0
      - 55,646 (top), 57,658 (part)
      - 52.0% (part outline)
+   * - S16
+     - both
+     - 4fa95a6 (steps 01 to 20), 60bc102 (steps 21 to 30): S15's RTL, constraints and flow, with the partition's second ECO and views in step 05, before the top
+     - ``make signoff TOP_SIGNOFF_BARS=`` from step 01 in a fresh clone with an empty build folder, from 13:37 on 2026-12-26; pass 1 failed step 27 (the hand-off's corner-order check read the first ECO's views, no longer written), pass 2 at 60bc102 kept steps 01 to 20 and ran 21 to 30: partition ``SIGNOFF PASS`` (29 passed, release bars), top ``SIGNOFF OPEN`` (29 passed; ``adc_gain`` open), flat timing, antennas, IR sum and every own check; see ``s16_clean_signoff.rst``
+     - +0.051 (top, ``adc_gain`` aside; -2.73 at ``adc_gain[31]``, listed), +0.106 (part)
+     - -82.97 (top, the 32 ``adc_gain`` outputs)
+     - n/a
+     - +0.062 (top), +0.039 (part)
+     - 0
+     - 0
+     - 55,632 (top), 57,658 (part)
+     - 52.0% (part outline)
 
 History of the clean runs
 -------------------------
@@ -580,6 +592,16 @@ started again from step 01 at the same inputs of steps 01 to 17, missed on
 the top's clock slew and the flat skew in its first pass, and passed every
 step in its second, at one commit (1a75f57); its third pass, after its final
 figures were recorded, ran steps 18 to 29 again and passed at 9c5f3c6.
+
+After release 1.0, S10, S11 and S12 started from step 01 in fresh clones;
+S13 to S15 went on in S12's clone. In that build order the top's flow read
+the partition's views from its base results, where step 05 wrote the first
+ECO's views and step 19 the second ECO's: S13's top was laid out on the
+first, and S14's and S15's, started after S13's step 19, on the second. A
+clean checkout of S15's commit therefore laid the top out on other views
+than S15's. S16 is ``make signoff`` from step 01 in a fresh clone with the
+second ECO's views written in step 05, before the top, and read by every top
+step; it passed every step in two passes whose stamps hold 60bc102's inputs.
 
 Records
 -------
@@ -689,3 +711,6 @@ Records
   causes of its misses, the trials of the fifth ECO round and the second pass.
 * ``integration_figures_s15.txt``, ``risk_adc_s15.txt``: the integration
   figures and the ADC budget breakdown of S15's second pass.
+* ``s16_clean_signoff.rst``: S16, ``make signoff`` from step 01 in a fresh
+  clone, its two passes and its generated tables; ``risk_adc_s16.txt``, the
+  ADC budget breakdown of its step 29.
