@@ -133,7 +133,7 @@ level off.
 | `make sim` | every bench run on the RTL with Verilator |
 | `make vectors` | regenerates the bench vectors in `tests/cases` from the model |
 | `make part-place`, `make top-place` | each level through placement (stages in `flow/flow.mk`: `-cts`, `-grt`, `-route`, `-final`, `-eco`, and `part-abstract` for the partition's views) |
-| `make signoff` | both levels to GDS; the partition with two timing ECOs on sign-off's parasitics (the second takes balance buffers out in front of four `clk_h` gates, then repairs setup and hold), whose views, written from the second ECO's sign-off parasitics, the top's flow, its rounds and its whole run read; the top with five (`flow/flow.mk` `top-eco`, then `top-eco2` four times: shift hold at the fast corner in a session of its own, setup at the slow corner, clock fanout, antennas, the supply pins over the partitions; in the fourth round resizing only and one register's clock delay, in the fifth resizing only, two chain buffers out of the south strip's clock and two out of the partitions', an `sg13g2_dlygate4sd2_1`, an `sg13g2_buf_1` and an `sg13g2_buf_2` after the `clk_q` gate and a clock buffer in front of `u_fcmd/clear[2]`), each round from the last one's sign-off parasitics; then the partition's whole run, its GDS merged into the top's, the top's whole run; flat timing, the IR sum, the scan flush of both routed netlists, the other own checks, `make handoff`, the strict antenna check of the top's GDS and the known-risk reports (`make risks`). A failed check is noted in `build/signoff/misses.txt` and the run goes on, failing at the end. From step 01 the run took 3 h 31 min on S9's machine (S3's, 2.5 times slower, took 7 h 46 min; step times in `runs/s9_one_commit_signoff.rst`), and it resumes from where it stopped: it goes in 29 steps, numbered 01 to 30 without 17, each leaving a stamp in `build/signoff/stamps` that holds the SHA-256 of every file the step reads, of its expanded command, of the tools' versions and of the core counts (`scripts/signoff_stamp.sh`). A later `make signoff` keeps every step whose inputs are unchanged and runs again, printing which input changed, any step whose inputs differ and every step that depends on it, so a run resumed from its stamps after a stop is a run at one set of inputs (`runs/signoff_stamps_check.txt`). The whole runs of both levels (steps 18 and 20) read their level's rows of the recorded figures `runs/signoff.csv` and every pending row, and judge the release bars (`SIGNOFF_BARS`, default `--release`; `SIGNOFF_BARS=` for the plain ones, or `PART_SIGNOFF_BARS` and `TOP_SIGNOFF_BARS` for one level; with the `adc_gain` miss listed, the top passes only the plain bars, as `SIGNOFF OPEN`, so runs S10 and S11 were `make signoff TOP_SIGNOFF_BARS=`); the parasitics steps read only their own check's inputs, so that newly recorded figures of the top rerun step 20 and the steps that read it (21, 22, 27, 29) and keep the flow, and those of the partition rerun steps 18 to 29. Each step's log line carries its start and end time, and `scripts/run_record.py` makes a record's tables from the build. `SIGNOFF_FROM=NAME` starts again from step NAME, and `make clean` clears every stamp. The partition's whole run (step 18) runs beside the top's rounds (steps 06 to 16, `make -j2` on the two groups); step 19, which merges the partition's GDS into the top's, waits for both, and after it the top's whole run with the checks that read it (20, 21, 22, 27, 29) runs beside the layout and RTL checks (28, 24, 23, 25, 26) and the bench's extra runs (30: `table_reset` with the SRAM watch, the four `baseline` runs and `apb_presetn`, `EXTRA_RUNS`). `make -n signoff` prints the steps. Runs P10, T8 and P11 built both levels by the same stages and targets, with the arguments that the Makefile gives them |
+| `make signoff` | both levels to GDS; the partition with two timing ECOs on sign-off's parasitics (the second takes balance buffers out in front of four `clk_h` gates, then repairs setup and hold), whose views, written from the second ECO's sign-off parasitics, the top's flow, its rounds and its whole run read; the top with five (`flow/flow.mk` `top-eco`, then `top-eco2` four times: shift hold at the fast corner in a session of its own, setup at the slow corner, clock fanout, antennas, the supply pins over the partitions; in the fourth round resizing only and one register's clock delay, in the fifth resizing only, two chain buffers out of the south strip's clock and two out of the partitions', an `sg13g2_dlygate4sd2_1`, an `sg13g2_buf_1` and an `sg13g2_buf_2` after the `clk_q` gate and a clock buffer in front of `u_fcmd/clear[2]`), each round from the last one's sign-off parasitics; then the partition's whole run, its GDS merged into the top's, the top's whole run; flat timing, the IR sum, the scan flush of both routed netlists, the other own checks, `make handoff`, the strict antenna check of the top's GDS and the known-risk reports (`make risks`). A failed check is noted in `build/signoff/misses.txt` and the run goes on, failing at the end. From step 01 the run took 3 h 31 min on S9's machine (S3's, 2.5 times slower, took 7 h 46 min; step times in `runs/s9_one_commit_signoff.rst`); on S16's, steps 01 to 20 took 4 h 17 min and steps 21 to 30 1 h 11 min (`runs/s16_clean_signoff.rst`), and it resumes from where it stopped: it goes in 29 steps, numbered 01 to 30 without 17, each leaving a stamp in `build/signoff/stamps` that holds the SHA-256 of every file the step reads, of its expanded command, of the tools' versions and of the core counts (`scripts/signoff_stamp.sh`). A later `make signoff` keeps every step whose inputs are unchanged and runs again, printing which input changed, any step whose inputs differ and every step that depends on it, so a run resumed from its stamps after a stop is a run at one set of inputs (`runs/signoff_stamps_check.txt`). The whole runs of both levels (steps 18 and 20) read their level's rows of the recorded figures `runs/signoff.csv` and every pending row, and judge the release bars (`SIGNOFF_BARS`, default `--release`; `SIGNOFF_BARS=` for the plain ones, or `PART_SIGNOFF_BARS` and `TOP_SIGNOFF_BARS` for one level; with the `adc_gain` miss listed, the top passes only the plain bars, as `SIGNOFF OPEN`, so runs S10 and S11 were `make signoff TOP_SIGNOFF_BARS=`); the parasitics steps read only their own check's inputs, so that newly recorded figures of the top rerun step 20 and the steps that read it (21, 22, 27, 29) and keep the flow, and those of the partition rerun steps 18 to 29. Each step's log line carries its start and end time, and `scripts/run_record.py` makes a record's tables from the build. `SIGNOFF_FROM=NAME` starts again from step NAME, and `make clean` clears every stamp. The partition's whole run (step 18) runs beside the top's rounds (steps 06 to 16, `make -j2` on the two groups); step 19, which merges the partition's GDS into the top's, waits for both, and after it the top's whole run with the checks that read it (20, 21, 22, 27, 29) runs beside the layout and RTL checks (28, 24, 23, 25, 26) and the bench's extra runs (30: `table_reset` with the SRAM watch, the four `baseline` runs and `apb_presetn`, `EXTRA_RUNS`). `make -n signoff` prints the steps. Runs P10, T8 and P11 built both levels by the same stages and targets, with the arguments that the Makefile gives them |
 | `scripts/check_clock_spacing.sh` | clk_h and clk_q edge spacing through fast-command resets |
 | `scripts/check_reset_x.sh` | four-state simulation, no unknown control output after reset |
 | `scripts/check_fill_lead.sh` | the bench with a checker bound into every alignment queue: no fill after its release cycle, no fills in consecutive cycles |
