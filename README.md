@@ -128,7 +128,7 @@ level off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command of CI: `make -j2 --output-sync=target ci` after checking the tools, so that the function checks run beside the partition's placement; 774 s (13 minutes), exit 0, in a fresh clone of c249f26 with an empty HOME (731 s at 600a5dc) |
+| `bash .ci/run` | the test command of CI: `make -j2 --output-sync=target ci` after checking the tools, so that the function checks run beside the partition's placement; 994 s (17 minutes), exit 0, in a fresh clone of e447c8e with an empty HOME (731 s at 600a5dc) |
 | `make ci` | sign-off function checks (lock, design, bench, coverage, mutants), the partition through placement, `signoff run --early` on both levels, the floorplan check, the fill-lead check and the bench's extra runs (`EXTRA_RUNS`: `table_reset` with the SRAM watch, which binds into the design, and the four `baseline` runs and `apb_presetn`, which the sign-off bench's limit of twelve runs leaves out); 53 minutes on 4 cores beside other runs in the trial of 717d395 (`runs/ci_trial_717d395.txt`); CI passed in 1,766 s (29 minutes) on 2afe655, the partition's coverage included, above the 20 minutes aimed at |
 | `make sim` | every bench run on the RTL with Verilator |
 | `make vectors` | regenerates the bench vectors in `tests/cases` from the model |
