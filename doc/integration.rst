@@ -234,8 +234,8 @@ the views.
 A session with several corners loaded can write the slow corner's delays
 into the fast view, which would hide hold misses at the chip. ``make
 handoff`` therefore reads every clock-to-output and clock-tree arc of the
-top's two views and of the partition's three views (those the top's rounds
-read and those of its second ECO) and fails unless each entry falls from the
+top's two views and of the partition's three views of its second ECO, which
+the top's flow and rounds read, and fails unless each entry falls from the
 slow view to the typical to the fast, the fast at most 0.8 of the slow
 (``scripts/view_corners.py``; a fast view given the slow clock-to-output
 fails it, ``scripts/handoff_test.sh``). In run S9's third pass the largest fast-to-slow

@@ -48,16 +48,17 @@ what it does not.
 
 ## RTL freeze
 
-The RTL was frozen at ca724f1 for release 1.0 and changed after it only to
-mend four faults, each with a bench run that fails on the RTL before the
+The RTL was frozen at ca724f1 for release 1.0, and its function changed after
+it only to mend four faults, each with a bench run that fails on the RTL before the
 mend: the forced baseline load (the `baseline` runs), the table registers that
 `rst_n` no longer clears (`table_reset` with the SRAM watch), the release
 latency of 53 with `DIVIDERS` = 4 (`release4`, which leaves the delivered
 `DIVIDERS` = 8 build unchanged), and the APB slave's start, which no longer
 raises a request while its bus logic is held in reset (`apb_presetn`,
 `runs/apb_presetn_before_mend.txt`). The last commit that changed `rtl/` is
-63c9444. A later RTL change needs a reason from a report, a review or a
-failing test.
+4fa95a6, which changed a comment in `rtl/bittern_pkg.sv` only, so the RTL's
+function is that of 63c9444. A later RTL change needs a reason from a report,
+a review or a failing test.
 
 The outline that the partitions' 52% utilization gives, to join the limits as
 a goal:
